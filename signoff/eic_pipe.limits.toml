@@ -1,0 +1,26 @@
+# eic_pipe: one ingress pipe, hardened once and placed four times in eic_top
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9411
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeregfile_128x64 = 1.2

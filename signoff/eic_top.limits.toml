@@ -1,0 +1,64 @@
+# eic_top: the block, with four eic_pipe partitions around a spine of top logic and SRAMs
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9411
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_cpu"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk_core", "clk_cpu"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = ["hdr_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hdr_out*", "desc_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+load_ff = 5
+
+[[timing.port]]
+name = ["cpu_t*"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[power.macro_mw]
+fakeram7_2048x39 = 2.5
+fakeregfile_64x64 = 0.5
+
+[[goal]]
+figure = "bench_headers_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_hdr_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_desc_latency_cycles"
+max = 13
