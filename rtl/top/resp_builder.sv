@@ -1,0 +1,40 @@
+module resp_builder (
+  input  logic             clk_core,
+  input  logic             reset_n,
+  input  logic [25:0]      command,
+  input  logic             rejected,
+  input  logic [31:0]      status_word,
+  input  logic [3:0][63:0] completion_data,
+  input  logic             load_zero,
+  input  logic             load_status,
+  input  logic             load_completion,
+  input  logic             send_header,
+  input  logic             send_data,
+  output logic             write_enable,
+  output logic             write_last,
+  output logic [63:0]      write_word
+);
+
+  logic [63:0] data;
+  logic [63:0] header;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      data <= '0;
+    end else if (load_zero) begin
+      data <= '0;
+    end else if (load_status) begin
+      data <= {32'd0, status_word};
+    end else if (load_completion) begin
+      data <= completion_data[command[20:19]];
+    end
+  end
+
+  // tag, table, operation, pipe, status and index
+  assign header = {command[18:11], command[25:19], 2'b00, rejected, command[10:0], 35'd0};
+
+  assign write_enable = send_header || send_data;
+  assign write_last = send_data;
+  assign write_word = send_data ? data : header;
+
+endmodule
