@@ -1,0 +1,45 @@
+# the team's tools, by step; the Makefile names only these variables
+
+# synthesis: a Tcl script, settings in the environment
+# $(1) the results folder
+SYNTH = gatesyn --run-record $(1)/1_synth.run.json tools/synth.tcl
+
+# layout: OpenROAD scripts in a fresh session each, ending when the script ends
+PNR = laypnr -exit
+
+# simulation
+SIM = poppy sim
+
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
+# folder with the inputs one below. $(1) results, $(2) top, $(3) memories, $(4) RTL, $(5) netlist,
+# $(6) libraries
+define equivalence_check
+	rm -rf $(1)/eqcheck
+	mkdir -p $(1)/eqcheck/in
+	gatesyn ref --top $(2) $(foreach box,$(3),--blackbox $(box)) $(foreach lib,$(6),--lib $(lib)) \
+		--remove-port scan_out -o $(1)/eqcheck/in/reference.v $(4) > $(1)/logs/eqcheck_reference.log 2>&1
+	python3 tools/strip_ports.py scan_out < $(5) > $(1)/eqcheck/in/netlist.v
+	cp -r $(1)/stages $(1)/eqcheck/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(6),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['$(TAP_CELL)']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	} > $(1)/eqcheck/job.yaml
+	cd $$(realpath $(1)/eqcheck) && eqcheck --config job.yaml > ../logs/eqcheck.log 2>&1 || { tail -20 ../logs/eqcheck.log; exit 1; }
+	tail -3 $(1)/logs/eqcheck.log
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
