@@ -1,0 +1,66 @@
+# memory placement plan, shared by the floorplan, pin, macro and check steps
+#
+# The column beside the logic holds both context banks at the top, where the tag bytes enter,
+# and counter bank 0 at the bottom. The inner column, flush with the inner edge, holds counter
+# bank 3 at the bottom and banks 1 and 2 at the top, with the inner pins in the gap between.
+# Every memory is R0, so all pin edges face west.
+
+proc memories {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# the inner pins and the gap that they need, in microns
+proc inner_pin_gap {pin_count} {
+    expr {$pin_count * $::env(INNER_PIN_PITCH) + 2 * $::env(PIN_GAP_MARGIN)}
+}
+
+# {instance x y} for every memory, and the span of the pin gap, in microns
+proc memory_plan {} {
+    set contexts [memories fakeram_256x64]
+    set counters [memories fakeregfile_128x64]
+    if {[llength $contexts] != 2 || [llength $counters] != 4} {
+        error "memory plan: expected 2 context and 4 counter banks, found [llength $contexts] and [llength $counters]"
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set left [microns [$core xMin]]
+    set bottom [microns [$core yMin]]
+    set right [microns [$core xMax]]
+    set top [microns [$core yMax]]
+    set context_master [[lindex $contexts 0] getMaster]
+    set counter_master [[lindex $counters 0] getMaster]
+    set context_width [microns [$context_master getWidth]]
+    set context_height [microns [$context_master getHeight]]
+    set counter_width [microns [$counter_master getWidth]]
+    set counter_height [microns [$counter_master getHeight]]
+
+    set inner_x [expr {$right - $counter_width}]
+    set outer_x [expr {$inner_x - $::env(MACRO_CHANNEL) - $context_width}]
+    set outer_x [expr {$left + floor(($outer_x - $left) / $::env(SITE_WIDTH)) * $::env(SITE_WIDTH)}]
+
+    set plan {}
+    lappend plan [lindex $contexts 0] $outer_x [expr {$top - $context_height}]
+    lappend plan [lindex $contexts 1] $outer_x [expr {$top - 2 * $context_height}]
+    lappend plan [lindex $counters 0] $outer_x $bottom
+    lappend plan [lindex $counters 1] $inner_x [expr {$top - $counter_height}]
+    lappend plan [lindex $counters 2] $inner_x [expr {$top - 2 * $counter_height}]
+    lappend plan [lindex $counters 3] $inner_x $bottom
+
+    if {$bottom + $counter_height > $top - 2 * $context_height} {
+        error "memory plan: the outer column does not fit the core height"
+    }
+    if {$outer_x - $left < $::env(MACRO_CHANNEL)} {
+        error "memory plan: no room for logic west of the memories"
+    }
+    set gap [list [expr {$bottom + $counter_height}] [expr {$top - 2 * $counter_height}]]
+    return [list $plan $gap]
+}

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# the checks of every landing, in order; each step passes or fails on its exit code
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# function at both levels
+step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_pipe_function
+step top_function signoff run signoff/eic_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+# partition through global placement, then equivalence
+step pipe_flow make ci-flow
+
+# constraints before routing, every level
+step pipe_early signoff run signoff/eic_pipe.toml --early build/eic_pipe/3_3_place_gp.def --out build/signoff/ci_pipe_early
+step top_synth make synth-top
+step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v --out build/signoff/ci_top_early
+
+# floorplan and scan targets on the placed partition
+step pipe_floorplan make check-floorplan-pipe
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
