@@ -36,17 +36,6 @@ pipe_env = DESIGN=eic_pipe RESULTS_DIR=$(PIPE) SDC_FILE=$(PIPE_SDC) BLACKBOXES="
 	MACRO_LIBS="$(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" \
 	CELL_LEFS="$(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(PIPE_MACROS),$(LEF_DIR)/$(m).lef)"
 
-# top, with the partitions as black boxes
-TOP = $(BUILD)/eic_top
-TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
-TOP_RTL = $(sort $(wildcard rtl/top/*.sv)) rtl/common/attr_ram.sv rtl/common/resp_fifo_ram.sv \
-	rtl/common/sync_cell.sv rtl/common/clock_gate.sv rtl/pipe/eic_pipe.sv
-TOP_SDC = constraints/eic_top.sdc
-
-top_env = DESIGN=eic_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLACKBOXES="$(TOP_MACROS) eic_pipe" \
-	MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)" \
-	CELL_LEFS="$(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef)"
-
 # floorplan, pins and memories of the partition
 export CORE_UTILIZATION = 0.52
 export CORE_MARGIN = 1.08 2.16
@@ -119,23 +108,6 @@ $(eval $(call stage_rules,3_3_place_gp,place_global,3_2_scan.odb))
 $(eval $(call stage_rules,3_4_place_resized,place_resize,3_3_place_gp.odb))
 $(eval $(call stage_rules,3_5_place_dp,place_detail,3_4_place_resized.odb))
 
-# top synthesis
-$(TOP) $(TOP)/logs:
-	mkdir -p $@
-
-$(TOP)/1_synth.key: FORCE | $(TOP) $(TOP)/logs
-	@$(KEY) $@ $(TOP_RTL) $(sort $(TOP_SDC) constraints/eic_top.sdc) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk -- $(SETTINGS)
-
-$(TOP)/1_synth.v: $(TOP)/1_synth.key
-	@start=$$(date +%s); \
-	if env $(top_env) SYNTH_OUT=$(TOP) RTL_FILES="$(TOP_RTL)" \
-		$(call SYNTH,$(TOP)) > $(TOP)/logs/1_synth.log 2>&1; then status=0; else status=$$?; fi; \
-	echo "1_synth: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP)/logs/times.txt; \
-	grep -E 'FLOW-040|SDC-002' $(TOP)/logs/1_synth.log || true; \
-	if [ $$status -ne 0 ]; then tail -20 $(TOP)/logs/1_synth.log; exit $$status; fi
-	@if grep -q 'SDC-002' $(TOP)/logs/1_synth.log; then echo "synthesis: a constraint failed"; exit 1; fi
-
-synth-top: $(TOP)/1_synth.v
 
 floorplan-pipe: $(PIPE)/2_5_pdn.odb
 place-pipe: $(PIPE)/3_5_place_dp.odb
@@ -179,3 +151,5 @@ FORCE:
 # any layout script in the partition's settings, for a look at a stage's database
 pipe-tcl:
 	env $(pipe_env) $(PNR) $(SCRIPT)
+
+include flow/top.mk

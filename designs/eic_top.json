@@ -1,0 +1,93 @@
+{
+  "top": "eic_top",
+  "files": [
+    "rtl/common/attr_ram.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/cnt_ram.sv",
+    "rtl/common/ctx_ram.sv",
+    "rtl/common/resp_fifo_ram.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/pipe/tag_parser.sv",
+    "rtl/pipe/header_realign.sv",
+    "rtl/pipe/pipe_input.sv",
+    "rtl/pipe/context_lookup.sv",
+    "rtl/pipe/ingress_check.sv",
+    "rtl/pipe/counter_update.sv",
+    "rtl/pipe/descriptor_build.sv",
+    "rtl/pipe/command_slot.sv",
+    "rtl/pipe/drop_counters.sv",
+    "rtl/pipe/pipe_output.sv",
+    "rtl/pipe/eic_pipe.sv",
+    "rtl/top/reset_sync.sv",
+    "rtl/top/cfg_collect.sv",
+    "rtl/top/cfg_engine.sv",
+    "rtl/top/cmd_broadcast.sv",
+    "rtl/top/attr_stage.sv",
+    "rtl/top/resp_builder.sv",
+    "rtl/top/resp_fifo.sv",
+    "rtl/top/axis_out.sv",
+    "rtl/top/eic_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9411,
+      "target_ns": 0.9411
+    },
+    {
+      "port": "clk_cpu",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cpu_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eic_tb",
+    "files": [
+      "model/eic_model.sv",
+      "tb/eic_tb_pkg.sv",
+      "tb/eic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/eic_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_2048x39",
+    "fakeregfile_64x64",
+    "eic_pipe"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/eic_top_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+load_top_stage 3_3_place_gp
+
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+
+save_stage 3_4_place_resized
