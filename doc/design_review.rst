@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each row below is a fault that was shown with a
+failing case, with its severity, the fix that the plan took and the test or run
+that covers it. Rows DR-1 to DR-13 come from the first review and rows R2-1 to
+R2-6 from a second review of the revised plan.
+
+Testbench runs are named by their plusarg. A run marked not built yet does not
+exist at this revision, and its row stays uncovered until it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - With frames A, B, A on one context, the second A reads on the edge at
+       which the first A's sum is written, and the one-deep bypass held only B's
+       sum, so a count was lost. A read-and-clear of X followed by frames Y and
+       X wrote X's old count back.
+     - high
+     - The bypass takes the sum register and the word being written, the nearer
+       slot first, and only from slots that write.
+     - ``+test=counters`` (A,A and A,B,A on one context, a clear followed by Y,X
+       and by X,X, against the model)
+   * - DR-2
+     - An idle pipe's head gate is closed, so a one-cycle ``cmd_valid`` is missed
+       and the engine waits for ever. A reset in an idle pipe never reaches the
+       gated flops, and a reset in mid-traffic can leave the partition's inner
+       reset register asserted.
+     - high
+     - Reset registers and command capture run on the free-running clock. Each
+       head gate is enabled by its stage valids, an arriving command or
+       descriptor, and reset.
+     - ``+test=config`` (commands to idle pipes), ``+test=resets`` (reset while
+       idle, then a drop-counter read), both also on the netlists from an
+       all-ones start state
+   * - DR-3
+     - The request of a configuration packet is consumed by the top, so
+       ``desc_out`` of that pipe falls one descriptor behind ``hdr_out`` and
+       each later frame is paired with the wrong descriptor.
+     - medium
+     - The top puts a drop descriptor with reason 7 in the request's place.
+     - Each testbench run compares the per-pipe counts of ``hdr_out`` and
+       ``desc_out`` beats, ``+test=config`` in particular
+   * - DR-4
+     - A CPU reset after the first beat of a response kept ``cpu_tvalid`` high in
+       reset to finish it. A core reset alone with the FIFO full cleared only the
+       write pointer, and the read side saw a false fill level and streamed stale
+       entries.
+     - high
+     - Either reset clears both FIFO sides. ``axis_out`` holds a whole response,
+       loaded only when both beats are in the FIFO, and the write pointer
+       advances once per response. ``rst_cpu_n`` clears ``axis_out``, and a core
+       reset alone lets it finish.
+     - ``+test=reset_cycles`` (each reset alone and both together, in each cycle
+       of a response transfer, FIFO full and ``cpu_tready`` low, at the minimum
+       length, from a random start state)
+   * - DR-5
+     - At four tag positions the stack VLAN, VLAN, E-tag, VLAN, E-tag passed with
+       its second E-tag left in the header, and a tag that ran past
+       ``hdr_in_len`` was parsed from bytes outside the frame.
+     - high
+     - The TPID at each offset of one further position is compared. A tag there
+       makes the frame too deep, and tags that end beyond the frame's length make
+       it malformed.
+     - ``+test=parser`` (every listed tag sequence at the chosen
+       ``TAG_POSITIONS``, truncated frames)
+   * - DR-6
+     - A command takes about 12 cycles, so a burst of back-to-back configuration
+       packets overflowed the two holding registers and most got no response.
+     - medium
+     - The CPU keeps at most two commands outstanding. A request that finds its
+       pipe's holding registers full is dropped, counted and reported by a
+       status read.
+     - ``+test=config`` (bursts in one pipe and across pipes, drop count and
+       responses checked)
+   * - DR-7
+     - The kit's stock grid has 0.288 um M6 straps and a ring, and even a 0.16 um
+       strap needs 0.072 um of spacing on each side, more than the room between
+       two reserved tracks. The reserved tracks and the power grid could not both
+       be kept.
+     - high
+     - M6 power in partitions and M7 power at the top are minimum-width wires on
+       free tracks, with no ring on those layers.
+     - rule report (not built yet), IR-drop run at both levels (not built yet)
+   * - DR-8
+     - With 1,270 port buffers and about 2,300 hold buffers a partition's cells
+       come to about 4,200 um2, about 62% of the 6,720 um2 beside the macros in
+       the earlier 68 x 136 um core, against the 52% target. The instance count
+       left those buffers out.
+     - high
+     - The core is derived from the measured cell area with port buffers and
+       five hold buffers on every SRAM input at 52% (core 48.816 x 125.280 um,
+       die 50.976 x 129.600 um), with keep-outs for the hold buffers in front
+       of the SRAM pins and a stated rule for counting placed instances.
+     - floorplan derivation from the measured area (Design specification,
+       section Floorplan) and the floorplan check,
+       ``make check-floorplan-pipe`` (49.5% placed, 54.2% with the hold-buffer
+       allowance), placed-instance count on the final layouts (not built yet)
+   * - DR-9
+     - A partition mirrored about the x axis cannot have both its M4 and its M6
+       tracks on the top's tracks, whatever its height.
+     - medium
+     - West copies are placed R0 and east copies MY, and every partition origin
+       lies on the top's 0.576 um track grid.
+     - rule report (pins and reserved tracks against the top's tracks in all
+       four placements, not built yet)
+   * - DR-10
+     - The header budgets split the period exactly between the levels, so a
+       40 ps offset between the levels' mean clock arrivals failed a port that
+       met both levels' budgets. The boundary buses kept only the uncertainty as
+       margin.
+     - medium
+     - The offset is limited to 25 ps at SS and FF. The partition gets 461 ps of
+       input delay and 555 ps of output delay on header ports, and 482 ps on each
+       side of the boundary buses.
+     - flat timing script (not built yet), offset and boundary slack at SS and FF
+       in both modes
+   * - DR-11
+     - Six SRAMs stack to 218 um against a core of about 146 um, so one column
+       along the inner edge does not fit, and in two columns one column's pins
+       faced the other's back.
+     - low
+     - Two columns, the context banks and counter bank 0 beside the logic and
+       counter banks 1 to 3 flush with the inner edge, each pin edge facing the
+       logic or a channel of at least 8 um (8.67 um), and the gap between the
+       inner counter banks kept free for pins.
+     - floorplan check, ``make check-floorplan-pipe`` (SRAM placement,
+       orientation and the 8 um rule)
+   * - DR-12
+     - A 24-bit frame count on one busy context wraps after 16 to 28 ms, sooner
+       than the CPU can harvest 2,048 counters.
+     - medium
+     - 28-bit frame and 36-bit byte counts that wrap, and a read-and-clear
+       interval of 0.2 s.
+     - ``+test=counters`` (a counter preset near its wrap by a configuration
+       write)
+   * - DR-13
+     - About 1,500 top flops (holding registers and broadcast copies) on the
+       free-running tree would bring idle power near the 15% limit.
+     - low
+     - Data registers load through clock gates.
+     - idle-power script (not built yet)
+   * - R2-1
+     - A reset during a two-beat response left half a response behind, and
+       each later CPU response was shifted by one beat.
+     - high
+     - The FIFO pointer advances once per whole response. A FIFO reset ends the
+       active command without a response, and ``axis_out`` discards a partial
+       load.
+     - ``+test=reset_cycles``
+   * - R2-2
+     - The resets were asserted asynchronously into logic that resets
+       synchronously, so registers of one domain could take a reset on different
+       edges.
+     - high
+     - Each domain synchronizes the assertion and release of both resets. The
+       write side clears its pointer only once the read side's FIFO reset is
+       surely asserted, and ``axis_out`` loads are blocked during the FIFO reset.
+     - ``+test=reset_cycles`` and ``+test=resets`` at the 20 ns minimum length,
+       alone and together, from a random start state, and the clock-domain
+       crossing check of ``signoff run``
+   * - R2-3
+     - A command lost in a reset stayed outstanding at the CPU, and with two
+       such commands the CPU could send no further command.
+     - high
+     - Either reset cancels all outstanding commands, and the CPU then counts
+       none outstanding and sends again any write that it has no response for.
+     - ``+test=resets``
+   * - R2-4
+     - Contexts and counters held undefined data after power-up or a core reset,
+       so a frame could pass against a random entry and counts started from
+       random values.
+     - high
+     - A sweep sets all contexts not valid and all counters to 0 before
+       headers are accepted, which is from edge 262 after ``rst_core_n`` is
+       sampled high. Software writes an attribute entry before a context names
+       it.
+     - ``+test=resets`` (reset in mid-traffic from a random start state, headers
+       just before and at edge 262)
+   * - R2-5
+     - The top's IR-drop analysis had no stated load for the four partitions, so
+       it could pass without their current in the top's grid.
+     - medium
+     - The top's analysis carries each partition's full-load power over its
+       supply pins, and the run fails if that load is missing.
+     - IR-drop run at both levels (not built yet), first covered at the first
+       full sign-off
+   * - R2-6
+     - The pass condition left out the context's valid bit and the parser's drop
+       reasons, so such a frame could be counted, act as a bypass source or get
+       an attribute word.
+     - high
+     - One accept condition (E-tagged, no parser reason, entry valid, GRP zero,
+       E-CID and port equal to the entry's) drives the drop flag, the counter
+       write and the bypass source.
+     - ``+test=parser``, ``+test=counters``

@@ -1,0 +1,927 @@
+Design specification
+====================
+
+The Ossining-EIC E-tag ingress classifier (``eic_top``) is the 802.1BR ingress
+block of the controlling-bridge switch. It takes the header beats of four 400G
+ingress pipes, finds the E-tag in each, checks it against a per-port context,
+counts the frame, removes the tag and hands a realigned header beat and a
+descriptor to the forwarding pipeline. The chip carries two such blocks.
+
+Each pipe is one hardened partition, ``eic_pipe``, placed four times in
+``eic_top`` as ``u_pipe0`` to ``u_pipe3``. The top holds the four copies of the
+global attribute table, the configuration engine and the response path to the
+CPU. The block runs on ``clk_core`` at 1.0625 GHz except the response stream,
+which runs on ``clk_cpu``. The ports, the tables, the command set and the
+outcome of requests that meet are specified in the Interface specification and
+are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+     - Routing layers
+   * - partition
+     - ``eic_pipe``
+     - ``u_pipe0`` to ``u_pipe3`` in ``eic_top``
+     - ``clk_core``
+     - M1 to M6
+   * - top
+     - ``eic_top``
+     - the block
+     - ``clk_core``, ``clk_cpu``
+     - M1 to M7
+
+The partition is instantiated without parameter overrides, so its parameters
+have their final values in its source. ``TAG_POSITIONS`` is 6. Settings from 3
+to 6 are accepted, and the rate does not depend on it. The setting was chosen at
+the first synthesis as the one nearest the first estimate of about 24,000 cells
+of logic per partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAG_POSITIONS``
+     - Partition cells
+     - Registers
+   * - 3
+     - 8,520
+     - 2,630
+   * - 4
+     - 8,536
+     - 2,633
+   * - 5
+     - 8,698
+     - 2,634
+   * - 6
+     - 8,815
+     - 2,637
+
+No setting comes near the estimate, because the parser is a small part of the
+partition. Removing an 8-byte tag at one of a few 4-byte aligned offsets leaves
+each output byte with two sources, so the header datapath is one 2:1 multiplexer
+a byte. The registers are set by the 512-bit header, the descriptor and the drop
+counters. The top's own logic comes to 10,400 cells with 3,387 registers,
+against a first estimate of 14,000. Nothing was added to reach a size.
+
+Cell counts, areas and the floorplan in this document are measured at the first
+synthesis and placement or derived from those measurements. The power figures
+and the SRAM timing remain estimates until sign-off.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Pin
+   * - ``clk_core``
+     - 941.1 ps (1.0625 GHz)
+     - 10 ns
+     - north edge
+   * - ``clk_cpu``
+     - 4 ns (250 MHz), asynchronous to ``clk_core``
+     - 10 ns
+     - north edge
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at every corner, with 5% OCV.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
+both clocks run at 100 MHz and the reset synchronizers are bypassed, so that the
+tester controls reset. All flops are scan flops except the synchronizer stages.
+The kit's scan flops have no asynchronous reset, and all logic resets
+synchronously.
+
+Reset synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` and ``rst_cpu_n`` are asynchronous inputs. Each clock domain has
+a two-flop synchronizer for each of the two resets, and each register sees a
+reset that is asserted and released on its own clock. In ``clk_core`` the
+synchronized core reset is registered once more beside each partition in the top
+and once inside the partition, to keep its fanout off the critical paths. The
+reset registers run on the free-running clock, and the clock gates are enabled
+while reset is asserted, to reset gated flops in an idle pipe too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect in ``clk_core``
+     - Effect in ``clk_cpu``
+   * - ``rst_core_n``
+     - All registers are cleared, the write side of the response FIFO included.
+       ``hdr_in*_valid`` is ignored and the output valids are low. After release
+       the partitions sweep their contexts and counters.
+     - The read side of the response FIFO is cleared and ``axis_out`` takes no
+       new load. A response that ``axis_out`` already holds whole is still sent.
+   * - ``rst_cpu_n``
+     - The holding registers, the active command and the write side of the
+       response FIFO are cleared. The active command ends without a response.
+       Headers keep flowing.
+     - The read side of the response FIFO and ``axis_out`` are cleared, and a
+       partial load of ``axis_out`` is discarded.
+
+Either reset cancels all outstanding commands. A cancelled write may have
+reached some pipes and not others. After a reset the CPU therefore counts no
+command outstanding and sends again any write that it has no response for. The
+forwarding pipeline is reset with ``rst_core_n``, since headers already sent
+have no descriptor after a core reset.
+
+The response FIFO keeps three rules so that no reset leaves a half response. The
+write pointer advances once per whole response, after both beats are written.
+The write side clears its pointer only once the read side's FIFO reset is surely
+asserted, because a write pointer that returns to zero under a running read side
+shows it a false fill level, and the read side then streams stale entries. Loads
+of ``axis_out`` are blocked while the FIFO is in reset, and a reset of the FIFO
+ends the active command without a response.
+
+Reset length and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be asserted for at least 20 ns, five ``clk_cpu`` periods. The
+length is set by ``clk_cpu``. An assertion that falls inside the setup window of
+an edge may be missed by it, and the first edge that surely samples it comes at
+most one period (4 ns) later. The next edge passes it through the second
+synchronizer stage, and the one after resets the read side of the FIFO and
+``axis_out``. They are surely in reset 3 x 4 ns = 12 ns after the assertion. The
+write side of the FIFO clears its pointer only after that time, while its own
+reset is still asserted, and the remaining two periods (8 ns) are kept for it.
+In ``clk_core`` the longest chain (one period to a sampling edge, the second
+synchronizer stage, the top's reset register, the partition's reset register and
+the edge that acts) takes 5 x 941.1 ps = 4.7 ns, well inside the same 20 ns.
+
+After a core reset all contexts are not valid and all counters are 0. Let edge 0
+be the first ``clk_core`` edge that samples ``rst_core_n`` high. Edges 0 and 1
+release the two synchronizer stages, edge 2 the top's register beside the
+partition and edge 3 the partition's register. Edge 4 starts the sweep counter.
+The write enables are registered to keep reset off the SRAM pins, so the context
+banks (256 entries) are written on edges 5 to 260 and the counter banks (128
+entries) on edges 5 to 132. Edge 261 opens the input. Headers are accepted from
+edge 4 + 256 + 2 = 262 on and ignored before it, with no margin either way. The
+drop counters are flops and are cleared by the reset itself. The attribute
+tables are not swept. They hold what they held before a core reset and undefined
+data after power-up. Software therefore must write an attribute entry before a
+context names it.
+
+Partition pipeline
+------------------
+
+A partition accepts one header beat per cycle with no back-pressure. Each beat
+gives exactly one header beat on ``hdr_out`` and one descriptor or request on
+the descriptor bus, in order and at a fixed latency. A frame that fails a check
+still gives both, with the drop flag and reason in the descriptor. Latency is
+counted in edges, from the edge that samples ``hdr_in`` (edge 0) to the edge
+that loads the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Header datapath
+     - Classification and tables
+   * - 0
+     - input register (data flops load only on valid)
+     -
+   * - 1
+     - header held, chosen offset registered
+     - tag positions classified, E-tag chosen, context and counter addresses
+       captured by the SRAMs
+   * - 2
+     - realigned header in the output register
+     - ingress check, accept condition and counter increment with its bypass,
+       registered
+   * - 3
+     -
+     - counter written, descriptor fields registered
+   * - 4
+     -
+     - descriptor assembled
+   * - 5
+     -
+     - descriptor output register
+
+The header leaves the partition after edge 2 and the descriptor after edge 5.
+Both are within the specification's limit of 8 edges, with 6 and 3 edges to
+spare. The header does not wait for the check, because a dropped frame is still
+forwarded with its descriptor's drop flag, and the forwarding pipeline pairs
+headers and descriptors by order.
+
+Tag parsing
+~~~~~~~~~~~
+
+Position 0 starts at byte 12, after the source MAC address. A VLAN tag is 4
+bytes and an E-tag 8. Position ``k`` behind ``a`` VLAN tags and ``b`` E-tags
+(``a + b = k``) starts at byte ``12 + 4a + 8b`` and has ``k + 1`` candidate
+offsets. The parser reads positions 0 to ``P`` (the ``P`` parsed positions and
+one further position). Their ``(P + 1)(P + 2) / 2`` candidates fall on the ``2P
++ 1`` offsets from byte 12 to byte ``12 + 8P`` in steps of 4 (13 at ``P = 6``).
+The parser compares the TPID at each of these and resolves the stack from
+position 0. At ``P = 6`` the furthest candidate starts at byte 12 + 8 x 6 = 60.
+Its TPID (bytes 60 and 61) is the last that the 64-byte beat holds, which makes
+6 the largest setting. An accepted E-tag stands at one of ``P - 1`` offsets (12,
+16, 20, 24 and 28 at ``P = 6``), and the E-CID and the realignment are selected
+among those. What each
+setting finds, and the order of the drop reasons, is given in the Interface
+specification, section Header parsing.
+
+Ingress check
+~~~~~~~~~~~~~
+
+The context index is ``E-CID_base[8:0]``. An E-tagged frame reads its context
+entry and its counter entry at edge 1, whatever its drop reason. A frame is
+accepted when it is E-tagged, has no parser drop reason, its context entry is
+valid, GRP is zero and its E-CID and ``hdr_in_port`` equal the entry's. This one
+accept condition is registered at edge 2. It decides the drop flag of an
+E-tagged frame that has no parser reason (reason 4 or 5 when it fails), enables
+the counter write, makes the slot a bypass source and, in the top, selects the
+attribute word. A frame with no E-tag and no parser reason is forwarded
+unchanged and marked untagged.
+
+Counters
+~~~~~~~~
+
+A counter entry packs a 28-bit frame count and a 36-bit byte count, and both
+wrap to zero. At one header per cycle on one context (1.0625e9 frames a second)
+the frame count wraps after 2^28 / 1.0625e9 = 0.25 s. At the 400GbE minimum-size
+rate of 400e9 / ((64 + 20) x 8) = 595 Mpps it wraps after 0.45 s, and the byte
+count at 400 Gbit/s (5e10 bytes a second) after 2^36 / 5e10 = 1.37 s. Software
+therefore reads and clears each counter at least once in 0.2 s, inside the
+fastest wrap.
+
+The read data is available after edge 1 and passes a 4:1 bank select. The sum is
+formed and registered at edge 2 and written at edge 3, only when the slot
+writes. A read can meet a write that is not yet visible in two ways. The
+previous slot's sum is still in its register, and the sum from two slots back is
+being written on the same edge as the read. Both are bypass sources, the nearer
+slot first, and a slot is a source only if it writes. The increment and this
+bypass form one stage, and back-to-back frames on one context lose no count. A
+counter write or read-and-clear token writes in its slot and is a bypass source
+like an accepted frame.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``pipe_input``
+     - input register and its clock gate on ``hdr_in_valid``
+   * - ``tag_parser``
+     - TPID compares, stack depth, E-tag choice, parser drop reasons
+   * - ``context_lookup``
+     - context bank addressing and read, reset sweep of the contexts
+   * - ``ingress_check``
+     - accept condition, drop reasons 4 and 5
+   * - ``counter_update``
+     - bank select, bypass, increment and write, reset sweep of the counters
+   * - ``header_realign``
+     - 8-byte tag removal on the chosen offset
+   * - ``descriptor_build``
+     - descriptor, request and completion words
+   * - ``command_slot``
+     - command capture on the free-running clock, token insertion in a free slot
+   * - ``drop_counters``
+     - six 32-bit drop counters
+   * - ``pipe_output``
+     - header and descriptor output registers
+   * - ``ctx_ram``, ``cnt_ram``, ``clock_gate``
+     - wrappers of the kit's SRAMs and clock gate
+
+The parser is the hardest unit and is written first.
+
+Top descriptor path
+-------------------
+
+Each pipe has a descriptor path in the spine, beside its attribute copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Descriptor path, one per pipe
+   * - 6
+     - spine input register beside the pipe's attribute copy
+   * - 7
+     - attribute copy captures the global virtual port as its address
+   * - 8
+     - 39-bit attribute word appended to the 96-bit descriptor, 0 unless the
+       frame is accepted
+   * - 9
+     - output register at the south edge
+
+The descriptor leaves the block after edge 9, within the specification's limit
+of 13 edges with 4 to spare. The top does not register the header ports. Each
+``hdr_in<p>`` and ``hdr_out<p>`` bit passes one port buffer and at most 12 um of
+top wire, and the header leaves the block after the partition's edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``cfg_collect``
+     - takes requests from the four descriptor buses into two holding registers
+       per pipe, puts the reason-7 drop descriptor in their place
+   * - ``cfg_engine``
+     - round-robin choice, one command at a time, completion tracking, status word
+   * - ``cmd_broadcast``
+     - registered copies of the command beside every partition and table
+   * - ``attr_stage``
+     - four instances, edges 6 to 9 of each pipe's descriptor path
+   * - ``resp_builder``
+     - two-beat response into the FIFO
+   * - ``resp_fifo``
+     - two-clock FIFO, Gray pointers and synchronizers
+   * - ``axis_out``
+     - one whole response in two registers, AXI4-Stream output
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``, ``attr_ram``, ``resp_fifo_ram``
+     - wrappers
+
+Configuration and responses
+---------------------------
+
+A configuration packet has EtherType 0x88B5 at byte 12 and arrives from the CPU
+port (``hdr_in_port`` equal to ``CPU_PORT``). The parser of the pipe that
+receives it puts the command on its descriptor bus as a request in the header's
+slot, and the top puts a drop descriptor with reason 7 on ``desc_out<p>`` in its
+place. The per-pipe counts of headers and descriptors thus stay equal.
+
+Each pipe has two holding registers, served in arrival order. The engine takes
+one command at a time from the four pipes in round-robin order and starts it
+only when the response FIFO has room for its response. The CPU keeps at most two
+commands outstanding, which both fit in the holding registers of one pipe. A
+request beyond that which finds them full is dropped and counted in the status
+word.
+
+A command enters each targeted partition as a token in the first cycle in which
+that pipe has no header, and passes the partition's stages and the pipe's
+attribute stage in that slot. Each write therefore takes one header slot in each
+pipe, uses the memory ports as a frame would, and is covered by the counter
+bypass. Headers are never delayed or dropped by a command. The completion, with
+any read data, returns on the descriptor bus. When all targeted pipes have
+completed, the engine writes the response into the FIFO and takes the next
+command.
+
+A pipe that receives a header in every cycle gives a command no slot, and the
+command waits. At 595 Mpps a pipe is busy in 595 / 1062.5 = 56% of cycles. At
+least 44% of the slots are free, and the wait is a few cycles in service. A wait
+of more than 256 cycles is counted in the status word.
+
+A response is two 64-bit beats (status and tag, then data) with ``cpu_tlast`` on
+the second. The FIFO has 64 entries and holds 32 responses. With two commands
+outstanding it never holds more than two, and the rest of its depth covers a CPU
+that keeps beats waiting with ``cpu_tready`` low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Size (um)
+     - Count
+     - Wrapper
+     - Assumed power
+   * - contexts, 512 x 64 in two banks per partition
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42
+     - 2 per partition, 8
+     - ``ctx_ram``
+     - 1.5 mW
+   * - counters, 512 x 64 in four banks per partition
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     - 4 per partition, 16
+     - ``cnt_ram``
+     - 1.2 mW
+   * - attribute table copies, 2048 x 39
+     - ``fakeram7_2048x39`` (1RW)
+     - 20.33 x 166.6
+     - 4, one per pipe
+     - ``attr_ram``
+     - 2.5 mW
+   * - response FIFO, 64 x 64, write on ``clk_core``, read on ``clk_cpu``
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28
+     - 1
+     - ``resp_fifo_ram``
+     - 0.5 mW
+
+The block has 4 x 6 + 4 + 1 = 29 macros. The kit's behavioural models do not
+match all the macros' ports, and each wrapper has a simulation model written by
+the project.
+
+The kit's timing views of these macros are typical only. All SRAM timing figures
+are therefore estimates and carry a 10% derate. In those views setup and hold
+are 50 ps on each input and the read data follows the clock by 218 ps. With the
+derate the context address path (input register at edge 0 to the SRAM address
+pins at edge 1) has 941.1 - 28 - 55 = 858 ps for the flop, the TPID compares,
+the stack resolution and the offset select. The counter path has 941.1 - 28 -
+240 = 673 ps after the read data for the bank select, the bypass mux, the 36-bit
+adder and the register's setup. These two were expected to be the critical
+paths, and either was to be fixed in the RTL before the layout if placed timing
+at SS missed by more than 5%. Both met at placement. With ideal clocks the worst
+setup slack at SS is +59.4 ps in the partition and +43.8 ps at the top, and the
+RTL was not changed.
+
+Floorplan
+---------
+
+Both outlines follow from the partition's cell area measured at synthesis. The
+floorplan steps derive them again from each synthesis until RTL freeze, when the
+outline is fixed.
+
+Partition
+~~~~~~~~~
+
+Utilization is placed standard-cell area (taps, tie cells and buffers included,
+fill, decap and padding left out) over core area less macro area, and the target
+is 52%. Hold buffers are not placed before the clock tree, so the outline and
+the floorplan check count an allowance of five ``BUFx2_ASAP7_75t_R`` (0.0729
+um2 each) on every SRAM input in their place. The SRAMs' 50 ps hold in the
+typical-only views asks for about that many.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Derivation
+   * - logic at ``TAG_POSITIONS`` 6
+     - 1,556.1
+     - 8,815 cells, flops counted as scan flops
+   * - port buffers
+     - 92.1
+     - 1,264 x 0.0729, one on each signal port but ``clk_core`` (545 on
+       ``hdr_in``, 513 on ``hdr_out``, 99 on the descriptor bus, 88 on the
+       command bus, 19 for reset and test)
+   * - hold buffers
+     - 170.6
+     - 5 x 468 x 0.0729, on 2 x 74 context inputs and 4 x 80 counter inputs
+       (write mask tied off)
+   * - taps and endcaps
+     - 40.6
+     - estimated at 3 a row in 464 rows, 1,392 x 0.0292
+   * - placed cells
+     - 1,859.4
+     - sum of the above
+   * - SRAMs
+     - 2,528.1
+     - 2 x 16.72 x 42 + 4 x 8.36 x 33.6
+   * - core
+     - 6,103.9
+     - 1,859.4 / 0.52 + 2,528.1
+
+At 1:2 this area would give a core of about 55 x 110 um, but the SRAM columns
+need more height. The inner column holds three counter banks and the 207 inner
+pins at 0.096 um with 1.08 um of margin at each end, 3 x 33.6 + 207 x 0.096 + 2
+x 1.08 = 122.8 um. The other column needs 2 x 42 + 33.6 = 117.6 um. Rows come in
+sixteens (4.32 um), a common step of the rows and the M4 tracks, so that SRAMs
+flush with the core's top and bottom stay on M4 tracks. The core is therefore
+464 rows (125.28 um) high and 6,103.9 / 125.28 = 48.72 um wide, rounded up to
+904 sites (48.816 um). It lies at (1.08, 2.16) in the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 50.976 x 129.600 um, 480 rows
+   * - core
+     - 48.816 x 125.280 um at (1.08, 2.16)
+   * - utilization by the derivation
+     - 1,859.4 / (6,115.7 - 2,528.1) = 51.8%
+   * - utilization after placement
+     - 49.5% placed, 54.2% with the hold-buffer allowance
+   * - placed cells
+     - 10,917 standard cells (1,613 buffers, 256 tie cells), 1,823 taps, 6
+       SRAMs
+
+The die height of 129.6 um is a multiple of 4.32 um and of the top's 0.576 um
+grid, so that copies stacked in the top stay on its track grid. The SRAM stack,
+not the area, sets the height, and the rectangle is about 1:2.5.
+
+The header pins lie on the west edge, which is the outer edge in every
+placement, on M4. They are ordered by byte index, byte 0 at the top, with each
+input bit beside its output bit, so that the 8-byte realignment stays local. The
+1,058 header pins stand 0.096 um apart, on every second M4 track, from y 14.076
+to 115.548 um. The header datapath is placed in the 15.07 um band of logic
+between the core's west edge and the SRAMs.
+
+Every SRAM is placed R0, with its pins on its west edge on M4, and every pin
+edge faces the logic or a channel at least 8 um wide. The inner column stands
+flush with the east core edge at x 49.896 - 8.36 = 41.536 um. The other column
+stands an 8.64 um channel and a context bank further west, at 41.536 - 8.64 -
+16.72 = 16.176 um, rounded down to the site grid at 16.146 um, which makes the
+channel 8.67 um wide. Both context banks share one column, because a second
+16.72 um column would leave less than 7 um of the core's width for the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Column
+     - Origin (um)
+     - Pin edge faces
+   * - context bank 0
+     - beside the logic
+     - (16.146, 85.44)
+     - the logic
+   * - context bank 1
+     - beside the logic
+     - (16.146, 43.44)
+     - the logic
+   * - counter bank 0
+     - beside the logic
+     - (16.146, 2.16)
+     - the logic
+   * - counter bank 1
+     - inner, flush with the east edge
+     - (41.536, 93.84)
+     - the 8.67 um channel
+   * - counter bank 2
+     - inner, flush with the east edge
+     - (41.536, 60.24)
+     - the 8.67 um channel
+   * - counter bank 3
+     - inner, flush with the east edge
+     - (41.536, 2.16)
+     - a 17.03 um channel in front of counter bank 0
+
+The inner column leaves y 35.76 to 60.24 um of the east edge between counter
+banks 2 and 3 for the descriptor, command, clock, reset and test pins. These 207
+pins are centred in that gap on M4, 0.096 um apart, from y 38.124 to 57.900 um.
+
+A soft keep-out 2.16 um deep lies in front of every pin edge for the hold
+buffers. It covers 2.16 x 42 = 90.7 um2 at a context bank and 2.16 x 33.6 = 72.6
+um2 at a counter bank, against 370 x 0.0729 = 27.0 um2 and 400 x 0.0729 = 29.2
+um2 of hold buffers.
+
+Block
+~~~~~
+
+The four partitions sit 2 x 2, long edges vertical, around a central spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Origin (um)
+     - Orientation
+     - Header edge
+   * - ``u_pipe0``
+     - north-west
+     - (5.760, 141.120)
+     - R0
+     - west
+   * - ``u_pipe1``
+     - south-west
+     - (5.760, 5.760)
+     - R0
+     - west
+   * - ``u_pipe2``
+     - north-east
+     - (177.984, 141.120)
+     - MY
+     - east
+   * - ``u_pipe3``
+     - south-east
+     - (177.984, 5.760)
+     - MY
+     - east
+
+With these orientations each partition's outer edge faces the die edge and its
+inner pins face the spine. No copy is mirrored about the x axis, because the
+kit's M4 and M6 track offsets cannot both land on the top's tracks after such a
+mirror at any partition height. The origins lie on a 0.576 um grid, a common
+multiple of the 0.036, 0.048 and 0.064 um track pitches of M1 and M3 to M7, so
+that every partition pin and reserved track falls on a top track. The M2 tracks
+follow the 0.27 um rows and are not aligned, since the top does not route M2
+over a partition.
+
+The spine holds the four attribute copies side by side in one row, each with a
+7 um pin channel on its partition's side, and is 4 x (20.33 + 7) = 109.32 um
+wide. The copies are placed so that their pin edges face the pin channels, and
+the copies of pipes 1 and 3 stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Origin (um)
+     - Orientation
+   * - attribute copy of pipe 0
+     - (69.714, 55.296)
+     - R0
+   * - attribute copy of pipe 1
+     - (97.038, 55.296)
+     - R0
+   * - attribute copy of pipe 3
+     - (117.368, 55.296)
+     - MY
+   * - attribute copy of pipe 2
+     - (144.720, 55.296)
+     - MY
+   * - response FIFO
+     - (120.852, 240.192)
+     - R0
+
+The row is 166.6 um tall. It is centred on the die height to the nearest 0.576
+um and leaves about 55 um of the spine below and above it. The configuration
+engine and descriptor merge sit beside and below the row, the output registers
+at the south edge, and the FIFO and the CPU stream at the north edge. The FIFO's
+pins face west, towards the spine's centre line. The top's own logic (21,340
+placed cells, 4,882 of them port buffers, with 10,778 taps) uses a small part of
+the spine, whose width is set by the attribute copies.
+
+Each channel is set to 6 um, and each partition origin is rounded to the 0.576
+um grid. Across the die, the west channel rounds to 5.76 um, and the east
+partitions stand at 5.76 + 50.976 + 2 x 6 + 109.32 = 178.056 um, rounded to
+177.984 um. The die ends 6 um beyond them, rounded up to four sites, at 235.008
+um, and the spine is centred between the partitions. Down the die, the north
+partitions stand at 5.76 + 129.6 + 6 = 141.36 um, rounded to 141.12 um. The die
+ends 6 um above them, rounded up to a whole row, at 276.750 um (1,025 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+   * - die edge to west partitions
+     - 5.760
+   * - west partitions to spine
+     - 5.964
+   * - spine to east partitions
+     - 5.964
+   * - east partitions to die edge
+     - 6.048
+   * - south die edge to south partitions
+     - 5.760
+   * - between the partitions
+     - 5.760
+   * - north partitions to north die edge
+     - 6.030
+
+All channels are within the specification's 12 um, and the floorplan step stops
+on a channel outside it or a partition origin off the grid. The west and east
+channels hold the top's header port buffers. The first estimate of about 280 x
+310 um came from a partition of about 73 x 146 um. Around the measured
+partitions it would leave channels of about 17 um, over the limit, so the die
+was derived again from the measured partition.
+
+Each header pin of the top lies on M4 on the same track as the partition pin
+that it connects to. The descriptor pins are on M5 on the south edge at 0.144 um
+pitch and all other pins on M5 on the north edge at 0.384 um pitch, both rows
+centred on the spine. Their coordinates are listed in the Integration notes,
+section Pins.
+
+Routing layers and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. One M6 track in four over each partition and one M7 track in four over
+the whole block stay empty for the chip's buses. A reserved track comes at each
+4 x 0.064 = 0.256 um, with 0.224 um between the edges of two reserved wires. The
+kit's next legal width above the minimum is 0.16 um, and a wire wider than the
+minimum needs 0.072 um of spacing. Such a strap takes 0.16 + 2 x 0.072 = 0.304
+um and does not fit between two reserved tracks. M6 power in a partition and M7
+power at the top are therefore minimum-width (0.032 um) wires on free tracks,
+with no ring on those layers, and the via counts behind the IR-drop shares are
+taken from that grid. The reserved tracks are numbered 4k on each level's own
+M6 or M7 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - 0.018 um rails on the rows
+     - 0.018 um rails on the rows
+   * - M5
+     - 0.12 um straps at 5.4 um pitch
+     - 0.12 um straps at 5.4 um pitch
+   * - M6
+     - 0.032 um wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), a pair every
+       2.56 um, which are the partition's supply pins
+     - 0.288 um straps at 5.4 um pitch outside the partitions
+   * - M7
+     -
+     - 0.032 um wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), a pair every
+       2.048 um, joined to the partitions' M6 wires
+   * - M8, M9
+     -
+     - 1.6 um straps at 21.6 um pitch, and the M9 straps are the block's supply
+       pins
+
+Placed instances
+~~~~~~~~~~~~~~~~
+
+Placed instances are counted as all placed standard cells and macros of the
+final layouts of all levels, with taps, fill and decap left out. Port and hold
+buffers count. The requirement is about 110,000 instances and 29 macros, which
+matched the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured
+logic is 4 x 8,815 + 10,400 = 45,660 cells, and the placed layouts count as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - Taps (not counted)
+     - Macros
+   * - one partition
+     - 10,917
+     - 1,823
+     - 6
+   * - four partitions
+     - 43,668
+     - 7,292
+     - 24
+   * - top's own
+     - 21,340
+     - 10,778
+     - 5
+   * - block
+     - 65,008
+     - 18,070
+     - 29
+
+Hold buffers come with the clock tree, about 2,340 in each partition by the
+allowance above. The block therefore stays far below 110,000 instances, which
+this function does not reach, and no logic was added to reach it. The measured
+count of the final layouts replaces these figures once both levels are routed.
+
+Clock and power
+---------------
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the north end of the spine and runs on an M6 and M7 trunk
+to each partition's clock pin and to the spine's trees. Each partition gates its
+tree at the head with one clock gate, with a trunk on M5 and M6 behind it. The
+head gate is enabled while any stage holds a header or a token, while a command
+arrives, while reset is asserted and while the reset sweep runs. The input stage
+stays on the free-running branch, and its data flops load through a separate
+gate on ``hdr_in_valid``. The command capture register and the reset registers
+are also on the free-running branch, to let a command or a reset reach an idle
+pipe.
+
+Each pipe's descriptor path in the spine has a head gate, opened by the
+partition's ``desc_valid`` and by reset, with the spine input register on the
+free-running branch. Data registers elsewhere load through clock gates, which
+leaves an idle block with the clock power of its trees and gates. ``clk_cpu``
+has a small separate tree at the north end of the spine.
+
+Skew is at most 100 ps between any two registers of the block, measured flat, so
+the spine's trees are balanced to the partitions' insertion delay. The mean
+clock arrivals of the partitions' registers and the spine's registers may differ
+by at most 25 ps at SS and at FF. Port registers behind gates still meet the
+sign-off rule on clock arrival at port registers.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the level's registers, and
+each level measures its budgets itself. Port drivers are ``BUFx4_ASAP7_75t_R``
+and loads are 5 fF. The top spends at most 60 ps on a header port (the port
+buffer and at most 12 um of wire). The partition's header budgets add those 60
+ps and the 25 ps offset between the levels to the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - External delay
+     - Left inside, after 28 ps of uncertainty
+   * - block ``hdr_in*`` to the first flop
+     - 376 ps
+     - 941.1 - 28 - 376 = 537 ps, less setup
+   * - block, last flop to ``hdr_out*``, ``desc_out*``
+     - 470 ps
+     - 941.1 - 28 - 470 = 443 ps
+   * - block ``cpu_t*``, both ways
+     - 1.8 ns
+     - 4000 - 28 - 1800 = 2,172 ps
+   * - partition ``hdr_in_*``
+     - 376 + 60 + 25 = 461 ps
+     - 941.1 - 28 - 461 = 452 ps
+   * - partition ``hdr_out_*``
+     - 470 + 60 + 25 = 555 ps
+     - 941.1 - 28 - 555 = 358 ps
+   * - descriptor and command buses, each side
+     - 482 ps
+     - 431 ps
+
+The descriptor and command buses run between a partition register and a spine
+register. The period less the uncertainty, the 25 ps offset and about 25 ps of
+OCV on the clock path that the two registers do not share leaves 941.1 - 28 - 25
+- 25 = 863 ps. Each side gets 431 ps and sees an external delay of 941.1 - 28 -
+431 = 482 ps. The partition's budgets stand in its sign-off configuration.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. A partition may drop 1%, measured from its supply pins, and the
+top 2%, measured from feed points at an assumed bump pitch on M9, with several
+points on the straps under each bump. The top's analysis carries each
+partition's full-load power over that partition's supply pins, and the run fails
+if that load is missing. The assumed macro powers of the Memories table are
+added to the SRAMs, 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 +
+0.5 = 10.5 mW in the spine.
+
+Idle power
+~~~~~~~~~~
+
+Idle power is the standard-cell power with both clocks running and no headers
+arriving. It must be at most 15% of the full-load power, where each pipe
+receives a header in each cycle. Both figures come from the testbench's workload
+run, in two windows, on the final layout.
+
+Manufacturability and test
+--------------------------
+
+Cells with five or more signal pins, scan flops included, get one site of
+placement padding (0.054 um) on each side. Utilization figures leave the padding
+out. Clock nets above the final buffer level are routed on M5 and M6 in a
+partition and on M6 and M7 at the top. The project's rule report checks these
+rules, the reserved tracks and the routing layers on the final layouts, lists
+each exception and must show none.
+
+Each partition has eight scan chains, and its 2,637 flops form chains of 329 or
+330. The top has 36 chains, of which chains 8p to 8p+7 pass through pipe ``p``
+and chains 32 to 35 belong to the top, with the ``clk_cpu`` flops on a separate
+chain. A chain holds the flops of one clock domain only, and no chain ends on a
+synchronizer's first stage. Chains are stitched by location after the first
+global placement, and scan shift is simulated through each chain.
+
+How the targets are checked
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - clock, setup at SS, hold at every corner, both modes
+     - 941.1 ps, 28 ps and 8 ps uncertainty, 5% OCV
+     - ``signoff run`` at both levels, against the locked limits
+   * - port budgets
+     - Timing budgets above
+     - ``signoff run`` at both levels
+   * - slew, capacitance, fanout, antennas, DRC, LVS
+     - the kit's and the sign-off command's
+     - ``signoff run`` at both levels
+   * - static IR drop
+     - 1% in a partition, 2% at the top
+     - ``signoff run`` at both levels
+   * - throughput, one header per cycle per pipe
+     - ``headers_per_kcycle`` at least 1000
+     - testbench, ``+test=workload``
+   * - latency
+     - ``hdr_latency_cycles`` at most 8, ``desc_latency_cycles`` at most 13
+     - testbench, ``+test=workload``
+   * - skew, offset between levels, boundary slack
+     - 100 ps flat, 25 ps
+     - flat timing script at SS and FF in both modes
+   * - idle power
+     - 15% of full load
+     - idle-power script on the final layout
+   * - partition utilization, outline, pin sides, SRAM placement and
+       orientation, keep-outs, reserved tracks, chains, padding, routing layers
+     - 52% within 3 points, 8 um in front of a pin edge
+     - floorplan check (``make check-floorplan-pipe``), after placement and on
+       the final layout
+   * - top channels, partition origins
+     - 12 um, 0.576 um grid
+     - the top's floorplan step, which stops on a miss
+   * - padding, clock layers, reserved tracks
+     - zero exceptions
+     - rule report on the final layouts
+   * - SLVT share
+     - 35% of cells
+     - the project's count on the final layouts
+   * - placed instances and macros
+     - about 110,000 (not reached, see Placed instances) and 29
+     - the project's count on the final layouts
+
+Each fault found in review of this plan, and the test or run that covers it, is
+listed in the Design review.

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the 10% derate on the SRAMs' typical views
+and 28 ps of setup uncertainty; before the clock tree they use ideal clocks.
+Hold is at the fast corner. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `first synthesis <r01_first_synthesis.rst>`_
+     - both
+     - 1bd115d
+     - synthesis
+     - -59 (pipe), -65 (top), estimate
+     - -266, -416
+     - not run
+     - not run
+     - not run
+     - 1,312 (pipe), 1,450 (top)
+   * - `partition placement <r02_pipe_placement.rst>`_
+     - ``eic_pipe``
+     - 6a66107
+     - detailed placement
+     - +59.4
+     - 0
+     - +2.4 (ideal clocks)
+     - not run
+     - not run
+     - 1,722
+   * - `top placement <r03_top_placement.rst>`_
+     - ``eic_top``
+     - 1bea768
+     - detailed placement
+     - +43.8
+     - 0
+     - +2.4 (ideal clocks)
+     - not run
+     - not run
+     - 2,740
