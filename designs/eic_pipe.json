@@ -55,7 +55,15 @@
     "seconds": 40,
     "instance": "dut.u_pipe0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=counters +seed=2",
+      "+test=parser +seed=3",
+      "+test=config +seed=4",
+      "+test=fifo +seed=5",
+      "+test=reset_traffic +seed=6",
+      "+test=reset_min +seed=7",
+      "+test=reset_cdc +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -130,7 +130,8 @@ Partition ports
      - write data
 
 While a valid is low, the data outputs beside it hold their last value and
-carry no meaning. The partition has no back-pressure. Every header beat gives exactly one
+carry no meaning. From the fall of ``rst_core_n`` until the first valid after
+recovery they may change. The partition has no back-pressure. Every header beat gives exactly one
 ``hdr_out`` beat (edge 2) and one descriptor of kind frame or request (edge 5),
 in order. Every command gives exactly one completion.
 

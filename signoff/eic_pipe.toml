@@ -14,6 +14,15 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# the bench runs the whole block, so the top's memories need their models too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eic_pipe_func.sdc"]

@@ -1,0 +1,139 @@
+# project checks beside sign-off, on the final layouts by default
+.PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
+	four_state_sim idle_power check_estimates
+
+CHECKS = $(BUILD)/checks
+CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
+	four_state_sim idle_power
+CHECK_THREADS ?= 4
+export CHECK_THREADS
+
+# inputs of each level
+CHECK_PIPE_DB ?= $(PIPE)/6_final.odb
+CHECK_PIPE_DEF ?= $(PIPE)/6_final.def
+CHECK_PIPE_NETLIST ?= $(PIPE)/6_final.v
+CHECK_PIPE_SPEF_DIR ?= $(PIPE)/views
+CHECK_PIPE_CHAINS ?= $(PIPE)/3_2_scan_chains.txt
+CHECK_TOP_DB ?= $(TOP)/6_final.odb
+CHECK_TOP_DEF ?= $(TOP)/6_final.def
+CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
+CHECK_TOP_SPEF_DIR ?= $(TOP)/views
+CHECK_TOP_CHAINS ?= $(TOP)/3_2_scan_chains.txt
+CHECK_FUNC_SDC ?= constraints/eic_top_func.sdc
+CHECK_SHIFT_SDC ?= constraints/eic_top_shift.sdc
+
+# The levels named in CHECK_ESTIMATE (eic_pipe, eic_top) are timed, simulated and priced from a netlist
+# written from their database, with parasitics estimated from its placement, until they are extracted.
+CHECK_ESTIMATE ?=
+CHECK_CORNERS = slow fast typical
+ifneq ($(filter eic_pipe,$(CHECK_ESTIMATE)),)
+check_pipe_netlist = $(CHECKS)/estimated/eic_pipe.v
+$(foreach c,$(CHECK_CORNERS),$(eval check_pipe_$(c)_spef = $(CHECKS)/estimated/eic_pipe.spef))
+else
+check_pipe_netlist = $(CHECK_PIPE_NETLIST)
+$(foreach c,$(CHECK_CORNERS),$(eval check_pipe_$(c)_spef = $(CHECK_PIPE_SPEF_DIR)/eic_pipe_$(c).spef))
+endif
+ifneq ($(filter eic_top,$(CHECK_ESTIMATE)),)
+check_top_netlist = $(CHECKS)/estimated/eic_top.v
+$(foreach c,$(CHECK_CORNERS),$(eval check_top_$(c)_spef = $(CHECKS)/estimated/eic_top.spef))
+else
+check_top_netlist = $(CHECK_TOP_NETLIST)
+$(foreach c,$(CHECK_CORNERS),$(eval check_top_$(c)_spef = $(CHECK_TOP_SPEF_DIR)/eic_top_$(c).spef))
+endif
+
+check_macro_libs = $(foreach m,$(PIPE_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(m).lib)
+check_models = $(foreach m,$(PIPE_MACROS) $(TOP_MACROS),--model models/$(m).sv)
+check_cells = $(CHECKS)/cells/asap7_cells.v
+check_bench = $(filter-out rtl/% models/%,$(shell cat tb/bench.f))
+
+$(CHECKS) $(CHECKS)/cells $(CHECKS)/estimated:
+	mkdir -p $@
+
+# an OpenROAD script of a check, its figures and verdict shown: $(1) script, $(2) log, $(3) environment
+check_layout = { env $(3) $(PNR) checks/$(1).tcl > $(2) 2>&1 && result=0 || result=$$?; \
+	awk '/^$(1): /{shown = 1} shown || /^(PASS|FAIL) /' $(2); exit $$result; }
+
+# every check, each run even where an earlier one fails
+checks:
+	@failed=""; \
+	for check in $(CHECK_NAMES); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# manufacturability rules, each level's layout on its own
+check_rules: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,check_rules,$(CHECKS)/check_rules_eic_pipe.log,\
+		CHECK_DB=$(CHECK_PIPE_DB) CHECK_REPORT=$(CHECKS)/rules_eic_pipe.txt) ) || status=1; \
+	( $(call check_layout,check_rules,$(CHECKS)/check_rules_eic_top.log,\
+		CHECK_DB=$(CHECK_TOP_DB) CHECK_REPORT=$(CHECKS)/rules_eic_top.txt CHECK_PIPE_DEF=$(CHECK_PIPE_DEF)) ) || status=1; \
+	exit $$status
+
+# partition utilization, then the top's channels
+check_floorplan_targets: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \
+	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_top.log,CHECK_DB=$(CHECK_TOP_DB)) ) || status=1; \
+	exit $$status
+
+check_vt:
+	@python3 checks/check_vt.py --pipe-def $(CHECK_PIPE_DEF) --top-def $(CHECK_TOP_DEF)
+
+count_instances:
+	@python3 checks/count_instances.py --pipe-def $(CHECK_PIPE_DEF) --top-def $(CHECK_TOP_DEF)
+
+# netlists and placement parasitics of the levels in CHECK_ESTIMATE
+check_estimates: | $(CHECKS)/estimated
+	@for level in $(CHECK_ESTIMATE); do \
+		case $$level in \
+			eic_pipe) database=$(CHECK_PIPE_DB);; \
+			eic_top) database=$(CHECK_TOP_DB);; \
+			*) echo "CHECK_ESTIMATE: no level $$level"; exit 1;; \
+		esac; \
+		env CHECK_DB=$$database CHECK_LIBS="$(SLOW_LIBS) $(check_macro_libs)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+			CHECK_NETLIST=$(CHECKS)/estimated/$$level.v CHECK_SPEF=$(CHECKS)/estimated/$$level.spef \
+			$(PNR) checks/level_parasitics.tcl > $(CHECKS)/estimated/$$level.log 2>&1 || \
+			{ tail -3 $(CHECKS)/estimated/$$level.log; exit 1; }; \
+	done
+
+flat_timing: check_estimates | $(CHECKS)
+	@$(call check_layout,flat_timing,$(CHECKS)/flat_timing.log,\
+		FLAT_SLOW_LIBS="$(SLOW_LIBS) $(check_macro_libs)" FLAT_FAST_LIBS="$(FAST_LIBS) $(check_macro_libs)" \
+		FLAT_PIPE_NETLIST=$(check_pipe_netlist) FLAT_TOP_NETLIST=$(check_top_netlist) \
+		FLAT_PIPE_SLOW_SPEF=$(check_pipe_slow_spef) FLAT_PIPE_FAST_SPEF=$(check_pipe_fast_spef) \
+		FLAT_TOP_SLOW_SPEF=$(check_top_slow_spef) FLAT_TOP_FAST_SPEF=$(check_top_fast_spef) \
+		FLAT_ESTIMATED="$(CHECK_ESTIMATE)" FLAT_FUNC_SDC=$(CHECK_FUNC_SDC) FLAT_SHIFT_SDC=$(CHECK_SHIFT_SDC))
+
+# the kit's cell models, in every Vt flavour, for netlist simulation
+$(check_cells): checks/cell_models.py | $(CHECKS)/cells
+	@python3 checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+scan_shift_sim: $(check_cells) check_estimates
+	@status=0; \
+	python3 checks/scan_shift_sim.py --sim "$(SIM)" --top eic_pipe --netlist $(check_pipe_netlist) \
+		--cells $(check_cells) $(check_models) --pipe-chains $(CHECK_PIPE_CHAINS) \
+		--work $(CHECKS)/scan_eic_pipe || status=1; \
+	python3 checks/scan_shift_sim.py --sim "$(SIM)" --top eic_top --netlist $(check_top_netlist) \
+		--netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
+		--pipe-chains $(CHECK_PIPE_CHAINS) --top-chains $(CHECK_TOP_CHAINS) --work $(CHECKS)/scan_eic_top || status=1; \
+	exit $$status
+
+four_state_sim: $(check_cells) check_estimates
+	@status=0; \
+	python3 checks/four_state_sim.py --sim "$(SIM)" --top eic_pipe --netlist $(check_pipe_netlist) \
+		--cells $(check_cells) $(check_models) --work $(CHECKS)/four_state_eic_pipe || status=1; \
+	python3 checks/four_state_sim.py --sim "$(SIM)" --top eic_top --netlist $(check_top_netlist) \
+		--netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
+		--work $(CHECKS)/four_state_eic_top || status=1; \
+	exit $$status
+
+idle_power: $(check_cells) check_estimates
+	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" $(foreach f,$(check_bench),--bench $(f)) \
+		--netlist $(check_top_netlist) --netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
+		--window-module checks/activity_window.sv --power-script checks/idle_power.tcl \
+		--libs "$(call corner_libs,TT) $(check_macro_libs)" --top-spef $(check_top_typical_spef) \
+		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
+		--work $(CHECKS)/idle_power
