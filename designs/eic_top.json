@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tag_sequences.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -74,8 +74,12 @@
       "+test=reset_traffic +seed=6",
       "+test=reset_min +seed=7",
       "+test=reset_cdc +seed=8",
-      "+test=random +seed=9"
-    ]
+      "+test=reset_cdc +seed=11",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/eic_model.sv",

@@ -131,7 +131,8 @@ Partition ports
 
 While a valid is low, the data outputs beside it hold their last value and
 carry no meaning. From the fall of ``rst_core_n`` until the first valid after
-recovery they may change. The partition has no back-pressure. Every header beat gives exactly one
+recovery they may change. At the top this holds for ``hdr_out<p>_data``, while
+``desc_out<p>_data`` and ``cpu_tdata`` may change while their valid is low. The partition has no back-pressure. Every header beat gives exactly one
 ``hdr_out`` beat (edge 2) and one descriptor of kind frame or request (edge 5),
 in order. Every command gives exactly one completion.
 
@@ -333,7 +334,7 @@ CPU port it carries one command:
        4 status), bits 1:0 operation (0 read, 1 write, 2 read and clear);
        bits 7, 3 and 2 are ignored
    * - 15
-     - bits 1:0 pipe, for per-pipe commands
+     - bits 1:0 pipe, for per-pipe commands; bits 7:2 are ignored
    * - 16
      - tag, returned in the response
    * - 17
@@ -563,8 +564,10 @@ attributes 2048, drop counters 1 to 6, status 0) is rejected at once with status
 
 Status word: bits 15:0 the requests dropped because their pipe's holding
 registers were full; bits 31:16 the commands that waited more than 256 cycles for
-a free slot in some pipe; bits 63:32 are 0. Both counts wrap, and read and clear
-sets them to 0.
+a free slot in some pipe, counted as the commands not complete 266 cycles after
+the engine issued them (10 cycles is the round trip without a wait); bits 63:32
+are 0. Both counts wrap, and read and clear sets them to 0. ``rst_core_n``
+clears them and ``rst_cpu_n`` leaves them.
 
 Response
 ~~~~~~~~
@@ -603,10 +606,13 @@ Command flow
    pipe ``p``'s descriptor bus in its header's slot, and the top puts a
    reason-7 drop descriptor on ``desc_out<p>`` in its place.
 2. Each pipe has two holding registers, served in arrival order. A request
-   that finds both full is dropped and counted in the status word.
+   that finds both full is dropped and counted in the status word. A request
+   that arrives while the holding registers are in reset is lost and not
+   counted. Every request, kept or not, gives its reason-7 descriptor.
 3. The engine takes one command at a time from the four pipes in round-robin
-   order, starting after the pipe served last, and starts it only when the
-   response FIFO has room for its response.
+   order, starting after the pipe served last (pipe 0 first after a reset), and
+   starts it only when the response FIFO has room for its response. The FIFO
+   holds 32 responses.
 4. The command goes to every targeted partition. It enters the partition as a
    token in the first cycle in which that pipe has no header, passes every stage
    in that slot, and uses the SRAM ports as a frame would. Headers are never

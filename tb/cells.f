@@ -1,0 +1,1 @@
+models/ICGx1_ASAP7_75t_R.sv

@@ -1,0 +1,2518 @@
+module eic_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import eic_model_pkg::*;
+  import eic_tb_pkg::*;
+
+  localparam int HDR_LATENCY = 2;
+  localparam int DESC_LATENCY = 9;
+  localparam int RECOVERY_EDGES = 262;
+  localparam int CORE_RESET_EDGES = 5;
+  localparam int CPU_RESET_EDGES = 4;
+  localparam int LATE_TOLERANCE = 6;
+  localparam int RESPONSE_DELAY = 12;
+  localparam int ERROR_LIMIT = 10;
+
+  // ports
+
+  logic clk_core = 1'b0;
+  logic clk_cpu = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cpu_n = 1'b0;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+  logic hdr_in_valid [PIPES];
+  logic [511:0] hdr_in_data [PIPES];
+  logic [15:0] hdr_in_len [PIPES];
+  logic [15:0] hdr_in_port [PIPES];
+  wire hdr_out_valid [PIPES];
+  wire [511:0] hdr_out_data [PIPES];
+  wire desc_out_valid [PIPES];
+  wire [134:0] desc_out_data [PIPES];
+  wire cpu_tvalid;
+  wire [63:0] cpu_tdata;
+  wire cpu_tlast;
+  logic cpu_tready;
+
+  eic_top dut (
+    .clk_core(clk_core),
+    .clk_cpu(clk_cpu),
+    .rst_core_n(rst_core_n),
+    .rst_cpu_n(rst_cpu_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_in0_valid(hdr_in_valid[0]),
+    .hdr_in0_data(hdr_in_data[0]),
+    .hdr_in0_len(hdr_in_len[0]),
+    .hdr_in0_port(hdr_in_port[0]),
+    .hdr_out0_valid(hdr_out_valid[0]),
+    .hdr_out0_data(hdr_out_data[0]),
+    .desc_out0_valid(desc_out_valid[0]),
+    .desc_out0_data(desc_out_data[0]),
+    .hdr_in1_valid(hdr_in_valid[1]),
+    .hdr_in1_data(hdr_in_data[1]),
+    .hdr_in1_len(hdr_in_len[1]),
+    .hdr_in1_port(hdr_in_port[1]),
+    .hdr_out1_valid(hdr_out_valid[1]),
+    .hdr_out1_data(hdr_out_data[1]),
+    .desc_out1_valid(desc_out_valid[1]),
+    .desc_out1_data(desc_out_data[1]),
+    .hdr_in2_valid(hdr_in_valid[2]),
+    .hdr_in2_data(hdr_in_data[2]),
+    .hdr_in2_len(hdr_in_len[2]),
+    .hdr_in2_port(hdr_in_port[2]),
+    .hdr_out2_valid(hdr_out_valid[2]),
+    .hdr_out2_data(hdr_out_data[2]),
+    .desc_out2_valid(desc_out_valid[2]),
+    .desc_out2_data(desc_out_data[2]),
+    .hdr_in3_valid(hdr_in_valid[3]),
+    .hdr_in3_data(hdr_in_data[3]),
+    .hdr_in3_len(hdr_in_len[3]),
+    .hdr_in3_port(hdr_in_port[3]),
+    .hdr_out3_valid(hdr_out_valid[3]),
+    .hdr_out3_data(hdr_out_data[3]),
+    .desc_out3_valid(desc_out_valid[3]),
+    .desc_out3_data(desc_out_data[3]),
+    .cpu_tvalid(cpu_tvalid),
+    .cpu_tready(cpu_tready),
+    .cpu_tdata(cpu_tdata),
+    .cpu_tlast(cpu_tlast)
+  );
+
+  // run settings
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int core_high_ps;
+  int core_low_ps;
+  int cpu_half_ps;
+  int cpu_phase_ps;
+  real watchdog_ns;
+  bit verbose;
+
+  // clocks
+
+  bit bench_ready = 1'b0;
+  int edge_count;
+  int cpu_edge;
+  realtime core_rise_time;
+  realtime cpu_rise_time;
+
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cpu_tready = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      hdr_in_valid[p] = 1'b0;
+      hdr_in_data[p] = '0;
+      hdr_in_len[p] = '0;
+      hdr_in_port[p] = '0;
+    end
+  end
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_low_ps * 1ps);
+      clk_core = 1'b1;
+      #(core_high_ps * 1ps);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_cpu_clock();
+    #(cpu_phase_ps * 1ps);
+    forever begin
+      clk_cpu = 1'b1;
+      #(cpu_half_ps * 1ps);
+      clk_cpu = 1'b0;
+      #(cpu_half_ps * 1ps);
+    end
+  endtask
+
+  always @(posedge clk_core)
+    if (bench_ready) begin
+      edge_count <= edge_count + 1;
+      core_rise_time = $realtime;
+    end
+
+  // bench state
+
+  eic_model model;
+
+  int errors;
+  bit core_checking;
+  bit cpu_checking;
+  bit core_in_reset;
+  bit cpu_in_reset;
+  int core_episode_start;
+  int core_accept_edge;
+  int cpu_assert_edge;
+  int cpu_release_edge;
+  int cpu_ready_edge;
+  int core_resets;
+  int cpu_resets;
+
+  frame_item header_queue [PIPES][$];
+  logic [511:0] last_header [PIPES];
+  bit header_held [PIPES];
+  frame_item descriptor_queue [PIPES][$];
+  pipe_item scheduled [PIPES][int];
+  pipe_item directed [PIPES][$];
+
+  command_item cpu_queue [$];
+  command_item live [$];
+  command_item resend_queue [$];
+  int max_outstanding;
+  int next_tag;
+  bit cpu_background;
+  int command_weights [16];
+
+  int background_load [PIPES];
+  int background_from [PIPES];
+  int background_until [PIPES];
+  int mix_weights [MIX_KINDS];
+  bit quiet_inputs;
+
+  int tready_mode;
+  int tready_permille;
+  bit tready_value;
+  int tready_pulse;
+
+  logic [63:0] intent [CONTEXTS];
+  int valid_pool [$];
+  int invalid_pool [$];
+  int gvp_pool [$];
+
+  // statistics
+  int header_epoch [PIPES];
+  int descriptor_epoch [PIPES];
+  int header_total [PIPES];
+  int descriptor_total [PIPES];
+  int lost_headers;
+  int lost_descriptors;
+  int max_header_latency;
+  int max_descriptor_latency;
+  int measure_from;
+  int measure_to;
+  int measured [PIPES];
+  int responses_checked;
+  int commands_sent;
+  int requests_dropped;
+  int held_responses;
+
+  // response path
+  typedef struct {
+    logic [63:0] head;
+    logic [63:0] data;
+    int presented;
+    int arrival;
+  } response_t;
+
+  response_t responses [$];
+  bit rx_have_head;
+  logic [63:0] rx_head;
+  int rx_head_presented;
+  int present_edge;
+  bit last_valid;
+  bit last_ready;
+  logic [63:0] last_data;
+  logic last_tlast;
+
+  // waits of the test thread, checked once a cycle
+  localparam int WAIT_CYCLES = 1;
+  localparam int WAIT_EDGE = 2;
+  localparam int WAIT_QUIET = 3;
+  localparam int WAIT_COMMANDS = 4;
+  localparam int WAIT_ANSWER = 5;
+  localparam int WAIT_RECOVERED = 6;
+  localparam int WAIT_PRESENTED = 7;
+  localparam int WAIT_HEAD = 8;
+
+  int wait_kind;
+  int wait_argument;
+  int wait_count;
+  int wait_limit;
+  bit wait_met;
+  command_item wait_command;
+
+  // failures
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0t ERROR %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic string first_byte_difference(beat_t expected, beat_t seen);
+    for (int i = 0; i < 64; i++)
+      if (expected[8*i +: 8] !== seen[8*i +: 8])
+        return $sformatf("byte %0d expected %h seen %h", i, expected[8*i +: 8], seen[8*i +: 8]);
+    return "no difference";
+  endfunction
+
+  // commands
+
+  function automatic int outstanding();
+    int n;
+    n = 0;
+    foreach (live[k])
+      if (live[k].cancelled == 0 && !live[k].answered)
+        n++;
+    return n;
+  endfunction
+
+  function automatic bit tag_in_use(logic [7:0] tag);
+    foreach (live[k])
+      if (live[k].tag == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [7:0] allocate_tag();
+    logic [7:0] tag;
+    for (int k = 0; k < 256; k++) begin
+      tag = 8'(next_tag);
+      next_tag++;
+      if (!tag_in_use(tag))
+        return tag;
+    end
+    fail("no free tag");
+    return 8'h00;
+  endfunction
+
+  function automatic bit cpu_may_send();
+    return !core_in_reset && edge_count + 1 >= core_accept_edge && !cpu_in_reset && cpu_edge >= cpu_ready_edge;
+  endfunction
+
+  function automatic command_item make_command(int table_id, int op, int pipe, int index, logic [63:0] data);
+    command_item c;
+    c = new(table_id, op, pipe, index, data);
+    if ($urandom_range(0, 3) == 0)
+      scramble_ignored(c);
+    c.len = 16'($urandom_range(28, 200));
+    return c;
+  endfunction
+
+  function automatic pipe_item command_packet(command_item c);
+    pipe_item item;
+    item = new(KIND_COMMAND);
+    item.command = c;
+    c.tag = allocate_tag();
+    c.sent = 1;
+    item.data = build_config(c);
+    item.len = c.len;
+    item.port = CPU_PORT;
+    return item;
+  endfunction
+
+  function automatic void register_command(command_item c, int p, int cycle);
+    c.issue_pipe = p;
+    c.issue_cycle = cycle;
+    c.answered = 0;
+    live.push_back(c);
+    model.issue(c);
+    commands_sent++;
+    if (verbose)
+      $display("%0t command %s on pipe %0d at %0d", $realtime, c.name(), p, cycle);
+  endfunction
+
+  function automatic void enqueue(command_item c, int issue_pipe = -1);
+    c.issue_pipe = issue_pipe;
+    cpu_queue.push_back(c);
+  endfunction
+
+  function automatic void note_intent(command_item c);
+    if (c.rejected || c.table_id != TABLE_CONTEXT || c.op != OP_WRITE)
+      return;
+    intent[c.index] = c.data;
+    foreach (valid_pool[k])
+      if (valid_pool[k] == c.index) begin
+        valid_pool.delete(k);
+        break;
+      end
+    foreach (invalid_pool[k])
+      if (invalid_pool[k] == c.index) begin
+        invalid_pool.delete(k);
+        break;
+      end
+    if (c.data[63])
+      valid_pool.push_back(c.index);
+    else
+      invalid_pool.push_back(c.index);
+  endfunction
+
+  function automatic bit write_pending(int table_id, int index);
+    foreach (model.pending[k])
+      if (model.pending[k].table_id == table_id && model.pending[k].index == index)
+        return 1;
+    foreach (cpu_queue[k])
+      if (cpu_queue[k].table_id == table_id && cpu_queue[k].index == index && cpu_queue[k].op == OP_WRITE)
+        return 1;
+    return 0;
+  endfunction
+
+  // frames
+
+  function automatic int pick_weighted(int weights [], int count);
+    int total;
+    int draw;
+    total = 0;
+    for (int k = 0; k < count; k++)
+      total += weights[k];
+    if (total == 0)
+      return 0;
+    draw = $urandom_range(0, total - 1);
+    for (int k = 0; k < count; k++) begin
+      if (draw < weights[k])
+        return k;
+      draw -= weights[k];
+    end
+    return 0;
+  endfunction
+
+  function automatic int unused_index();
+    int index;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      index = $urandom_range(0, CONTEXTS - 1);
+      if (!intent[index][63])
+        return index;
+    end
+    return index;
+  endfunction
+
+  function automatic pipe_item etag_frame(int index, int vlans_before, bit vlan_after, bit matching);
+    int symbols [$];
+    logic [63:0] entry;
+    logic [19:0] ecid;
+    logic [15:0] port;
+    entry = intent[index];
+    if (matching && entry[63]) begin
+      ecid = entry[62:43];
+      port = entry[42:27];
+    end else begin
+      ecid = 20'($urandom());
+      ecid[8:0] = 9'(index);
+      port = foreign_port();
+    end
+    repeat (vlans_before)
+      symbols.push_back(SYMBOL_VLAN);
+    symbols.push_back(SYMBOL_ETAG);
+    if (vlan_after)
+      symbols.push_back(SYMBOL_VLAN);
+    return frame_item_of(build_header(symbols, ecid, 2'd0, plain_ethertype()), frame_length(), port);
+  endfunction
+
+  function automatic pipe_item accepted_frame(int index);
+    int vlans;
+    vlans = $urandom_range(0, 2);
+    return etag_frame(index, vlans, vlans < 2 && $urandom_range(0, 3) == 0, 1);
+  endfunction
+
+  function automatic pipe_item random_frame(int kind);
+    symbols_t symbols;
+    logic [63:0] entry;
+    int index;
+    logic [19:0] ecid;
+    logic [1:0] grp;
+    logic [15:0] port;
+    logic [15:0] len;
+    beat_t data;
+    command_item c;
+    port = foreign_port();
+    len = frame_length();
+    ecid = 20'($urandom());
+    grp = 2'd0;
+    if ((kind == MIX_ACCEPTED || kind == MIX_CHECK) && valid_pool.size() == 0)
+      kind = MIX_NOT_VALID;
+    case (kind)
+      MIX_PLAIN: ;
+      MIX_VLAN: symbols = vlan_tags($urandom_range(1, TAG_POSITIONS));
+      MIX_ACCEPTED, MIX_CHECK: begin
+        index = valid_pool[$urandom_range(0, valid_pool.size() - 1)];
+        entry = intent[index];
+        ecid = entry[62:43];
+        port = entry[42:27];
+        symbols = vlan_tags($urandom_range(0, 4) != 0 ? $urandom_range(0, 2) : $urandom_range(0, TAG_POSITIONS - 2));
+        symbols.push_back(SYMBOL_ETAG);
+        if (symbols.size() < TAG_POSITIONS && $urandom_range(0, 3) == 0)
+          symbols.push_back(SYMBOL_VLAN);
+        if (kind == MIX_CHECK) begin
+          case ($urandom_range(0, 3))
+            0: grp = 2'($urandom_range(1, 3));
+            1: ecid[19:12] = ecid[19:12] ^ 8'($urandom_range(1, 255));
+            2: ecid[11:9] = ecid[11:9] ^ 3'($urandom_range(1, 7));
+            default: port = port ^ 16'($urandom_range(1, 65535));
+          endcase
+        end
+      end
+      MIX_NOT_VALID: begin
+        index = invalid_pool.size() > 0 && $urandom_range(0, 1) ? invalid_pool[$urandom_range(0, invalid_pool.size() - 1)] : unused_index();
+        ecid[8:0] = 9'(index);
+        symbols = vlan_tags($urandom_range(0, TAG_POSITIONS - 2));
+        symbols.push_back(SYMBOL_ETAG);
+      end
+      MIX_MALFORMED: begin
+        repeat ($urandom_range(0, 3))
+          symbols.push_back($urandom_range(0, 2) ? SYMBOL_VLAN : SYMBOL_ETAG);
+        if (valid_pool.size() > 0 && $urandom_range(0, 1)) begin
+          entry = intent[valid_pool[$urandom_range(0, valid_pool.size() - 1)]];
+          ecid = entry[62:43];
+          port = entry[42:27];
+        end
+        len = 16'($urandom_range(0, stack_end(symbols) + 1));
+      end
+      MIX_TOO_DEEP, MIX_SECOND_ETAG: begin
+        if (kind == MIX_TOO_DEEP)
+          symbols = too_deep_stack($urandom_range(0, 3));
+        else
+          symbols = second_etag_stack($urandom_range(0, 4));
+        if (valid_pool.size() > 0) begin
+          entry = intent[valid_pool[$urandom_range(0, valid_pool.size() - 1)]];
+          ecid = entry[62:43];
+          port = entry[42:27];
+        end
+      end
+      MIX_FOREIGN_CONFIG, MIX_SHORT_CONFIG: begin
+        c = new($urandom_range(0, 4), $urandom_range(0, 2), $urandom_range(0, 3), $urandom_range(0, 600), {$urandom(), $urandom()});
+        c.tag = 8'($urandom());
+        data = build_config(c);
+        if (kind == MIX_SHORT_CONFIG)
+          return frame_item_of(data, 16'($urandom_range(0, 27)), CPU_PORT);
+        return frame_item_of(data, $urandom_range(0, 3) == 0 ? 16'($urandom_range(0, 27)) : len, foreign_port());
+      end
+      default: ;
+    endcase
+    return frame_item_of(build_header(symbols, ecid, grp, plain_ethertype()), len, port);
+  endfunction
+
+  // responses from the CPU stream, checked a few cycles late so that every frame before them is counted
+  function automatic void process_response(response_t r);
+    command_item c;
+    int position;
+    logic [7:0] tag;
+    tag = r.head[63:56];
+    position = -1;
+    foreach (live[k])
+      if (live[k].tag == tag) begin
+        position = k;
+        break;
+      end
+    if (position < 0) begin
+      fail($sformatf("response %h %h matches no command", r.head, r.data));
+      return;
+    end
+    c = live[position];
+    live.delete(position);
+    if (c.cancelled != 0) begin
+      if (r.presented > c.cancel_limit) begin
+        fail($sformatf("stale response after a reset for %s (presented at CPU edge %0d, limit %0d)", c.name(), r.presented, c.cancel_limit));
+        return;
+      end
+      held_responses++;
+    end else begin
+      foreach (live[k])
+        if (live[k].cancelled == 0 && !live[k].answered && live[k].issue_pipe == c.issue_pipe && live[k].issue_cycle < c.issue_cycle) begin
+          if (live[k].may_drop) begin
+            live[k].dropped = 1;
+          end else begin
+            fail($sformatf("response for %s came before the one for %s from the same pipe", c.name(), live[k].name()));
+          end
+        end
+    end
+    responses_checked++;
+    c.order = responses_checked;
+    if (!model.check_response(c, r.head, r.data, r.arrival))
+      fail($sformatf("%s: %s", c.name(), model.note));
+    c.answered = 1;
+  endfunction
+
+  // frames before a reset may vanish once the reset has reached the pipe
+  function automatic bit lossy(frame_item f, int latency);
+    return f.cycle + latency >= core_episode_start && f.cycle < core_accept_edge;
+  endfunction
+
+  function automatic void check_outputs();
+    frame_item f;
+    logic valid;
+    int e;
+    e = edge_count;
+    for (int p = 0; p < PIPES; p++) begin
+      valid = hdr_out_valid[p];
+      if (valid === 1'b1) begin
+        if (core_in_reset && e >= core_episode_start + CORE_RESET_EDGES)
+          fail($sformatf("pipe %0d hdr_out valid at edge %0d after the core reset fell", p, e - core_episode_start));
+        if (header_queue[p].size() == 0) begin
+          fail($sformatf("pipe %0d hdr_out beat with no header", p));
+        end else begin
+          f = header_queue[p].pop_front();
+          if (e - f.cycle > max_header_latency)
+            max_header_latency = e - f.cycle;
+          if (e - f.cycle != HDR_LATENCY)
+            fail($sformatf("pipe %0d hdr_out latency %0d, not %0d", p, e - f.cycle, HDR_LATENCY));
+          if (hdr_out_data[p] !== f.header)
+            fail($sformatf("pipe %0d hdr_out of header at %0d: %s", p, f.cycle, first_byte_difference(f.header, hdr_out_data[p])));
+          last_header[p] = hdr_out_data[p];
+          header_held[p] = !core_in_reset && !lossy(f, HDR_LATENCY);
+          header_epoch[p]++;
+          header_total[p]++;
+          if (e >= measure_from && e < measure_to)
+            measured[p]++;
+        end
+      end else if (valid !== 1'b0) begin
+        fail($sformatf("pipe %0d hdr_out_valid is %b", p, valid));
+      end else begin
+        if (header_held[p] && hdr_out_data[p] !== last_header[p]) begin
+          fail($sformatf("pipe %0d hdr_out_data changed while hdr_out_valid was low: %s", p,
+                         first_byte_difference(last_header[p], hdr_out_data[p])));
+          header_held[p] = 0;
+        end
+        while (header_queue[p].size() > 0) begin
+          f = header_queue[p][0];
+          if (lossy(f, HDR_LATENCY) && f.cycle + HDR_LATENCY <= e) begin
+            void'(header_queue[p].pop_front());
+            lost_headers++;
+          end else if (!lossy(f, HDR_LATENCY) && f.cycle + HDR_LATENCY + LATE_TOLERANCE < e) begin
+            void'(header_queue[p].pop_front());
+            fail($sformatf("pipe %0d no hdr_out for the header at %0d", p, f.cycle));
+          end else begin
+            break;
+          end
+        end
+      end
+
+      valid = desc_out_valid[p];
+      if (valid === 1'b1) begin
+        if (core_in_reset && e >= core_episode_start + CORE_RESET_EDGES)
+          fail($sformatf("pipe %0d desc_out valid at edge %0d after the core reset fell", p, e - core_episode_start));
+        if (descriptor_queue[p].size() == 0) begin
+          fail($sformatf("pipe %0d desc_out beat with no header", p));
+        end else begin
+          f = descriptor_queue[p].pop_front();
+          if (e - f.cycle > max_descriptor_latency)
+            max_descriptor_latency = e - f.cycle;
+          if (e - f.cycle != DESC_LATENCY)
+            fail($sformatf("pipe %0d desc_out latency %0d, not %0d", p, e - f.cycle, DESC_LATENCY));
+          if (!model.check_frame(f, desc_out_data[p]))
+            fail($sformatf("pipe %0d desc_out of header at %0d (data %h len %0d port %h): %s", p, f.cycle,
+                           f.data[511:0], f.len, f.port, model.note));
+          descriptor_epoch[p]++;
+          descriptor_total[p]++;
+        end
+      end else if (valid !== 1'b0) begin
+        fail($sformatf("pipe %0d desc_out_valid is %b", p, valid));
+      end else begin
+        while (descriptor_queue[p].size() > 0) begin
+          f = descriptor_queue[p][0];
+          if (lossy(f, DESC_LATENCY) && f.cycle + DESC_LATENCY <= e) begin
+            void'(descriptor_queue[p].pop_front());
+            lost_descriptors++;
+          end else if (!lossy(f, DESC_LATENCY) && f.cycle + DESC_LATENCY + LATE_TOLERANCE < e) begin
+            void'(descriptor_queue[p].pop_front());
+            fail($sformatf("pipe %0d no desc_out for the header at %0d", p, f.cycle));
+          end else begin
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic command_item next_command(int p);
+    command_item c;
+    if (!cpu_may_send() || outstanding() >= max_outstanding)
+      return null;
+    foreach (cpu_queue[k])
+      if (cpu_queue[k].issue_pipe == p || cpu_queue[k].issue_pipe < 0) begin
+        c = cpu_queue[k];
+        cpu_queue.delete(k);
+        return c;
+      end
+    return null;
+  endfunction
+
+  function automatic void drive_inputs();
+    pipe_item item;
+    command_item c;
+    frame_item f;
+    int s;
+    bit accepted;
+    s = edge_count + 1;
+    for (int p = 0; p < PIPES; p++) begin
+      item = null;
+      if (scheduled[p].exists(s)) begin
+        item = scheduled[p][s];
+        scheduled[p].delete(s);
+      end else if (directed[p].size() > 0) begin
+        item = directed[p].pop_front();
+      end else begin
+        c = next_command(p);
+        if (c != null) begin
+          item = command_packet(c);
+        end else if (s >= background_from[p] && s < background_until[p] && $urandom_range(0, 999) < background_load[p]) begin
+          item = random_frame(pick_weighted(mix_weights, MIX_KINDS));
+        end
+      end
+
+      if (item == null || item.kind == KIND_IDLE) begin
+        hdr_in_valid[p] = 1'b0;
+        if (!quiet_inputs) begin
+          hdr_in_data[p] = random_beat();
+          hdr_in_len[p] = 16'($urandom());
+          hdr_in_port[p] = 16'($urandom());
+        end
+        model.slot(p, s, 0);
+        continue;
+      end
+
+      if (item.kind == KIND_COMMAND && !item.command.sent)
+        item = command_packet(item.command);
+      hdr_in_valid[p] = 1'b1;
+      hdr_in_data[p] = item.data;
+      hdr_in_len[p] = item.len;
+      hdr_in_port[p] = item.port;
+      model.slot(p, s, 1);
+
+      accepted = core_in_reset || s >= core_accept_edge;
+      if (!core_checking)
+        accepted = 0;
+      if (!accepted)
+        continue;
+      f = new(p, item.data, item.len, item.port);
+      f.cycle = s;
+      if (item.kind == KIND_COMMAND) begin
+        if (!f.parse.request)
+          fail("bench built a configuration packet that is not a request");
+        f.command = item.command;
+        if (!core_in_reset)
+          register_command(item.command, p, s);
+        note_intent(item.command);
+      end else if (f.parse.request) begin
+        fail("bench built a request by accident");
+      end
+      header_queue[p].push_back(f);
+      descriptor_queue[p].push_back(f);
+    end
+  endfunction
+
+  function automatic void core_step();
+    if (core_checking)
+      check_outputs();
+    while (responses.size() > 0 && responses[0].arrival + RESPONSE_DELAY <= edge_count)
+      process_response(responses.pop_front());
+    drive_inputs();
+  endfunction
+
+  always @(negedge clk_core)
+    if (bench_ready && edge_count > 0)
+      core_step();
+
+  // CPU stream
+
+  function automatic void close_cancelled();
+    command_item kept [$];
+    logic [7:0] protected_tag;
+    bit protect;
+    protect = 0;
+    protected_tag = '0;
+    if (!cpu_in_reset) begin
+      if (rx_have_head) begin
+        protect = 1;
+        protected_tag = rx_head[63:56];
+      end else if (last_valid && last_tlast === 1'b0) begin
+        protect = 1;
+        protected_tag = last_data[63:56];
+      end
+    end
+    foreach (live[k]) begin
+      if (live[k].cancelled != 0 && !live[k].answered && cpu_edge > live[k].cancel_limit &&
+          !(protect && live[k].cancelled == 1 && live[k].tag == protected_tag)) begin
+        if (live[k].cancelled == 2)
+          model.cancel(live[k]);
+        if (live[k].op == OP_WRITE && live[k].table_id <= TABLE_COUNTER && !live[k].rejected && !live[k].may_drop)
+          resend_queue.push_back(live[k]);
+      end else begin
+        kept.push_back(live[k]);
+      end
+    end
+    live = kept;
+  endfunction
+
+  function automatic void cpu_sample();
+    logic valid;
+    bit transfer;
+    response_t r;
+    int since_assert;
+    valid = cpu_tvalid;
+    if (valid !== 1'b0 && valid !== 1'b1) begin
+      fail($sformatf("cpu_tvalid is %b", valid));
+      valid = 1'b0;
+    end
+
+    // no output from the fourth edge after the CPU reset falls, nor before the fourth edge after it rises
+    if (cpu_in_reset) begin
+      since_assert = cpu_edge - cpu_assert_edge + 1;
+      if (since_assert > CPU_RESET_EDGES && valid)
+        fail($sformatf("cpu_tvalid high at CPU edge %0d after the CPU reset", since_assert));
+    end else if (cpu_edge < cpu_release_edge + 3 && valid) begin
+      fail($sformatf("cpu_tvalid high at CPU edge %0d after the CPU reset was released", cpu_edge - cpu_release_edge + 1));
+    end
+
+    // stream rules
+    if (last_valid && !last_ready && !cpu_in_reset) begin
+      if (!valid)
+        fail("cpu_tvalid fell before the beat was taken");
+      else if (cpu_tdata !== last_data || cpu_tlast !== last_tlast)
+        fail("cpu_tdata changed before the beat was taken");
+    end
+    if (valid && !(last_valid && !last_ready))
+      present_edge = cpu_edge;
+    transfer = valid && cpu_tready === 1'b1;
+    if (transfer) begin
+      if (!rx_have_head) begin
+        if (cpu_tlast !== 1'b0)
+          fail($sformatf("first response beat %h has cpu_tlast %b", cpu_tdata, cpu_tlast));
+        rx_head = cpu_tdata;
+        rx_head_presented = present_edge;
+        rx_have_head = 1;
+      end else begin
+        if (cpu_tlast !== 1'b1)
+          fail($sformatf("second response beat %h has cpu_tlast %b", cpu_tdata, cpu_tlast));
+        r.head = rx_head;
+        r.data = cpu_tdata;
+        r.presented = rx_head_presented;
+        r.arrival = edge_count;
+        responses.push_back(r);
+        rx_have_head = 0;
+        foreach (live[k])
+          if (live[k].tag == rx_head[63:56])
+            live[k].answered = 1;
+      end
+    end
+    last_valid = valid;
+    last_ready = cpu_tready === 1'b1;
+    last_data = cpu_tdata;
+    last_tlast = cpu_tlast;
+
+    // a response cut by the CPU reset is gone
+    if (cpu_in_reset && cpu_edge - cpu_assert_edge + 1 > CPU_RESET_EDGES)
+      rx_have_head = 0;
+    close_cancelled();
+  endfunction
+
+  always @(posedge clk_cpu)
+    if (bench_ready) begin
+      cpu_edge = cpu_edge + 1;
+      cpu_rise_time = $realtime;
+      if (cpu_checking)
+        cpu_sample();
+    end
+
+  always @(negedge clk_cpu) begin
+    if (!bench_ready) begin
+      cpu_tready = 1'b0;
+    end else if (tready_pulse > 0) begin
+      cpu_tready = 1'b1;
+      tready_pulse--;
+      if (tready_pulse == 0) begin
+        tready_mode = 2;
+        tready_value = 1'b0;
+      end
+    end else
+    case (tready_mode)
+      0: cpu_tready = 1'b1;
+      1: cpu_tready = $urandom_range(0, 999) < tready_permille;
+      default: cpu_tready = tready_value;
+    endcase
+  end
+
+  // resets
+
+  function automatic void note_core_assert();
+    core_in_reset = 1;
+    core_episode_start = edge_count + 1;
+    core_accept_edge = 32'h7fff_ffff;
+    core_resets++;
+    for (int p = 0; p < PIPES; p++) begin
+      header_held[p] = 0;
+    end
+    foreach (live[k]) begin
+      if (live[k].cancelled != 1)
+        live[k].cancel_limit = cpu_edge + CPU_RESET_EDGES + 1;
+      live[k].cancelled = 1;
+    end
+  endfunction
+
+  function automatic void note_core_release();
+    core_in_reset = 0;
+    core_accept_edge = edge_count + 1 + RECOVERY_EDGES;
+    for (int p = 0; p < PIPES; p++) begin
+      if (header_queue[p].size() > 0 || descriptor_queue[p].size() > 0) begin
+        lost_headers += header_queue[p].size();
+        lost_descriptors += descriptor_queue[p].size();
+        header_queue[p].delete();
+        descriptor_queue[p].delete();
+      end
+      header_epoch[p] = 0;
+      descriptor_epoch[p] = 0;
+    end
+    model.reset_core();
+    for (int i = 0; i < CONTEXTS; i++)
+      intent[i] = '0;
+    valid_pool.delete();
+    invalid_pool.delete();
+  endfunction
+
+  function automatic void note_cpu_assert();
+    cpu_in_reset = 1;
+    cpu_assert_edge = cpu_edge + 1;
+    cpu_resets++;
+    foreach (live[k]) begin
+      live[k].cancel_limit = cpu_edge + CPU_RESET_EDGES + 1;
+      if (live[k].cancelled == 0)
+        live[k].cancelled = 2;
+    end
+  endfunction
+
+  function automatic void note_cpu_release();
+    cpu_in_reset = 0;
+    cpu_release_edge = cpu_edge + 1;
+    cpu_ready_edge = cpu_edge + 4;
+    rx_have_head = 0;
+  endfunction
+
+  // keep reset edges clear of clock edges so that the edge that samples them is known
+  function automatic realtime clear_of_edges(realtime t);
+    realtime core_period;
+    realtime cpu_period;
+    realtime phase;
+    realtime result;
+    core_period = (core_high_ps + core_low_ps) * 1ps;
+    cpu_period = 2 * cpu_half_ps * 1ps;
+    result = t;
+    for (int k = 0; k < 4; k++) begin
+      phase = result - core_rise_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase < 0.03 || phase > core_period - 0.03) begin
+        result += 0.07;
+        continue;
+      end
+      phase = result - cpu_rise_time;
+      phase = phase - cpu_period * $floor(phase / cpu_period);
+      if (phase < 0.03 || phase > cpu_period - 0.03) begin
+        result += 0.07;
+        continue;
+      end
+      break;
+    end
+    return result;
+  endfunction
+
+  task automatic pulse_reset(bit core, bit cpu, real length_ns);
+    realtime start;
+    realtime t;
+    start = $realtime;
+    for (int k = 0; k < 40; k++) begin
+      t = clear_of_edges(start);
+      if (clear_of_edges(t + length_ns) == t + length_ns)
+        break;
+      start = start + 0.013;
+    end
+    #(t - $realtime);
+    if (core) begin
+      rst_core_n = 1'b0;
+      note_core_assert();
+    end
+    if (cpu) begin
+      rst_cpu_n = 1'b0;
+      note_cpu_assert();
+    end
+    #(length_ns * 1ns);
+    if (core) begin
+      rst_core_n = 1'b1;
+      note_core_release();
+    end
+    if (cpu) begin
+      rst_cpu_n = 1'b1;
+      note_cpu_release();
+    end
+    if (verbose)
+      $display("%0t reset pulse core %0d cpu %0d %0.3f ns", $realtime, core, cpu, length_ns);
+  endtask
+
+  // waits
+
+  function automatic bit pipes_drained();
+    for (int p = 0; p < PIPES; p++)
+      if (directed[p].size() > 0 || scheduled[p].num() > 0 || header_queue[p].size() > 0 ||
+          descriptor_queue[p].size() > 0 || edge_count + 1 < background_until[p])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string pipe_state();
+    string text;
+    text = "";
+    for (int p = 0; p < PIPES; p++)
+      text = {text, $sformatf(" %0d:%0d/%0d/%0d/%0d/%0d", p, directed[p].size(), scheduled[p].num(), header_queue[p].size(),
+                              descriptor_queue[p].size(), background_until[p] - edge_count)};
+    return text;
+  endfunction
+
+  function automatic bit commands_done();
+    return cpu_queue.size() == 0 && outstanding() == 0 && responses.size() == 0 && resend_queue.size() == 0;
+  endfunction
+
+  function automatic bit wait_condition();
+    case (wait_kind)
+      WAIT_CYCLES: return wait_count >= wait_argument;
+      WAIT_EDGE: return edge_count >= wait_argument;
+      WAIT_QUIET: return pipes_drained() && commands_done() && !cpu_background;
+      WAIT_COMMANDS: return commands_done();
+      WAIT_ANSWER: return wait_command.answered && responses.size() == 0;
+      WAIT_RECOVERED: return cpu_may_send();
+      WAIT_PRESENTED: return cpu_queue.size() == 0 && cpu_tvalid === 1'b1;
+      WAIT_HEAD: return rx_have_head;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void wait_step();
+    if (wait_kind == 0)
+      return;
+    wait_count++;
+    if ((wait_kind == WAIT_QUIET || wait_kind == WAIT_COMMANDS) && resend_queue.size() > 0 && cpu_may_send())
+      resend_pending();
+    if (wait_condition()) begin
+      wait_kind = 0;
+      wait_met = 1;
+    end else if (wait_count >= wait_limit) begin
+      case (wait_kind)
+        WAIT_QUIET, WAIT_COMMANDS:
+          fail($sformatf("no quiet after %0d cycles: %0d queued, %0d outstanding, %0d responses, %0d to resend, pipes %s",
+                         wait_limit, cpu_queue.size(), outstanding(), responses.size(), resend_queue.size(), pipe_state()));
+        WAIT_ANSWER: fail($sformatf("no response for %s", wait_command.name()));
+        WAIT_RECOVERED: fail("recovery did not end");
+        WAIT_PRESENTED: fail("no response presented on the CPU stream");
+        WAIT_HEAD: fail("first response beat not taken");
+        default: fail($sformatf("wait %0d timed out", wait_kind));
+      endcase
+      wait_kind = 0;
+      wait_met = 1;
+    end
+  endfunction
+
+  always @(negedge clk_core)
+    if (bench_ready)
+      wait_step();
+
+  task automatic wait_for(int kind, int argument, int limit);
+    wait_kind = kind;
+    wait_argument = argument;
+    wait_limit = limit;
+    wait_count = 0;
+    wait_met = 0;
+    wait (wait_met);
+  endtask
+
+  task automatic cycles(int n);
+    wait_for(WAIT_CYCLES, n, n + 1);
+  endtask
+
+  task automatic wait_recovered();
+    wait_for(WAIT_RECOVERED, 0, 2000);
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    wait_for(WAIT_QUIET, 0, limit);
+  endtask
+
+  task automatic wait_answer(command_item c, int limit = 20000);
+    wait_command = c;
+    wait_for(WAIT_ANSWER, 0, limit);
+  endtask
+
+  function automatic void resend_pending();
+    command_item c;
+    while (resend_queue.size() > 0) begin
+      c = resend_queue.pop_front().copy();
+      enqueue(c);
+      note_intent(c);
+    end
+  endfunction
+
+  task automatic run(command_item c, int issue_pipe = -1);
+    enqueue(c, issue_pipe);
+    wait_answer(c);
+  endtask
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < PIPES; p++)
+      background_until[p] = 0;
+  endfunction
+
+  function automatic void start_traffic(int load, int length);
+    for (int p = 0; p < PIPES; p++) begin
+      background_load[p] = load;
+      background_from[p] = 0;
+      background_until[p] = edge_count + 1 + length;
+    end
+  endfunction
+
+  function automatic void default_mix();
+    mix_weights = '{15, 10, 45, 5, 8, 4, 4, 4, 3, 2};
+  endfunction
+
+  // configuration through the CPU port
+
+  function automatic logic [63:0] random_context(int index, bit valid);
+    logic [19:0] ecid;
+    ecid = 20'($urandom());
+    ecid[8:0] = 9'(index);
+    return context_entry(valid, ecid, foreign_port(), 11'(gvp_pool[$urandom_range(0, gvp_pool.size() - 1)]),
+                         16'($urandom()));
+  endfunction
+
+  task automatic configure_attributes(int count);
+    command_item c;
+    int gvp;
+    for (int k = 0; k < count; k++) begin
+      gvp = $urandom_range(0, ATTRIBUTES - 1);
+      gvp_pool.push_back(gvp);
+      c = make_command(TABLE_ATTRIBUTE, OP_WRITE, $urandom_range(0, 3), gvp, {$urandom(), $urandom()});
+      enqueue(c);
+    end
+    wait_commands();
+  endtask
+
+  task automatic configure_contexts(int valid_count, int invalid_count);
+    command_item c;
+    int index;
+    for (int k = 0; k < valid_count + invalid_count; k++) begin
+      index = unused_index();
+      for (int attempt = 0; attempt < 20 && write_pending(TABLE_CONTEXT, index); attempt++)
+        index = unused_index();
+      c = make_command(TABLE_CONTEXT, OP_WRITE, $urandom_range(0, 3), index, random_context(index, k < valid_count));
+      note_intent(c);
+      enqueue(c);
+    end
+    wait_commands();
+  endtask
+
+  function automatic command_item random_command();
+    command_item c;
+    int index;
+    int p;
+    logic [63:0] data;
+    p = $urandom_range(0, 3);
+    case (pick_weighted(command_weights, 16))
+      0: begin
+        index = valid_pool.size() > 0 && $urandom_range(0, 1) ? valid_pool[$urandom_range(0, valid_pool.size() - 1)] : $urandom_range(0, CONTEXTS - 1);
+        c = make_command(TABLE_CONTEXT, OP_READ, p, index, {$urandom(), $urandom()});
+      end
+      1: begin
+        index = valid_pool.size() > 0 && $urandom_range(0, 2) ? valid_pool[$urandom_range(0, valid_pool.size() - 1)] : $urandom_range(0, CONTEXTS - 1);
+        if (write_pending(TABLE_CONTEXT, index))
+          return null;
+        c = make_command(TABLE_CONTEXT, OP_WRITE, p, index, random_context(index, $urandom_range(0, 4) != 0));
+        if (valid_pool.size() > 0 && intent[index][63] && $urandom_range(0, 1)) begin
+          data = intent[index];
+          data[63] = 1'b0;
+          c.data = data;
+        end
+      end
+      2: begin
+        index = gvp_pool[$urandom_range(0, gvp_pool.size() - 1)];
+        c = make_command(TABLE_ATTRIBUTE, OP_READ, p, index, {$urandom(), $urandom()});
+      end
+      3: begin
+        index = gvp_pool[$urandom_range(0, gvp_pool.size() - 1)];
+        if (write_pending(TABLE_ATTRIBUTE, index))
+          return null;
+        c = make_command(TABLE_ATTRIBUTE, OP_WRITE, p, index, {$urandom(), $urandom()});
+      end
+      4, 5, 6: begin
+        index = valid_pool.size() > 0 && $urandom_range(0, 3) ? valid_pool[$urandom_range(0, valid_pool.size() - 1)] : $urandom_range(0, CONTEXTS - 1);
+        data = {$urandom(), $urandom()};
+        if ($urandom_range(0, 3) == 0)
+          data[63:36] = 28'hFFF_FFFF - 28'($urandom_range(0, 3));
+        if ($urandom_range(0, 3) == 0)
+          data[35:0] = 36'hF_FFFF_FFFF - 36'($urandom_range(0, 30000));
+        c = make_command(TABLE_COUNTER, $urandom_range(0, 2), p, index, data);
+      end
+      7: c = make_command(TABLE_DROP, $urandom_range(0, 1) ? OP_READ : OP_CLEAR, p, $urandom_range(1, 6), {$urandom(), $urandom()});
+      8: c = make_command(TABLE_STATUS, $urandom_range(0, 3) ? OP_READ : OP_CLEAR, p, 0, {$urandom(), $urandom()});
+      default: c = rejected_command();
+    endcase
+    return c;
+  endfunction
+
+  function automatic command_item rejected_command();
+    command_item c;
+    int p;
+    p = $urandom_range(0, 3);
+    case ($urandom_range(0, 12))
+      0: c = make_command(TABLE_CONTEXT, OP_CLEAR, p, $urandom_range(0, 511), {$urandom(), $urandom()});
+      1: c = make_command(TABLE_CONTEXT, 3, p, $urandom_range(0, 511), {$urandom(), $urandom()});
+      2: c = make_command(TABLE_CONTEXT, $urandom_range(0, 1), p, $urandom_range(512, 2047), {$urandom(), $urandom()});
+      3: c = make_command(TABLE_ATTRIBUTE, $urandom_range(2, 3), p, $urandom_range(0, 2047), {$urandom(), $urandom()});
+      4: c = make_command(TABLE_COUNTER, 3, p, $urandom_range(0, 511), {$urandom(), $urandom()});
+      5: c = make_command(TABLE_COUNTER, $urandom_range(0, 2), p, $urandom_range(512, 2047), {$urandom(), $urandom()});
+      6: c = make_command(TABLE_DROP, OP_WRITE, p, $urandom_range(1, 6), {$urandom(), $urandom()});
+      7: c = make_command(TABLE_DROP, $urandom_range(0, 1) ? OP_READ : OP_CLEAR, p, $urandom_range(0, 1) ? 0 : $urandom_range(7, 2047), {$urandom(), $urandom()});
+      8: c = make_command(TABLE_DROP, 3, p, $urandom_range(1, 6), {$urandom(), $urandom()});
+      9: c = make_command(TABLE_STATUS, OP_WRITE, p, 0, {$urandom(), $urandom()});
+      10: c = make_command(TABLE_STATUS, $urandom_range(0, 1) ? OP_READ : OP_CLEAR, p, $urandom_range(1, 2047), {$urandom(), $urandom()});
+      11: c = make_command(TABLE_STATUS, 3, p, 0, {$urandom(), $urandom()});
+      default: c = make_command($urandom_range(5, 7), $urandom_range(0, 3), p, $urandom_range(0, 2047), {$urandom(), $urandom()});
+    endcase
+    if (!c.rejected)
+      fail("bench built a valid command where a rejected one was meant");
+    return c;
+  endfunction
+
+  function automatic void feed_background_commands();
+    command_item c;
+    if (!cpu_background || cpu_queue.size() > 0 || outstanding() >= max_outstanding || !cpu_may_send())
+      return;
+    if (resend_queue.size() > 0) begin
+      resend_pending();
+      return;
+    end
+    if ($urandom_range(0, 99) >= 30)
+      return;
+    c = random_command();
+    if (c == null)
+      return;
+    if (c.table_id == TABLE_CONTEXT && c.op == OP_WRITE)
+      note_intent(c);
+    enqueue(c);
+  endfunction
+
+  always @(negedge clk_core)
+    if (bench_ready && edge_count > 0)
+      feed_background_commands();
+
+  function automatic void default_commands();
+    command_weights = '{12, 6, 8, 3, 8, 4, 6, 8, 5, 6, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  function automatic void schedule(int p, int edge_number, pipe_item item);
+    scheduled[p][edge_number] = item;
+  endfunction
+
+  function automatic pipe_item idle_item();
+    pipe_item item;
+    item = new(KIND_IDLE);
+    return item;
+  endfunction
+
+  function automatic pipe_item command_item_of(command_item c);
+    pipe_item item;
+    item = new(KIND_COMMAND);
+    item.command = c;
+    item.len = c.len;
+    item.port = CPU_PORT;
+    return item;
+  endfunction
+
+  function automatic int pool_pick();
+    return valid_pool[$urandom_range(0, valid_pool.size() - 1)];
+  endfunction
+
+  function automatic int pool_pick_other(int a, int b = -1, int c = -1);
+    int index;
+    for (int k = 0; k < 50; k++) begin
+      index = pool_pick();
+      if (index != a && index != b && index != c)
+        return index;
+    end
+    return index;
+  endfunction
+
+  task automatic read_counters(int per_pipe);
+    int index;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < per_pipe && k < valid_pool.size(); k++) begin
+        index = per_pipe >= valid_pool.size() ? valid_pool[k] : pool_pick();
+        enqueue(make_command(TABLE_COUNTER, $urandom_range(0, 1) ? OP_READ : OP_CLEAR, p, index, 64'd0));
+      end
+      for (int r = 1; r <= 6; r++)
+        enqueue(make_command(TABLE_DROP, $urandom_range(0, 1) ? OP_READ : OP_CLEAR, p, r, 64'd0));
+    end
+    enqueue(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0));
+    wait_quiet();
+  endtask
+
+  // drops that the CPU cannot see are counted from the requests that got no response
+  task automatic reconcile_drops(int settle, output int dropped);
+    command_item kept [$];
+    bit clean;
+    cycles(settle);
+    dropped = 0;
+    foreach (live[k]) begin
+      if (live[k].may_drop && !live[k].answered && live[k].cancelled == 0) begin
+        dropped++;
+        live[k].dropped = 1;
+        clean = model.withdraw(live[k]);
+        if (!clean)
+          fail($sformatf("%s got no response but acted", live[k].name()));
+      end else begin
+        kept.push_back(live[k]);
+      end
+    end
+    live = kept;
+    model.status_drops = model.status_drops + 16'(dropped);
+    requests_dropped += dropped;
+  endtask
+
+  // power-up and common steps
+
+  task automatic power_up(real length_ns);
+    realtime t;
+    t = clear_of_edges(length_ns * 1ns);
+    #(t - $realtime);
+    rst_core_n = 1'b1;
+    rst_cpu_n = 1'b1;
+    note_core_release();
+    note_cpu_release();
+    core_checking = 1;
+    cpu_checking = 1;
+    wait_recovered();
+  endtask
+
+  task automatic wait_commands(int limit = 20000);
+    wait_for(WAIT_COMMANDS, 0, limit);
+  endtask
+
+  task automatic configure(int attributes, int valid_contexts, int invalid_contexts);
+    bit background;
+    background = cpu_background;
+    cpu_background = 0;
+    wait_commands();
+    if (attributes > 0)
+      configure_attributes(attributes);
+    configure_contexts(valid_contexts, invalid_contexts);
+    cpu_background = background;
+  endtask
+
+  task automatic wait_edge(int edge_number);
+    wait_for(WAIT_EDGE, edge_number, 1000000);
+  endtask
+
+  function automatic pipe_item frame_with(int symbols [$], int index, bit matching, logic [1:0] grp, logic [15:0] len);
+    logic [63:0] entry;
+    logic [19:0] ecid;
+    logic [15:0] port;
+    entry = intent[index];
+    ecid = 20'($urandom());
+    ecid[8:0] = 9'(index);
+    port = foreign_port();
+    if (matching && entry[63]) begin
+      ecid = entry[62:43];
+      port = entry[42:27];
+    end
+    return frame_item_of(build_header(symbols, ecid, grp, plain_ethertype()), len, port);
+  endfunction
+
+  // sustained load at one header per cycle per pipe, then an idle window
+
+  task automatic test_workload();
+    int load_start;
+    int load_end;
+    int idle_start;
+    int idle_end;
+    int lowest;
+    int rate;
+    realtime load_start_ns;
+    realtime load_end_ns;
+    realtime idle_start_ns;
+    realtime idle_end_ns;
+    command_item c;
+    quiet_inputs = 1;
+    power_up(30.0);
+    configure(16, 48, 8);
+
+    load_start = edge_count + 4;
+    load_end = load_start + 2400;
+    for (int p = 0; p < PIPES; p++) begin
+      background_load[p] = 1000;
+      background_from[p] = load_start;
+      background_until[p] = load_end;
+    end
+    c = make_command(TABLE_STATUS, OP_READ, 2, 0, 64'd0);
+    schedule(2, load_start + 1200, command_item_of(c));
+    c = make_command(TABLE_COUNTER, OP_READ, 1, pool_pick(), 64'd0);
+    schedule(1, load_start + 1500, command_item_of(c));
+    measure_from = load_start + HDR_LATENCY;
+    measure_to = load_end + HDR_LATENCY;
+
+    wait_edge(load_start + 20);
+    load_start_ns = core_rise_time;
+    wait_edge(load_end);
+    load_end_ns = core_rise_time;
+    wait_edge(load_end + 150);
+    idle_start = edge_count;
+    idle_start_ns = core_rise_time;
+    wait_edge(idle_start + 400);
+    idle_end = edge_count;
+    idle_end_ns = core_rise_time;
+
+    lowest = 1 << 30;
+    for (int p = 0; p < PIPES; p++) begin
+      rate = measured[p] * 1000 / (measure_to - measure_from);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE headers_per_kcycle %0d", lowest);
+    $display("FIGURE load_start_ns %0.3f", load_start_ns);
+    $display("FIGURE load_end_ns %0.3f", load_end_ns);
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+    if (lowest < 1000)
+      fail($sformatf("%0d headers per 1000 cycles, not 1000", lowest));
+
+    // the counter read found no free slot until the load ended
+    model.status_waits = model.status_waits + 16'd1;
+    run(make_command(TABLE_STATUS, OP_CLEAR, 0, 0, 64'd0));
+    quiet_inputs = 0;
+    read_counters(12);
+  endtask
+
+  // counters: frames meeting on one entry, tokens between frames, wrap
+
+  task automatic dr1_patterns();
+    int base;
+    int a;
+    int b;
+    int c;
+    int order [8];
+    int gap;
+    command_item w;
+    base = $urandom_range(0, 127);
+    for (int k = 0; k < 3; k++) begin
+      w = make_command(TABLE_CONTEXT, OP_WRITE, 0, k == 2 ? base + 1 : base + 128 * k, 64'd0);
+      w.data = random_context(w.index, 1);
+      note_intent(w);
+      enqueue(w);
+    end
+    wait_commands();
+    a = base;
+    b = base + 128;
+    c = base + 1;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 8; k++)
+        order[k] = k;
+      order.shuffle();
+      foreach (order[k]) begin
+        case (order[k])
+          0: begin
+            repeat (4)
+              directed[p].push_back(accepted_frame(a));
+          end
+          1: begin
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(a));
+          end
+          2: begin
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(c));
+            directed[p].push_back(accepted_frame(a));
+          end
+          3: begin
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(idle_item());
+            directed[p].push_back(accepted_frame(a));
+          end
+          4: begin
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(a));
+          end
+          5: begin
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(b));
+          end
+          6: begin
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(idle_item());
+            directed[p].push_back(idle_item());
+            directed[p].push_back(accepted_frame(a));
+          end
+          default: begin
+            directed[p].push_back(accepted_frame(c));
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(b));
+            directed[p].push_back(accepted_frame(a));
+            directed[p].push_back(accepted_frame(c));
+          end
+        endcase
+        gap = $urandom_range(0, 2);
+        repeat (gap)
+          directed[p].push_back(idle_item());
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < PIPES; p++) begin
+      enqueue(make_command(TABLE_COUNTER, OP_READ, p, a, 64'd0));
+      enqueue(make_command(TABLE_COUNTER, OP_READ, p, b, 64'd0));
+      enqueue(make_command(TABLE_COUNTER, OP_CLEAR, p, c, 64'd0));
+    end
+    wait_quiet();
+  endtask
+
+  // the pipe stays busy so that the token takes the one free slot
+  task automatic token_between_frames(int variant);
+    int p;
+    int q;
+    int x;
+    int y;
+    int z;
+    int s0;
+    int gap;
+    command_item c;
+    pipe_item ahead [$];
+    pipe_item after [$];
+    int symbols [$];
+    p = variant % PIPES;
+    q = variant == 7 ? (p + 1) % PIPES : p;
+    x = pool_pick();
+    y = pool_pick_other(x);
+    z = pool_pick_other(x, y);
+    symbols = '{SYMBOL_ETAG};
+    case (variant)
+      0: begin
+        c = make_command(TABLE_COUNTER, OP_CLEAR, p, x, 64'd0);
+        after = '{accepted_frame(y), accepted_frame(x)};
+      end
+      1: begin
+        c = make_command(TABLE_COUNTER, OP_CLEAR, p, x, 64'd0);
+        after = '{accepted_frame(x), accepted_frame(x)};
+      end
+      2: begin
+        c = make_command(TABLE_COUNTER, OP_WRITE, p, x, {28'h123_4567, 36'h8_9ABC_DEF0});
+        after = '{accepted_frame(x), accepted_frame(x)};
+      end
+      3: begin
+        c = make_command(TABLE_COUNTER, OP_READ, p, x, 64'd0);
+        ahead = '{accepted_frame(x)};
+        after = '{accepted_frame(x)};
+      end
+      4: begin
+        c = make_command(TABLE_COUNTER, OP_CLEAR, p, x, 64'd0);
+        ahead = '{accepted_frame(x), accepted_frame(x)};
+        after = '{accepted_frame(x), accepted_frame(y), accepted_frame(x)};
+      end
+      5: begin
+        c = make_command(TABLE_DROP, OP_CLEAR, p, REASON_CHECK, 64'd0);
+        ahead = '{frame_with(symbols, x, 1, 2'd1, 16'd200)};
+        after = '{frame_with(symbols, x, 1, 2'd2, 16'd200), frame_with(symbols, y, 1, 2'd3, 16'd200)};
+      end
+      6: begin
+        c = make_command(TABLE_DROP, OP_READ, p, REASON_SECOND_ETAG, 64'd0);
+        symbols = '{SYMBOL_ETAG, SYMBOL_ETAG};
+        ahead = '{frame_with(symbols, x, 1, 2'd0, 16'd300)};
+        after = '{frame_with(symbols, x, 1, 2'd0, 16'd300), frame_with(symbols, z, 1, 2'd0, 16'd300)};
+      end
+      default: begin
+        c = make_command(TABLE_COUNTER, OP_CLEAR, p, x, 64'd0);
+        after = '{accepted_frame(x), accepted_frame(x)};
+      end
+    endcase
+    s0 = edge_count + 4;
+    gap = s0 + 41;
+    c.slot_hint = gap;
+    schedule(q, s0, command_item_of(c));
+    for (int s = s0 + (q == p ? 1 : 0); s < gap - ahead.size(); s++)
+      schedule(p, s, accepted_frame(z));
+    foreach (ahead[k])
+      schedule(p, gap - ahead.size() + k, ahead[k]);
+    schedule(p, gap, idle_item());
+    foreach (after[k])
+      schedule(p, gap + 1 + k, after[k]);
+    for (int k = 0; k < 4; k++)
+      schedule(p, gap + 1 + after.size() + k, accepted_frame(z));
+    wait_quiet();
+    if (c.table_id == TABLE_COUNTER)
+      run(make_command(TABLE_COUNTER, OP_READ, p, x, 64'd0));
+    else
+      run(make_command(TABLE_DROP, OP_READ, p, c.index, 64'd0));
+  endtask
+
+  task automatic counter_wrap(logic [63:0] preset, int frames, logic [15:0] len, logic [63:0] result);
+    int p;
+    int x;
+    pipe_item item;
+    command_item c;
+    p = $urandom_range(0, 3);
+    x = pool_pick();
+    run(make_command(TABLE_COUNTER, OP_WRITE, p, x, preset));
+    for (int k = 0; k < frames; k++) begin
+      item = accepted_frame(x);
+      item.len = len;
+      directed[p].push_back(item);
+    end
+    wait_quiet();
+    c = make_command(TABLE_COUNTER, OP_READ, p, x, 64'd0);
+    run(c);
+    if (model.counter_base[p][x] !== result)
+      fail($sformatf("counter wrap: %h after %0d frames of %0d bytes from %h, expected %h", model.counter_base[p][x], frames, len, preset, result));
+  endtask
+
+  task automatic test_counters();
+    int v;
+    int w;
+    logic [63:0] entry;
+    command_item c;
+    int symbols [$];
+    power_up(20.0 + $urandom_range(0, 20));
+    configure(8, 24, 4);
+
+    dr1_patterns();
+    dr1_patterns();
+    for (int variant = 0; variant < 8; variant++)
+      token_between_frames(variant);
+    for (int variant = 0; variant < 8; variant++)
+      token_between_frames($urandom_range(0, 7));
+
+    counter_wrap({28'hFFF_FFFE, 36'hF_FFFF_FF00}, 3, 16'd100, {28'd1, 36'd44});
+    counter_wrap({28'd5, 36'hF_FFFF_FFC0}, 1, 16'd64, {28'd6, 36'd0});
+    counter_wrap({28'hFFF_FFFF, 36'd100}, 2, 16'd1500, {28'd1, 36'd3100});
+
+    // an invalidated context drops with reason 4 and counts nothing
+    v = pool_pick();
+    entry = intent[v];
+    c = make_command(TABLE_CONTEXT, OP_WRITE, 0, v, {1'b0, entry[62:0]});
+    note_intent(c);
+    run(c);
+    for (int p = 0; p < PIPES; p++)
+      repeat (3)
+        directed[p].push_back(frame_with('{SYMBOL_ETAG}, v, 0, 2'd0, 16'd128));
+    for (int p = 0; p < PIPES; p++) begin
+      directed[p].push_back(frame_item_of(build_header('{SYMBOL_VLAN, SYMBOL_ETAG}, entry[62:43], 2'd0, 16'h0800), 16'd256, entry[42:27]));
+    end
+    wait_quiet();
+    c = make_command(TABLE_CONTEXT, OP_WRITE, 0, v, entry);
+    note_intent(c);
+    run(c);
+
+    // a matching context with a parser reason counts nothing
+    w = pool_pick_other(v);
+    entry = intent[w];
+    for (int p = 0; p < PIPES; p++) begin
+      for (int choice = 0; choice < 5; choice++)
+        directed[p].push_back(frame_item_of(build_header(second_etag_stack(choice), entry[62:43], 2'd0, 16'h0800), 16'd300, entry[42:27]));
+      for (int choice = 2; choice < 4; choice++)
+        directed[p].push_back(frame_item_of(build_header(too_deep_stack(choice), entry[62:43], 2'd0, 16'h0800), 16'd300, entry[42:27]));
+      directed[p].push_back(frame_item_of(build_header('{SYMBOL_VLAN, SYMBOL_ETAG}, entry[62:43], 2'd0, 16'h0800), 16'd23, entry[42:27]));
+      directed[p].push_back(frame_item_of(build_header('{SYMBOL_ETAG}, entry[62:43], 2'd2, 16'h0800), 16'd300, entry[42:27]));
+      directed[p].push_back(frame_item_of(build_header('{SYMBOL_ETAG}, entry[62:43], 2'd0, 16'h0800), 16'd300, entry[42:27] ^ 16'h0100));
+      directed[p].push_back(frame_item_of(build_header('{SYMBOL_ETAG}, entry[62:43] ^ 20'h8_0000, 2'd0, 16'h0800), 16'd300, entry[42:27]));
+    end
+    wait_quiet();
+    for (int p = 0; p < PIPES; p++) begin
+      enqueue(make_command(TABLE_COUNTER, OP_READ, p, v, 64'd0));
+      enqueue(make_command(TABLE_COUNTER, OP_READ, p, w, 64'd0));
+      for (int r = 1; r <= 6; r++)
+        enqueue(make_command(TABLE_DROP, OP_CLEAR, p, r, 64'd0));
+    end
+    wait_quiet();
+
+    // counter commands in random traffic
+    command_weights = '{2, 0, 1, 0, 12, 6, 10, 8, 2, 2, 0, 0, 0, 0, 0, 0};
+    tready_mode = 1;
+    tready_permille = 700;
+    cpu_background = 1;
+    start_traffic(850, 2500);
+    wait_edge(edge_count + 2500);
+    cpu_background = 0;
+    wait_quiet();
+    read_counters(12);
+  endtask
+
+  // every tag stack of up to seven tags, truncated frames, configuration packets
+
+  task automatic test_parser();
+    logic [95:0] table_rows [0:254];
+    int symbols [$];
+    int expected_depth;
+    int expected_position;
+    int expected_reason;
+    int expected_etagged;
+    int field;
+    int p;
+    int index;
+    logic [63:0] entry;
+    beat_t data;
+    parse_t r;
+    pipe_item item;
+    command_item c;
+    logic [15:0] ports [5];
+
+    $readmemh("tests/cases/tag_sequences.hex", table_rows);
+    for (int row = 0; row < 255; row++) begin
+      symbols.delete();
+      for (int k = 0; k < 8; k++)
+        if (table_rows[row][95 - 4*k -: 4] != 0)
+          symbols.push_back(int'(table_rows[row][95 - 4*k -: 4]));
+      for (int positions = 3; positions <= 6; positions++) begin
+        field = int'(table_rows[row][63 - 16*(positions - 3) -: 16]);
+        expected_depth = (field >> 12) & 15;
+        expected_position = (field >> 8) & 15;
+        expected_reason = (field >> 4) & 15;
+        expected_etagged = field & 15;
+        data = build_header(symbols, 20'($urandom()), 2'd0, 16'h0800);
+        r = parse_header(data, 16'd1500, 16'h0001, positions);
+        if (r.depth != expected_depth || (expected_position == 15 ? -1 : expected_position) != r.first_etag ||
+            r.reason != expected_reason || int'(r.etagged) != expected_etagged)
+          fail($sformatf("model against the tag table, row %0d at %0d positions: depth %0d position %0d reason %0d etagged %0d",
+                         row, positions, r.depth, r.first_etag, r.reason, r.etagged));
+      end
+    end
+
+    power_up(25.0);
+    configure(8, 32, 8);
+
+    // each sequence three times: whole, one byte short of its EtherType, and just long enough
+    p = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int row = 0; row < 255; row++) begin
+        symbols.delete();
+        for (int k = 0; k < 8; k++)
+          if (table_rows[row][95 - 4*k -: 4] != 0)
+            symbols.push_back(int'(table_rows[row][95 - 4*k -: 4]));
+        index = pool_pick();
+        entry = intent[index];
+        data = build_header(symbols, entry[62:43], $urandom_range(0, 9) == 0 ? 2'd1 : 2'd0, plain_ethertype());
+        r = parse_header(data, 16'd1500, entry[42:27]);
+        item = frame_item_of(data, pass == 0 ? frame_length() : 16'(r.stack_end + (pass == 1 ? 1 : 2)), entry[42:27]);
+        if (item.len < 16'(r.stack_end + 2) && pass == 0)
+          item.len = 16'(r.stack_end + 2);
+        directed[p].push_back(item);
+        p = (p + 1) % PIPES;
+      end
+    end
+    wait_quiet();
+
+    // configuration packets from other ports and of short length
+    ports = '{16'h0000, 16'h0001, 16'hFFFE, 16'h7FFF, foreign_port()};
+    for (int k = 0; k < 5; k++) begin
+      c = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
+      c.tag = 8'($urandom());
+      directed[k % PIPES].push_back(frame_item_of(build_config(c), 16'($urandom_range(28, 1500)), ports[k]));
+      directed[(k + 1) % PIPES].push_back(frame_item_of(build_config(c), 16'($urandom_range(0, 27)), ports[k]));
+    end
+    foreach (ports[k]) begin
+      c = make_command(TABLE_CONTEXT, OP_WRITE, 0, pool_pick(), 64'd0);
+      c.tag = 8'($urandom());
+      directed[k % PIPES].push_back(frame_item_of(build_config(c), 16'd27, CPU_PORT));
+      directed[k % PIPES].push_back(frame_item_of(build_config(c), 16'd13, CPU_PORT));
+      directed[k % PIPES].push_back(frame_item_of(build_config(c), 16'd0, CPU_PORT));
+    end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      c = make_command(TABLE_STATUS, OP_READ, k, 0, 64'd0);
+      c.len = 16'd28;
+      directed[k].push_back(command_item_of(c));
+      wait_quiet();
+    end
+
+    // 0x88B5 behind a VLAN tag or as the EtherType of an E-tagged frame is no configuration packet
+    for (int k = 0; k < 4; k++) begin
+      data = build_header('{SYMBOL_VLAN}, 20'd0, 2'd0, 16'h88B5);
+      directed[k].push_back(frame_item_of(data, 16'd64, CPU_PORT));
+      index = pool_pick();
+      entry = intent[index];
+      data = build_header('{SYMBOL_ETAG}, entry[62:43], 2'd0, 16'h88B5);
+      directed[k].push_back(frame_item_of(data, 16'd64, entry[42:27]));
+    end
+    wait_quiet();
+
+    mix_weights = '{10, 10, 20, 10, 10, 10, 10, 10, 5, 5};
+    start_traffic(1000, 1000);
+    wait_quiet();
+    read_counters(8);
+  endtask
+
+  // commands to idle pipes, resets while idle, rejected commands, bursts
+
+  task automatic burst(int pipes, int length, output int dropped);
+    command_item c;
+    command_item sent [$];
+    int s0;
+    int answered [PIPES];
+    int total;
+    max_outstanding = 100;
+    s0 = edge_count + 4;
+    for (int k = 0; k < length; k++)
+      for (int p = 0; p < pipes; p++) begin
+        case ($urandom_range(0, 3))
+          0: c = make_command(TABLE_CONTEXT, OP_READ, $urandom_range(0, 3), $urandom_range(0, 511), 64'd0);
+          1: c = make_command(TABLE_ATTRIBUTE, OP_READ, $urandom_range(0, 3), gvp_pool[$urandom_range(0, gvp_pool.size() - 1)], 64'd0);
+          2: c = make_command(TABLE_COUNTER, OP_READ, $urandom_range(0, 3), $urandom_range(0, 511), 64'd0);
+          default: c = rejected_command();
+        endcase
+        c.may_drop = 1;
+        sent.push_back(c);
+        schedule(pipes == 1 ? 1 : p, s0 + k, command_item_of(c));
+      end
+    reconcile_drops(1200, dropped);
+    for (int p = 0; p < PIPES; p++)
+      answered[p] = 0;
+    total = 0;
+    foreach (sent[k])
+      if (!sent[k].dropped && sent[k].answered) begin
+        answered[sent[k].issue_pipe]++;
+        total++;
+      end
+    $display("burst of %0d requests on %0d pipes: %0d answered, %0d dropped", length * pipes, pipes, total, dropped);
+    if (total + dropped != length * pipes)
+      fail($sformatf("burst: %0d answered and %0d dropped of %0d", total, dropped, length * pipes));
+    for (int p = 0; p < pipes; p++)
+      if (answered[pipes == 1 ? 1 : p] < 2)
+        fail($sformatf("burst: pipe %0d answered only %0d requests", pipes == 1 ? 1 : p, answered[pipes == 1 ? 1 : p]));
+    max_outstanding = 2;
+    run(make_command(TABLE_STATUS, OP_CLEAR, 0, 0, 64'd0));
+  endtask
+
+  task automatic test_config();
+    command_item c;
+    command_item d;
+    int index;
+    int dropped;
+    int s0;
+    int last;
+    int first_pipe;
+    int second_pipe;
+    logic [63:0] entry;
+    power_up(20.0);
+    configure(8, 16, 4);
+
+    // commands while every pipe is idle
+    stop_traffic();
+    cycles(300);
+    run(make_command(TABLE_COUNTER, OP_READ, 3, pool_pick(), 64'd0), 0);
+    cycles(150);
+    index = unused_index();
+    c = make_command(TABLE_CONTEXT, OP_WRITE, 1, index, random_context(index, 1));
+    note_intent(c);
+    run(c, 2);
+    for (int p = 0; p < PIPES; p++) begin
+      cycles(150);
+      run(make_command(TABLE_CONTEXT, OP_READ, p, index, 64'd0), 3 - p);
+    end
+    cycles(150);
+    run(make_command(TABLE_ATTRIBUTE, OP_WRITE, 0, gvp_pool[0], {$urandom(), $urandom()}), 1);
+    for (int p = 0; p < PIPES; p++) begin
+      cycles(100);
+      run(make_command(TABLE_ATTRIBUTE, OP_READ, p, gvp_pool[0], 64'd0), p);
+    end
+    cycles(150);
+    run(make_command(TABLE_DROP, OP_READ, 2, REASON_CHECK, 64'd0), 1);
+    cycles(150);
+    run(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0), 3);
+
+    // a core reset while idle clears gated state
+    mix_weights = '{0, 0, 0, 20, 20, 20, 20, 20, 20, 10};
+    start_traffic(900, 60);
+    wait_quiet();
+    cycles(300);
+    pulse_reset(1, 0, 30.0);
+    wait_recovered();
+    cycles(200);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int r = 1; r <= 6; r++)
+        enqueue(make_command(TABLE_DROP, OP_READ, p, r, 64'd0));
+      for (int k = 0; k < 6; k++)
+        enqueue(make_command(TABLE_COUNTER, OP_READ, p, $urandom_range(0, 511), 64'd0));
+      for (int k = 0; k < 3; k++)
+        enqueue(make_command(TABLE_CONTEXT, OP_READ, p, $urandom_range(0, 511), 64'd0));
+    end
+    enqueue(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0));
+    wait_quiet();
+    cycles(300);
+    pulse_reset(0, 1, 20.0);
+    wait_recovered();
+    cycles(100);
+    run(make_command(TABLE_STATUS, OP_READ, 1, 0, 64'd0), 2);
+    run(make_command(TABLE_DROP, OP_READ, 3, REASON_MALFORMED, 64'd0), 0);
+    default_mix();
+    configure(0, 16, 4);
+
+    // rejected commands change nothing, and the indices at each edge of the ranges
+    for (int k = 0; k < 30; k++)
+      enqueue(rejected_command());
+    run(make_command(TABLE_ATTRIBUTE, OP_WRITE, 3, 2047, {$urandom(), $urandom()}));
+    for (int op = 0; op < 4; op++) begin
+      enqueue(make_command(TABLE_CONTEXT, op == OP_WRITE ? OP_READ : op, $urandom_range(0, 3), 511, 64'd0));
+      enqueue(make_command(TABLE_CONTEXT, op, $urandom_range(0, 3), 512, 64'd0));
+      enqueue(make_command(TABLE_ATTRIBUTE, op, $urandom_range(0, 3), op == OP_WRITE ? gvp_pool[0] : 2047, {$urandom(), $urandom()}));
+      enqueue(make_command(TABLE_COUNTER, op, $urandom_range(0, 3), 511, {$urandom(), $urandom()}));
+      enqueue(make_command(TABLE_COUNTER, op, $urandom_range(0, 3), 512, {$urandom(), $urandom()}));
+      for (int index = 0; index < 8; index++)
+        if (index <= 1 || index >= 6)
+          enqueue(make_command(TABLE_DROP, op, $urandom_range(0, 3), index, 64'd0));
+      enqueue(make_command(TABLE_STATUS, op, $urandom_range(0, 3), 0, 64'd0));
+      enqueue(make_command(TABLE_STATUS, op, $urandom_range(0, 3), 1, 64'd0));
+      for (int table_id = 5; table_id < 8; table_id++)
+        enqueue(make_command(table_id, op, $urandom_range(0, 3), 0, 64'd0));
+    end
+    wait_quiet();
+    index = pool_pick();
+    entry = intent[index];
+    run(make_command(TABLE_CONTEXT, OP_WRITE, 0, index + 512, ~entry));
+    run(make_command(TABLE_CONTEXT, OP_READ, 2, index, 64'd0));
+    directed[0].push_back(accepted_frame(index));
+    wait_quiet();
+    run(make_command(TABLE_COUNTER, OP_WRITE, 0, index + 1024, 64'hFFFF_FFFF_FFFF_FFFF));
+    run(make_command(TABLE_COUNTER, 3, 0, index, 64'd0));
+    run(make_command(TABLE_DROP, OP_CLEAR, 0, 7, 64'd0));
+    run(make_command(TABLE_DROP, OP_CLEAR, 0, 0, 64'd0));
+    run(make_command(TABLE_STATUS, OP_CLEAR, 0, 1, 64'd0));
+    run(make_command(TABLE_COUNTER, OP_READ, 0, index, 64'd0));
+
+    // bursts beyond the two holding registers
+    burst(1, 8, dropped);
+    if (dropped == 0)
+      fail("a burst of 8 requests in one pipe dropped none");
+    burst(PIPES, 3, dropped);
+
+    // two requests in one cycle
+    s0 = edge_count + 4;
+    schedule(0, s0, command_item_of(make_command(TABLE_CONTEXT, OP_READ, 1, pool_pick(), 64'd0)));
+    schedule(2, s0, command_item_of(make_command(TABLE_COUNTER, OP_READ, 3, pool_pick(), 64'd0)));
+    wait_quiet();
+    s0 = edge_count + 4;
+    index = pool_pick();
+    c = make_command(TABLE_CONTEXT, OP_WRITE, 0, index, random_context(index, 1));
+    note_intent(c);
+    d = make_command(TABLE_ATTRIBUTE, OP_WRITE, 2, gvp_pool[1], {$urandom(), $urandom()});
+    schedule(1, s0, command_item_of(c));
+    schedule(3, s0, command_item_of(d));
+    start_traffic(800, 200);
+    wait_quiet();
+
+    // two requests in one cycle start in round-robin order after the pipe served last
+    for (int k = 0; k < 8; k++) begin
+      last = $urandom_range(0, 3);
+      run(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0), last);
+      first_pipe = $urandom_range(0, 3);
+      second_pipe = (first_pipe + $urandom_range(1, 3)) % PIPES;
+      c = make_command(TABLE_STATUS, OP_READ, 1, 0, 64'd0);
+      d = rejected_command();
+      s0 = edge_count + 4;
+      schedule(first_pipe, s0, command_item_of(c));
+      schedule(second_pipe, s0, command_item_of(d));
+      wait_quiet();
+      if ((c.order < d.order) != ((first_pipe - last + 3) % PIPES < (second_pipe - last + 3) % PIPES))
+        fail($sformatf("requests on pipes %0d and %0d in one cycle after pipe %0d was served started in the wrong order",
+                       first_pipe, second_pipe, last));
+    end
+
+    // writes while frames use the entry
+    mix_weights = '{5, 0, 80, 5, 10, 0, 0, 0, 0, 0};
+    start_traffic(900, 1500);
+    for (int k = 0; k < 12; k++) begin
+      cycles(100);
+      index = pool_pick();
+      entry = intent[index];
+      if ($urandom_range(0, 1))
+        entry[42:27] = entry[42:27] ^ 16'h0001;
+      else
+        entry[26:16] = 11'(gvp_pool[$urandom_range(0, gvp_pool.size() - 1)]);
+      c = make_command(TABLE_CONTEXT, OP_WRITE, $urandom_range(0, 3), index, entry);
+      note_intent(c);
+      enqueue(c);
+      enqueue(make_command(TABLE_ATTRIBUTE, OP_WRITE, 0, int'(intent[pool_pick()][26:16]), {$urandom(), $urandom()}));
+      wait_commands();
+    end
+    wait_quiet();
+
+    // everything at once
+    default_mix();
+    tready_mode = 1;
+    tready_permille = 500;
+    cpu_background = 1;
+    start_traffic(700, 2000);
+    wait_edge(edge_count + 2000);
+    cpu_background = 0;
+    wait_quiet();
+    read_counters(8);
+  endtask
+
+  // a full response FIFO with cpu_tready low, and commands that wait for a slot
+
+  task automatic test_fifo();
+    command_item c;
+    int s0;
+    int dropped;
+    power_up(20.0);
+    configure(8, 16, 4);
+
+    tready_mode = 2;
+    tready_value = 1'b0;
+    max_outstanding = 200;
+    s0 = edge_count + 4;
+    for (int k = 0; k < 44; k++) begin
+      case (k % 4)
+        0: c = make_command(TABLE_CONTEXT, OP_READ, $urandom_range(0, 3), $urandom_range(0, 511), 64'd0);
+        1: c = make_command(TABLE_ATTRIBUTE, OP_READ, $urandom_range(0, 3), gvp_pool[$urandom_range(0, gvp_pool.size() - 1)], 64'd0);
+        2: c = make_command(TABLE_COUNTER, OP_READ, $urandom_range(0, 3), $urandom_range(0, 511), 64'd0);
+        default: c = rejected_command();
+      endcase
+      c.may_drop = 1;
+      schedule(k % PIPES, s0 + 12 * k, command_item_of(c));
+    end
+    wait_edge(s0 + 12 * 44 + 400);
+    if (cpu_tvalid !== 1'b1)
+      fail("no response waiting with cpu_tready low");
+    s0 = edge_count + 4;
+    for (int k = 0; k < 3; k++) begin
+      c = make_command(TABLE_CONTEXT, OP_READ, 0, $urandom_range(0, 511), 64'd0);
+      c.may_drop = 1;
+      schedule(0, s0 + k, command_item_of(c));
+    end
+    cycles(200);
+    tready_mode = 1;
+    tready_permille = 600;
+    reconcile_drops(3000, dropped);
+    $display("full FIFO: %0d requests dropped", dropped);
+    if (dropped == 0)
+      fail("no request dropped with the response FIFO full");
+    max_outstanding = 2;
+    tready_mode = 0;
+    run(make_command(TABLE_STATUS, OP_CLEAR, 1, 0, 64'd0));
+
+    // a command waits for a slot while its pipe is full
+    background_load[1] = 1000;
+    background_from[1] = edge_count + 4;
+    background_until[1] = edge_count + 704;
+    schedule(0, edge_count + 10, command_item_of(make_command(TABLE_COUNTER, OP_READ, 1, pool_pick(), 64'd0)));
+    wait_quiet();
+    model.status_waits = model.status_waits + 16'd1;
+    background_load[2] = 1000;
+    background_from[2] = edge_count + 4;
+    background_until[2] = edge_count + 124;
+    schedule(3, edge_count + 10, command_item_of(make_command(TABLE_COUNTER, OP_CLEAR, 2, pool_pick(), 64'd0)));
+    wait_quiet();
+    run(make_command(TABLE_STATUS, OP_CLEAR, 2, 0, 64'd0));
+    run(make_command(TABLE_STATUS, OP_READ, 3, 0, 64'd0));
+  endtask
+
+  // resets in traffic and at the edges of recovery
+
+  task automatic recovery_accesses();
+    int accept;
+    command_item early;
+    command_item first;
+    accept = core_accept_edge;
+    wait_edge(accept - 8);
+    early = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
+    first = make_command(TABLE_STATUS, OP_READ, 1, 0, 64'd0);
+    schedule(0, accept - 1, command_item_of(early));
+    schedule(1, accept, command_item_of(first));
+    schedule(2, accept - 1, random_frame(MIX_PLAIN));
+    schedule(2, accept, random_frame(MIX_VLAN));
+    schedule(3, accept - 1, random_frame(MIX_NOT_VALID));
+    schedule(3, accept, random_frame(MIX_NOT_VALID));
+    wait_edge(accept + 2);
+    if (early.issue_cycle != 0 || first.issue_cycle != accept)
+      fail("configuration packets at the end of recovery were not taken as intended");
+  endtask
+
+  task automatic held_response(bit core);
+    command_item c;
+    cpu_background = 0;
+    stop_traffic();
+    wait_quiet();
+    tready_mode = 2;
+    tready_value = 1'b0;
+    c = make_command(TABLE_CONTEXT, OP_READ, $urandom_range(0, 3), pool_pick(), 64'd0);
+    enqueue(c);
+    wait_for(WAIT_PRESENTED, 0, 500);
+    cycles($urandom_range(0, 20));
+    @(negedge clk_cpu);
+    tready_pulse = 1;
+    wait_for(WAIT_HEAD, 0, 100);
+    cycles($urandom_range(0, 5));
+    pulse_reset(core, !core, 20.0);
+    if (core) begin
+      cycles(5);
+      tready_mode = 0;
+      cycles(40);
+      if (!c.answered)
+        fail("the response held in the CPU stream registers was not sent after a core reset");
+    end
+    wait_recovered();
+    tready_mode = 0;
+    run(make_command(TABLE_STATUS, OP_READ, 2, 0, 64'd0));
+    run(make_command(TABLE_ATTRIBUTE, OP_READ, 1, gvp_pool[0], 64'd0));
+    if (core)
+      configure(0, 16, 4);
+  endtask
+
+  task automatic fifo_reset(int count);
+    cpu_background = 0;
+    stop_traffic();
+    for (int k = 0; k < 40; k++)
+      enqueue(rejected_command());
+    wait_quiet();
+    tready_mode = 2;
+    tready_value = 1'b0;
+    max_outstanding = count;
+    for (int k = 0; k < count; k++)
+      enqueue(k % 2 ? rejected_command() : make_command(TABLE_ATTRIBUTE, OP_READ, k % 4, gvp_pool[0], 64'd0));
+    wait_for(WAIT_PRESENTED, 0, 1000);
+    cycles(100);
+    pulse_reset(1, 0, 20.0 + $urandom_range(0, 10));
+    tready_mode = 0;
+    wait_recovered();
+    cycles(50);
+    max_outstanding = 2;
+    run(make_command(TABLE_STATUS, OP_READ, 2, 0, 64'd0));
+    configure(0, 16, 4);
+  endtask
+
+  task automatic test_reset_traffic();
+    int kinds [6];
+    int kind;
+    int load;
+    command_item c;
+    power_up(20.0);
+    configure(8, 24, 8);
+    kinds = '{0, 1, 2, 0, 1, 2};
+    kinds.shuffle();
+    tready_mode = 1;
+    tready_permille = 800;
+    foreach (kinds[k]) begin
+      kind = kinds[k];
+      load = $urandom_range(500, 900);
+      start_traffic(load, 1000000);
+      cpu_background = 1;
+      cycles($urandom_range(250, 450));
+      pulse_reset(kind != 1, kind != 0, 20.0 + $urandom_range(0, 30) + $urandom_range(0, 999) / 1000.0);
+      if (kind != 1) begin
+        recovery_accesses();
+        cpu_background = 0;
+        configure(0, 24, 8);
+        cpu_background = 1;
+      end else begin
+        cpu_background = 0;
+        wait_recovered();
+        run(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0), $urandom_range(0, 3));
+        cpu_background = 1;
+      end
+      cycles(300);
+      cpu_background = 0;
+      stop_traffic();
+      wait_quiet();
+    end
+
+    // a reset between the two beats of a response
+    held_response(0);
+    held_response(1);
+    held_response(0);
+    held_response(1);
+
+    // a core reset with responses in the FIFO and pointers away from zero, and with it empty
+    fifo_reset(2);
+    fifo_reset(6);
+    for (int k = 0; k < 40; k++)
+      enqueue(rejected_command());
+    wait_quiet();
+    pulse_reset(1, 0, 20.0);
+    wait_recovered();
+    cycles(50);
+    run(make_command(TABLE_STATUS, OP_READ, 2, 0, 64'd0));
+    configure(0, 16, 4);
+
+    // a CPU reset while a command waits for a slot in a full pipe
+    background_load[2] = 1000;
+    background_from[2] = edge_count + 4;
+    background_until[2] = edge_count + 204;
+    c = make_command(TABLE_COUNTER, OP_CLEAR, 2, pool_pick(), 64'd0);
+    schedule(0, edge_count + 10, command_item_of(c));
+    cycles(60);
+    pulse_reset(0, 1, 20.0);
+    wait_recovered();
+    run(make_command(TABLE_CONTEXT, OP_READ, 1, pool_pick(), 64'd0));
+    run(make_command(TABLE_COUNTER, OP_READ, 2, pool_pick_other(c.index), 64'd0));
+    wait_quiet();
+    run(make_command(TABLE_COUNTER, OP_CLEAR, 2, c.index, 64'd0));
+    read_counters(4);
+  endtask
+
+  // resets of the minimum length from a random state, and the state after a core reset
+
+  task automatic test_reset_min();
+    int kinds [6];
+    int kind;
+    bit full_sweep;
+    int order [CONTEXTS];
+    int p;
+    power_up(20.0);
+    configure(12, 48, 8);
+    kinds = '{0, 1, 2, 0, 1, 2};
+    kinds.shuffle();
+    full_sweep = 0;
+    foreach (kinds[k]) begin
+      kind = kinds[k];
+      command_weights = '{6, 6, 4, 2, 4, 10, 6, 6, 3, 4, 0, 0, 0, 0, 0, 0};
+      tready_mode = 1;
+      tready_permille = $urandom_range(300, 1000);
+      start_traffic($urandom_range(300, 900), 1000000);
+      for (int p = 0; p < PIPES; p++)
+        background_load[p] = $urandom_range(0, 900);
+      cpu_background = 1;
+      cycles($urandom_range(150, 500));
+      pulse_reset(kind != 1, kind != 0, 20.0);
+      wait_recovered();
+      cycles($urandom_range(0, 100));
+      cpu_background = 0;
+      stop_traffic();
+      wait_quiet();
+      if (kind == 1)
+        continue;
+
+      // every context not valid, every counter 0
+      for (int i = 0; i < CONTEXTS; i++)
+        order[i] = i;
+      for (int q = 0; q < PIPES; q++) begin
+        order.shuffle();
+        foreach (order[i])
+          directed[q].push_back(frame_with('{SYMBOL_ETAG}, order[i], 0, 2'($urandom()), frame_length()));
+      end
+      wait_quiet();
+      p = $urandom_range(0, 3);
+      for (int q = 0; q < PIPES; q++) begin
+        for (int i = 0; i < (full_sweep || q != p ? 24 : CONTEXTS); i++)
+          enqueue(make_command(TABLE_COUNTER, OP_READ, q, full_sweep || q != p ? $urandom_range(0, 511) : i, 64'd0));
+        for (int r = 1; r <= 6; r++)
+          enqueue(make_command(TABLE_DROP, OP_READ, q, r, 64'd0));
+        for (int k = 0; k < 6; k++)
+          enqueue(make_command(TABLE_CONTEXT, OP_READ, q, $urandom_range(0, 511), 64'd0));
+      end
+      enqueue(make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0));
+      tready_mode = 0;
+      wait_quiet(80000);
+      full_sweep = 1;
+      configure(0, 48, 8);
+    end
+    read_counters(8);
+  endtask
+
+  // resets in each cycle of a response crossing between the clocks, with the FIFO full and cpu_tready low
+
+  task automatic test_reset_cdc();
+    int iterations;
+    int kind;
+    int offset;
+    command_item c;
+    realtime core_period;
+    if (!$value$plusargs("iterations=%d", iterations))
+      iterations = 108;
+    core_period = (core_high_ps + core_low_ps) * 1ps;
+    power_up(20.0);
+    configure(4, 8, 0);
+    for (int it = 0; it < iterations; it++) begin
+      kind = it % 3;
+      offset = it / 3;
+      model.status_known = 0;
+      tready_mode = 2;
+      tready_value = 1'b0;
+      max_outstanding = 64;
+      for (int k = 0; k < 40; k++) begin
+        c = rejected_command();
+        c.may_drop = 1;
+        enqueue(c, k % PIPES);
+      end
+      wait_for(WAIT_PRESENTED, 0, 2000);
+      cycles(150);
+      @(negedge clk_cpu);
+      tready_pulse = $urandom_range(1, 2);
+      #(offset * core_period + $urandom_range(0, 900) * 1ps);
+      pulse_reset(kind != 1, kind != 0, 20.0);
+      tready_mode = 1;
+      tready_permille = 700;
+      wait_recovered();
+      cycles(120);
+      max_outstanding = 2;
+      run(make_command(TABLE_ATTRIBUTE, OP_READ, it % 4, gvp_pool[0], 64'd0));
+      run(rejected_command());
+      if (kind != 1)
+        configure(0, 8, 0);
+      foreach (live[k])
+        if (live[k].may_drop && live[k].cancelled == 0)
+          fail($sformatf("%s still open after the reset", live[k].name()));
+    end
+  endtask
+
+  // everything at random, resets included
+
+  task automatic test_random();
+    int chunks;
+    int kind;
+    power_up(20.0 + $urandom_range(0, 40));
+    configure($urandom_range(4, 16), $urandom_range(8, 64), $urandom_range(0, 16));
+    tready_mode = 1;
+    cpu_background = 1;
+    chunks = 12;
+    for (int k = 0; k < chunks; k++) begin
+      tready_permille = $urandom_range(0, 3) == 0 ? $urandom_range(50, 400) : $urandom_range(600, 1000);
+      for (int p = 0; p < PIPES; p++) begin
+        background_load[p] = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(100, 900);
+        background_from[p] = 0;
+        background_until[p] = 1000000;
+      end
+      cycles($urandom_range(300, 600));
+      if ($urandom_range(0, 99) < 20) begin
+        kind = $urandom_range(0, 2);
+        pulse_reset(kind != 1, kind != 0, 20.0 + $urandom_range(0, 40) + $urandom_range(0, 999) / 1000.0);
+        wait_recovered();
+        if (kind != 1)
+          configure(0, $urandom_range(8, 64), $urandom_range(0, 16));
+      end
+    end
+    cpu_background = 0;
+    stop_traffic();
+    wait_quiet();
+    read_counters(16);
+  endtask
+
+  // run
+
+  bit started = 0;
+  bit known_test;
+  string test_names [9] = '{"workload", "counters", "parser", "config", "fifo", "reset_traffic", "reset_min", "reset_cdc", "random"};
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9411;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+
+    core_high_ps = int'(period_ns * 500.0);
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    cpu_half_ps = 2000;
+    cpu_phase_ps = $urandom_range(1, 3999);
+    $display("test %s seed %0d clk_core %0d ps clk_cpu %0d ps", test_name, seed, core_high_ps + core_low_ps, 2 * cpu_half_ps);
+
+    model = new();
+    errors = 0;
+    wait_kind = 0;
+    wait_met = 0;
+    wait_count = 0;
+    edge_count = 0;
+    cpu_edge = 0;
+    core_rise_time = core_low_ps * 1ps - (core_high_ps + core_low_ps) * 1ps;
+    cpu_rise_time = cpu_phase_ps * 1ps - 2 * cpu_half_ps * 1ps;
+    tready_pulse = 0;
+    core_checking = 0;
+    cpu_checking = 0;
+    core_in_reset = 1;
+    cpu_in_reset = 1;
+    core_episode_start = 1;
+    core_accept_edge = 32'h7fff_ffff;
+    cpu_assert_edge = 1;
+    cpu_release_edge = 0;
+    cpu_ready_edge = 32'h7fff_ffff;
+    core_resets = 0;
+    cpu_resets = 0;
+    max_outstanding = 2;
+    next_tag = $urandom_range(0, 255);
+    cpu_background = 0;
+    quiet_inputs = 0;
+    tready_mode = 0;
+    tready_permille = 1000;
+    tready_value = 1'b1;
+    rx_have_head = 0;
+    rx_head = '0;
+    rx_head_presented = 0;
+    present_edge = 0;
+    last_valid = 0;
+    last_ready = 0;
+    last_data = '0;
+    last_tlast = 1'b0;
+    lost_headers = 0;
+    lost_descriptors = 0;
+    max_header_latency = 0;
+    max_descriptor_latency = 0;
+    measure_from = 0;
+    measure_to = 0;
+    responses_checked = 0;
+    commands_sent = 0;
+    requests_dropped = 0;
+    held_responses = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      background_load[p] = 0;
+      background_from[p] = 0;
+      background_until[p] = 0;
+      header_epoch[p] = 0;
+      descriptor_epoch[p] = 0;
+      header_total[p] = 0;
+      descriptor_total[p] = 0;
+      header_held[p] = 0;
+      measured[p] = 0;
+    end
+    for (int i = 0; i < CONTEXTS; i++)
+      intent[i] = '0;
+    default_mix();
+    default_commands();
+    bench_ready = 1'b1;
+
+    case (test_name)
+      "workload": watchdog_ns = 40000;
+      "reset_cdc": watchdog_ns = 200000;
+      default: watchdog_ns = 120000;
+    endcase
+
+    fork
+      run_core_clock();
+      run_cpu_clock();
+      begin
+        #(watchdog_ns * 1ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+        $display("BENCH FAIL");
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+
+    known_test = 0;
+    foreach (test_names[k])
+      known_test |= test_name == test_names[k];
+    if (!known_test) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // a process per test keeps the compiled code of each test apart, which keeps the build short
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counters") begin
+      test_counters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "parser") begin
+      test_parser();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo") begin
+      test_fifo();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_traffic") begin
+      test_reset_traffic();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_cdc") begin
+      test_reset_cdc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    cpu_background = 0;
+    stop_traffic();
+    tready_mode = 0;
+    wait_quiet();
+    cycles(20);
+    for (int p = 0; p < PIPES; p++) begin
+      $display("pipe %0d: %0d hdr_out beats, %0d desc_out beats in all, %0d and %0d since the last core reset",
+               p, header_total[p], descriptor_total[p], header_epoch[p], descriptor_epoch[p]);
+      if (header_epoch[p] != descriptor_epoch[p])
+        fail($sformatf("pipe %0d: %0d hdr_out beats but %0d desc_out beats", p, header_epoch[p], descriptor_epoch[p]));
+    end
+    for (int p = 0; p < PIPES; p++)
+      $display("pipe %0d: %0d frames accepted, dropped for reasons 1 to 6: %0d %0d %0d %0d %0d %0d", p, model.accepted[p],
+               model.dropped[p][1], model.dropped[p][2], model.dropped[p][3], model.dropped[p][4], model.dropped[p][5],
+               model.dropped[p][6]);
+    foreach (live[k])
+      fail($sformatf("%s never answered", live[k].name()));
+    $display("%0d commands, %0d responses checked, %0d requests dropped, %0d held responses after resets, %0d reads not predictable",
+             commands_sent, responses_checked, requests_dropped, held_responses, model.unchecked);
+    $display("%0d core resets, %0d CPU resets, %0d headers and %0d descriptors cut by resets",
+             core_resets, cpu_resets, lost_headers, lost_descriptors);
+    $display("FIGURE cycles %0d", edge_count);
+    $display("FIGURE hdr_latency_cycles %0d", max_header_latency);
+    $display("FIGURE desc_latency_cycles %0d", max_descriptor_latency);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish;
+  endtask
+
+endmodule
