@@ -43,3 +43,10 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# clock tree builder: 20 ps of skew so that it is not spent on timing, 50 ps of slew at the slow
+# corner to keep the typical one under 60 ps, and no non-default rule of its own
+PIPE_CTS_ARGS = -max_skew 20 -max_slew 50 -apply_ndr none
+
+# the command that holds named nets to a layer range; the flow appends the net names
+PIPE_TRUNK_LAYERS_COMMAND = set_net_routing -layers M5-M6
