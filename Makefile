@@ -152,4 +152,99 @@ FORCE:
 pipe-tcl:
 	env $(pipe_env) $(PNR) $(SCRIPT)
 
+# partition: clock tree to GDS
+.PHONY: route-pipe gds-pipe views-pipe
+
+# clock tree and repair
+# The tree builder's settings (PIPE_CTS_ARGS) are in the tool layer. Memories are clocked from
+# buffers of their own, sized from this list to match the registers beside them.
+export CTS_ARGS = $(PIPE_CTS_ARGS)
+export MEMORY_CLOCK_BUFFERS = BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+
+# Flat timing at the top reads hold a few picoseconds worse than the partition alone, hence the margin.
+# Hold repair may use the kit's delay cells, which the synthesis list bars with the other weak cells,
+# because they give the same delay as buffers in less area.
+export HOLD_MARGIN = 12
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# routing
+# clock trunks are held to M5 and M6 by the tool layer's command
+export TRUNK_LAYERS_COMMAND = $(PIPE_TRUNK_LAYERS_COMMAND)
+
+# fill and stream
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_ALLOW_EMPTY = fake.*
+PIPE_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(PIPE_MACROS),$(LEF_DIR)/$(m).lef)
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+ROUTE_SETTINGS = $(SETTINGS) $(CTS_ARGS) $(MEMORY_CLOCK_BUFFERS) $(HOLD_MARGIN) $(HOLD_CELLS) $(TRUNK_LAYERS_COMMAND) $(FILL_CELLS)
+
+define route_stage_rules
+$(PIPE)/$(1).key: $(PIPE)/$(3) FORCE | $(PIPE)/logs
+	@$(KEY) $$@ $(PIPE)/$(3) flow/$(2).tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS)
+
+$(PIPE)/$(1).odb: $(PIPE)/$(1).key
+	$$(call layout_step,$(2),$(1))
+endef
+
+$(eval $(call route_stage_rules,4_1_cts,cts,3_5_place_dp.odb))
+$(eval $(call route_stage_rules,5_1_grt,route_global,4_1_cts.odb))
+$(eval $(call route_stage_rules,5_2_route,route_detail,5_1_grt.odb))
+$(eval $(call route_stage_rules,5_3_fill,antenna_fill,5_2_route.odb))
+$(eval $(call route_stage_rules,6_final,final,5_3_fill.odb))
+
+$(PIPE)/6_final.def $(PIPE)/6_final.v: $(PIPE)/6_final.odb ;
+
+route-pipe: $(PIPE)/6_final.odb
+
+# GDS, with the memories left empty, since the kit has no layout of them
+$(PIPE)/6_final.gds: $(PIPE)/6_final.def flow/stream.py
+	@start=$$(date +%s); \
+	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(PIPE_CELL_LEFS)" \
+		-rd cells="$(CELL_GDS)" -rd def_file=$< -rd top=eic_pipe -rd out=$@ -r flow/stream.py \
+		> $(PIPE)/logs/6_gds.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "6_gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(PIPE)/logs/6_gds.log; exit $$status; fi
+
+gds-pipe: $(PIPE)/6_final.gds
+
+# views for the top: abstract, netlist, and parasitics and timing for each corner
+VIEWS = $(PIPE)/views
+VIEW_CORNERS = slow typical fast
+view_libs_slow = $(SLOW_LIBS)
+view_libs_typical = $(call corner_libs,TT)
+view_libs_fast = $(FAST_LIBS)
+
+# a step that writes a view: $(1) script, $(2) log, $(3) environment
+define view_step
+	@start=$$(date +%s); \
+	if env $(pipe_env) VIEW_DIR=$(VIEWS) $(3) $(PNR) flow/$(1).tcl > $(PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(PIPE)/logs/$(2).log; exit $$status; fi
+endef
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/eic_pipe.lef: $(PIPE)/6_final.odb flow/abstract.tcl | $(VIEWS)
+	$(call view_step,abstract,6_view_abstract)
+
+$(VIEWS)/eic_pipe.v: $(PIPE)/6_final.v | $(VIEWS)
+	cp $< $@
+
+# The views' constraints leave the driving cell out, which write_timing_model would count into every arc.
+$(VIEWS)/eic_pipe_view.sdc: $(PIPE_SDC) | $(VIEWS)
+	grep -v 'set_driving_cell' $< > $@
+
+$(VIEWS)/eic_pipe_%.spef: $(PIPE)/6_final.odb flow/parasitics.tcl | $(VIEWS)
+	$(call view_step,parasitics,6_view_spef_$*,VIEW_FILE=$@)
+
+$(VIEWS)/eic_pipe_%.lib: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_%.spef $(VIEWS)/eic_pipe_view.sdc flow/timing_view.tcl
+	$(call view_step,timing_view,6_view_lib_$*,VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" \
+		VIEW_SDC=$(VIEWS)/eic_pipe_view.sdc VIEW_SPEF=$(VIEWS)/eic_pipe_$*.spef VIEW_FILE=$@)
+
+views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS),$(VIEWS)/eic_pipe_$(c).lib $(VIEWS)/eic_pipe_$(c).spef)
+
 include flow/top.mk
+include checks/checks.mk

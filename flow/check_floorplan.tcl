@@ -215,7 +215,7 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $header]] {
 }
 
 # scan chains: each from scan_in[k] to scan_out[k] through SI and QN, every scan flop on exactly one
-# Port and repair buffers, or pairs of inverters, may stand between the links of a chain.
+# Port, repair and hold buffers, or pairs of inverters, may stand between the links of a chain.
 proc scan_successors {net} {
     set found {}
     set queue [list $net 0]
@@ -233,10 +233,10 @@ proc scan_successors {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master kind]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+                        lappend queue [$output getNet] [expr {[string match *INV $kind] ? !$inverted : $inverted}]
                     }
                 }
             } elseif {!$inverted && [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -314,10 +314,10 @@ while {[llength $queue]} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master kind]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master kind]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+                    lappend queue [$output getNet] [expr {[string match *INV $kind] ? !$inverted : $inverted}]
                 }
             }
         } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]} {
@@ -332,12 +332,12 @@ if {[llength [$port_net getITerms]] > 1} {
     fail "scan_en is not buffered at the port"
 }
 
-# padding: a free site beside every cell with five or more signal pins
+# padding: a free site beside every cell with five or more signal pins, where fill counts as free
 set site [expr {round($env(SITE_WIDTH) * $dbu)}]
 set rows {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
     set signals 0

@@ -23,6 +23,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen -failed_via_report $results/2_5_pdn_failed_vias.rpt
@@ -37,13 +38,18 @@ set via [$tech findVia VIA56]
 set core [$block getCoreArea]
 set half_width [expr {round(0.016 * $dbu)}]
 set strap_pitch [expr {$env(M6_STRAP_PERIOD) * $reserved_pitch}]
+foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m5} {
+        set via_reach [$box yMax]
+    }
+}
 foreach net_name {VDD VSS} track {1 2} type {POWER GROUND} {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
     set verticals {}
     foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m5} {
-            lappend verticals [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend verticals [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
         }
     }
     set term [odb::dbBTerm_create $net $net_name]
@@ -53,8 +59,21 @@ foreach net_name {VDD VSS} track {1 2} type {POWER GROUND} {
     set first [expr {int(ceil(($core_bottom - $m6_offset) / $reserved_pitch)) * 4 + $track}]
     for {set y [expr {$m6_offset + $first * $m6_pitch}]} {($y + 0.027) * $dbu < [$core yMax]} {set y [expr {$y + $strap_pitch}]} {
         set centre [expr {round($y * $dbu)}]
+
+        # A via goes only where an M5 stripe runs under the strap with room for its enclosure, and a
+        # strap with no via at all is left out.
+        set landing {}
+        foreach vertical $verticals {
+            lassign $vertical x bottom top
+            if {$bottom <= $centre - $via_reach && $top >= $centre + $via_reach} {
+                lappend landing $x
+            }
+        }
+        if {![llength $landing]} {
+            continue
+        }
         odb::dbSBox_create $swire $m6 [$core xMin] [expr {$centre - $half_width}] [$core xMax] [expr {$centre + $half_width}] STRIPE
-        foreach x $verticals {
+        foreach x $landing {
             odb::dbSBox_create $swire $via $x $centre STRIPE
         }
         set pin [odb::dbBPin_create $term]

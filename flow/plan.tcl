@@ -47,15 +47,19 @@ proc memory_plan {} {
     set outer_x [expr {$inner_x - $::env(MACRO_CHANNEL) - $context_width}]
     set outer_x [expr {$left + floor(($outer_x - $left) / $::env(SITE_WIDTH)) * $::env(SITE_WIDTH)}]
 
+    # The context banks stand two M4 pitches apart. Flush, the upper bank's lowest pin lies 0.048 um
+    # from the lower bank's M4 obstruction, where wide metal needs 0.072 um.
+    set context_gap 0.096
+
     set plan {}
     lappend plan [lindex $contexts 0] $outer_x [expr {$top - $context_height}]
-    lappend plan [lindex $contexts 1] $outer_x [expr {$top - 2 * $context_height}]
+    lappend plan [lindex $contexts 1] $outer_x [expr {$top - 2 * $context_height - $context_gap}]
     lappend plan [lindex $counters 0] $outer_x $bottom
     lappend plan [lindex $counters 1] $inner_x [expr {$top - $counter_height}]
     lappend plan [lindex $counters 2] $inner_x [expr {$top - 2 * $counter_height}]
     lappend plan [lindex $counters 3] $inner_x $bottom
 
-    if {$bottom + $counter_height > $top - 2 * $context_height} {
+    if {$bottom + $counter_height > $top - 2 * $context_height - $context_gap} {
         error "memory plan: the outer column does not fit the core height"
     }
     if {$outer_x - $left < $::env(MACRO_CHANNEL)} {
