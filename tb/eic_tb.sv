@@ -1664,6 +1664,9 @@ module eic_tb;
     pipe_item item;
     command_item c;
     logic [15:0] ports [5];
+    logic [15:0] tpids [4];
+    logic [19:0] ecid;
+    logic [15:0] port;
 
     $readmemh("tests/cases/tag_sequences.hex", table_rows);
     for (int row = 0; row < 255; row++) begin
@@ -1741,6 +1744,41 @@ module eic_tb;
       entry = intent[index];
       data = build_header('{SYMBOL_ETAG}, entry[62:43], 2'd0, 16'h88B5);
       directed[k].push_back(frame_item_of(data, 16'd64, entry[42:27]));
+    end
+    wait_quiet();
+
+    // values one bit away from each TPID at every offset that the stack walk reaches
+    tpids = '{16'h8100, 16'h88A8, 16'h893F, 16'h88B5};
+    for (int k = 0; k < PIPES; k++)
+      for (int steps = 0; steps <= 2 * TAG_POSITIONS; steps++)
+        foreach (tpids[t])
+          for (int b = 0; b < 16; b++) begin
+            index = pool_pick();
+            entry = intent[index];
+            data = build_header(stack_of_steps(steps), entry[62:43], 2'd0, tpids[t] ^ (16'd1 << b));
+            directed[k].push_back(frame_item_of(data, 16'($urandom_range(64, 1518)), entry[42:27]));
+          end
+
+    // configuration packets from ports one bit off the CPU port, then E-CIDs and ports one bit off the entry
+    for (int k = 0; k < PIPES; k++) begin
+      for (int b = 0; b < 16; b++) begin
+        c = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
+        c.tag = 8'($urandom());
+        directed[k].push_back(frame_item_of(build_config(c), 16'($urandom_range(28, 1500)), CPU_PORT ^ (16'd1 << b)));
+      end
+      for (int b = 0; b < 36; b++) begin
+        index = pool_pick();
+        entry = intent[index];
+        ecid = entry[62:43];
+        port = entry[42:27];
+        if (b < 20)
+          ecid[b] = !ecid[b];
+        else
+          port[b - 20] = !port[b - 20];
+        symbols = vlan_tags($urandom_range(0, TAG_POSITIONS - 2));
+        symbols.push_back(SYMBOL_ETAG);
+        directed[k].push_back(frame_item_of(build_header(symbols, ecid, 2'd0, plain_ethertype()), frame_length(), port));
+      end
     end
     wait_quiet();
 

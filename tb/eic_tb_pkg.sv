@@ -56,6 +56,17 @@ package eic_tb_pkg;
     return symbols;
   endfunction
 
+  // a random stack that ends 4*steps bytes after byte 12, every tag at a parsed position
+  function automatic symbols_t stack_of_steps(int steps, int positions = TAG_POSITIONS);
+    symbols_t symbols;
+    int etags;
+    etags = $urandom_range(steps > positions ? steps - positions : 0, steps / 2);
+    symbols = vlan_tags(steps - 2 * etags);
+    repeat (etags)
+      symbols.insert($urandom_range(0, symbols.size()), SYMBOL_ETAG);
+    return symbols;
+  endfunction
+
   function automatic symbols_t second_etag_stack(int choice, int positions = TAG_POSITIONS);
     symbols_t symbols;
     case (choice)
