@@ -246,5 +246,11 @@ $(VIEWS)/eic_pipe_%.lib: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_%.spef $(VIEWS)/e
 
 views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS),$(VIEWS)/eic_pipe_$(c).lib $(VIEWS)/eic_pipe_$(c).spef)
 
+# the checks of every landing
+ci:
+	bash tests/ci.sh
+
+.PHONY: ci
+
 include flow/top.mk
 include checks/checks.mk

@@ -1,0 +1,21 @@
+name,figure,value
+eic_pipe,bench_cycles,7117
+eic_pipe,bench_desc_latency_cycles,9
+eic_pipe,bench_hdr_latency_cycles,2
+eic_pipe,bench_headers_per_kcycle,1000
+eic_pipe,bench_idle_end_ns,4848.5
+eic_pipe,bench_idle_start_ns,4472.1
+eic_pipe,bench_load_end_ns,4330.95
+eic_pipe,bench_load_start_ns,2091.37
+eic_pipe,cell_area_um2,1908.87
+eic_pipe,core_area_um2,6115.67
+eic_pipe,die_area_um2,6606.49
+eic_pipe,excepted_endpoints,0
+eic_pipe,exceptions,1
+eic_pipe,hold_slack_ns,0.013043
+eic_pipe,period_ns,0.9411
+eic_pipe,power_mw,30.294
+eic_pipe,setup_slack_ns,0.046769
+eic_pipe,synth_cells,8809
+eic_pipe,timed_endpoints,12728
+eic_pipe,wire_length_um,118024
