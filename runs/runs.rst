@@ -49,3 +49,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - 2,740
+   * - `partition sign-off <r04_pipe_signoff.rst>`_
+     - ``eic_pipe``
+     - 47a47ad
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +46.8
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 1,909
