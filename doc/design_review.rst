@@ -7,8 +7,8 @@ failing case, with its severity, the fix that the plan took and the test or run
 that covers it. Rows DR-1 to DR-13 come from the first review and rows R2-1 to
 R2-6 from a second review of the revised plan.
 
-Testbench runs are named by their plusarg. A run marked not built yet does not
-exist at this revision, and its row stays uncovered until it does.
+Testbench runs are named by their plusarg. The project's own checks are make
+targets in checks/.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,9 @@ exist at this revision, and its row stays uncovered until it does.
      - Reset registers and command capture run on the free-running clock. Each
        head gate is enabled by its stage valids, an arriving command or
        descriptor, and reset.
-     - ``+test=config`` (commands to idle pipes), ``+test=resets`` (reset while
-       idle, then a drop-counter read), both also on the netlists from an
-       all-ones start state
+     - ``+test=config`` (commands to idle pipes, a core reset while idle, then
+       drop-counter reads), also run on both netlists by the sign-off
+       command's gatesim check from random and all-ones start states
    * - DR-3
      - The request of a configuration packet is consumed by the top, so
        ``desc_out`` of that pipe falls one descriptor behind ``hdr_out`` and
@@ -59,9 +59,10 @@ exist at this revision, and its row stays uncovered until it does.
        loaded only when both beats are in the FIFO, and the write pointer
        advances once per response. ``rst_cpu_n`` clears ``axis_out``, and a core
        reset alone lets it finish.
-     - ``+test=reset_cycles`` (each reset alone and both together, in each cycle
-       of a response transfer, FIFO full and ``cpu_tready`` low, at the minimum
-       length, from a random start state)
+     - ``+test=reset_cdc`` (each reset alone and both together at 20 ns, at every
+       core-cycle offset of a response transfer, FIFO full and ``cpu_tready``
+       low), ``+test=reset_min`` (20 ns resets from a random traffic and command
+       state)
    * - DR-5
      - At four tag positions the stack VLAN, VLAN, E-tag, VLAN, E-tag passed with
        its second E-tag left in the header, and a tag that ran past
@@ -89,7 +90,8 @@ exist at this revision, and its row stays uncovered until it does.
      - high
      - M6 power in partitions and M7 power at the top are minimum-width wires on
        free tracks, with no ring on those layers.
-     - rule report (not built yet), IR-drop run at both levels (not built yet)
+     - rule report (``make check_rules``: reserved tracks and the spacing of
+       every shape to them), IR drop in the sign-off run of each level
    * - DR-8
      - With 1,270 port buffers and about 2,300 hold buffers a partition's cells
        come to about 4,200 um2, about 62% of the 6,720 um2 beside the macros in
@@ -103,7 +105,7 @@ exist at this revision, and its row stays uncovered until it does.
      - floorplan derivation from the measured area (Design specification,
        section Floorplan) and the floorplan check,
        ``make check-floorplan-pipe`` (49.5% placed, 54.2% with the hold-buffer
-       allowance), placed-instance count on the final layouts (not built yet)
+       allowance), placed-instance count (``make count_instances``)
    * - DR-9
      - A partition mirrored about the x axis cannot have both its M4 and its M6
        tracks on the top's tracks, whatever its height.
@@ -111,7 +113,7 @@ exist at this revision, and its row stays uncovered until it does.
      - West copies are placed R0 and east copies MY, and every partition origin
        lies on the top's 0.576 um track grid.
      - rule report (pins and reserved tracks against the top's tracks in all
-       four placements, not built yet)
+       four placements, ``make check_rules``)
    * - DR-10
      - The header budgets split the period exactly between the levels, so a
        40 ps offset between the levels' mean clock arrivals failed a port that
@@ -121,7 +123,7 @@ exist at this revision, and its row stays uncovered until it does.
      - The offset is limited to 25 ps at SS and FF. The partition gets 461 ps of
        input delay and 555 ps of output delay on header ports, and 482 ps on each
        side of the boundary buses.
-     - flat timing script (not built yet), offset and boundary slack at SS and FF
+     - flat timing script (``make flat_timing``), offset and boundary slack at SS and FF
        in both modes
    * - DR-11
      - Six SRAMs stack to 218 um against a core of about 146 um, so one column
@@ -147,7 +149,7 @@ exist at this revision, and its row stays uncovered until it does.
        free-running tree would bring idle power near the 15% limit.
      - low
      - Data registers load through clock gates.
-     - idle-power script (not built yet)
+     - idle-power script (``make idle_power``)
    * - R2-1
      - A reset during a two-beat response left half a response behind, and
        each later CPU response was shifted by one beat.
@@ -155,7 +157,8 @@ exist at this revision, and its row stays uncovered until it does.
      - The FIFO pointer advances once per whole response. A FIFO reset ends the
        active command without a response, and ``axis_out`` discards a partial
        load.
-     - ``+test=reset_cycles``
+     - ``+test=reset_traffic`` (a reset between the two beats of a response),
+       ``+test=reset_cdc``
    * - R2-2
      - The resets were asserted asynchronously into logic that resets
        synchronously, so registers of one domain could take a reset on different
@@ -164,7 +167,7 @@ exist at this revision, and its row stays uncovered until it does.
      - Each domain synchronizes the assertion and release of both resets. The
        write side clears its pointer only once the read side's FIFO reset is
        surely asserted, and ``axis_out`` loads are blocked during the FIFO reset.
-     - ``+test=reset_cycles`` and ``+test=resets`` at the 20 ns minimum length,
+     - ``+test=reset_cdc`` and ``+test=reset_min`` at the 20 ns minimum length,
        alone and together, from a random start state, and the clock-domain
        crossing check of ``signoff run``
    * - R2-3
@@ -173,7 +176,8 @@ exist at this revision, and its row stays uncovered until it does.
      - high
      - Either reset cancels all outstanding commands, and the CPU then counts
        none outstanding and sends again any write that it has no response for.
-     - ``+test=resets``
+     - ``+test=reset_traffic`` (CPU reset while a command waits in a full pipe,
+       first command after each reset)
    * - R2-4
      - Contexts and counters held undefined data after power-up or a core reset,
        so a frame could pass against a random entry and counts started from
@@ -183,7 +187,8 @@ exist at this revision, and its row stays uncovered until it does.
        headers are accepted, which is from edge 262 after ``rst_core_n`` is
        sampled high. Software writes an attribute entry before a context names
        it.
-     - ``+test=resets`` (reset in mid-traffic from a random start state, headers
+     - ``+test=reset_min`` (frames on all 512 contexts and reads of all counters
+       after a 20 ns reset), ``+test=reset_traffic`` (reset in mid-traffic, headers
        just before and at edge 262)
    * - R2-5
      - The top's IR-drop analysis had no stated load for the four partitions, so
