@@ -250,7 +250,24 @@ views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci
+# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks
+signoff: gds-pipe views-pipe gds-top views-top
+	signoff run signoff/eic_pipe.toml -j 8
+	signoff run signoff/eic_top.toml -j 8
+	$(MAKE) checks
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff
+
+handoff: gds-pipe views-pipe gds-top views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/eic_pipe $(HANDOFF)/eic_top
+	cp $(PIPE)/6_final.gds $(PIPE)/views/eic_pipe.lef $(PIPE)/views/eic_pipe_*.lib $(PIPE)/views/eic_pipe.v $(PIPE)/views/eic_pipe_*.spef $(HANDOFF)/eic_pipe/
+	cp constraints/eic_pipe*.sdc $(HANDOFF)/eic_pipe/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/views/eic_top_*.spef $(HANDOFF)/eic_top/
+	cp constraints/eic_top*.sdc $(HANDOFF)/eic_top/
+
+.PHONY: ci signoff handoff
 
 include flow/top.mk
 include checks/checks.mk
