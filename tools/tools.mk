@@ -50,3 +50,7 @@ PIPE_CTS_ARGS = -max_skew 20 -max_slew 50 -apply_ndr none
 
 # the command that holds named nets to a layer range; the flow appends the net names
 PIPE_TRUNK_LAYERS_COMMAND = set_net_routing -layers M5-M6
+
+# the same for the top, whose trunks run on M6 and M7
+TOP_TREE_ARGS = -max_skew 20 -max_slew 50 -apply_ndr none
+TOP_TRUNK_LAYERS = set_net_routing -layers M6-M7
