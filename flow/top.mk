@@ -1,21 +1,18 @@
 # top level, with the partitions as abstracts
-.PHONY: synth-top floorplan-top place-top image-top pipe-views-top
+.PHONY: synth-top floorplan-top place-top image-top
 
 TOP = $(BUILD)/eic_top
-TOP_THREADS = 4
+TOP_THREADS = 8
 TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
 TOP_RTL = rtl/common/attr_ram.sv rtl/common/clock_gate.sv rtl/common/resp_fifo_ram.sv rtl/common/sync_cell.sv \
 	$(sort $(wildcard rtl/top/*.sv)) rtl/pipe/eic_pipe.sv
 TOP_SDC = constraints/eic_top.sdc
 
-# The partition stands in as its abstract and one timing view a corner. Until its own flow
-# writes them, they are made here from its floorplan and its placed database.
-PIPE_ABSTRACT_DB ?= $(PIPE)/2_5_pdn.odb
-PIPE_VIEW_DB ?= $(PIPE)/3_5_place_dp.odb
-PIPE_LEF ?= $(TOP)/pipe/eic_pipe.lef
-PIPE_SLOW_LIB ?= $(TOP)/pipe/eic_pipe_slow.lib
-PIPE_FAST_LIB ?= $(TOP)/pipe/eic_pipe_fast.lib
-PIPE_TYPICAL_LIB ?= $(TOP)/pipe/eic_pipe_typical.lib
+# The partition stands in as its abstract and one timing view a corner, from its own routed layout.
+PIPE_LEF = $(VIEWS)/eic_pipe.lef
+PIPE_SLOW_LIB = $(VIEWS)/eic_pipe_slow.lib
+PIPE_FAST_LIB = $(VIEWS)/eic_pipe_fast.lib
+PIPE_TYPICAL_LIB = $(VIEWS)/eic_pipe_typical.lib
 PIPE_VIEWS = $(PIPE_LEF) $(PIPE_SLOW_LIB) $(PIPE_FAST_LIB) $(PIPE_TYPICAL_LIB)
 
 # floorplan and placement of the top
@@ -26,8 +23,11 @@ ATTRIBUTE_PIN_CHANNEL = 5.4
 FIFO_NORTH_GAP = 8.64
 TOP_SOUTH_PIN_PITCH = 0.144
 TOP_NORTH_PIN_PITCH = 0.384
-TOP_M7_STRAP_PERIOD = 8
-TOP_UPPER_STRAP_PITCH = 21.6
+# Each partition draws its own run's 30 mW through the top's minimum-width M7 wires, whose run from the
+# M8 straps sets most of the drop: M7 pairs every 1.024 um and M8 and M9 straps every 10.8 um keep it
+# near 1.3%, against 3.1% at twice those pitches.
+TOP_M7_STRAP_PERIOD = 4
+TOP_UPPER_STRAP_PITCH = 10.8
 TOP_PLACE_DENSITY = 0.55
 TOP_SCAN_CHAINS = 32 33 34 35
 TOP_SCAN_BAND = 4.32
@@ -48,7 +48,7 @@ TOP_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(TAP_DISTANCE) $(MACRO_HAL
 	$(ATTRIBUTE_PIN_CHANNEL) $(FIFO_NORTH_GAP) $(TOP_SOUTH_PIN_PITCH) $(TOP_NORTH_PIN_PITCH) \
 	$(TOP_M7_STRAP_PERIOD) $(TOP_UPPER_STRAP_PITCH) $(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND)
 
-$(TOP) $(TOP)/logs $(TOP)/pipe:
+$(TOP) $(TOP)/logs:
 	mkdir -p $@
 
 # a step of the top: $(1) script, $(2) log, $(3) environment
@@ -73,23 +73,6 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	@if grep -q 'SDC-002' $(TOP)/logs/1_synth.log; then echo "synthesis: a constraint failed"; exit 1; fi
 
 synth-top: $(TOP)/1_synth.v
-
-# provisional partition views; the timing views leave the driving cell out of the constraints,
-# and the typical one serves sign-off's power corner
-pipe_view_env = CELL_LEFS="$(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(PIPE_MACROS),$(LEF_DIR)/$(m).lef)" \
-	MACRO_LIBS="$(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" TYPICAL_LIBS="$(call corner_libs,TT)"
-
-$(TOP)/pipe/eic_pipe.lef: $(PIPE_ABSTRACT_DB) flow/top_pipe_abstract.tcl | $(TOP)/pipe $(TOP)/logs
-	$(call top_step,top_pipe_abstract,pipe_abstract,$(pipe_view_env) PIPE_DB=$(PIPE_ABSTRACT_DB) PIPE_LEF=$@)
-
-$(TOP)/pipe/eic_pipe.sdc: $(PIPE_SDC) | $(TOP)/pipe
-	grep -v 'set_driving_cell' $(PIPE_SDC) > $@
-
-$(TOP)/pipe/eic_pipe_%.lib: $(PIPE_VIEW_DB) $(TOP)/pipe/eic_pipe.sdc flow/top_pipe_view.tcl | $(TOP)/pipe $(TOP)/logs
-	$(call top_step,top_pipe_view,pipe_view_$*,$(pipe_view_env) PIPE_DB=$(PIPE_VIEW_DB) \
-		VIEW_SDC=$(TOP)/pipe/eic_pipe.sdc VIEW_CORNER=$* VIEW_FILE=$@)
-
-pipe-views-top: $(PIPE_VIEWS)
 
 # layout stages, each from the one before: database, script, input, further scripts
 TOP_FLOW_COMMON = flow/setup.tcl flow/top_setup.tcl flow/top.mk $(TOP_SDC) /opt/signoff/sdc.tcl tools/tools.mk
@@ -123,3 +106,94 @@ doc/images/eic_top_place.png: $(TOP)/3_5_place_dp.odb flow/top_image.tcl
 		openroad -no_init -exit flow/top_image.tcl > $(TOP)/logs/image.log 2>&1
 
 image-top: doc/images/eic_top_place.png
+
+# any layout script in the top's settings, for a look at a stage's database
+top-tcl:
+	env $(top_env) $(top_route_env) $(PNR) $(SCRIPT)
+
+# top: clock tree to GDS
+.PHONY: top-tcl cts-top route-top gds-top views-top
+
+# the partitions' own mean clock arrival, which the spine's trees are balanced to, for a few slews at
+# the clock pin
+PIPE_LATENCY_SLEWS = 0 20 40 60 80
+
+$(TOP)/pipe_latency.txt: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_view.sdc $(VIEWS)/eic_pipe_slow.spef $(VIEWS)/eic_pipe_fast.spef \
+		flow/top_pipe_latency.tcl flow/top.mk | $(TOP)/logs
+	$(call top_step,top_pipe_latency,pipe_latency,PIPE_DB=$(PIPE)/6_final.odb VIEW_SDC=$(VIEWS)/eic_pipe_view.sdc \
+		PIPE_SLOW_SPEF=$(VIEWS)/eic_pipe_slow.spef PIPE_FAST_SPEF=$(VIEWS)/eic_pipe_fast.spef \
+		PIPE_MACRO_LIBS="$(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" PIPE_CELL_LEFS="$(PIPE_CELL_LEFS)" \
+		PIPE_LATENCY_SLEWS="$(PIPE_LATENCY_SLEWS)" PIPE_LATENCY_FILE=$@)
+
+# clock tree and repair
+# The partitions' clock pins are fed from buffers of this list, and chains of the delay list go ahead
+# of whichever tree comes early. Few memory buffers hang on one net, whose branch they would slow.
+TOP_CTS_ARGS = $(TOP_TREE_ARGS)
+PIPE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+	BUFx24_ASAP7_75t_R
+CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+	BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+CLOCK_DELAY_LIMIT = 24
+MEMORY_BUFFERS_PER_NET = 2
+
+# Flat timing reads hold a little worse than the top alone, since it takes the port budgets from the mean
+# over the partitions' registers too, hence a margin a little over 10 ps. On the routes, ends that meet
+# the margin are left alone, or the repair pads hundreds of them for a few picoseconds more.
+TOP_HOLD_MARGIN = 12
+TOP_ROUTE_HOLD_ARGS = -hold_missed_only
+
+# the shift mode's constraints, loaded beside the flow's own for repair
+SHIFT_SDC = constraints/eic_top_shift.sdc
+
+# routing
+# clock trunks are held to M6 and M7 by the tool layer's command
+TOP_TRUNK_LAYERS_COMMAND = $(TOP_TRUNK_LAYERS)
+
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) $(TOP_CTS_ARGS) $(PIPE_CLOCK_BUFFERS) $(CLOCK_DELAY_BUFFERS) $(CLOCK_DELAY_LIMIT) \
+	$(MEMORY_BUFFERS_PER_NET) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_HOLD_ARGS) $(TOP_TRUNK_LAYERS_COMMAND) $(MEMORY_CLOCK_BUFFERS) $(HOLD_CELLS) $(FILL_CELLS)
+top_route_env = PIPE_LATENCY_FILE=$(TOP)/pipe_latency.txt TOP_CTS_ARGS="$(TOP_CTS_ARGS)" \
+	PIPE_CLOCK_BUFFERS="$(PIPE_CLOCK_BUFFERS)" CLOCK_DELAY_BUFFERS="$(CLOCK_DELAY_BUFFERS)" CLOCK_DELAY_LIMIT=$(CLOCK_DELAY_LIMIT) \
+	MEMORY_BUFFERS_PER_NET=$(MEMORY_BUFFERS_PER_NET) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_HOLD_ARGS="$(TOP_ROUTE_HOLD_ARGS)" SHIFT_SDC=$(SHIFT_SDC) \
+	TOP_TRUNK_LAYERS_COMMAND="$(TOP_TRUNK_LAYERS_COMMAND)"
+
+# a stage from the clock tree on: database, script, input, further inputs
+define top_route_stage_rules
+$(TOP)/$(1).key: $(TOP)/$(3) $(4) $(PIPE_VIEWS) FORCE | $(TOP)/logs
+	@$(KEY) $$@ $(TOP)/$(3) flow/$(2).tcl $(4) $(PIPE_VIEWS) $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).key
+	$$(call top_step,$(2),$(1),$(top_route_env))
+endef
+
+$(eval $(call top_route_stage_rules,4_1_cts,top_cts,3_5_place_dp.odb,$(TOP)/pipe_latency.txt))
+$(eval $(call top_route_stage_rules,5_1_grt,top_route_global,4_1_cts.odb,$(TOP)/pipe_latency.txt))
+$(eval $(call top_route_stage_rules,5_2_route,top_route_detail,5_1_grt.odb,$(TOP)/pipe_latency.txt))
+$(eval $(call top_route_stage_rules,5_3_fill,top_fill,5_2_route.odb))
+$(eval $(call top_route_stage_rules,6_final,top_final,5_3_fill.odb,$(TOP)/pipe_latency.txt))
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+cts-top: $(TOP)/4_1_cts.odb
+route-top: $(TOP)/6_final.odb
+
+# GDS, with the partitions' own streams in their cells and the top's memories left empty
+TOP_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PIPE)/6_final.gds flow/top_stream.py
+	@start=$$(date +%s); \
+	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(PIPE_LEF)" \
+		-rd cells="$(CELL_GDS)" -rd blocks=$(PIPE)/6_final.gds -rd def_file=$< -rd top=eic_top -rd out=$@ \
+		-r flow/top_stream.py > $(TOP)/logs/6_gds.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "6_gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(TOP)/logs/6_gds.log; exit $$status; fi
+
+gds-top: $(TOP)/6_final.gds
+
+# parasitics for flat timing; the kit has one set of extraction rules, so every corner's file is the same
+$(TOP)/views:
+	mkdir -p $@
+
+$(TOP)/views/eic_top_%.spef: $(TOP)/6_final.spef | $(TOP)/views
+	cp $< $@
+
+views-top: $(foreach c,slow typical fast,$(TOP)/views/eic_top_$(c).spef)

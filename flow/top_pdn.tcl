@@ -37,7 +37,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+# The M7 wires end at the edge of the last M8 strap. A cut pitch of 0.08 um keeps the via array 24 nm
+# inside the strap, so that the wire still encloses the last cut there.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M6 straps join the M7 wires that cross them

@@ -8,9 +8,9 @@ gds = "build/eic_top/6_final.gds"
 
 [[macro]]
 name = "eic_pipe"
-lef = "build/eic_top/pipe/eic_pipe.lef"
+lef = "build/eic_pipe/views/eic_pipe.lef"
 gds = "build/eic_pipe/6_final.gds"
-lib = { slow = "build/eic_top/pipe/eic_pipe_slow.lib", fast = "build/eic_top/pipe/eic_pipe_fast.lib", typical = "build/eic_top/pipe/eic_pipe_typical.lib" }
+lib = { slow = "build/eic_pipe/views/eic_pipe_slow.lib", fast = "build/eic_pipe/views/eic_pipe_fast.lib", typical = "build/eic_pipe/views/eic_pipe_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -100,6 +100,14 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives r
 scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.read_gray"]
 reason = "Gray-coded response FIFO pointers, one bit changing per response"
+
+# The partitions' scan inputs come straight from the top's pins and are read only by scan flops in
+# test mode, so in functional operation they are constant.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are held in functional operation and shift only in test mode"
 
 [[inserted]]
 hold = { scan_en = 0 }

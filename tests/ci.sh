@@ -23,8 +23,8 @@ step() {
 }
 
 # function at both levels
-step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_pipe_function
-step top_function signoff run signoff/eic_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
+step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+set ::clock_tree_built 1
+load_top_stage 5_1_grt
+read_modes
+read_guides $results/5_1_grt.guide
+keep_trunk_layers
+
+detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+
+# Hold is read on extracted wires, with the port budgets taken again from the clock arrivals, and the
+# ends that routing took under the margin get cells and a route of their own.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_route.spef
+read_spef $results/5_2_route.spef
+read_mode_constraints
+
+# The constraints set the port loads, which the parasitics take in only when read after them.
+read_spef $results/5_2_route.spef
+report_mode_slack
+report_clock_offsets
+
+# the balance of the trees on extracted wires, then hold
+global_route -start_incremental
+set ::balance_parasitics extracted
+balance_clocks
+mark_trunk_nets
+keep_trunk_layers
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN) {*}$env(TOP_ROUTE_HOLD_ARGS)
+set_dont_use $env(HOLD_CELLS)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
+
+save_stage 5_2_route
