@@ -9,7 +9,7 @@ configuration arrives in-band on the header stream, and its responses leave on a
 64-bit AXI4-Stream to the CPU port complex on its north edge. The chip carries
 two such blocks.
 
-The block is 235.008 x 276.750 um. The outline is derived from the measured cell
+The block is 228.744 x 276.750 um. The outline is derived from the measured cell
 area and is fixed at RTL freeze. Each partition parses six tag positions after
 the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
@@ -146,14 +146,14 @@ Positions are pin centres in um from the block's lower-left corner. Every pin is
      - ``desc_out0``, ``desc_out1``, ``desc_out3``, ``desc_out2``, from west to
        east
      - M5, 0.144 um
-     - x 78.396 to 156.588
+     - x 75.276 to 153.468
      - 4 x 136 = 544
    * - north
      - scan chains 0 to 15, ``scan_en``, ``test_mode``, ``rst_core_n``,
        ``clk_core``, scan chains 32 to 35, ``clk_cpu``, ``rst_cpu_n``, the CPU
        stream, scan chains 16 to 31, from west to east
      - M5, 0.384 um
-     - x 89.868 to 145.164
+     - x 86.748 to 142.044
      - 67 + 6 + 72 = 145
 
 Header pins are ordered by byte index along their edge, byte 0 at the north end,

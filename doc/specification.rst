@@ -594,12 +594,12 @@ The four partitions sit 2 x 2, long edges vertical, around a central spine.
      - west
    * - ``u_pipe2``
      - north-east
-     - (177.984, 141.120)
+     - (171.648, 141.120)
      - MY
      - east
    * - ``u_pipe3``
      - south-east
-     - (177.984, 5.760)
+     - (171.648, 5.760)
      - MY
      - east
 
@@ -613,8 +613,10 @@ follow the 0.27 um rows and are not aligned, since the top does not route M2
 over a partition.
 
 The spine holds the four attribute copies side by side in one row, each with a
-7 um pin channel on its partition's side, and is 4 x (20.33 + 7) = 109.32 um
-wide. The copies are placed so that their pin edges face the pin channels, and
+5.4 um pin channel on its partition's side, and is 4 x (20.33 + 5.4) = 102.92 um
+wide. The pin channel and the channel beside the partition together come to
+11.41 um, inside the 12 um limit. A first layout with 7 um pin channels left
+12.98 um there, which the channel check found. The copies are placed so that their pin edges face the pin channels, and
 the copies of pipes 1 and 3 stand back to back.
 
 .. list-table::
@@ -624,19 +626,19 @@ the copies of pipes 1 and 3 stand back to back.
      - Origin (um)
      - Orientation
    * - attribute copy of pipe 0
-     - (69.714, 55.296)
+     - (68.148, 55.296)
      - R0
    * - attribute copy of pipe 1
-     - (97.038, 55.296)
+     - (93.852, 55.296)
      - R0
    * - attribute copy of pipe 3
-     - (117.368, 55.296)
+     - (114.182, 55.296)
      - MY
    * - attribute copy of pipe 2
-     - (144.720, 55.296)
+     - (139.914, 55.296)
      - MY
    * - response FIFO
-     - (120.852, 240.192)
+     - (116.910, 240.192)
      - R0
 
 The row is 166.6 um tall. It is centred on the die height to the nearest 0.576
@@ -649,8 +651,8 @@ the spine, whose width is set by the attribute copies.
 
 Each channel is set to 6 um, and each partition origin is rounded to the 0.576
 um grid. Across the die, the west channel rounds to 5.76 um, and the east
-partitions stand at 5.76 + 50.976 + 2 x 6 + 109.32 = 178.056 um, rounded to
-177.984 um. The die ends 6 um beyond them, rounded up to four sites, at 235.008
+partitions stand at 5.76 + 50.976 + 2 x 6 + 102.92 = 171.656 um, rounded to
+171.648 um. The die ends 6 um beyond them, rounded up to four sites, at 228.744
 um, and the spine is centred between the partitions. Down the die, the north
 partitions stand at 5.76 + 129.6 + 6 = 141.36 um, rounded to 141.12 um. The die
 ends 6 um above them, rounded up to a whole row, at 276.750 um (1,025 rows).
@@ -663,11 +665,11 @@ ends 6 um above them, rounded up to a whole row, at 276.750 um (1,025 rows).
    * - die edge to west partitions
      - 5.760
    * - west partitions to spine
-     - 5.964
+     - 5.996
    * - spine to east partitions
-     - 5.964
+     - 5.996
    * - east partitions to die edge
-     - 6.048
+     - 6.120
    * - south die edge to south partitions
      - 5.760
    * - between the partitions
