@@ -196,8 +196,9 @@ targets in checks/.
      - medium
      - The top's analysis carries each partition's full-load power over its
        supply pins, and the run fails if that load is missing.
-     - IR-drop run at both levels (not built yet), first covered at the first
-       full sign-off
+     - the top's sign-off ir check, which adds each partition's power from its
+       own sign-off run (30.3 mW) over its supply pins; its first run read
+       3.09% and the strengthened grid 1.36%
    * - R2-6
      - The pass condition left out the context's valid bit and the parser's drop
        reasons, so such a frame could be counted, act as a bypass source or get

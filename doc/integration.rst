@@ -198,7 +198,7 @@ Power
 -----
 
 The block has one supply pair (VDD and VSS) and no power switching. M8 and M9
-carry only power, in 1.6 um straps at 21.6 um pitch. The M9 straps are the
+carry only power, in 1.6 um straps at 10.8 um pitch. The M9 straps are the
 block's supply pins, and the chip feeds them from its bumps, with several feed
 points on the straps under each bump. The static IR-drop limit of 3% per rail is
 shared as 1% inside a partition and 2% at the top, counted from ideal sources at

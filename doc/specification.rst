@@ -715,7 +715,7 @@ M6 or M7 grid.
      - 0.018 um rails on the rows
      - 0.018 um rails on the rows
    * - M5
-     - 0.12 um straps at 5.4 um pitch
+     - 0.12 um straps at 5.4 um pitch, and at 1.08 um over the SRAMs
      - 0.12 um straps at 5.4 um pitch
    * - M6
      - 0.032 um wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), a pair every
@@ -724,10 +724,10 @@ M6 or M7 grid.
    * - M7
      -
      - 0.032 um wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), a pair every
-       2.048 um, joined to the partitions' M6 wires
+       1.024 um, joined to the partitions' M6 wires
    * - M8, M9
      -
-     - 1.6 um straps at 21.6 um pitch, and the M9 straps are the block's supply
+     - 1.6 um straps at 10.8 um pitch, and the M9 straps are the block's supply
        pins
 
 Placed instances

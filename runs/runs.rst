@@ -59,3 +59,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,909
+   * - `top sign-off <r05_top_signoff.rst>`_
+     - ``eic_top``
+     - 6dd5e6a
+     - GDS, whole sign-off: SIGNOFF FAIL (slack, record)
+     - +39.2
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,909

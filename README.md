@@ -21,8 +21,8 @@ records. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 941.1 ps | partition +46.8 ps; top TOP_SETUP; flat +39.5 ps | partition and top sign-off, `make flat_timing` |
-| Hold at FF | 0 ps or more | partition +13.0 ps; top TOP_HOLD; flat +12.1 ps | as above |
+| Clock, setup at SS | 941.1 ps | partition +46.8 ps; top +39.2 ps; flat +39.5 ps | partition and top sign-off, `make flat_timing` |
+| Hold at FF | 0 ps or more | partition +13.0 ps; top +11.9 ps; flat +12.1 ps | as above |
 | Header input delay | 376 ps | met, in the top's slack | top sign-off |
 | Descriptor and header output delay | 470 ps | met, in the top's slack | top sign-off |
 | CPU stream, each way | 1.8 ns | met, in the top's slack | top sign-off |
@@ -35,7 +35,7 @@ records. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and
 | Idle standard-cell power | 15% of full load at most | 8.5% (4.74 of 55.4 mW, TT) | `make idle_power` |
 | Partition utilization | 52% | 54.7% on the final layout (49.5% placed) | `make check_floorplan_targets` |
 | Top channel width | 12 um at most | 11.41 um widest | `make check_floorplan_targets` |
-| Static IR drop | 1% partition, 2% top | partition 0.33%; top TOP_IR | sign-off runs |
+| Static IR drop | 1% partition, 2% top | partition 0.33%; top 1.36% with the partitions' power, fed over all M9 straps | sign-off runs |
 | Placed instances, SRAMs | about 110,000, 29 | 76,225 (69%), 29 | `make count_instances` |
 | Rule report | 0 exceptions | 0 at both levels | `make check_rules` |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 and 18, top 29 and 16 | sign-off runs |
@@ -54,7 +54,7 @@ whole on each.
 | Level | Verdict | Open |
 |---|---|---|
 | `eic_pipe` | SIGNOFF PASS (27 checks) | none |
-| `eic_top` | SIGNOFF FAIL | slack (minimum period of the partition view), record |
+| `eic_top` | SIGNOFF FAIL | slack (minimum period of the partition view) |
 
 The open items are listed in signoff/pending with their figures:
 
@@ -64,7 +64,9 @@ The open items are listed in signoff/pending with their figures:
   with +46.8 ps, and the flat timing of the whole block (`make flat_timing`)
   passes with +39.5 ps at SS, so the figure is taken as a fault of the view,
   not yet explained.
-- The top's figures are not yet recorded in runs/signoff.csv.
+- The crossings check failed in the last whole run on the partitions' scan
+  inputs, which are now listed as a static crossing; the crossings check alone
+  then passed, but no whole run followed.
 
 Other known weaknesses:
 
@@ -81,6 +83,8 @@ Other known weaknesses:
   counter SRAM write clock, which the counter bypass hides. Each was run against
   the unmutated design with the bench's stimulus and showed no difference at the
   ports.
+- The top's IR drop (1.36%) is fed over all M9 strap pins, not at points
+  under an assumed bump pitch as the specification plans, so it is optimistic.
 - The SRAM views are typical only and their power is assumed, so power, IR drop
   and SRAM timing figures are estimates. ASAP7 has no antenna rules, so the
   antenna check does not apply.
