@@ -31,8 +31,9 @@ The last run failed three checks:
    ERROR record     runs/signoff.csv has no row for eic_top
 
 The scan inputs pass straight from the top's pins to the partitions and are
-read only by scan flops, so they are listed as a static crossing; a run of the
-crossings check alone then passed. The partition's Liberty view gives its clock
+read only by scan flops, so they are listed as a static crossing. The last
+whole run, made with ``--record`` at commit 6dd5e6a plus that entry, passed 28
+checks and left slack open on the pending list. The partition's Liberty view gives its clock
 pin a minimum period of 945.3 ps. The layout tool's own report on the same
 partition database and constraints gives a minimum period of 897.7 ps, the
 partition's sign-off passes setup with +46.8 ps, and flat timing of the block
