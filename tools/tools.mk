@@ -54,3 +54,6 @@ PIPE_TRUNK_LAYERS_COMMAND = set_net_routing -layers M5-M6
 # the same for the top, whose trunks run on M6 and M7
 TOP_TREE_ARGS = -max_skew 20 -max_slew 50 -apply_ndr none
 TOP_TRUNK_LAYERS = set_net_routing -layers M6-M7
+
+# hold repair after routing mends only the endpoints that miss, instead of padding every one to the margin
+ROUTE_HOLD_ARGS = -hold_missed_only
