@@ -140,7 +140,7 @@ MEMORY_BUFFERS_PER_NET = 2
 # over the partitions' registers too, hence a margin a little over 10 ps. On the routes, ends that meet
 # the margin are left alone, or the repair pads hundreds of them for a few picoseconds more.
 TOP_HOLD_MARGIN = 12
-TOP_ROUTE_HOLD_ARGS = -hold_missed_only
+TOP_ROUTE_HOLD_ARGS = $(ROUTE_HOLD_ARGS)
 
 # the shift mode's constraints, loaded beside the flow's own for repair
 SHIFT_SDC = constraints/eic_top_shift.sdc

@@ -71,6 +71,10 @@ Other known weaknesses:
   partition at the largest parser setting (`TAG_POSITIONS` = 6) against about
   24,000, and 76,225 placed instances against about 110,000. Nothing was added to
   reach a size (runs/r01_first_synthesis.rst).
+- About 1,000 of the 2,180 partition header inputs spend 60 to 68 ps in the top
+  at SS, against the top's 60 ps share, because of hold buffers that the
+  partition view's hold requirement at its header pins asks for. Flat timing
+  passes; the share needs hold margin inside the partition on those inputs.
 - Partition utilization is 54.7% on the final layout against 52%, within the
   floorplan check's tolerance of 3 points. Hold repair added about 2,500 hold
   cells, most on input-port paths whose minimum input delay is 0.
