@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.028]
 [power.macro_mw]
 fakeram_256x64 = 1.5
 fakeregfile_128x64 = 1.2
+
+# outline fixed at RTL freeze: 50.976 x 129.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 6607

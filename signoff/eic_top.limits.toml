@@ -62,3 +62,8 @@ max = 8
 [[goal]]
 figure = "bench_desc_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 228.744 x 276.750 um
+[[goal]]
+figure = "die_area_um2"
+max = 63305
