@@ -212,6 +212,9 @@ gds-pipe: $(PIPE)/6_final.gds
 # views for the top: abstract, netlist, and parasitics and timing for each corner
 VIEWS = $(PIPE)/views
 VIEW_CORNERS = slow typical fast
+
+# the clock slew at the partition's clock pin that the top must deliver, at every corner
+VIEW_CLOCK_SLEW = 60
 view_libs_slow = $(SLOW_LIBS)
 view_libs_typical = $(call corner_libs,TT)
 view_libs_fast = $(FAST_LIBS)
@@ -242,7 +245,7 @@ $(VIEWS)/eic_pipe_%.spef: $(PIPE)/6_final.odb flow/parasitics.tcl | $(VIEWS)
 
 $(VIEWS)/eic_pipe_%.lib: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_%.spef $(VIEWS)/eic_pipe_view.sdc flow/timing_view.tcl
 	$(call view_step,timing_view,6_view_lib_$*,VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" \
-		VIEW_SDC=$(VIEWS)/eic_pipe_view.sdc VIEW_SPEF=$(VIEWS)/eic_pipe_$*.spef VIEW_FILE=$@)
+		VIEW_SDC=$(VIEWS)/eic_pipe_view.sdc VIEW_SPEF=$(VIEWS)/eic_pipe_$*.spef VIEW_FILE=$@ VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW))
 
 views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS),$(VIEWS)/eic_pipe_$(c).lib $(VIEWS)/eic_pipe_$(c).spef)
 

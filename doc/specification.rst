@@ -837,6 +837,38 @@ OCV on the clock path that the two registers do not share leaves 941.1 - 28 - 25
 - 25 = 863 ps. Each side gets 431 ps and sees an external delay of 941.1 - 28 -
 431 = 482 ps. The partition's budgets stand in its sign-off configuration.
 
+Partition timing view
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is timed with the partition's Liberty view, written from the routed
+partition one corner at a time. Its port arcs carry no clock uncertainty, which
+the top adds to every path into and out of a partition. The clock pin's minimum
+period is the partition's own figure, with its 28 ps of setup uncertainty, 5%
+OCV and path-pessimism removal. The timing-model writer evaluates this period at
+the top of its clock-slew index (about 320 ps), where the paths from registers
+into the head clock gate at the root of the tree lose most, and gave 945.3 ps
+at SS. The view instead limits the clock slew at the partition's clock pin to
+60 ps, which the top's sign-off checks as the pin's maximum transition, and
+gives the worst minimum period for every slew up to that limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum period, writer's figure
+     - Minimum period in the view, slew at most 60 ps
+   * - SS
+     - 945.3 ps
+     - 897.7 ps
+   * - TT
+     - 710.4 ps
+     - 710.4 ps
+   * - FF
+     - 608.6 ps
+     - 608.6 ps
+
+The top delivers 29 to 32 ps of clock slew at the partitions' clock pins at SS.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
