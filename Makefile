@@ -259,16 +259,36 @@ signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_top.toml -j 8
 	$(MAKE) checks
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LIST = $(HANDOFF)/views.txt
+corner_name_slow = SS
+corner_name_typical = TT
+corner_name_fast = FF
+
+# a view copied into its level's folder and listed: $(1) source, $(2) level, $(3) file, $(4) corner or
+# mode, $(5) what it models
+handoff_view = cp $(1) $(HANDOFF)/$(2)/$(3); printf '%s\t%s\t%s\t%s\n' '$(2)/$(3)' '$(2)' '$(4)' '$(5)' >> $(HANDOFF_LIST)
 
 handoff: gds-pipe views-pipe gds-top views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/eic_pipe $(HANDOFF)/eic_top
-	cp $(PIPE)/6_final.gds $(PIPE)/views/eic_pipe.lef $(PIPE)/views/eic_pipe_*.lib $(PIPE)/views/eic_pipe.v $(PIPE)/views/eic_pipe_*.spef $(HANDOFF)/eic_pipe/
-	cp constraints/eic_pipe*.sdc $(HANDOFF)/eic_pipe/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/views/eic_top_*.spef $(HANDOFF)/eic_top/
-	cp constraints/eic_top*.sdc $(HANDOFF)/eic_top/
+	printf 'file\tlevel\tcorner or mode\tmodels\n' > $(HANDOFF_LIST)
+	$(call handoff_view,$(PIPE)/6_final.gds,eic_pipe,eic_pipe.gds,all,layout of the partition with the memories left empty)
+	$(call handoff_view,$(VIEWS)/eic_pipe.lef,eic_pipe,eic_pipe.lef,all,abstract: pins as placed and M1 to M6 closed but for the reserved M6 tracks and M6 supply pins)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(VIEWS)/eic_pipe_$(c).lib,eic_pipe,eic_pipe_$(c).lib,$(corner_name_$(c)),timing of the ports and the clock pin without a port driver);)
+	$(call handoff_view,$(VIEWS)/eic_pipe.v,eic_pipe,eic_pipe.v,all,gate-level netlist without fill)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(VIEWS)/eic_pipe_$(c).spef,eic_pipe,eic_pipe_$(c).spef,$(corner_name_$(c)),extracted parasitics from the one set of extraction rules of the kit);)
+	$(call handoff_view,constraints/eic_pipe.sdc,eic_pipe,eic_pipe.sdc,flow,constraints of the layout flow and the body of both modes)
+	$(foreach m,func shift,$(call handoff_view,constraints/eic_pipe_$(m).sdc,eic_pipe,eic_pipe_$(m).sdc,$(m),constraints of the $(m) mode);)
+	$(call handoff_view,$(TOP)/6_final.gds,eic_top,eic_top.gds,all,layout of the block with the partitions merged and the memories left empty)
+	$(call handoff_view,$(TOP_VIEWS)/eic_top.lef,eic_top,eic_top.lef,all,abstract: pins as placed and M1 to M7 closed but for the reserved M7 tracks and the reserved M6 tracks over the partitions and M8 and M9 supply pins)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(TOP_VIEWS)/eic_top_$(c).lib,eic_top,eic_top_$(c).lib,$(corner_name_$(c)),timing of the ports and both clock pins without a port driver and with the partitions as their own views);)
+	$(call handoff_view,$(TOP)/6_final.v,eic_top,eic_top.v,all,gate-level netlist of the top without fill and with the partitions as eic_pipe instances)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(TOP_VIEWS)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
+	$(call handoff_view,constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,constraints of the layout flow and the body of both modes)
+	$(foreach m,func shift,$(call handoff_view,constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),constraints of the $(m) mode);)
+	@echo "handoff: $$(( $$(wc -l < $(HANDOFF_LIST)) - 1 )) views in $(HANDOFF)"
 
 .PHONY: ci signoff handoff
 

@@ -69,3 +69,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 2,909
+   * - `top hand-off views <r06_top_views.rst>`_
+     - both
+     - 8d31bc8
+     - hand-off views: LEF, Liberty at SS, TT and FF
+     - +39.5 (layout tool)
+     - 0
+     - +12.2 (layout tool)
+     - not run
+     - not run
+     - unchanged
