@@ -1,10 +1,10 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_estimates
+	four_state_sim idle_power check_estimates check_views check_bump_sources
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power
+	four_state_sim idle_power check_views check_bump_sources
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -137,3 +137,35 @@ idle_power: $(check_cells) check_estimates
 		--libs "$(call corner_libs,TT) $(check_macro_libs)" --top-spef $(check_top_typical_spef) \
 		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
 		--work $(CHECKS)/idle_power
+
+# each level's abstract against its DEF, and its timing views against its own timing at each corner
+CHECK_PIPE_VIEWS ?= $(VIEWS)
+CHECK_TOP_VIEWS ?= $(TOP_VIEWS)
+check_view_corner = --liberty $(3)=$(1)/$(2)_$(3).lib --spef $(3)=$(1)/$(2)_$(3).spef --libs $(3)="$(4)"
+
+# The model writer leaves out exceptions with -to, so the top's resets and scan ports, whose paths carry
+# them, are not compared.
+check_views: | $(CHECKS)
+	@status=0; \
+	python3 checks/check_views.py --level eic_pipe --def $(CHECK_PIPE_DEF) --lef $(CHECK_PIPE_VIEWS)/eic_pipe.lef \
+		--tech-lef $(TECH_LEF) --supply VDD --supply VSS $(foreach l,M1 M2 M3 M4 M5 M6,--closed-layer $(l)) \
+		$(foreach l,M7 M8 M9,--open-layer $(l)) --reserved-layer M6 \
+		$(foreach c,$(VIEW_CORNERS),$(call check_view_corner,$(CHECK_PIPE_VIEWS),eic_pipe,$(c),$(view_libs_$(c)) \
+			$(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib))) \
+		--db $(CHECK_PIPE_DB) --lefs "$(TECH_LEF) $(PIPE_CELL_LEFS)" --sdc $(CHECK_PIPE_VIEWS)/eic_pipe_view.sdc \
+		--clock-slew $(VIEW_CLOCK_SLEW) --pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_pipe \
+		|| status=1; \
+	python3 checks/check_views.py --level eic_top --def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_VIEWS)/eic_top.lef \
+		--tech-lef $(TECH_LEF) --supply VDD --supply VSS --strap-layer M8 \
+		$(foreach l,M1 M2 M3 M4 M5 M6 M7,--closed-layer $(l)) $(foreach l,M8 M9,--open-layer $(l)) --reserved-layer M7 \
+		--partition-master eic_pipe --partition-layer M6 --partition-lef $(CHECK_PIPE_VIEWS)/eic_pipe.lef \
+		--partition-def $(CHECK_PIPE_DEF) \
+		$(foreach c,$(VIEW_CORNERS),$(call check_view_corner,$(CHECK_TOP_VIEWS),eic_top,$(c),$(top_view_libs_$(c)))) \
+		--db $(CHECK_TOP_DB) --lefs "$(TECH_LEF) $(TOP_CELL_LEFS) $(CHECK_PIPE_VIEWS)/eic_pipe.lef" \
+		--sdc $(CHECK_TOP_VIEWS)/eic_top_view.sdc --clock-slew $(TOP_VIEW_CLOCK_SLEW) --skip-port 'rst_*' --skip-port 'scan_*' \
+		--pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_top || status=1; \
+	exit $$status
+
+# the top's IR-drop feed points in the sign-off configuration, against its final layout
+check_bump_sources:
+	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/eic_top.toml

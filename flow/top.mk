@@ -27,7 +27,7 @@ TOP_NORTH_PIN_PITCH = 0.384
 # M8 straps sets most of the drop: M7 pairs every 1.024 um and M8 and M9 straps every 10.8 um keep it
 # near 1.3%, against 3.1% at twice those pitches.
 TOP_M7_STRAP_PERIOD = 4
-TOP_UPPER_STRAP_PITCH = 10.8
+TOP_UPPER_STRAP_PITCH = 5.4
 TOP_PLACE_DENSITY = 0.55
 TOP_SCAN_CHAINS = 32 33 34 35
 TOP_SCAN_BAND = 4.32
@@ -129,6 +129,7 @@ $(TOP)/pipe_latency.txt: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_view.sdc $(VIEWS)
 # The partitions' clock pins are fed from buffers of this list, and chains of the delay list go ahead
 # of whichever tree comes early. Few memory buffers hang on one net, whose branch they would slow.
 TOP_CTS_ARGS = $(TOP_TREE_ARGS)
+TOP_TREE_SLEW_LIMIT = 60
 PIPE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
 	BUFx24_ASAP7_75t_R
 CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
@@ -142,6 +143,9 @@ MEMORY_BUFFERS_PER_NET = 2
 TOP_HOLD_MARGIN = 12
 TOP_ROUTE_HOLD_ARGS = $(ROUTE_HOLD_ARGS)
 
+# setup left in hand on the extracted routes, for the sign-off's own extraction
+TOP_ROUTE_SETUP_MARGIN = 15
+
 # the shift mode's constraints, loaded beside the flow's own for repair
 SHIFT_SDC = constraints/eic_top_shift.sdc
 
@@ -149,11 +153,11 @@ SHIFT_SDC = constraints/eic_top_shift.sdc
 # clock trunks are held to M6 and M7 by the tool layer's command
 TOP_TRUNK_LAYERS_COMMAND = $(TOP_TRUNK_LAYERS)
 
-TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) $(TOP_CTS_ARGS) $(PIPE_CLOCK_BUFFERS) $(CLOCK_DELAY_BUFFERS) $(CLOCK_DELAY_LIMIT) \
-	$(MEMORY_BUFFERS_PER_NET) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_HOLD_ARGS) $(TOP_TRUNK_LAYERS_COMMAND) $(MEMORY_CLOCK_BUFFERS) $(HOLD_CELLS) $(FILL_CELLS)
-top_route_env = PIPE_LATENCY_FILE=$(TOP)/pipe_latency.txt TOP_CTS_ARGS="$(TOP_CTS_ARGS)" \
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) $(TOP_CTS_ARGS) $(TOP_TREE_SLEW_LIMIT) $(PIPE_CLOCK_BUFFERS) $(CLOCK_DELAY_BUFFERS) $(CLOCK_DELAY_LIMIT) \
+	$(MEMORY_BUFFERS_PER_NET) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_HOLD_ARGS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_TRUNK_LAYERS_COMMAND) $(MEMORY_CLOCK_BUFFERS) $(HOLD_CELLS) $(FILL_CELLS)
+top_route_env = PIPE_LATENCY_FILE=$(TOP)/pipe_latency.txt TOP_CTS_ARGS="$(TOP_CTS_ARGS)" TOP_TREE_SLEW_LIMIT=$(TOP_TREE_SLEW_LIMIT) \
 	PIPE_CLOCK_BUFFERS="$(PIPE_CLOCK_BUFFERS)" CLOCK_DELAY_BUFFERS="$(CLOCK_DELAY_BUFFERS)" CLOCK_DELAY_LIMIT=$(CLOCK_DELAY_LIMIT) \
-	MEMORY_BUFFERS_PER_NET=$(MEMORY_BUFFERS_PER_NET) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_HOLD_ARGS="$(TOP_ROUTE_HOLD_ARGS)" SHIFT_SDC=$(SHIFT_SDC) \
+	MEMORY_BUFFERS_PER_NET=$(MEMORY_BUFFERS_PER_NET) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_HOLD_ARGS="$(TOP_ROUTE_HOLD_ARGS)" TOP_ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) SHIFT_SDC=$(SHIFT_SDC) \
 	TOP_TRUNK_LAYERS_COMMAND="$(TOP_TRUNK_LAYERS_COMMAND)"
 
 # a stage from the clock tree on: database, script, input, further inputs
@@ -189,11 +193,47 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PIPE)/6_final.gds flow/top_stream.py
 
 gds-top: $(TOP)/6_final.gds
 
-# parasitics for flat timing; the kit has one set of extraction rules, so every corner's file is the same
-$(TOP)/views:
+# hand-off views: abstract, and parasitics and timing for each corner
+TOP_VIEWS = $(TOP)/views
+TOP_VIEW_SDC = $(TOP_VIEWS)/eic_top_view.sdc
+top_macro_libs = $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)
+top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(PIPE_SLOW_LIB)
+top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(PIPE_TYPICAL_LIB)
+top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(PIPE_FAST_LIB)
+
+# the clock slew at the block's clock ports that the chip must deliver, at every corner
+TOP_VIEW_CLOCK_SLEW = 60
+
+$(TOP_VIEWS):
 	mkdir -p $@
 
-$(TOP)/views/eic_top_%.spef: $(TOP)/6_final.spef | $(TOP)/views
+$(TOP_VIEWS)/abstract.key: $(TOP)/6_final.odb $(PIPE_LEF) FORCE | $(TOP_VIEWS)
+	@$(KEY) $@ $(TOP)/6_final.odb $(PIPE_LEF) flow/top_abstract.tcl -- $(TOP_CELL_LEFS)
+
+$(TOP_VIEWS)/eic_top.lef: $(TOP_VIEWS)/abstract.key
+	$(call top_step,top_abstract,6_view_abstract,THREADS=$(THREADS) VIEW_FILE=$@)
+
+# the kit has one set of extraction rules, so every corner's file is the same
+$(TOP_VIEWS)/eic_top_%.spef: $(TOP)/6_final.spef | $(TOP_VIEWS)
 	cp $< $@
 
-views-top: $(foreach c,slow typical fast,$(TOP)/views/eic_top_$(c).spef)
+# The views' constraints leave the driving cell out, which write_timing_model would count into every arc.
+$(TOP_VIEW_SDC): $(TOP_SDC) | $(TOP_VIEWS)
+	grep -v 'set_driving_cell' $< > $@
+
+# timing at one corner: $(1) corner
+define top_timing_view_rules
+$(TOP_VIEWS)/timing_$(1).key: $(TOP)/6_final.odb $(TOP_VIEWS)/eic_top_$(1).spef $(TOP_VIEW_SDC) $(VIEWS)/eic_pipe_$(1).lib \
+		$(PIPE_LEF) FORCE
+	@$(KEY) $$@ $(TOP)/6_final.odb $(TOP_VIEWS)/eic_top_$(1).spef $(TOP_VIEW_SDC) $(VIEWS)/eic_pipe_$(1).lib $(PIPE_LEF) \
+		flow/timing_view.tcl /opt/signoff/sdc.tcl -- $(top_view_libs_$(1)) $(TOP_CELL_LEFS) $(TOP_VIEW_CLOCK_SLEW)
+
+$(TOP_VIEWS)/eic_top_$(1).lib: $(TOP_VIEWS)/timing_$(1).key
+	$$(call top_step,timing_view,6_view_lib_$(1),THREADS=$(THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(top_view_libs_$(1))" \
+		CELL_LEFS="$(TOP_CELL_LEFS) $(PIPE_LEF)" VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_VIEWS)/eic_top_$(1).spef \
+		VIEW_FILE=$$@ VIEW_CLOCK_SLEW=$(TOP_VIEW_CLOCK_SLEW))
+endef
+
+$(foreach c,$(VIEW_CORNERS),$(eval $(call top_timing_view_rules,$(c))))
+
+views-top: $(TOP_VIEWS)/eic_top.lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/eic_top_$(c).lib $(TOP_VIEWS)/eic_top_$(c).spef)

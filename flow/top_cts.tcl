@@ -29,6 +29,33 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis {*}$env(TOP_CTS_ARGS)
 
+# The tree builder can leave a small buffer on a heavy inner net (a BUFx2 driving four leaves with
+# 220 ps of slew at SS, which put 150 ps of skew on a setup path). Each inner buffer of the tree whose
+# output slew passes the slew limit takes the smallest clock buffer that meets it.
+estimate_parasitics -placement
+set slew_limit $env(TOP_TREE_SLEW_LIMIT)
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_property $pin slew_max] <= $slew_limit} {
+        continue
+    }
+    set before [[$inst getMaster] getName]
+    foreach master $env(PIPE_CLOCK_BUFFERS) {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        if {[get_property $pin slew_max] <= $slew_limit} {
+            break
+        }
+    }
+    puts "clock tree: [$inst getName] from $before to [[$inst getMaster] getName], slew [format %.1f [get_property $pin slew_max]] ps"
+    incr resized
+}
+puts "clock tree: $resized inner buffers resized to meet $slew_limit ps"
+
 proc register_leaves {root} {
     set leaves {}
     foreach {net leaf} [clock_nets $root] {
@@ -186,9 +213,7 @@ read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN)
-set_dont_use $env(HOLD_CELLS)
+repair_hold
 repair_design
 detailed_placement
 check_placement

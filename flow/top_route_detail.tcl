@@ -19,15 +19,17 @@ read_spef $results/5_2_route.spef
 report_mode_slack
 report_clock_offsets
 
-# the balance of the trees on extracted wires, then hold
+# the balance of the trees on extracted wires, then the port budgets from them again, and the last
+# setup and hold misses
 global_route -start_incremental
 set ::balance_parasitics extracted
 balance_clocks
 mark_trunk_nets
 keep_trunk_layers
-unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN) {*}$env(TOP_ROUTE_HOLD_ARGS)
-set_dont_use $env(HOLD_CELLS)
+read_mode_constraints
+read_spef $results/5_2_route.spef
+repair_timing -setup -setup_margin $env(TOP_ROUTE_SETUP_MARGIN)
+repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1

@@ -43,13 +43,12 @@ balance_clocks
 mark_trunk_nets
 keep_trunk_layers
 
-# setup, hold and limits again on the routes
+# setup, hold and limits again on the routes, with the port budgets taken from the balanced trees
+read_mode_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN) {*}$env(TOP_ROUTE_HOLD_ARGS)
-set_dont_use $env(HOLD_CELLS)
+repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 repair_design
 detailed_placement
 check_placement

@@ -131,6 +131,25 @@ proc keep_trunk_layers {} {
     puts "clock: [llength $trunks] trunk nets kept to M6 and M7"
 }
 
+# Hold on the header paths, from the block's ports to the partitions' pins, is the partitions' to
+# repair, so the top's repair leaves those nets alone and adds its cells on its own paths only.
+proc repair_hold {args} {
+    set header_nets {}
+    foreach pin [get_pins u_pipe*/hdr_in_*] {
+        set net [get_nets -of_objects $pin]
+        lappend header_nets $net
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            lappend header_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+        }
+    }
+    set_dont_touch $header_nets
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) {*}$args
+    set_dont_use $::env(HOLD_CELLS)
+    unset_dont_touch $header_nets
+    puts "hold: [llength $header_nets] header nets left to the partitions"
+}
+
 # Sign-off's shift mode holds test_mode at 1, which bypasses the reset synchronizers, and times the
 # resets against both clocks. The flow's own constraints hold test_mode at 0, so the shift constraints
 # are loaded beside them as a second mode, which repairs and reports then cover too.

@@ -37,15 +37,22 @@ name = ["hdr_in*"]
 input_ns = [0.0, 0.461]
 driver = "BUFx4_ASAP7_75t_R"
 
+# scan and test inputs come straight from the block's ports
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.482]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["hdr_out*"]
 output_ns = [0.0, 0.555]
 load_ff = 5
 
-# boundary buses, control and scan: half of the spine-to-partition cycle each side
+# boundary buses, control and scan: half of the spine-to-partition cycle each side; the command bus
+# and the reset come from the top's registers, which hold them at least 15 ps at FF
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.482]
+input_ns = [0.015, 0.482]
 output_ns = [0.0, 0.482]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
