@@ -15,8 +15,10 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-The block is not yet signed off, and its power figures below are estimates until
-the first full sign-off run passes at both levels. Ports and the command set are
+The partition has passed its sign-off run (r04), and the block has not yet
+passed its own (r05). Figures measured on the final layouts name the run that
+produced them. Power and IR drop rest on the kit's typical-only SRAM views and
+on assumed SRAM power, so they remain estimates. Ports and the command set are
 specified in the Interface specification, and the floorplan and budgets are
 derived in the Design specification.
 
@@ -38,29 +40,40 @@ Clocks and resets
      - 250 MHz (4 ns), asynchronous to ``clk_core``
      - 100 MHz
      - the response stream only
-   * - ``rst_core_n``
-     - active low, asynchronous, at least 20 ns
-     -
-     - headers accepted from edge 262 after release (see below)
-   * - ``rst_cpu_n``
-     - active low, asynchronous, at least 20 ns
-     -
-     - the stream sends from the fourth ``clk_cpu`` edge after release
 
-Clock uncertainty is 28 ps for setup and 8 ps for hold. The port budgets below
-count from the mean clock arrival at the block's port registers, so the chip's
-``clk_core`` tree must be balanced to the block's insertion delay.
+Clock uncertainty is 28 ps for setup and 8 ps for hold. In scan shift the tester
+runs both clocks in step.
 
-Each clock domain synchronizes both resets itself. The two resets may therefore
-be asserted and released in any order and at any time, each for at least 20 ns.
-``test_mode`` and ``scan_en`` must be 0 in functional operation, because
+Both resets are active low and asynchronous. Each clock domain synchronizes both
+resets itself, so they may be asserted and released in any order and at any
+time. ``test_mode`` and ``scan_en`` must be 0 in functional operation, because
 ``test_mode`` at 1 bypasses the reset synchronizers.
 
-After ``rst_core_n`` is released, let edge 0 be the first ``clk_core`` edge that
-samples it high. The block sweeps its contexts and counters and accepts headers
-from edge 262 on. Headers offered before that are ignored, and the front end
-must hold them back. The forwarding pipeline must be reset with ``rst_core_n``,
-because headers that it already holds have no descriptor after a core reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After assertion
+     - Recovery after release
+   * - ``rst_core_n``
+     - 20 ns
+     - Every ``hdr_out*_valid`` and ``desc_out*_valid`` is 0 from edge 5 on,
+       counting from the first ``clk_core`` edge after the fall. A response
+       already held whole in the CPU stream's output registers is still sent.
+     - Headers are accepted from edge 262 on, where edge 0 is the first
+       ``clk_core`` edge that samples the pin high (246.6 ns after edge 0), and
+       are ignored before it.
+   * - ``rst_cpu_n``
+     - 20 ns
+     - ``cpu_tvalid`` is 0 from the fourth ``clk_cpu`` edge after the fall, and
+       the active command ends without a response. Headers keep flowing.
+     - No response is sent before the fourth ``clk_cpu`` edge after the rise,
+       at most 16 ns after it.
+
+The front end must hold back headers until edge 262 after a core reset. The
+forwarding pipeline must be reset with ``rst_core_n``, because headers that it
+already holds have no descriptor after a core reset.
 
 Either reset cancels all outstanding commands. After a reset the CPU counts no
 command outstanding and sends again any write that it has no response for, since
@@ -70,49 +83,170 @@ keep their contents. Software must write an attribute entry before a context
 names it, which after power-up means before the context that names it is
 written.
 
+Clock latency and skew
+----------------------
+
+The port budgets count from the block's mean clock arrival, so the chip's clock
+trees must be balanced to the block's mean insertion delay at its clock pins.
+Inside the block the ``clk_cpu`` tree is delayed to the insertion of the
+``clk_core`` tree, so both pins take about the same latency. The figures below
+are measured from the pins to the register clock pins on the final layouts of
+both levels (r05), flat, as the midpoint of the early and late arrival with OCV.
+Clock gates and SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk_core`` (13,801 registers)
+     - SS
+     - 412.4
+     - 402.1
+     - 448.7
+     - 46.6
+   * - ``clk_core``
+     - TT
+     - 293.2
+     - 282.5
+     - 312.5
+     - 30.0
+   * - ``clk_core``
+     - FF
+     - 226.2
+     - 210.7
+     - 239.9
+     - 29.2
+   * - ``clk_cpu`` (163 registers)
+     - SS
+     - 415.3
+     - 410.5
+     - 416.9
+     - 6.5
+   * - ``clk_cpu``
+     - TT
+     - 289.4
+     - 285.3
+     - 290.7
+     - 5.4
+   * - ``clk_cpu``
+     - FF
+     - 218.0
+     - 214.0
+     - 219.3
+     - 5.3
+
+The port budgets below count from the mean clock arrival at the top's own
+registers, which is 414.9 ps at SS, 292.0 ps at TT and 222.4 ps at FF on
+``clk_core``. The mean arrival at each partition's registers lies within 4.6 ps
+of it at SS and 6.7 ps at FF. The Design specification gives the trees and each
+level's figures in section Clock distribution.
+
 Port budgets
 ------------
+
+Each group is timed against the clock named, with an input or output delay
+outside the block between the minimum and the maximum. A minimum of 0 means that
+the block holds its outputs until the reference edge and needs its inputs held
+until that edge. The driver and load stand for an adjacent block's buffer and
+its wire.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
-     - Used inside the block
+     - Delay outside the block
+     - Minimum
+     - Maximum
+     - Left inside the block
      - Driver or load
    * - ``hdr_in<p>_*``
      - ``clk_core``
-     - 376 ps input delay
+     - input
+     - 0
+     - 376 ps
      - 537 ps, less setup
      - ``BUFx4_ASAP7_75t_R``
    * - ``hdr_out<p>_*``, ``desc_out<p>_*``
      - ``clk_core``
-     - 470 ps output delay
+     - output
+     - 0
+     - 470 ps
      - 443 ps
-     - 5 fF
-   * - ``cpu_tvalid``, ``cpu_tdata``, ``cpu_tlast``
-     - ``clk_cpu``
-     - 1.8 ns output delay
-     - 2.17 ns
      - 5 fF
    * - ``cpu_tready``
      - ``clk_cpu``
-     - 1.8 ns input delay
+     - input
+     - 0
+     - 1.8 ns
      - 2.17 ns
      - ``BUFx4_ASAP7_75t_R``
+   * - ``cpu_tvalid``, ``cpu_tdata``, ``cpu_tlast``
+     - ``clk_cpu``
+     - output
+     - 0
+     - 1.8 ns
+     - 2.17 ns
+     - 5 fF
+   * - ``scan_in[0]`` to ``scan_in[34]``
+     - ``clk_core``
+     - input
+     - 0
+     - 470 ps
+     - 9.5 ns in scan shift
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out[0]`` to ``scan_out[34]``
+     - ``clk_core``
+     - output
+     - 0
+     - 470 ps
+     - 9.5 ns in scan shift
+     - 5 fF
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``clk_cpu``
+     - input, output
+     - 0
+     - 470 ps
+     - 9.5 ns in scan shift
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``rst_core_n``, ``rst_cpu_n`` in scan shift
+     - both
+     - input
+     - 0
+     - 470 ps
+     - 9.5 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en``, ``test_mode``
+     - ``clk_core``
+     - input
+     - 0
+     - 470 ps
+     - held constant in each mode
+     - ``BUFx4_ASAP7_75t_R``
 
-The driver and load stand for an adjacent block's buffer and its wire. The
-header leaves the block two edges after it enters, and the descriptor nine edges
-after. Each header gives exactly one descriptor, in order, and the forwarding
-pipeline pairs them by order. A configuration packet is forwarded too, and its
-descriptor carries the drop flag with reason 7.
+In functional operation the resets are asynchronous. The block bounds the path
+from each reset pin to its first synchronizer stages to one ``clk_core`` period
+(941.1 ps), and the chip's reset needs no timing to the block's clocks. The
+scan pins carry data only while they shift, so at the functional clock rate only
+their hold is timed. In scan shift the header, descriptor and CPU stream ports
+keep their functional budgets.
+
+The header leaves the block two edges after it enters, and the descriptor nine
+edges after. Each header gives exactly one descriptor, in order, and the
+forwarding pipeline pairs them by order. A configuration packet is forwarded
+too, and its descriptor carries the drop flag with reason 7.
 
 Pins
 ----
 
 Positions are pin centres in um from the block's lower-left corner. Every pin is
-0.084 um long and 0.024 um wide and ends flush with the die edge.
+0.084 um long and 0.024 um wide and ends flush with the die edge. The block has
+4,921 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +288,7 @@ Positions are pin centres in um from the block's lower-left corner. Every pin is
        stream, scan chains 16 to 31, from west to east
      - M5, 0.384 um
      - x 86.748 to 142.044
-     - 67 + 6 + 72 = 145
+     - 72 scan, 6 clock, reset and test, 67 stream, 145 in all
 
 Header pins are ordered by byte index along their edge, byte 0 at the north end,
 with each input bit just north of its output bit. The valid, length and port
@@ -163,7 +297,34 @@ partition across a channel of about 6 um, on the same M4 tracks as the
 partition's own pins, and the front end and the forwarding pipeline of that pipe
 are best placed beside them. Each descriptor group starts with its valid pin,
 and the two pins of a scan chain (``scan_in`` then ``scan_out``) stand side by
-side.
+side. The single pins of the north edge stand at these positions, all at y
+276.708.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - x (um)
+   * - ``scan_en``
+     - 99.036
+   * - ``test_mode``
+     - 99.420
+   * - ``rst_core_n``
+     - 99.804
+   * - ``clk_core``
+     - 100.188
+   * - ``clk_cpu``
+     - 103.644
+   * - ``rst_cpu_n``
+     - 104.028
+   * - ``cpu_tready``
+     - 104.412
+   * - ``cpu_tvalid``
+     - 104.796
+   * - ``cpu_tlast``
+     - 105.180
+   * - ``cpu_tdata[0]`` to ``cpu_tdata[63]``
+     - 105.564 to 129.756
 
 Reserved tracks and routing
 ---------------------------
@@ -181,7 +342,7 @@ its partitions lie. Only these tracks are free for chip wiring over the block.
      - Reserved tracks (um from the block's lower-left corner)
      - Extent
    * - M7, vertical
-     - x = 0.016 + 0.256k, k = 0 to 917
+     - x = 0.016 + 0.256k, k = 0 to 893
      - the whole die height
    * - M6, horizontal, over ``u_pipe1`` and ``u_pipe3``
      - y = 5.776 + 0.256k, k = 0 to 506
@@ -197,14 +358,71 @@ tracks must therefore use minimum-width wires.
 Power
 -----
 
-The block has one supply pair (VDD and VSS) and no power switching. M8 and M9
-carry only power, in 1.6 um straps at 10.8 um pitch. The M9 straps are the
-block's supply pins, and the chip feeds them from its bumps, with several feed
-points on the straps under each bump. The static IR-drop limit of 3% per rail is
-shared as 1% inside a partition and 2% at the top, counted from ideal sources at
-those feed points. The chip's drop down to M9 comes in addition. The SRAMs are
-counted at the assumed powers of the Design specification, section Memories
-(41.7 mW for all 29).
+The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
+and M9 carry only power, in 1.6 um straps. The block's supply pins are its M9
+straps, which run the whole die height. On the final layout (r05) there are 21
+VDD straps centred at x = 5.416 + 10.8k um and 21 VSS straps at x = 2.216 +
+10.8k um, k = 0 to 20. M7 carries power only in minimum-width wires on tracks
+4k + 1 (VDD) and 4k + 2 (VSS), which leaves the reserved tracks free. The chip
+feeds the M9 straps from its bumps, with several feed points on the straps under
+each bump.
+
+The static IR-drop limit of 3% per rail is shared between the levels, counted
+from ideal sources at those feed points. The chip's drop down to M9 comes in
+addition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured from
+     - Worst drop, VDD and VSS
+   * - partition
+     - 1% (7 mV)
+     - its M6 supply pins
+     - 0.29% and 0.33% (r04)
+   * - top
+     - 2% (14 mV)
+     - feed points on the M9 straps
+     - 1.36% and 1.31% (r05)
+
+The top's figure of run r05 is fed over all M9 straps rather than at feed points
+under an assumed bump pitch, so it is optimistic. The analyses load the block
+with 155.1 mW at TT, the mean over the testbench's workload run. The SRAMs count
+at the power of the kit's views plus the assumed power of the Design
+specification, section Memories (41.7 mW for all 29). Full load comes to about
+230 mW, as the Design specification derives in section Power.
+
+Scan
+----
+
+The block has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
+``scan_en`` at 1. Each chain holds the scan flops of one clock domain. The
+synchronizer stages are not scan flops. The chain lengths are counted from the
+scan stitch of both levels (r04, r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Path
+   * - 8p + k, for pipe ``p`` and ``k`` = 0 to 7
+     - ``clk_core``
+     - 329 for ``k`` = 0, 2 and 5, 330 for the others
+     - straight from the pins through chain ``k`` of partition ``u_pipe<p>``
+   * - 32, 33, 34
+     - ``clk_core``
+     - 1,069, 1,070 and 1,070
+     - the top's own flops
+   * - 35
+     - ``clk_cpu``
+     - 146
+     - the top's own flops
+
+The longest chain takes 1,070 shift cycles, 10.7 us at 100 MHz.
 
 Configuration from the CPU
 --------------------------

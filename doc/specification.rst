@@ -64,11 +64,15 @@ partition. Removing an 8-byte tag at one of a few 4-byte aligned offsets leaves
 each output byte with two sources, so the header datapath is one 2:1 multiplexer
 a byte. The registers are set by the 512-bit header, the descriptor and the drop
 counters. The top's own logic comes to 10,400 cells with 3,387 registers,
-against a first estimate of 14,000. Nothing was added to reach a size.
+against a first estimate of 14,000. A partition is therefore about 8,800 cells
+against the estimate of 24,000, and the final layouts of the block hold about
+77,000 placed instances against the estimate of about 110,000 (see Placed
+instances). Nothing was added to reach either estimate.
 
-Cell counts, areas and the floorplan in this document are measured at the first
-synthesis and placement or derived from those measurements. The power figures
-and the SRAM timing remain estimates until sign-off.
+The floorplan and its areas are derived from the cell counts of the first
+synthesis and placement. Figures measured on the final layouts name the run
+that produced them. Power, IR drop and SRAM timing rest on the kit's
+typical-only SRAM views and on assumed SRAM power, so they remain estimates.
 
 Clocks, modes and resets
 ------------------------
@@ -220,16 +224,15 @@ Position 0 starts at byte 12, after the source MAC address. A VLAN tag is 4
 bytes and an E-tag 8. Position ``k`` behind ``a`` VLAN tags and ``b`` E-tags
 (``a + b = k``) starts at byte ``12 + 4a + 8b`` and has ``k + 1`` candidate
 offsets. The parser reads positions 0 to ``P`` (the ``P`` parsed positions and
-one further position). Their ``(P + 1)(P + 2) / 2`` candidates fall on the ``2P
-+ 1`` offsets from byte 12 to byte ``12 + 8P`` in steps of 4 (13 at ``P = 6``).
-The parser compares the TPID at each of these and resolves the stack from
-position 0. At ``P = 6`` the furthest candidate starts at byte 12 + 8 x 6 = 60.
-Its TPID (bytes 60 and 61) is the last that the 64-byte beat holds, which makes
-6 the largest setting. An accepted E-tag stands at one of ``P - 1`` offsets (12,
-16, 20, 24 and 28 at ``P = 6``), and the E-CID and the realignment are selected
-among those. What each
-setting finds, and the order of the drop reasons, is given in the Interface
-specification, section Header parsing.
+one further position). Their ``(P + 1)(P + 2) / 2`` candidates fall on the
+``2P + 1`` offsets from byte 12 to byte ``12 + 8P`` in steps of 4 (13 at
+``P = 6``). The parser compares the TPID at each of these and resolves the stack
+from position 0. At ``P = 6`` the furthest candidate starts at byte 12 + 8 x 6 =
+60. Its TPID (bytes 60 and 61) is the last that the 64-byte beat holds, which
+makes 6 the largest setting. An accepted E-tag stands at one of ``P - 1``
+offsets (12, 16, 20, 24 and 28 at ``P = 6``), and the E-CID and the realignment
+are selected among those. What each setting finds, and the order of the drop
+reasons, is given in the Interface specification, section Header parsing.
 
 Ingress check
 ~~~~~~~~~~~~~
@@ -295,8 +298,6 @@ Units
      - header and descriptor output registers
    * - ``ctx_ram``, ``cnt_ram``, ``clock_gate``
      - wrappers of the kit's SRAMs and clock gate
-
-The parser is the hardest unit and is written first.
 
 Top descriptor path
 -------------------
@@ -429,11 +430,11 @@ derate the context address path (input register at edge 0 to the SRAM address
 pins at edge 1) has 941.1 - 28 - 55 = 858 ps for the flop, the TPID compares,
 the stack resolution and the offset select. The counter path has 941.1 - 28 -
 240 = 673 ps after the read data for the bank select, the bypass mux, the 36-bit
-adder and the register's setup. These two were expected to be the critical
-paths, and either was to be fixed in the RTL before the layout if placed timing
-at SS missed by more than 5%. Both met at placement. With ideal clocks the worst
-setup slack at SS is +59.4 ps in the partition and +43.8 ps at the top, and the
-RTL was not changed.
+adder and the register's setup. These two are the expected critical paths.
+Both met at placement, where with ideal clocks the worst setup slack at SS was
++59.4 ps in the partition and +43.8 ps at the top, so the RTL was not changed.
+On the partition's final layout the counter path is the worst setup path at SS,
+with +46.8 ps (from the partition's sign-off run, r04).
 
 Floorplan
 ---------
@@ -615,9 +616,9 @@ over a partition.
 The spine holds the four attribute copies side by side in one row, each with a
 5.4 um pin channel on its partition's side, and is 4 x (20.33 + 5.4) = 102.92 um
 wide. The pin channel and the channel beside the partition together come to
-11.41 um, inside the 12 um limit. A first layout with 7 um pin channels left
-12.98 um there, which the channel check found. The copies are placed so that their pin edges face the pin channels, and
-the copies of pipes 1 and 3 stand back to back.
+11.41 um, inside the 12 um limit, where 7 um pin channels would leave 12.98 um.
+The copies are placed so that their pin edges face the pin channels, and the
+copies of pipes 1 and 3 stand back to back.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +728,7 @@ M6 or M7 grid.
        1.024 um, joined to the partitions' M6 wires
    * - M8, M9
      -
-     - 1.6 um straps at 10.8 um pitch, and the M9 straps are the block's supply
+     - 1.6 um straps at 5.4 um pitch, and the M9 straps are the block's supply
        pins
 
 Placed instances
@@ -735,39 +736,41 @@ Placed instances
 
 Placed instances are counted as all placed standard cells and macros of the
 final layouts of all levels, with taps, fill and decap left out. Port and hold
-buffers count. The requirement is about 110,000 instances and 29 macros, which
-matched the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured
-logic is 4 x 8,815 + 10,400 = 45,660 cells, and the placed layouts count as
-follows.
+buffers count. The target of about 110,000 instances and 29 macros was set from
+the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic is
+4 x 8,815 + 10,400 = 45,660 cells, and the final layouts hold 76,979 placed
+instances, 70% of the target. Nothing was added to reach it. The counts below
+are taken from the final layouts of the partition's and the top's sign-off runs
+(r04, r05) by the project's count.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Standard cells
-     - Taps (not counted)
      - Macros
+     - Taps (not counted)
    * - one partition
-     - 10,917
-     - 1,823
+     - 13,338
      - 6
+     - 1,823
    * - four partitions
-     - 43,668
-     - 7,292
+     - 53,352
      - 24
+     - 7,292
    * - top's own
-     - 21,340
-     - 10,778
+     - 23,598
      - 5
+     - 10,778
    * - block
-     - 65,008
-     - 18,070
+     - 76,950
      - 29
+     - 18,070
 
-Hold buffers come with the clock tree, about 2,340 in each partition by the
-allowance above. The block therefore stays far below 110,000 instances, which
-this function does not reach, and no logic was added to reach it. The measured
-count of the final layouts replaces these figures once both levels are routed.
+Hold repair added 2,358 cells in each partition, against the allowance of 2,340
+in the floorplan, and 1,291 at the top. It also turned 276 port buffers of the
+partition and 17 of the top into delay cells. Port buffers come to 1,263 in each
+partition and 4,880 at the top.
 
 Clock and power
 ---------------
@@ -775,27 +778,123 @@ Clock and power
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk_core`` enters at the north end of the spine and runs on an M6 and M7 trunk
-to each partition's clock pin and to the spine's trees. Each partition gates its
-tree at the head with one clock gate, with a trunk on M5 and M6 behind it. The
-head gate is enabled while any stage holds a header or a token, while a command
-arrives, while reset is asserted and while the reset sweep runs. The input stage
-stays on the free-running branch, and its data flops load through a separate
-gate on ``hdr_in_valid``. The command capture register and the reset registers
-are also on the free-running branch, to let a command or a reset reach an idle
-pipe.
+``clk_core`` enters at the north end of the spine, and two trees start side by
+side at its port. The partitions' tree begins with a buffer at the port and
+reaches the four partitions' clock pins, among which the tree builder balances
+it. The last buffer in front of each pin is sized for its own partition. The
+spine's tree reaches the spine's registers, clock gates and SRAM clock pins on
+``clk_core``. Each SRAM clock pin hangs on a leaf buffer of its own, which is
+fed from the level of the nearest register leaf and sized so that the SRAM is
+clocked close to the registers beside it. At most two such buffers share one
+net, because each one slows its branch.
+
+The two trees are balanced by their mean register arrival. For a partition this
+is the arrival at its clock pin plus the partition's own mean latency behind the
+pin. The partition's final layout gives that latency for clock slews of 0 to 80
+ps at the pin, and the top interpolates it at the slew that its tree delivers. A
+chain of buffers ahead of the first buffer of the tree that comes early takes up
+the difference at SS and at FF. The balance is set after the clock tree and set
+again on the global routes and on the extracted wires. On the final layout two
+buffers stand ahead of the spine's tree and none ahead of the partitions' tree
+(from the top's sign-off run, r05).
+
+``clk_cpu`` has a small tree of its own, from its port at the north end of the
+spine. In ``shift`` the tester runs both clocks in step and the resets are timed
+against both, so a chain of buffers ahead of this tree delays it until the mean
+arrival at its registers meets the spine's. The chain holds ten buffers on the
+final layout (r05).
+
+Each partition gates its tree at the head with one clock gate. The gate is
+placed at the core's edge in front of the clock pin, so that the gated tree
+starts there. The head gate is enabled while any stage holds a header or a
+token, while a command arrives, while reset is asserted and while the reset
+sweep runs. The input stage stays on the free-running branch, and its data flops
+load through a separate gate on ``hdr_in_valid``. The command capture register
+and the reset registers are also on the free-running branch, to let a command or
+a reset reach an idle pipe.
 
 Each pipe's descriptor path in the spine has a head gate, opened by the
 partition's ``desc_valid`` and by reset, with the spine input register on the
 free-running branch. Data registers elsewhere load through clock gates, which
-leaves an idle block with the clock power of its trees and gates. ``clk_cpu``
-has a small separate tree at the north end of the spine.
+leaves an idle block with the clock power of its trees and gates.
+
+Clock nets above the last buffer level are trunks and are routed with double
+spacing, on M5 and M6 behind a partition's head gate and on M6 and M7 at the
+top. At the top the nets into the partitions' clock pins are trunks too. The
+final layouts hold 24 trunk nets in the partition and 61 at the top (r04, r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Buffers at the clock-tree stage
+     - Trunk layers
+   * - partition, ``clk_core``
+     - the partition's clock pin, with the head gate beside it
+     - 98 in up to six levels, and one for each of the six SRAMs
+     - M5, M6
+   * - top, partitions' ``clk_core``
+     - a buffer at the ``clk_core`` port
+     - 7 in three levels
+     - M6, M7
+   * - top, spine's ``clk_core``
+     - the ``clk_core`` port, behind the balancing chain
+     - 158 in up to eight levels, and one for each SRAM clock pin on
+       ``clk_core``
+     - M6, M7
+   * - top, ``clk_cpu``
+     - the ``clk_cpu`` port, behind its delay chain
+     - 11 in three levels, and one for the FIFO's read clock
+     - M6, M7
+
+The buffer counts come from the clock-tree stage of each level (r04, r05) and
+leave out the balancing chains and later repair.
 
 Skew is at most 100 ps between any two registers of the block, measured flat, so
 the spine's trees are balanced to the partitions' insertion delay. The mean
 clock arrivals of the partitions' registers and the spine's registers may differ
 by at most 25 ps at SS and at FF. Port registers behind gates still meet the
 sign-off rule on clock arrival at port registers.
+
+Insertion delay is measured from the block's clock ports on the final layouts of
+the top's sign-off run (r05). Each figure is the midpoint of the early and the
+late arrival with OCV, as the flat timing check reads it. The partitions' clock
+pins are read in the top's own timing with the partition's views, and the
+registers in flat timing of both levels, with clock gates and SRAMs left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - SS, mean (min to max)
+     - TT, mean (min to max)
+     - FF, mean (min to max)
+   * - the partitions' ``clk_core`` pins (4)
+     - 189.9 ps (188.7 to 191.5)
+     - 134.7 ps (134.0 to 136.3)
+     - 104.5 ps (102.8 to 106.0)
+   * - the partitions' registers (10,572)
+     - 411.6 ps (402.1 to 423.3)
+     - 293.6 ps (283.8 to 302.8)
+     - 227.3 ps (210.7 to 235.1)
+   * - the spine's registers on ``clk_core`` (3,229)
+     - 414.9 ps (405.2 to 448.7)
+     - 292.0 ps (282.5 to 312.5)
+     - 222.4 ps (213.2 to 239.9)
+   * - all registers on ``clk_core`` (13,801)
+     - 412.4 ps (402.1 to 448.7)
+     - 293.2 ps (282.5 to 312.5)
+     - 226.2 ps (210.7 to 239.9)
+   * - registers on ``clk_cpu`` (163)
+     - 415.3 ps (410.5 to 416.9)
+     - 289.4 ps (285.3 to 290.7)
+     - 218.0 ps (214.0 to 219.3)
+
+On these layouts the skew over all ``clk_core`` registers is 46.6 ps at SS,
+30.0 ps at TT and 29.2 ps at FF. The partitions' mean arrivals lie 1.7 to 4.6 ps
+before the spine's at SS, and 0.5 to 3.2 ps and 2.6 to 6.7 ps after it at TT and
+FF.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -869,6 +968,119 @@ gives the worst minimum period for every slew up to that limit.
 
 The top delivers 29 to 32 ps of clock slew at the partitions' clock pins at SS.
 
+Hold repair
+~~~~~~~~~~~
+
+Each path across the boundary is repaired for hold at one level only, and the
+partition's minimum input delays state what the top delivers at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Source in the top
+     - Minimum input delay at the partition
+     - Repaired by
+   * - ``hdr_in_*``
+     - the block's ports, through one port buffer
+     - 0 ps
+     - the partition
+   * - ``cmd_*``, ``rst_core_n``
+     - the top's registers
+     - 15 ps
+     - the partition, beyond 15 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - the block's ports
+     - 0 ps
+     - the partition
+
+The header inputs get no more than a port buffer and at most 12 um of wire in
+the top, about 12 ps at FF. The mean clock arrivals of the levels may differ by
+up to 25 ps, which can take all of it, so the partition repairs them from 0. The
+top's own hold repair leaves the header nets alone. The command bus and the
+reset leave a register of the top, whose clock-to-output time at FF is at least
+about 37 ps with early derating. A register of the top may see its clock up to
+about 15 ps before the spine's mean (half the 29 ps skew of the top at FF), and
+the partitions' mean arrival lies up to 7 ps after the spine's, which leaves 15
+ps. The top's sign-off checks every one of these paths against the partition's
+view, and flat timing checks them through both netlists.
+
+Power
+~~~~~
+
+Power is computed at TT on the final layout, with the switching activity of the
+testbench's workload run (``+test=workload``) on the gate-level netlist, and is
+the mean over the whole run of 6,697 ns. The run holds the reset sweep, the
+full-load window and the idle window, and it is simulated without cell delays,
+so glitch power is left out. The kit's SRAM views give every SRAM an internal
+power and a leakage of its own, and most of it is energy that the views charge
+at the SRAM's clock pins in every cycle, whether or not the SRAM is accessed.
+The assumed powers of the Memories table are added to that, so each SRAM counts
+at its view's power plus its assumed power.
+
+The partition's sign-off run (r04) gives 30.3 mW, of which 25.4 mW falls on the
+six SRAMs. That 25.4 mW is made of 17.6 mW from the kit's SRAM views and the
+assumed 7.8 mW, and the standard cells take the remaining 4.9 mW. A counter bank
+has separate read and write clock pins and so draws about twice the power of a
+context bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a partition
+     - Power (mW)
+   * - context banks by the kit's view, 2 x 1.82
+     - 3.64
+   * - counter banks by the kit's view, 4 x 3.50
+     - 13.98
+   * - assumed SRAM power, 2 x 1.5 + 4 x 1.2
+     - 7.80
+   * - SRAMs in all
+     - 25.42
+   * - clock tree and clock gates
+     - 0.95
+   * - registers
+     - 2.63
+   * - other logic
+     - 1.29
+   * - partition in all
+     - 30.29
+
+The top's sign-off run (r05) gives 155.1 mW. It carries each partition at the
+30.3 mW of the partition's run, 121.2 mW for the four, and adds 15.6 mW for the
+top's SRAMs by the kit's views (4 x 2.99 mW for the attribute copies and 3.66 mW
+for the FIFO), their assumed 10.5 mW, and 7.7 mW for the top's own standard
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Power it uses
+     - Figure
+   * - static IR drop of a partition (r04)
+     - the sign-off power of every cell and SRAM, each SRAM at its view's
+       power plus its assumed power (3.32 mW a context bank, 4.70 mW a
+       counter bank)
+     - 30.3 mW
+   * - static IR drop of the top (r05)
+     - the same for the top's own cells and SRAMs (5.49 mW an attribute copy,
+       4.16 mW the FIFO), and each partition's 30.3 mW spread over that
+       partition's supply pins
+     - 155.1 mW
+   * - idle power
+     - standard cells of both levels alone, simulated flat at TT in the
+       full-load window (2,090 to 4,330 ns) and in the idle window (4,471 to
+       4,848 ns) of the same workload run, with the SRAMs left out
+     - 55.4 mW at full load, 4.74 mW idle
+
+The IR analyses therefore carry the mean over the run, not the full-load power.
+In the full-load window the block's standard cells draw 55.4 mW and its SRAMs
+133.4 mW by the kit's views (from the idle-power check), against 27.2 mW and
+86.1 mW as means over the run (from the sign-off runs). With the assumed 41.7 mW
+added, full load comes to about 230 mW, and the 155.1 mW of the top's run is
+about two thirds of it.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -881,29 +1093,50 @@ if that load is missing. The assumed macro powers of the Memories table are
 added to the SRAMs, 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 +
 0.5 = 10.5 mW in the spine.
 
+The chip's package is not part of this block, so the top's feed points rest on
+an assumed flip-chip bump array. Each rail has a bump every 50 um in x and y,
+and the VSS array is shifted by half a pitch in both directions, so that
+neighbouring bumps stand 35 um apart. This is the pitch of a fine micro-bump
+array, and it gives 30 VDD and 20 VSS bumps over the block, or 7 to 11 mA a bump
+at the block's typical power. Each bump sits on a 16 um pad, and every M9 strap
+of its rail that passes under the pad is fed at three points along it. The
+points are generated from the final layout by ``flow/bump_sources.py``.
+
+M9 has 0.4 ohm a square in the sign-off analysis, so the feed points matter.
+Fed over all its M9 straps, the top dropped 1.36% with M8 and M9 straps at
+10.8 um pitch. Fed at the bumps, the same grid dropped 2.54% on VDD and 2.18% on
+VSS, over the top's 2% share, with the largest drop over pipe 1. M8 and M9 carry
+no signals, and the kit allows at most 2 um of width on them, so the straps
+were halved in pitch to 5.4 um instead of widened. The drop fed at the bumps is
+then 0.98%.
+
 Idle power
 ~~~~~~~~~~
 
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout.
+run, in two windows, on the final layout. The idle-power check gives 4.74 mW
+idle, 1.86 mW of it clock power, against 55.4 mW at full load, which is 8.5%.
+The SRAMs, which the check leaves out, draw 18.7 mW idle and 133.4 mW at full
+load by the kit's views.
 
 Manufacturability and test
 --------------------------
 
 Cells with five or more signal pins, scan flops included, get one site of
 placement padding (0.054 um) on each side. Utilization figures leave the padding
-out. Clock nets above the final buffer level are routed on M5 and M6 in a
-partition and on M6 and M7 at the top. The project's rule report checks these
-rules, the reserved tracks and the routing layers on the final layouts, lists
-each exception and must show none.
+out. Clock trunks keep to the layers given in Clock distribution. The project's
+rule report checks these rules, the reserved tracks and the routing layers on
+the final layouts, lists each exception and must show none.
 
 Each partition has eight scan chains, and its 2,637 flops form chains of 329 or
-330. The top has 36 chains, of which chains 8p to 8p+7 pass through pipe ``p``
-and chains 32 to 35 belong to the top, with the ``clk_cpu`` flops on a separate
-chain. A chain holds the flops of one clock domain only, and no chain ends on a
-synchronizer's first stage. Chains are stitched by location after the first
+330. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe ``p`` and passes
+straight from the top's pins to the partition. Chains 32 to 34 hold the top's
+own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
+``clk_cpu`` flops. The lengths are counted from the scan stitch of each level
+(r04, r05). A chain holds the flops of one clock domain only, and no chain ends
+on a synchronizer's first stage. Chains are stitched by location after the first
 global placement, and scan shift is simulated through each chain.
 
 How the targets are checked
@@ -957,5 +1190,5 @@ How the targets are checked
      - about 110,000 (not reached, see Placed instances) and 29
      - the project's count on the final layouts
 
-Each fault found in review of this plan, and the test or run that covers it, is
-listed in the Design review.
+Each fault found in review of this design, and the test or run that covers it,
+is listed in the Design review.
