@@ -29,11 +29,12 @@ set m7_first [expr {$m7_offset + $first * $m7_pitch - $core_left}]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing [expr {$m7_pitch - 0.032}] \
     -pitch [expr {$env(TOP_M7_STRAP_PERIOD) * $reserved_pitch}] -offset $m7_first -starts_with POWER
 
-# M8 and M9 carry power only. The kit allows at most 2 um of width there, and 1 um of spacing beside
-# straps wider than 1 um, so the straps are 1.6 um wide and evenly spaced.
-set upper_spacing [expr {$env(TOP_UPPER_STRAP_PITCH) / 2 - 1.6}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $upper_spacing -pitch $env(TOP_UPPER_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $upper_spacing -pitch $env(TOP_UPPER_STRAP_PITCH) -offset 2.0
+# M8 and M9 carry power only. The kit allows at most 2 um of width on M8, and wants 1 um of spacing
+# beside straps wider than 1 um, so the straps are evenly spaced at that.
+set upper_width $env(TOP_UPPER_STRAP_WIDTH)
+set upper_spacing [expr {$env(TOP_UPPER_STRAP_PITCH) / 2 - $upper_width}]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $env(TOP_UPPER_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing -pitch $env(TOP_UPPER_STRAP_PITCH) -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
