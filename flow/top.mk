@@ -23,9 +23,9 @@ ATTRIBUTE_PIN_CHANNEL = 5.4
 FIFO_NORTH_GAP = 8.64
 TOP_SOUTH_PIN_PITCH = 0.144
 TOP_NORTH_PIN_PITCH = 0.384
-# Each partition draws its own run's 30 mW through the top's minimum-width M7 wires, whose run from the
-# M8 straps sets most of the drop: M7 pairs every 1.024 um and M8 and M9 straps every 10.8 um keep it
-# near 1.3%, against 3.1% at twice those pitches.
+# Each partition draws its own run's 30 mW through the top's grid from bumps 50 um apart on each rail.
+# M7 pairs every 1.024 um and 1.6 um M8 and M9 straps every 5.4 um keep the drop near 1.4%, against
+# 2.5% with the straps every 10.8 um.
 TOP_M7_STRAP_PERIOD = 4
 TOP_UPPER_STRAP_PITCH = 5.4
 TOP_UPPER_STRAP_WIDTH = 1.6
