@@ -10,6 +10,9 @@ PNR = laypnr -exit
 # simulation
 SIM = poppy sim
 
+# one bench run on the RTL: $(1) file lists, $(2) top, $(3) plusargs, $(4) log
+bench_run = $(SIM) $(foreach list,$(1),-f $(list)) --top $(2) --timescale 1ns/1ps $(3) > $(4) 2>&1
+
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
 # folder with the inputs one below. $(1) results, $(2) top, $(3) memories, $(4) RTL, $(5) netlist,
 # $(6) libraries
