@@ -718,6 +718,84 @@ Recovery: let edge 0 be the first ``clk_core`` edge that samples ``rst_core_n``
 high. Headers are accepted from edge 262 on and are ignored before it. After
 ``rst_cpu_n`` rises, no response is sent before the fourth ``clk_cpu`` edge.
 
+SRAM accesses and idle clocks
+-----------------------------
+
+The idle-power limit of the specification rests on two rules. An SRAM is
+enabled only in the cycles in which a header or a command needs it, and the head
+clock gate of a partition passes no edge once nothing is in flight there. The
+head gate also clocks the partition's context and counter banks, so both rules
+are seen at the SRAM pins.
+
+An access is a rising edge of the SRAM's clock with its enable high
+(``ce_in`` of the context banks and attribute copies, ``ren_in`` or ``wen_in``
+of the counter banks and the response FIFO). Edges in the table count from
+edge 0 of the header, or of the slot that a command token takes. Each entry
+gives one access of one SRAM, the bank that the index selects (bit 8 for
+contexts, bits 8:7 for counters). Every access coincides with a rising edge
+of ``clk_core``, except the reads of the response FIFO, which coincide with
+rising edges of ``clk_cpu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Access
+     - Edge
+     - Enabled for
+   * - context bank
+     - read
+     - 1
+     - an E-tagged header, whatever its drop reason, or a context read token
+   * - context bank
+     - write
+     - 1
+     - a context write token
+   * - counter bank
+     - read
+     - 1
+     - an E-tagged header, whatever its drop reason, or a counter token of any
+       operation
+   * - counter bank
+     - write
+     - 3
+     - an accepted frame, or a counter write or read-and-clear token
+   * - attribute copy of pipe ``p``
+     - read
+     - 7
+     - an accepted frame of pipe ``p``, or an attribute read token of pipe ``p``
+   * - attribute copy of pipe ``p``
+     - write
+     - 7
+     - an attribute write token, which reaches every copy
+   * - response FIFO
+     - write, read
+     -
+     - each of the two beats of a response
+
+No other cycle enables an SRAM, apart from the sweep after ``rst_core_n``. A
+header that is not E-tagged reads no context or counter bank, and a frame that
+is not accepted writes no counter and reads no attribute. Commands on the drop
+counters or the status word, and rejected commands, enable no SRAM.
+
+The head gate of a partition passes edges up to edge 6 of its last header or
+command token, the edge that clears ``desc_valid``. It passes no edge after
+that until the next header, the next ``cmd_valid`` or a core reset. During a
+core reset and the sweep that follows it, up to edge 261 of recovery, the gate
+is open.
+
+The testbench counts the clock edges and enables of every SRAM in the SRAM
+models, which serve the RTL and the netlists alike. A pipe is taken as idle
+from edge 8 after its last header, while every command sent has had its
+response, no reset is asserted, edge 270 of recovery has passed and
+``rst_cpu_n`` was released at least 40 ``clk_core`` edges before. Edge 8 leaves
+room for the attribute read at edge 7 and for a command that waited for a slot,
+which takes the slot after the last header. In an idle pipe the context and
+counter banks see no clock edge and the attribute copy no enable. With all four
+pipes idle the response FIFO sees no enable. Between two points at which every
+header and command is done, with no reset between them, the reads and writes of
+each SRAM must equal the counts from the table.
+
 Scan
 ----
 

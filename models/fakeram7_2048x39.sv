@@ -1,3 +1,5 @@
+`include "models/sram_activity.svh"
+
 module fakeram7_2048x39 (
   input  logic        clk,
   input  logic        ce_in,
@@ -18,5 +20,14 @@ module fakeram7_2048x39 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // activity seen by the testbench
+  int pipe = -1;
+
+  initial pipe = sram_activity::place(sram_activity::ATTRIBUTES, $sformatf("%m"), "attr");
+
+  always @(posedge clk)
+    if (ce_in)
+      sram_activity::access(sram_activity::ATTRIBUTES, pipe, we_in, 1'b1, $realtime / 1ns);
 
 endmodule

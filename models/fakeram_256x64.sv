@@ -1,3 +1,5 @@
+`include "models/sram_activity.svh"
+
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -17,6 +19,17 @@ module fakeram_256x64 (
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
     end
+  end
+
+  // activity seen by the testbench
+  int pipe = -1;
+
+  initial pipe = sram_activity::place(sram_activity::CONTEXT_BANKS, $sformatf("%m"), "pipe");
+
+  always @(posedge clk) begin
+    sram_activity::clock_edge(sram_activity::CONTEXT_BANKS, pipe);
+    if (ce_in)
+      sram_activity::access(sram_activity::CONTEXT_BANKS, pipe, we_in, 1'b1, $realtime / 1ns);
   end
 
 endmodule

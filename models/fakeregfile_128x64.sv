@@ -1,3 +1,5 @@
+`include "models/sram_activity.svh"
+
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        rclk,
@@ -25,5 +27,20 @@ module fakeregfile_128x64 (
       rdata_out <= memory[raddr_in];
     end
   end
+
+  // activity seen by the testbench
+  int pipe = -1;
+
+  initial pipe = sram_activity::place(sram_activity::COUNTER_BANKS, $sformatf("%m"), "pipe");
+
+  always @(posedge rclk) begin
+    sram_activity::clock_edge(sram_activity::COUNTER_BANKS, pipe);
+    if (ren_in)
+      sram_activity::access(sram_activity::COUNTER_BANKS, pipe, 1'b0, 1'b1, $realtime / 1ns);
+  end
+
+  always @(posedge wclk)
+    if (wen_in)
+      sram_activity::access(sram_activity::COUNTER_BANKS, pipe, 1'b1, 1'b1, $realtime / 1ns);
 
 endmodule

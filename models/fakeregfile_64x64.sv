@@ -1,3 +1,5 @@
+`include "models/sram_activity.svh"
+
 module fakeregfile_64x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -23,5 +25,16 @@ module fakeregfile_64x64 (
       rdata_out <= memory[raddr_in];
     end
   end
+
+  // activity seen by the testbench, the read port on clk_cpu
+  initial sram_activity::instances[sram_activity::RESPONSES][0]++;
+
+  always @(posedge wclk)
+    if (wen_in)
+      sram_activity::access(sram_activity::RESPONSES, 0, 1'b1, 1'b1, $realtime / 1ns);
+
+  always @(posedge rclk)
+    if (ren_in)
+      sram_activity::access(sram_activity::RESPONSES, 0, 1'b0, 1'b0, $realtime / 1ns);
 
 endmodule

@@ -14,6 +14,8 @@ module eic_tb;
   localparam int LATE_TOLERANCE = 6;
   localparam int RESPONSE_DELAY = 12;
   localparam int ERROR_LIMIT = 10;
+  localparam int IDLE_EDGES = 8;
+  localparam int CPU_RESET_QUIET = 40;
 
   // ports
 
@@ -124,6 +126,7 @@ module eic_tb;
       clk_core = 1'b1;
       #(core_high_ps * 1ps);
       clk_core = 1'b0;
+      sram_activity::core_fall = $realtime;
     end
   endtask
 
@@ -207,6 +210,31 @@ module eic_tb;
   int commands_sent;
   int requests_dropped;
   int held_responses;
+
+  // SRAM activity
+  typedef struct {
+    int unsigned clock_edges [sram_activity::KINDS][PIPES];
+    int unsigned reads [sram_activity::KINDS][PIPES];
+    int unsigned writes [sram_activity::KINDS][PIPES];
+    int unsigned off_edge;
+  } activity_t;
+
+  activity_t activity_seen;
+  activity_t window_start;
+  int expected_reads [sram_activity::KINDS][PIPES];
+  int expected_writes [sram_activity::KINDS][PIPES];
+  int window_accepted [PIPES];
+  bit window_open;
+  int window_resets;
+  int window_edge;
+  int last_header_edge [PIPES];
+  int cpu_quiet_edge;
+  int idle_cycles;
+  int windows_checked;
+  bit bulk;
+
+  // The per-cycle processes build all their local queues on each call, so they stop in a bulk run.
+  wire bench_clock = clk_core || bulk;
 
   // response path
   typedef struct {
@@ -533,6 +561,7 @@ module eic_tb;
     end
     responses_checked++;
     c.order = responses_checked;
+    expect_tokens(c);
     if (!model.check_response(c, r.head, r.data, r.arrival))
       fail($sformatf("%s: %s", c.name(), model.note));
     c.answered = 1;
@@ -683,6 +712,7 @@ module eic_tb;
       hdr_in_len[p] = item.len;
       hdr_in_port[p] = item.port;
       model.slot(p, s, 1);
+      last_header_edge[p] = s;
 
       accepted = core_in_reset || s >= core_accept_edge;
       if (!core_checking)
@@ -703,20 +733,168 @@ module eic_tb;
       end
       header_queue[p].push_back(f);
       descriptor_queue[p].push_back(f);
+      if (f.parse.etagged) begin
+        expected_reads[sram_activity::CONTEXT_BANKS][p]++;
+        expected_reads[sram_activity::COUNTER_BANKS][p]++;
+      end
     end
   endfunction
 
   function automatic void core_step();
-    if (core_checking)
+    if (core_checking) begin
       check_outputs();
+      check_idle();
+    end
     while (responses.size() > 0 && responses[0].arrival + RESPONSE_DELAY <= edge_count)
       process_response(responses.pop_front());
     drive_inputs();
   endfunction
 
-  always @(negedge clk_core)
+  always @(negedge bench_clock)
     if (bench_ready && edge_count > 0)
       core_step();
+
+  // SRAM activity
+
+  function automatic activity_t activity_now();
+    activity_t a;
+    a.off_edge = 0;
+    for (int k = 0; k < sram_activity::KINDS; k++)
+      for (int p = 0; p < PIPES; p++) begin
+        a.clock_edges[k][p] = sram_activity::clock_edges[k][p];
+        a.reads[k][p] = sram_activity::reads[k][p];
+        a.writes[k][p] = sram_activity::writes[k][p];
+        a.off_edge += sram_activity::off_edge[k][p];
+      end
+    return a;
+  endfunction
+
+  function automatic void check_placement();
+    int expected [sram_activity::KINDS];
+    expected = '{2, 4, 1, 0};
+    if (sram_activity::unplaced != 0)
+      fail($sformatf("%0d SRAM models found no pipe in their instance path", sram_activity::unplaced));
+    for (int p = 0; p < PIPES; p++)
+      for (int k = 0; k < sram_activity::KINDS; k++)
+        if (sram_activity::instances[k][p] != (k == sram_activity::RESPONSES && p == 0 ? 1 : expected[k]))
+          fail($sformatf("pipe %0d has %0d SRAM models of kind %0d", p, sram_activity::instances[k][p], k));
+    activity_seen = activity_now();
+  endfunction
+
+  function automatic bit command_active();
+    foreach (live[k])
+      if (!live[k].answered)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit block_quiet();
+    return !core_in_reset && !cpu_in_reset && edge_count >= core_accept_edge + IDLE_EDGES && edge_count >= cpu_quiet_edge &&
+           !command_active();
+  endfunction
+
+  // A pipe is idle from edge 8 after its last header, because its attribute copy is read at edge 7 and a command
+  // that waited for a slot takes the one after that header.
+  function automatic void check_idle();
+    activity_t now;
+    bit quiet;
+    bit all_idle;
+    now = activity_now();
+    if (now.off_edge != activity_seen.off_edge)
+      fail($sformatf("%0d SRAM accesses away from a rising edge of clk_core by edge %0d", now.off_edge - activity_seen.off_edge,
+                     edge_count));
+    quiet = block_quiet();
+    all_idle = quiet;
+    for (int p = 0; p < PIPES; p++) begin
+      if (!quiet || edge_count < last_header_edge[p] + IDLE_EDGES) begin
+        all_idle = 0;
+        continue;
+      end
+      idle_cycles++;
+      if (now.clock_edges[sram_activity::CONTEXT_BANKS][p] != activity_seen.clock_edges[sram_activity::CONTEXT_BANKS][p] ||
+          now.clock_edges[sram_activity::COUNTER_BANKS][p] != activity_seen.clock_edges[sram_activity::COUNTER_BANKS][p])
+        fail($sformatf("pipe %0d head clock gate passed edge %0d, %0d edges after the last header and with no command",
+                       p, edge_count, edge_count - last_header_edge[p]));
+      if (now.reads[sram_activity::ATTRIBUTES][p] != activity_seen.reads[sram_activity::ATTRIBUTES][p] ||
+          now.writes[sram_activity::ATTRIBUTES][p] != activity_seen.writes[sram_activity::ATTRIBUTES][p])
+        fail($sformatf("pipe %0d attribute copy enabled at edge %0d, %0d edges after the last header and with no command",
+                       p, edge_count, edge_count - last_header_edge[p]));
+    end
+    if (all_idle && (now.reads[sram_activity::RESPONSES][0] != activity_seen.reads[sram_activity::RESPONSES][0] ||
+                     now.writes[sram_activity::RESPONSES][0] != activity_seen.writes[sram_activity::RESPONSES][0]))
+      fail($sformatf("response FIFO enabled by edge %0d with every pipe idle and no command", edge_count));
+    activity_seen = now;
+  endfunction
+
+  function automatic void open_window();
+    window_open = block_quiet() && !bulk;
+    window_start = activity_now();
+    window_resets = core_resets + cpu_resets;
+    window_edge = edge_count;
+    for (int p = 0; p < PIPES; p++) begin
+      window_accepted[p] = model.accepted[p];
+      for (int k = 0; k < sram_activity::KINDS; k++) begin
+        expected_reads[k][p] = 0;
+        expected_writes[k][p] = 0;
+      end
+    end
+  endfunction
+
+  // every access between two quiet points with no reset between them, against the frames and commands
+  function automatic void close_window();
+    activity_t now;
+    string kinds [sram_activity::KINDS];
+    int reads;
+    int writes;
+    kinds = '{"context banks", "counter banks", "attribute copy", "response FIFO"};
+    if (window_open && core_resets + cpu_resets == window_resets) begin
+      now = activity_now();
+      for (int p = 0; p < PIPES; p++) begin
+        expected_writes[sram_activity::COUNTER_BANKS][p] += model.accepted[p] - window_accepted[p];
+        expected_reads[sram_activity::ATTRIBUTES][p] += model.accepted[p] - window_accepted[p];
+        for (int k = 0; k < sram_activity::KINDS; k++) begin
+          reads = int'(now.reads[k][p] - window_start.reads[k][p]);
+          writes = int'(now.writes[k][p] - window_start.writes[k][p]);
+          if (reads != expected_reads[k][p] || writes != expected_writes[k][p])
+            fail($sformatf("pipe %0d %s: %0d reads and %0d writes from edge %0d to %0d, expected %0d and %0d", p, kinds[k],
+                           reads, writes, window_edge, edge_count, expected_reads[k][p], expected_writes[k][p]));
+        end
+      end
+      windows_checked++;
+    end
+    open_window();
+  endfunction
+
+  function automatic void expect_tokens(command_item c);
+    expected_reads[sram_activity::RESPONSES][0] += 2;
+    expected_writes[sram_activity::RESPONSES][0] += 2;
+    if (c.rejected)
+      return;
+    for (int p = 0; p < PIPES; p++) begin
+      if (p != c.pipe && !(c.op == OP_WRITE && c.table_id <= TABLE_ATTRIBUTE))
+        continue;
+      case (c.table_id)
+        TABLE_CONTEXT: begin
+          if (c.op == OP_WRITE)
+            expected_writes[sram_activity::CONTEXT_BANKS][p]++;
+          else
+            expected_reads[sram_activity::CONTEXT_BANKS][p]++;
+        end
+        TABLE_ATTRIBUTE: begin
+          if (c.op == OP_WRITE)
+            expected_writes[sram_activity::ATTRIBUTES][p]++;
+          else
+            expected_reads[sram_activity::ATTRIBUTES][p]++;
+        end
+        TABLE_COUNTER: begin
+          expected_reads[sram_activity::COUNTER_BANKS][p]++;
+          if (c.op != OP_READ)
+            expected_writes[sram_activity::COUNTER_BANKS][p]++;
+        end
+        default: ;
+      endcase
+    end
+  endfunction
 
   // CPU stream
 
@@ -812,7 +990,7 @@ module eic_tb;
   endfunction
 
   always @(posedge clk_cpu)
-    if (bench_ready) begin
+    if (bench_ready && !bulk) begin
       cpu_edge = cpu_edge + 1;
       cpu_rise_time = $realtime;
       if (cpu_checking)
@@ -887,6 +1065,7 @@ module eic_tb;
 
   function automatic void note_cpu_release();
     cpu_in_reset = 0;
+    cpu_quiet_edge = edge_count + CPU_RESET_QUIET;
     cpu_release_edge = cpu_edge + 1;
     cpu_ready_edge = cpu_edge + 4;
     rx_have_head = 0;
@@ -995,6 +1174,8 @@ module eic_tb;
     if ((wait_kind == WAIT_QUIET || wait_kind == WAIT_COMMANDS) && resend_queue.size() > 0 && cpu_may_send())
       resend_pending();
     if (wait_condition()) begin
+      if (wait_kind == WAIT_QUIET)
+        close_window();
       wait_kind = 0;
       wait_met = 1;
     end else if (wait_count >= wait_limit) begin
@@ -1013,7 +1194,7 @@ module eic_tb;
     end
   endfunction
 
-  always @(negedge clk_core)
+  always @(negedge bench_clock)
     if (bench_ready)
       wait_step();
 
@@ -1200,7 +1381,7 @@ module eic_tb;
     enqueue(c);
   endfunction
 
-  always @(negedge clk_core)
+  always @(negedge bench_clock)
     if (bench_ready && edge_count > 0)
       feed_background_commands();
 
@@ -1289,6 +1470,7 @@ module eic_tb;
     note_cpu_release();
     core_checking = 1;
     cpu_checking = 1;
+    check_placement();
     wait_recovered();
   endtask
 
@@ -1343,6 +1525,7 @@ module eic_tb;
     quiet_inputs = 1;
     power_up(30.0);
     configure(16, 48, 8);
+    wait_quiet();
 
     load_start = edge_count + 4;
     load_end = load_start + 2400;
@@ -1575,6 +1758,38 @@ module eic_tb;
       fail($sformatf("counter wrap: %h after %0d frames of %0d bytes from %h, expected %h", model.counter_base[p][x], frames, len, preset, result));
   endtask
 
+  // counters read long after their last update, so that the value comes from a bank and not from the bypass
+  task automatic counters_at_rest();
+    int index [4];
+    command_item c;
+    for (int b = 0; b < 4; b++) begin
+      index[b] = 128 * b + $urandom_range(0, 127);
+      c = make_command(TABLE_CONTEXT, OP_WRITE, 0, index[b], random_context(index[b], 1));
+      note_intent(c);
+      enqueue(c);
+    end
+    wait_commands();
+    for (int p = 0; p < PIPES; p++)
+      for (int b = 0; b < 4; b++)
+        enqueue(make_command(TABLE_COUNTER, OP_WRITE, p, index[b], {28'(16 * p + b), 36'($urandom())}));
+    wait_commands();
+    for (int p = 0; p < PIPES; p++)
+      for (int b = 0; b < 4; b++)
+        repeat (2)
+          directed[p].push_back(accepted_frame(index[b]));
+    wait_quiet();
+    cycles(50);
+    for (int p = 0; p < PIPES; p++)
+      for (int b = 0; b < 4; b++)
+        enqueue(make_command(TABLE_COUNTER, b % 2 ? OP_READ : OP_CLEAR, p, index[b], 64'd0));
+    wait_quiet();
+    cycles(50);
+    for (int p = 0; p < PIPES; p++)
+      for (int b = 0; b < 4; b++)
+        enqueue(make_command(TABLE_COUNTER, OP_READ, p, index[b], 64'd0));
+    wait_quiet();
+  endtask
+
   task automatic test_counters();
     int v;
     int w;
@@ -1594,6 +1809,7 @@ module eic_tb;
     counter_wrap({28'hFFF_FFFE, 36'hF_FFFF_FF00}, 3, 16'd100, {28'd1, 36'd44});
     counter_wrap({28'd5, 36'hF_FFFF_FFC0}, 1, 16'd64, {28'd6, 36'd0});
     counter_wrap({28'hFFF_FFFF, 36'd100}, 2, 16'd1500, {28'd1, 36'd3100});
+    counters_at_rest();
 
     // an invalidated context drops with reason 4 and counts nothing
     v = pool_pick();
@@ -2333,11 +2549,77 @@ module eic_tb;
     read_counters(16);
   endtask
 
+  // drop counters past bit 24
+  // The same header is held on each input for the whole run, with the per-cycle bench stopped, since
+  // 2^24 drops take 16.8 M cycles.
+  task automatic test_drop_count();
+    int drops;
+    int reasons [PIPES];
+    pipe_item items [PIPES];
+    command_item c;
+    int no_tags [$];
+    int first_edge;
+    realtime period;
+    if (!$value$plusargs("drops=%d", drops))
+      drops = (1 << 24) + 5;
+    period = (core_high_ps + core_low_ps) * 1ps;
+    power_up(20.0);
+
+    reasons = '{REASON_FOREIGN_CONFIG, REASON_MALFORMED, REASON_TOO_DEEP, REASON_NOT_VALID};
+    c = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
+    items[0] = frame_item_of(build_config(c), 16'd64, foreign_port());
+    items[1] = frame_item_of(build_header(no_tags, 20'd0, 2'd0, plain_ethertype()), 16'd13, foreign_port());
+    items[2] = frame_item_of(build_header(too_deep_stack(1), 20'd0, 2'd0, plain_ethertype()), 16'd200, foreign_port());
+    items[3] = frame_item_of(build_header('{SYMBOL_ETAG}, 20'($urandom()), 2'd0, plain_ethertype()), 16'd200, foreign_port());
+    for (int p = 0; p < PIPES; p++)
+      if (final_reason(parse_header(items[p].data, items[p].len, items[p].port), items[p].port, 64'd0) != reasons[p])
+        fail($sformatf("pipe %0d header does not drop for reason %0d", p, reasons[p]));
+
+    bulk = 1;
+    window_open = 0;
+    core_checking = 0;
+    cpu_checking = 0;
+    @(negedge clk_core);
+    for (int p = 0; p < PIPES; p++) begin
+      hdr_in_valid[p] = 1'b1;
+      hdr_in_data[p] = items[p].data;
+      hdr_in_len[p] = items[p].len;
+      hdr_in_port[p] = items[p].port;
+    end
+    first_edge = edge_count + 1;
+    #(real'(drops) * period);
+    for (int p = 0; p < PIPES; p++)
+      hdr_in_valid[p] = 1'b0;
+    if (edge_count != first_edge + drops - 1)
+      fail($sformatf("headers held from edge %0d to %0d, not %0d edges", first_edge, edge_count, drops));
+    for (int p = 0; p < PIPES; p++) begin
+      model.drop_base[p][reasons[p]] += 32'(drops);
+      model.dropped[p][reasons[p]] += drops;
+      last_header_edge[p] = edge_count;
+      header_held[p] = 0;
+    end
+    repeat (20)
+      @(negedge clk_core);
+    activity_seen = activity_now();
+    bulk = 0;
+    core_checking = 1;
+    cpu_checking = 1;
+
+    for (int p = 0; p < PIPES; p++) begin
+      if (!model.drop_base[p][reasons[p]][24])
+        fail($sformatf("pipe %0d drop counter %0d stays below 2^24", p, reasons[p]));
+      run(make_command(TABLE_DROP, OP_READ, p, reasons[p], 64'd0));
+      run(make_command(TABLE_DROP, OP_CLEAR, p, reasons[p], 64'd0));
+    end
+    read_counters(0);
+  endtask
+
   // run
 
   bit started = 0;
   bit known_test;
-  string test_names [9] = '{"workload", "counters", "parser", "config", "fifo", "reset_traffic", "reset_min", "reset_cdc", "random"};
+  string test_names [10] = '{"workload", "counters", "parser", "config", "fifo", "reset_traffic", "reset_min", "reset_cdc", "random",
+                              "drop_count"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2401,7 +2683,15 @@ module eic_tb;
     commands_sent = 0;
     requests_dropped = 0;
     held_responses = 0;
+    window_open = 0;
+    cpu_quiet_edge = 0;
+    idle_cycles = 0;
+    windows_checked = 0;
+    bulk = 0;
+    sram_activity::core_fall = 0.0;
+    sram_activity::core_low = core_low_ps / 1000.0;
     for (int p = 0; p < PIPES; p++) begin
+      last_header_edge[p] = 0;
       background_load[p] = 0;
       background_from[p] = 0;
       background_until[p] = 0;
@@ -2421,6 +2711,7 @@ module eic_tb;
     case (test_name)
       "workload": watchdog_ns = 40000;
       "reset_cdc": watchdog_ns = 200000;
+      "drop_count": watchdog_ns = 20000000;
       default: watchdog_ns = 120000;
     endcase
 
@@ -2519,6 +2810,14 @@ module eic_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name == "drop_count") begin
+      test_drop_count();
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
     cpu_background = 0;
     stop_traffic();
@@ -2541,6 +2840,9 @@ module eic_tb;
              commands_sent, responses_checked, requests_dropped, held_responses, model.unchecked);
     $display("%0d core resets, %0d CPU resets, %0d headers and %0d descriptors cut by resets",
              core_resets, cpu_resets, lost_headers, lost_descriptors);
+    $display("SRAM activity: %0d idle pipe cycles and %0d windows between quiet points checked", idle_cycles, windows_checked);
+    if (idle_cycles == 0)
+      fail("no idle cycle was checked for SRAM activity");
     $display("FIGURE cycles %0d", edge_count);
     $display("FIGURE hdr_latency_cycles %0d", max_header_latency);
     $display("FIGURE desc_latency_cycles %0d", max_descriptor_latency);
