@@ -1,10 +1,10 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_estimates check_views check_bump_sources
+	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -169,3 +169,11 @@ check_views: | $(CHECKS)
 # the top's IR-drop feed points in the sign-off configuration, against its final layout
 check_bump_sources:
 	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/eic_top.toml
+
+# Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
+# which the mutants check repeats for every mutant. The run passes only on its last line.
+drop_count_bench: | $(CHECKS)
+	@status=0; $(call bench_run,tb/cells.f tb/bench.f,eic_tb,+test=drop_count +seed=13 +period_ns=0.9411,$(CHECKS)/drop_count.log) || status=$$?; \
+	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
+		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi

@@ -26,6 +26,9 @@ step() {
 step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
+# drop counters past bit 24, a directed run too long for the sign-off's short set
+step drop_count make drop_count_bench
+
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow
 
