@@ -106,7 +106,13 @@ doc/images/eic_top_place.png: $(TOP)/3_5_place_dp.odb flow/top_image.tcl
 	env $(top_env) IMAGE=$@ DEF_FILE=$(TOP)/3_5_place_dp.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/top_image.tcl > $(TOP)/logs/image.log 2>&1
 
-image-top: doc/images/eic_top_place.png
+# the routed block, signal wiring shown and the power grid left out
+doc/images/eic_top_routed.png: $(TOP)/6_final.odb flow/top_image.tcl
+	mkdir -p doc/images
+	env $(top_env) IMAGE=$@ DEF_FILE=$(TOP)/6_final.def QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/top_image.tcl > $(TOP)/logs/image_routed.log 2>&1
+
+image-top: doc/images/eic_top_place.png doc/images/eic_top_routed.png
 
 # any layout script in the top's settings, for a look at a stage's database
 top-tcl:

@@ -5,7 +5,7 @@ foreach file $env(CELL_LEFS) {
 read_lef $env(PIPE_LEF)
 read_def $env(DEF_FILE)
 
-# placement only: cells, macros and pins, without the power grid and routing blockages
+# cells, macros, pins and any signal wiring, without the power grid and routing blockages
 set hidden {Nets/Power Nets/Ground Blockages/Routing Misc/Instances/Pins Misc/Instances/Blockages}
 set options {}
 foreach control $hidden {

@@ -1,42 +1,42 @@
 name,figure,value
-eic_pipe,bench_cycles,7117
+eic_pipe,bench_cycles,7121
 eic_pipe,bench_desc_latency_cycles,9
 eic_pipe,bench_hdr_latency_cycles,2
 eic_pipe,bench_headers_per_kcycle,1000
-eic_pipe,bench_idle_end_ns,4848.5
-eic_pipe,bench_idle_start_ns,4472.1
-eic_pipe,bench_load_end_ns,4330.95
-eic_pipe,bench_load_start_ns,2091.37
-eic_pipe,cell_area_um2,1908.87
+eic_pipe,bench_idle_end_ns,4849.44
+eic_pipe,bench_idle_start_ns,4473.04
+eic_pipe,bench_load_end_ns,4331.89
+eic_pipe,bench_load_start_ns,2092.31
+eic_pipe,cell_area_um2,1906.16
 eic_pipe,core_area_um2,6115.67
 eic_pipe,die_area_um2,6606.49
 eic_pipe,excepted_endpoints,0
 eic_pipe,exceptions,1
-eic_pipe,hold_slack_ns,0.013043
+eic_pipe,hold_slack_ns,0.012965
 eic_pipe,period_ns,0.9411
-eic_pipe,power_mw,30.294
-eic_pipe,setup_slack_ns,0.046769
+eic_pipe,power_mw,30.2823
+eic_pipe,setup_slack_ns,0.032059
 eic_pipe,synth_cells,8809
 eic_pipe,timed_endpoints,12728
-eic_pipe,wire_length_um,118024
-eic_top,bench_cycles,7117
+eic_pipe,wire_length_um,117749
+eic_top,bench_cycles,7121
 eic_top,bench_desc_latency_cycles,9
 eic_top,bench_hdr_latency_cycles,2
 eic_top,bench_headers_per_kcycle,1000
-eic_top,bench_idle_end_ns,4848.5
-eic_top,bench_idle_start_ns,4472.1
-eic_top,bench_load_end_ns,4330.95
-eic_top,bench_load_start_ns,2091.37
-eic_top,cell_area_um2,2908.99
+eic_top,bench_idle_end_ns,4849.44
+eic_top,bench_idle_start_ns,4473.04
+eic_top,bench_load_end_ns,4331.89
+eic_top,bench_load_start_ns,2092.31
+eic_top,cell_area_um2,2838.26
 eic_top,core_area_um2,63062.1
 eic_top,die_area_um2,63304.9
 eic_top,excepted_endpoints,128
 eic_top,exceptions,9
-eic_top,hold_slack_ns,0.011943
+eic_top,hold_slack_ns,0.011625
 eic_top,max_delays_ns,0.9411
 eic_top,period_ns,0.9411
-eic_top,power_mw,155.063
-eic_top,setup_slack_ns,0.039239
+eic_top,power_mw,154.926
+eic_top,setup_slack_ns,0.024688
 eic_top,synth_cells,10391
 eic_top,timed_endpoints,24524
-eic_top,wire_length_um,251634
+eic_top,wire_length_um,251524
