@@ -454,27 +454,72 @@ round trip from packet to response must therefore average at most 2 x 0.2 s /
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout and the installed tools.
+``make handoff`` builds every view of both levels from a clean checkout into
+``build/handoff/eic_pipe`` and ``build/handoff/eic_top`` and lists them, with
+their corner or mode and what they model, in ``build/handoff/views.txt``. The
+rule report (``make check_rules``) and the idle-power figure (``make
+idle_power``) come with them.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the block's layout, with the partitions merged in
-   * - LEF
-     - the block's abstract, with its pins, obstructions and reserved tracks
-   * - Liberty
-     - the block's timing at the slow and fast corners
-   * - netlist
-     - the gate-level Verilog of the top and of the partition
-   * - SPEF
-     - the extracted parasitics of the top and of the partition
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - File
+     - Make target
+     - Corner or mode
+     - Models
+     - Leaves out
+   * - ``eic_pipe.gds``, ``eic_top.gds``
+     - ``gds-pipe``, ``gds-top``
+     - all
+     - the layout, the top with the partitions merged in
+     - the SRAMs' layout, which the kit does not provide
+   * - ``eic_pipe.lef``
+     - ``views-pipe``
+     - all
+     - the partition's pins as placed, M1 to M6 closed except the reserved M6
+       tracks, M6 supply pins
+     - the inside of the partition
+   * - ``eic_top.lef``
+     - ``views-top``
+     - all
+     - the block's pins as placed, M1 to M7 closed except the reserved M7
+       tracks and the reserved M6 tracks over the partitions, M8 and M9 supply
+       pins
+     - the inside of the block
+   * - ``eic_pipe_slow.lib``, ``_typical``, ``_fast``
+     - ``views-pipe``
+     - SS, TT, FF
+     - setup and hold at the inputs, clock-to-output, the clock pin's latency,
+       pulse width and minimum period for a clock slew of at most 60 ps
+     - clock uncertainty and a port driver, which the user adds; path
+       exceptions with ``-through`` or ``-to``; SRAM timing beyond the kit's
+       typical-only views
+   * - ``eic_top_slow.lib``, ``_typical``, ``_fast``
+     - ``views-top``
+     - SS, TT, FF
+     - the same for the block, with both clock pins and the partitions through
+       their own views; the minimum period covers the partitions' own
+     - as for the partition; ``test_mode`` and the shift mode are not
+       modelled
+   * - ``eic_pipe.v``, ``eic_top.v``
+     - ``views-pipe``, ``route-top``
+     - all
+     - the gate-level netlist, the top with the partitions as ``eic_pipe``
+       instances
+     - fill cells
+   * - ``eic_pipe_*.spef``, ``eic_top_*.spef``
+     - ``views-pipe``, ``views-top``
+     - SS, TT, FF
+     - the extracted parasitics of each level alone
+     - corner differences in the wires, since the kit has one set of
+       extraction rules
+   * - ``eic_pipe*.sdc``, ``eic_top*.sdc``
+     - ``handoff``
+     - flow, ``func``, ``shift``
+     - the constraints of each level and mode
+     - nothing
 
-The SRAM timing in these views rests on the kit's typical-only SRAM views and is
-an estimate. Until the block is signed off the views are built from the best
-routed database, and each miss stands with its figure in the project's pending
-list.
+Power and IR figures rest on the kit's SRAM Liberty power with the assumed SRAM
+powers added on top, and the SRAM timing on typical-only views with a 10% derate
+each way, so both are estimates. runs/r06 compares each Liberty view with its
+layout's own timing.
