@@ -79,3 +79,43 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - unchanged
+   * - `view minimum period <r07_view_min_period.rst>`_
+     - ``eic_top``
+     - 8d31bc8
+     - top timing checks on the partition's new views: slack passed, minimum period +43.4
+     - +39.2
+     - 0
+     - +11.9
+     - not run
+     - not run
+     - unchanged
+   * - `hold split <r08_hold_split.rst>`_
+     - both
+     - f769779
+     - trial builds to GDS; top hold cells 1,291 to 164
+     - +27.5 (top, layout tool)
+     - 0
+     - +12.4 (top, layout tool)
+     - 0
+     - 0
+     - 1,906 (pipe), 2,838 (top)
+   * - `IR feed at the bumps <r09_top_ir_feed.rst>`_
+     - ``eic_top``
+     - c6829c1
+     - IR at the bumps: 2.54% on the old grid, 1.38% on the 5.4 um grid, 2.16% at full load
+     - +24.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 2,838
+   * - `closing sign-off <r10_closing_signoff.rst>`_
+     - both
+     - 61b268e
+     - clean checkout, make signoff: SIGNOFF PASS at both levels, checks passed
+     - +32.1 (pipe), +24.7 (top)
+     - 0
+     - +13.0 (pipe), +11.6 (top)
+     - 0
+     - 0
+     - 1,906 (pipe), 2,838 (top)

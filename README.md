@@ -1,28 +1,35 @@
 # Ossining-EIC E-tag ingress classifier
 
 `eic_top` is the E-tag ingress classifier and extended-port demultiplexer of an
-802.1BR controlling-bridge switch ASIC, on ASAP7 at 1.0625 GHz. Four hardened
-partitions (`eic_pipe`, one per 400G ingress pipe) each take one 512-bit header
-beat per cycle, find the E-tag behind up to four VLAN tags, check it against
-one of 512 contexts, count the frame and remove the tag. The spine holds the
-four copies of the 2048-entry attribute table, the in-band configuration engine
-and a 64-bit AXI4-Stream response path to the CPU on its own clock.
+802.1BR controlling-bridge switch ASIC, on ASAP7 at 1.0625 GHz (941.1 ps). Four
+hardened partitions (`eic_pipe`, one per 400G ingress pipe) each take one
+512-bit header beat per cycle, find the E-tag behind up to four VLAN tags, check
+it against one of 512 contexts, count the frame and remove the tag. The spine
+holds the four copies of the 2048-entry attribute table, the in-band
+configuration engine and a 64-bit AXI4-Stream response path to the CPU on its
+own clock.
 
-![Top-level placement](doc/images/eic_top_place.png)
+<img src="doc/images/eic_top_routed.png" alt="Routed eic_top" width="360">
 
-**The design is not signed off.** The partition passes sign-off and the top
-does not yet; see Status below.
+The routed block, 228.7 x 276.8 um, with the four partitions at the corners and
+the spine's attribute SRAMs in the middle (`make image-top`).
+
+Both levels are signed off: one `make signoff` from a clean checkout of commit
+61b268e, with an empty build folder, built both levels from the RTL to GDS and
+ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every check in
+checks/ passed (runs/r10_closing_signoff.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/runs.rst has the
-records. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and
-8 ps of uncertainty and the 10% derate on the SRAMs' typical-only views.
+All figures come from that run unless the last column names another.
+runs/runs.rst has the records. Setup is at SS (0.63 V, 100 C) and hold at FF,
+with 5% OCV, 28 ps and 8 ps of uncertainty and the 10% derate on the SRAMs'
+typical-only views.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Where |
 |---|---|---|---|
-| Clock, setup at SS | 941.1 ps | partition +46.8 ps; top +39.2 ps; flat +39.5 ps | partition and top sign-off, `make flat_timing` |
-| Hold at FF | 0 ps or more | partition +13.0 ps; top +11.9 ps; flat +12.1 ps | as above |
+| Clock, setup at SS | 941.1 ps | partition +32.1 ps; top +24.7 ps; flat +27.5 ps | sign-off, `make flat_timing` |
+| Hold at FF | 0 ps or more | partition +13.0 ps; top +11.6 ps; flat +12.4 ps (func), +10.5 ps (shift) | as above |
 | Header input delay | 376 ps | met, in the top's slack | top sign-off |
 | Descriptor and header output delay | 470 ps | met, in the top's slack | top sign-off |
 | CPU stream, each way | 1.8 ns | met, in the top's slack | top sign-off |
@@ -30,74 +37,82 @@ records. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and
 | Latency to partition output | 8 cycles at most | 2 (header), 5 (descriptor) | bench, all runs |
 | Latency to block output | 13 cycles at most | 2 (header), 9 (descriptor) | bench, all runs |
 | SLVT share of cells | 35% at most | 0% | `make check_vt` |
-| Clock skew through the hierarchy | 100 ps at most | 50.1 ps at SS, 29.0 ps at FF | `make flat_timing` |
-| Offset of the levels' mean clock arrivals | 25 ps at most | 7.0 ps at SS, 7.7 ps at FF | `make flat_timing` |
-| Idle standard-cell power | 15% of full load at most | 8.5% (4.74 of 55.4 mW, TT) | `make idle_power` |
-| Partition utilization | 52% | 54.7% on the final layout (49.5% placed) | `make check_floorplan_targets` |
+| Clock skew through the hierarchy | 100 ps at most | 43.7 ps at SS, 27.7 ps at FF | `make flat_timing` |
+| Offset of the levels' mean clock arrivals | 25 ps at most | 2.5 ps at SS, 8.4 ps at FF | `make flat_timing` |
+| Idle standard-cell power | 15% of full load at most | 8.7% (4.83 of 55.26 mW, TT) | `make idle_power` |
+| Partition utilization | 52% | 54.6% on the final layout (49.4% placed) | `make check_floorplan_targets` |
 | Top channel width | 12 um at most | 11.41 um widest | `make check_floorplan_targets` |
-| Static IR drop | 1% partition, 2% top | partition 0.33%; top 1.36% with the partitions' power, fed over all M9 straps | sign-off runs |
-| Placed instances, SRAMs | about 110,000, 29 | 76,225 (69%), 29 | `make count_instances` |
+| Die area | 6,607 um2 and 63,305 um2 at most | 6,606.5 and 63,304.9 um2 | sign-off goals |
+| Static IR drop | 1% partition, 2% top, 3% a rail | partition 0.31%; top 1.38% VDD, 1.30% VSS, fed at the assumed bumps | sign-off runs |
+| Placed instances, SRAMs | about 110,000, 29 | 75,898 (69%), 29 | `make count_instances` |
 | Rule report | 0 exceptions | 0 at both levels | `make check_rules` |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 18, top 29 and 16 | sign-off runs |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.1% | sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 and 18; top 30 and 19 | sign-off runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.1% | sign-off runs |
 
-All figures are from the layouts built at the commit that carries this
-README. Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
+Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
 assumed power, so they are estimates.
-
 
 ## Status
 
-Both levels are built from the RTL to GDS, and the sign-off command has run
-whole on each.
-
 | Level | Verdict | Open |
 |---|---|---|
-| `eic_pipe` | SIGNOFF PASS (27 checks) | none |
-| `eic_top` | not signed off: 28 checks passed, slack open on the pending list; the run ended SIGNOFF FAIL only on a pending row for record with nothing left under it, since removed | slack (minimum period of the partition view) |
+| `eic_pipe` | SIGNOFF PASS, 28 checks | none |
+| `eic_top` | SIGNOFF PASS, 29 checks | none in sign-off; full-load IR drop below |
 
-The open items are listed in signoff/pending with their figures:
+signoff/pending is empty. **Release 1.0 is commit 61b268e**: `signoff run
+--release` passed at `eic_pipe` and at `eic_top` on the closing run's checkout
+and build (runs/r10_closing_signoff.rst). Later commits change only documents.
 
-- The partition's Liberty view, written by the layout tool's timing-model
-  writer, gives its clock pin a minimum period of 945.3 ps, so the top's slack
-  check fails by 4.2 ps on each copy. The partition's own sign-off passes setup
-  with +46.8 ps, and the flat timing of the whole block (`make flat_timing`)
-  passes with +39.5 ps at SS, so the figure is taken as a fault of the view,
-  not yet explained.
+Known weaknesses:
 
-Other known weaknesses:
+- At full load alone (the workload's load window, 47.5 mW a partition) the
+  top drops 2.16% on VDD and 2.04% on VSS, over its 2% share. With the
+  partition's 0.59% the rails come to 2.75% and 2.63%, inside the 3% limit.
+  The sign-off analysis averages power over the whole workload run, where the
+  top drops 1.38% (runs/r09_top_ir_feed.rst).
+- The sign-off adds the assumed SRAM powers to the kit's own Liberty power of
+  the SRAMs, so a partition's SRAMs count with 25.4 mW instead of the assumed
+  7.8 mW. The IR and power figures are pessimistic by that much.
+- The design is far smaller than the specification's estimate: about 8,800
+  cells a partition at the largest parser setting (`TAG_POSITIONS` = 6) against
+  about 24,000, and 75,898 placed instances against about 110,000. Nothing was
+  added to reach a size (runs/r01_first_synthesis.rst).
+- Each partition holds about 1,050 hold cells on scan shift paths between
+  neighbouring flops (runs/r08_hold_split.rst). Ordering the chains by clock
+  arrival was not tried.
+- Mutants that survive the sign-off's mutants check: in the partition, bit 24
+  of a drop counter, which only the 2^24-drop run reaches (`make
+  drop_count_bench`, outside the sign-off's short set and in CI), a counter
+  index reloaded while idle (equivalent at every port) and a command taken
+  during the reset sweep, which the block never delivers; at the top, a
+  command index reloaded while idle (equivalent at every port).
+- The Liberty views leave out path exceptions with `-through` or `-to`, so
+  resets and scan ports carry ordinary arcs there (runs/r06_top_views.rst).
+- The top's IR analysis stops at the partitions' supply pins, and current
+  density is not checked, since ASAP7's LEF gives no limits. ASAP7 has no
+  antenna rules, so the antenna check does not apply.
 
-- The design is far smaller than the specification's estimate: 8,815 cells a
-  partition at the largest parser setting (`TAG_POSITIONS` = 6) against about
-  24,000, and 76,225 placed instances against about 110,000. Nothing was added to
-  reach a size (runs/r01_first_synthesis.rst).
-- About 1,000 of the 2,180 partition header inputs spend 60 to 68 ps in the top
-  at SS, against the top's 60 ps share, because of hold buffers that the
-  partition view's hold requirement at its header pins asks for. Flat timing
-  passes; the share needs hold margin inside the partition on those inputs.
-- Partition utilization is 54.7% on the final layout against 52%, within the
-  floorplan check's tolerance of 3 points. Hold repair added about 2,500 hold
-  cells, most on input-port paths whose minimum input delay is 0.
-- Mutants that survive: at the top, extra reads of an SRAM, the partition's
-  head gate held open, and data loads in cycles that no output sees; in the
-  partition, bit 24 of a drop counter (16.8 M drops needed) and an inverted
-  counter SRAM write clock, which the counter bypass hides. Each was run against
-  the unmutated design with the bench's stimulus and showed no difference at the
-  ports.
-- The top's IR drop (1.36%) is fed over all M9 strap pins, not at points
-  under an assumed bump pitch as the specification plans, so it is optimistic.
-- The SRAM views are typical only and their power is assumed, so power, IR drop
-  and SRAM timing figures are estimates. ASAP7 has no antenna rules, so the
-  antenna check does not apply.
-
-RTL freeze: the RTL is frozen at commit 1bd115d. Later RTL changes need a
-reason from a report, a review or a failing test. The outlines are fixed:
+RTL freeze: the RTL is frozen at commit 1bd115d. The outlines are fixed:
 
 | Level | Die (um) | Core (um) | Die area (um2) |
 |---|---|---|---|
 | `eic_pipe` | 50.976 x 129.600 | 48.816 x 125.280 at (1.08, 2.16) | 6,606 |
 | `eic_top` | 228.744 x 276.750 | 228.312 x 276.210 at (0.216, 0.270) | 63,305 |
 
+## Hand-off views
+
+`make handoff` builds every view of both levels into build/handoff/ and lists
+them in build/handoff/views.txt. doc/integration.rst, section Hand-off views,
+says what each one models and leaves out.
+
+| View | `eic_pipe` | `eic_top` |
+|---|---|---|
+| GDS | layout, SRAMs left empty | layout with the partitions merged, SRAMs left empty |
+| LEF | abstract with the reserved M6 tracks open | abstract with the reserved M6 and M7 tracks open, M8 and M9 supply pins |
+| Liberty | SS, TT and FF | SS, TT and FF, the partitions through their own views |
+| netlist | gate level, without fill | gate level, partitions as instances |
+| SPEF | extracted, one set of rules for every corner | extracted, the top alone |
+| SDC | flow, `func` and `shift` | flow, `func` and `shift` |
 
 ## Building and testing
 
@@ -105,17 +120,19 @@ The test command of every landing is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, coverage and mutant
-coverage and mutant
-checks at both levels, the partition's flow through global placement with the
-equivalence proof of its netlist against the RTL, the sign-off command's early
-run on each level, and the floorplan check. It ends with a line
-`N passed, N failed`.
+which runs the sign-off command's lock, design, bench, coverage and mutants
+checks at both levels, the 2^24-drop bench, the partition's flow through
+global placement with the equivalence proof of its netlist against the RTL,
+the sign-off command's early run on each level, and the floorplan check. It ends
+with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, then `make checks` |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
+| `make route-top`, `make gds-top`, `make views-top` | the same for the top |
+| `make handoff` | every hand-off view of both levels, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
 
