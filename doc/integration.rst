@@ -15,12 +15,12 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-The partition has passed its sign-off run (r04), and the block has not yet
-passed its own (r05). Figures measured on the final layouts name the run that
-produced them. Power and IR drop rest on the kit's typical-only SRAM views and
-on assumed SRAM power, so they remain estimates. Ports and the command set are
-specified in the Interface specification, and the floorplan and budgets are
-derived in the Design specification.
+Both levels have passed their sign-off runs (runs/r10). Figures measured on the
+final layouts name the run that produced them. Power and IR drop rest on the
+kit's typical-only SRAM views and on assumed SRAM power, so they remain
+estimates. Ports and the command set are specified in the Interface
+specification, and the floorplan and budgets are derived in the Design
+specification.
 
 Clocks and resets
 -----------------
@@ -91,8 +91,8 @@ trees must be balanced to the block's mean insertion delay at its clock pins.
 Inside the block the ``clk_cpu`` tree is delayed to the insertion of the
 ``clk_core`` tree, so both pins take about the same latency. The figures below
 are measured from the pins to the register clock pins on the final layouts of
-both levels (r05), flat, as the midpoint of the early and late arrival with OCV.
-Clock gates and SRAMs are left out.
+both levels (runs/r10), flat, as the midpoint of the early and late arrival with
+OCV. Clock gates and SRAMs are left out.
 
 .. list-table::
    :header-rows: 1
@@ -105,45 +105,45 @@ Clock gates and SRAMs are left out.
      - Skew (ps)
    * - ``clk_core`` (13,801 registers)
      - SS
-     - 412.4
-     - 402.1
-     - 448.7
-     - 46.6
+     - 394.6
+     - 377.8
+     - 421.5
+     - 43.7
    * - ``clk_core``
      - TT
-     - 293.2
-     - 282.5
-     - 312.5
-     - 30.0
+     - 282.0
+     - 265.9
+     - 294.4
+     - 28.5
    * - ``clk_core``
      - FF
-     - 226.2
-     - 210.7
-     - 239.9
-     - 29.2
+     - 218.8
+     - 202.2
+     - 229.9
+     - 27.7
    * - ``clk_cpu`` (163 registers)
      - SS
-     - 415.3
-     - 410.5
-     - 416.9
-     - 6.5
+     - 405.4
+     - 397.8
+     - 411.2
+     - 13.5
    * - ``clk_cpu``
      - TT
-     - 289.4
-     - 285.3
-     - 290.7
-     - 5.4
+     - 281.5
+     - 278.1
+     - 285.1
+     - 7.1
    * - ``clk_cpu``
      - FF
-     - 218.0
-     - 214.0
-     - 219.3
-     - 5.3
+     - 211.2
+     - 208.4
+     - 213.8
+     - 5.4
 
 The port budgets below count from the mean clock arrival at the top's own
-registers, which is 414.9 ps at SS, 292.0 ps at TT and 222.4 ps at FF on
-``clk_core``. The mean arrival at each partition's registers lies within 4.6 ps
-of it at SS and 6.7 ps at FF. The Design specification gives the trees and each
+registers, which is 395.9 ps at SS, 279.4 ps at TT and 213.8 ps at FF on
+``clk_core``. The mean arrival at each partition's registers lies within 2.5 ps
+of it at SS and 8.4 ps at FF. The Design specification gives the trees and each
 level's figures in section Clock distribution.
 
 Port budgets
@@ -359,13 +359,13 @@ Power
 -----
 
 The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
-and M9 carry only power, in 1.6 um straps. The block's supply pins are its M9
-straps, which run the whole die height. On the final layout (r05) there are 21
-VDD straps centred at x = 5.416 + 10.8k um and 21 VSS straps at x = 2.216 +
-10.8k um, k = 0 to 20. M7 carries power only in minimum-width wires on tracks
-4k + 1 (VDD) and 4k + 2 (VSS), which leaves the reserved tracks free. The chip
-feeds the M9 straps from its bumps, with several feed points on the straps under
-each bump.
+and M9 carry only power, in 1.6 um straps at 5.4 um pitch. The block's supply
+pins are its M9 straps, which run the whole die height. On the final layout
+(runs/r10) there are 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS
+straps at x = 2.216 + 5.4k um, k = 0 to 41. M7 carries power only in
+minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), which leaves the
+reserved tracks free. The chip feeds the M9 straps from its bumps, with several
+feed points on the straps under each bump.
 
 The static IR-drop limit of 3% per rail is shared between the levels, counted
 from ideal sources at those feed points. The chip's drop down to M9 comes in
@@ -381,18 +381,21 @@ addition.
    * - partition
      - 1% (7 mV)
      - its M6 supply pins
-     - 0.29% and 0.33% (r04)
+     - 0.30% and 0.31% (runs/r10)
    * - top
      - 2% (14 mV)
      - feed points on the M9 straps
-     - 1.36% and 1.31% (r05)
+     - 1.38% and 1.30% (runs/r10)
 
-The top's figure of run r05 is fed over all M9 straps rather than at feed points
-under an assumed bump pitch, so it is optimistic. The analyses load the block
-with 155.1 mW at TT, the mean over the testbench's workload run. The SRAMs count
-at the power of the kit's views plus the assumed power of the Design
-specification, section Memories (41.7 mW for all 29). Full load comes to about
-230 mW, as the Design specification derives in section Power.
+The top's figure is fed at 270 VDD and 180 VSS points on the M9 straps, under
+the assumed bump array of the Design specification, section Power grid and IR
+drop. The analyses load the block with 154.9 mW at TT, the mean over the
+testbench's workload run. The SRAMs count at the power of the kit's views plus
+the assumed power of the Design specification, section Memories (41.7 mW for
+all 29). Full load comes to about 230 mW, as the Design specification derives in
+section Power. At full load the top drops 2.16% on VDD and 2.04% on VSS, over
+its share, and with the partition's 0.59% the sum stays inside the 3% rail
+limit (runs/r09).
 
 Scan
 ----
@@ -400,7 +403,7 @@ Scan
 The block has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1. Each chain holds the scan flops of one clock domain. The
 synchronizer stages are not scan flops. The chain lengths are counted from the
-scan stitch of both levels (r04, r05).
+scan stitch of both levels (runs/r10).
 
 .. list-table::
    :header-rows: 1

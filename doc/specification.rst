@@ -66,7 +66,7 @@ a byte. The registers are set by the 512-bit header, the descriptor and the drop
 counters. The top's own logic comes to 10,400 cells with 3,387 registers,
 against a first estimate of 14,000. A partition is therefore about 8,800 cells
 against the estimate of 24,000, and the final layouts of the block hold about
-77,000 placed instances against the estimate of about 110,000 (see Placed
+76,000 placed instances against the estimate of about 110,000 (see Placed
 instances). Nothing was added to reach either estimate.
 
 The floorplan and its areas are derived from the cell counts of the first
@@ -434,7 +434,7 @@ adder and the register's setup. These two are the expected critical paths.
 Both met at placement, where with ideal clocks the worst setup slack at SS was
 +59.4 ps in the partition and +43.8 ps at the top, so the RTL was not changed.
 On the partition's final layout the counter path is the worst setup path at SS,
-with +46.8 ps (from the partition's sign-off run, r04).
+with +32.1 ps (from the partition's sign-off run, runs/r10).
 
 Floorplan
 ---------
@@ -738,10 +738,10 @@ Placed instances are counted as all placed standard cells and macros of the
 final layouts of all levels, with taps, fill and decap left out. Port and hold
 buffers count. The target of about 110,000 instances and 29 macros was set from
 the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic is
-4 x 8,815 + 10,400 = 45,660 cells, and the final layouts hold 76,979 placed
-instances, 70% of the target. Nothing was added to reach it. The counts below
-are taken from the final layouts of the partition's and the top's sign-off runs
-(r04, r05) by the project's count.
+4 x 8,815 + 10,400 = 45,660 cells, and the final layouts hold 75,898 placed
+instances, 69% of the target. Nothing was added to reach it. The counts below
+are taken from the final layouts of both levels (runs/r10) by the project's
+count.
 
 .. list-table::
    :header-rows: 1
@@ -751,26 +751,26 @@ are taken from the final layouts of the partition's and the top's sign-off runs
      - Macros
      - Taps (not counted)
    * - one partition
-     - 13,338
+     - 13,414
      - 6
      - 1,823
    * - four partitions
-     - 53,352
+     - 53,656
      - 24
      - 7,292
    * - top's own
-     - 23,598
+     - 22,213
      - 5
      - 10,778
    * - block
-     - 76,950
+     - 75,869
      - 29
      - 18,070
 
-Hold repair added 2,358 cells in each partition, against the allowance of 2,340
-in the floorplan, and 1,291 at the top. It also turned 276 port buffers of the
-partition and 17 of the top into delay cells. Port buffers come to 1,263 in each
-partition and 4,880 at the top.
+Hold repair added 2,385 cells in each partition, against the allowance of 2,340
+in the floorplan, and 164 at the top (runs/r08). It also turned 395 port buffers
+of the partition and one of the top into delay cells. Port buffers come to 1,263
+in each partition and 4,880 at the top.
 
 Clock and power
 ---------------
@@ -796,13 +796,13 @@ chain of buffers ahead of the first buffer of the tree that comes early takes up
 the difference at SS and at FF. The balance is set after the clock tree and set
 again on the global routes and on the extracted wires. On the final layout two
 buffers stand ahead of the spine's tree and none ahead of the partitions' tree
-(from the top's sign-off run, r05).
+(runs/r10).
 
 ``clk_cpu`` has a small tree of its own, from its port at the north end of the
 spine. In ``shift`` the tester runs both clocks in step and the resets are timed
 against both, so a chain of buffers ahead of this tree delays it until the mean
-arrival at its registers meets the spine's. The chain holds ten buffers on the
-final layout (r05).
+arrival at its registers meets the spine's. The chain holds nine buffers on the
+final layout (runs/r10).
 
 Each partition gates its tree at the head with one clock gate. The gate is
 placed at the core's edge in front of the clock pin, so that the gated tree
@@ -821,7 +821,7 @@ leaves an idle block with the clock power of its trees and gates.
 Clock nets above the last buffer level are trunks and are routed with double
 spacing, on M5 and M6 behind a partition's head gate and on M6 and M7 at the
 top. At the top the nets into the partitions' clock pins are trunks too. The
-final layouts hold 24 trunk nets in the partition and 61 at the top (r04, r05).
+final layouts hold 23 trunk nets in the partition and 54 at the top (runs/r10).
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +832,7 @@ final layouts hold 24 trunk nets in the partition and 61 at the top (r04, r05).
      - Trunk layers
    * - partition, ``clk_core``
      - the partition's clock pin, with the head gate beside it
-     - 98 in up to six levels, and one for each of the six SRAMs
+     - 97 in five levels, and one for each of the six SRAMs
      - M5, M6
    * - top, partitions' ``clk_core``
      - a buffer at the ``clk_core`` port
@@ -840,7 +840,7 @@ final layouts hold 24 trunk nets in the partition and 61 at the top (r04, r05).
      - M6, M7
    * - top, spine's ``clk_core``
      - the ``clk_core`` port, behind the balancing chain
-     - 158 in up to eight levels, and one for each SRAM clock pin on
+     - 136 in up to seven levels, and one for each SRAM clock pin on
        ``clk_core``
      - M6, M7
    * - top, ``clk_cpu``
@@ -848,7 +848,7 @@ final layouts hold 24 trunk nets in the partition and 61 at the top (r04, r05).
      - 11 in three levels, and one for the FIFO's read clock
      - M6, M7
 
-The buffer counts come from the clock-tree stage of each level (r04, r05) and
+The buffer counts come from the clock-tree stage of each level (runs/r10) and
 leave out the balancing chains and later repair.
 
 Skew is at most 100 ps between any two registers of the block, measured flat, so
@@ -858,7 +858,7 @@ by at most 25 ps at SS and at FF. Port registers behind gates still meet the
 sign-off rule on clock arrival at port registers.
 
 Insertion delay is measured from the block's clock ports on the final layouts of
-the top's sign-off run (r05). Each figure is the midpoint of the early and the
+both levels (runs/r10). Each figure is the midpoint of the early and the
 late arrival with OCV, as the flat timing check reads it. The partitions' clock
 pins are read in the top's own timing with the partition's views, and the
 registers in flat timing of both levels, with clock gates and SRAMs left out.
@@ -871,29 +871,29 @@ registers in flat timing of both levels, with clock gates and SRAMs left out.
      - TT, mean (min to max)
      - FF, mean (min to max)
    * - the partitions' ``clk_core`` pins (4)
-     - 189.9 ps (188.7 to 191.5)
-     - 134.7 ps (134.0 to 136.3)
-     - 104.5 ps (102.8 to 106.0)
+     - 179.2 ps (178.2 to 180.6)
+     - 129.7 ps (127.4 to 131.4)
+     - 102.2 ps (99.4 to 104.2)
    * - the partitions' registers (10,572)
-     - 411.6 ps (402.1 to 423.3)
-     - 293.6 ps (283.8 to 302.8)
-     - 227.3 ps (210.7 to 235.1)
+     - 394.3 ps (386.0 to 406.7)
+     - 282.8 ps (271.4 to 293.3)
+     - 220.3 ps (203.2 to 229.9)
    * - the spine's registers on ``clk_core`` (3,229)
-     - 414.9 ps (405.2 to 448.7)
-     - 292.0 ps (282.5 to 312.5)
-     - 222.4 ps (213.2 to 239.9)
+     - 395.9 ps (377.8 to 421.5)
+     - 279.4 ps (265.9 to 294.4)
+     - 213.8 ps (202.2 to 223.8)
    * - all registers on ``clk_core`` (13,801)
-     - 412.4 ps (402.1 to 448.7)
-     - 293.2 ps (282.5 to 312.5)
-     - 226.2 ps (210.7 to 239.9)
+     - 394.6 ps (377.8 to 421.5)
+     - 282.0 ps (265.9 to 294.4)
+     - 218.8 ps (202.2 to 229.9)
    * - registers on ``clk_cpu`` (163)
-     - 415.3 ps (410.5 to 416.9)
-     - 289.4 ps (285.3 to 290.7)
-     - 218.0 ps (214.0 to 219.3)
+     - 405.4 ps (397.8 to 411.2)
+     - 281.5 ps (278.1 to 285.1)
+     - 211.2 ps (208.4 to 213.8)
 
-On these layouts the skew over all ``clk_core`` registers is 46.6 ps at SS,
-30.0 ps at TT and 29.2 ps at FF. The partitions' mean arrivals lie 1.7 to 4.6 ps
-before the spine's at SS, and 0.5 to 3.2 ps and 2.6 to 6.7 ps after it at TT and
+On these layouts the skew over all ``clk_core`` registers is 43.7 ps at SS,
+28.5 ps at TT and 27.7 ps at FF. The partitions' mean arrivals lie 0.5 to 2.5 ps
+before the spine's at SS, and 1.7 to 5.0 ps and 3.9 to 8.4 ps after it at TT and
 FF.
 
 Timing budgets
@@ -950,6 +950,9 @@ at SS. The view instead limits the clock slew at the partition's clock pin to
 60 ps, which the top's sign-off checks as the pin's maximum transition, and
 gives the worst minimum period for every slew up to that limit.
 
+The figures below are from the final layout (runs/r10), with those of the
+layout on which the fault was found (runs/r07) in brackets.
+
 .. list-table::
    :header-rows: 1
 
@@ -957,16 +960,17 @@ gives the worst minimum period for every slew up to that limit.
      - Minimum period, writer's figure
      - Minimum period in the view, slew at most 60 ps
    * - SS
-     - 945.3 ps
-     - 897.7 ps
+     - 947.9 ps (945.3 ps)
+     - 912.5 ps (897.7 ps)
    * - TT
-     - 710.4 ps
-     - 710.4 ps
+     - 707.7 ps (710.4 ps)
+     - 707.7 ps (710.4 ps)
    * - FF
-     - 608.6 ps
-     - 608.6 ps
+     - 599.8 ps (608.6 ps)
+     - 599.8 ps (608.6 ps)
 
-The top delivers 29 to 32 ps of clock slew at the partitions' clock pins at SS.
+In the final layout the top delivers at most 26 ps of clock slew at the
+partitions' clock pins at SS (runs/r10).
 
 Hold repair
 ~~~~~~~~~~~
@@ -1000,9 +1004,9 @@ up to 25 ps, which can take all of it, so the partition repairs them from 0. The
 top's own hold repair leaves the header nets alone. The command bus and the
 reset leave a register of the top, whose clock-to-output time at FF is at least
 about 37 ps with early derating. A register of the top may see its clock up to
-about 15 ps before the spine's mean (half the 29 ps skew of the top at FF), and
-the partitions' mean arrival lies up to 7 ps after the spine's, which leaves 15
-ps. The top's sign-off checks every one of these paths against the partition's
+about 14 ps before the spine's mean (half the 27.7 ps skew at FF), and the
+partitions' mean arrival lies up to 8.4 ps after the spine's (runs/r10), which
+leaves about 15 ps. The top's sign-off checks every one of these paths against the partition's
 view, and flat timing checks them through both netlists.
 
 Power
@@ -1010,7 +1014,7 @@ Power
 
 Power is computed at TT on the final layout, with the switching activity of the
 testbench's workload run (``+test=workload``) on the gate-level netlist, and is
-the mean over the whole run of 6,697 ns. The run holds the reset sweep, the
+the mean over the whole run of 6,701 ns. The run holds the reset sweep, the
 full-load window and the idle window, and it is simulated without cell delays,
 so glitch power is left out. The kit's SRAM views give every SRAM an internal
 power and a leakage of its own, and most of it is energy that the views charge
@@ -1018,8 +1022,8 @@ at the SRAM's clock pins in every cycle, whether or not the SRAM is accessed.
 The assumed powers of the Memories table are added to that, so each SRAM counts
 at its view's power plus its assumed power.
 
-The partition's sign-off run (r04) gives 30.3 mW, of which 25.4 mW falls on the
-six SRAMs. That 25.4 mW is made of 17.6 mW from the kit's SRAM views and the
+The partition's sign-off run (runs/r10) gives 30.3 mW, of which 25.4 mW falls on
+the six SRAMs. That 25.4 mW is made of 17.6 mW from the kit's SRAM views and the
 assumed 7.8 mW, and the standard cells take the remaining 4.9 mW. A counter bank
 has separate read and write clock pins and so draws about twice the power of a
 context bank.
@@ -1031,26 +1035,26 @@ context bank.
      - Power (mW)
    * - context banks by the kit's view, 2 x 1.82
      - 3.64
-   * - counter banks by the kit's view, 4 x 3.50
+   * - counter banks by the kit's view, 4 x 3.49
      - 13.98
    * - assumed SRAM power, 2 x 1.5 + 4 x 1.2
      - 7.80
    * - SRAMs in all
-     - 25.42
+     - 25.41
    * - clock tree and clock gates
-     - 0.95
+     - 0.96
    * - registers
      - 2.63
    * - other logic
-     - 1.29
+     - 1.28
    * - partition in all
-     - 30.29
+     - 30.28
 
-The top's sign-off run (r05) gives 155.1 mW. It carries each partition at the
-30.3 mW of the partition's run, 121.2 mW for the four, and adds 15.6 mW for the
-top's SRAMs by the kit's views (4 x 2.99 mW for the attribute copies and 3.66 mW
-for the FIFO), their assumed 10.5 mW, and 7.7 mW for the top's own standard
-cells.
+The top's sign-off run (runs/r10) gives 154.9 mW. It carries each partition at
+the 30.3 mW of the partition's run, 121.1 mW for the four, and adds 15.6 mW for
+the top's SRAMs by the kit's views (4 x 2.99 mW for the attribute copies and
+3.66 mW for the FIFO), their assumed 10.5 mW, and 7.7 mW for the top's own
+standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -1058,27 +1062,28 @@ cells.
    * - Analysis
      - Power it uses
      - Figure
-   * - static IR drop of a partition (r04)
+   * - static IR drop of a partition (runs/r10)
      - the sign-off power of every cell and SRAM, each SRAM at its view's
-       power plus its assumed power (3.32 mW a context bank, 4.70 mW a
+       power plus its assumed power (3.32 mW a context bank, 4.69 mW a
        counter bank)
      - 30.3 mW
-   * - static IR drop of the top (r05)
+   * - static IR drop of the top (runs/r10)
      - the same for the top's own cells and SRAMs (5.49 mW an attribute copy,
        4.16 mW the FIFO), and each partition's 30.3 mW spread over that
        partition's supply pins
-     - 155.1 mW
+     - 154.9 mW
    * - idle power
      - standard cells of both levels alone, simulated flat at TT in the
-       full-load window (2,090 to 4,330 ns) and in the idle window (4,471 to
-       4,848 ns) of the same workload run, with the SRAMs left out
-     - 55.4 mW at full load, 4.74 mW idle
+       full-load window (2,091.4 to 4,331.0 ns) and in the idle window
+       (4,472.1 to 4,848.5 ns) of the same workload run, with the SRAMs left
+       out
+     - 55.3 mW at full load, 4.83 mW idle
 
 The IR analyses therefore carry the mean over the run, not the full-load power.
-In the full-load window the block's standard cells draw 55.4 mW and its SRAMs
-133.4 mW by the kit's views (from the idle-power check), against 27.2 mW and
+In the full-load window the block's standard cells draw 55.3 mW and its SRAMs
+133.4 mW by the kit's views (from the idle-power check), against 27.1 mW and
 86.1 mW as means over the run (from the sign-off runs). With the assumed 41.7 mW
-added, full load comes to about 230 mW, and the 155.1 mW of the top's run is
+added, full load comes to about 230 mW, and the 154.9 mW of the top's run is
 about two thirds of it.
 
 Power grid and IR drop
@@ -1112,7 +1117,7 @@ The sign-off analyses average the power over the whole workload run, which
 holds the reset sweep, the full-load window and an idle window, so each
 partition counts with about 30 mW at the top. At full load alone a partition
 draws about 47 mW. The measured drops are listed below, from the runs recorded
-in runs/r09 on the final grid.
+in runs/r09 and runs/r10 on the final grid.
 
 .. list-table::
    :header-rows: 1
@@ -1122,9 +1127,9 @@ in runs/r09 on the final grid.
      - Top, VDD and VSS
      - Sum
    * - workload mean (sign-off)
-     - 0.33%
+     - 0.31%
      - 1.38% and 1.30%
-     - 1.71%
+     - 1.69%
    * - full load
      - 0.59%
      - 2.16% and 2.04%
@@ -1139,10 +1144,10 @@ Idle power
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout. The idle-power check gives 4.74 mW
-idle, 1.86 mW of it clock power, against 55.4 mW at full load, which is 8.5%.
-The SRAMs, which the check leaves out, draw 18.7 mW idle and 133.4 mW at full
-load by the kit's views.
+run, in two windows, on the final layout. The idle-power check gives 4.83 mW
+idle, 1.94 mW of it clock power, against 55.3 mW at full load, which is 8.7%
+(runs/r10). The SRAMs, which the check leaves out, draw 18.7 mW idle and
+133.4 mW at full load by the kit's views.
 
 Manufacturability and test
 --------------------------
@@ -1158,7 +1163,7 @@ Each partition has eight scan chains, and its 2,637 flops form chains of 329 or
 straight from the top's pins to the partition. Chains 32 to 34 hold the top's
 own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
 ``clk_cpu`` flops. The lengths are counted from the scan stitch of each level
-(r04, r05). A chain holds the flops of one clock domain only, and no chain ends
+(runs/r10). A chain holds the flops of one clock domain only, and no chain ends
 on a synchronizer's first stage. Chains are stitched by location after the first
 global placement, and scan shift is simulated through each chain.
 
