@@ -99,13 +99,20 @@ check_estimates: | $(CHECKS)/estimated
 			{ tail -3 $(CHECKS)/estimated/$$level.log; exit 1; }; \
 	done
 
+# one session a corner, the fast one comparing its cells' arcs with the slow one's
+flat_env = FLAT_PIPE_NETLIST=$(check_pipe_netlist) FLAT_TOP_NETLIST=$(check_top_netlist) FLAT_ESTIMATED="$(CHECK_ESTIMATE)" \
+	FLAT_FUNC_SDC=$(CHECK_FUNC_SDC) FLAT_SHIFT_SDC=$(CHECK_SHIFT_SDC)
+
 flat_timing: check_estimates | $(CHECKS)
-	@$(call check_layout,flat_timing,$(CHECKS)/flat_timing.log,\
-		FLAT_SLOW_LIBS="$(SLOW_LIBS) $(check_macro_libs)" FLAT_FAST_LIBS="$(FAST_LIBS) $(check_macro_libs)" \
-		FLAT_PIPE_NETLIST=$(check_pipe_netlist) FLAT_TOP_NETLIST=$(check_top_netlist) \
-		FLAT_PIPE_SLOW_SPEF=$(check_pipe_slow_spef) FLAT_PIPE_FAST_SPEF=$(check_pipe_fast_spef) \
-		FLAT_TOP_SLOW_SPEF=$(check_top_slow_spef) FLAT_TOP_FAST_SPEF=$(check_top_fast_spef) \
-		FLAT_ESTIMATED="$(CHECK_ESTIMATE)" FLAT_FUNC_SDC=$(CHECK_FUNC_SDC) FLAT_SHIFT_SDC=$(CHECK_SHIFT_SDC))
+	@rm -f $(CHECKS)/flat_timing_ss_arcs.txt $(CHECKS)/flat_timing_ff_arcs.txt; status=0; \
+	( $(call check_layout,flat_timing,$(CHECKS)/flat_timing_ss.log,$(flat_env) FLAT_CORNER=ss \
+		FLAT_LIBS="$(SLOW_LIBS) $(check_macro_libs)" FLAT_PIPE_SPEF=$(check_pipe_slow_spef) \
+		FLAT_TOP_SPEF=$(check_top_slow_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
+	( $(call check_layout,flat_timing,$(CHECKS)/flat_timing_ff.log,$(flat_env) FLAT_CORNER=ff \
+		FLAT_LIBS="$(FAST_LIBS) $(check_macro_libs)" FLAT_PIPE_SPEF=$(check_pipe_fast_spef) \
+		FLAT_TOP_SPEF=$(check_top_fast_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ff_arcs.txt \
+		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
+	exit $$status
 
 # the kit's cell models, in every Vt flavour, for netlist simulation
 $(check_cells): checks/cell_models.py | $(CHECKS)/cells

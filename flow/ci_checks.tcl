@@ -9,10 +9,14 @@ read_sdc $env(SDC_FILE)
 apply_layout_settings
 
 # every endpoint constrained, every port delayed, every register clocked
-# The fast view's XOR cells lack some arcs of the slow one (STA-1122); that note is no finding.
+# The fast library's XOR and XNOR cells have an unconditional arc group beside the conditional ones
+# that both libraries have. With both corners in this session the fast corner drops it, which leaves hold
+# through those cells a few ps optimistic here, and the first timing update notes it in these reports.
+# The note is filtered for those cells alone, because sign-off times each corner in a session of its own.
 proc findings {file} {
     set report [open $file]
-    set lines [lsearch -all -inline -not [split [string trim [read $report]] "\n"] {*STA-1122*}]
+    set lines [lsearch -all -inline -not -regexp [split [string trim [read $report]] "\n"] \
+        {STA-1122\] \S+/XN?OR2x[12]_ASAP7_75t_R }]
     close $report
     return $lines
 }
