@@ -264,7 +264,11 @@ E-tag fields, at offset ``o`` of the E-tag:
 
 The E-CID of the frame is ``{E-CID_ext, E-CID_base}`` (20 bits). On an upstream
 frame it names the extended port that the frame entered by. The Ingress_E-CID
-fields are not used.
+of the frame is ``{Ingress_E-CID_ext, Ingress_E-CID_base}`` (20 bits). The port
+extenders never set it on an upstream frame, so a nonzero Ingress_E-CID marks a
+frame that has looped back from a downstream replication or comes from a
+misconfigured extender. From release 1.1 such a frame fails the ingress check
+(Drop reasons). Release 1.0 does not read the Ingress_E-CID fields.
 
 Outcome of parsing
 ~~~~~~~~~~~~~~~~~~
@@ -379,7 +383,8 @@ Drop reasons
      - context not valid
      - ingress check
    * - 5
-     - check failed: GRP not 0, or E-CID or port differ from the context
+     - check failed: GRP not 0, Ingress_E-CID not 0 (from release 1.1), or
+       E-CID or port differ from the context
      - ingress check
    * - 6
      - configuration packet from a port other than the CPU port
@@ -389,10 +394,18 @@ Drop reasons
      - top
 
 The parser's reasons come first, then 4, then 5. A frame is accepted when it is
-E-tagged, has no parser reason, its context entry is valid, GRP is 0, the E-CID
-equals the entry's and ``hdr_in_port`` equals the entry's port. Only an accepted
-frame counts in its context counter. Every frame with a reason from 1 to 6
-counts in the partition's drop counter of that reason.
+E-tagged, has no parser reason, its context entry is valid, GRP is 0, the
+Ingress_E-CID is 0 (from release 1.1), the E-CID equals the entry's and
+``hdr_in_port`` equals the entry's port. Only an accepted frame counts in its
+context counter. Every frame with a reason from 1 to 6 counts in the
+partition's drop counter of that reason.
+
+In release 1.1 a frame with a nonzero Ingress_E-CID takes reason 5 exactly as a
+GRP or E-CID mismatch does: its descriptor carries drop set and reason 5, its
+header leaves as for any other failed check, its context counter is not
+changed and drop counter 5 counts it. Only the E-tag of the frame (the first E-tag of the stack) is read.
+Rate, latency, ports, the command set, the counters and the resets are those of
+release 1.0.
 
 Descriptors
 -----------
@@ -650,7 +663,9 @@ Requests that meet
    * - Case
      - Outcome
    * - Frames in consecutive slots on one counter entry (A,A; A,B,A)
-     - Each accepted frame is counted once, in slot order.
+     - Each accepted frame is counted once, in slot order. A frame that fails
+       the check between two accepted ones is skipped: the second accepted frame
+       counts from the value that the first wrote.
    * - A counter token and frames on one entry
      - The token acts in its slot. Frames in earlier slots are in the value it
        reads; frames in later slots count from the value it writes (0 after a
