@@ -222,7 +222,7 @@ view_libs_fast = $(FAST_LIBS)
 # a step that writes a view: $(1) script, $(2) log, $(3) environment
 define view_step
 	@start=$$(date +%s); \
-	if env $(pipe_env) VIEW_DIR=$(VIEWS) $(3) $(PNR) flow/$(1).tcl > $(PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	if env $(pipe_env) VIEW_DIR=$(VIEWS) VIEW_DB=$(PIPE)/6_final.odb $(3) $(PNR) flow/$(1).tcl > $(PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PIPE)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(PIPE)/logs/$(2).log; exit $$status; fi
 endef
@@ -253,44 +253,59 @@ views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS
 ci:
 	bash tests/ci.sh
 
-# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks
-signoff: gds-pipe views-pipe gds-top views-top
+# every level from the RTL to GDS, the ECO included, the sign-off command on each, partition first,
+# then the own checks on release 1.0's layouts and on the ECO's
+signoff: gds-pipe views-pipe gds-top views-top eco
 	signoff run signoff/eic_pipe.toml -j 8
 	signoff run signoff/eic_top.toml -j 8
+	signoff run signoff/eic_pipe-eco.toml -j 8
+	signoff run signoff/eic_top-eco.toml -j 8
 	$(MAKE) checks
+	$(MAKE) checks-eco
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them with the
+# database that each comes from. make handoff writes the current release (1.1, the ECO), and
+# make handoff-1.0 release 1.0.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_LIST = $(HANDOFF)/views.txt
 corner_name_slow = SS
 corner_name_typical = TT
 corner_name_fast = FF
 
-# a view copied into its level's folder and listed: $(1) source, $(2) level, $(3) file, $(4) corner or
-# mode, $(5) what it models
-handoff_view = cp $(1) $(HANDOFF)/$(2)/$(3); printf '%s\t%s\t%s\t%s\n' '$(2)/$(3)' '$(2)' '$(4)' '$(5)' >> $(HANDOFF_LIST)
+# a view copied into its level's folder and listed: $(1) release folder, $(2) source, $(3) level, $(4) file,
+# $(5) corner or mode, $(6) database, $(7) what it models
+handoff_view = cp $(2) $(1)/$(3)/$(4); printf '%s\t%s\t%s\t%s\t%s\n' '$(3)/$(4)' '$(3)' '$(5)' '$(6)' '$(7)' >> $(1)/views.txt
 
-handoff: gds-pipe views-pipe gds-top views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/eic_pipe $(HANDOFF)/eic_top
-	printf 'file\tlevel\tcorner or mode\tmodels\n' > $(HANDOFF_LIST)
-	$(call handoff_view,$(PIPE)/6_final.gds,eic_pipe,eic_pipe.gds,all,layout of the partition with the memories left empty)
-	$(call handoff_view,$(VIEWS)/eic_pipe.lef,eic_pipe,eic_pipe.lef,all,abstract: pins as placed and M1 to M6 closed but for the reserved M6 tracks and M6 supply pins)
-	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(VIEWS)/eic_pipe_$(c).lib,eic_pipe,eic_pipe_$(c).lib,$(corner_name_$(c)),timing of the ports and the clock pin without a port driver);)
-	$(call handoff_view,$(VIEWS)/eic_pipe.v,eic_pipe,eic_pipe.v,all,gate-level netlist without fill)
-	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(VIEWS)/eic_pipe_$(c).spef,eic_pipe,eic_pipe_$(c).spef,$(corner_name_$(c)),extracted parasitics from the one set of extraction rules of the kit);)
-	$(call handoff_view,constraints/eic_pipe.sdc,eic_pipe,eic_pipe.sdc,flow,constraints of the layout flow and the body of both modes)
-	$(foreach m,func shift,$(call handoff_view,constraints/eic_pipe_$(m).sdc,eic_pipe,eic_pipe_$(m).sdc,$(m),constraints of the $(m) mode);)
-	$(call handoff_view,$(TOP)/6_final.gds,eic_top,eic_top.gds,all,layout of the block with the partitions merged and the memories left empty)
-	$(call handoff_view,$(TOP_VIEWS)/eic_top.lef,eic_top,eic_top.lef,all,abstract: pins as placed and M1 to M7 closed but for the reserved M7 tracks and the reserved M6 tracks over the partitions and M8 and M9 supply pins)
-	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(TOP_VIEWS)/eic_top_$(c).lib,eic_top,eic_top_$(c).lib,$(corner_name_$(c)),timing of the ports and both clock pins without a port driver and with the partitions as their own views);)
-	$(call handoff_view,$(TOP)/6_final.v,eic_top,eic_top.v,all,gate-level netlist of the top without fill and with the partitions as eic_pipe instances)
-	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(TOP_VIEWS)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
-	$(call handoff_view,constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,constraints of the layout flow and the body of both modes)
-	$(foreach m,func shift,$(call handoff_view,constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),constraints of the $(m) mode);)
-	@echo "handoff: $$(( $$(wc -l < $(HANDOFF_LIST)) - 1 )) views in $(HANDOFF)"
+# every view of one release: $(1) release folder, $(2) partition database, $(3) partition GDS, $(4) partition
+# views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views
+define handoff_release
+	rm -rf $(1)
+	mkdir -p $(1)/eic_pipe $(1)/eic_top
+	printf 'file\tlevel\tcorner or mode\tdatabase\tmodels\n' > $(1)/views.txt
+	$(call handoff_view,$(1),$(3),eic_pipe,eic_pipe.gds,all,$(2),layout of the partition with the memories left empty)
+	$(call handoff_view,$(1),$(4)/eic_pipe.lef,eic_pipe,eic_pipe.lef,all,$(2),abstract: pins as placed and M1 to M6 closed but for the reserved M6 tracks and M6 supply pins)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(4)/eic_pipe_$(c).lib,eic_pipe,eic_pipe_$(c).lib,$(corner_name_$(c)),$(2),timing of the ports and the clock pin without a port driver);)
+	$(call handoff_view,$(1),$(5),eic_pipe,eic_pipe.v,all,$(2),gate-level netlist without fill)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(4)/eic_pipe_$(c).spef,eic_pipe,eic_pipe_$(c).spef,$(corner_name_$(c)),$(2),extracted parasitics from the one set of extraction rules of the kit);)
+	$(call handoff_view,$(1),constraints/eic_pipe.sdc,eic_pipe,eic_pipe.sdc,flow,$(2),constraints of the layout flow and the body of both modes)
+	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_pipe_$(m).sdc,eic_pipe,eic_pipe_$(m).sdc,$(m),$(2),constraints of the $(m) mode);)
+	$(call handoff_view,$(1),$(7),eic_top,eic_top.gds,all,$(6),layout of the block with the partitions merged and the memories left empty)
+	$(call handoff_view,$(1),$(8)/eic_top.lef,eic_top,eic_top.lef,all,$(6),abstract: pins as placed and M1 to M7 closed but for the reserved M7 tracks and the reserved M6 tracks over the partitions and M8 and M9 supply pins)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).lib,eic_top,eic_top_$(c).lib,$(corner_name_$(c)),$(6),timing of the ports and both clock pins without a port driver and with the partitions as their own views);)
+	$(call handoff_view,$(1),$(TOP)/6_final.v,eic_top,eic_top.v,all,$(6),gate-level netlist of the top without fill and with the partitions as eic_pipe instances)
+	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),$(6),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
+	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
+	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
+	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
+endef
 
-.PHONY: ci signoff handoff
+handoff: eco
+	$(call handoff_release,$(HANDOFF)/release-1.1,$(ECO_PIPE)/$(ECO_NAME).odb,$(ECO_PIPE)/$(ECO_NAME).gds,$(ECO_VIEWS),$(ECO_PIPE)/$(ECO_NAME).v,$(TOP)/6_final.odb,$(ECO_TOP)/eic_top.gds,$(ECO_TOP_VIEWS))
+
+handoff-1.0: gds-pipe views-pipe gds-top views-top
+	$(call handoff_release,$(HANDOFF)/release-1.0,$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS))
+
+.PHONY: ci signoff handoff handoff-1.0
 
 include flow/top.mk
 include checks/checks.mk
+include flow/eco.mk

@@ -44,7 +44,9 @@ endif
 check_macro_libs = $(foreach m,$(PIPE_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(m).lib)
 check_models = $(foreach m,$(PIPE_MACROS) $(TOP_MACROS),--model models/$(m).sv)
 check_cells = $(CHECKS)/cells/asap7_cells.v
-check_bench = $(filter-out rtl/% models/%,$(shell cat tb/bench.f))
+CHECK_BENCH_LIST ?= tb/bench.f
+CHECK_CELLS_LIST ?= tb/cells.f
+check_bench = $(filter-out rtl/% models/% %/rtl/% %/models/%,$(shell cat $(CHECK_BENCH_LIST)))
 
 $(CHECKS) $(CHECKS)/cells $(CHECKS)/estimated:
 	mkdir -p $@
@@ -148,6 +150,9 @@ idle_power: $(check_cells) check_estimates
 # each level's abstract against its DEF, and its timing views against its own timing at each corner
 CHECK_PIPE_VIEWS ?= $(VIEWS)
 CHECK_TOP_VIEWS ?= $(TOP_VIEWS)
+check_top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_slow.lib
+check_top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_typical.lib
+check_top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib
 check_view_corner = --liberty $(3)=$(1)/$(2)_$(3).lib --spef $(3)=$(1)/$(2)_$(3).spef --libs $(3)="$(4)"
 
 # The model writer leaves out exceptions with -to, so the top's resets and scan ports, whose paths carry
@@ -167,7 +172,7 @@ check_views: | $(CHECKS)
 		$(foreach l,M1 M2 M3 M4 M5 M6 M7,--closed-layer $(l)) $(foreach l,M8 M9,--open-layer $(l)) --reserved-layer M7 \
 		--partition-master eic_pipe --partition-layer M6 --partition-lef $(CHECK_PIPE_VIEWS)/eic_pipe.lef \
 		--partition-def $(CHECK_PIPE_DEF) \
-		$(foreach c,$(VIEW_CORNERS),$(call check_view_corner,$(CHECK_TOP_VIEWS),eic_top,$(c),$(top_view_libs_$(c)))) \
+		$(foreach c,$(VIEW_CORNERS),$(call check_view_corner,$(CHECK_TOP_VIEWS),eic_top,$(c),$(check_top_view_libs_$(c)))) \
 		--db $(CHECK_TOP_DB) --lefs "$(TECH_LEF) $(TOP_CELL_LEFS) $(CHECK_PIPE_VIEWS)/eic_pipe.lef" \
 		--sdc $(CHECK_TOP_VIEWS)/eic_top_view.sdc --clock-slew $(TOP_VIEW_CLOCK_SLEW) --skip-port 'rst_*' --skip-port 'scan_*' \
 		--pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_top || status=1; \
@@ -180,7 +185,7 @@ check_bump_sources:
 # Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
 # which the mutants check repeats for every mutant. The run passes only on its last line.
 drop_count_bench: | $(CHECKS)
-	@status=0; $(call bench_run,tb/cells.f tb/bench.f,eic_tb,+test=drop_count +seed=13 +period_ns=0.9411,$(CHECKS)/drop_count.log) || status=$$?; \
+	@status=0; $(call bench_run,$(CHECK_CELLS_LIST) $(CHECK_BENCH_LIST),eic_tb,+test=drop_count +seed=13 +period_ns=0.9411,$(CHECKS)/drop_count.log) || status=$$?; \
 	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
 		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi

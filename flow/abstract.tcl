@@ -3,7 +3,7 @@ read_lef $env(TECH_LEF)
 foreach file $env(CELL_LEFS) {
     read_lef $file
 }
-read_db $env(RESULTS_DIR)/6_final.odb
+read_db $env(VIEW_DB)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

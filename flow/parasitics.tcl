@@ -3,7 +3,7 @@ read_lef $env(TECH_LEF)
 foreach file $env(CELL_LEFS) {
     read_lef $file
 }
-read_db $env(RESULTS_DIR)/6_final.odb
+read_db $env(VIEW_DB)
 
 # The kit has one set of extraction rules, so every corner's file comes from the same extraction.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules

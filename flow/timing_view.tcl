@@ -7,7 +7,7 @@ read_lef $env(TECH_LEF)
 foreach file $env(CELL_LEFS) {
     read_lef $file
 }
-read_db $env(RESULTS_DIR)/6_final.odb
+read_db $env(VIEW_DB)
 
 # The constraints have no driving cell, which the view would otherwise count into every arc.
 set ::clock_tree_built 1

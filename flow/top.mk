@@ -218,7 +218,7 @@ $(TOP_VIEWS)/abstract.key: $(TOP)/6_final.odb $(PIPE_LEF) FORCE | $(TOP_VIEWS)
 	@$(KEY) $@ $(TOP)/6_final.odb $(PIPE_LEF) flow/top_abstract.tcl -- $(TOP_CELL_LEFS)
 
 $(TOP_VIEWS)/eic_top.lef: $(TOP_VIEWS)/abstract.key
-	$(call top_step,top_abstract,6_view_abstract,THREADS=$(THREADS) VIEW_FILE=$@)
+	$(call top_step,top_abstract,6_view_abstract,THREADS=$(THREADS) VIEW_DB=$(TOP)/6_final.odb VIEW_FILE=$@)
 
 # the kit has one set of extraction rules, so every corner's file is the same
 $(TOP_VIEWS)/eic_top_%.spef: $(TOP)/6_final.spef | $(TOP_VIEWS)
@@ -236,7 +236,7 @@ $(TOP_VIEWS)/timing_$(1).key: $(TOP)/6_final.odb $(TOP_VIEWS)/eic_top_$(1).spef 
 		flow/timing_view.tcl /opt/signoff/sdc.tcl -- $(top_view_libs_$(1)) $(TOP_CELL_LEFS) $(TOP_VIEW_CLOCK_SLEW)
 
 $(TOP_VIEWS)/eic_top_$(1).lib: $(TOP_VIEWS)/timing_$(1).key
-	$$(call top_step,timing_view,6_view_lib_$(1),THREADS=$(THREADS) VIEW_CORNER=$(1) VIEW_LIBS="$(top_view_libs_$(1))" \
+	$$(call top_step,timing_view,6_view_lib_$(1),THREADS=$(THREADS) VIEW_DB=$(TOP)/6_final.odb VIEW_CORNER=$(1) VIEW_LIBS="$(top_view_libs_$(1))" \
 		CELL_LEFS="$(TOP_CELL_LEFS) $(PIPE_LEF)" VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_VIEWS)/eic_top_$(1).spef \
 		VIEW_FILE=$$@ VIEW_CLOCK_SLEW=$(TOP_VIEW_CLOCK_SLEW))
 endef

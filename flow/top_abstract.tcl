@@ -4,7 +4,7 @@ foreach file $env(CELL_LEFS) {
     read_lef $file
 }
 read_lef $env(PIPE_LEF)
-read_db $env(RESULTS_DIR)/6_final.odb
+read_db $env(VIEW_DB)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

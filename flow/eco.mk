@@ -1,0 +1,176 @@
+# release 1.1: an ECO on release 1.0's routed partition, in which a nonzero Ingress_E-CID fails the
+# ingress check. Release 1.0's stages, views and sign-off are left as they are; the ECO reads their
+# results and writes its own under build/eco.
+.PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco
+
+ECO = $(BUILD)/eco
+ECO_SOURCE = $(ECO)/source
+ECO_PATCHES = eco/ecid/rtl.patch eco/ecid/bench.patch
+ECO_COPIED = rtl model models tb tests/cases
+ECO_PIPE = $(ECO)/eic_pipe
+ECO_VIEWS = $(ECO_PIPE)/views
+ECO_TOP = $(ECO)/eic_top
+ECO_TOP_VIEWS = $(ECO_TOP)/views
+ECO_NAME = 6_eco
+
+$(ECO) $(ECO_SOURCE) $(ECO_PIPE)/logs $(ECO_VIEWS) $(ECO_TOP)/logs $(ECO_TOP_VIEWS):
+	mkdir -p $@
+
+# patched copy of the released RTL, models, bench and test cases
+$(ECO_SOURCE)/source.key: FORCE | $(ECO_SOURCE)
+	@$(KEY) $@ $(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_PATCHES) --
+
+$(ECO_SOURCE)/done: $(ECO_SOURCE)/source.key
+	rm -rf $(ECO_SOURCE)/tree
+	mkdir -p $(ECO_SOURCE)/tree
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/tree
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE)/tree -p1 --no-backup-if-mismatch -s < $$patch; done
+	sed -i 's|^|$(ECO_SOURCE)/tree/|' $(ECO_SOURCE)/tree/tb/bench.f $(ECO_SOURCE)/tree/tb/cells.f
+	touch $@
+
+eco-source: $(ECO_SOURCE)/done
+
+# synthesis of the patched partition, with the released settings
+ECO_PIPE_RTL = $(addprefix $(ECO_SOURCE)/tree/,$(PIPE_RTL))
+eco_pipe_env = $(pipe_env) RESULTS_DIR=$(ECO_PIPE)
+
+$(ECO_PIPE)/1_synth.key: $(ECO_SOURCE)/done FORCE | $(ECO_PIPE)/logs
+	@$(KEY) $@ $(ECO_PIPE_RTL) $(PIPE_SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk -- $(SETTINGS) $(PIPE_PARAMETERS)
+
+$(ECO_PIPE)/1_synth.v: $(ECO_PIPE)/1_synth.key
+	@start=$$(date +%s); \
+	if env $(eco_pipe_env) SYNTH_OUT=$(ECO_PIPE) RTL_FILES="$(ECO_PIPE_RTL)" SYNTH_PARAMETERS="$(PIPE_PARAMETERS)" \
+		$(call SYNTH,$(ECO_PIPE)) > $(ECO_PIPE)/logs/1_synth.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/1_synth.log; exit $$status; fi
+	@if grep -q 'SDC-002' $(ECO_PIPE)/logs/1_synth.log; then echo "synthesis: a constraint failed"; exit 1; fi
+
+synth-eco: $(ECO_PIPE)/1_synth.v
+
+# the logic to add: registers that the released netlist lacks, with their cones
+$(ECO_PIPE)/eco_patch.tcl: $(ECO_PIPE)/1_synth.v $(PIPE)/6_final.v flow/eco_patch.py
+	python3 flow/eco_patch.py --netlist $(ECO_PIPE)/1_synth.v --released $(PIPE)/6_final.v --output $@
+
+# a scripted round on the released routed database: $(1) script, $(2) database written, $(3) environment
+define eco_step
+	@start=$$(date +%s); \
+	if env $(eco_pipe_env) $(3) $(PNR) flow/$(1).tcl > $(ECO_PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
+endef
+
+$(ECO_PIPE)/$(ECO_NAME).key: $(PIPE)/6_final.odb $(ECO_PIPE)/eco_patch.tcl FORCE | $(ECO_PIPE)/logs
+	@$(KEY) $@ $(PIPE)/6_final.odb $(ECO_PIPE)/eco_patch.tcl flow/eco.tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS) $(ROUTE_HOLD_ARGS)
+
+$(ECO_PIPE)/$(ECO_NAME).odb: $(ECO_PIPE)/$(ECO_NAME).key
+	$(call eco_step,eco,$(ECO_NAME),ECO_START=$(PIPE)/6_final.odb ECO_PATCH=$(ECO_PIPE)/eco_patch.tcl ECO_NAME=$(ECO_NAME) \
+		ECO_HOLD_ARGS="$(ROUTE_HOLD_ARGS)")
+
+$(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).v $(ECO_PIPE)/$(ECO_NAME)_chains.txt $(ECO_PIPE)/$(ECO_NAME)_added.txt: $(ECO_PIPE)/$(ECO_NAME).odb ;
+
+route-eco: $(ECO_PIPE)/$(ECO_NAME).odb
+
+$(ECO_PIPE)/$(ECO_NAME).gds: $(ECO_PIPE)/$(ECO_NAME).def flow/stream.py
+	@start=$$(date +%s); \
+	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(PIPE_CELL_LEFS)" \
+		-rd cells="$(CELL_GDS)" -rd def_file=$< -rd top=eic_pipe -rd out=$@ -r flow/stream.py \
+		> $(ECO_PIPE)/logs/$(ECO_NAME)_gds.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(ECO_NAME)_gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(ECO_NAME)_gds.log; exit $$status; fi
+
+gds-eco: $(ECO_PIPE)/$(ECO_NAME).gds
+
+# views of the changed partition, as release 1.0's are made
+define eco_view_step
+	@start=$$(date +%s); \
+	if env $(eco_pipe_env) VIEW_DIR=$(ECO_VIEWS) VIEW_DB=$(ECO_PIPE)/$(ECO_NAME).odb $(3) $(PNR) flow/$(1).tcl \
+		> $(ECO_PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_PIPE)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
+endef
+
+$(ECO_VIEWS)/eic_pipe.lef: $(ECO_PIPE)/$(ECO_NAME).odb flow/abstract.tcl | $(ECO_VIEWS)
+	$(call eco_view_step,abstract,$(ECO_NAME)_view_abstract)
+
+$(ECO_VIEWS)/eic_pipe.v: $(ECO_PIPE)/$(ECO_NAME).v | $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/eic_pipe_view.sdc: $(PIPE_SDC) | $(ECO_VIEWS)
+	grep -v 'set_driving_cell' $< > $@
+
+$(ECO_VIEWS)/eic_pipe_%.spef: $(ECO_PIPE)/$(ECO_NAME).odb flow/parasitics.tcl | $(ECO_VIEWS)
+	$(call eco_view_step,parasitics,$(ECO_NAME)_view_spef_$*,VIEW_FILE=$@)
+
+$(ECO_VIEWS)/eic_pipe_%.lib: $(ECO_PIPE)/$(ECO_NAME).odb $(ECO_VIEWS)/eic_pipe_%.spef $(ECO_VIEWS)/eic_pipe_view.sdc flow/timing_view.tcl
+	$(call eco_view_step,timing_view,$(ECO_NAME)_view_lib_$*,VIEW_CORNER=$* \
+		VIEW_LIBS="$(view_libs_$*) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" \
+		VIEW_SDC=$(ECO_VIEWS)/eic_pipe_view.sdc VIEW_SPEF=$(ECO_VIEWS)/eic_pipe_$*.spef VIEW_FILE=$@ VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW))
+
+ECO_PIPE_VIEWS = $(ECO_VIEWS)/eic_pipe.lef $(ECO_VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/eic_pipe_$(c).lib $(ECO_VIEWS)/eic_pipe_$(c).spef)
+
+views-eco: $(ECO_PIPE_VIEWS)
+
+# The top keeps release 1.0's database, netlist and placement: its GDS takes the changed partition's
+# stream, and its timing views the changed partition's views.
+$(ECO_TOP)/eic_top.gds: $(TOP)/6_final.def $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_VIEWS)/eic_pipe.lef flow/top_stream.py | $(ECO_TOP)/logs
+	@start=$$(date +%s); \
+	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" \
+		-rd cells="$(CELL_GDS)" -rd blocks=$(ECO_PIPE)/$(ECO_NAME).gds -rd def_file=$< -rd top=eic_top -rd out=$@ \
+		-r flow/top_stream.py > $(ECO_TOP)/logs/gds.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "eco top gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/gds.log; exit $$status; fi
+
+gds-eco-top: $(ECO_TOP)/eic_top.gds
+
+eco_top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_slow.lib
+eco_top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_typical.lib
+eco_top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_fast.lib
+
+define eco_top_view_step
+	@start=$$(date +%s); \
+	if env $(top_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef VIEW_DB=$(TOP)/6_final.odb THREADS=$(THREADS) $(3) \
+		$(PNR) flow/$(1).tcl > $(ECO_TOP)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(2).log; exit $$status; fi
+endef
+
+$(ECO_TOP_VIEWS)/eic_top.lef: $(TOP)/6_final.odb $(ECO_VIEWS)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
+	$(call eco_top_view_step,top_abstract,view_abstract,VIEW_FILE=$@)
+
+$(ECO_TOP_VIEWS)/eic_top_%.spef: $(TOP)/6_final.spef | $(ECO_TOP_VIEWS)
+	cp $< $@
+
+$(ECO_TOP_VIEWS)/eic_top_view.sdc: $(TOP_SDC) | $(ECO_TOP_VIEWS)
+	grep -v 'set_driving_cell' $< > $@
+
+$(ECO_TOP_VIEWS)/eic_top_%.lib: $(TOP)/6_final.odb $(ECO_TOP_VIEWS)/eic_top_%.spef $(ECO_TOP_VIEWS)/eic_top_view.sdc \
+		$(ECO_VIEWS)/eic_pipe_%.lib $(ECO_VIEWS)/eic_pipe.lef flow/timing_view.tcl | $(ECO_TOP)/logs
+	$(call eco_top_view_step,timing_view,view_lib_$*,VIEW_CORNER=$* VIEW_LIBS="$(eco_top_view_libs_$*)" \
+		CELL_LEFS="$(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" VIEW_SDC=$(ECO_TOP_VIEWS)/eic_top_view.sdc \
+		VIEW_SPEF=$(ECO_TOP_VIEWS)/eic_top_$*.spef VIEW_FILE=$@ VIEW_CLOCK_SLEW=$(TOP_VIEW_CLOCK_SLEW))
+
+ECO_TOP_VIEW_FILES = $(ECO_TOP_VIEWS)/eic_top.lef $(foreach c,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/eic_top_$(c).lib $(ECO_TOP_VIEWS)/eic_top_$(c).spef)
+
+views-eco-top: $(ECO_TOP_VIEW_FILES)
+
+eco: gds-eco views-eco gds-eco-top views-eco-top
+
+# picture of the changed partition, the added cells marked
+doc/images/eic_pipe_eco.png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME)_added.txt flow/eco_image.py
+	mkdir -p doc/images
+	klayout -zz -rd gds=$(ECO_PIPE)/$(ECO_NAME).gds -rd def_file=$(ECO_PIPE)/$(ECO_NAME).def \
+		-rd added=$(ECO_PIPE)/$(ECO_NAME)_added.txt -rd out=$@ -r flow/eco_image.py > $(ECO_PIPE)/logs/image.log 2>&1
+
+image-eco: doc/images/eic_pipe_eco.png
+
+# the project's checks on the changed layouts, with the patched bench
+eco_bench_settings = CHECKS=$(ECO)/checks CHECK_BENCH_LIST=$(ECO_SOURCE)/tree/tb/bench.f CHECK_CELLS_LIST=$(ECO_SOURCE)/tree/tb/cells.f
+eco_check_settings = $(eco_bench_settings) CHECK_PIPE_DB=$(ECO_PIPE)/$(ECO_NAME).odb CHECK_PIPE_DEF=$(ECO_PIPE)/$(ECO_NAME).def \
+	CHECK_PIPE_NETLIST=$(ECO_PIPE)/$(ECO_NAME).v CHECK_PIPE_SPEF_DIR=$(ECO_VIEWS) CHECK_PIPE_CHAINS=$(ECO_PIPE)/$(ECO_NAME)_chains.txt \
+	CHECK_PIPE_VIEWS=$(ECO_VIEWS) CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS)
+
+checks-eco: eco
+	$(MAKE) --no-print-directory checks $(eco_check_settings)
+
+drop_count_bench_eco: eco-source
+	$(MAKE) --no-print-directory drop_count_bench $(eco_bench_settings)
