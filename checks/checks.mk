@@ -180,7 +180,7 @@ check_views: | $(CHECKS)
 
 # the top's IR-drop feed points in the sign-off configuration, against its final layout
 check_bump_sources:
-	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/eic_top.toml
+	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/eic_top.setup.toml
 
 # Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
 # which the mutants check repeats for every mutant. The run passes only on its last line.

@@ -1,69 +1,7 @@
-include = "signoff/eic_pipe.limits.toml"
+include = ["signoff/eic_pipe.limits.toml", "signoff/eic_pipe.setup.toml"]
 design = "designs/eic_pipe.json"
 
 [files]
 synth = "build/eic_pipe/1_synth.v"
 def = "build/eic_pipe/6_final.def"
 gds = "build/eic_pipe/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# the bench runs the whole block, so the top's memories need their models too
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/eic_pipe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eic_pipe_shift.sdc"]
-
-# partition budgets, from the block's port budgets less the top's share
-[[timing.port]]
-name = ["hdr_in*"]
-input_ns = [0.0, 0.461]
-driver = "BUFx4_ASAP7_75t_R"
-
-# scan and test inputs come straight from the block's ports
-[[timing.port]]
-name = ["scan_in*", "scan_en", "test_mode"]
-input_ns = [0.0, 0.482]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["hdr_out*"]
-output_ns = [0.0, 0.555]
-load_ff = 5
-
-# boundary buses, control and scan: half of the spine-to-partition cycle each side; the command bus
-# and the reset come from the top's registers, which hold them at least 15 ps at FF
-[[timing.port]]
-name = ["*"]
-input_ns = [0.015, 0.482]
-output_ns = [0.0, 0.482]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no test-mode logic; the port keeps one test interface for every partition and the top"
