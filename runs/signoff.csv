@@ -19,6 +19,26 @@ eic_pipe,setup_slack_ns,0.032059
 eic_pipe,synth_cells,8809
 eic_pipe,timed_endpoints,12728
 eic_pipe,wire_length_um,117749
+eic_pipe-eco,bench_cycles,7121
+eic_pipe-eco,bench_desc_latency_cycles,9
+eic_pipe-eco,bench_hdr_latency_cycles,2
+eic_pipe-eco,bench_headers_per_kcycle,1000
+eic_pipe-eco,bench_idle_end_ns,4849.44
+eic_pipe-eco,bench_idle_start_ns,4473.04
+eic_pipe-eco,bench_load_end_ns,4331.89
+eic_pipe-eco,bench_load_start_ns,2092.31
+eic_pipe-eco,cell_area_um2,1912.44
+eic_pipe-eco,core_area_um2,6115.67
+eic_pipe-eco,die_area_um2,6606.49
+eic_pipe-eco,excepted_endpoints,0
+eic_pipe-eco,exceptions,1
+eic_pipe-eco,hold_slack_ns,0.012965
+eic_pipe-eco,period_ns,0.9411
+eic_pipe-eco,power_mw,30.296
+eic_pipe-eco,setup_slack_ns,0.032063
+eic_pipe-eco,synth_cells,8908
+eic_pipe-eco,timed_endpoints,12748
+eic_pipe-eco,wire_length_um,118535
 eic_top,bench_cycles,7121
 eic_top,bench_desc_latency_cycles,9
 eic_top,bench_hdr_latency_cycles,2
