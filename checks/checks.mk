@@ -46,7 +46,8 @@ check_models = $(foreach m,$(PIPE_MACROS) $(TOP_MACROS),--model models/$(m).sv)
 check_cells = $(CHECKS)/cells/asap7_cells.v
 CHECK_BENCH_LIST ?= tb/bench.f
 CHECK_CELLS_LIST ?= tb/cells.f
-check_bench = $(filter-out rtl/% models/% %/rtl/% %/models/%,$(shell cat $(CHECK_BENCH_LIST)))
+# the bench's own files, without the RTL and the memory models, which the netlists replace
+check_bench = $(foreach file,$(shell cat $(CHECK_BENCH_LIST)),$(if $(findstring /rtl/,/$(file))$(findstring /models/,/$(file)),,$(file)))
 
 $(CHECKS) $(CHECKS)/cells $(CHECKS)/estimated:
 	mkdir -p $@
