@@ -276,7 +276,7 @@ corner_name_fast = FF
 handoff_view = cp $(2) $(1)/$(3)/$(4); printf '%s\t%s\t%s\t%s\t%s\n' '$(3)/$(4)' '$(3)' '$(5)' '$(6)' '$(7)' >> $(1)/views.txt
 
 # every view of one release: $(1) release folder, $(2) partition database, $(3) partition GDS, $(4) partition
-# views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views
+# views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views, $(9) top netlist
 define handoff_release
 	rm -rf $(1)
 	mkdir -p $(1)/eic_pipe $(1)/eic_top
@@ -291,7 +291,7 @@ define handoff_release
 	$(call handoff_view,$(1),$(7),eic_top,eic_top.gds,all,$(6),layout of the block with the partitions merged and the memories left empty)
 	$(call handoff_view,$(1),$(8)/eic_top.lef,eic_top,eic_top.lef,all,$(6),abstract: pins as placed and M1 to M7 closed but for the reserved M7 tracks and the reserved M6 tracks over the partitions and M8 and M9 supply pins)
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).lib,eic_top,eic_top_$(c).lib,$(corner_name_$(c)),$(6),timing of the ports and both clock pins without a port driver and with the partitions as their own views);)
-	$(call handoff_view,$(1),$(TOP)/6_final.v,eic_top,eic_top.v,all,$(6),gate-level netlist of the top without fill and with the partitions as eic_pipe instances)
+	$(call handoff_view,$(1),$(9),eic_top,eic_top.v,all,$(6),gate-level netlist of the top without fill and with the partitions as eic_pipe instances)
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),$(6),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
 	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
@@ -299,10 +299,10 @@ define handoff_release
 endef
 
 handoff: eco
-	$(call handoff_release,$(HANDOFF)/release-1.1,$(ECO_PIPE)/$(ECO_NAME).odb,$(ECO_PIPE)/$(ECO_NAME).gds,$(ECO_VIEWS),$(ECO_PIPE)/$(ECO_NAME).v,$(TOP)/6_final.odb,$(ECO_TOP)/eic_top.gds,$(ECO_TOP_VIEWS))
+	$(call handoff_release,$(HANDOFF)/release-1.1,$(ECO_PIPE)/$(ECO_NAME).odb,$(ECO_PIPE)/$(ECO_NAME).gds,$(ECO_VIEWS),$(ECO_PIPE)/$(ECO_NAME).v,$(ECO_TOP)/$(ECO_NAME).odb,$(ECO_TOP)/$(ECO_NAME).gds,$(ECO_TOP_VIEWS),$(ECO_TOP)/$(ECO_NAME).v)
 
 handoff-1.0: gds-pipe views-pipe gds-top views-top
-	$(call handoff_release,$(HANDOFF)/release-1.0,$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS))
+	$(call handoff_release,$(HANDOFF)/release-1.0,$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v)
 
 .PHONY: ci signoff handoff handoff-1.0
 

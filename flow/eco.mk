@@ -1,7 +1,8 @@
 # release 1.1: an ECO on release 1.0's routed partition, in which a nonzero Ingress_E-CID fails the
 # ingress check. Release 1.0's stages, views and sign-off are left as they are; the ECO reads their
 # results and writes its own under build/eco.
-.PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco
+.PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
+	check_eco_top_unchanged
 
 ECO = $(BUILD)/eco
 ECO_SOURCE = $(ECO)/source
@@ -110,9 +111,25 @@ ECO_PIPE_VIEWS = $(ECO_VIEWS)/eic_pipe.lef $(ECO_VIEWS)/eic_pipe.v $(foreach c,$
 
 views-eco: $(ECO_PIPE_VIEWS)
 
-# The top keeps release 1.0's database, netlist and placement: its GDS takes the changed partition's
-# stream, and its timing views the changed partition's views.
-$(ECO_TOP)/eic_top.gds: $(TOP)/6_final.def $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_VIEWS)/eic_pipe.lef flow/top_stream.py | $(ECO_TOP)/logs
+# The top keeps release 1.0's database, netlist and placement. It is timed with the changed partition's
+# views and written under the ECO's name, its GDS takes the changed partition's stream, and its timing
+# views the changed partition's views.
+eco_top_env = $(top_env) $(top_route_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef \
+	PIPE_SLOW_LIB=$(ECO_VIEWS)/eic_pipe_slow.lib PIPE_FAST_LIB=$(ECO_VIEWS)/eic_pipe_fast.lib
+
+$(ECO_TOP)/$(ECO_NAME).key: $(TOP)/6_final.odb $(ECO_PIPE_VIEWS) FORCE | $(ECO_TOP)/logs
+	@$(KEY) $@ $(TOP)/6_final.odb $(ECO_PIPE_VIEWS) flow/eco_top.tcl $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
+
+$(ECO_TOP)/$(ECO_NAME).odb: $(ECO_TOP)/$(ECO_NAME).key
+	@start=$$(date +%s); \
+	if env $(eco_top_env) ECO_START=$(TOP)/6_final.odb ECO_NAME=$(ECO_NAME) $(PNR) flow/eco_top.tcl \
+		> $(ECO_TOP)/logs/$(ECO_NAME).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "eco top $(ECO_NAME): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(ECO_NAME).log; exit $$status; fi
+
+$(ECO_TOP)/$(ECO_NAME).def $(ECO_TOP)/$(ECO_NAME).v $(ECO_TOP)/$(ECO_NAME).spef: $(ECO_TOP)/$(ECO_NAME).odb ;
+
+$(ECO_TOP)/$(ECO_NAME).gds: $(ECO_TOP)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_VIEWS)/eic_pipe.lef flow/top_stream.py | $(ECO_TOP)/logs
 	@start=$$(date +%s); \
 	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" \
 		-rd cells="$(CELL_GDS)" -rd blocks=$(ECO_PIPE)/$(ECO_NAME).gds -rd def_file=$< -rd top=eic_top -rd out=$@ \
@@ -120,7 +137,7 @@ $(ECO_TOP)/eic_top.gds: $(TOP)/6_final.def $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_VIE
 	echo "eco top gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/gds.log; exit $$status; fi
 
-gds-eco-top: $(ECO_TOP)/eic_top.gds
+gds-eco-top: $(ECO_TOP)/$(ECO_NAME).gds
 
 eco_top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_slow.lib
 eco_top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_typical.lib
@@ -128,22 +145,22 @@ eco_top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_fa
 
 define eco_top_view_step
 	@start=$$(date +%s); \
-	if env $(top_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef VIEW_DB=$(TOP)/6_final.odb THREADS=$(THREADS) $(3) \
+	if env $(top_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef VIEW_DB=$(ECO_TOP)/$(ECO_NAME).odb THREADS=$(THREADS) $(3) \
 		$(PNR) flow/$(1).tcl > $(ECO_TOP)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(2).log; exit $$status; fi
 endef
 
-$(ECO_TOP_VIEWS)/eic_top.lef: $(TOP)/6_final.odb $(ECO_VIEWS)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
+$(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_VIEWS)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
 	$(call eco_top_view_step,top_abstract,view_abstract,VIEW_FILE=$@)
 
-$(ECO_TOP_VIEWS)/eic_top_%.spef: $(TOP)/6_final.spef | $(ECO_TOP_VIEWS)
+$(ECO_TOP_VIEWS)/eic_top_%.spef: $(ECO_TOP)/$(ECO_NAME).spef | $(ECO_TOP_VIEWS)
 	cp $< $@
 
 $(ECO_TOP_VIEWS)/eic_top_view.sdc: $(TOP_SDC) | $(ECO_TOP_VIEWS)
 	grep -v 'set_driving_cell' $< > $@
 
-$(ECO_TOP_VIEWS)/eic_top_%.lib: $(TOP)/6_final.odb $(ECO_TOP_VIEWS)/eic_top_%.spef $(ECO_TOP_VIEWS)/eic_top_view.sdc \
+$(ECO_TOP_VIEWS)/eic_top_%.lib: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_TOP_VIEWS)/eic_top_%.spef $(ECO_TOP_VIEWS)/eic_top_view.sdc \
 		$(ECO_VIEWS)/eic_pipe_%.lib $(ECO_VIEWS)/eic_pipe.lef flow/timing_view.tcl | $(ECO_TOP)/logs
 	$(call eco_top_view_step,timing_view,view_lib_$*,VIEW_CORNER=$* VIEW_LIBS="$(eco_top_view_libs_$*)" \
 		CELL_LEFS="$(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" VIEW_SDC=$(ECO_TOP_VIEWS)/eic_top_view.sdc \
@@ -167,10 +184,19 @@ image-eco: doc/images/eic_pipe_eco.png
 eco_bench_settings = CHECKS=$(ECO)/checks CHECK_BENCH_LIST=$(ECO_SOURCE)/tree/tb/bench.f CHECK_CELLS_LIST=$(ECO_SOURCE)/tree/tb/cells.f
 eco_check_settings = $(eco_bench_settings) CHECK_PIPE_DB=$(ECO_PIPE)/$(ECO_NAME).odb CHECK_PIPE_DEF=$(ECO_PIPE)/$(ECO_NAME).def \
 	CHECK_PIPE_NETLIST=$(ECO_PIPE)/$(ECO_NAME).v CHECK_PIPE_SPEF_DIR=$(ECO_VIEWS) CHECK_PIPE_CHAINS=$(ECO_PIPE)/$(ECO_NAME)_chains.txt \
-	CHECK_PIPE_VIEWS=$(ECO_VIEWS) CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS)
+	CHECK_PIPE_VIEWS=$(ECO_VIEWS) CHECK_TOP_DB=$(ECO_TOP)/$(ECO_NAME).odb CHECK_TOP_DEF=$(ECO_TOP)/$(ECO_NAME).def \
+	CHECK_TOP_NETLIST=$(ECO_TOP)/$(ECO_NAME).v CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS)
 
 checks-eco: eco
 	$(MAKE) --no-print-directory checks $(eco_check_settings)
+	$(MAKE) --no-print-directory check_eco_top_unchanged
 
 drop_count_bench_eco: eco-source
 	$(MAKE) --no-print-directory drop_count_bench $(eco_bench_settings)
+
+# The sign-off command refuses a frozen start that equals the final layout, which the top's is, so this
+# check shows that the top's layout is release 1.0's.
+check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def
+	@if cmp -s $(TOP)/6_final.def $(ECO_TOP)/$(ECO_NAME).def; then \
+		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(TOP)/6_final.def"; \
+	else echo "FAIL check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def differs from $(TOP)/6_final.def"; exit 1; fi

@@ -60,3 +60,24 @@ eic_top,setup_slack_ns,0.024688
 eic_top,synth_cells,10391
 eic_top,timed_endpoints,24524
 eic_top,wire_length_um,251524
+eic_top-eco,bench_cycles,7121
+eic_top-eco,bench_desc_latency_cycles,9
+eic_top-eco,bench_hdr_latency_cycles,2
+eic_top-eco,bench_headers_per_kcycle,1000
+eic_top-eco,bench_idle_end_ns,4849.44
+eic_top-eco,bench_idle_start_ns,4473.04
+eic_top-eco,bench_load_end_ns,4331.89
+eic_top-eco,bench_load_start_ns,2092.31
+eic_top-eco,cell_area_um2,2838.26
+eic_top-eco,core_area_um2,63062.1
+eic_top-eco,die_area_um2,63304.9
+eic_top-eco,excepted_endpoints,128
+eic_top-eco,exceptions,9
+eic_top-eco,hold_slack_ns,0.011625
+eic_top-eco,max_delays_ns,0.9411
+eic_top-eco,period_ns,0.9411
+eic_top-eco,power_mw,154.973
+eic_top-eco,setup_slack_ns,0.024688
+eic_top-eco,synth_cells,10391
+eic_top-eco,timed_endpoints,24524
+eic_top-eco,wire_length_um,251524

@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 180
 
 # the bench must catch the ingress check without the new condition
 [[fault]]

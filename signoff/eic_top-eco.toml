@@ -3,8 +3,8 @@ design = "designs/eic_top-eco.json"
 
 [files]
 synth = "build/eic_top/1_synth.v"
-def = "build/eic_top/6_final.def"
-gds = "build/eco/eic_top/eic_top.gds"
+def = "build/eco/eic_top/6_eco.def"
+gds = "build/eco/eic_top/6_eco.gds"
 
 [frozen]
 start = "build/eic_top/6_final.def"
