@@ -15,8 +15,10 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-Both levels have passed their sign-off runs (runs/r10). Figures measured on the
-final layouts name the run that produced them. Power and IR drop rest on the
+Both levels of release 1.0 have passed their sign-off runs (runs/r10). Release
+1.1 adds the Ingress_E-CID condition to the ingress check by an ECO on the
+partition and keeps every pin, budget and the top's layout (runs/r11). Figures
+measured on the final layouts name the run that produced them. Power and IR drop rest on the
 kit's typical-only SRAM views and on assumed SRAM power, so they remain
 estimates. Ports and the command set are specified in the Interface
 specification, and the floorplan and budgets are derived in the Design
@@ -457,11 +459,21 @@ round trip from packet to response must therefore average at most 2 x 0.2 s /
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from a clean checkout into
-``build/handoff/eic_pipe`` and ``build/handoff/eic_top`` and lists them, with
-their corner or mode and what they model, in ``build/handoff/views.txt``. The
-rule report (``make check_rules``) and the idle-power figure (``make
-idle_power``) come with them.
+``make handoff`` builds every view of both levels of release 1.1 from a clean
+checkout into ``build/handoff/release-1.1/eic_pipe`` and
+``build/handoff/release-1.1/eic_top`` and lists them, with their corner or
+mode, the database that each comes from and what they model, in
+``build/handoff/release-1.1/views.txt``. ``make handoff-1.0`` writes release
+1.0's views the same way under ``build/handoff/release-1.0``. The rule report
+(``make check_rules``, ``make checks-eco`` for release 1.1) and the idle-power
+figure (``make idle_power``) come with them.
+
+Release 1.1 changes only the partition's inside (Design specification, Release
+1.1). Its pins, outline, supply pins, reserved tracks and port budgets are
+release 1.0's, and the top's database is release 1.0's, so a chip that placed
+release 1.0 takes release 1.1 by replacing the views. The partition's views are
+written from the changed database (``build/eco/eic_pipe/6_eco``), and the top's
+timing views are written again with them.
 
 .. list-table::
    :header-rows: 1

@@ -247,6 +247,16 @@ the counter write, makes the slot a bypass source and, in the top, selects the
 attribute word. A frame with no E-tag and no parser reason is forwarded
 unchanged and marked untagged.
 
+From release 1.1 the accept condition also requires a zero Ingress_E-CID
+(Interface specification, Drop reasons). At edge 1 the parser registers one
+flag for each of the ``P - 1`` accepted E-tag offsets, set when the 20
+Ingress_E-CID bits at that offset are not all zero. The flags take no input
+from the stack walk, so they add nothing behind it. At edge 2 the check takes
+the flag of the chosen offset into the match, beside GRP, so a set flag gives
+reason 5, clears the accept condition and keeps the frame out of the counter
+bypass, as a nonzero GRP does. Release 1.1 is made as an ECO on release 1.0's
+routed partition (Release 1.1).
+
 Counters
 ~~~~~~~~
 
@@ -936,6 +946,15 @@ OCV on the clock path that the two registers do not share leaves 941.1 - 28 - 25
 - 25 = 863 ps. Each side gets 431 ps and sees an external delay of 941.1 - 28 -
 431 = 482 ps. The partition's budgets stand in its sign-off configuration.
 
+Every budget applies in both modes except those of the scan ports. In shift
+the tester gives 470 ps at the block's scan pins (Integration notes, Port
+budgets), and the top's scan route between those pins and a partition runs
+through repeaters across the die. On release 1.0's top that route measured 123
+to 406 ps in and 158 to 423 ps out at SS, so the partition's scan budgets in
+shift are 470 + 406 + 25 = 901 ps in and 470 + 423 + 25 = 918 ps out, against
+a 10 ns shift period. In functional operation the scan inputs keep the
+boundary buses' 482 ps, since the top times only their hold there.
+
 Partition timing view
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1166,6 +1185,43 @@ own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
 (runs/r10). A chain holds the flops of one clock domain only, and no chain ends
 on a synchronizer's first stage. Chains are stitched by location after the first
 global placement, and scan shift is simulated through each chain.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the Ingress_E-CID condition to the ingress check and changes
+nothing else at the ports. It is made as an engineering change on release
+1.0's routed partition, so that release 1.0's layout, timing and sign-off
+carry over. The RTL and bench changes are patches in ``eco/ecid`` that make
+applies to a copy of the sources (``build/eco/source``). The released RTL and
+the scripts that build release 1.0 are unchanged, so make still rebuilds
+release 1.0 exactly.
+
+The change is brought into the routed partition by ``flow/eco.tcl``:
+
+1. The patched partition is synthesized with release 1.0's settings. The
+   registers that the released netlist lacks (the five flags) come into the
+   database with the fan-in cones of their data pins, which end at registers
+   of the released netlist (``flow/eco_patch.py``).
+2. The flag of the chosen offset joins the match at GRP bit 1, which fails the
+   match as the flag does. The loads of GRP bit 1 on the match side move to a
+   gated copy of it (two OA22, one OR2 and one AND4 cell). Its own hold loop,
+   its copy into the check register and the scan chain keep the register's
+   output.
+3. The flags are scan flops from the start. Each is clocked from the leaf net
+   of the nearest released register on its clock, and is stitched into the
+   chain of the nearest released scan flop.
+4. The released cells are held in place and fill is removed, so the new cells
+   take free sites only. The nets with a new or moved pin are routed again,
+   hold is repaired on ends that miss only, and fill goes back.
+
+The release has no spare cells, so the change uses the base layers and is not a
+metal-only change. The top's RTL is that of release 1.0 and its layout is kept.
+Its GDS takes the changed partition's stream and its timing views the changed
+partition's views. Each level of release 1.1 has its own sign-off configuration
+(``eic_pipe-eco``, ``eic_top-eco``) with the same locked limits, a frozen table
+that holds it to release 1.0's routed layout, and goals on the size of the
+change. runs/r11 records the change and its figures.
 
 How the targets are checked
 ---------------------------

@@ -119,3 +119,23 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,906 (pipe), 2,838 (top)
+   * - `release 1.1 ECO <r11_release_1_1_eco.rst>`_
+     - both
+     - 1e1093c
+     - ECO on release 1.0's routed partition, whole sign-off: SIGNOFF PASS (pipe), OPEN (top, tool fault)
+     - +32.1 (pipe), +24.7 (top), flat +27.5
+     - 0
+     - +13.0 (pipe), +11.6 (top), flat +12.4
+     - 0
+     - 0
+     - 1,912 (pipe), 2,838 (top)
+   * - `budget modes, flat timing by corner <r12_budget_modes_flat_corners.rst>`_
+     - both
+     - 202af6e
+     - release 1.0's layouts, partition timing and flat timing
+     - +32.1 (pipe), flat +27.5
+     - 0
+     - +13.0 (pipe), flat +12.4 (func), +10.5 (shift)
+     - not run
+     - not run
+     - 1,906 (pipe), 2,838 (top)

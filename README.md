@@ -14,14 +14,18 @@ own clock.
 The routed block, 228.7 x 276.8 um, with the four partitions at the corners and
 the spine's attribute SRAMs in the middle (`make image-top`).
 
-Both levels are signed off: one `make signoff` from a clean checkout of commit
+There are two releases. Release 1.0 (commit 61b268e) is signed off at both
+levels. Release 1.1 (commit 1e1093c) adds one rule to the ingress check, made
+as an ECO on release 1.0's routed partition: the partition is signed off, and
+the top is open on one tool fault of the sign-off command (Release 1.1 below).
+
+## Release 1.0: targets and results
+
+Release 1.0 is signed off: one `make signoff` from a clean checkout of commit
 61b268e, with an empty build folder, built both levels from the RTL to GDS and
 ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every check in
-checks/ passed (runs/r10_closing_signoff.rst).
-
-## Targets and results
-
-All figures come from that run unless the last column names another.
+checks/ passed (runs/r10_closing_signoff.rst). All figures come from that run
+unless the last column names another.
 runs/runs.rst has the records. Setup is at SS (0.63 V, 100 C) and hold at FF,
 with 5% OCV, 28 ps and 8 ps of uncertainty and the 10% derate on the SRAMs'
 typical-only views.
@@ -52,16 +56,70 @@ typical-only views.
 Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
 assumed power, so they are estimates.
 
+## Release 1.1
+
+From release 1.1 an E-tagged frame whose 20-bit Ingress_E-CID is not zero fails
+the ingress check with reason 5, as a GRP or E-CID mismatch does (Interface
+specification, Drop reasons). Nothing else changes at the ports. The change was
+made as an ECO on release 1.0's routed partition, which make rebuilds
+unchanged: the RTL and bench changes are patches in eco/ecid/ that make applies
+to a copy, `flow/eco.tcl` brings the new logic into the routed database, and
+each level has its own sign-off configuration (`eic_pipe-eco`, `eic_top-eco`)
+with the same locked limits and a frozen table against release 1.0
+(runs/r11_release_1_1_eco.rst). The release has no spare cells, so the ECO
+changes the base layers.
+
+<img src="doc/images/eic_pipe_eco.png" alt="Cells added by the ECO" width="120">
+
+The cells that the ECO added to the partition (`make image-eco`).
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Partition setup at SS, hold at FF | +32.1 ps, +13.0 ps | +32.1 ps, +13.0 ps |
+| Top setup at SS, hold at FF | +24.7 ps, +11.6 ps | +24.7 ps, +11.6 ps |
+| Flat setup at SS, hold at FF (func, shift) | +27.5, +12.4, +10.5 ps | +27.5, +12.4, +10.5 ps |
+| Partition cells added, removed, resized, moved | | 45, 0, 0, 0 (goals 54, 0, 0, 0) |
+| Partition nets rerouted | | 159 (goal 180) |
+| Top cells and nets changed | | none; its DEF equals release 1.0's |
+| Partition utilization, final | 54.6% | 54.8% |
+| Partition power at TT, IR drop | 30.3 mW, 0.31% | 30.3 mW, 0.31% |
+| Top IR drop | 1.38% VDD, 1.30% VSS | 1.38% VDD, 1.30% VSS |
+| Placed instances | 75,898 | 76,078 |
+| Mutants caught, partition and top | 29/30 and 18/20; 30/30 and 19/20 | the same |
+| Throughput, latency | 1000 headers per 1000 cycles, 2 and 9 cycles | the same |
+
+One `make signoff` from a clean checkout of commit 1e1093c, with an empty build
+folder, built both releases to GDS, ran the sign-off command on all four
+configurations and the checks in checks/ on both releases' layouts, and ended
+with exit 0 in 84 minutes: SIGNOFF PASS at `eic_pipe`, `eic_top` and
+`eic_pipe-eco`, SIGNOFF OPEN at `eic_top-eco`, and every check passed on both
+releases (runs/r11_release_1_1_eco.rst). The figures of release 1.1 above come
+from that run.
+
 ## Status
 
 | Level | Verdict | Open |
 |---|---|---|
-| `eic_pipe` | SIGNOFF PASS, 28 checks | none |
-| `eic_top` | SIGNOFF PASS, 29 checks | none in sign-off; full-load IR drop below |
+| `eic_pipe` (1.0) | SIGNOFF PASS, 29 checks | none |
+| `eic_top` (1.0) | SIGNOFF PASS, 30 checks | none in sign-off; full-load IR drop below |
+| `eic_pipe-eco` (1.1) | SIGNOFF PASS, 31 checks | none |
+| `eic_top-eco` (1.1) | SIGNOFF OPEN, 29 checks passed | the frozen check and the goals that come from it, a fault of the sign-off command |
 
-signoff/pending is empty. **Release 1.0 is commit 61b268e**: `signoff run
---release` passed at `eic_pipe` and at `eic_top` on the closing run's checkout
-and build (runs/r10_closing_signoff.rst). Later commits change only documents.
+**Release 1.0 is commit 61b268e**: `signoff run --release` passed at
+`eic_pipe` and at `eic_top` on the closing run's checkout and build
+(runs/r10_closing_signoff.rst). **Release 1.1 is commit 1e1093c.**
+On the closing run's checkout and build, `signoff run --release` passed at
+`eic_pipe-eco` and failed at `eic_top-eco`, where the release bars count the
+three open rows below as failures. Later commits change only documents and
+CI's install list.
+
+signoff/pending holds three rows, all at `eic_top-eco` and all with a `tool:`
+reason. The sign-off command refuses a frozen start that equals the final
+layout ("frozen.start is the final layout itself"), and release 1.1's top is
+release 1.0's layout byte for byte, because its RTL and the partition's pins and
+outline did not change. The goals on the ECO's size read figures that only the
+frozen check gives. `make check_eco_top_unchanged` stands in: it compares the
+top's DEF with release 1.0's and fails if they differ.
 
 Known weaknesses:
 
@@ -91,6 +149,21 @@ Known weaknesses:
 - The top's IR analysis stops at the partitions' supply pins, and current
   density is not checked, since ASAP7's LEF gives no limits. ASAP7 has no
   antenna rules, so the antenna check does not apply.
+- Release 1.1: the ECO takes from the new synthesis only the registers that
+  the released netlist lacks, with their cones. The flag's entry into the
+  match is written in `flow/eco.tcl` for this change, and only the equivalence
+  proof shows that it is right. None of the sign-off's mutants fell on the new
+  condition, so the fault patch that removes it is what shows that the bench
+  sees it. The bench takes 12 runs, so the ECO's configurations drop the third
+  random seed for `+test=ingress_ecid`.
+- Release 1.1: the partition's shift budgets on the scan ports (901 ps in,
+  918 ps out) rest on the top's scan route as measured on release 1.0's top
+  (runs/r12_budget_modes_flat_corners.rst); no document gives that route a
+  budget of its own.
+- The layout flow still repairs both corners in one session, where the fast
+  library's unconditional XOR and XNOR arcs are dropped, so its own hold through
+  those cells reads a few picoseconds optimistic. Sign-off and flat timing time
+  each corner alone (runs/r12_budget_modes_flat_corners.rst).
 
 RTL freeze: the RTL is frozen at commit 1bd115d. The outlines are fixed:
 
@@ -101,9 +174,11 @@ RTL freeze: the RTL is frozen at commit 1bd115d. The outlines are fixed:
 
 ## Hand-off views
 
-`make handoff` builds every view of both levels into build/handoff/ and lists
-them in build/handoff/views.txt. doc/integration.rst, section Hand-off views,
-says what each one models and leaves out.
+`make handoff` builds every view of both levels of release 1.1 into
+build/handoff/release-1.1/ and lists them, with the database that each comes
+from, in its views.txt; `make handoff-1.0` does the same for release 1.0.
+doc/integration.rst, section Hand-off views, says what each one models and
+leaves out.
 
 | View | `eic_pipe` | `eic_top` |
 |---|---|---|
@@ -121,18 +196,22 @@ The test command of every landing is
     make ci
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
-checks at both levels, the 2^24-drop bench, the partition's flow through
-global placement with the equivalence proof of its netlist against the RTL,
-the sign-off command's early run on each level, and the floorplan check. It ends
-with a line `N passed, N failed`.
+checks at both levels of both releases, the 2^24-drop bench on both benches,
+the partition's flow through global placement with the equivalence proof of
+its netlist against the RTL, the sign-off command's early run on each level of
+release 1.0, and the floorplan check. It ends with a line `N passed, N failed`.
+The early run does not apply to release 1.1, whose layouts start from release
+1.0's routed ones, which CI does not build.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, then `make checks` |
+| `make signoff` | both levels of both releases from the RTL to GDS and their views, the ECO included, the sign-off command on each, then `make checks` and `make checks-eco` |
+| `make eco` | release 1.1: the patched copy, its synthesis, the ECO on the routed partition, and both levels' GDS and views |
+| `make checks-eco`, `make image-eco` | the project's checks on release 1.1's layouts, and the picture of the added cells |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
-| `make handoff` | every hand-off view of both levels, with a list |
+| `make handoff`, `make handoff-1.0` | every hand-off view of both levels of release 1.1 or 1.0, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
 
