@@ -194,8 +194,8 @@ checks-eco: eco
 drop_count_bench_eco: eco-source
 	$(MAKE) --no-print-directory drop_count_bench $(eco_bench_settings)
 
-# The sign-off command refuses a frozen start that equals the final layout, which the top's is, so this
-# check shows that the top's layout is release 1.0's.
+# Release 1.1 changes only the partition, so the top's layout must stay release 1.0's byte for byte.
+# The top's sign-off configuration has no frozen table, since the top has no ECO; this check shows it.
 check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def
 	@if cmp -s $(TOP)/6_final.def $(ECO_TOP)/$(ECO_NAME).def; then \
 		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(TOP)/6_final.def"; \
