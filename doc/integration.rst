@@ -17,7 +17,11 @@ Header parsing.
 
 Both levels of release 1.0 have passed their sign-off runs (runs/r10). Release
 1.1 adds the Ingress_E-CID condition to the ingress check by an ECO on the
-partition and keeps every pin, budget and the top's layout (runs/r11). Figures
+partition and keeps every pin, budget and the top's layout (runs/r11). Both
+levels of release 1.1 have passed their sign-off runs (runs/r13): the
+partition's against a frozen table on release 1.0's layout, and the top, which
+has no ECO, with no frozen table and with ``make check_eco_top_unchanged``
+showing that its layout is release 1.0's byte for byte. Figures
 measured on the final layouts name the run that produced them. Power and IR drop rest on the
 kit's typical-only SRAM views and on assumed SRAM power, so they remain
 estimates. Ports and the command set are specified in the Interface

@@ -1219,9 +1219,14 @@ The release has no spare cells, so the change uses the base layers and is not a
 metal-only change. The top's RTL is that of release 1.0 and its layout is kept.
 Its GDS takes the changed partition's stream and its timing views the changed
 partition's views. Each level of release 1.1 has its own sign-off configuration
-(``eic_pipe-eco``, ``eic_top-eco``) with the same locked limits, a frozen table
-that holds it to release 1.0's routed layout, and goals on the size of the
-change. runs/r11 records the change and its figures.
+(``eic_pipe-eco``, ``eic_top-eco``) with the same locked limits. The
+partition's has a frozen table that holds it to release 1.0's routed layout,
+goals on the size of the change and a fault that removes the new condition.
+The top has no ECO, so its configuration has no frozen table and no goals on
+cells or nets changed: it signs off the unchanged top with the changed
+partition's LEF, GDS and views, and ``make check_eco_top_unchanged`` shows that
+the top's layout equals release 1.0's byte for byte. runs/r11 records the
+change and its figures, and runs/r13 the top's sign-off.
 
 How the targets are checked
 ---------------------------

@@ -86,8 +86,10 @@ Size of the change and the goals
 
 The 159 rerouted nets are 45 new nets, 98 released nets with a new pin and 16
 neighbours. The ``frozen`` check found no change in the ports, pins, pin order,
-outline or the place of any released cell. The top's goals are zero on every
-figure, and its ``frozen`` check holds the netlist, placement, pins and outline.
+outline or the place of any released cell. In this run the top's configuration
+also had goals of zero on every figure and a ``frozen`` table on the netlist,
+placement, pins and outline; runs/r13_release_1_1_top_signoff.rst takes both
+out, since the top has no ECO.
 
 Before and after
 ----------------
@@ -163,11 +165,15 @@ At the top every check passed but two, both on the frozen table:
 The top's layout is release 1.0's, and ``flow/eco_top.tcl`` writes it again
 under the ECO's name: the two DEFs are equal byte for byte. The sign-off command
 refuses a frozen start that equals the final layout, and the goals on the ECO's
-size read figures that only the frozen check gives. Both stand in
-signoff/pending with a reason that starts with ``tool:``, and ``make
-check_eco_top_unchanged`` compares the two DEFs in their place. It was seen to
-fail on a copy with one cell moved. The top is therefore SIGNOFF OPEN, not
-PASS, and ``signoff run --release`` cannot pass on it while those rows stand.
+size read figures that only the frozen check gives. This run listed both in
+signoff/pending with reasons that called the refusal a fault of the command.
+That was wrong: the ECO was made on the partition, and the top has no ECO for a
+frozen table or for goals on an ECO's size to judge, so the configuration, not
+the command, was at fault. The top was therefore SIGNOFF OPEN here.
+runs/r13_release_1_1_top_signoff.rst signs it off with a configuration that has
+neither, and empties signoff/pending. ``make check_eco_top_unchanged`` compares
+the two DEFs; it was seen to fail on a copy with one cell moved, and it stays in
+``make signoff`` as the top's own check for this release.
 
 The fault ``tests/cases/eco_ingress_check_removed.patch`` takes the new
 condition out of the match; the bench caught it in the workload run. None of
@@ -213,7 +219,8 @@ one built in the working folder and recorded in runs/signoff.csv.
    SIGNOFF PASS eic_pipe-eco: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF FAIL eic_top-eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
 
-The release bars allow nothing open, so the top's two tool rows fail it there.
+The release bars allow nothing open, so the top's two rows failed it there.
+runs/r13_release_1_1_top_signoff.rst passes it on the corrected configuration.
 
 Left open and not checked
 -------------------------

@@ -122,7 +122,7 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
    * - `release 1.1 ECO <r11_release_1_1_eco.rst>`_
      - both
      - 1e1093c
-     - ECO on release 1.0's routed partition, whole sign-off: SIGNOFF PASS (pipe), OPEN (top, tool fault)
+     - ECO on release 1.0's routed partition, whole sign-off: SIGNOFF PASS (pipe), OPEN (top, on a frozen table that the unchanged top should not have had; see r13)
      - +32.1 (pipe), +24.7 (top), flat +27.5
      - 0
      - +13.0 (pipe), +11.6 (top), flat +12.4
@@ -139,3 +139,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - 1,906 (pipe), 2,838 (top)
+   * - `release 1.1 signed off at the top <r13_release_1_1_top_signoff.rst>`_
+     - both
+     - 8cd5156
+     - clean checkout, make signoff: SIGNOFF PASS at all four configurations, checks passed; layouts equal to 1e1093c's
+     - +32.1 (pipe), +24.7 (top), flat +27.5
+     - 0
+     - +13.0 (pipe), +11.6 (top), flat +12.4
+     - 0
+     - 0
+     - 1,912 (pipe), 2,838 (top)

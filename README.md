@@ -15,9 +15,9 @@ The routed block, 228.7 x 276.8 um, with the four partitions at the corners and
 the spine's attribute SRAMs in the middle (`make image-top`).
 
 There are two releases. Release 1.0 (commit 61b268e) is signed off at both
-levels. Release 1.1 (commit 1e1093c) adds one rule to the ingress check, made
-as an ECO on release 1.0's routed partition: the partition is signed off, and
-the top is open on one tool fault of the sign-off command (Release 1.1 below).
+levels. Release 1.1 (commit 8cd5156, with the layouts of commit 1e1093c) adds
+one rule to the ingress check, made as an ECO on release 1.0's routed
+partition, and is signed off at both levels (Release 1.1 below).
 
 ## Release 1.0: targets and results
 
@@ -65,9 +65,14 @@ made as an ECO on release 1.0's routed partition, which make rebuilds
 unchanged: the RTL and bench changes are patches in eco/ecid/ that make applies
 to a copy, `flow/eco.tcl` brings the new logic into the routed database, and
 each level has its own sign-off configuration (`eic_pipe-eco`, `eic_top-eco`)
-with the same locked limits and a frozen table against release 1.0
-(runs/r11_release_1_1_eco.rst). The release has no spare cells, so the ECO
-changes the base layers.
+with the same locked limits (runs/r11_release_1_1_eco.rst). The partition's
+holds it to release 1.0's routed layout by a frozen table and to goals on the
+ECO's size. The top has no ECO: its RTL, netlist and layout are release 1.0's,
+so its configuration has no frozen table and no goals on cells or nets
+changed, and `make check_eco_top_unchanged` is its own target for this release,
+which fails unless its DEF equals release 1.0's byte for byte
+(runs/r13_release_1_1_top_signoff.rst). The release has no spare cells, so the
+ECO changes the base layers.
 
 <img src="doc/images/eic_pipe_eco.png" alt="Cells added by the ECO" width="120">
 
@@ -88,13 +93,16 @@ The cells that the ECO added to the partition (`make image-eco`).
 | Mutants caught, partition and top | 29/30 and 18/20; 30/30 and 19/20 | the same |
 | Throughput, latency | 1000 headers per 1000 cycles, 2 and 9 cycles | the same |
 
-One `make signoff` from a clean checkout of commit 1e1093c, with an empty build
+One `make signoff` from a clean checkout of commit 8cd5156, with an empty build
 folder, built both releases to GDS, ran the sign-off command on all four
 configurations and the checks in checks/ on both releases' layouts, and ended
-with exit 0 in 84 minutes: SIGNOFF PASS at `eic_pipe`, `eic_top` and
-`eic_pipe-eco`, SIGNOFF OPEN at `eic_top-eco`, and every check passed on both
-releases (runs/r11_release_1_1_eco.rst). The figures of release 1.1 above come
-from that run.
+with exit 0 in 82 minutes: SIGNOFF PASS at `eic_pipe`, `eic_top`,
+`eic_pipe-eco` and `eic_top-eco`, and every check passed on both releases,
+`make check_eco_top_unchanged` included (runs/r13_release_1_1_top_signoff.rst).
+Its layouts are those of the closing run of commit 1e1093c
+(runs/r11_release_1_1_eco.rst): DEFs, netlists, views and the top's GDS byte
+for byte, and the partition's GDS record for record but for the stream's time
+stamps. The figures of release 1.1 above come from both runs.
 
 ## Status
 
@@ -103,23 +111,16 @@ from that run.
 | `eic_pipe` (1.0) | SIGNOFF PASS, 29 checks | none |
 | `eic_top` (1.0) | SIGNOFF PASS, 30 checks | none in sign-off; full-load IR drop below |
 | `eic_pipe-eco` (1.1) | SIGNOFF PASS, 31 checks | none |
-| `eic_top-eco` (1.1) | SIGNOFF OPEN, 29 checks passed | the frozen check and the goals that come from it, a fault of the sign-off command |
+| `eic_top-eco` (1.1) | SIGNOFF PASS, 30 checks | none in sign-off; full-load IR drop below |
 
 **Release 1.0 is commit 61b268e**: `signoff run --release` passed at
 `eic_pipe` and at `eic_top` on the closing run's checkout and build
-(runs/r10_closing_signoff.rst). **Release 1.1 is commit 1e1093c.**
-On the closing run's checkout and build, `signoff run --release` passed at
-`eic_pipe-eco` and failed at `eic_top-eco`, where the release bars count the
-three open rows below as failures. Later commits change only documents and
-CI's install list.
-
-signoff/pending holds three rows, all at `eic_top-eco` and all with a `tool:`
-reason. The sign-off command refuses a frozen start that equals the final
-layout ("frozen.start is the final layout itself"), and release 1.1's top is
-release 1.0's layout byte for byte, because its RTL and the partition's pins and
-outline did not change. The goals on the ECO's size read figures that only the
-frozen check gives. `make check_eco_top_unchanged` stands in: it compares the
-top's DEF with release 1.0's and fails if they differ.
+(runs/r10_closing_signoff.rst). **Release 1.1 is commit 8cd5156**, the
+commit of the closing run in runs/r13_release_1_1_top_signoff.rst, and keeps the
+layouts of commit 1e1093c, where it was first built. On that run's checkout and
+build, `signoff run --release` passed at `eic_pipe-eco` and at `eic_top-eco`,
+with nothing open. signoff/pending is empty. Later commits change only
+documents.
 
 Known weaknesses:
 
@@ -208,6 +209,7 @@ The early run does not apply to release 1.1, whose layouts start from release
 | `make signoff` | both levels of both releases from the RTL to GDS and their views, the ECO included, the sign-off command on each, then `make checks` and `make checks-eco` |
 | `make eco` | release 1.1: the patched copy, its synthesis, the ECO on the routed partition, and both levels' GDS and views |
 | `make checks-eco`, `make image-eco` | the project's checks on release 1.1's layouts, and the picture of the added cells |
+| `make check_eco_top_unchanged` | release 1.1's own check of the top: fails unless its DEF equals release 1.0's byte for byte (in `make checks-eco`) |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
