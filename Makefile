@@ -253,19 +253,14 @@ views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS
 ci:
 	bash tests/ci.sh
 
-# every level from the RTL to GDS, the ECO included, the sign-off command on each, partition first,
-# then the own checks on release 1.0's layouts and on the ECO's
-signoff: gds-pipe views-pipe gds-top views-top eco
+# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks
+signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_pipe.toml -j 8
 	signoff run signoff/eic_top.toml -j 8
-	signoff run signoff/eic_pipe-eco.toml -j 8
-	signoff run signoff/eic_top-eco.toml -j 8
 	$(MAKE) checks
-	$(MAKE) checks-eco
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them with the
-# database that each comes from. make handoff writes the current release (1.1, the ECO), and
-# make handoff-1.0 release 1.0.
+# database that each comes from
 HANDOFF = $(BUILD)/handoff
 corner_name_slow = SS
 corner_name_typical = TT
@@ -298,13 +293,12 @@ define handoff_release
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
-handoff: eco
-	$(call handoff_release,$(HANDOFF)/release-1.1,$(ECO_PIPE)/$(ECO_NAME).odb,$(ECO_PIPE)/$(ECO_NAME).gds,$(ECO_VIEWS),$(ECO_PIPE)/$(ECO_NAME).v,$(ECO_TOP)/$(ECO_NAME).odb,$(ECO_TOP)/$(ECO_NAME).gds,$(ECO_TOP_VIEWS),$(ECO_TOP)/$(ECO_NAME).v)
+RELEASE = 1.2
 
-handoff-1.0: gds-pipe views-pipe gds-top views-top
-	$(call handoff_release,$(HANDOFF)/release-1.0,$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v)
+handoff: gds-pipe views-pipe gds-top views-top
+	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v)
 
-.PHONY: ci signoff handoff handoff-1.0
+.PHONY: ci signoff handoff
 
 include flow/top.mk
 include checks/checks.mk

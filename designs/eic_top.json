@@ -77,7 +77,7 @@
       "+test=reset_cdc +seed=11",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=12"
+      "+test=ingress_ecid +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,12 +1,19 @@
-# release 1.1: an ECO on release 1.0's routed partition, in which a nonzero Ingress_E-CID fails the
-# ingress check. Release 1.0's stages, views and sign-off are left as they are; the ECO reads their
-# results and writes its own under build/eco.
+# A functional ECO on a routed release. The change is a folder eco/NAME with the RTL and bench patches
+# (*.patch) and, where the synthesized cones alone do not make it, edits.tcl. The released stages, views
+# and sign-off are left as they are; the ECO reads the start databases and writes its own results under
+# build/eco. make eco ECO_CHANGE=NAME, with ECO_START and ECO_TOP_START for another start.
 .PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
-	check_eco_top_unchanged
+	check_eco_top_unchanged eco-change
 
+ECO_CHANGE ?=
+ECO_START ?= $(PIPE)/6_final.odb
+ECO_TOP_START ?= $(TOP)/6_final.odb
+ECO_START_NETLIST = $(ECO_START:.odb=.v)
+ECO_TOP_START_DEF = $(ECO_TOP_START:.odb=.def)
 ECO = $(BUILD)/eco
 ECO_SOURCE = $(ECO)/source
-ECO_PATCHES = eco/ecid/rtl.patch eco/ecid/bench.patch
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
+ECO_EDITS = $(wildcard eco/$(ECO_CHANGE)/edits.tcl)
 ECO_COPIED = rtl model models tb tests/cases
 ECO_PIPE = $(ECO)/eic_pipe
 ECO_VIEWS = $(ECO_PIPE)/views
@@ -14,11 +21,16 @@ ECO_TOP = $(ECO)/eic_top
 ECO_TOP_VIEWS = $(ECO_TOP)/views
 ECO_NAME = 6_eco
 
+# every ECO target needs a change to make
+eco-change:
+	@if [ -z "$(ECO_CHANGE)" ] || [ ! -d eco/$(ECO_CHANGE) ]; then \
+		echo "eco: name a change folder under eco/, as make eco ECO_CHANGE=NAME"; exit 1; fi
+
 $(ECO) $(ECO_SOURCE) $(ECO_PIPE)/logs $(ECO_VIEWS) $(ECO_TOP)/logs $(ECO_TOP_VIEWS):
 	mkdir -p $@
 
 # patched copy of the released RTL, models, bench and test cases
-$(ECO_SOURCE)/source.key: FORCE | $(ECO_SOURCE)
+$(ECO_SOURCE)/source.key: eco-change FORCE | $(ECO_SOURCE)
 	@$(KEY) $@ $(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_PATCHES) --
 
 $(ECO_SOURCE)/done: $(ECO_SOURCE)/source.key
@@ -49,8 +61,8 @@ $(ECO_PIPE)/1_synth.v: $(ECO_PIPE)/1_synth.key
 synth-eco: $(ECO_PIPE)/1_synth.v
 
 # the logic to add: registers that the released netlist lacks, with their cones
-$(ECO_PIPE)/eco_patch.tcl: $(ECO_PIPE)/1_synth.v $(PIPE)/6_final.v flow/eco_patch.py
-	python3 flow/eco_patch.py --netlist $(ECO_PIPE)/1_synth.v --released $(PIPE)/6_final.v --output $@
+$(ECO_PIPE)/eco_patch.tcl: $(ECO_PIPE)/1_synth.v $(ECO_START_NETLIST) flow/eco_patch.py
+	python3 flow/eco_patch.py --netlist $(ECO_PIPE)/1_synth.v --released $(ECO_START_NETLIST) --output $@
 
 # a scripted round on the released routed database: $(1) script, $(2) database written, $(3) environment
 define eco_step
@@ -60,11 +72,11 @@ define eco_step
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
 endef
 
-$(ECO_PIPE)/$(ECO_NAME).key: $(PIPE)/6_final.odb $(ECO_PIPE)/eco_patch.tcl FORCE | $(ECO_PIPE)/logs
-	@$(KEY) $@ $(PIPE)/6_final.odb $(ECO_PIPE)/eco_patch.tcl flow/eco.tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS) $(ROUTE_HOLD_ARGS)
+$(ECO_PIPE)/$(ECO_NAME).key: $(ECO_START) $(ECO_PIPE)/eco_patch.tcl FORCE | $(ECO_PIPE)/logs
+	@$(KEY) $@ $(ECO_START) $(ECO_PIPE)/eco_patch.tcl $(ECO_EDITS) flow/eco.tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS) $(ROUTE_HOLD_ARGS)
 
 $(ECO_PIPE)/$(ECO_NAME).odb: $(ECO_PIPE)/$(ECO_NAME).key
-	$(call eco_step,eco,$(ECO_NAME),ECO_START=$(PIPE)/6_final.odb ECO_PATCH=$(ECO_PIPE)/eco_patch.tcl ECO_NAME=$(ECO_NAME) \
+	$(call eco_step,eco,$(ECO_NAME),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PIPE)/eco_patch.tcl ECO_EDITS="$(ECO_EDITS)" ECO_NAME=$(ECO_NAME) \
 		ECO_HOLD_ARGS="$(ROUTE_HOLD_ARGS)")
 
 $(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).v $(ECO_PIPE)/$(ECO_NAME)_chains.txt $(ECO_PIPE)/$(ECO_NAME)_added.txt: $(ECO_PIPE)/$(ECO_NAME).odb ;
@@ -81,7 +93,7 @@ $(ECO_PIPE)/$(ECO_NAME).gds: $(ECO_PIPE)/$(ECO_NAME).def flow/stream.py
 
 gds-eco: $(ECO_PIPE)/$(ECO_NAME).gds
 
-# views of the changed partition, as release 1.0's are made
+# views of the changed partition, as the release's are made
 define eco_view_step
 	@start=$$(date +%s); \
 	if env $(eco_pipe_env) VIEW_DIR=$(ECO_VIEWS) VIEW_DB=$(ECO_PIPE)/$(ECO_NAME).odb $(3) $(PNR) flow/$(1).tcl \
@@ -111,18 +123,18 @@ ECO_PIPE_VIEWS = $(ECO_VIEWS)/eic_pipe.lef $(ECO_VIEWS)/eic_pipe.v $(foreach c,$
 
 views-eco: $(ECO_PIPE_VIEWS)
 
-# The top keeps release 1.0's database, netlist and placement. It is timed with the changed partition's
+# The top keeps its start database, netlist and placement. It is timed with the changed partition's
 # views and written under the ECO's name, its GDS takes the changed partition's stream, and its timing
 # views the changed partition's views.
 eco_top_env = $(top_env) $(top_route_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef \
 	PIPE_SLOW_LIB=$(ECO_VIEWS)/eic_pipe_slow.lib PIPE_FAST_LIB=$(ECO_VIEWS)/eic_pipe_fast.lib
 
-$(ECO_TOP)/$(ECO_NAME).key: $(TOP)/6_final.odb $(ECO_PIPE_VIEWS) FORCE | $(ECO_TOP)/logs
-	@$(KEY) $@ $(TOP)/6_final.odb $(ECO_PIPE_VIEWS) flow/eco_top.tcl $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
+$(ECO_TOP)/$(ECO_NAME).key: $(ECO_TOP_START) $(ECO_PIPE_VIEWS) FORCE | $(ECO_TOP)/logs
+	@$(KEY) $@ $(ECO_TOP_START) $(ECO_PIPE_VIEWS) flow/eco_top.tcl $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
 
 $(ECO_TOP)/$(ECO_NAME).odb: $(ECO_TOP)/$(ECO_NAME).key
 	@start=$$(date +%s); \
-	if env $(eco_top_env) ECO_START=$(TOP)/6_final.odb ECO_NAME=$(ECO_NAME) $(PNR) flow/eco_top.tcl \
+	if env $(eco_top_env) ECO_START=$(ECO_TOP_START) ECO_NAME=$(ECO_NAME) $(PNR) flow/eco_top.tcl \
 		> $(ECO_TOP)/logs/$(ECO_NAME).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "eco top $(ECO_NAME): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(ECO_NAME).log; exit $$status; fi
@@ -194,9 +206,9 @@ checks-eco: eco
 drop_count_bench_eco: eco-source
 	$(MAKE) --no-print-directory drop_count_bench $(eco_bench_settings)
 
-# Release 1.1 changes only the partition, so the top's layout must stay release 1.0's byte for byte.
-# The top's sign-off configuration has no frozen table, since the top has no ECO; this check shows it.
+# A change of the partition alone leaves the top's layout as it started, byte for byte; this shows it
+# where the top's configuration has no frozen table.
 check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def
-	@if cmp -s $(TOP)/6_final.def $(ECO_TOP)/$(ECO_NAME).def; then \
-		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(TOP)/6_final.def"; \
-	else echo "FAIL check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def differs from $(TOP)/6_final.def"; exit 1; fi
+	@if cmp -s $(ECO_TOP_START_DEF) $(ECO_TOP)/$(ECO_NAME).def; then \
+		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(ECO_TOP_START_DEF)"; \
+	else echo "FAIL check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def differs from $(ECO_TOP_START_DEF)"; exit 1; fi

@@ -108,102 +108,12 @@ foreach register $eco_registers {
     lappend new_flops $inst $siblings
 }
 
-# ingress check
-# GRP and the new flag fail the match alike, so the flag joins GRP bit 1 on the match side only:
-# every load of that register's output except its own hold loop, its copy into the check register
-# and the scan chain moves to the gated output. The output is inverted (QN), so the match sees GRP
-# bit 1 as clear only while no chosen position has a nonzero Ingress_E-CID.
-set grp [find_inst "u_parser.fields\\\[21\\\]\$_DFFE_PP_"]
-set grp_net [$grp findITerm QN]
-set grp_net [$grp_net getNet]
-set kept_registers [list $grp [find_inst "u_check.checked_fields\\\[21\\\]\$_DFFE_PP_"]]
-
-# registers reached from a pin through logic
-proc reached_registers {iterm} {
-    set found {}
-    set queue [list $iterm]
-    set visited {}
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue term]
-        set inst [$term getInst]
-        if {[dict exists $visited [$inst getName]]} {
-            continue
-        }
-        dict set visited [$inst getName] 1
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
-            lappend found $inst
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                foreach load [[$output getNet] getITerms] {
-                    if {[$load isInputSignal]} {
-                        lappend queue $load
-                    }
-                }
-                if {[llength [[$output getNet] getBTerms]] > 0} {
-                    lappend found port
-                }
-            }
-        }
-    }
-    return $found
+# Edits that the synthesized cones alone do not make, such as a new signal's entry into released
+# logic, are written for each change and see the cells added so far and the nets touched.
+if {$env(ECO_EDITS) ne ""} {
+    source $env(ECO_EDITS)
 }
-
-set match_loads {}
-foreach load [$grp_net getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} {
-        continue
-    }
-    set outside 0
-    foreach reached [reached_registers $load] {
-        if {$reached ni $kept_registers} {
-            set outside 1
-        }
-    }
-    if {$outside} {
-        lappend match_loads $load
-    }
-}
-if {[llength $match_loads] == 0} {
-    error "eco: GRP bit 1 has no load on the match side"
-}
-
-# clear = AND over the positions of (not chosen or not set), from both registers' inverted outputs
-set chosen {}
-set nonzero {}
-for {set position 0} {$position < 5} {incr position} {
-    lappend chosen [pin_net "u_parser.chosen\\\[$position\\\]\$_DFFE_PP_" QN]
-    lappend nonzero [pin_net "u_parser.ingress_nonzero\\\[$position\\\]\$_DFFE_PP_" QN]
-    dict set touched [[lindex $chosen end] getName] 1
-}
-set merge {
-    eco_clear_low_gate  OA22x2_ASAP7_75t_R {A1 chosen0 A2 nonzero0 B1 chosen1 B2 nonzero1 Y clear_low}
-    eco_clear_high_gate OA22x2_ASAP7_75t_R {A1 chosen2 A2 nonzero2 B1 chosen3 B2 nonzero3 Y clear_high}
-    eco_clear_last_gate OR2x2_ASAP7_75t_R  {A chosen4 B nonzero4 Y clear_last}
-    eco_grp_gate        AND4x1_ASAP7_75t_R {A grp B clear_low C clear_high D clear_last Y grp_gated}
-}
-set signals [dict create grp $grp_net]
-for {set position 0} {$position < 5} {incr position} {
-    dict set signals chosen$position [lindex $chosen $position]
-    dict set signals nonzero$position [lindex $nonzero $position]
-}
-foreach signal {clear_low clear_high clear_last grp_gated} {
-    dict set signals $signal [odb::dbNet_create $block eco_$signal]
-}
-foreach {name master_name pins} $merge {
-    set inst [make_inst $name $master_name]
-    foreach {pin signal} $pins {
-        [$inst findITerm $pin] connect [dict get $signals $signal]
-    }
-    lappend added $inst
-}
-foreach load $match_loads {
-    $load disconnect
-    $load connect [dict get $signals grp_gated]
-}
-dict set touched [$grp_net getName] 1
-puts "eco: GRP bit 1 gated for [llength $match_loads] match loads, [llength $added] cells added"
+puts "eco: [llength $added] cells added"
 
 # start places: the mean of the released cells that each new cell connects to, then of its neighbours
 proc cell_centre {inst} {
@@ -429,5 +339,4 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout slew capacitance} > $results/$env(ECO_NAME)_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $results/$env(ECO_NAME)_hold.rpt
-report_checks -path_delay max -through [get_pins eco_grp_gate/Y] -format full_clock_expanded > $results/$env(ECO_NAME)_gate.rpt
 report_design_area

@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 set ::clock_tree_built 1
 
-# release 1.0's routed top with the changed partition's abstract and timing views
+# the routed top that the ECO starts from, with the changed partition's abstract and timing views
 read_db $env(ECO_START)
 read_sdc $env(SDC_FILE)
 apply_layout_settings
 apply_top_settings
 read_modes
 
-# The top's RTL is release 1.0's, so its layout is kept as it is and written under the ECO's name.
+# A change of the partition leaves the top's RTL as it is, so its layout is kept and written under the ECO's name.
 check_placement
 save_stage $env(ECO_NAME)
 write_verilog -remove_cells $env(FILL_CELLS) $results/$env(ECO_NAME).v

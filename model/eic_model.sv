@@ -38,6 +38,7 @@ package eic_model_pkg;
     int reason;
     int etag_offset;
     logic [19:0] ecid;
+    logic [19:0] ingress_ecid;
     logic [1:0] grp;
     logic [2:0] pcp;
     logic dei;
@@ -67,6 +68,7 @@ package eic_model_pkg;
     r.reason = 0;
     r.etag_offset = 0;
     r.ecid = '0;
+    r.ingress_ecid = '0;
     r.grp = '0;
     r.pcp = '0;
     r.dei = 1'b0;
@@ -109,6 +111,7 @@ package eic_model_pkg;
       fields = get_byte(data, r.etag_offset + 2);
       r.pcp = fields[7:5];
       r.dei = fields[4];
+      r.ingress_ecid = {get_byte(data, r.etag_offset + 6), fields[3:0], get_byte(data, r.etag_offset + 3)};
       fields = get_byte(data, r.etag_offset + 4);
       r.grp = fields[5:4];
       r.ecid = {get_byte(data, r.etag_offset + 7), fields[3:0], get_byte(data, r.etag_offset + 5)};
@@ -143,7 +146,7 @@ package eic_model_pkg;
       return 0;
     if (!entry[63])
       return REASON_NOT_VALID;
-    if (r.grp != 2'd0 || r.ecid != entry[62:43] || port != entry[42:27])
+    if (r.grp != 2'd0 || r.ingress_ecid != 20'd0 || r.ecid != entry[62:43] || port != entry[42:27])
       return REASON_CHECK;
     return 0;
   endfunction
@@ -255,6 +258,7 @@ package eic_model_pkg;
     bit sent;
     int order;
     logic [15:0] len;
+    logic [63:0] response;
 
     function new(int table_id, int op, int pipe, int index, logic [63:0] data);
       this.table_id = table_id;
@@ -279,6 +283,7 @@ package eic_model_pkg;
       sent = 0;
       order = 0;
       len = 16'd64;
+      response = '0;
     endfunction
 
     function command_item copy();

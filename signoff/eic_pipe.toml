@@ -5,3 +5,8 @@ design = "designs/eic_pipe.json"
 synth = "build/eic_pipe/1_synth.v"
 def = "build/eic_pipe/6_final.def"
 gds = "build/eic_pipe/6_final.gds"
+
+# the bench must see the Ingress_E-CID rule, on which no mutant of the draw falls
+[[fault]]
+patch = "tests/cases/ingress_ecid_ignored.patch"
+fails = "bench"

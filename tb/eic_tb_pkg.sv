@@ -142,9 +142,9 @@ package eic_tb_pkg;
     return {valid, ecid, port, gvp, flags};
   endfunction
 
-  // the first E-tag of the stack carries ecid and grp, later ones are random
+  // the first E-tag of the stack carries ecid, grp and ingress, later ones are random
   function automatic beat_t build_header(int symbols [$], logic [19:0] ecid, logic [1:0] grp,
-                                         logic [15:0] ethertype);
+                                         logic [15:0] ethertype, logic [19:0] ingress = 20'd0);
     /*verilator no_inline_task*/
     beat_t data;
     int offset;
@@ -167,13 +167,18 @@ package eic_tb_pkg;
       end else begin
         id = first ? ecid : 20'($urandom());
         g = first ? grp : 2'($urandom());
-        first = 0;
         value = 8'($urandom());
         data = set_byte(data, offset, 8'h89);
         data = set_byte(data, offset + 1, 8'h3F);
+        if (first) begin
+          data = set_byte(data, offset + 2, {value[5:2], ingress[11:8]});
+          data = set_byte(data, offset + 3, ingress[7:0]);
+          data = set_byte(data, offset + 6, ingress[19:12]);
+        end
         data = set_byte(data, offset + 4, {value[7:6], g, id[11:8]});
         data = set_byte(data, offset + 5, id[7:0]);
         data = set_byte(data, offset + 7, id[19:12]);
+        first = 0;
         offset += 8;
       end
     end
@@ -182,6 +187,19 @@ package eic_tb_pkg;
       data = set_byte(data, offset + 1, ethertype[7:0]);
     end
     return data;
+  endfunction
+
+  // a nonzero Ingress_E-CID: 0 base bits alone, 1 extension bits alone, 2 both
+  function automatic logic [19:0] nonzero_ingress(int choice);
+    /*verilator no_inline_task*/
+    logic [19:0] value;
+    value = '0;
+    case (choice)
+      0: value[11:0] = 12'($urandom_range(1, 4095));
+      1: value[19:12] = 8'($urandom_range(1, 255));
+      default: value = {8'($urandom_range(1, 255)), 12'($urandom_range(1, 4095))};
+    endcase
+    return value;
   endfunction
 
   function automatic int stack_end(int symbols [$], int positions = TAG_POSITIONS);

@@ -29,12 +29,6 @@ step top_function signoff run signoff/eic_top.toml --only lock,design,bench,cove
 # drop counters past bit 24, a directed run too long for the sign-off's short set
 step drop_count make drop_count_bench
 
-# release 1.1: function of both levels on the patched copy
-step eco_source make eco-source
-step eco_pipe_function signoff run signoff/eic_pipe-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_pipe_function
-step eco_top_function signoff run signoff/eic_top-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_top_function
-step eco_drop_count make drop_count_bench_eco
-
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow
 

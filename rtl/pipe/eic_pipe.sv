@@ -42,6 +42,7 @@ module eic_pipe #(
   logic [15:0]                    frame_port;
   logic [OFFSETS-1:0][15:0]       tag_types;
   logic [TAG_POSITIONS-2:0][25:0] tag_fields;
+  logic [TAG_POSITIONS-2:0][19:0] tag_ingress;
 
   logic                           pending;
   logic                           token_valid;
@@ -58,6 +59,7 @@ module eic_pipe #(
   logic                           lookup_etagged;
   logic [8:0]                     lookup_index;
   logic [TAG_POSITIONS-2:0]       chosen;
+  logic [TAG_POSITIONS-2:0]       ingress_nonzero;
   logic                           remove;
   logic [2:0]                     depth;
   logic [2:0]                     parser_reason;
@@ -171,6 +173,7 @@ module eic_pipe #(
   for (genvar e = 0; e < TAG_POSITIONS - 1; e++) begin : g_fields
     localparam int BASE = 8 * (12 + 4 * e);
     assign tag_fields[e] = {frame_data[BASE+20 +: 4], frame_data[BASE+36 +: 2], frame_data[BASE+56 +: 8], frame_data[BASE+32 +: 4], frame_data[BASE+40 +: 8]};
+    assign tag_ingress[e] = {frame_data[BASE+48 +: 8], frame_data[BASE+16 +: 4], frame_data[BASE+24 +: 8]};
   end
 
   // stage 1
@@ -178,22 +181,24 @@ module eic_pipe #(
     .TAG_POSITIONS (TAG_POSITIONS),
     .CPU_PORT      (CPU_PORT)
   ) u_parser (
-    .clock          (pipe_clock),
-    .frame_valid    (frame_valid),
-    .tag_types      (tag_types),
-    .tag_fields     (tag_fields),
-    .frame_length   (frame_length),
-    .frame_port     (frame_port),
-    .lookup_etagged (lookup_etagged),
-    .lookup_index   (lookup_index),
-    .chosen         (chosen),
-    .remove         (remove),
-    .depth          (depth),
-    .reason         (parser_reason),
-    .request        (request),
-    .fields         (fields),
-    .length         (length),
-    .port           (port)
+    .clock           (pipe_clock),
+    .frame_valid     (frame_valid),
+    .tag_types       (tag_types),
+    .tag_fields      (tag_fields),
+    .tag_ingress     (tag_ingress),
+    .frame_length    (frame_length),
+    .frame_port      (frame_port),
+    .lookup_etagged  (lookup_etagged),
+    .lookup_index    (lookup_index),
+    .chosen          (chosen),
+    .ingress_nonzero (ingress_nonzero),
+    .remove          (remove),
+    .depth           (depth),
+    .reason          (parser_reason),
+    .request         (request),
+    .fields          (fields),
+    .length          (length),
+    .port            (port)
   );
 
   context_lookup u_context (
@@ -237,6 +242,7 @@ module eic_pipe #(
     .clock            (pipe_clock),
     .frame_valid      (held_valid),
     .chosen           (chosen),
+    .ingress_nonzero  (ingress_nonzero),
     .remove           (remove),
     .depth            (depth),
     .parser_reason    (parser_reason),

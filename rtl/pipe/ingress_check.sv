@@ -5,6 +5,7 @@ module ingress_check #(
   input  logic                     clock,
   input  logic                     frame_valid,
   input  logic [TAG_POSITIONS-2:0] chosen,
+  input  logic [TAG_POSITIONS-2:0] ingress_nonzero,
   input  logic                     remove,
   input  logic [2:0]               depth,
   input  logic [2:0]               parser_reason,
@@ -30,6 +31,7 @@ module ingress_check #(
   logic                     etagged;
   logic                     entry_valid;
   logic [1:0]               bank_match;
+  logic                     ingress_clear;
   logic                     matched;
   logic [2:0]               reason;
   logic [POSITION_BITS-1:0] position;
@@ -41,10 +43,11 @@ module ingress_check #(
     assign bank_match[b] = fields[19:0] == bank_data[b][62:43] && port == bank_data[b][42:27];
   end
 
-  assign etagged     = |chosen;
-  assign entry_valid = bank_data[bank][63];
-  assign matched     = fields[21:20] == 2'b00 && bank_match[bank];
-  assign accept      = frame_valid && etagged && parser_reason == 3'd0 && entry_valid && matched;
+  assign etagged       = |chosen;
+  assign entry_valid   = bank_data[bank][63];
+  assign ingress_clear = !(|(chosen & ingress_nonzero));
+  assign matched       = fields[21:20] == 2'b00 && ingress_clear && bank_match[bank];
+  assign accept        = frame_valid && etagged && parser_reason == 3'd0 && entry_valid && matched;
 
   always_comb begin
     if (parser_reason != 3'd0) begin

@@ -6,11 +6,13 @@ module tag_parser #(
   input  logic                           frame_valid,
   input  logic [2*TAG_POSITIONS:0][15:0] tag_types,
   input  logic [TAG_POSITIONS-2:0][25:0] tag_fields,
+  input  logic [TAG_POSITIONS-2:0][19:0] tag_ingress,
   input  logic [15:0]                    frame_length,
   input  logic [15:0]                    frame_port,
   output logic                           lookup_etagged,
   output logic [8:0]                     lookup_index,
   output logic [TAG_POSITIONS-2:0]       chosen,
+  output logic [TAG_POSITIONS-2:0]       ingress_nonzero,
   output logic                           remove,
   output logic [2:0]                     depth,
   output logic [2:0]                     reason,
@@ -41,6 +43,7 @@ module tag_parser #(
   logic                     foreign;
   logic [2:0]               depth_next;
   logic [2:0]               reason_next;
+  logic [TAG_POSITIONS-2:0] ingress_set;
 
   // tag types
   always_comb begin
@@ -141,17 +144,25 @@ module tag_parser #(
     end
   end
 
+  // ingress e-cid of each position
+  // The flag is kept for every position and the check picks the chosen one, so
+  // no logic is added behind the stack walk.
+  for (genvar e = 0; e < TAG_POSITIONS - 1; e++) begin : g_ingress
+    assign ingress_set[e] = |tag_ingress[e];
+  end
+
   // classification register
   always_ff @(posedge clock) begin
     if (frame_valid) begin
-      chosen  <= first[TAG_POSITIONS-2:0];
-      remove  <= lookup_etagged && !malformed;
-      depth   <= depth_next;
-      reason  <= reason_next;
-      request <= configuration && !malformed && !foreign;
-      fields  <= first_fields;
-      length  <= frame_length;
-      port    <= frame_port;
+      chosen          <= first[TAG_POSITIONS-2:0];
+      ingress_nonzero <= ingress_set;
+      remove          <= lookup_etagged && !malformed;
+      depth           <= depth_next;
+      reason          <= reason_next;
+      request         <= configuration && !malformed && !foreign;
+      fields          <= first_fields;
+      length          <= frame_length;
+      port            <= frame_port;
     end
   end
 
