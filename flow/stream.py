@@ -48,5 +48,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"stream: {errors} errors")
 
-result.write(out)
+# no timestamps, so that the same database always streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"stream: wrote {out} with {result.cells()} cells")
