@@ -1,10 +1,10 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench
+	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources drop_count_bench
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -178,6 +178,17 @@ check_views: | $(CHECKS)
 		--sdc $(CHECK_TOP_VIEWS)/eic_top_view.sdc --clock-slew $(TOP_VIEW_CLOCK_SLEW) --skip-port 'rst_*' --skip-port 'scan_*' \
 		--pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_top || status=1; \
 	exit $$status
+
+# The top's scan route between the block's scan pins and each partition's, at SS in shift, against its
+# budget in the specification (Timing budgets), which the partition's shift budgets build on.
+SCAN_ROUTE_IN = 406
+SCAN_ROUTE_OUT = 423
+
+scan_route: | $(CHECKS)
+	@$(call check_layout,scan_route,$(CHECKS)/scan_route.log,CHECK_DB=$(CHECK_TOP_DB) \
+		CHECK_LIBS="$(SLOW_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_slow.lib" \
+		CHECK_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(CHECK_PIPE_VIEWS)/eic_pipe.lef" CHECK_SDC=$(CHECK_SHIFT_SDC) \
+		CHECK_SPEF=$(CHECK_TOP_SPEF_DIR)/eic_top_slow.spef SCAN_ROUTE_IN=$(SCAN_ROUTE_IN) SCAN_ROUTE_OUT=$(SCAN_ROUTE_OUT))
 
 # the top's IR-drop feed points in the sign-off configuration, against its final layout
 check_bump_sources:
