@@ -44,18 +44,18 @@ modes = ["func"]
 input_ns = [0.0, 0.482]
 driver = "BUFx4_ASAP7_75t_R"
 
-# In shift the tester's 470 ps at the block's pins, plus the top's route between those pins and the
-# partition (406 ps in, 423 ps out, at SS on the final top layout) and the 25 ps offset between the levels
+# In shift the tester's 470 ps at the block's pins, plus the top's scan route between those pins and the
+# partition (budgeted 1000 ps each way) and the 25 ps offset between the levels
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["shift"]
-input_ns = [0.0, 0.901]
+input_ns = [0.0, 1.495]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 0.918]
+output_ns = [0.0, 1.495]
 load_ff = 5
 
 # boundary buses, control and scan: half of the spine-to-partition cycle each side; the command bus
