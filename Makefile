@@ -303,3 +303,4 @@ handoff: gds-pipe views-pipe gds-top views-top
 include flow/top.mk
 include checks/checks.mk
 include flow/eco.mk
+include flow/hold_check.mk

@@ -1,0 +1,63 @@
+# hold at the fast corner alone, after every stage that repairs hold
+# The stages repair hold with both corners loaded, so that the repair keeps its setup guard at SS. The
+# fast library's unconditional XOR2 and XNOR2 arcs are dropped in such a session, which reads hold a few
+# picoseconds optimistic. Each such stage is therefore checked again in a session that holds the fast
+# libraries alone, after a session with the slow ones has listed the arcs of the cells in use, and the
+# next stage waits for that check. A stage fails on any endpoint under zero hold slack there.
+.PHONY: hold-checks hold-check-cases
+
+hold_parasitics_4_1_cts = placement
+hold_parasitics_5_1_grt = global_routing
+hold_parasitics_5_2_route = extracted
+hold_inputs_5_1_grt = 5_1_grt.guide
+
+# one session of the check: $(1) level folder, $(2) stage, $(3) corner, $(4) libraries, $(5) environment,
+# $(6) further variables
+define hold_check_session
+	env $(5) HOLD_STAGE=$(2) HOLD_CORNER=$(3) HOLD_LIBS="$(4)" HOLD_PARASITICS=$(hold_parasitics_$(2)) \
+		HOLD_ARCS=$(1)/$(2)_$(3)_arcs.txt HOLD_REPORT=$(1)/$(2)_ff_hold.txt $(6) \
+		$(PNR) flow/hold_check.tcl > $(1)/logs/$(2)_ff_hold_$(3).log 2>&1
+endef
+
+# $(1) level folder, $(2) stage, $(3) environment, $(4) slow libraries, $(5) fast libraries, $(6) further
+# inputs
+define hold_check_rules
+$(1)/$(2)_ff_hold.key: $(1)/$(2).odb FORCE
+	@$(KEY) $$@ $(1)/$(2).odb $(addprefix $(1)/,$(hold_inputs_$(2))) flow/hold_check.tcl flow/hold_check.mk $(6) \
+		-- $(4) $(5)
+
+$(1)/$(2)_ff_hold.txt: $(1)/$(2)_ff_hold.key
+	@rm -f $(1)/$(2)_slow_arcs.txt $(1)/$(2)_fast_arcs.txt $$@; \
+	start=$$$$(date +%s); \
+	if $(call hold_check_session,$(1),$(2),slow,$(4),$(3)) && \
+		$(call hold_check_session,$(1),$(2),fast,$(5),$(3),HOLD_COMPARE_ARCS=$(1)/$(2)_slow_arcs.txt); \
+		then status=0; else status=$$$$?; fi; \
+	echo "$(2)_ff_hold: $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $(1)/logs/times.txt; \
+	grep -h -E '^(hold_check: |PASS |FAIL )' $(1)/logs/$(2)_ff_hold_slow.log $(1)/logs/$(2)_ff_hold_fast.log || true; \
+	if [ $$$$status -ne 0 ]; then rm -f $$@; exit $$$$status; fi
+endef
+
+pipe_hold_env = $(pipe_env) HOLD_CLOCK_LAYER=M5
+pipe_hold_slow_libs = $(SLOW_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)
+pipe_hold_fast_libs = $(FAST_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)
+PIPE_HOLD_INPUTS = $(PIPE_SDC) /opt/signoff/sdc.tcl
+
+top_hold_env = $(top_env) HOLD_CLOCK_LAYER=M6 SHIFT_SDC=$(SHIFT_SDC)
+top_hold_slow_libs = $(SLOW_LIBS) $(top_macro_libs) $(PIPE_SLOW_LIB)
+top_hold_fast_libs = $(FAST_LIBS) $(top_macro_libs) $(PIPE_FAST_LIB)
+TOP_HOLD_INPUTS = $(TOP_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(PIPE_VIEWS)
+
+$(foreach stage,4_1_cts 5_1_grt 5_2_route,$(eval $(call hold_check_rules,$(PIPE),$(stage),$(pipe_hold_env),\
+	$(pipe_hold_slow_libs),$(pipe_hold_fast_libs),$(PIPE_HOLD_INPUTS))))
+$(foreach stage,4_1_cts 5_1_grt 5_2_route,$(eval $(call hold_check_rules,$(TOP),$(stage),$(top_hold_env),\
+	$(top_hold_slow_libs),$(top_hold_fast_libs),$(TOP_HOLD_INPUTS))))
+
+# each next stage waits for the check
+$(PIPE)/5_1_grt.key: $(PIPE)/4_1_cts_ff_hold.txt
+$(PIPE)/5_2_route.key: $(PIPE)/5_1_grt_ff_hold.txt
+$(PIPE)/5_3_fill.key: $(PIPE)/5_2_route_ff_hold.txt
+$(TOP)/5_1_grt.key: $(TOP)/4_1_cts_ff_hold.txt
+$(TOP)/5_2_route.key: $(TOP)/5_1_grt_ff_hold.txt
+$(TOP)/5_3_fill.key: $(TOP)/5_2_route_ff_hold.txt
+
+hold-checks: $(foreach level,$(PIPE) $(TOP),$(foreach stage,4_1_cts 5_1_grt 5_2_route,$(level)/$(stage)_ff_hold.txt))

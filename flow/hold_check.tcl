@@ -1,0 +1,206 @@
+set name hold_check
+set results $env(RESULTS_DIR)
+set stage $env(HOLD_STAGE)
+set corner $env(HOLD_CORNER)
+set report $env(HOLD_REPORT)
+set worst_count 20
+
+proc finish {verdict} {
+    puts $verdict
+    exit [expr {[string match PASS* $verdict] ? 0 : 1}]
+}
+
+foreach variable {HOLD_STAGE HOLD_CORNER HOLD_LIBS HOLD_ARCS HOLD_REPORT HOLD_PARASITICS HOLD_CLOCK_LAYER} {
+    if {![info exists env($variable)] || $env($variable) eq ""} {
+        finish "FAIL $name: $variable is not set"
+    }
+}
+set modes [list func $env(SDC_FILE)]
+if {[info exists env(SHIFT_SDC)] && $env(SHIFT_SDC) ne ""} {
+    lappend modes shift $env(SHIFT_SDC)
+}
+set lefs [concat $env(TECH_LEF) $env(CELL_LEFS)]
+if {[info exists env(PIPE_LEF)]} {
+    lappend lefs $env(PIPE_LEF)
+}
+set inputs [concat $env(HOLD_LIBS) $lefs [dict values $modes] $results/$stage.odb]
+if {$env(HOLD_PARASITICS) eq "global_routing"} {
+    lappend inputs $results/$stage.guide
+}
+foreach file $inputs {
+    if {![file readable $file]} {
+        finish "FAIL $name: cannot read $file"
+    }
+}
+set_thread_count $env(THREADS)
+
+# one corner in the session, so that every cell keeps its own library's arcs
+define_corners $corner
+foreach file $env(HOLD_LIBS) {
+    read_liberty -corner $corner $file
+}
+foreach file $lefs {
+    read_lef $file
+}
+read_db $results/$stage.odb
+
+# timing arcs of the cells in use, by pin pair and edges
+set used [dict create]
+foreach cell [get_lib_cells -of_objects [get_cells -hierarchical *]] {
+    dict set used [get_name $cell] $cell
+}
+set arcs {}
+dict for {cell_name cell} $used {
+    foreach arc_set [$cell timing_arc_sets] {
+        foreach arc [$arc_set timing_arcs] {
+            lappend arcs [list $cell_name [get_name [$arc_set from]] [get_name [$arc_set to]] [$arc_set role] \
+                [$arc from_edge_name] [$arc to_edge_name]]
+        }
+    }
+}
+set arcs [lsort -unique $arcs]
+if {![llength $arcs]} {
+    finish "FAIL $name: no timing arc read from the cells in use"
+}
+set handle [open $env(HOLD_ARCS) w]
+puts $handle $corner
+puts $handle [join $arcs "\n"]
+close $handle
+puts "arcs: [llength $arcs] at $corner on [dict size $used] cells in use"
+
+if {![info exists env(HOLD_COMPARE_ARCS)] || $env(HOLD_COMPARE_ARCS) eq ""} {
+    finish "PASS $name $stage $corner: arcs listed"
+}
+
+# A path through an arc that one corner lacks is dropped there, or timed with the other corner's tables.
+proc arc_text {arc} {
+    lassign $arc cell from to role from_edge to_edge
+    set instances [llength [get_cells -quiet -hierarchical -filter "ref_name == $cell" *]]
+    return "$cell $from to $to $from_edge to $to_edge ($role, $instances instances)"
+}
+set failures {}
+set handle [open $env(HOLD_COMPARE_ARCS)]
+set other_corner [gets $handle]
+set other [lsort -unique [split [string trim [read $handle]] "\n"]]
+close $handle
+if {![llength $other]} {
+    finish "FAIL $name: no timing arc in $env(HOLD_COMPARE_ARCS)"
+}
+foreach arc $other {
+    if {[lsearch -sorted -exact $arcs $arc] < 0} {
+        lappend failures "$corner library lacks [arc_text $arc], which $other_corner has"
+    }
+}
+foreach arc $arcs {
+    if {[lsearch -sorted -exact $other $arc] < 0} {
+        lappend failures "$other_corner library lacks [arc_text $arc], which $corner has"
+    }
+}
+puts "arcs: [llength $other] at $other_corner"
+
+# wire values of the stage
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $env(HOLD_CLOCK_LAYER)
+
+# Parasitics come before the constraints, whose port budgets follow the clock arrivals, and again after
+# them, since they take in the port loads only when read last.
+set parasitics $env(HOLD_PARASITICS)
+switch $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        read_guides $results/$stage.guide
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef [file rootname $report].spef
+        read_spef [file rootname $report].spef
+    }
+    default {
+        finish "FAIL $name: no parasitics $parasitics"
+    }
+}
+
+set ::clock_tree_built 1
+set scenes {}
+dict for {mode sdc} $modes {
+    if {[catch {read_sdc -mode $mode $sdc} message]} {
+        finish "FAIL $name: $sdc: $message"
+    }
+    foreach variable {clk_core_period clk_cpu_period test_state} {
+        unset -nocomplain ::$variable
+    }
+    if {$mode eq "func"} {
+        lappend scenes $corner
+    } else {
+        define_scene ${mode}_$corner -mode $mode -liberty $env(HOLD_LIBS)
+        lappend scenes ${mode}_$corner
+    }
+}
+set_mode func
+switch $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        read_spef [file rootname $report].spef
+    }
+}
+
+# every endpoint under zero hold slack in each mode, and the worst ends beside them
+set misses 0
+set ends {}
+set summary {}
+foreach scene $scenes {
+    set count 0
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        if {[get_property $end slack] < 0} {
+            dict set ends [list $scene [get_full_name [get_property $end endpoint]]] [get_property $end slack]
+            incr count
+        }
+    }
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count $worst_count -endpoint_path_count 1 \
+            -sort_by_slack] {
+        dict set ends [list $scene [get_full_name [get_property $end endpoint]]] [get_property $end slack]
+    }
+    lappend summary [format "%s: worst hold %+.1f ps, %d endpoints under 0" $scene [worst_slack -min -scene $scene] $count]
+    incr misses $count
+}
+set rows {}
+dict for {key slack} $ends {
+    lappend rows [list $slack {*}$key]
+}
+set rows [lsort -real -index 0 $rows]
+
+set handle [open $report w]
+puts $handle "stage $stage of $env(DESIGN), $corner libraries alone, parasitics from $parasitics"
+puts $handle "misses $misses"
+foreach line $summary {
+    puts $handle "scene $line"
+}
+puts $handle ""
+puts $handle "slack scene endpoint"
+foreach row [lrange $rows 0 [expr {max($misses, $worst_count) - 1}]] {
+    puts $handle [format "%.1f %s %s" {*}$row]
+}
+close $handle
+report_checks -path_delay min -scenes [lindex $scenes 0] -format full_clock_expanded > [file rootname $report].rpt
+
+foreach line $summary {
+    puts "$name: $line"
+}
+if {$misses} {
+    lappend failures "$misses hold misses at $corner"
+}
+if {[llength $failures] > 4} {
+    finish "FAIL $name $stage: [join [lrange $failures 0 3] {; }], and [expr {[llength $failures] - 4}] more"
+} elseif {[llength $failures]} {
+    finish "FAIL $name $stage: [join $failures {; }]"
+}
+finish "PASS $name $stage: no hold miss at $corner"
