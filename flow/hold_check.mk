@@ -61,3 +61,29 @@ $(TOP)/5_2_route.key: $(TOP)/5_1_grt_ff_hold.txt
 $(TOP)/5_3_fill.key: $(TOP)/5_2_route_ff_hold.txt
 
 hold-checks: $(foreach level,$(PIPE) $(TOP),$(foreach stage,4_1_cts 5_1_grt 5_2_route,$(level)/$(stage)_ff_hold.txt))
+
+# The check must fail on the partition's clock tree stage held to 30 ps of hold uncertainty, and on a fast
+# library that lacks XOR2x1's arcs from A.
+HOLD_CASES = $(BUILD)/tests/hold_check
+hold_case_cut_lib = $(HOLD_CASES)/asap7sc7p5t_SIMPLE_RVT_FF_xor_cut.lib
+hold_case_cut_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_FF_%,$(hold_case_cut_lib),$(pipe_hold_fast_libs))
+
+# a case that the check must fail: $(1) name, $(2) fast libraries, $(3) further variables, $(4) the failure
+# expected
+define hold_case
+	@mkdir -p $(HOLD_CASES)/$(1)/logs
+	@$(call hold_check_session,$(HOLD_CASES)/$(1),4_1_cts,slow,$(pipe_hold_slow_libs),$(pipe_hold_env),$(3)) || \
+		{ tail -5 $(HOLD_CASES)/$(1)/logs/4_1_cts_ff_hold_slow.log; echo "FAIL hold-check-cases: $(1) lists no arcs"; exit 1; }
+	@if $(call hold_check_session,$(HOLD_CASES)/$(1),4_1_cts,fast,$(2),$(pipe_hold_env),$(3) \
+		HOLD_COMPARE_ARCS=$(HOLD_CASES)/$(1)/4_1_cts_slow_arcs.txt); then \
+		echo "FAIL hold-check-cases: the check passes $(1)"; exit 1; fi
+	@grep -E '^FAIL hold_check 4_1_cts: .*$(4)' $(HOLD_CASES)/$(1)/logs/4_1_cts_ff_hold_fast.log || \
+		{ tail -5 $(HOLD_CASES)/$(1)/logs/4_1_cts_ff_hold_fast.log; echo "FAIL hold-check-cases: $(1) fails otherwise"; exit 1; }
+endef
+
+hold-check-cases: $(PIPE)/4_1_cts_ff_hold.txt
+	$(call hold_case,uncertainty,$(pipe_hold_fast_libs),SDC_FILE=tests/cases/eic_pipe_hold_uncertainty.sdc,hold misses at fast)
+	@python3 tests/cases/drop_arcs.py --cell XOR2x1_ASAP7_75t_R --related-pin A \
+		$(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $(hold_case_cut_lib)
+	$(call hold_case,missing_arc,$(hold_case_cut_libs),,fast library lacks XOR2x1_ASAP7_75t_R A to Y)
+	@echo "PASS hold-check-cases: the check fails on both"

@@ -27,6 +27,10 @@ set inputs [concat $env(HOLD_LIBS) $lefs [dict values $modes] $results/$stage.od
 if {$env(HOLD_PARASITICS) eq "global_routing"} {
     lappend inputs $results/$stage.guide
 }
+set compare [expr {[info exists env(HOLD_COMPARE_ARCS)] ? $env(HOLD_COMPARE_ARCS) : ""}]
+if {$compare ne ""} {
+    lappend inputs $compare
+}
 foreach file $inputs {
     if {![file readable $file]} {
         finish "FAIL $name: cannot read $file"
@@ -68,7 +72,7 @@ puts $handle [join $arcs "\n"]
 close $handle
 puts "arcs: [llength $arcs] at $corner on [dict size $used] cells in use"
 
-if {![info exists env(HOLD_COMPARE_ARCS)] || $env(HOLD_COMPARE_ARCS) eq ""} {
+if {$compare eq ""} {
     finish "PASS $name $stage $corner: arcs listed"
 }
 
@@ -79,12 +83,12 @@ proc arc_text {arc} {
     return "$cell $from to $to $from_edge to $to_edge ($role, $instances instances)"
 }
 set failures {}
-set handle [open $env(HOLD_COMPARE_ARCS)]
+set handle [open $compare]
 set other_corner [gets $handle]
 set other [lsort -unique [split [string trim [read $handle]] "\n"]]
 close $handle
 if {![llength $other]} {
-    finish "FAIL $name: no timing arc in $env(HOLD_COMPARE_ARCS)"
+    finish "FAIL $name: no timing arc in $compare"
 }
 foreach arc $other {
     if {[lsearch -sorted -exact $arcs $arc] < 0} {
@@ -165,8 +169,12 @@ foreach scene $scenes {
             incr count
         }
     }
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count $worst_count -endpoint_path_count 1 \
-            -sort_by_slack] {
+    set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count $worst_count -endpoint_path_count 1 \
+        -sort_by_slack]
+    if {![llength $worst]} {
+        finish "FAIL $name $stage: no endpoint is timed for hold in $scene"
+    }
+    foreach end $worst {
         dict set ends [list $scene [get_full_name [get_property $end endpoint]]] [get_property $end slack]
     }
     lappend summary [format "%s: worst hold %+.1f ps, %d endpoints under 0" $scene [worst_slack -min -scene $scene] $count]
