@@ -1,9 +1,8 @@
 # hold at the fast corner alone, after every stage that repairs hold
-# The stages repair hold with both corners loaded, so that the repair keeps its setup guard at SS. The
-# fast library's unconditional XOR2 and XNOR2 arcs are dropped in such a session, which reads hold a few
-# picoseconds optimistic. Each such stage is therefore checked again in a session that holds the fast
-# libraries alone, after a session with the slow ones has listed the arcs of the cells in use, and the
-# next stage waits for that check. A stage fails on any endpoint under zero hold slack there.
+# Those stages repair with both corners loaded, so that setup stays guarded at SS, and such a session
+# drops the fast library's unconditional XOR2 and XNOR2 arcs. Each is timed again with the fast libraries
+# alone, after the slow ones have listed the arcs of the cells in use, and the next stage waits for that
+# check, which fails on any hold miss.
 .PHONY: hold-checks hold-check-cases
 
 hold_parasitics_4_1_cts = placement

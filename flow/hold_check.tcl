@@ -106,33 +106,46 @@ puts "arcs: [llength $other] at $other_corner"
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $env(HOLD_CLOCK_LAYER)
 
-# Parasitics come before the constraints, whose port budgets follow the clock arrivals, and again after
-# them, since they take in the port loads only when read last.
+# The database keeps no global routes, so they are built again from the stage's guides. The detailed
+# routing stage writes its SPEF ahead of its last hold repair, so its routes are extracted here afresh.
 set parasitics $env(HOLD_PARASITICS)
-switch $parasitics {
-    placement {
-        estimate_parasitics -placement
-    }
-    global_routing {
-        read_guides $results/$stage.guide
-        estimate_parasitics -global_routing
-    }
-    extracted {
-        extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef [file rootname $report].spef
-        read_spef [file rootname $report].spef
-    }
-    default {
-        finish "FAIL $name: no parasitics $parasitics"
+set spef [file rootname $report].spef
+proc read_parasitics {first} {
+    global parasitics results stage spef env
+    switch $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        global_routing {
+            if {$first} {
+                read_guides $results/$stage.guide
+            }
+            estimate_parasitics -global_routing
+        }
+        extracted {
+            if {$first} {
+                extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+                write_spef $spef
+            }
+            read_spef $spef
+        }
+        default {
+            finish "FAIL hold_check: no parasitics $parasitics"
+        }
     }
 }
 
+# Parasitics come before the constraints, whose port budgets follow the clock arrivals, and again after
+# them, since they take in the port loads only when read last.
+read_parasitics 1
 set ::clock_tree_built 1
 set scenes {}
 dict for {mode sdc} $modes {
     if {[catch {read_sdc -mode $mode $sdc} message]} {
         finish "FAIL $name: $sdc: $message"
     }
+
+    # A mode's constraints leave their periods and test state behind, which the next reading would take.
     foreach variable {clk_core_period clk_cpu_period test_state} {
         unset -nocomplain ::$variable
     }
@@ -144,17 +157,7 @@ dict for {mode sdc} $modes {
     }
 }
 set_mode func
-switch $parasitics {
-    placement {
-        estimate_parasitics -placement
-    }
-    global_routing {
-        estimate_parasitics -global_routing
-    }
-    extracted {
-        read_spef [file rootname $report].spef
-    }
-}
+read_parasitics 0
 
 # every endpoint under zero hold slack in each mode, and the worst ends beside them
 set misses 0
@@ -164,8 +167,9 @@ foreach scene $scenes {
     set count 0
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max 0 -sort_by_slack] {
-        if {[get_property $end slack] < 0} {
-            dict set ends [list $scene [get_full_name [get_property $end endpoint]]] [get_property $end slack]
+        set key [list $scene [get_full_name [get_property $end endpoint]]]
+        if {[get_property $end slack] < 0 && ![dict exists $ends $key]} {
+            dict set ends $key [get_property $end slack]
             incr count
         }
     }
@@ -175,7 +179,10 @@ foreach scene $scenes {
         finish "FAIL $name $stage: no endpoint is timed for hold in $scene"
     }
     foreach end $worst {
-        dict set ends [list $scene [get_full_name [get_property $end endpoint]]] [get_property $end slack]
+        set key [list $scene [get_full_name [get_property $end endpoint]]]
+        if {![dict exists $ends $key]} {
+            dict set ends $key [get_property $end slack]
+        }
     }
     lappend summary [format "%s: worst hold %+.1f ps, %d endpoints under 0" $scene [worst_slack -min -scene $scene] $count]
     incr misses $count
