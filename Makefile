@@ -37,7 +37,9 @@ pipe_env = DESIGN=eic_pipe RESULTS_DIR=$(PIPE) SDC_FILE=$(PIPE_SDC) BLACKBOXES="
 	CELL_LEFS="$(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(PIPE_MACROS),$(LEF_DIR)/$(m).lef)"
 
 # floorplan, pins and memories of the partition
+# The core was sized for the 52% target at RTL freeze and is fixed since.
 export CORE_UTILIZATION = 0.52
+export CORE_SIZE = 48.816 125.28
 export CORE_MARGIN = 1.08 2.16
 export INNER_PIN_PITCH = 0.096
 export PIN_GAP_MARGIN = 1.08
@@ -56,7 +58,7 @@ all: place-pipe
 
 # content keys: a step is redone when the contents of its inputs change
 KEY = flow/content_key.sh
-SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(INNER_PIN_PITCH) \
+SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CORE_UTILIZATION) $(CORE_SIZE) $(CORE_MARGIN) $(INNER_PIN_PITCH) \
 	$(PIN_GAP_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(HOLD_ROOM) $(TAP_DISTANCE) \
 	$(M6_STRAP_PERIOD) $(PLACE_DENSITY) $(SCAN_CHAINS)
 

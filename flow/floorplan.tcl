@@ -73,23 +73,20 @@ foreach term [$block getBTerms] {
 set pin_gap [inner_pin_gap $inner_pins]
 set least_height [expr {max(2 * $ctx_height + $cnt_height, 3 * $cnt_height + $pin_gap)}]
 
-# core for the target utilization, about twice as tall as wide
-# Rows come in sixteens (4.32 um, a common step of the rows and the M2, M4 and M6 tracks), so that
-# memories flush with the core's top and bottom stay on the M4 tracks and copies stacked in the top
-# stay on its track grid.
-set utilization $env(CORE_UTILIZATION)
-set rows 0
-set core_width 0.0
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {$macro_area + ($placed_area + $taps * $tap_area) / $utilization}]
-    set core_height [expr {max(sqrt(2.0 * $core_area), $least_height)}]
-    set rows [expr {16 * int(ceil($core_height / $row_height / 16.0 - 1e-9))}]
-    set core_height [expr {$rows * $row_height}]
-    set sites [expr {2 * int(ceil($core_area / $core_height / $site_width / 2.0))}]
-    set core_width [expr {$sites * $site_width}]
-    set taps [expr {$rows * (2 + int($core_width / $env(TAP_DISTANCE)))}]
+# The core was sized at RTL freeze for the target utilization, about twice as tall as wide, in rows of
+# sixteens (4.32 um, a common step of the rows and the M2, M4 and M6 tracks), so that memories flush with
+# the core's top and bottom stay on the M4 tracks and copies stacked in the top stay on its track grid.
+# It stays fixed, and the estimate below only reports the utilization that this netlist gives it.
+lassign $env(CORE_SIZE) core_width core_height
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {$rows % 16 != 0 || abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "outline: core $core_width x $core_height um is not a whole number of sites and of sixteen rows"
 }
+if {$core_height < $least_height} {
+    error "outline: the memories and inner pins need $least_height um of core height"
+}
+set taps [expr {$rows * (2 + int($core_width / $env(TAP_DISTANCE)))}]
 
 lassign $env(CORE_MARGIN) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
