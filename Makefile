@@ -182,13 +182,13 @@ ROUTE_SETTINGS = $(SETTINGS) $(CTS_ARGS) $(MEMORY_CLOCK_BUFFERS) $(HOLD_MARGIN) 
 
 define route_stage_rules
 $(PIPE)/$(1).key: $(PIPE)/$(3) FORCE | $(PIPE)/logs
-	@$(KEY) $$@ $(PIPE)/$(3) flow/$(2).tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS)
+	@$(KEY) $$@ $(PIPE)/$(3) flow/$(2).tcl $(4) $(FLOW_COMMON) -- $(ROUTE_SETTINGS)
 
 $(PIPE)/$(1).odb: $(PIPE)/$(1).key
 	$$(call layout_step,$(2),$(1))
 endef
 
-$(eval $(call route_stage_rules,4_1_cts,cts,3_5_place_dp.odb))
+$(eval $(call route_stage_rules,4_1_cts,cts,3_5_place_dp.odb,flow/clock_tree.tcl))
 $(eval $(call route_stage_rules,5_1_grt,route_global,4_1_cts.odb))
 $(eval $(call route_stage_rules,5_2_route,route_detail,5_1_grt.odb))
 $(eval $(call route_stage_rules,5_3_fill,antenna_fill,5_2_route.odb))

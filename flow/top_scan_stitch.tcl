@@ -18,33 +18,6 @@ proc port_net {name} {
     return $net
 }
 
-# the clock port behind a clock pin, through clock gates and buffers
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set ports [$net getBTerms]
-        if {[llength $ports] > 0} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$inst findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            error "scan: [$inst getName] drives a clock but is no gate or buffer"
-        }
-    }
-    error "scan: no clock port within $depth cells"
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

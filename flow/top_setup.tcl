@@ -29,6 +29,33 @@ proc database_units {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            error "scan: [$inst getName] drives a clock but is no gate or buffer"
+        }
+    }
+    error "scan: no clock port within $depth cells"
+}
+
 # instances of a master, sorted by name
 proc instances_of {master} {
     set found {}
