@@ -188,7 +188,7 @@ $(PIPE)/$(1).odb: $(PIPE)/$(1).key
 	$$(call layout_step,$(2),$(1))
 endef
 
-$(eval $(call route_stage_rules,4_1_cts,cts,3_5_place_dp.odb,flow/clock_tree.tcl))
+$(eval $(call route_stage_rules,4_1_cts,cts,3_5_place_dp.odb,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call route_stage_rules,5_1_grt,route_global,4_1_cts.odb))
 $(eval $(call route_stage_rules,5_2_route,route_detail,5_1_grt.odb))
 $(eval $(call route_stage_rules,5_3_fill,antenna_fill,5_2_route.odb))

@@ -13,12 +13,12 @@ CHECK_PIPE_DB ?= $(PIPE)/6_final.odb
 CHECK_PIPE_DEF ?= $(PIPE)/6_final.def
 CHECK_PIPE_NETLIST ?= $(PIPE)/6_final.v
 CHECK_PIPE_SPEF_DIR ?= $(PIPE)/views
-CHECK_PIPE_CHAINS ?= $(PIPE)/3_2_scan_chains.txt
+CHECK_PIPE_CHAINS ?= $(PIPE)/4_1_scan_chains.txt
 CHECK_TOP_DB ?= $(TOP)/6_final.odb
 CHECK_TOP_DEF ?= $(TOP)/6_final.def
 CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
 CHECK_TOP_SPEF_DIR ?= $(TOP)/views
-CHECK_TOP_CHAINS ?= $(TOP)/3_2_scan_chains.txt
+CHECK_TOP_CHAINS ?= $(TOP)/4_1_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/eic_top_func.sdc
 CHECK_SHIFT_SDC ?= constraints/eic_top_shift.sdc
 

@@ -3,6 +3,11 @@ load_stage 3_5_place_dp
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
+# scan chains by leaf net
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch_chains [partition_chains $env(SCAN_CHAINS)] $results/4_1_scan_chains.txt
+estimate_parasitics -placement
+
 # limits, setup and hold against the tree
 repair_design
 repair_timing -setup

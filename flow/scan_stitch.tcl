@@ -24,7 +24,7 @@ proc centre {inst} {
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lassign [centre $inst] x y
         lappend flops [list $inst $x $y]
     }

@@ -176,7 +176,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).key
 	$$(call top_step,$(2),$(1),$(top_route_env))
 endef
 
-$(eval $(call top_route_stage_rules,4_1_cts,top_cts,3_5_place_dp.odb,$(TOP)/pipe_latency.txt flow/top_clock_tree.tcl))
+$(eval $(call top_route_stage_rules,4_1_cts,top_cts,3_5_place_dp.odb,$(TOP)/pipe_latency.txt flow/top_clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call top_route_stage_rules,5_1_grt,top_route_global,4_1_cts.odb,$(TOP)/pipe_latency.txt))
 $(eval $(call top_route_stage_rules,5_2_route,top_route_detail,5_1_grt.odb,$(TOP)/pipe_latency.txt))
 $(eval $(call top_route_stage_rules,5_3_fill,top_fill,5_2_route.odb))

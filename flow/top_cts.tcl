@@ -3,6 +3,11 @@ load_top_stage 3_5_place_dp
 
 source [file join [file dirname [info script]] top_clock_tree.tcl]
 
+# scan chains by leaf net, a domain's chains apart from the other's
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch_chains [top_chains $env(TOP_SCAN_CHAINS)] $results/4_1_scan_chains.txt
+estimate_parasitics -placement
+
 # limits, setup and hold against the tree, with both corners and modes loaded
 read_modes
 estimate_parasitics -placement

@@ -26,7 +26,7 @@ proc centre {inst} {
 # scan flops by clock domain
 set domains [dict create clk_core {} clk_cpu {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set root [clock_root [$inst findITerm CLK]]
