@@ -1,10 +1,10 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench
+	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench hold_cells hold_cells_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources drop_count_bench
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench hold_cells
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -116,6 +116,23 @@ flat_timing: check_estimates | $(CHECKS)
 		FLAT_TOP_SPEF=$(check_top_fast_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ff_arcs.txt \
 		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
 	exit $$status
+
+# hold cells of each level's final layout by path class, with the scan shift class held to its limit,
+# and the length of the chains
+hold_cells: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB) \
+		CHECK_LIBS="$(FAST_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" CHECK_SDC=$(PIPE_SDC) \
+		CHECK_CHAINS=$(CHECK_PIPE_CHAINS) CHECK_REPORT=$(CHECKS)/hold_cells_eic_pipe.txt) ) || status=1; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_eic_top.log,CHECK_DB=$(CHECK_TOP_DB) \
+		CHECK_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" CHECK_SDC=$(TOP_SDC) CHECK_SHIFT_SDC=$(SHIFT_SDC) \
+		CHECK_CHAINS=$(CHECK_TOP_CHAINS) CHECK_REPORT=$(CHECKS)/hold_cells_eic_top.txt) ) || status=1; \
+	exit $$status
+
+# The same check on a top of 52 flops with a hold cell on each scan link must fail.
+hold_cells_case: | $(CHECKS)
+	@$(call check_layout,hold_cells,$(CHECKS)/hold_cells_case.log,CHECK_NETLIST=tests/cases/hold_cells_top.v \
+		CHECK_TOP=eic_top CHECK_LIBS="$(FAST_LIBS)" CHECK_SDC=tests/cases/hold_cells_top.sdc)
 
 # the kit's cell models, in every Vt flavour, for netlist simulation
 $(check_cells): checks/cell_models.py | $(CHECKS)/cells

@@ -40,6 +40,9 @@ step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v 
 # floorplan and scan targets on the placed partition
 step pipe_floorplan make check-floorplan-pipe
 
+# the hold cell count must fail a top with one scan shift hold cell over its limit
+step hold_cells_limit bash -c 'make hold_cells_case | grep -q "^FAIL hold_cells: 51 hold cells on scan shift paths"'
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

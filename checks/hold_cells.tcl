@@ -1,0 +1,163 @@
+set name hold_cells
+set limits {eic_pipe 525 eic_top 50}
+set classes {
+    header "header inputs"
+    command "command bus and reset inputs"
+    scan_port "scan inputs and scan enable"
+    register "register to register"
+    scan_shift "scan shift, register to scan input"
+    memory "register to memory"
+    other "other"
+}
+
+proc finish {verdict} {
+    puts $verdict
+    exit [expr {[string match PASS* $verdict] ? 0 : 1}]
+}
+
+foreach variable {CHECK_LIBS CHECK_SDC} {
+    if {![info exists env($variable)] || $env($variable) eq ""} {
+        finish "FAIL $name: $variable is not set"
+    }
+}
+set layout [expr {[info exists env(CHECK_DB)] && $env(CHECK_DB) ne ""}]
+if {!$layout && (![info exists env(CHECK_NETLIST)] || ![info exists env(CHECK_TOP)])} {
+    finish "FAIL $name: neither CHECK_DB nor CHECK_NETLIST with CHECK_TOP is set"
+}
+set inputs [concat $env(CHECK_LIBS) $env(CHECK_SDC) [expr {$layout ? $env(CHECK_DB) : $env(CHECK_NETLIST)}]]
+foreach file $inputs {
+    if {![file readable $file]} {
+        finish "FAIL $name: cannot read $file"
+    }
+}
+if {[info exists env(CHECK_THREADS)]} {
+    set_thread_count $env(CHECK_THREADS)
+}
+
+# one corner is enough to find each cell's path
+foreach file $env(CHECK_LIBS) {
+    read_liberty $file
+}
+if {$layout} {
+    if {[catch {read_db $env(CHECK_DB)} message]} {
+        finish "FAIL $name: $message"
+    }
+    set design [[ord::get_db_block] getName]
+} else {
+    read_verilog $env(CHECK_NETLIST)
+    if {![link_design $env(CHECK_TOP)]} {
+        finish "FAIL $name: $env(CHECK_TOP) does not link"
+    }
+    set design $env(CHECK_TOP)
+}
+if {![dict exists $limits $design]} {
+    finish "FAIL $name: no limit for $design"
+}
+
+# The top repairs hold in the shift mode too, so its constraints are loaded as a second mode.
+set ::clock_tree_built 1
+set shift [expr {[info exists env(CHECK_SHIFT_SDC)] && $env(CHECK_SHIFT_SDC) ne ""}]
+if {$shift} {
+    set loaded [catch {
+        read_sdc -mode func $env(CHECK_SDC)
+        read_sdc -mode shift $env(CHECK_SHIFT_SDC)
+        foreach variable {clk_core_period clk_cpu_period test_state} {
+            unset -nocomplain ::$variable
+        }
+        define_scene func -mode func -liberty $env(CHECK_LIBS)
+        define_scene shift -mode shift -liberty $env(CHECK_LIBS)
+        set_mode func
+    } message]
+} else {
+    set loaded [catch {read_sdc $env(CHECK_SDC)} message]
+}
+if {$loaded} {
+    finish "FAIL $name: the constraints do not load: $message"
+}
+puts "$name: $design from [expr {$layout ? $env(CHECK_DB) : $env(CHECK_NETLIST)}]"
+
+# the class of a path by its start (a port or a clock pin) and its end
+proc path_class {start end} {
+    set port [get_ports -quiet [get_full_name $start]]
+    if {$port ne ""} {
+        set port_name [get_full_name $port]
+        switch -glob -- $port_name {
+            hdr_in_* {return header}
+            cmd_* - rst_* {return command}
+            scan_* - test_mode {return scan_port}
+        }
+        return other
+    }
+    if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        return other
+    }
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $end] ref_name]]
+    if {$master ne "NULL" && [$master isBlock] && [$master getName] ne "eic_pipe"} {
+        return memory
+    }
+    if {[get_property $end lib_pin_name] eq "SI"} {
+        return scan_shift
+    }
+    return register
+}
+
+set counts [dict create]
+foreach {class label} $classes {
+    dict set counts $class 0
+}
+set untimed {}
+foreach cell [get_cells hold*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
+    if {![llength $paths]} {
+        lappend untimed [get_full_name $cell]
+        dict incr counts other
+        continue
+    }
+    set path [lindex $paths 0]
+    dict incr counts [path_class [get_property $path startpoint] [get_property $path endpoint]]
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+
+set lines [list "hold cells by path class, by the worst hold path through each"]
+foreach {class label} $classes {
+    lappend lines [format "  %-38s %5d" $label [dict get $counts $class]]
+}
+lappend lines [format "  %-38s %5d" total $total]
+if {[llength $untimed]} {
+    lappend lines "untimed, counted as other: [llength $untimed] ([join [lrange $untimed 0 4] {, }])"
+}
+
+# Chain length is the placement's Manhattan distance from each QN to the next SI.
+if {$layout && [info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS) ne ""} {
+    if {![file readable $env(CHECK_CHAINS)]} {
+        finish "FAIL $name: cannot read $env(CHECK_CHAINS)"
+    }
+    source [file join [file dirname [info script]] .. flow scan_links.tcl]
+    set length 0.0
+    set links 0
+    dict for {chain flops} [read_chains $env(CHECK_CHAINS)] {
+        foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+            set length [expr {$length + [pin_distance $from/QN $to/SI]}]
+            incr links
+        }
+    }
+    lappend lines [format "chain length: %.0f um over %d links, placement's Manhattan distance from QN to SI" $length $links]
+}
+
+if {[info exists env(CHECK_REPORT)] && $env(CHECK_REPORT) ne ""} {
+    set file [open $env(CHECK_REPORT) w]
+    puts $file [join $lines "\n"]
+    close $file
+}
+puts [join $lines "\n"]
+if {$total == 0} {
+    puts "note: no hold cells in $design"
+}
+set limit [dict get $limits $design]
+set shift [dict get $counts scan_shift]
+puts "limit: $limit hold cells on scan shift paths in $design"
+if {$shift > $limit} {
+    finish "FAIL $name: $shift hold cells on scan shift paths in $design, more than $limit"
+}
+finish "PASS $name: $shift hold cells on scan shift paths in $design"
