@@ -129,10 +129,18 @@ hold_cells: | $(CHECKS)
 		CHECK_CHAINS=$(CHECK_TOP_CHAINS) CHECK_REPORT=$(CHECKS)/hold_cells_eic_top.txt) ) || status=1; \
 	exit $$status
 
-# The same check on a top of 52 flops with a hold cell on each scan link must fail.
+# The same check on a top of 52 flops with a hold cell on each scan link must fail, once on the count
+# and once on a chain report with two flops swapped.
+hold_case_env = CHECK_NETLIST=tests/cases/hold_cells_top.v CHECK_TOP=eic_top CHECK_LIBS="$(FAST_LIBS)" \
+	CHECK_SDC=tests/cases/hold_cells_top.sdc
+
 hold_cells_case: | $(CHECKS)
-	@$(call check_layout,hold_cells,$(CHECKS)/hold_cells_case.log,CHECK_NETLIST=tests/cases/hold_cells_top.v \
-		CHECK_TOP=eic_top CHECK_LIBS="$(FAST_LIBS)" CHECK_SDC=tests/cases/hold_cells_top.sdc)
+	@status=0; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_case_count.log,$(hold_case_env) \
+		CHECK_CHAINS=tests/cases/hold_cells_top_chains.txt) ) || status=1; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_case_order.log,$(hold_case_env) \
+		CHECK_CHAINS=tests/cases/hold_cells_top_chains_swapped.txt) ) || status=1; \
+	exit $$status
 
 # the kit's cell models, in every Vt flavour, for netlist simulation
 $(check_cells): checks/cell_models.py | $(CHECKS)/cells

@@ -101,6 +101,29 @@ proc path_class {start end} {
     return register
 }
 
+# the pin that drives a scan input, through buffers, inverters and hold cells
+proc scan_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return "nothing"
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "nothing"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set iterm [$inst findITerm A]
+    }
+    return "more than $depth buffers"
+}
+
 set counts [dict create]
 foreach {class label} $classes {
     dict set counts $class 0
@@ -129,20 +152,31 @@ if {[llength $untimed]} {
 }
 
 # Chain length is the placement's Manhattan distance from each QN to the next SI.
-if {$layout && [info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS) ne ""} {
+if {[info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS) ne ""} {
     if {![file readable $env(CHECK_CHAINS)]} {
         finish "FAIL $name: cannot read $env(CHECK_CHAINS)"
     }
     source [file join [file dirname [info script]] .. flow scan_links.tcl]
+    set block [ord::get_db_block]
     set length 0.0
     set links 0
+    set wrong {}
     dict for {chain flops} [read_chains $env(CHECK_CHAINS)] {
         foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+            if {[$block findInst $from] eq "NULL" || [$block findInst $to] eq "NULL"} {
+                lappend wrong "chain $chain names $from or $to, which the layout lacks"
+                continue
+            }
+            set source [scan_source [[$block findInst $to] findITerm SI]]
+            if {$source ne "$from/QN"} {
+                lappend wrong "chain $chain: $to/SI is driven from $source, not $from/QN"
+            }
             set length [expr {$length + [pin_distance $from/QN $to/SI]}]
             incr links
         }
     }
     lappend lines [format "chain length: %.0f um over %d links, placement's Manhattan distance from QN to SI" $length $links]
+    lappend lines "chain order: [expr {$links - [llength $wrong]}] of $links links of the report traced in the layout"
 }
 
 if {[info exists env(CHECK_REPORT)] && $env(CHECK_REPORT) ne ""} {
@@ -153,6 +187,12 @@ if {[info exists env(CHECK_REPORT)] && $env(CHECK_REPORT) ne ""} {
 puts [join $lines "\n"]
 if {$total == 0} {
     puts "note: no hold cells in $design"
+}
+if {[info exists wrong] && [llength $wrong]} {
+    foreach line [lrange $wrong 0 9] {
+        puts "chain fault: $line"
+    }
+    finish "FAIL $name: [llength $wrong] links of $env(CHECK_CHAINS) are not in the layout's chains"
 }
 set limit [dict get $limits $design]
 set shift [dict get $counts scan_shift]

@@ -1,10 +1,11 @@
-# chains of a stitching report, as {chain {flop ..}} in report order
+# chains of a stitching report, as {chain {flop ..}} in report order, with the names as the database
+# writes them
 proc read_chains {path} {
     set chains [dict create]
     set file [open $path]
     foreach line [split [read $file] "\n"] {
-        if {[llength $line] == 2} {
-            dict lappend chains [lindex $line 0] [lindex $line 1]
+        if {[regexp {^(\d+)\s+(\S+)$} $line - chain flop]} {
+            dict lappend chains $chain $flop
         }
     }
     close $file
@@ -42,7 +43,7 @@ proc scan_link {from to where uncertainty} {
     }
     set launch [lindex [section_arrivals $text source_clock_path] end]
     set capture [lindex [section_arrivals $text target_clock_path] end]
-    set qn [dict get [section_arrivals $text source_path] $from/QN]
+    set qn [lindex [section_arrivals $text source_path] 1]
     set arrival [path_value $text data_arrival_time]
     set required [path_value $text required_time]
     set crpr [path_value $text crpr]

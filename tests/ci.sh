@@ -40,8 +40,10 @@ step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v 
 # floorplan and scan targets on the placed partition
 step pipe_floorplan make check-floorplan-pipe
 
-# the hold cell count must fail a top with one scan shift hold cell over its limit
-step hold_cells_limit bash -c 'make hold_cells_case | grep -q "^FAIL hold_cells: 51 hold cells on scan shift paths"'
+# the hold cell count must fail a top with one scan shift hold cell over its limit, and a chain report
+# that differs from the layout
+step hold_cells_case bash -c 'out=$(make hold_cells_case); grep -q "^FAIL hold_cells: 51 hold cells on scan shift" <<< "$out" &&
+    grep -q "^FAIL hold_cells: 3 links of tests/cases/hold_cells_top_chains_swapped.txt" <<< "$out"'
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
