@@ -1,7 +1,3 @@
-# Scan chains stitched again once the clock tree stands. Neighbours in a chain share a leaf net where
-# they can, so that their hold check sees no skew and the pessimism of the whole tree is removed. Only
-# the steps between leaf nets keep a skew.
-
 # scan flops as {inst x y leaf}, spare cells left out
 proc scan_flops {} {
     set flops {}
@@ -17,7 +13,8 @@ proc scan_flops {} {
     return $flops
 }
 
-# flops of each leaf net, with their centre
+# Flops of each leaf net, with their centre. Neighbours on one leaf net see no skew, and the timer
+# takes the derate of the whole tree off their hold check, so only the steps between leaves need cells.
 proc leaf_groups {flops} {
     set members [dict create]
     foreach flop $flops {

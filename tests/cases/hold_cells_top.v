@@ -1,4 +1,3 @@
-// 52 scan flops in one chain with a hold cell on each of its 51 links, one more than the top allows
 module eic_top (clk_core, scan_en, scan_in, data_in, scan_out);
   input clk_core;
   input scan_en;
