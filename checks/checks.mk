@@ -1,10 +1,11 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route
+	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
+	hold_cells_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -13,12 +14,12 @@ CHECK_PIPE_DB ?= $(PIPE)/6_final.odb
 CHECK_PIPE_DEF ?= $(PIPE)/6_final.def
 CHECK_PIPE_NETLIST ?= $(PIPE)/6_final.v
 CHECK_PIPE_SPEF_DIR ?= $(PIPE)/views
-CHECK_PIPE_CHAINS ?= $(PIPE)/3_2_scan_chains.txt
+CHECK_PIPE_CHAINS ?= $(PIPE)/4_1_scan_chains.txt
 CHECK_TOP_DB ?= $(TOP)/6_final.odb
 CHECK_TOP_DEF ?= $(TOP)/6_final.def
 CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
 CHECK_TOP_SPEF_DIR ?= $(TOP)/views
-CHECK_TOP_CHAINS ?= $(TOP)/3_2_scan_chains.txt
+CHECK_TOP_CHAINS ?= $(TOP)/4_1_scan_chains.txt
 CHECK_FUNC_SDC ?= constraints/eic_top_func.sdc
 CHECK_SHIFT_SDC ?= constraints/eic_top_shift.sdc
 
@@ -115,6 +116,31 @@ flat_timing: check_estimates | $(CHECKS)
 		FLAT_LIBS="$(FAST_LIBS) $(check_macro_libs)" FLAT_PIPE_SPEF=$(check_pipe_fast_spef) \
 		FLAT_TOP_SPEF=$(check_top_fast_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ff_arcs.txt \
 		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
+	exit $$status
+
+# hold cells of each level's final layout by path class, with the scan shift class held to its limit,
+# and the length of the chains
+hold_cells: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB) \
+		CHECK_LIBS="$(FAST_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" CHECK_SDC=$(PIPE_SDC) \
+		CHECK_CHAINS=$(CHECK_PIPE_CHAINS) CHECK_REPORT=$(CHECKS)/hold_cells_eic_pipe.txt) ) || status=1; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_eic_top.log,CHECK_DB=$(CHECK_TOP_DB) \
+		CHECK_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" CHECK_SDC=$(TOP_SDC) CHECK_SHIFT_SDC=$(SHIFT_SDC) \
+		CHECK_CHAINS=$(CHECK_TOP_CHAINS) CHECK_REPORT=$(CHECKS)/hold_cells_eic_top.txt) ) || status=1; \
+	exit $$status
+
+# The same check on a top of 52 flops with a hold cell on each scan link must fail, once on the count
+# and once on a chain report with two flops swapped.
+hold_case_env = CHECK_NETLIST=tests/cases/hold_cells_top.v CHECK_TOP=eic_top CHECK_LIBS="$(FAST_LIBS)" \
+	CHECK_SDC=tests/cases/hold_cells_top.sdc
+
+hold_cells_case: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_case_count.log,$(hold_case_env) \
+		CHECK_CHAINS=tests/cases/hold_cells_top_chains.txt) ) || status=1; \
+	( $(call check_layout,hold_cells,$(CHECKS)/hold_cells_case_order.log,$(hold_case_env) \
+		CHECK_CHAINS=tests/cases/hold_cells_top_chains_swapped.txt) ) || status=1; \
 	exit $$status
 
 # the kit's cell models, in every Vt flavour, for netlist simulation
