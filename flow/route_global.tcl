@@ -115,6 +115,12 @@ unset_dont_use $env(HOLD_CELLS)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 set_dont_use $env(HOLD_CELLS)
 repair_design
+
+# The last sizing for slew can swap a hold cell back to a buffer, so the ends that it takes under the
+# margin are repaired once more.
+unset_dont_use $env(HOLD_CELLS)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion.rpt

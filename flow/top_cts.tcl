@@ -15,6 +15,10 @@ repair_design
 repair_timing -setup
 repair_hold
 repair_design
+
+# The last sizing for slew can swap a hold cell back to a buffer, so the ends that it takes under the
+# margin are repaired once more.
+repair_hold
 detailed_placement
 check_placement
 

@@ -50,6 +50,10 @@ repair_design
 repair_timing -setup
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 repair_design
+
+# The last sizing for slew can swap a hold cell back to a buffer, so the ends that it takes under the
+# margin are repaired once more.
+repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion.rpt
