@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a fault that was shown with a
 failing case, with its severity, the fix that the plan took and the test or run
-that covers it. Rows DR-1 to DR-13 come from the first review and rows R2-1 to
-R2-6 from a second review of the revised plan.
+that covers it. Rows DR-1 to DR-13 come from the first review, rows R2-1 to
+R2-6 from a second review of the revised plan, and rows DR-14 to DR-18 from the
+review of the plan for release 1.2.
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -208,3 +209,64 @@ targets in checks/.
        E-CID and port equal to the entry's) drives the drop flag, the counter
        write and the bypass source.
      - ``+test=parser``, ``+test=counters``
+   * - DR-14
+     - Neighbouring flops see almost the same clock, so ordering the chains by
+       clock arrival only moves a chain's whole arrival spread (at most
+       26.7 ps over 329 links at FF) between its links. It could not free the
+       528 links that were taken to fail at zero skew, and the goal of 525
+       scan hold cells had no mechanism behind it.
+     - high
+     - A trial after the clock tree reads each link's hold slack with the tree
+       and at zero skew, the scan input's hold time and the repair margin, and
+       the mechanism follows from it. It found no link failing at zero skew:
+       every miss was on a link between two leaf nets of the tree. The chains
+       are stitched again after the tree, grouped by leaf net.
+     - the trial's record (runs/r15_scan_hold_trial.rst) and ``make
+       hold_cells`` on the final layouts of both levels, which fails over 525
+       scan shift hold cells in the partition or 50 at the top
+   * - DR-15
+     - The top's full-load drop was put down to the partitions' M6 to M7
+       crossings, but about 2,300 crossings a supply drop about 0.03%, the
+       worst points are the analysis's lumped partition loads, and each SRAM
+       counted about three times its assumed power.
+     - medium
+     - Each SRAM counts once, at the requirements' assumed power, through
+       derived views without power. The drop is measured again at full load at
+       both levels and split by layer, and the grid changes only where the
+       split shows the excess.
+     - the sign-off's ir check over the workload's full-load window at both
+       levels, with the layer split in runs/r16_full_load_ir.rst
+   * - DR-16
+     - Moving main to release 1.2 leaves no build of release 1.0's database on
+       main, so an ECO on release 1.1 could no longer land.
+     - medium
+     - Not adopted as a second source tree. The next ECO is made on release
+       1.2, whose routed databases the ECO flow takes as its start, and
+       releases 1.0 and 1.1 rebuild from their own commits by the commands that
+       the README gives.
+     - a rebuild of release 1.1 from its commit in a fresh clone
+       (runs/r14_release_1_2_sources.rst)
+   * - DR-17
+     - Hold repair in a session with the fast corner alone sees only FF setup,
+       so a hold cell on the context SRAM's address path (about 23 ps at SS)
+       could break SS setup with no later setup repair.
+     - medium
+     - Hold repair stays in the session that holds both corners. After each
+       stage that repairs hold, a session with the fast libraries alone checks
+       hold with their complete arcs, and the next stage waits for it. It fails
+       the build on any miss.
+     - the stage checks (``flow/hold_check.mk``), ``make hold-check-cases`` and
+       the sign-off's setup at SS (runs/r18_fast_hold_check.rst)
+   * - DR-18
+     - Spare scan flops with tied clock and scan enable would be stitched into
+       a chain and stop it shifting, and would fail the chain and scan-enable
+       checks. A 15 um reach at the top needs about 54 clusters, 2.5% of its
+       cells, not 1%.
+     - low
+     - Spare flops are left out of the chains and of those checks by their
+       name prefix, and joined to a chain in metal when a change uses them.
+       Clusters stand on a grid of about 20 um, about 1% of a partition's cells
+       and 2.5% of the top's, counted in utilization and instances and stated
+       apart.
+     - ``make scan_shift_sim``, the chain check, ``make count_instances`` and
+       ``make check_floorplan_targets`` (runs/r17_spare_cells.rst)
