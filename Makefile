@@ -52,13 +52,18 @@ export M6_STRAP_PERIOD = 10
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 
+# spare cell clusters, at both levels: the grid pitch, and the farthest that a free row point may lie
+# from a cluster's centre, in um
+export SPARE_PITCH = 20
+export SPARE_REACH = 15
+
 all: place-pipe
 
 # content keys: a step is redone when the contents of its inputs change
 KEY = flow/content_key.sh
 SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(INNER_PIN_PITCH) \
 	$(PIN_GAP_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(HOLD_ROOM) $(TAP_DISTANCE) \
-	$(M6_STRAP_PERIOD) $(PLACE_DENSITY) $(SCAN_CHAINS)
+	$(M6_STRAP_PERIOD) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_PITCH) $(SPARE_REACH)
 
 $(PIPE) $(PIPE)/logs:
 	mkdir -p $@
@@ -105,7 +110,8 @@ $(eval $(call stage_rules,2_5_pdn,pdn,2_4_tapcell.odb))
 $(eval $(call stage_rules,3_1_place_gp_skip_scan,place_first,2_5_pdn.odb))
 $(eval $(call stage_rules,3_2_scan,scan_stitch,3_1_place_gp_skip_scan.odb))
 $(eval $(call stage_rules,3_3_place_gp,place_global,3_2_scan.odb))
-$(eval $(call stage_rules,3_4_place_resized,place_resize,3_3_place_gp.odb))
+$(eval $(call stage_rules,3_3_spares,place_spares,3_3_place_gp.odb,flow/spares.tcl))
+$(eval $(call stage_rules,3_4_place_resized,place_resize,3_3_spares.odb))
 $(eval $(call stage_rules,3_5_place_dp,place_detail,3_4_place_resized.odb))
 
 

@@ -47,7 +47,8 @@ top_env = DESIGN=eic_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(
 TOP_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(TAP_DISTANCE) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(HOLD_ROOM) \
 	$(TOP_THREADS) $(TOP_CHANNEL) $(TOP_CHANNEL_LIMIT) $(TOP_CORE_MARGIN) \
 	$(ATTRIBUTE_PIN_CHANNEL) $(FIFO_NORTH_GAP) $(TOP_SOUTH_PIN_PITCH) $(TOP_NORTH_PIN_PITCH) \
-	$(TOP_M7_STRAP_PERIOD) $(TOP_UPPER_STRAP_PITCH) $(TOP_UPPER_STRAP_WIDTH) $(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND)
+	$(TOP_M7_STRAP_PERIOD) $(TOP_UPPER_STRAP_PITCH) $(TOP_UPPER_STRAP_WIDTH) $(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND) \
+	$(SPARE_PITCH) $(SPARE_REACH)
 
 $(TOP) $(TOP)/logs:
 	mkdir -p $@
@@ -94,7 +95,8 @@ $(eval $(call top_stage_rules,2_5_pdn,top_pdn,2_4_tapcell.odb))
 $(eval $(call top_stage_rules,3_1_place_gp_skip_scan,top_place_first,2_5_pdn.odb))
 $(eval $(call top_stage_rules,3_2_scan,top_scan_stitch,3_1_place_gp_skip_scan.odb))
 $(eval $(call top_stage_rules,3_3_place_gp,top_place_global,3_2_scan.odb))
-$(eval $(call top_stage_rules,3_4_place_resized,top_place_resize,3_3_place_gp.odb))
+$(eval $(call top_stage_rules,3_3_spares,top_place_spares,3_3_place_gp.odb,flow/spares.tcl))
+$(eval $(call top_stage_rules,3_4_place_resized,top_place_resize,3_3_spares.odb))
 $(eval $(call top_stage_rules,3_5_place_dp,top_place_detail,3_4_place_resized.odb))
 
 floorplan-top: $(TOP)/2_5_pdn.odb

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] top_setup.tcl]
-load_top_stage 3_3_place_gp
+load_top_stage 3_3_spares
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
