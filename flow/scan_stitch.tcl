@@ -22,8 +22,12 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Spare flops stay off the chains. A later ECO that uses one joins it to a chain in metal.
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [centre $inst] x y
         lappend flops [list $inst $x $y]

@@ -22,11 +22,12 @@ read_sdc $env(VIEW_SDC)
 read_spef -corner slow $env(PIPE_SLOW_SPEF)
 read_spef -corner fast $env(PIPE_FAST_SPEF)
 
-# register clock pins, memories and clock gates left out
+# register clock pins, memories, clock gates and the unclocked spare flops left out
 set pins {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]
+        || [string match spare_* [get_full_name $cell]]} {
         continue
     }
     lappend pins $pin

@@ -50,10 +50,10 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# scan flops by clock domain
+# scan flops by clock domain, spares left off the chains
 set domains [dict create clk_core {} clk_cpu {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set root [clock_root [$inst findITerm CLK]]
