@@ -35,6 +35,8 @@ if {$design eq "eic_pipe"} {
     set cell_area 0.0
     set macro_area 0.0
     set cells 0
+    set spare_area 0.0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$inst isPlaced]} {
@@ -43,8 +45,13 @@ if {$design eq "eic_pipe"} {
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
         } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-            set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            set cell_area [expr {$cell_area + $area}]
             incr cells
+            if {[string match spare_* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+                incr spares
+            }
         }
     }
     set core_area [area [$block getCoreArea]]
@@ -53,6 +60,8 @@ if {$design eq "eic_pipe"} {
     }
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     puts [format "cells: %d placed, %.1f um2 with taps, tie cells and buffers, without fill, decap and padding" $cells $cell_area]
+    puts [format "spares: %d of those cells, %.1f um2, %.2f points of the utilization" $spares $spare_area \
+        [expr {100.0 * $spare_area / ($core_area - $macro_area)}]]
     puts [format "core: %.1f um2, memories %.1f um2" $core_area $macro_area]
     puts [format "utilization: %.1f%%, target %.0f%% with a tolerance of %.0f points either way" $utilization $target $tolerance]
     if {abs($utilization - $target) > $tolerance} {

@@ -169,7 +169,8 @@ foreach net [$block getNets] {
 set routed [expr {$routed_nets > 0}]
 puts "routing: $routed_nets of $signal_nets signal nets have wires"
 
-# clock network: from every register and memory clock pin back through buffers, inverters and clock gates
+# clock network: from every register and memory clock pin back through buffers, inverters and clock gates,
+# spare flops left out, whose clock pins are tied
 proc clock_pin {iterm} {
     set term [$iterm getMTerm]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -182,7 +183,7 @@ set clock_nets [dict create]
 set queue {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] && ![$master isBlock]} {
+    if {(![$master isSequential] && ![$master isBlock]) || [string match spare_* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

@@ -33,6 +33,8 @@ set cell_area 0.0
 set macro_area 0.0
 set memory_inputs 0
 set hold_buffers 0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -57,7 +59,12 @@ foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
         incr hold_buffers
     }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+    }
+    set cell_area [expr {$cell_area + $area}]
 }
 set buffer_area [expr {[um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * [um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getHeight]]}]
 set allowance [expr {max(0, 5 * $memory_inputs - $hold_buffers) * $buffer_area}]
@@ -66,6 +73,8 @@ set placed [expr {100.0 * $cell_area / $free_area}]
 set utilization [expr {100.0 * ($cell_area + $allowance) / $free_area}]
 puts [format "utilization: %.1f%% placed, %.1f%% with %.0f um2 for hold buffers (target %.0f%% +- %.0f)" \
     $placed $utilization $allowance [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
+puts [format "utilization: spares %d cells, %.1f um2, %.2f%% of the free area, counted in both figures" \
+    $spare_cells $spare_area [expr {100.0 * $spare_area / $free_area}]]
 if {abs($utilization - 100 * $env(CORE_UTILIZATION)) > $tolerance} {
     fail [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" $utilization [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
 }
@@ -215,7 +224,8 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $header]] {
 }
 
 # scan chains: each from scan_in[k] to scan_out[k] through SI and QN, every scan flop on exactly one
-# Port, repair and hold buffers, or pairs of inverters, may stand between the links of a chain.
+# and no spare flop on any. Port, repair and hold buffers, or pairs of inverters, may stand between the
+# links of a chain.
 proc scan_successors {net} {
     set found {}
     set queue [list $net 0]
@@ -278,9 +288,17 @@ for {set chain 0} {$chain < $env(SCAN_CHAINS)} {incr chain} {
 }
 set flops 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $on_chain [$inst getName]]} {
+            fail "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+        }
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDFH* $master]} {
         incr flops
         if {![dict exists $on_chain [$inst getName]]} {
             fail "[$inst getName] is on no chain"
@@ -299,7 +317,7 @@ if {$plain} {
 if {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
     fail "chains are unbalanced: $chain_lengths"
 }
-puts "scan: $flops flops in [llength $chain_lengths] chains of $chain_lengths"
+puts "scan: $flops flops in [llength $chain_lengths] chains of $chain_lengths, $spare_flops spare flops left out"
 
 # scan enable reaches every scan flop from the port through buffers or pairs of inverters
 set port_net [[$block findBTerm scan_en] getNet]
@@ -320,7 +338,8 @@ while {[llength $queue]} {
                     lappend queue [$output getNet] [expr {[string match *INV $kind] ? !$inverted : $inverted}]
                 }
             }
-        } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]} {
+        } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]
+                  && ![string match spare_* [$inst getName]]} {
             incr reached
         }
     }
