@@ -40,6 +40,10 @@ step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v 
 # floorplan and scan targets on the placed partition
 step pipe_floorplan make check-floorplan-pipe
 
+# the instance count refuses a spare cell that is not fixed
+step spare_not_fixed bash -c 'python3 checks/count_instances.py --pipe-def tests/cases/spare_not_fixed.def \
+    --top-def tests/cases/spare_not_fixed.def | grep -qx "FAIL count_instances: the spare cell spare_c00_nand2 .* is not fixed"'
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
