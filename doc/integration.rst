@@ -433,6 +433,127 @@ scan stitch of both levels (runs/r10).
 
 The longest chain takes 1,070 shift cycles, 10.7 us at 100 MHz.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only ECOs. Every cluster
+holds the eleven cells below, all RVT, in four rows 1.512 um wide. The kit has
+no multiplexer cell, so an AO22x1 with one of the inverters serves as a 2:1
+multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_cNN_nand2``
+     - NAND2x1
+     - 2-input NAND
+   * - ``spare_cNN_nor2``
+     - NOR2x1
+     - 2-input NOR
+   * - ``spare_cNN_aoi21``
+     - AOI21x1
+     - AND-OR-invert
+   * - ``spare_cNN_oai21``
+     - OAI21x1
+     - OR-AND-invert
+   * - ``spare_cNN_mux``
+     - AO22x1
+     - AND-OR, a multiplexer with ``spare_cNN_inv``
+   * - ``spare_cNN_xor2``
+     - XOR2x1
+     - 2-input XOR
+   * - ``spare_cNN_inv``
+     - INVx2
+     - inverter
+   * - ``spare_cNN_buffer``
+     - BUFx2
+     - buffer
+   * - ``spare_cNN_hold``
+     - HB1xp67
+     - hold buffer
+   * - ``spare_cNN_flop``
+     - SDFHx1
+     - scan flop (output QN only)
+   * - ``spare_cNN_tielo``
+     - TIELOx1
+     - ties every input of the cluster low through net ``spare_cNN_low``
+
+Every instance and net of a cluster begins with ``spare_`` and its two-digit
+cluster number. The inputs are tied low and the outputs are left open. The
+cells are placed FIXED after global placement, so the detailed placer moves
+the logic off them. All but the flop are also dont_touch. The flop is left
+free, because a dont_touch flop stops the clock tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of the level's standard cells
+     - Area (um2)
+   * - ``eic_pipe``, each copy
+     - 13
+     - 143
+     - 1.1%
+     - 17.1
+   * - ``eic_top``, its own
+     - 110
+     - 1,210
+     - 5.1%
+     - 144.3
+   * - block
+     - 162
+     - 1,782
+     - 2.3%
+     - 212.7
+
+The clusters are placed by ``flow/spares.tcl`` in stage ``3_3_spares``. The
+core is divided into squares of about 20 um (``SPARE_PITCH``), and each square
+whose rows are at least half free gets one cluster, as near to the centroid of
+its free rows as it fits. Free rows are the rows less the memories,
+partitions, fixed cells and blockages, so the keep-outs in front of the memory
+pins stay empty. Clusters are then added until every free row point lies
+within 15 um of a cluster centre (``SPARE_REACH``). At the top these additions
+fill the narrow channels along the die edges, beside the partitions and
+between the spine memories, which take 80 of the 110 clusters. The placement
+depends only on the floorplan, so it stays the same as long as the floorplan
+does. The partition's cluster centres, in um from its lower-left corner, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Centres (x, y)
+   * - 00 to 06
+     - (7.6, 12.4), (32.6, 12.4), (10.2, 34.8), (35.3, 34.6), (7.6, 54.3),
+       (41.5, 52.9), (7.6, 75.1)
+   * - 07 to 12
+     - (7.6, 96.1), (7.6, 116.9), (38.7, 95.8), (37.6, 116.1), (34.9, 73.4),
+       (49.1, 39.7)
+
+The log of the stage lists the top's centres. Spare cells count in the
+utilization and among the placed instances like any other cell, and ``make
+count_instances`` and ``make check_floorplan_targets`` report their number and
+area apart.
+
+Spare flops are never stitched into a scan chain. The stitch, the chain and
+scan-enable checks and the partition's clock latency leave out every instance
+named ``spare_*``, because a spare flop's clock, scan enable and data are tied.
+
+An ECO that uses a spare cell disconnects the inputs that it needs from the
+tie net, connects them and the output to the logic, clears dont_touch, and
+renames the instance without the ``spare_`` prefix, so that the checks treat
+it as logic. A spare flop taken into use is also joined to a chain in metal:
+its clock comes from a clock tree leaf, ``SE`` from the scan enable, ``SI``
+from the ``QN`` of the chain's flop before it, and its ``QN`` feeds the next
+flop's ``SI``. The chain then holds one flop more, which the scan shift
+simulation expects only once the stitching report lists it. Only the wires of
+the touched nets are rerouted, and the base layers stay unchanged.
+
 Configuration from the CPU
 --------------------------
 
