@@ -187,12 +187,11 @@ proc add_cluster {x y} {
 
 # sample points every micron along every fourth free row, each with its distance to the nearest cluster
 set samples {}
-set index 0
-dict for {y intervals} $sites {
-    if {[incr index] % 4} {
+foreach y [lsort -integer [dict keys $sites]] {
+    if {($y - [[$block getCoreArea] yMin]) / $row_height % 4} {
         continue
     }
-    foreach interval $intervals {
+    foreach interval [dict get $sites $y] {
         lassign $interval a b
         for {set x [expr {$a + $dbu / 2}]} {$x < $b} {incr x $dbu} {
             lappend samples [list $x [expr {$y + $row_height / 2}] Inf]
@@ -323,7 +322,7 @@ puts [format "spares: %d instances, %.1f um2, tie cells included" [llength $inst
 dict for {kind count} $kinds {
     puts "spares: $count $kind"
 }
-puts [format "spares: every free row point within %.1f um of a cluster centre, the farthest at %.3f %.3f" \
+puts [format "spares: sampled free row points within %.1f um of a cluster centre, the farthest at %.3f %.3f" \
     [expr {$reach / $dbu}] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]]
 set centres {}
 foreach cluster $clusters {
