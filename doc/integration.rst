@@ -533,7 +533,7 @@ does. The partition's cluster centres, in um from its lower-left corner, are:
        (41.5, 52.9), (7.6, 75.1)
    * - 07 to 12
      - (7.6, 96.1), (7.6, 116.9), (38.7, 95.8), (37.6, 116.1), (34.9, 73.4),
-       (49.1, 39.7)
+       (49.1, 40.0)
 
 The log of the stage lists the top's centres. Spare cells count in the
 utilization and among the placed instances like any other cell, and ``make
