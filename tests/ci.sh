@@ -45,6 +45,10 @@ step pipe_floorplan make check-floorplan-pipe
 step hold_cells_case bash -c 'out=$(make hold_cells_case); grep -q "^FAIL hold_cells: 51 hold cells on scan shift" <<< "$out" &&
     grep -q "^FAIL hold_cells: 3 links of tests/cases/hold_cells_top_chains_swapped.txt" <<< "$out"'
 
+# the instance count refuses a spare cell that is not fixed
+step spare_not_fixed bash -c 'python3 checks/count_instances.py --pipe-def tests/cases/spare_not_fixed.def \
+    --top-def tests/cases/spare_not_fixed.def | grep -qx "FAIL count_instances: the spare cell spare_c00_nand2 .* is not fixed"'
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
