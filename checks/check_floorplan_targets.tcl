@@ -63,9 +63,9 @@ if {$design eq "eic_pipe"} {
     puts [format "spares: %d of those cells, %.1f um2, %.2f points of the utilization" $spares $spare_area \
         [expr {100.0 * $spare_area / ($core_area - $macro_area)}]]
     puts [format "core: %.1f um2, memories %.1f um2" $core_area $macro_area]
-    puts [format "utilization: %.1f%%, target %.0f%% with a tolerance of %.0f points either way" $utilization $target $tolerance]
+    puts [format "utilization: %.2f%%, target %.0f%% with a tolerance of %.0f points either way" $utilization $target $tolerance]
     if {abs($utilization - $target) > $tolerance} {
-        finish [format "FAIL %s: utilization %.1f%% is more than %.0f points off %.0f%%" $name $utilization $tolerance $target]
+        finish [format "FAIL %s: utilization %.2f%% is more than %.0f points off %.0f%%" $name $utilization $tolerance $target]
     }
     finish "PASS $name"
 }
