@@ -1,8 +1,9 @@
 # hold at the fast corner alone, after every stage that repairs hold
 # Those stages repair with both corners loaded, so that setup stays guarded at SS, and such a session
-# drops the fast library's unconditional XOR2 and XNOR2 arcs. Each is timed again with the fast libraries
-# alone, after the slow ones have listed the arcs of the cells in use, and the next stage waits for that
-# check, which fails on any hold miss.
+# drops the fast library's unconditional XOR2 and XNOR2 arcs and takes its port budgets from a reference
+# register that suits both corners. Each is timed again with the fast libraries alone, after the slow
+# ones have listed the arcs of the cells in use, and the next stage waits for that check. Misses go back
+# to the stage once, which repairs them with the check's slack, and any miss after that fails the build.
 .PHONY: hold-checks hold-check-cases
 
 hold_parasitics_4_1_cts = placement
@@ -19,18 +20,27 @@ define hold_check_session
 endef
 
 # $(1) level folder, $(2) stage, $(3) environment, $(4) slow libraries, $(5) fast libraries, $(6) further
-# inputs
+# inputs, $(7) the stage's script, $(8) the stage's environment
 define hold_check_rules
 $(1)/$(2)_ff_hold.key: $(1)/$(2).odb FORCE
 	@$(KEY) $$@ $(1)/$(2).odb $(addprefix $(1)/,$(hold_inputs_$(2))) flow/hold_check.tcl flow/hold_check.mk $(6) \
 		-- $(4) $(5)
 
 $(1)/$(2)_ff_hold.txt: $(1)/$(2)_ff_hold.key
-	@rm -f $(1)/$(2)_slow_arcs.txt $(1)/$(2)_fast_arcs.txt $$@; \
+	@rm -f $(1)/$(2)_slow_arcs.txt $(1)/$(2)_fast_arcs.txt $(1)/$(2)_handback.txt $$@; \
 	start=$$$$(date +%s); \
-	if $(call hold_check_session,$(1),$(2),slow,$(4),$(3)) && \
-		$(call hold_check_session,$(1),$(2),fast,$(5),$(3),HOLD_COMPARE_ARCS=$(1)/$(2)_slow_arcs.txt); \
-		then status=0; else status=$$$$?; fi; \
+	check() { $(call hold_check_session,$(1),$(2),slow,$(4),$(3)) && \
+		$(call hold_check_session,$(1),$(2),fast,$(5),$(3),HOLD_COMPARE_ARCS=$(1)/$(2)_slow_arcs.txt); }; \
+	if check; then status=0; \
+	elif grep -q '^FAIL hold_check $(2): [0-9]* hold misses at fast$$$$' $(1)/logs/$(2)_ff_hold_fast.log; then \
+		grep -h '^FAIL ' $(1)/logs/$(2)_ff_hold_fast.log; \
+		cp $$@ $(1)/$(2)_handback.txt; \
+		echo "$(2): misses handed back to the stage"; \
+		if env $(8) HOLD_HANDBACK=$(1)/$(2)_handback.txt $(PNR) flow/$(7).tcl > $(1)/logs/$(2)_handback.log 2>&1; then \
+			grep -h '^hold hand-back: ' $(1)/logs/$(2)_handback.log; \
+			if check; then status=0; else status=$$$$?; fi; \
+		else status=$$$$?; tail -20 $(1)/logs/$(2)_handback.log; fi; \
+	else status=1; fi; \
 	echo "$(2)_ff_hold: $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $(1)/logs/times.txt; \
 	grep -h -E '^(hold_check: |PASS |FAIL )' $(1)/logs/$(2)_ff_hold_slow.log $(1)/logs/$(2)_ff_hold_fast.log || true; \
 	if [ $$$$status -ne 0 ]; then rm -f $$@; exit $$$$status; fi
@@ -46,10 +56,17 @@ top_hold_slow_libs = $(SLOW_LIBS) $(top_macro_libs) $(PIPE_SLOW_LIB)
 top_hold_fast_libs = $(FAST_LIBS) $(top_macro_libs) $(PIPE_FAST_LIB)
 TOP_HOLD_INPUTS = $(TOP_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(PIPE_VIEWS)
 
+pipe_stage_script_4_1_cts = cts
+pipe_stage_script_5_1_grt = route_global
+pipe_stage_script_5_2_route = route_detail
+top_stage_script_4_1_cts = top_cts
+top_stage_script_5_1_grt = top_route_global
+top_stage_script_5_2_route = top_route_detail
+
 $(foreach stage,4_1_cts 5_1_grt 5_2_route,$(eval $(call hold_check_rules,$(PIPE),$(stage),$(pipe_hold_env),\
-	$(pipe_hold_slow_libs),$(pipe_hold_fast_libs),$(PIPE_HOLD_INPUTS))))
+	$(pipe_hold_slow_libs),$(pipe_hold_fast_libs),$(PIPE_HOLD_INPUTS),$(pipe_stage_script_$(stage)),$(pipe_env))))
 $(foreach stage,4_1_cts 5_1_grt 5_2_route,$(eval $(call hold_check_rules,$(TOP),$(stage),$(top_hold_env),\
-	$(top_hold_slow_libs),$(top_hold_fast_libs),$(TOP_HOLD_INPUTS))))
+	$(top_hold_slow_libs),$(top_hold_fast_libs),$(TOP_HOLD_INPUTS),$(top_stage_script_$(stage)),$(top_env) $(top_route_env))))
 
 # each next stage waits for the check
 $(PIPE)/5_1_grt.key: $(PIPE)/4_1_cts_ff_hold.txt

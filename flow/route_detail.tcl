@@ -13,6 +13,7 @@ read_spef $results/5_2_route.spef
 read_sdc $env(SDC_FILE)
 report_worst_slack -min
 global_route -start_incremental
+hand_back_hold
 unset_dont_use $env(HOLD_CELLS)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 set_dont_use $env(HOLD_CELLS)

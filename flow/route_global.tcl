@@ -118,6 +118,7 @@ repair_design
 
 # The last sizing for slew can swap a hold cell back to a buffer, so the ends that it takes under the
 # margin are repaired once more.
+hand_back_hold
 unset_dont_use $env(HOLD_CELLS)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 set_dont_use $env(HOLD_CELLS)

@@ -61,3 +61,56 @@ proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
 }
+
+# Ends that the fast-corner check found under 0 ps come back with that check's slack. Each capture clock
+# pin takes the difference to this session's slack as more hold uncertainty, so that the repair that
+# follows gives those ends the cells that the fast corner alone asks for.
+proc hand_back_hold {} {
+    if {![info exists ::env(HOLD_HANDBACK)] || $::env(HOLD_HANDBACK) eq ""} {
+        return
+    }
+    set handle [open $::env(HOLD_HANDBACK)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set listed 0
+    set count 0
+    foreach line $lines {
+        if {$line eq "slack scene endpoint"} {
+            set listed 1
+            continue
+        }
+        if {!$listed || [llength $line] != 3} {
+            continue
+        }
+        lassign $line slack scene endpoint
+        if {$slack >= 0} {
+            continue
+        }
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+            error "hold hand-back: $endpoint is no pin of a cell"
+        }
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+        set shift [string match shift_* $scene]
+        if {$shift} {
+            set_mode shift
+        }
+
+        # the clock's own hold uncertainty at the pin, read back from a trial value
+        set here [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $pin] 0] slack]
+        set_clock_uncertainty -hold 100 $clock_pin
+        set trial [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $pin] 0] slack]
+        set own [expr {100 - ($here - $trial)}]
+        set extra [expr {max(0.0, $here - $slack)}]
+        set_clock_uncertainty -hold [expr {$own + $extra}] $clock_pin
+        if {$shift} {
+            set_mode func
+        }
+        puts [format "hold hand-back: %s in %s, %+.1f ps at FF alone and %+.1f ps here, %.1f ps more uncertainty" \
+            $endpoint $scene $slack $here $extra]
+        incr count
+    }
+    if {$count == 0} {
+        error "hold hand-back: no miss in $::env(HOLD_HANDBACK)"
+    }
+}

@@ -18,6 +18,7 @@ repair_design
 
 # The last sizing for slew can swap a hold cell back to a buffer, so the ends that it takes under the
 # margin are repaired once more.
+hand_back_hold
 repair_hold
 detailed_placement
 check_placement

@@ -29,6 +29,7 @@ keep_trunk_layers
 read_mode_constraints
 read_spef $results/5_2_route.spef
 repair_timing -setup -setup_margin $env(TOP_ROUTE_SETUP_MARGIN)
+hand_back_hold
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
 global_route -end_incremental
