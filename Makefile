@@ -175,6 +175,10 @@ export MEMORY_CLOCK_BUFFERS = BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASA
 export HOLD_MARGIN = 12
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# After the tree, repair on the routes mends only the ends under the margin, as at the top. Without it
+# each routing stage also padded about 450 ends that met the margin narrowly.
+export ROUTE_HOLD_ARGS
+
 # routing
 # clock trunks are held to M5 and M6 by the tool layer's command
 export TRUNK_LAYERS_COMMAND = $(PIPE_TRUNK_LAYERS_COMMAND)
@@ -186,7 +190,7 @@ PIPE_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-ROUTE_SETTINGS = $(SETTINGS) $(CTS_ARGS) $(MEMORY_CLOCK_BUFFERS) $(HOLD_MARGIN) $(HOLD_CELLS) $(TRUNK_LAYERS_COMMAND) $(FILL_CELLS)
+ROUTE_SETTINGS = $(SETTINGS) $(CTS_ARGS) $(MEMORY_CLOCK_BUFFERS) $(HOLD_MARGIN) $(HOLD_CELLS) $(ROUTE_HOLD_ARGS) $(TRUNK_LAYERS_COMMAND) $(FILL_CELLS)
 
 define route_stage_rules
 $(PIPE)/$(1).key: $(PIPE)/$(3) FORCE | $(PIPE)/logs

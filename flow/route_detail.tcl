@@ -15,7 +15,7 @@ report_worst_slack -min
 global_route -start_incremental
 hand_back_hold
 unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN) {*}$env(ROUTE_HOLD_ARGS)
 set_dont_use $env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental

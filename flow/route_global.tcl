@@ -112,7 +112,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN) {*}$env(ROUTE_HOLD_ARGS)
 set_dont_use $env(HOLD_CELLS)
 repair_design
 
@@ -120,7 +120,7 @@ repair_design
 # margin are repaired once more.
 hand_back_hold
 unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN) {*}$env(ROUTE_HOLD_ARGS)
 set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement
