@@ -301,5 +301,6 @@ handoff: gds-pipe views-pipe gds-top views-top
 .PHONY: ci signoff handoff
 
 include flow/top.mk
+include flow/sram_views.mk
 include checks/checks.mk
 include flow/eco.mk
