@@ -140,11 +140,12 @@ four_state_sim: $(check_cells) check_estimates
 		--work $(CHECKS)/four_state_eic_top || status=1; \
 	exit $$status
 
-idle_power: $(check_cells) check_estimates
+idle_power: $(check_cells) check_estimates $(sram_view_files)
 	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" $(foreach f,$(check_bench),--bench $(f)) \
 		--netlist $(check_top_netlist) --netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
 		--window-module checks/activity_window.sv --power-script checks/idle_power.tcl \
-		--libs "$(call corner_libs,TT) $(check_macro_libs)" --top-spef $(check_top_typical_spef) \
+		--libs "$(call corner_libs,TT) $(sram_view_files)" --limits signoff/eic_pipe.limits.toml \
+		--limits signoff/eic_top.limits.toml --top-spef $(check_top_typical_spef) \
 		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
 		--work $(CHECKS)/idle_power
 

@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 NAME = "idle_power"
 LIMIT = 15.0
@@ -44,14 +45,23 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--estimated", default="", help="the levels whose parasitics are estimates from placement")
+parser.add_argument("--limits", action="append", required=True, help="a limits file with the memories' assumed power")
 arguments = parser.parse_args()
 
 inputs = arguments.bench + arguments.netlist + arguments.model + [
     arguments.cells, arguments.window_module, arguments.power_script, arguments.top_spef, arguments.pipe_spef, arguments.sdc]
-inputs += arguments.libs.split()
+inputs += arguments.libs.split() + arguments.limits
 for path in inputs:
     if not os.access(path, os.R_OK):
         finish(f"FAIL {NAME}: cannot read {path}")
+
+# The memories' Liberty carries no power, so each counts at its assumed figure.
+assumed = {}
+for path in arguments.limits:
+    with open(path, "rb") as handle:
+        assumed.update(tomllib.load(handle).get("power", {}).get("macro_mw", {}))
+if not assumed:
+    finish(f"FAIL {NAME}: no [power.macro_mw] in {', '.join(arguments.limits)}")
 work = pathlib.Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
 sources = arguments.bench + arguments.netlist + [arguments.cells] + arguments.model
@@ -90,6 +100,7 @@ environment = dict(os.environ,
                    POWER_TOP_SPEF=arguments.top_spef,
                    POWER_PIPE_SPEF=arguments.pipe_spef,
                    POWER_SDC=arguments.sdc,
+                   POWER_MEMORIES=" ".join(sorted(assumed)),
                    POWER_WINDOWS=" ".join(dumps))
 status, text = run(shlex.split(arguments.pnr) + [arguments.power_script], work / "power.log", environment)
 power = {}
@@ -98,6 +109,10 @@ for window, cells, sequential, combinational, clock, macros in re.findall(
     power[window] = [float(value) for value in (cells, sequential, combinational, clock, macros)]
 if status != 0 or set(power) != set(windows):
     finish(f"FAIL {NAME}: the power analysis ended with {status} and {len(power)} of 2 windows, see {work / 'power.log'}")
+memories = {master: int(count) for master, count in re.findall(r"^MEMORY (\w+) (\d+)$", text, re.M)}
+if set(memories) != set(assumed) or not all(memories.values()):
+    finish(f"FAIL {NAME}: memories found {memories}, against the assumed figures of {sorted(assumed)}")
+memory_mw = sum(count * assumed[master] for master, count in memories.items())
 
 # The dumps take gigabytes at full size, so they go once they are read.
 for window in windows:
@@ -106,7 +121,8 @@ for window in windows:
 for window, (start, end) in windows.items():
     cells, sequential, combinational, clock, macros = power[window]
     print(f"{window}: {start:.1f} to {end:.1f} ns, standard cells {1e3 * cells:.3f} mW (sequential {1e3 * sequential:.3f}, "
-          f"combinational {1e3 * combinational:.3f}, clock {1e3 * clock:.3f}), memories {1e3 * macros:.3f} mW left out")
+          f"combinational {1e3 * combinational:.3f}, clock {1e3 * clock:.3f}), {sum(memories.values())} memories "
+          f"at {memory_mw:.1f} mW assumed, left out")
 if power["load"][0] <= 0:
     finish(f"FAIL {NAME}: no standard-cell power under load")
 share = 100.0 * power["idle"][0] / power["load"][0]

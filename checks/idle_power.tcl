@@ -1,4 +1,4 @@
-foreach variable {POWER_LIBS POWER_NETLISTS POWER_TOP_SPEF POWER_PIPE_SPEF POWER_SDC POWER_WINDOWS} {
+foreach variable {POWER_LIBS POWER_NETLISTS POWER_TOP_SPEF POWER_PIPE_SPEF POWER_SDC POWER_MEMORIES POWER_WINDOWS} {
     if {![info exists env($variable)] || $env($variable) eq ""} {
         puts "power: $variable is not set"
         exit 1
@@ -25,6 +25,11 @@ read_sdc $env(POWER_SDC)
 read_spef $env(POWER_TOP_SPEF)
 foreach pipe {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
     read_spef -path $pipe $env(POWER_PIPE_SPEF)
+}
+
+# memories by master, each counted at its assumed power
+foreach master $env(POWER_MEMORIES) {
+    puts "MEMORY $master [llength [get_cells -hierarchical -filter "ref_name == $master"]]"
 }
 
 # each group's total from the report's table, in watts

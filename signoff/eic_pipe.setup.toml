@@ -1,19 +1,25 @@
+# The memories' Liberty is the kit's with its power left out (flow/sram_views.py), so each memory counts
+# at its [power.macro_mw] figure alone.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { slow = "build/sram_views/fakeram_256x64.lib", typical = "build/sram_views/fakeram_256x64.lib", fast = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { slow = "build/sram_views/fakeregfile_128x64.lib", typical = "build/sram_views/fakeregfile_128x64.lib", fast = "build/sram_views/fakeregfile_128x64.lib" }
 
 # the bench runs the whole block, so the top's memories need their models too
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
+lib = { slow = "build/sram_views/fakeram7_2048x39.lib", typical = "build/sram_views/fakeram7_2048x39.lib", fast = "build/sram_views/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/sram_views/fakeregfile_64x64.lib", typical = "build/sram_views/fakeregfile_64x64.lib", fast = "build/sram_views/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
