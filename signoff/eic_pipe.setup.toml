@@ -21,6 +21,12 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = { slow = "build/sram_views/fakeregfile_64x64.lib", typical = "build/sram_views/fakeregfile_64x64.lib", fast = "build/sram_views/fakeregfile_64x64.lib" }
 
+# Power and IR drop are taken over the workload's full-load window, where every pipe takes a header
+# each cycle, and not averaged over the whole run with its reset sweep and idle window.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eic_pipe_func.sdc"]
