@@ -1,5 +1,5 @@
 # project checks beside sign-off, on the final layouts by default
-.PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
+.PHONY: ir_layers ir_layers_case checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench
 
 CHECKS = $(BUILD)/checks
@@ -191,3 +191,16 @@ drop_count_bench: | $(CHECKS)
 	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
 		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi
+
+# the worst path's drop by layer and via level, from a sign-off run's ir folder
+IR_RUN ?= $(BUILD)/signoff/eic_top
+
+ir_layers:
+	@python3 checks/ir_layers.py --ir $(IR_RUN)/ir --net VDD --net VSS
+
+# a solver's figure that its own segments do not give must fail
+ir_layers_case:
+	@if python3 checks/ir_layers.py --ir tests/cases/ir_layers_mismatch --net VDD \
+		--shapes tests/cases/ir_layers_mismatch/VDD.shapes.txt; then \
+		echo "ir_layers_case: the mismatched case passed"; exit 1; fi
+	@echo "ir_layers_case: the mismatched case failed, as it must"
