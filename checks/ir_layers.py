@@ -78,6 +78,7 @@ for net in arguments.net:
     rectangles = collections.defaultdict(lambda: collections.defaultdict(list))
     vias = collections.defaultdict(lambda: collections.defaultdict(list))
     via_boxes = []
+    block_pins = []
     dbu = 1000
     for line in shapes_file.read_text().splitlines():
         fields = line.split()
@@ -94,6 +95,8 @@ for net in arguments.net:
             box = tuple(int(value) for value in fields[2:6])
             index = rectangles[fields[1]]
             entry = box
+            if fields[0] == "P":
+                block_pins.append((fields[1], box, fields[6].replace("\\", "")))
         for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
             for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
                 index[(bx, by)].append(entry)
@@ -108,7 +111,7 @@ for net in arguments.net:
         widths = []
         for box in rectangles[layer][(start[0] // BUCKET, start[1] // BUCKET)]:
             if inside(box, start) and inside(box, end):
-                widths.append(box[3] - box[1] if start[1] == end[1] else box[2] - box[0])
+                widths.append(min(box[2] - box[0], box[3] - box[1]))
         if not widths:
             return None
         return ohms[layer] * length / max(widths)
@@ -217,53 +220,79 @@ for net in arguments.net:
         found = min(row[max(position - 1, 0):position + 1], key=lambda other: abs(other - x))
         return (layer, found, y) if abs(found - x) <= REACH else None
 
-    worst_pin = None
+    def rows_nodes(layer, box):
+        for (row_layer, y), row in rows_of.items():
+            if row_layer == layer and box[1] <= y <= box[3]:
+                for x in row[bisect.bisect_left(row, box[0]):bisect.bisect_right(row, box[2])]:
+                    yield (layer, x, y)
+
+    # A memory's or partition's terminal is one node of the solver's, joined to all of its pin shapes
+    # and not listed among the segments, so it is traced to the worst node under its pins.
+    under = collections.defaultdict(list)
+    for layer, box, instance in block_pins:
+        under[instance] += [node for node in rows_nodes(layer, box)]
+
+    pins = []
     error = 0.0
-    matched = 0
     with open(names["voltage.csv"]) as handle:
         for row in csv.DictReader(handle):
-            node = nearest(row["Layer"], round(float(row["X location"]) * dbu), round(float(row["Y location"]) * dbu))
             drop = float(row["Voltage"]) if ground else supply - float(row["Voltage"])
+            instance = row["Instance"].replace("\\", "")
+            if instance in under:
+                node = max(under[instance], key=distance.get, default=None)
+            else:
+                node = nearest(row["Layer"], round(float(row["X location"]) * dbu), round(float(row["Y location"]) * dbu))
             if node is None:
                 continue
-            matched += 1
-            error = max(error, abs(distance[node] - drop))
-            if worst_pin is None or drop > worst_pin[0]:
-                worst_pin = (drop, node, row["Instance"])
-    if worst_pin is None:
+            pins.append((drop, node, instance, instance in under))
+            if instance not in under:
+                error = max(error, abs(distance[node] - drop))
+    cells = [pin for pin in pins if not pin[3]]
+    if not cells:
         finish(f"FAIL {NAME}: no pin of {names['voltage.csv']} lies on a node of the grid")
-    worst_drop, worst_node, worst_instance = worst_pin
     rebuilt = max(distance.values())
-
-    print(f"{net}: {len(segments)} segments, {matched} pins matched, {sum(unknown.values())} segments without a shape"
+    print(f"{net}: {len(segments)} segments, {len(pins)} pins matched, {sum(unknown.values())} segments without a shape"
           + (f" ({', '.join(f'{kind} {count}' for kind, count in sorted(unknown.items()))})" if unknown else ""))
-    print(f"{net}: solver's worst drop {1e3 * solved:.2f} mV ({100 * solved / supply:.2f}%), "
-          f"worst pin {1e3 * worst_drop:.2f} mV at {worst_instance} {worst_node[0]} "
-          f"({worst_node[1] / dbu:.3f}, {worst_node[2] / dbu:.3f}), rebuilt here {1e3 * rebuilt:.2f} mV, "
-          f"largest pin difference {1e3 * error:.3f} mV")
+    print(f"{net}: solver's worst drop {1e3 * solved:.2f} mV ({100 * solved / supply:.2f}%), largest node drop rebuilt "
+          f"here {1e3 * rebuilt:.2f} mV, largest difference at a cell's pin {1e3 * error:.3f} mV")
 
-    # the worst pin's path from its feed point, by layer and via level
-    split = collections.Counter()
-    path = []
-    node = worst_node
-    while node in previous:
-        upstream, drop, kind, current, resistance = previous[node]
-        split[kind] += drop
-        path.append((upstream, node, kind, current, resistance, drop))
-        node = upstream
-    total = sum(split.values())
-    order = sorted(split, key=lambda kind: [int(number) for number in re.findall(r"\d+", kind)] + [len(kind)])
-    print(f"{net}: worst path, {len(path)} segments, {1e3 * total:.2f} mV")
-    print(f"  {'layer or via':<14} {'mV':>8} {'share':>7}")
-    for kind in order:
-        print(f"  {kind:<14} {1e3 * split[kind]:8.3f} {100 * split[kind] / total if total else 0:6.1f}%")
-    if arguments.path:
-        for upstream, node, kind, current, resistance, drop in reversed(path):
-            print(f"  {kind:<6} {upstream[0]} ({upstream[1] / dbu:.3f}, {upstream[2] / dbu:.3f}) to {node[0]} "
-                  f"({node[1] / dbu:.3f}, {node[2] / dbu:.3f}) {1e3 * current:.3f} mA {resistance:.3f} ohm {1e3 * drop:.3f} mV")
+    # a pin's path from its feed point, by layer and via level
+    def report(title, pin):
+        drop, node, instance, lumped = pin
+        split = collections.Counter()
+        path = []
+        while node in previous:
+            upstream, step, kind, current, resistance = previous[node]
+            split[kind] += step
+            path.append((upstream, node, kind, current, resistance, step))
+            node = upstream
+        total = sum(split.values())
+        if lumped:
+            split["terminal"] = drop - total
+        order = sorted(split, key=lambda kind: [int(number) for number in re.findall(r"\d+", kind)] or [99])
+        end = pin[1]
+        print(f"{net}: {title}, {instance} {end[0]} ({end[1] / dbu:.3f}, {end[2] / dbu:.3f}), solver {1e3 * drop:.2f} mV "
+              f"({100 * drop / supply:.2f}%), path {1e3 * total:.2f} mV over {len(path)} segments")
+        print(f"  {'layer or via':<14} {'mV':>8} {'share':>7}")
+        for kind in order:
+            print(f"  {kind:<14} {1e3 * split[kind]:8.3f} {100 * split[kind] / drop if drop else 0:6.1f}%")
+        if arguments.path:
+            for upstream, node, kind, current, resistance, step in reversed(path):
+                print(f"  {kind:<6} {upstream[0]} ({upstream[1] / dbu:.3f}, {upstream[2] / dbu:.3f}) to {node[0]} "
+                      f"({node[1] / dbu:.3f}, {node[2] / dbu:.3f}) {1e3 * current:.3f} mA {resistance:.3f} ohm {1e3 * step:.3f} mV")
+        return total
 
-    if abs(rebuilt - solved) > TOLERANCE * solved or abs(total - worst_drop) > TOLERANCE * worst_drop:
-        failed.append(f"{net}'s drop rebuilt from its segments differs from the solver's by more than "
+    worst = max(pins, key=lambda pin: pin[0])
+    worst_cell = max(cells, key=lambda pin: pin[0])
+    if worst[3]:
+        report("worst pin, a lumped terminal whose last step is the solver's own", worst)
+    total = report("worst cell pin", worst_cell)
+
+    if abs(total - worst_cell[0]) > TOLERANCE * worst_cell[0]:
+        failed.append(f"{net}'s drop rebuilt from its segments differs from the solver's at the worst cell pin by more "
+                      f"than {100 * TOLERANCE:.0f}%")
+    if not worst[3] and abs(rebuilt - solved) > TOLERANCE * solved:
+        failed.append(f"{net}'s largest drop rebuilt from its segments differs from the solver's by more than "
                       f"{100 * TOLERANCE:.0f}%")
 
 finish(f"FAIL {NAME}: " + "; ".join(failed) if failed else f"PASS {NAME}")
