@@ -14,7 +14,7 @@ eic_pipe,excepted_endpoints,0
 eic_pipe,exceptions,1
 eic_pipe,hold_slack_ns,0.012965
 eic_pipe,period_ns,0.9411
-eic_pipe,power_mw,30.2823
+eic_pipe,power_mw,18.0351
 eic_pipe,setup_slack_ns,0.032059
 eic_pipe,synth_cells,8809
 eic_pipe,timed_endpoints,12728
@@ -55,7 +55,7 @@ eic_top,exceptions,9
 eic_top,hold_slack_ns,0.011625
 eic_top,max_delays_ns,0.9411
 eic_top,period_ns,0.9411
-eic_top,power_mw,154.926
+eic_top,power_mw,96.5478
 eic_top,setup_slack_ns,0.024688
 eic_top,synth_cells,10391
 eic_top,timed_endpoints,24524
