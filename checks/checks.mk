@@ -1,7 +1,7 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	hold_cells_case
+	hold_cells_case ir_layers ir_layers_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
@@ -166,11 +166,12 @@ four_state_sim: $(check_cells) check_estimates
 		--work $(CHECKS)/four_state_eic_top || status=1; \
 	exit $$status
 
-idle_power: $(check_cells) check_estimates
+idle_power: $(check_cells) check_estimates $(sram_view_files)
 	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" $(foreach f,$(check_bench),--bench $(f)) \
 		--netlist $(check_top_netlist) --netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
 		--window-module checks/activity_window.sv --power-script checks/idle_power.tcl \
-		--libs "$(call corner_libs,TT) $(check_macro_libs)" --top-spef $(check_top_typical_spef) \
+		--libs "$(call corner_libs,TT) $(sram_view_files)" --limits signoff/eic_pipe.limits.toml \
+		--limits signoff/eic_top.limits.toml --top-spef $(check_top_typical_spef) \
 		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
 		--work $(CHECKS)/idle_power
 
@@ -227,3 +228,16 @@ drop_count_bench: | $(CHECKS)
 	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
 		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi
+
+# the worst path's drop by layer and via level, from a sign-off run's ir folder
+IR_RUN ?= $(BUILD)/signoff/eic_top
+
+ir_layers:
+	@python3 checks/ir_layers.py --ir $(IR_RUN)/ir --net VDD --net VSS
+
+# a solver's figure that its own segments do not give must fail
+ir_layers_case:
+	@if python3 checks/ir_layers.py --ir tests/cases/ir_layers_mismatch --net VDD \
+		--shapes tests/cases/ir_layers_mismatch/VDD.shapes.txt; then \
+		echo "ir_layers_case: the mismatched case passed"; exit 1; fi
+	@echo "ir_layers_case: the mismatched case failed, as it must"

@@ -1,19 +1,31 @@
+# The memories' Liberty is the kit's with its power left out (flow/sram_views.py), so each memory counts
+# at its [power.macro_mw] figure alone.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { slow = "build/sram_views/fakeram_256x64.lib", typical = "build/sram_views/fakeram_256x64.lib", fast = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { slow = "build/sram_views/fakeregfile_128x64.lib", typical = "build/sram_views/fakeregfile_128x64.lib", fast = "build/sram_views/fakeregfile_128x64.lib" }
 
 # the bench runs the whole block, so the top's memories need their models too
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
+lib = { slow = "build/sram_views/fakeram7_2048x39.lib", typical = "build/sram_views/fakeram7_2048x39.lib", fast = "build/sram_views/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/sram_views/fakeregfile_64x64.lib", typical = "build/sram_views/fakeregfile_64x64.lib", fast = "build/sram_views/fakeregfile_64x64.lib" }
+
+# Power and IR drop are taken over the workload's full-load window, where every pipe takes a header
+# each cycle, and not averaged over the whole run with its reset sweep and idle window.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 [[mode]]
 name = "func"
