@@ -11,3 +11,4 @@ name = "eic_pipe"
 lef = "build/eic_pipe/views/eic_pipe.lef"
 gds = "build/eic_pipe/6_final.gds"
 lib = { slow = "build/eic_pipe/views/eic_pipe_slow.lib", fast = "build/eic_pipe/views/eic_pipe_fast.lib", typical = "build/eic_pipe/views/eic_pipe_typical.lib" }
+report = "build/signoff/eic_pipe/report.json"

@@ -49,6 +49,11 @@ step hold_cells_case bash -c 'out=$(make hold_cells_case); grep -q "^FAIL hold_c
 step spare_not_fixed bash -c 'python3 checks/count_instances.py --pipe-def tests/cases/spare_not_fixed.def \
     --top-def tests/cases/spare_not_fixed.def | grep -qx "FAIL count_instances: the spare cell spare_c00_nand2 .* is not fixed"'
 
+# the memories' derived views must refuse a changed timing value, and the IR split a solver's figure
+# that its own segments do not give
+step sram_view_case make check_sram_views_case
+step ir_layers_case make ir_layers_case
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
