@@ -254,8 +254,9 @@ Ingress_E-CID bits at that offset are not all zero. The flags take no input
 from the stack walk, so they add nothing behind it. At edge 2 the check takes
 the flag of the chosen offset into the match, beside GRP, so a set flag gives
 reason 5, clears the accept condition and keeps the frame out of the counter
-bypass, as a nonzero GRP does. Release 1.1 is made as an ECO on release 1.0's
-routed partition (Release 1.1).
+bypass, as a nonzero GRP does. Release 1.1 made this change as an ECO on
+release 1.0's routed partition, and from release 1.2 it is in the RTL
+(Releases).
 
 Counters
 ~~~~~~~~
@@ -949,11 +950,14 @@ OCV on the clock path that the two registers do not share leaves 941.1 - 28 - 25
 Every budget applies in both modes except those of the scan ports. In shift
 the tester gives 470 ps at the block's scan pins (Integration notes, Port
 budgets), and the top's scan route between those pins and a partition runs
-through repeaters across the die. On release 1.0's top that route measured 123
-to 406 ps in and 158 to 423 ps out at SS, so the partition's scan budgets in
-shift are 470 + 406 + 25 = 901 ps in and 470 + 423 + 25 = 918 ps out, against
-a 10 ns shift period. In functional operation the scan inputs keep the
-boundary buses' 482 ps, since the top times only their hold there.
+through repeaters across the die. That route has a budget of its own, 1,000 ps
+each way at SS, a tenth of the 10 ns shift period, so the partition's scan
+budgets in shift are 470 + 1,000 + 25 = 1,495 ps in and out. ``make
+scan_route`` holds the final top to the route's budget. Release 1.0's top
+measured up to 406 ps in and 423 ps out, and release 1.2's first build up to
+488 ps in and 642 ps out, where repair had put chains of small buffers on the
+longest routes. In functional operation the scan inputs keep the boundary
+buses' 482 ps, since the top times only their hold there.
 
 Partition timing view
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1027,6 +1031,21 @@ about 14 ps before the spine's mean (half the 27.7 ps skew at FF), and the
 partitions' mean arrival lies up to 8.4 ps after the spine's (runs/r10), which
 leaves about 15 ps. The top's sign-off checks every one of these paths against the partition's
 view, and flat timing checks them through both netlists.
+
+The flow repairs hold in sessions that hold both corners, so that a hold cell
+keeps its setup guard at SS, with a margin of 12 ps over the 8 ps uncertainty.
+Such a session drops the fast library's unconditional XOR2 and XNOR2 arcs, and
+it takes the port budgets from a reference register that suits both corners,
+where the fast corner alone picks the register nearest its own mean arrival.
+After each stage that repairs hold (clock tree, global routing, detailed
+routing) a session with the fast libraries alone checks hold with their
+complete arcs and its own reference. Its misses go back to the stage once: the
+stage runs again, and each missed end's capture clock pin takes the
+difference between the two sessions' slacks as more hold uncertainty before
+the last repair. Any miss after that stops the build. The stages also repair
+once more after their last sizing for slew, which can swap a hold cell back to
+a buffer. On the routes, the partition's and the top's repairs mend only the
+ends under the margin.
 
 Power
 ~~~~~
@@ -1177,56 +1196,60 @@ out. Clock trunks keep to the layers given in Clock distribution. The project's
 rule report checks these rules, the reserved tracks and the routing layers on
 the final layouts, lists each exception and must show none.
 
-Each partition has eight scan chains, and its 2,637 flops form chains of 329 or
-330. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe ``p`` and passes
+Each partition has eight scan chains, and its 2,642 flops form chains of 330 or
+331. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe ``p`` and passes
 straight from the top's pins to the partition. Chains 32 to 34 hold the top's
 own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
-``clk_cpu`` flops. The lengths are counted from the scan stitch of each level
-(runs/r10). A chain holds the flops of one clock domain only, and no chain ends
-on a synchronizer's first stage. Chains are stitched by location after the first
-global placement, and scan shift is simulated through each chain.
+``clk_cpu`` flops. A chain holds the flops of one clock domain only, and no
+chain ends on a synchronizer's first stage. Spare flops join no chain.
 
-Release 1.1
------------
+The chains are first stitched by location after the first global placement, so
+that placement sees them. Once the clock tree stands they are stitched again,
+before any repair (``flow/scan_restitch.tcl``): the flops are grouped by leaf
+clock net, the partition's chains each take a band of groups by height and the
+top's ``clk_core`` chains strips from west to east, and within a chain each
+group's flops follow nearest neighbour first. Two flops on one leaf net see
+almost the same clock, while a link between leaf nets carries the 5% derate of
+the tree branches that its flops do not share, up to about 40 ps at FF. So
+nearly every link now needs no hold cell (runs/r15). Scan shift is simulated
+through each chain, from the chain report of the second stitch.
 
-Release 1.1 adds the Ingress_E-CID condition to the ingress check and changes
-nothing else at the ports. It is made as an engineering change on release
-1.0's routed partition, so that release 1.0's layout, timing and sign-off
-carry over. The RTL and bench changes are patches in ``eco/ecid`` that make
-applies to a copy of the sources (``build/eco/source``). The released RTL and
-the scripts that build release 1.0 are unchanged, so make still rebuilds
-release 1.0 exactly.
+Releases
+--------
 
-The change is brought into the routed partition by ``flow/eco.tcl``:
+Release 1.0 is the first implementation of both levels. Release 1.1 added the
+Ingress_E-CID condition to the ingress check as an engineering change on
+release 1.0's routed partition: the RTL and bench changes were patches that
+make applied to a copy of the sources, ``flow/eco.tcl`` brought the
+synthesized cones of the five new flags into the routed database and joined
+the flag of the chosen offset to the match at GRP bit 1, and the top's layout
+stayed release 1.0's byte for byte. That release had no spare cells, so the
+change used the base layers. Each release is rebuilt from its own commit, as
+the README gives (runs/r11, runs/r13, runs/r14).
 
-1. The patched partition is synthesized with release 1.0's settings. The
-   registers that the released netlist lacks (the five flags) come into the
-   database with the fan-in cones of their data pins, which end at registers
-   of the released netlist (``flow/eco_patch.py``).
-2. The flag of the chosen offset joins the match at GRP bit 1, which fails the
-   match as the flag does. The loads of GRP bit 1 on the match side move to a
-   gated copy of it (two OA22, one OR2 and one AND4 cell). Its own hold loop,
-   its copy into the check register and the scan chain keep the register's
-   output.
-3. The flags are scan flops from the start. Each is clocked from the leaf net
-   of the nearest released register on its clock, and is stitched into the
-   chain of the nearest released scan flop.
-4. The released cells are held in place and fill is removed, so the new cells
-   take free sites only. The nets with a new or moved pin are routed again,
-   hold is repaired on ends that miss only, and fill goes back.
+Release 1.2 is a new implementation of both levels from the RTL, under the same
+limits, outlines, clocks, modes, port names and floorplan:
 
-The release has no spare cells, so the change uses the base layers and is not a
-metal-only change. The top's RTL is that of release 1.0 and its layout is kept.
-Its GDS takes the changed partition's stream and its timing views the changed
-partition's views. Each level of release 1.1 has its own sign-off configuration
-(``eic_pipe-eco``, ``eic_top-eco``) with the same locked limits. The
-partition's has a frozen table that holds it to release 1.0's routed layout,
-goals on the size of the change and a fault that removes the new condition.
-The top has no ECO, so its configuration has no frozen table and no goals on
-cells or nets changed: it signs off the unchanged top with the changed
-partition's LEF, GDS and views, and ``make check_eco_top_unchanged`` shows that
-the top's layout equals release 1.0's byte for byte. runs/r11 records the
-change and its figures, and runs/r13 the top's sign-off.
+- The Ingress_E-CID condition is in the RTL, as release 1.1's patch wrote it,
+  and the testbench and reference model are release 1.1's (runs/r14).
+- The scan chains are stitched again after the clock tree, grouped by leaf
+  clock net, which frees most of the hold cells that release 1.0 spent on scan
+  shift paths (Manufacturability and test, runs/r15).
+- Each SRAM counts once, at its assumed power, and power and IR drop are taken
+  over the workload's full-load window (Power, Power grid and IR drop, runs/r16).
+- Clusters of spare cells stand on a grid of about 20 um at both levels
+  (Integration notes, Spare cells; runs/r17).
+- Hold is checked at FF alone after each stage that repairs it (Hold repair,
+  runs/r18).
+- The top's scan route has a budget of its own (Timing budgets).
+
+The ECO flow stays: ``make eco ECO_CHANGE=NAME`` takes a change folder
+``eco/NAME`` (its RTL and bench patches and, where the synthesized cones alone
+do not make the change, an ``edits.tcl`` of hand-written edits) and starts from
+release 1.2's routed databases, or from those named by ``ECO_START`` and
+``ECO_TOP_START``. Such a change gets sign-off configurations of its own with
+the same limits, a frozen table and its own goals. ``flow/eco.tcl`` adds new
+cells in free sites and does not take spare cells yet.
 
 How the targets are checked
 ---------------------------
