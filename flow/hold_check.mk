@@ -15,6 +15,7 @@ hold_inputs_5_1_grt = 5_1_grt.guide
 # $(6) further variables
 define hold_check_session
 	env $(5) HOLD_STAGE=$(2) HOLD_CORNER=$(3) HOLD_LIBS="$(4)" HOLD_PARASITICS=$(hold_parasitics_$(2)) \
+		HOLD_DEFER="$(hold_defer_$(notdir $(1))_$(2))" \
 		HOLD_ARCS=$(1)/$(2)_$(3)_arcs.txt HOLD_REPORT=$(1)/$(2)_ff_hold.txt $(6) \
 		$(PNR) flow/hold_check.tcl > $(1)/logs/$(2)_ff_hold_$(3).log 2>&1
 endef
@@ -45,6 +46,12 @@ $(1)/$(2)_ff_hold.txt: $(1)/$(2)_ff_hold.key
 	grep -h -E '^(hold_check: |PASS |FAIL )' $(1)/logs/$(2)_ff_hold_slow.log $(1)/logs/$(2)_ff_hold_fast.log || true; \
 	if [ $$$$status -ne 0 ]; then rm -f $$@; exit $$$$status; fi
 endef
+
+# The top leaves the header nets to the partitions, so their hold at the partitions' pins rests on the
+# offset between the levels' clock arrivals, which each stage balances again and the detailed routing
+# stage last, on extracted wires. Until then their misses are listed and not counted.
+hold_defer_eic_top_4_1_cts = u_pipe*/hdr_in_*
+hold_defer_eic_top_5_1_grt = u_pipe*/hdr_in_*
 
 pipe_hold_env = $(pipe_env) HOLD_CLOCK_LAYER=M5
 pipe_hold_slow_libs = $(SLOW_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)

@@ -159,19 +159,48 @@ dict for {mode sdc} $modes {
 set_mode func
 read_parasitics 0
 
+# Ends that this stage leaves to a later one (HOLD_DEFER, patterns of endpoint names) are listed apart
+# and not counted as misses.
+set defer [expr {[info exists env(HOLD_DEFER)] ? $env(HOLD_DEFER) : ""}]
+proc deferred {endpoint} {
+    foreach pattern $::defer {
+        if {[string match $pattern $endpoint]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # every endpoint under zero hold slack in each mode, and the worst ends beside them
 set misses 0
 set ends {}
+set deferred_ends {}
 set summary {}
 foreach scene $scenes {
     set count 0
+    set later 0
+    set later_worst ""
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max 0 -sort_by_slack] {
-        set key [list $scene [get_full_name [get_property $end endpoint]]]
-        if {[get_property $end slack] < 0 && ![dict exists $ends $key]} {
-            dict set ends $key [get_property $end slack]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set key [list $scene $endpoint]
+        set slack [get_property $end slack]
+        if {$slack >= 0 || [dict exists $ends $key] || [dict exists $deferred_ends $key]} {
+            continue
+        }
+        if {[deferred $endpoint]} {
+            dict set deferred_ends $key $slack
+            incr later
+            if {$later_worst eq "" || $slack < $later_worst} {
+                set later_worst $slack
+            }
+        } else {
+            dict set ends $key $slack
             incr count
         }
+    }
+    if {$later} {
+        lappend summary [format "%s: %d endpoints under 0 left to a later stage, worst %+.1f ps" $scene $later $later_worst]
     }
     set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count $worst_count -endpoint_path_count 1 \
         -sort_by_slack]
@@ -180,7 +209,7 @@ foreach scene $scenes {
     }
     foreach end $worst {
         set key [list $scene [get_full_name [get_property $end endpoint]]]
-        if {![dict exists $ends $key]} {
+        if {![dict exists $ends $key] && ![dict exists $deferred_ends $key]} {
             dict set ends $key [get_property $end slack]
         }
     }
@@ -203,6 +232,17 @@ puts $handle ""
 puts $handle "slack scene endpoint"
 foreach row [lrange $rows 0 [expr {max($misses, $worst_count) - 1}]] {
     puts $handle [format "%.1f %s %s" {*}$row]
+}
+if {[dict size $deferred_ends]} {
+    puts $handle ""
+    puts $handle "left to a later stage: slack scene endpoint"
+    set later_rows {}
+    dict for {key slack} $deferred_ends {
+        lappend later_rows [list $slack {*}$key]
+    }
+    foreach row [lsort -real -index 0 $later_rows] {
+        puts $handle [format "%.1f %s %s" {*}$row]
+    }
 }
 close $handle
 report_checks -path_delay min -scenes [lindex $scenes 0] -format full_clock_expanded > [file rootname $report].rpt

@@ -79,6 +79,10 @@ proc hand_back_hold {} {
             set listed 1
             continue
         }
+        if {[string match "left to a later stage*" $line]} {
+            set listed 0
+            continue
+        }
         if {!$listed || [llength $line] != 3} {
             continue
         }
