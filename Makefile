@@ -283,7 +283,8 @@ corner_name_fast = FF
 handoff_view = cp $(2) $(1)/$(3)/$(4); printf '%s\t%s\t%s\t%s\t%s\n' '$(3)/$(4)' '$(3)' '$(5)' '$(6)' '$(7)' >> $(1)/views.txt
 
 # every view of one release: $(1) release folder, $(2) partition database, $(3) partition GDS, $(4) partition
-# views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views, $(9) top netlist
+# views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views, $(9) top netlist, $(10) and
+# $(11) the chain reports of the partition and the top
 define handoff_release
 	rm -rf $(1)
 	mkdir -p $(1)/eic_pipe $(1)/eic_top
@@ -295,6 +296,7 @@ define handoff_release
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(4)/eic_pipe_$(c).spef,eic_pipe,eic_pipe_$(c).spef,$(corner_name_$(c)),$(2),extracted parasitics from the one set of extraction rules of the kit);)
 	$(call handoff_view,$(1),constraints/eic_pipe.sdc,eic_pipe,eic_pipe.sdc,flow,$(2),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_pipe_$(m).sdc,eic_pipe,eic_pipe_$(m).sdc,$(m),$(2),constraints of the $(m) mode);)
+	$(call handoff_view,$(1),$(10),eic_pipe,eic_pipe_scan_chains.txt,shift,$(2),scan chains as chain and instance in shift order from scan_in)
 	$(call handoff_view,$(1),$(7),eic_top,eic_top.gds,all,$(6),layout of the block with the partitions merged and the memories left empty)
 	$(call handoff_view,$(1),$(8)/eic_top.lef,eic_top,eic_top.lef,all,$(6),abstract: pins as placed and M1 to M7 closed but for the reserved M7 tracks and the reserved M6 tracks over the partitions and M8 and M9 supply pins)
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).lib,eic_top,eic_top_$(c).lib,$(corner_name_$(c)),$(6),timing of the ports and both clock pins without a port driver and with the partitions as their own views);)
@@ -302,13 +304,14 @@ define handoff_release
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),$(6),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
 	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
+	$(call handoff_view,$(1),$(11),eic_top,eic_top_scan_chains.txt,shift,$(6),the top's own scan chains as chain and instance in shift order from scan_in)
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
 RELEASE = 1.2
 
 handoff: gds-pipe views-pipe gds-top views-top
-	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v)
+	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(CHECK_PIPE_CHAINS),$(CHECK_TOP_CHAINS))
 
 .PHONY: ci signoff handoff
 
