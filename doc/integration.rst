@@ -15,16 +15,14 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-Both levels of release 1.0 have passed their sign-off runs (runs/r10). Release
-1.1 adds the Ingress_E-CID condition to the ingress check by an ECO on the
-partition and keeps every pin, budget and the top's layout (runs/r11). Both
-levels of release 1.1 have passed their sign-off runs (runs/r13): the
-partition's against a frozen table on release 1.0's layout, and the top, which
-has no ECO, with no frozen table and with ``make check_eco_top_unchanged``
-showing that its layout is release 1.0's byte for byte. Figures
-measured on the final layouts name the run that produced them. Power and IR drop rest on the
-kit's typical-only SRAM views and on assumed SRAM power, so they remain
-estimates. Ports and the command set are specified in the Interface
+These notes describe release 1.2, a new implementation of both levels with
+the Ingress_E-CID condition in the RTL, the scan chains stitched again along
+the clock tree, spare cells, and power counted at full load with each SRAM at
+its assumed figure (runs/r19). Its pins, port budgets at the block's edge,
+outline and floorplan are those of releases 1.0 and 1.1 (runs/r10, runs/r13).
+Figures measured on the final layouts name the run that produced them. Power
+and IR drop rest on the kit's typical-only SRAM views and on assumed SRAM
+power, so they remain estimates. Ports and the command set are specified in the Interface
 specification, and the floorplan and budgets are derived in the Design
 specification.
 
@@ -408,8 +406,10 @@ Scan
 
 The block has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1. Each chain holds the scan flops of one clock domain. The
-synchronizer stages are not scan flops. The chain lengths are counted from the
-scan stitch of both levels (runs/r10).
+synchronizer stages and the spare flops are not in any chain. The chains are
+stitched again by leaf clock net once the clock tree stands, and the lengths
+are counted from that stitch's report (``4_1_scan_chains.txt``) of both levels
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,7 @@ scan stitch of both levels (runs/r10).
      - Path
    * - 8p + k, for pipe ``p`` and ``k`` = 0 to 7
      - ``clk_core``
-     - 329 for ``k`` = 0, 2 and 5, 330 for the others
+     - 331 for ``k`` = 3 and 7, 330 for the others
      - straight from the pins through chain ``k`` of partition ``u_pipe<p>``
    * - 32, 33, 34
      - ``clk_core``
@@ -430,6 +430,10 @@ scan stitch of both levels (runs/r10).
      - ``clk_cpu``
      - 146
      - the top's own flops
+
+The order of the flops within a chain follows the clock tree, so it changes
+with every layout and is listed in each level's chain report, which comes with
+the hand-off.
 
 The longest chain takes 1,070 shift cycles, 10.7 us at 100 MHz.
 
@@ -501,15 +505,15 @@ free, because a dont_touch flop stops the clock tree builder.
      - 1.1%
      - 17.1
    * - ``eic_top``, its own
-     - 110
-     - 1,210
+     - 109
+     - 1,199
      - 5.1%
-     - 144.3
+     - 143.0
    * - block
-     - 162
-     - 1,782
+     - 161
+     - 1,771
      - 2.3%
-     - 212.7
+     - 211.4
 
 The clusters are placed by ``flow/spares.tcl`` in stage ``3_3_spares``. The
 core is divided into squares of about 20 um (``SPARE_PITCH``), and each square
@@ -519,7 +523,7 @@ partitions, fixed cells and blockages, so the keep-outs in front of the memory
 pins stay empty. Clusters are then added until every free row point lies
 within 15 um of a cluster centre (``SPARE_REACH``). At the top these additions
 fill the narrow channels along the die edges, beside the partitions and
-between the spine memories, which take 80 of the 110 clusters. The placement
+between the spine memories, which take 79 of the 109 clusters. The placement
 depends only on the floorplan, so it stays the same as long as the floorplan
 does. The partition's cluster centres, in um from its lower-left corner, are:
 
@@ -529,11 +533,11 @@ does. The partition's cluster centres, in um from its lower-left corner, are:
    * - Clusters
      - Centres (x, y)
    * - 00 to 06
-     - (7.6, 12.4), (32.6, 12.4), (10.2, 34.8), (35.3, 34.6), (7.6, 54.3),
-       (41.5, 52.9), (7.6, 75.1)
+     - (7.6, 12.4), (32.5, 12.4), (10.2, 34.8), (35.2, 34.6), (7.6, 54.3),
+       (41.4, 52.9), (7.6, 75.1)
    * - 07 to 12
-     - (7.6, 96.1), (7.6, 116.9), (38.7, 95.8), (37.6, 116.1), (34.9, 73.4),
-       (49.1, 40.0)
+     - (7.6, 96.1), (7.6, 116.9), (38.6, 95.8), (37.5, 116.1), (34.8, 73.4),
+       (49.0, 40.0)
 
 The log of the stage lists the top's centres. Spare cells count in the
 utilization and among the placed instances like any other cell, and ``make
@@ -544,7 +548,8 @@ Spare flops are never stitched into a scan chain. The stitch, the chain and
 scan-enable checks and the partition's clock latency leave out every instance
 named ``spare_*``, because a spare flop's clock, scan enable and data are tied.
 
-An ECO that uses a spare cell disconnects the inputs that it needs from the
+The ECO flow (``flow/eco.tcl``) does not take spare cells yet. A change that
+uses one disconnects the inputs that it needs from the
 tie net, connects them and the output to the logic, clears dont_touch, and
 renames the instance without the ``spare_`` prefix, so that the checks treat
 it as logic. A spare flop taken into use is also joined to a chain in metal:
@@ -584,21 +589,19 @@ round trip from packet to response must therefore average at most 2 x 0.2 s /
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels of release 1.1 from a clean
-checkout into ``build/handoff/release-1.1/eic_pipe`` and
-``build/handoff/release-1.1/eic_top`` and lists them, with their corner or
+``make handoff`` builds every view of both levels of release 1.2 from a clean
+checkout into ``build/handoff/release-1.2/eic_pipe`` and
+``build/handoff/release-1.2/eic_top`` and lists them, with their corner or
 mode, the database that each comes from and what they model, in
-``build/handoff/release-1.1/views.txt``. ``make handoff-1.0`` writes release
-1.0's views the same way under ``build/handoff/release-1.0``. The rule report
-(``make check_rules``, ``make checks-eco`` for release 1.1) and the idle-power
-figure (``make idle_power``) come with them.
+``build/handoff/release-1.2/views.txt``. The rule report (``make check_rules``)
+and the idle-power figure (``make idle_power``) come with them. Releases 1.0
+and 1.1 are rebuilt from their own commits, as the README gives, and their
+``make handoff`` and ``make handoff-1.0`` write their views.
 
-Release 1.1 changes only the partition's inside (Design specification, Release
-1.1). Its pins, outline, supply pins, reserved tracks and port budgets are
-release 1.0's, and the top's database is release 1.0's, so a chip that placed
-release 1.0 takes release 1.1 by replacing the views. The partition's views are
-written from the changed database (``build/eco/eic_pipe/6_eco``), and the top's
-timing views are written again with them.
+Release 1.2 keeps the pins, outline, supply pins, reserved tracks and port
+budgets of the earlier releases, except the partition's scan budgets in shift
+(Design specification, Timing budgets), which only the partition's own
+sign-off uses. It is a new layout of both levels, so every view changes.
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +661,16 @@ timing views are written again with them.
      - flow, ``func``, ``shift``
      - the constraints of each level and mode
      - nothing
+   * - ``eic_pipe_scan_chains.txt``, ``eic_top_scan_chains.txt``
+     - ``handoff``
+     - ``shift``
+     - each chain's flops in shift order from its ``scan_in``, the top's file
+       with its own chains 32 to 35
+     - the partitions' chains inside the top's file, which pass through each
+       copy as its own file gives
 
-Power and IR figures rest on the kit's SRAM Liberty power with the assumed SRAM
-powers added on top, and the SRAM timing on typical-only views with a 10% derate
-each way, so both are estimates. runs/r06 compares each Liberty view with its
+Power and IR figures rest on the assumed SRAM powers, through SRAM views that
+the build derives from the kit's with their power taken out, and the SRAM
+timing on typical-only views with a 10% derate each way, so both are
+estimates. runs/r06 compares each Liberty view with its
 layout's own timing.
