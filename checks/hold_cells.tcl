@@ -125,8 +125,10 @@ proc scan_source {iterm} {
 }
 
 set counts [dict create]
+set areas [dict create]
 foreach {class label} $classes {
     dict set counts $class 0
+    dict set areas $class 0.0
 }
 set untimed {}
 foreach cell [get_cells hold*] {
@@ -134,19 +136,22 @@ foreach cell [get_cells hold*] {
     set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
     if {![llength $paths]} {
         lappend untimed [get_full_name $cell]
-        dict incr counts other
-        continue
+        set class other
+    } else {
+        set path [lindex $paths 0]
+        set class [path_class [get_property $path startpoint] [get_property $path endpoint]]
     }
-    set path [lindex $paths 0]
-    dict incr counts [path_class [get_property $path startpoint] [get_property $path endpoint]]
+    dict incr counts $class
+    dict set areas $class [expr {[dict get $areas $class] + [get_property [get_lib_cells -of_objects $cell] area]}]
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
+set total_area [tcl::mathop::+ {*}[dict values $areas]]
 
-set lines [list "hold cells by path class, by the worst hold path through each"]
+set lines [list "hold cells by path class, by the worst hold path through each, with their area"]
 foreach {class label} $classes {
-    lappend lines [format "  %-38s %5d" $label [dict get $counts $class]]
+    lappend lines [format "  %-38s %5d %8.2f um2" $label [dict get $counts $class] [dict get $areas $class]]
 }
-lappend lines [format "  %-38s %5d" total $total]
+lappend lines [format "  %-38s %5d %8.2f um2" total $total $total_area]
 if {[llength $untimed]} {
     lappend lines "untimed, counted as other: [llength $untimed] ([join [lrange $untimed 0 4] {, }])"
 }
