@@ -52,6 +52,11 @@ export M6_STRAP_PERIOD = 10
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# The floorplan check projects the final utilization from the placed partition with the area that the
+# clock tree, hold repair and sizing added after placement on release 1.2's closing build (about 4.2
+# points). The plan's first estimate of five hold buffers on every memory input came to 171 um2.
+export PLACED_GROWTH = 152
 export SCAN_CHAINS = 8
 
 # spare cell clusters, at both levels: the grid pitch, and the farthest that a free row point may lie

@@ -27,11 +27,11 @@ proc area {box} {
     expr {[um [$box dx]] * [um [$box dy]]}
 }
 
-# utilization of the core less macros, with room for about five hold buffers on every memory input
+# utilization of the core less macros, with room for what the clock tree, hold repair and sizing add
+# after placement
 set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0
-set memory_inputs 0
 set hold_buffers 0
 set spare_cells 0
 set spare_area 0.0
@@ -39,18 +39,6 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && ![string match *clk [[$iterm getMTerm] getName]]} {
-                set net [$iterm getNet]
-                if {$net eq "NULL"} {
-                    continue
-                }
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                    incr memory_inputs
-                }
-            }
-        }
         continue
     }
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -66,17 +54,16 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set buffer_area [expr {[um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * [um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getHeight]]}]
-set allowance [expr {max(0, 5 * $memory_inputs - $hold_buffers) * $buffer_area}]
+set allowance [expr {$hold_buffers > 0 ? 0.0 : $env(PLACED_GROWTH)}]
 set free_area [expr {[area $core] - $macro_area}]
 set placed [expr {100.0 * $cell_area / $free_area}]
 set utilization [expr {100.0 * ($cell_area + $allowance) / $free_area}]
-puts [format "utilization: %.1f%% placed, %.1f%% with %.0f um2 for hold buffers (target %.0f%% +- %.0f)" \
+puts [format "utilization: %.2f%% placed, %.2f%% with %.0f um2 for the clock tree, hold repair and sizing (target %.0f%% +- %.0f)" \
     $placed $utilization $allowance [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
 puts [format "utilization: spares %d cells, %.1f um2, %.2f%% of the free area, counted in both figures" \
     $spare_cells $spare_area [expr {100.0 * $spare_area / $free_area}]]
 if {abs($utilization - 100 * $env(CORE_UTILIZATION)) > $tolerance} {
-    fail [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" $utilization [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
+    fail [format "utilization %.2f%% is off the %.0f%% target by more than %.0f points" $utilization [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
 }
 
 # outline: about 1:2, long edges upright, an even number of rows
