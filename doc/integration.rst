@@ -93,10 +93,14 @@ Clock latency and skew
 The port budgets count from the block's mean clock arrival, so the chip's clock
 trees must be balanced to the block's mean insertion delay at its clock pins.
 Inside the block the ``clk_cpu`` tree is delayed to the insertion of the
-``clk_core`` tree, so both pins take about the same latency. The figures below
-are measured from the pins to the register clock pins on the final layouts of
-both levels (runs/r10), flat, as the midpoint of the early and late arrival with
-OCV. Clock gates and SRAMs are left out.
+``clk_core`` tree, so both pins take about the same latency. On release 1.2's
+final layouts (runs/r19) flat timing reads a ``clk_core`` skew of 63.3 ps at SS
+and 54.3 ps at FF over 13,821 registers, with the spine's mean arrival at
+405.1 ps and 221.5 ps and each partition's mean within 8.6 ps of it at SS and
+12.5 ps at FF, and a ``clk_cpu`` skew of 2.9 ps and 2.8 ps. The table below
+gives the fuller measurement of release 1.0's final layouts (runs/r10), from
+the pins to the register clock pins, flat, as the midpoint of the early and
+late arrival with OCV. Clock gates and SRAMs are left out.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +149,9 @@ OCV. Clock gates and SRAMs are left out.
      - 5.4
 
 The port budgets below count from the mean clock arrival at the top's own
-registers, which is 395.9 ps at SS, 279.4 ps at TT and 213.8 ps at FF on
-``clk_core``. The mean arrival at each partition's registers lies within 2.5 ps
-of it at SS and 8.4 ps at FF. The Design specification gives the trees and each
+registers, which was 395.9 ps at SS, 279.4 ps at TT and 213.8 ps at FF on
+``clk_core`` in release 1.0, and is 405.1 ps at SS and 221.5 ps at FF in
+release 1.2. The Design specification gives the trees and each
 level's figures in section Clock distribution.
 
 Port budgets
@@ -365,7 +369,7 @@ Power
 The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
 and M9 carry only power, in 1.6 um straps at 5.4 um pitch. The block's supply
 pins are its M9 straps, which run the whole die height. On the final layout
-(runs/r10) there are 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS
+(runs/r19) there are 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS
 straps at x = 2.216 + 5.4k um, k = 0 to 41. M7 carries power only in
 minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), which leaves the
 reserved tracks free. The chip feeds the M9 straps from its bumps, with several
@@ -385,21 +389,20 @@ addition.
    * - partition
      - 1% (7 mV)
      - its M6 supply pins
-     - 0.30% and 0.31% (runs/r10)
+     - 0.53% and 0.63% (runs/r19)
    * - top
      - 2% (14 mV)
      - feed points on the M9 straps
-     - 1.38% and 1.30% (runs/r10)
+     - 0.82% and 0.79% (runs/r19)
 
 The top's figure is fed at 270 VDD and 180 VSS points on the M9 straps, under
 the assumed bump array of the Design specification, section Power grid and IR
-drop. The analyses load the block with 154.9 mW at TT, the mean over the
-testbench's workload run. The SRAMs count at the power of the kit's views plus
-the assumed power of the Design specification, section Memories (41.7 mW for
-all 29). Full load comes to about 230 mW, as the Design specification derives in
-section Power. At full load the top drops 2.16% on VDD and 2.04% on VSS, over
-its share, and with the partition's 0.59% the sum stays inside the 3% rail
-limit (runs/r09).
+drop. The analyses load the block with its full-load power at TT, 96.6 mW,
+from the window of the testbench's workload run in which every pipe takes a
+header in every cycle. Each SRAM counts at its assumed power of the Design
+specification, section Memories (41.7 mW for all 29), through views of the
+SRAMs that the build writes without the kit's own power. The levels' drops add
+to 1.35% on VDD and 1.42% on VSS, inside the 3% rail limit.
 
 Scan
 ----

@@ -444,8 +444,9 @@ the stack resolution and the offset select. The counter path has 941.1 - 28 -
 adder and the register's setup. These two are the expected critical paths.
 Both met at placement, where with ideal clocks the worst setup slack at SS was
 +59.4 ps in the partition and +43.8 ps at the top, so the RTL was not changed.
-On the partition's final layout the counter path is the worst setup path at SS,
-with +32.1 ps (from the partition's sign-off run, runs/r10).
+On release 1.0's final partition the counter path was the worst setup path at
+SS, with +32.1 ps (runs/r10); release 1.2's partition has +52.7 ps at SS
+(runs/r19).
 
 Floorplan
 ---------
@@ -749,39 +750,43 @@ Placed instances are counted as all placed standard cells and macros of the
 final layouts of all levels, with taps, fill and decap left out. Port and hold
 buffers count. The target of about 110,000 instances and 29 macros was set from
 the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic is
-4 x 8,815 + 10,400 = 45,660 cells, and the final layouts hold 75,898 placed
-instances, 69% of the target. Nothing was added to reach it. The counts below
-are taken from the final layouts of both levels (runs/r10) by the project's
-count.
+4 x 8,914 + 10,400 = 46,056 cells in release 1.2, and its final layouts hold
+76,308 placed instances, 69% of the target, 1,771 of them spare cells. Nothing
+was added to reach it. The counts below are taken from the final layouts of
+both levels of release 1.2 (runs/r19) by the project's count.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Standard cells
+     - Spare cells among them
      - Macros
      - Taps (not counted)
    * - one partition
-     - 13,414
+     - 13,174
+     - 143
      - 6
      - 1,823
    * - four partitions
-     - 53,656
+     - 52,696
+     - 572
      - 24
      - 7,292
    * - top's own
-     - 22,213
+     - 23,583
+     - 1,199
      - 5
      - 10,778
    * - block
-     - 75,869
+     - 76,279
+     - 1,771
      - 29
      - 18,070
 
-Hold repair added 2,385 cells in each partition, against the allowance of 2,340
-in the floorplan, and 164 at the top (runs/r08). It also turned 395 port buffers
-of the partition and one of the top into delay cells. Port buffers come to 1,263
-in each partition and 4,880 at the top.
+Hold repair added 1,693 cells in each partition and 84 at the top in release
+1.2, against 2,386 and 164 in release 1.1 (runs/r15, counted by ``make
+hold_cells``).
 
 Clock and power
 ---------------
@@ -1051,78 +1056,44 @@ Power
 ~~~~~
 
 Power is computed at TT on the final layout, with the switching activity of the
-testbench's workload run (``+test=workload``) on the gate-level netlist, and is
-the mean over the whole run of 6,701 ns. The run holds the reset sweep, the
-full-load window and the idle window, and it is simulated without cell delays,
-so glitch power is left out. The kit's SRAM views give every SRAM an internal
-power and a leakage of its own, and most of it is energy that the views charge
-at the SRAM's clock pins in every cycle, whether or not the SRAM is accessed.
-The assumed powers of the Memories table are added to that, so each SRAM counts
-at its view's power plus its assumed power.
-
-The partition's sign-off run (runs/r10) gives 30.3 mW, of which 25.4 mW falls on
-the six SRAMs. That 25.4 mW is made of 17.6 mW from the kit's SRAM views and the
-assumed 7.8 mW, and the standard cells take the remaining 4.9 mW. A counter bank
-has separate read and write clock pins and so draws about twice the power of a
-context bank.
+testbench's workload run (``+test=workload``) on the gate-level netlist, over
+the run's full-load window (2,092.3 to 4,331.9 ns), where every pipe takes a
+header in every cycle. The run is simulated without cell delays, so glitch
+power is left out. The kit's SRAM views give every SRAM an internal power and a
+leakage of their own, which they charge at the clock pins in every cycle. The
+build writes copies of those views without their power (``build/sram_views``,
+checked against the kit's in everything else), and the sign-off counts each
+SRAM at its assumed power of the Memories table alone: 2 x 1.5 + 4 x 1.2 =
+7.8 mW in each partition and 4 x 2.5 + 0.5 = 10.5 mW in the spine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of a partition
+   * - Part of a partition, full load (runs/r19)
      - Power (mW)
-   * - context banks by the kit's view, 2 x 1.82
-     - 3.64
-   * - counter banks by the kit's view, 4 x 3.49
-     - 13.98
-   * - assumed SRAM power, 2 x 1.5 + 4 x 1.2
-     - 7.80
-   * - SRAMs in all
-     - 25.41
+   * - SRAMs, assumed
+     - 7.85
    * - clock tree and clock gates
-     - 0.96
+     - 1.69
    * - registers
-     - 2.63
+     - 5.40
    * - other logic
-     - 1.28
+     - 3.10
    * - partition in all
-     - 30.28
+     - 18.04
 
-The top's sign-off run (runs/r10) gives 154.9 mW. It carries each partition at
-the 30.3 mW of the partition's run, 121.1 mW for the four, and adds 15.6 mW for
-the top's SRAMs by the kit's views (4 x 2.99 mW for the attribute copies and
-3.66 mW for the FIFO), their assumed 10.5 mW, and 7.7 mW for the top's own
-standard cells.
+The top's sign-off run carries each partition at the 18.04 mW of the
+partition's run, 72.2 mW for the four, and adds the spine's SRAMs at their
+assumed 10.5 mW and 13.9 mW for the top's own standard cells, 96.6 mW in all.
+The block's standard cells draw 55.1 mW at full load and 4.9 mW idle in the
+idle-power check, so full load comes to about 97 mW with the SRAMs' assumed
+41.7 mW.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Analysis
-     - Power it uses
-     - Figure
-   * - static IR drop of a partition (runs/r10)
-     - the sign-off power of every cell and SRAM, each SRAM at its view's
-       power plus its assumed power (3.32 mW a context bank, 4.69 mW a
-       counter bank)
-     - 30.3 mW
-   * - static IR drop of the top (runs/r10)
-     - the same for the top's own cells and SRAMs (5.49 mW an attribute copy,
-       4.16 mW the FIFO), and each partition's 30.3 mW spread over that
-       partition's supply pins
-     - 154.9 mW
-   * - idle power
-     - standard cells of both levels alone, simulated flat at TT in the
-       full-load window (2,091.4 to 4,331.0 ns) and in the idle window
-       (4,472.1 to 4,848.5 ns) of the same workload run, with the SRAMs left
-       out
-     - 55.3 mW at full load, 4.83 mW idle
-
-The IR analyses therefore carry the mean over the run, not the full-load power.
-In the full-load window the block's standard cells draw 55.3 mW and its SRAMs
-133.4 mW by the kit's views (from the idle-power check), against 27.1 mW and
-86.1 mW as means over the run (from the sign-off runs). With the assumed 41.7 mW
-added, full load comes to about 230 mW, and the 154.9 mW of the top's run is
-about two thirds of it.
+Release 1.1's runs averaged the power over the whole workload run, reset sweep
+and idle window included, and counted each SRAM at its view's power plus its
+assumed power, about three times the assumed figure: 30.3 mW for a partition
+and 154.9 mW for the top (runs/r10). The same layout at full load with that
+counting drew 47.4 mW a partition and 229.8 mW in all (runs/r16).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1132,9 +1103,8 @@ their drops add. A partition may drop 1%, measured from its supply pins, and the
 top 2%, measured from feed points at an assumed bump pitch on M9, with several
 points on the straps under each bump. The top's analysis carries each
 partition's power from the partition's own sign-off run over that partition's
-supply pins, and the run fails if that load is missing. The assumed macro powers
-of the Memories table are added to the SRAMs' own Liberty power, 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 +
-0.5 = 10.5 mW in the spine.
+supply pins, and the run fails if that load is missing. Each SRAM counts at its
+assumed power alone (Power).
 
 The chip's package is not part of this block, so the top's feed points rest on
 an assumed flip-chip bump array. Each rail has a bump every 50 um in x and y,
@@ -1151,30 +1121,39 @@ the top's 2% share, against 1.36% when fed over all M9 straps. M8 and M9 carry
 no signals, and the kit allows at most 2 um of width on M8, so the straps were
 halved in pitch to 5.4 um instead of widened.
 
-The sign-off analyses average the power over the whole workload run, which
-holds the reset sweep, the full-load window and an idle window, so each
-partition counts with about 30 mW at the top. At full load alone a partition
-draws about 47 mW. The measured drops are listed below, from the runs recorded
-in runs/r09 and runs/r10 on the final grid.
+The sign-off analyses take the power of the full-load window. The drops below
+are the worst on each rail, from release 1.2's closing run (runs/r19), beside
+release 1.1's, whose runs averaged the power over the whole workload run and
+counted each SRAM about three times (runs/r09, runs/r10).
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Partition
+   * - Analysis
+     - Partition, VDD and VSS
      - Top, VDD and VSS
-     - Sum
-   * - workload mean (sign-off)
+     - Sum, VDD and VSS
+   * - release 1.2, full load, each SRAM once (sign-off)
+     - 0.53% and 0.63%
+     - 0.82% and 0.79%
+     - 1.35% and 1.42%
+   * - release 1.1, workload mean (sign-off)
      - 0.31%
      - 1.38% and 1.30%
      - 1.69%
-   * - full load
+   * - release 1.1, full load
      - 0.59%
      - 2.16% and 2.04%
      - 2.75%
 
-Both sums stay inside the 3% rail limit. At full load the top is over its 2%
-share, which is listed as open.
+Each level stays inside its share and both sums inside the 3% rail limit. The
+partition's worst points are standard-cell rails in the channels beside the
+SRAMs, where M2 and the M1 to M2 vias take about 40% of the drop and the M5 to
+M6 vias about 20%. The top's worst point is the lumped load that the analysis
+puts on a partition's M6 supply pins, and most of its drop runs along those
+minimum-width pins; the top's own grid from the M6 to M7 vias up to M9 takes
+under 0.3% (runs/r16). No layer shows an excess, so the grid of release 1.1
+stands.
 
 Idle power
 ~~~~~~~~~~
@@ -1182,10 +1161,10 @@ Idle power
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout. The idle-power check gives 4.83 mW
-idle, 1.94 mW of it clock power, against 55.3 mW at full load, which is 8.7%
-(runs/r10). The SRAMs, which the check leaves out, draw 18.7 mW idle and
-133.4 mW at full load by the kit's views.
+run, in two windows, on the final layout. The idle-power check gives 4.88 mW
+idle, 1.99 mW of it clock power, against 55.1 mW at full load, which is 8.9%
+(runs/r19). The SRAMs, which the check leaves out, count at their assumed
+41.7 mW in both windows.
 
 Manufacturability and test
 --------------------------
