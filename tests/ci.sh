@@ -32,7 +32,8 @@ step drop_count make drop_count_bench
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow
 
-# constraints before routing, every level
+# constraints before routing, every level, with the memories' derived views that the configurations name
+step sram_views make sram-views
 step pipe_early signoff run signoff/eic_pipe.toml --early build/eic_pipe/3_3_place_gp.def --out build/signoff/ci_pipe_early
 step top_synth make synth-top
 step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v --out build/signoff/ci_top_early
