@@ -79,3 +79,19 @@ only) and no build folder.
      - exit 0; the top's ``6_eco.def`` and ``6_eco.gds`` equal the closing build's byte for byte, and the partition's GDS equals it record for record but for its time stamps
 
 The sign-off of the rebuilt release was not run again.
+
+The ECO flow
+------------
+
+The ECO flow now takes its change folder and its start databases as settings
+(``make eco ECO_CHANGE=NAME``, ``ECO_START``, ``ECO_TOP_START``), and the
+edits that release 1.1 wrote into ``flow/eco.tcl`` for the ingress check
+belong to a change folder of their own (``edits.tcl``). To try it, release
+1.1's change was made again in a scratch checkout: a change folder with those
+edits and no patch, since ``rtl/`` now carries the rule, and release 1.0's
+routed partition (release 1.1's closing build) as ``ECO_START``. ``make
+route-eco`` took 7 s, found the same 5 registers, 35 cone cells and 85
+boundary nets, added 44 cells, and wrote a ``6_eco.def`` equal to release 1.1's
+byte for byte. The ECO was not run on release 1.2's own database, which has no
+change to take yet. Without a change folder ``make eco`` stops with "eco: name
+a change folder under eco/, as make eco ECO_CHANGE=NAME".
