@@ -59,8 +59,10 @@ of logic per partition.
      - 8,815
      - 2,637
 
-No setting comes near the estimate, because the parser is a small part of the
-partition. Removing an 8-byte tag at one of a few 4-byte aligned offsets leaves
+These counts are those of release 1.0's RTL. Release 1.2's, with the
+Ingress_E-CID flags, synthesizes to 8,914 cells and 2,642 registers at
+``TAG_POSITIONS`` = 6 (runs/r14). No setting comes near the estimate, because
+the parser is a small part of the partition. Removing an 8-byte tag at one of a few 4-byte aligned offsets leaves
 each output byte with two sources, so the header datapath is one 2:1 multiplexer
 a byte. The registers are set by the 512-bit header, the descriptor and the drop
 counters. The top's own logic comes to 10,400 cells with 3,387 registers,
