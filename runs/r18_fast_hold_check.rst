@@ -51,6 +51,36 @@ slew that followed it swapped the cell back to a buffer. The clock tree and
 global routing stages of both levels now repair hold once more after that
 last sizing. The stage hands nothing else back: any miss stops the build.
 
+Hand-back
+---------
+
+The first build with spare cells stopped at the partition's global routing
+check again, on a path that the stage itself read with room to spare:
+
+.. code-block:: text
+
+   FAIL hold_check 5_1_grt: 1 hold misses at fast
+   hold hand-back: u_check.checked_fields[24]$_DFFE_PP_/SI in fast, -0.4 ps at FF alone and +23.1 ps here, 23.5 ps more uncertainty
+
+A session with both corners loaded takes the port budgets from a reference
+register that suits both corners, while the fast corner alone, as sign-off
+times it, takes the register nearest its own mean arrival, so port paths can
+read up to about 23 ps apart. The check now runs the stage again once with its
+misses: each capture clock pin takes the difference between the two sessions'
+slacks as more hold uncertainty before the stage's last repair. On that build
+the rerun left the stage at +7.7 ps at FF alone, and the build went on. A miss
+that remains after the rerun fails the build.
+
+The rehearsal of the closing run then stopped at the top's clock tree check on
+115 partition header pins (worst -3.5 ps at ``u_pipe3/hdr_in_data[266]``).
+The top leaves the header nets to the partitions, so no repair there can mend
+them, and their hold rests on the offset between the levels' clock arrivals,
+which each routing stage balances again, the detailed routing stage last on
+extracted wires. The top's clock tree and global routing checks now list these
+ends apart; the detailed routing check counts every end. On the final layout
+they read +4.2 ps at FF alone and +1.2 ps in the top's sign-off
+(runs/r19).
+
 Figures
 -------
 
