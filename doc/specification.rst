@@ -1250,9 +1250,10 @@ How the targets are checked
    * - slew, capacitance, fanout, antennas, DRC, LVS
      - the kit's and the sign-off command's
      - ``signoff run`` at both levels
-   * - static IR drop
+   * - static IR drop, at full load with each SRAM at its assumed power
      - 1% in a partition, 2% at the top
-     - ``signoff run`` at both levels
+     - ``signoff run`` at both levels; ``make check_sram_views`` for the SRAM
+       views
    * - throughput, one header per cycle per pipe
      - ``headers_per_kcycle`` at least 1000
      - testbench, ``+test=workload``
@@ -1282,6 +1283,18 @@ How the targets are checked
    * - placed instances and macros
      - about 110,000 (not reached, see Placed instances) and 29
      - the project's count on the final layouts
+   * - hold cells on scan shift paths
+     - 525 in a partition, 50 at the top
+     - ``make hold_cells`` on the final layouts
+   * - hold at FF with the fast library alone, after each repair
+     - no miss
+     - the stage checks of ``flow/hold_check.mk``
+   * - the top's scan route in shift
+     - 1,000 ps each way at SS
+     - ``make scan_route`` on the final top
+   * - spare cells fixed and out of the chains
+     - every ``spare_*`` instance
+     - the project's count and the chain checks
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.
