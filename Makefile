@@ -309,7 +309,7 @@ define handoff_release
 	$(foreach c,$(VIEW_CORNERS),$(call handoff_view,$(1),$(8)/eic_top_$(c).spef,eic_top,eic_top_$(c).spef,$(corner_name_$(c)),$(6),extracted parasitics of the top alone from the one set of extraction rules of the kit);)
 	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
-	$(call handoff_view,$(1),$(11),eic_top,eic_top_scan_chains.txt,shift,$(6),the top's own scan chains as chain and instance in shift order from scan_in)
+	$(call handoff_view,$(1),$(11),eic_top,eic_top_scan_chains.txt,shift,$(6),scan chains 32 to 35 of the top itself as chain and instance in shift order from scan_in)
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
