@@ -253,8 +253,10 @@ targets in checks/.
      - medium
      - Hold repair stays in the session that holds both corners. After each
        stage that repairs hold, a session with the fast libraries alone checks
-       hold with their complete arcs, and the next stage waits for it. It fails
-       the build on any miss.
+       hold with their complete arcs, and the next stage waits for it. Its
+       misses go back to the stage once, as more hold uncertainty on their
+       capture clock pins before the stage's last repair, and any miss left
+       fails the build.
      - the stage checks (``flow/hold_check.mk``), ``make hold-check-cases`` and
        the sign-off's setup at SS (runs/r18_fast_hold_check.rst)
    * - DR-18

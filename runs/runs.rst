@@ -149,3 +149,63 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,912 (pipe), 2,838 (top)
+   * - `release 1.2 sources, release 1.1 rebuilt <r14_release_1_2_sources.rst>`_
+     - both
+     - aaea8df
+     - release 1.2's RTL and the locked bench; the first partition sign-off failed its die-area goal (6,620.5 um2); release 1.1 rebuilt from its commit with equal layouts
+     - +44.1 (pipe)
+     - 0
+     - +13.3 (pipe)
+     - 0
+     - 0
+     - 1,913.5 (pipe)
+   * - `scan hold trial, chains stitched by leaf <r15_scan_hold_trial.rst>`_
+     - both
+     - 934c22e
+     - trial on release 1.1's layouts, then routed build; scan shift hold cells 1,010 to 150 (pipe) and 115 to 24 (top)
+     - +42.3 (pipe), +65.2 (top), flow
+     - 0
+     - +14.5 (pipe), +12.3 (top), flow
+     - 0
+     - 0
+     - 1,887.6 (pipe), 2,840.6 (top)
+   * - `full-load IR, SRAMs counted once <r16_full_load_ir.rst>`_
+     - both
+     - 27daf9b
+     - power and IR sign-off runs at full load: partition 0.59%, top 0.82% and 0.79%; no grid change
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `spare cells <r17_spare_cells.rst>`_
+     - both
+     - f293c8a
+     - routed build with spares; 56.49% utilization until the routes' hold repair mended only misses, then 54.52%
+     - +45.5 (pipe), flow
+     - 0
+     - +12.2 (pipe), flow
+     - 0
+     - 0
+     - 1,956.1 (pipe, with taps)
+   * - `fast-corner hold check <r18_fast_hold_check.rst>`_
+     - both
+     - 512110e
+     - a miss at the partition's global routing, then its hand-back; no miss at any stage after it
+     - +42.3 (pipe), +65.2 (top), flow
+     - 0
+     - +14.5 (pipe), +12.3 (top), flow
+     - 0
+     - 0
+     - 1,887.6 (pipe), 2,840.6 (top)
+   * - `release 1.2 closing run <r19_release_1_2_closing.rst>`_
+     - both
+     - 289cc6b
+     - clean checkout, make signoff: SIGNOFF PASS at both levels, checks passed; --release passed at both levels
+     - +52.7 (pipe), +45.2 (top), flat +43.3
+     - 0
+     - +10.1 (pipe), +1.2 (top), flat +8.4
+     - 0
+     - 0
+     - 1,903.0 (pipe), 2,976.3 (top)

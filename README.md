@@ -9,19 +9,140 @@ holds the four copies of the 2048-entry attribute table, the in-band
 configuration engine and a 64-bit AXI4-Stream response path to the CPU on its
 own clock.
 
-<img src="doc/images/eic_top_routed.png" alt="Routed eic_top" width="360">
+<img src="doc/images/eic_top_routed.png" alt="Routed eic_top, release 1.2" width="360">
 
-The routed block, 228.7 x 276.8 um, with the four partitions at the corners and
-the spine's attribute SRAMs in the middle (`make image-top`).
+Release 1.2's routed block, 228.7 x 276.8 um, with the four partitions at the
+corners and the spine's attribute SRAMs in the middle (`make image-top`).
 
-There are two releases. Release 1.0 (commit 61b268e) is signed off at both
-levels. Release 1.1 (commit 8cd5156, with the layouts of commit 1e1093c) adds
-one rule to the ingress check, made as an ECO on release 1.0's routed
-partition, and is signed off at both levels (Release 1.1 below).
+There are three releases, and main builds the newest. Release 1.2 (commit
+289cc6b) is a new implementation of both levels from the RTL, with release
+1.1's Ingress_E-CID rule in the RTL, the scan chains stitched again along the
+clock tree, each SRAM's power counted once at full load, and spare cells. It is
+signed off at both levels. Releases 1.0 (commit 61b268e) and 1.1 (commit
+8cd5156) are signed off too, and rebuild from their own commits (Earlier
+releases below).
 
-## Release 1.0: targets and results
+## Release 1.2: targets and results
 
-Release 1.0 is signed off: one `make signoff` from a clean checkout of commit
+Release 1.2 is signed off: one `make signoff` from a clean checkout of commit
+289cc6b, with an empty build folder, built both levels from the RTL to GDS and
+ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every check in
+checks/ passed (runs/r19_release_1_2_closing.rst). All figures come from that
+run unless the last column names another. Setup is at SS (0.63 V, 100 C) and
+hold at FF, with 5% OCV, 28 ps and 8 ps of uncertainty and the 10% derate on
+the SRAMs' typical-only views.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Clock, setup at SS | 941.1 ps | partition +52.7 ps; top +45.2 ps; flat +43.3 ps | sign-off, `make flat_timing` |
+| Hold at FF | 0 ps or more | partition +10.1 ps; top +1.2 ps; flat +8.4 ps (func and shift) | as above |
+| Header input delay | 376 ps | met, in the top's slack | top sign-off |
+| Descriptor and header output delay | 470 ps | met, in the top's slack | top sign-off |
+| CPU stream, each way | 1.8 ns | met, in the top's slack | top sign-off |
+| Throughput | one header a cycle a pipe | 1000 headers per 1000 cycles | bench `+test=workload` |
+| Latency to partition output | 8 cycles at most | 2 (header), 5 (descriptor) | bench, all runs |
+| Latency to block output | 13 cycles at most | 2 (header), 9 (descriptor) | bench, all runs |
+| SLVT share of cells | 35% at most | 0% | `make check_vt` |
+| Clock skew through the hierarchy | 100 ps at most | 63.3 ps at SS, 54.3 ps at FF | `make flat_timing` |
+| Offset of the levels' mean clock arrivals | 25 ps at most | 8.6 ps at SS, 12.5 ps at FF | `make flat_timing` |
+| Idle standard-cell power | 15% of full load at most | 8.9% (4.88 of 55.11 mW, TT) | `make idle_power` |
+| Partition utilization | 52% | 54.52% on the final layout, spare cells included (50.27% placed) | `make check_floorplan_targets` |
+| Top channel width | 12 um at most | 11.41 um widest | `make check_floorplan_targets` |
+| Die area | 6,607 um2 and 63,305 um2 at most | 6,606.5 and 63,304.9 um2 | sign-off goals |
+| Static IR drop at full load | 1% partition, 2% top, 3% a rail | partition 0.53% VDD, 0.63% VSS; top 0.82% VDD, 0.79% VSS; sums 1.35% and 1.42% | sign-off runs |
+| Placed instances, SRAMs | about 110,000, 29 | 76,308 (69%), 1,771 of them spare cells; 29 | `make count_instances` |
+| Rule report | 0 exceptions | 0 at both levels | `make check_rules` |
+| Hold cells on scan shift paths | 525 a partition, 50 at the top | 34 and 23 | `make hold_cells` |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 and 18; top 30 and 19 | sign-off runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.1% | sign-off runs |
+
+Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
+assumed power, so they are estimates.
+
+## Release 1.2 against release 1.1
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Partition setup at SS, hold at FF (func and shift) | +32.1 ps, +13.0 ps | +52.7 ps, +10.1 ps |
+| Top setup at SS, hold at FF (func and shift) | +24.7 ps, +11.6 ps | +45.2 ps, +1.2 ps |
+| Flat setup at SS, hold at FF (func, shift) | +27.5, +12.4, +10.5 ps | +43.3, +8.4, +8.4 ps |
+| Hold cells, partition (scan shift among them) | 2,386 (1,073), 160.2 um2 | 1,693 (34), 122.3 um2 |
+| Hold cells, top (scan shift among them) | 164 (99) | 84 (23) |
+| Scan chain length, QN to SI, partition and top | 6,583 and 7,621 um | 5,257 and 6,515 um |
+| Partition standard-cell area (sign-off) | 1,912.4 um2 | 1,903.0 um2, 17.1 of it spare cells |
+| Partition power, TT | 30.3 mW, whole run, SRAMs about three times | 18.04 mW, full load, SRAMs once |
+| Idle over full load, standard cells | 8.7% (4.83 of 55.26 mW) | 8.9% (4.88 of 55.11 mW) |
+| IR drop, partition and top (VDD, VSS) | 0.31%; 1.38%, 1.30% (whole run) | 0.53%, 0.63%; 0.82%, 0.79% (full load) |
+| Partition utilization, final | 54.8% | 54.52% |
+| Placed instances (spare cells) | 76,078 (none) | 76,308 (1,771) |
+
+runs/r19_release_1_2_closing.rst splits the standard-cell area into the
+Ingress_E-CID logic, the recovered scan links and the spare cells, and gives
+the IR drop by layer.
+
+## Status
+
+| Level | Verdict | Open |
+|---|---|---|
+| `eic_pipe` (1.2) | SIGNOFF PASS, 30 checks | none |
+| `eic_top` (1.2) | SIGNOFF PASS, 30 checks | none |
+
+**Release 1.2 is commit 289cc6b**, the commit of its closing run; later
+commits change only documents. On that run's checkout and build, `signoff run
+--release` passed at `eic_pipe` and at `eic_top` with nothing open
+(runs/r19_release_1_2_closing.rst). signoff/pending is empty. `make handoff`
+writes release 1.2's views.
+
+Known weaknesses:
+
+- The top's own hold at FF is +1.2 ps, on the header inputs of the east
+  partitions (`hdr_in3_data[84]` into `u_pipe3`). The top leaves those nets to
+  the partitions, so their hold rests on the offset between the levels' clock
+  arrivals: the final balance of the top's tree puts pipe 3's partition 3.6 ps
+  ahead of the spine's mean arrival at SS and 12.8 ps behind it at FF, and one
+  buffer size a branch cannot centre both corners. Flat timing, which times both levels' own trees, reads
+  +8.4 ps there.
+- The design is far smaller than the specification's estimate: about 8,900
+  cells a partition at the largest parser setting (`TAG_POSITIONS` = 6) against
+  about 24,000, and 76,308 placed instances against about 110,000. Nothing was
+  added to reach a size (runs/r01_first_synthesis.rst).
+- The top holds 109 spare clusters, about twice the plan's estimate, because
+  its narrow channels along the die edges, the partitions and the spine's SRAMs
+  need their own clusters for a 15 um reach (runs/r17_spare_cells.rst). The
+  ECO flow does not take spare cells into a change yet.
+- The fast-corner hold check lists the top's header-input misses apart at the
+  clock tree and global routing stages, since the top never repairs those nets
+  and only its detailed routing stage balances the trees on extracted wires.
+- Mutants that survive the sign-off's mutants check: in the partition, bit 24
+  of a drop counter, which only the 2^24-drop run reaches (`make
+  drop_count_bench`, outside the sign-off's short set and in CI), a counter
+  index reloaded while idle (equivalent at every port) and a command taken
+  during the reset sweep, which the block never delivers; at the top, a
+  command index reloaded while idle (equivalent at every port).
+- None of the sign-off's mutants falls on the Ingress_E-CID condition, so the
+  partition's fault `tests/cases/ingress_ecid_ignored.patch` is what shows
+  that the bench sees it. The bench holds twelve runs, so
+  `+test=ingress_ecid` takes the place of the third random seed.
+- The Liberty views leave out path exceptions with `-through` or `-to`, so
+  resets and scan ports carry ordinary arcs there (runs/r06_top_views.rst).
+- The top's IR analysis lumps each partition's load on its supply pins and
+  stops there, and current density is not checked, since ASAP7's LEF gives no
+  limits. ASAP7 has no antenna rules, so the antenna check does not apply.
+
+RTL freeze: the RTL is frozen at commit 1bd115d, and release 1.2 adds release
+1.1's Ingress_E-CID rule to it. The outlines are fixed:
+
+| Level | Die (um) | Core (um) | Die area (um2) |
+|---|---|---|---|
+| `eic_pipe` | 50.976 x 129.600 | 48.816 x 125.280 at (1.08, 2.16) | 6,606 |
+| `eic_top` | 228.744 x 276.750 | 228.312 x 276.210 at (0.216, 0.270) | 63,305 |
+
+## Earlier releases
+
+### Release 1.0: targets and results
+
+Release 1.0 is commit 61b268e and rebuilds from it with `git checkout 61b268e`
+and `make signoff`. It is signed off: one `make signoff` from a clean checkout of commit
 61b268e, with an empty build folder, built both levels from the RTL to GDS and
 ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every check in
 checks/ passed (runs/r10_closing_signoff.rst). All figures come from that run
@@ -56,7 +177,15 @@ typical-only views.
 Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
 assumed power, so they are estimates.
 
-## Release 1.1
+### Release 1.1
+
+Release 1.1 is commit 8cd5156 and rebuilds from it with `git checkout 8cd5156`
+and `make eco` (both levels to GDS and views), or `make signoff` (both
+releases with their sign-off). From a fresh clone with an empty `HOME` and no
+build folder, `make route-eco` took 55 s and `make eco` 3 min 14 s, both with
+exit 0, and their DEFs and the top's GDS equal the closing build's byte for
+byte (runs/r14_release_1_2_sources.rst). The paths below are those of that
+commit.
 
 From release 1.1 an E-tagged frame whose 20-bit Ingress_E-CID is not zero fails
 the ingress check with reason 5, as a GRP or E-CID mismatch does (Interface
@@ -76,7 +205,7 @@ ECO changes the base layers.
 
 <img src="doc/images/eic_pipe_eco.png" alt="Cells added by the ECO" width="120">
 
-The cells that the ECO added to the partition (`make image-eco`).
+The cells that the ECO added to the partition (`make image-eco` at commit 8cd5156).
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -104,82 +233,13 @@ Its layouts are those of the closing run of commit 1e1093c
 for byte, and the partition's GDS record for record but for the stream's time
 stamps. The figures of release 1.1 above come from both runs.
 
-## Status
-
-| Level | Verdict | Open |
-|---|---|---|
-| `eic_pipe` (1.0) | SIGNOFF PASS, 29 checks | none |
-| `eic_top` (1.0) | SIGNOFF PASS, 30 checks | none in sign-off; full-load IR drop below |
-| `eic_pipe-eco` (1.1) | SIGNOFF PASS, 31 checks | none |
-| `eic_top-eco` (1.1) | SIGNOFF PASS, 30 checks | none in sign-off; full-load IR drop below |
-
-**Release 1.0 is commit 61b268e**: `signoff run --release` passed at
-`eic_pipe` and at `eic_top` on the closing run's checkout and build
-(runs/r10_closing_signoff.rst). **Release 1.1 is commit 8cd5156**, the
-commit of the closing run in runs/r13_release_1_1_top_signoff.rst, and keeps the
-layouts of commit 1e1093c, where it was first built. On that run's checkout and
-build, `signoff run --release` passed at `eic_pipe-eco` and at `eic_top-eco`,
-with nothing open. signoff/pending is empty. Later commits change only
-documents.
-
-Known weaknesses:
-
-- At full load alone (the workload's load window, 47.5 mW a partition) the
-  top drops 2.16% on VDD and 2.04% on VSS, over its 2% share. With the
-  partition's 0.59% the rails come to 2.75% and 2.63%, inside the 3% limit.
-  The sign-off analysis averages power over the whole workload run, where the
-  top drops 1.38% (runs/r09_top_ir_feed.rst).
-- The sign-off adds the assumed SRAM powers to the kit's own Liberty power of
-  the SRAMs, so a partition's SRAMs count with 25.4 mW instead of the assumed
-  7.8 mW. The IR and power figures are pessimistic by that much.
-- The design is far smaller than the specification's estimate: about 8,800
-  cells a partition at the largest parser setting (`TAG_POSITIONS` = 6) against
-  about 24,000, and 75,898 placed instances against about 110,000. Nothing was
-  added to reach a size (runs/r01_first_synthesis.rst).
-- Each partition holds about 1,050 hold cells on scan shift paths between
-  neighbouring flops (runs/r08_hold_split.rst). Ordering the chains by clock
-  arrival was not tried.
-- Mutants that survive the sign-off's mutants check: in the partition, bit 24
-  of a drop counter, which only the 2^24-drop run reaches (`make
-  drop_count_bench`, outside the sign-off's short set and in CI), a counter
-  index reloaded while idle (equivalent at every port) and a command taken
-  during the reset sweep, which the block never delivers; at the top, a
-  command index reloaded while idle (equivalent at every port).
-- The Liberty views leave out path exceptions with `-through` or `-to`, so
-  resets and scan ports carry ordinary arcs there (runs/r06_top_views.rst).
-- The top's IR analysis stops at the partitions' supply pins, and current
-  density is not checked, since ASAP7's LEF gives no limits. ASAP7 has no
-  antenna rules, so the antenna check does not apply.
-- Release 1.1: the ECO takes from the new synthesis only the registers that
-  the released netlist lacks, with their cones. The flag's entry into the
-  match is written in `flow/eco.tcl` for this change, and only the equivalence
-  proof shows that it is right. None of the sign-off's mutants fell on the new
-  condition, so the fault patch that removes it is what shows that the bench
-  sees it. The bench takes 12 runs, so the ECO's configurations drop the third
-  random seed for `+test=ingress_ecid`.
-- Release 1.1: the partition's shift budgets on the scan ports (901 ps in,
-  918 ps out) rest on the top's scan route as measured on release 1.0's top
-  (runs/r12_budget_modes_flat_corners.rst); no document gives that route a
-  budget of its own.
-- The layout flow still repairs both corners in one session, where the fast
-  library's unconditional XOR and XNOR arcs are dropped, so its own hold through
-  those cells reads a few picoseconds optimistic. Sign-off and flat timing time
-  each corner alone (runs/r12_budget_modes_flat_corners.rst).
-
-RTL freeze: the RTL is frozen at commit 1bd115d. The outlines are fixed:
-
-| Level | Die (um) | Core (um) | Die area (um2) |
-|---|---|---|---|
-| `eic_pipe` | 50.976 x 129.600 | 48.816 x 125.280 at (1.08, 2.16) | 6,606 |
-| `eic_top` | 228.744 x 276.750 | 228.312 x 276.210 at (0.216, 0.270) | 63,305 |
-
 ## Hand-off views
 
-`make handoff` builds every view of both levels of release 1.1 into
-build/handoff/release-1.1/ and lists them, with the database that each comes
-from, in its views.txt; `make handoff-1.0` does the same for release 1.0.
-doc/integration.rst, section Hand-off views, says what each one models and
-leaves out.
+`make handoff` builds every view of both levels of release 1.2 into
+build/handoff/release-1.2/ and lists them, with the database that each comes
+from, in its views.txt. doc/integration.rst, section Hand-off views, says what
+each one models and leaves out. Releases 1.0 and 1.1 write theirs with `make
+handoff-1.0` and `make handoff` at their own commits.
 
 | View | `eic_pipe` | `eic_top` |
 |---|---|---|
@@ -189,6 +249,7 @@ leaves out.
 | netlist | gate level, without fill | gate level, partitions as instances |
 | SPEF | extracted, one set of rules for every corner | extracted, the top alone |
 | SDC | flow, `func` and `shift` | flow, `func` and `shift` |
+| scan chains | the partition's eight chains in shift order | the top's own four chains in shift order |
 
 ## Building and testing
 
@@ -197,28 +258,27 @@ The test command of every landing is
     make ci
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
-checks at both levels of both releases, the 2^24-drop bench on both benches,
-the partition's flow through global placement with the equivalence proof of
-its netlist against the RTL, the sign-off command's early run on each level of
-release 1.0, and the floorplan check. It ends with a line `N passed, N failed`.
-The early run does not apply to release 1.1, whose layouts start from release
-1.0's routed ones, which CI does not build.
+checks at both levels, the 2^24-drop bench, the partition's flow through global
+placement with the equivalence proof of its netlist against the RTL, the
+sign-off command's early run on each level, the floorplan check, and the cases
+on which the project's own checks must fail (hold cells, spare cells, SRAM
+views, IR split). It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels of both releases from the RTL to GDS and their views, the ECO included, the sign-off command on each, then `make checks` and `make checks-eco` |
-| `make eco` | release 1.1: the patched copy, its synthesis, the ECO on the routed partition, and both levels' GDS and views |
-| `make checks-eco`, `make image-eco` | the project's checks on release 1.1's layouts, and the picture of the added cells |
-| `make check_eco_top_unchanged` | release 1.1's own check of the top: fails unless its DEF equals release 1.0's byte for byte (in `make checks-eco`) |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, then `make checks` |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
-| `make handoff`, `make handoff-1.0` | every hand-off view of both levels of release 1.1 or 1.0, with a list |
+| `make handoff` | every hand-off view of both levels of release 1.2, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
+| `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
+| `make eco ECO_CHANGE=NAME` | an ECO on release 1.2's routed databases (or on `ECO_START` and `ECO_TOP_START`): the change folder eco/NAME's patched copy, its synthesis, the round on the routed partition, and both levels' GDS and views |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
 
 Every stage writes its database under build/ and is redone only when the
-content of its inputs changes.
+content of its inputs changes. Each stage that repairs hold is followed by a
+check at the fast corner alone, on which the next stage waits.
 
 ## Tools
 
