@@ -20,6 +20,22 @@ set dbu [$block getDbUnitsPerMicron]
 set design [$block getName]
 puts "$name: $design from $env(CHECK_DB)"
 
+# spares by their connections
+source [file join [file dirname [info script]] .. flow spare_use.tcl]
+set spares [spare_census $block]
+set unused [dict get $spares unused]
+set used [dict get $spares used]
+
+proc judge_spares {} {
+    set faults [dict get $::spares faults]
+    foreach fault $faults {
+        puts "spare fault: $fault"
+    }
+    if {[llength $faults]} {
+        finish "FAIL $::name: [spare_fault_summary $faults]"
+    }
+}
+
 proc um {value} {
     expr {$value / double($::dbu)}
 }
@@ -36,7 +52,8 @@ if {$design eq "eic_pipe"} {
     set macro_area 0.0
     set cells 0
     set spare_area 0.0
-    set spares 0
+    set spare_cells 0
+    set used_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$inst isPlaced]} {
@@ -48,9 +65,11 @@ if {$design eq "eic_pipe"} {
             set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
             set cell_area [expr {$cell_area + $area}]
             incr cells
-            if {[string match spare_* [$inst getName]]} {
+            if {[dict exists $unused [$inst getName]]} {
                 set spare_area [expr {$spare_area + $area}]
-                incr spares
+                incr spare_cells
+            } elseif {[dict exists $used [$inst getName]]} {
+                set used_area [expr {$used_area + $area}]
             }
         }
     }
@@ -60,10 +79,12 @@ if {$design eq "eic_pipe"} {
     }
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     puts [format "cells: %d placed, %.1f um2 with taps, tie cells and buffers, without fill, decap and padding" $cells $cell_area]
-    puts [format "spares: %d of those cells, %.1f um2, %.2f points of the utilization" $spares $spare_area \
+    puts [format "spares: %d of those cells, %.1f um2, %.2f points of the utilization" $spare_cells $spare_area \
         [expr {100.0 * $spare_area / ($core_area - $macro_area)}]]
+    puts [format "used spares: %d of those cells, %.1f um2, counted as logic" [dict size $used] $used_area]
     puts [format "core: %.1f um2, memories %.1f um2" $core_area $macro_area]
     puts [format "utilization: %.2f%%, target %.0f%% with a tolerance of %.0f points either way" $utilization $target $tolerance]
+    judge_spares
     if {abs($utilization - $target) > $tolerance} {
         finish [format "FAIL %s: utilization %.2f%% is more than %.0f points off %.0f%%" $name $utilization $tolerance $target]
     }
@@ -140,6 +161,8 @@ foreach pipe [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts "channels: $line"
 }
 puts [format "channels: widest %.3f um, %s, limit %.0f um" $widest $widest_name $limit]
+puts "spares: [dict size $unused] unused, [dict size $used] in use"
+judge_spares
 if {$widest > $limit + 1e-6} {
     finish [format "FAIL %s: the channel from %s is %.3f um, over %.0f um" $name $widest_name $widest $limit]
 }

@@ -44,6 +44,11 @@ switch $design {
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 puts "$name: $design from $env(CHECK_DB)"
 
+# spares by their connections
+source [file join [file dirname [info script]] .. flow spare_use.tcl]
+set spares [spare_census $block]
+set unused [dict get $spares unused]
+
 proc um {value} {
     format %.3f [expr {$value / double($::dbu)}]
 }
@@ -170,7 +175,7 @@ set routed [expr {$routed_nets > 0}]
 puts "routing: $routed_nets of $signal_nets signal nets have wires"
 
 # clock network: from every register and memory clock pin back through buffers, inverters and clock gates,
-# spare flops left out, whose clock pins are tied
+# unused spare flops left out, whose clock pins are tied
 proc clock_pin {iterm} {
     set term [$iterm getMTerm]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -183,7 +188,7 @@ set clock_nets [dict create]
 set queue {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {(![$master isSequential] && ![$master isBlock]) || [string match spare_* [$inst getName]]} {
+    if {(![$master isSequential] && ![$master isBlock]) || [dict exists $unused [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -281,6 +286,7 @@ if {$routed} {
 } else {
     puts "clock layers: [dict size $clock_nets] clock nets, $trunks above the last buffer level, not routed"
 }
+puts "spares: [dict size $unused] unused left out of the clock network, [dict size [dict get $spares used]] in use"
 
 # routing layers: signals up to the level's top layer, nothing but power above it
 set shapes_by_layer [dict create]
@@ -533,6 +539,13 @@ dict for {rule count} $counts {
 }
 puts "exceptions listed in $env(CHECK_REPORT)"
 
+set faults [dict get $spares faults]
+foreach fault $faults {
+    puts "spare fault: $fault"
+}
+if {[llength $faults]} {
+    finish "FAIL $name: [spare_fault_summary $faults]"
+}
 if {$total} {
     finish "FAIL $name: $total exceptions in $design"
 }

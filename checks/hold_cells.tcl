@@ -124,6 +124,19 @@ proc scan_source {iterm} {
     return "more than $depth buffers"
 }
 
+# Hold cells are named hold* by the repair. A used spare hold buffer is one too, while unused spares
+# are no hold cells at all.
+source [file join [file dirname [info script]] .. flow spare_use.tcl]
+set spares [spare_census [ord::get_db_block]]
+set hold_cells [get_cells -quiet hold*]
+set spare_holds 0
+dict for {spare inst} [dict get $spares used] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend hold_cells [get_cells $spare]
+        incr spare_holds
+    }
+}
+
 set counts [dict create]
 set areas [dict create]
 foreach {class label} $classes {
@@ -131,7 +144,7 @@ foreach {class label} $classes {
     dict set areas $class 0.0
 }
 set untimed {}
-foreach cell [get_cells hold*] {
+foreach cell $hold_cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
     if {![llength $paths]} {
@@ -155,6 +168,7 @@ lappend lines [format "  %-38s %5d %8.2f um2" total $total $total_area]
 if {[llength $untimed]} {
     lappend lines "untimed, counted as other: [llength $untimed] ([join [lrange $untimed 0 4] {, }])"
 }
+lappend lines "spares: $spare_holds used hold buffers among the hold cells, [dict size [dict get $spares unused]] unused spares left out"
 
 # Chain length is the placement's Manhattan distance from each QN to the next SI.
 if {[info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS) ne ""} {
@@ -193,10 +207,20 @@ puts [join $lines "\n"]
 if {$total == 0} {
     puts "note: no hold cells in $design"
 }
-if {[info exists wrong] && [llength $wrong]} {
-    foreach line [lrange $wrong 0 9] {
-        puts "chain fault: $line"
-    }
+if {![info exists wrong]} {
+    set wrong {}
+}
+foreach line [lrange $wrong 0 9] {
+    puts "chain fault: $line"
+}
+set faults [dict get $spares faults]
+foreach fault $faults {
+    puts "spare fault: $fault"
+}
+if {[llength $faults]} {
+    finish "FAIL $name: [spare_fault_summary $faults]"
+}
+if {[llength $wrong]} {
     finish "FAIL $name: [llength $wrong] links of $env(CHECK_CHAINS) are not in the layout's chains"
 }
 set limit [dict get $limits $design]

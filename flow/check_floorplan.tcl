@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 # the placed partition, or another database named by CHECK_DB
 if {[info exists env(CHECK_DB)]} {
@@ -27,6 +28,11 @@ proc area {box} {
     expr {[um [$box dx]] * [um [$box dy]]}
 }
 
+# spares by their connections
+set spares [spare_census $block]
+set unused [dict get $spares unused]
+set used [dict get $spares used]
+
 # utilization of the core less macros, with room for what the clock tree, hold repair and sizing add
 # after placement
 set core [$block getCoreArea]
@@ -35,6 +41,7 @@ set macro_area 0.0
 set hold_buffers 0
 set spare_cells 0
 set spare_area 0.0
+set used_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -44,13 +51,16 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     }
-    if {[string match hold* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match hold* $name] || ([dict exists $used $name] && [string match HB* [$master getName]])} {
         incr hold_buffers
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $unused $name]} {
         incr spare_cells
         set spare_area [expr {$spare_area + $area}]
+    } elseif {[dict exists $used $name]} {
+        set used_area [expr {$used_area + $area}]
     }
     set cell_area [expr {$cell_area + $area}]
 }
@@ -62,6 +72,7 @@ puts [format "utilization: %.2f%% placed, %.2f%% with %.0f um2 for the clock tre
     $placed $utilization $allowance [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
 puts [format "utilization: spares %d cells, %.1f um2, %.2f%% of the free area, counted in both figures" \
     $spare_cells $spare_area [expr {100.0 * $spare_area / $free_area}]]
+puts [format "utilization: %d used spare cells, %.1f um2, counted as logic" [dict size $used] $used_area]
 if {abs($utilization - 100 * $env(CORE_UTILIZATION)) > $tolerance} {
     fail [format "utilization %.2f%% is off the %.0f%% target by more than %.0f points" $utilization [expr {100 * $env(CORE_UTILIZATION)}] $tolerance]
 }
@@ -211,8 +222,12 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $header]] {
 }
 
 # scan chains: each from scan_in[k] to scan_out[k] through SI and QN, every scan flop on exactly one
-# and no spare flop on any. Port, repair and hold buffers, or pairs of inverters, may stand between the
-# links of a chain.
+# and no unused spare flop on any. Port, repair and hold buffers, or pairs of inverters, may stand between
+# the links of a chain. A used spare flop is a scan flop like any other.
+foreach fault [dict get $spares faults] {
+    fail $fault
+}
+
 proc scan_successors {net} {
     set found {}
     set queue [list $net 0]
@@ -276,17 +291,21 @@ for {set chain 0} {$chain < $env(SCAN_CHAINS)} {incr chain} {
 set flops 0
 set plain 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $unused [$inst getName]]} {
         if {[dict exists $on_chain [$inst getName]]} {
-            fail "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+            fail "unused spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
         }
         if {[string match SDFH* $master]} {
             incr spare_flops
         }
     } elseif {[string match SDFH* $master]} {
         incr flops
+        if {[dict exists $used [$inst getName]]} {
+            incr used_flops
+        }
         if {![dict exists $on_chain [$inst getName]]} {
             fail "[$inst getName] is on no chain"
         }
@@ -305,6 +324,7 @@ if {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::m
     fail "chains are unbalanced: $chain_lengths"
 }
 puts "scan: $flops flops in [llength $chain_lengths] chains of $chain_lengths, $spare_flops spare flops left out"
+puts "scan: $used_flops used spare flops among the flops"
 
 # scan enable reaches every scan flop from the port through buffers or pairs of inverters
 set port_net [[$block findBTerm scan_en] getNet]
@@ -326,7 +346,7 @@ while {[llength $queue]} {
                 }
             }
         } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]
-                  && ![string match spare_* [$inst getName]]} {
+                  && ![dict exists $unused [$inst getName]]} {
             incr reached
         }
     }

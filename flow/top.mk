@@ -128,7 +128,7 @@ top-tcl:
 PIPE_LATENCY_SLEWS = 0 20 40 60 80
 
 $(TOP)/pipe_latency.txt: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_view.sdc $(VIEWS)/eic_pipe_slow.spef $(VIEWS)/eic_pipe_fast.spef \
-		flow/top_pipe_latency.tcl flow/top.mk | $(TOP)/logs
+		flow/top_pipe_latency.tcl flow/spare_use.tcl flow/top.mk | $(TOP)/logs
 	$(call top_step,top_pipe_latency,pipe_latency,PIPE_DB=$(PIPE)/6_final.odb VIEW_SDC=$(VIEWS)/eic_pipe_view.sdc \
 		PIPE_SLOW_SPEF=$(VIEWS)/eic_pipe_slow.spef PIPE_FAST_SPEF=$(VIEWS)/eic_pipe_fast.spef \
 		PIPE_MACRO_LIBS="$(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" PIPE_CELL_LEFS="$(PIPE_CELL_LEFS)" \

@@ -22,12 +22,23 @@ read_sdc $env(VIEW_SDC)
 read_spef -corner slow $env(PIPE_SLOW_SPEF)
 read_spef -corner fast $env(PIPE_FAST_SPEF)
 
-# register clock pins, memories, clock gates and the unclocked spare flops left out
+# A used spare flop is a register like any other, so one left on its tie net has no clock to give.
+source [file join [file dirname [info script]] spare_use.tcl]
+set spares [spare_census [ord::get_db_block]]
+set unused [dict get $spares unused]
+foreach fault [dict get $spares faults] {
+    puts "pipe latency: $fault"
+}
+if {[llength [dict get $spares faults]]} {
+    error "pipe latency: [spare_fault_summary [dict get $spares faults]]"
+}
+
+# register clock pins, memories, clock gates and the unclocked unused spare flops left out
 set pins {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]
-        || [string match spare_* [get_full_name $cell]]} {
+        || [dict exists $unused [get_full_name $cell]]} {
         continue
     }
     lappend pins $pin
