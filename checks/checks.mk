@@ -86,8 +86,11 @@ check_floorplan_targets: | $(CHECKS)
 check_vt:
 	@python3 checks/check_vt.py --pipe-def $(CHECK_PIPE_DEF) --top-def $(CHECK_TOP_DEF)
 
+# the standard cells' LEF gives the pins of the spare cells
+check_cell_lefs = $(foreach vt,$(VT_TAGS),--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 count_instances:
-	@python3 checks/count_instances.py --pipe-def $(CHECK_PIPE_DEF) --top-def $(CHECK_TOP_DEF)
+	@python3 checks/count_instances.py --pipe-def $(CHECK_PIPE_DEF) --top-def $(CHECK_TOP_DEF) $(check_cell_lefs)
 
 # netlists and placement parasitics of the levels in CHECK_ESTIMATE
 check_estimates: | $(CHECKS)/estimated
