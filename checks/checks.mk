@@ -244,3 +244,50 @@ ir_layers_case:
 		--shapes tests/cases/ir_layers_mismatch/VDD.shapes.txt; then \
 		echo "ir_layers_case: the mismatched case passed"; exit 1; fi
 	@echo "ir_layers_case: the mismatched case failed, as it must"
+
+# The spare cell case is a partition's floorplan with eight scan flops and two spare clusters, in which a
+# change uses a NAND, a NOR with one input still tied, the hold buffer and the flop of cluster 00. In the
+# used variant the flop is clocked, enabled and stitched into chain 0, in the tied variant its CLK, SE
+# and SI are left on the tie net. Each check that tells a used spare by its connections runs on either
+# variant, as spare_used_CHECK or spare_tied_CHECK. The case is far too small for the utilization target,
+# and both floorplan checks fail on that.
+SPARE_CASE = $(CHECKS)/spare_case
+spare_case_libs = $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)
+spare_case_shown = grep -v -E '^(read |generated-by|\[INFO|\[WARNING)'
+
+$(SPARE_CASE):
+	mkdir -p $@
+
+# a database and placement parasitics of each variant, kept between the checks
+.SECONDARY: $(SPARE_CASE)/used.odb $(SPARE_CASE)/tied.odb
+
+$(SPARE_CASE)/%.odb: tests/cases/spare_%_pipe.def tests/cases/spare_case_db.tcl | $(SPARE_CASE)
+	@env CASE_DEF=$< CASE_DB=$@ CASE_SPEF=$(SPARE_CASE)/$*.spef CASE_LIBS="$(SLOW_LIBS) $(spare_case_libs)" \
+		CASE_LEFS="$(TECH_LEF) $(PIPE_CELL_LEFS)" CASE_RC=$(PLATFORM_DIR)/setRC.tcl \
+		$(PNR) tests/cases/spare_case_db.tcl > $(SPARE_CASE)/$*_db.log 2>&1 || { tail -5 $(SPARE_CASE)/$*_db.log; rm -f $@; exit 1; }
+
+spare_%_count_instances:
+	@python3 checks/count_instances.py --pipe-def tests/cases/spare_$*_pipe.def --top-def tests/cases/spare_top.def \
+		$(check_cell_lefs)
+
+spare_%_check_floorplan: $(SPARE_CASE)/%.odb
+	@env $(pipe_env) THREADS=$(CHECK_THREADS) SDC_FILE=tests/cases/spare_case.sdc CHECK_DB=$< \
+		$(PNR) flow/check_floorplan.tcl > $(SPARE_CASE)/$*_check_floorplan.log 2>&1 && result=0 || result=$$?; \
+		$(spare_case_shown) $(SPARE_CASE)/$*_check_floorplan.log; exit $$result
+
+spare_%_check_floorplan_targets: $(SPARE_CASE)/%.odb
+	@$(call check_layout,check_floorplan_targets,$(SPARE_CASE)/$*_floorplan_targets.log,CHECK_DB=$<)
+
+spare_%_check_rules: $(SPARE_CASE)/%.odb
+	@$(call check_layout,check_rules,$(SPARE_CASE)/$*_check_rules.log,CHECK_DB=$< CHECK_REPORT=$(SPARE_CASE)/$*_rules.txt)
+
+spare_%_hold_cells: $(SPARE_CASE)/%.odb
+	@$(call check_layout,hold_cells,$(SPARE_CASE)/$*_hold_cells.log,CHECK_DB=$< CHECK_LIBS="$(FAST_LIBS) $(spare_case_libs)" \
+		CHECK_SDC=tests/cases/spare_case.sdc CHECK_CHAINS=tests/cases/spare_$*_chains.txt)
+
+spare_%_pipe_latency: $(SPARE_CASE)/%.odb
+	@env THREADS=$(CHECK_THREADS) PIPE_DB=$< VIEW_SDC=tests/cases/spare_case.sdc PIPE_SLOW_SPEF=$(SPARE_CASE)/$*.spef \
+		PIPE_FAST_SPEF=$(SPARE_CASE)/$*.spef PIPE_MACRO_LIBS="$(spare_case_libs)" PIPE_CELL_LEFS="$(PIPE_CELL_LEFS)" \
+		PIPE_LATENCY_SLEWS="$(PIPE_LATENCY_SLEWS)" PIPE_LATENCY_FILE=$(SPARE_CASE)/$*_latency.txt \
+		$(PNR) flow/top_pipe_latency.tcl > $(SPARE_CASE)/$*_pipe_latency.log 2>&1 && result=0 || result=$$?; \
+		$(spare_case_shown) $(SPARE_CASE)/$*_pipe_latency.log; exit $$result

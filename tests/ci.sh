@@ -50,6 +50,33 @@ step hold_cells_case bash -c 'out=$(make hold_cells_case); grep -q "^FAIL hold_c
 step spare_not_fixed bash -c 'python3 checks/count_instances.py --pipe-def tests/cases/spare_not_fixed.def \
     --top-def tests/cases/spare_not_fixed.def | grep -qx "FAIL count_instances: the spare cell spare_c00_nand2 .* is not fixed"'
 
+# The checks tell a used spare by its connections. Each must refuse the spare case whose used flop is
+# left on its tie net, and take the case whose flop is clocked, enabled and stitched like any other.
+# That case is too small for the utilization target, on which alone both floorplan checks fail.
+export tied="used spare flop spare_c00_flop has CLK, SE and SI on its tie net spare_c00_low"
+step spare_tied_count_instances bash -c 'make -s spare_tied_count_instances |
+    grep -qxF "FAIL count_instances: $tied in tests/cases/spare_tied_pipe.def"'
+step spare_used_count_instances bash -c 'out=$(make -s spare_used_count_instances) &&
+    grep -qx "used spares of eic_pipe, counted as logic: 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 SDFHx1" <<< "$out" &&
+    grep -qx "PASS count_instances" <<< "$out"'
+step spare_tied_check_floorplan bash -c 'make -s spare_tied_check_floorplan | grep -qxF "floorplan check: $tied"'
+step spare_used_check_floorplan bash -c 'out=$(make -s spare_used_check_floorplan);
+    grep -qx "scan: 9 flops in 8 chains of 2 1 1 1 1 1 1 1, 1 spare flops left out" <<< "$out" &&
+    grep -q "floorplan check: 1 failures" <<< "$out" && grep -q "^floorplan check: utilization" <<< "$out"'
+step spare_tied_check_floorplan_targets bash -c 'make -s spare_tied_check_floorplan_targets |
+    grep -qxF "FAIL check_floorplan_targets: $tied"'
+step spare_used_check_floorplan_targets bash -c 'out=$(make -s spare_used_check_floorplan_targets);
+    grep -qx "used spares: 4 of those cells, 0.6 um2, counted as logic" <<< "$out" &&
+    grep -q "^FAIL check_floorplan_targets: utilization" <<< "$out"'
+step spare_tied_check_rules bash -c 'make -s spare_tied_check_rules | grep -qxF "FAIL check_rules: $tied"'
+step spare_used_check_rules make -s spare_used_check_rules
+step spare_tied_hold_cells bash -c 'make -s spare_tied_hold_cells | grep -qxF "FAIL hold_cells: $tied"'
+step spare_used_hold_cells bash -c 'make -s spare_used_hold_cells |
+    grep -qx "PASS hold_cells: 1 hold cells on scan shift paths in eic_pipe"'
+step spare_tied_pipe_latency bash -c 'make -s spare_tied_pipe_latency | grep -qxF "pipe latency: $tied"'
+step spare_used_pipe_latency bash -c 'out=$(make -s spare_used_pipe_latency) &&
+    [ "$(grep -c "over 19 registers" <<< "$out")" -eq 10 ]'
+
 # the memories' derived views must refuse a changed timing value, and the IR split a solver's figure
 # that its own segments do not give
 step sram_view_case make check_sram_views_case
