@@ -60,26 +60,52 @@ $(ECO_PIPE)/1_synth.v: $(ECO_PIPE)/1_synth.key
 
 synth-eco: $(ECO_PIPE)/1_synth.v
 
-# the logic to add: registers that the released netlist lacks, with their cones
-$(ECO_PIPE)/eco_patch.tcl: $(ECO_PIPE)/1_synth.v $(ECO_START_NETLIST) flow/eco_patch.py
-	python3 flow/eco_patch.py --netlist $(ECO_PIPE)/1_synth.v --released $(ECO_START_NETLIST) --output $@
+# A metal-only change on the released partition's spare cells: the change folder's edits.tcl takes the
+# spares and moves pins, the released wires lose only the stubs to pins that left their nets, and the
+# router adds the new branches in a scratch session that holds every released wire. ECO_LAYERS is the
+# range that the specification fixes for the new wires (Design specification, Release 1.3).
+ECO_LAYERS = M2-M3
+ECO_START_SPEF = $(ECO_START:.odb=.spef)
+ECO_START_DEF = $(ECO_START:.odb=.def)
+ECO_TOP_LAYER = $(lastword $(subst -, ,$(ECO_LAYERS)))
 
-# a scripted round on the released routed database: $(1) script, $(2) database written, $(3) environment
+# a step of the change on the released routed database: $(1) command, $(2) log
 define eco_step
 	@start=$$(date +%s); \
-	if env $(eco_pipe_env) $(3) $(PNR) flow/$(1).tcl > $(ECO_PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	if $(1) > $(ECO_PIPE)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_PIPE)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
 endef
 
-$(ECO_PIPE)/$(ECO_NAME).key: $(ECO_START) $(ECO_PIPE)/eco_patch.tcl FORCE | $(ECO_PIPE)/logs
-	@$(KEY) $@ $(ECO_START) $(ECO_PIPE)/eco_patch.tcl $(ECO_EDITS) flow/eco.tcl $(FLOW_COMMON) -- $(ROUTE_SETTINGS) $(ROUTE_HOLD_ARGS)
+ECO_SCRIPTS = flow/eco.tcl flow/eco_wires.py flow/eco_route.tcl flow/eco_final.tcl
+
+$(ECO_PIPE)/$(ECO_NAME).key: $(ECO_START) FORCE | eco-change $(ECO_PIPE)/logs
+	@$(KEY) $@ $(ECO_START) $(ECO_START_SPEF) $(ECO_START_DEF) $(ECO_EDITS) $(ECO_SCRIPTS) $(FLOW_COMMON) -- \
+		$(ROUTE_SETTINGS) $(ECO_LAYERS)
 
 $(ECO_PIPE)/$(ECO_NAME).odb: $(ECO_PIPE)/$(ECO_NAME).key
-	$(call eco_step,eco,$(ECO_NAME),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PIPE)/eco_patch.tcl ECO_EDITS="$(ECO_EDITS)" ECO_NAME=$(ECO_NAME) \
-		ECO_HOLD_ARGS="$(ROUTE_HOLD_ARGS)")
+	@if [ -z "$(ECO_EDITS)" ]; then echo "eco: eco/$(ECO_CHANGE) has no edits.tcl"; exit 1; fi
+	$(call eco_step,env $(eco_pipe_env) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_EDITS=$(ECO_EDITS) \
+		ECO_NAME=$(ECO_NAME) $(PNR) flow/eco.tcl,$(ECO_NAME)_edit)
+	$(call eco_step,python3 flow/eco_wires.py prune --def-file $(ECO_PIPE)/$(ECO_NAME)_edit.def \
+		--touched $(ECO_PIPE)/$(ECO_NAME)_touched.txt --top-layer $(ECO_TOP_LAYER) \
+		--output $(ECO_PIPE)/$(ECO_NAME)_pruned.def --attach $(ECO_PIPE)/$(ECO_NAME)_attach.txt,$(ECO_NAME)_prune)
+	$(call eco_step,env $(eco_pipe_env) ECO_PRUNED_DEF=$(ECO_PIPE)/$(ECO_NAME)_pruned.def \
+		ECO_TOUCHED=$(ECO_PIPE)/$(ECO_NAME)_touched.txt ECO_ATTACH=$(ECO_PIPE)/$(ECO_NAME)_attach.txt ECO_LAYERS=$(ECO_LAYERS) \
+		ECO_ROUTE_DRC=$(ECO_PIPE)/$(ECO_NAME)_route_drc.rpt ECO_ROUTED_DEF=$(ECO_PIPE)/$(ECO_NAME)_routed.def \
+		$(PNR) flow/eco_route.tcl,$(ECO_NAME)_route)
+	$(call eco_step,python3 flow/eco_wires.py splice --def-file $(ECO_PIPE)/$(ECO_NAME)_pruned.def \
+		--routed $(ECO_PIPE)/$(ECO_NAME)_routed.def --touched $(ECO_PIPE)/$(ECO_NAME)_touched.txt \
+		--start $(ECO_START_DEF) --top-layer $(ECO_TOP_LAYER) --output $(ECO_PIPE)/$(ECO_NAME)_spliced.def \
+		--new-wires $(ECO_PIPE)/$(ECO_NAME)_wires.txt,$(ECO_NAME)_splice)
+	$(call eco_step,env $(eco_pipe_env) ECO_SPLICED_DEF=$(ECO_PIPE)/$(ECO_NAME)_spliced.def ECO_NAME=$(ECO_NAME) \
+		$(PNR) flow/eco_final.tcl,$(ECO_NAME))
+	@grep -E '^eco: |^prune: |^splice: ' $(ECO_PIPE)/logs/$(ECO_NAME)_edit.log $(ECO_PIPE)/logs/$(ECO_NAME)_prune.log \
+		$(ECO_PIPE)/logs/$(ECO_NAME)_splice.log | cut -d: -f2-
+	@if ! grep -q 'check_drc: 0 violations' $(ECO_PIPE)/logs/$(ECO_NAME).log; then \
+		echo "eco: the changed partition has rule violations, see $(ECO_PIPE)/$(ECO_NAME)_drc.rpt"; exit 1; fi
 
-$(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).v $(ECO_PIPE)/$(ECO_NAME)_chains.txt $(ECO_PIPE)/$(ECO_NAME)_added.txt: $(ECO_PIPE)/$(ECO_NAME).odb ;
+$(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).v $(ECO_PIPE)/$(ECO_NAME)_chains.txt $(ECO_PIPE)/$(ECO_NAME)_spares.txt $(ECO_PIPE)/$(ECO_NAME)_wires.txt: $(ECO_PIPE)/$(ECO_NAME).odb ;
 
 route-eco: $(ECO_PIPE)/$(ECO_NAME).odb
 
@@ -184,11 +210,11 @@ views-eco-top: $(ECO_TOP_VIEW_FILES)
 
 eco: gds-eco views-eco gds-eco-top views-eco-top
 
-# picture of the changed partition, the added cells marked
-doc/images/eic_pipe_eco.png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME)_added.txt flow/eco_image.py
+# picture of the change's area, the used spares and new wires marked
+doc/images/eic_pipe_eco.png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME)_spares.txt $(ECO_PIPE)/$(ECO_NAME)_wires.txt flow/eco_image.py
 	mkdir -p doc/images
-	klayout -zz -rd gds=$(ECO_PIPE)/$(ECO_NAME).gds -rd def_file=$(ECO_PIPE)/$(ECO_NAME).def \
-		-rd added=$(ECO_PIPE)/$(ECO_NAME)_added.txt -rd out=$@ -r flow/eco_image.py > $(ECO_PIPE)/logs/image.log 2>&1
+	klayout -zz -rd gds=$(ECO_PIPE)/$(ECO_NAME).gds -rd spares=$(ECO_PIPE)/$(ECO_NAME)_spares.txt \
+		-rd wires=$(ECO_PIPE)/$(ECO_NAME)_wires.txt -rd out=$@ -r flow/eco_image.py > $(ECO_PIPE)/logs/image.log 2>&1
 
 image-eco: doc/images/eic_pipe_eco.png
 

@@ -4,24 +4,39 @@ set ::clock_tree_built 1
 # released routed partition
 read_db $env(ECO_START)
 read_sdc $env(SDC_FILE)
-apply_layout_settings
 set block [ord::get_db_block]
-set database [ord::get_db]
 
-# routing state of the released layout, so that only changed nets are routed again
-global_route
-global_route -start_incremental
+# released parasitics, for the arrivals that the edits may compare
+read_spef $env(ECO_START_SPEF)
 
-# released cells held in place
-remove_fillers
-set released {}
+# every instance as released, to show at the end that none was added, removed, resized or moved
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    return $state
+}
+set released [instance_state]
+set held_spares {}
 foreach inst [$block getInsts] {
-    lappend released $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        lappend held_spares [$inst getName]
     }
 }
-puts "eco: [expr {[llength $released] / 2}] released cells held"
+
+# pins taken off and put on each net, for the routing that follows
+set touched [dict create]
+proc pins_of {entry change} {
+    return [expr {[dict exists $entry $change] ? [dict get $entry $change] : {}}]
+}
+
+proc note_pin {net iterm change} {
+    dict update ::touched [$net getName] entry {
+        dict lappend entry $change "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -31,262 +46,97 @@ proc find_inst {name} {
     return $inst
 }
 
-proc pin_net {inst_name pin} {
-    set net [[[find_inst $inst_name] findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: $inst_name/$pin is not connected"
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+        error "eco: [$inst getName] is dont_touch"
     }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        note_pin $old $iterm removed
+        $iterm disconnect
+    }
+    $iterm connect $net
+    note_pin $net $iterm added
+}
+
+proc new_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    set net [odb::dbNet_create $block $name]
+    dict set ::touched $name {}
     return $net
 }
 
-# net of an endpoint of the patch: a new net, an output of a released cell, or a port
-set touched {}
-proc endpoint_net {endpoint} {
-    global block touched
-    lassign $endpoint kind name pin
-    switch $kind {
-        net {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $name]
-            }
-        }
-        pin {
-            set net [pin_net $name $pin]
-            dict set touched [$net getName] 1
-        }
-        port {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: no port net $name"
-            }
-            dict set touched [$net getName] 1
-        }
-        default {
-            error "eco: endpoint $endpoint"
-        }
-    }
-    return $net
-}
-
-proc make_inst {name master_name} {
-    global block database
-    set master [$database findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco: no cell $master_name"
-    }
-    if {[$block findInst $name] ne "NULL"} {
-        error "eco: $name exists already"
-    }
-    return [odb::dbInst_create $block $master $name]
-}
-
-# changed logic from the new synthesis
-source $env(ECO_PATCH)
-set added {}
-foreach cell $eco_cells {
-    lassign $cell name master_name pins
-    set inst [make_inst $name $master_name]
-    foreach {pin endpoint} $pins {
-        [$inst findITerm $pin] connect [endpoint_net $endpoint]
-    }
-    lappend added $inst
-}
-
-# New registers are scan flops of the same drive from the start.
-set new_flops {}
-foreach register $eco_registers {
-    lassign $register name master_name pins siblings
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([RLS]+)$} $master_name -> drive vt]} {
-        error "eco: register $name is a $master_name"
-    }
-    set inst [make_inst $name SDFHx${drive}_ASAP7_75t_$vt]
-    foreach {pin endpoint} $pins {
-        [$inst findITerm $pin] connect [endpoint_net $endpoint]
-    }
-    lappend added $inst
-    lappend new_flops $inst $siblings
-}
-
-# Edits that the synthesized cones alone do not make, such as a new signal's entry into released
-# logic, are written for each change and see the cells added so far and the nets touched.
-if {$env(ECO_EDITS) ne ""} {
-    source $env(ECO_EDITS)
-}
-puts "eco: [llength $added] cells added"
-
-# start places: the mean of the released cells that each new cell connects to, then of its neighbours
-proc cell_centre {inst} {
-    set box [$inst getBBox]
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set placed {}
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst $added {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || [[$neighbour getMaster] getType] ne "CORE"} {
-                    continue
-                }
-                if {$neighbour ni $added || [dict exists $placed [$neighbour getName]]} {
-                    lassign [cell_centre $neighbour] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-        }
-        if {[llength $xs] > 0} {
-            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            dict set placed [$inst getName] 1
-        }
-    }
-}
-foreach inst $added {
-    if {![dict exists $placed [$inst getName]]} {
-        error "eco: no start place for [$inst getName]"
-    }
-}
 
-# clock, scan enable and chain of each new flop, from the nearest released flop of its clock
-proc distance {first second} {
-    lassign [cell_centre $first] x1 y1
-    lassign [cell_centre $second] x2 y2
-    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-set stitched {}
-foreach {flop siblings} $new_flops {
-    set nearest ""
-    foreach name $siblings {
-        set sibling [find_inst $name]
-        if {$nearest eq "" || [distance $flop $sibling] < [distance $flop $nearest]} {
-            set nearest $sibling
-        }
-    }
-    [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-    dict set touched [[[$nearest findITerm CLK] getNet] getName] 1
-
-    # nearest chain link: a released scan flop whose output shifts into another
-    set link ""
-    foreach inst [$block getInsts] {
-        if {$inst in $added || ![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {$link ne "" && [distance $flop $inst] >= [distance $flop $link]} {
-            continue
-        }
-        foreach load [[[$inst findITerm QN] getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "SI"} {
-                set link $inst
-                break
-            }
-        }
-    }
-    set link_net [[$link findITerm QN] getNet]
-    foreach load [$link_net getITerms] {
-        if {[[$load getMTerm] getName] eq "SI"} {
-            set next $load
-        }
-    }
-    $next disconnect
-    $next connect [[$flop findITerm QN] getNet]
-    [$flop findITerm SI] connect $link_net
-    [$flop findITerm SE] connect [[$link findITerm SE] getNet]
-    foreach net [list $link_net [[$link findITerm SE] getNet] [[$flop findITerm QN] getNet]] {
-        dict set touched [$net getName] 1
-    }
-    puts "eco: [$flop getName] clocked with [$nearest getName], shifts after [$link getName]"
-}
-
-# legal places in free sites, released cells held
-detailed_placement
-check_placement
-foreach {inst status} $released {
-    if {[$inst getPlacementStatus] ne $status} {
-        $inst setPlacementStatus $status
-    }
-}
-
-# nets of the new cells
-foreach inst $added {
+# A spare is free while its output is open and every input is on its cluster's tie net.
+proc spare_is_free {inst} {
+    regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] 1
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            return 0
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} {
+            return 0
         }
     }
+    return 1
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+# Takes the free spare of a kind that lies nearest to the anchor pins in sum, clears dont_touch on it
+# alone and moves exactly the pins named onto their nets; unused inputs stay on the tie net.
+set taken {}
+proc take_spare {kinds connections anchors} {
+    set best ""
+    set best_distance Inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_c[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind] || $kind ni $kinds} {
+            continue
+        }
+        if {[$inst getName] in $::taken || ![spare_is_free $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance 0
+        foreach anchor $anchors {
+            lassign [pin_centre $anchor] ax ay
+            incr distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        }
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
     }
-    incr rerouted
-}
-puts "eco: $rerouted nets to route"
-global_route -end_incremental
-
-# routing, then hold on extracted wires for the new ends that miss
-detailed_route -output_drc $results/$env(ECO_NAME)_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$env(ECO_NAME)_route.spef
-read_spef $results/$env(ECO_NAME)_route.spef
-read_sdc $env(SDC_FILE)
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-unset_dont_use $env(HOLD_CELLS)
-repair_timing -hold {*}$env(ECO_HOLD_ARGS) -hold_margin $env(HOLD_MARGIN)
-set_dont_use $env(HOLD_CELLS)
-foreach {inst status} $released {
-    if {![$inst isFixed] && $status ne "FIRM"} {
-        $inst setPlacementStatus LOCKED
+    if {$best eq ""} {
+        error "eco: no free spare of kind $kinds"
     }
-}
-detailed_placement
-foreach {inst status} $released {
-    if {[$inst getPlacementStatus] ne $status} {
-        $inst setPlacementStatus $status
+    $best setDoNotTouch 0
+    foreach {pin net} $connections {
+        set iterm [$best findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: [$best getName] has no pin $pin"
+        }
+        move_pin $iterm $net
     }
+    lappend ::taken [$best getName]
+    puts [format "eco: took %s (%s), %.1f um from its %d anchor pins" [$best getName] [[$best getMaster] getName] \
+        [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] [llength $anchors]]
+    return $best
 }
-global_route -end_incremental
-detailed_route -output_drc $results/$env(ECO_NAME)_drc.rpt -verbose 1
 
-# fill and supply
-filler_placement $env(FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-drt::check_drc -output_file $results/$env(ECO_NAME)_final_drc.rpt
-
-save_stage $env(ECO_NAME)
-write_verilog -remove_cells $env(FILL_CELLS) $results/$env(ECO_NAME).v
-
-# cells that the ECO added, for its record and picture
-set held [dict create]
-foreach {inst status} $released {
-    dict set held [$inst getName] 1
-}
-set report [open $results/$env(ECO_NAME)_added.txt w]
-foreach inst [$block getInsts] {
-    if {![dict exists $held [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
-        puts $report "[$inst getName] [[$inst getMaster] getName]"
-    }
-}
-close $report
-
-# chains as they now run, from each scan input through buffers and hold cells
+# the next flop of a chain from a net, through buffers, inverters and hold cells
 proc next_in_chain {net} {
     set nets [list $net]
     while {[llength $nets] > 0} {
@@ -299,44 +149,135 @@ proc next_in_chain {net} {
             if {[[$load getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            set inputs 0
-            set output ""
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr inputs
-                } elseif {[$iterm isOutputSignal]} {
-                    set output [$iterm getNet]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
                 }
-            }
-            if {$inputs == 1 && $output ne "" && $output ne "NULL" && ![[$inst getMaster] isSequential]} {
-                lappend nets $output
             }
         }
     }
     return ""
 }
-set report [open $results/$env(ECO_NAME)_chains.txt w]
-set linked 0
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-    set inst [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-    while {$inst ne ""} {
-        puts $report "$chain [$inst getName]"
-        incr linked
-        set inst [next_in_chain [[$inst findITerm QN] getNet]]
+
+# scan chains from each scan input, as lists of flops
+proc scan_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set flops {}
+        set inst [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        while {$inst ne ""} {
+            lappend flops $inst
+            set inst [next_in_chain [[$inst findITerm QN] getNet]]
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+# A used spare flop is clocked by the nearest register leaf, takes its neighbour's scan enable and joins
+# a chain of 330 flops between the two links nearest to it, so that the chains stay balanced.
+proc join_chain {flop} {
+    set chains [scan_chains]
+    set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
+    lassign [pin_centre [$flop findITerm CLK]] x y
+    set best ""
+    set best_distance Inf
+    foreach chain $chains {
+        if {[llength $chain] != $shortest} {
+            continue
+        }
+        foreach link $chain {
+            lassign [pin_centre [$link findITerm CLK]] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best $link
+                set best_distance $distance
+            }
+        }
+    }
+    move_pin [$flop findITerm CLK] [[$best findITerm CLK] getNet]
+    move_pin [$flop findITerm SE] [[$best findITerm SE] getNet]
+    set next {}
+    foreach load [[[$best findITerm QN] getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] eq "SI"} {
+            lappend next $load
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                  && [next_in_chain [[$inst findITerm Y] getNet]] ne ""} {
+            lappend next $load
+        }
+    }
+    move_pin [$flop findITerm SI] [[$best findITerm QN] getNet]
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [new_net [$flop getName]_qn]
+        move_pin [$flop findITerm QN] $output
+    }
+    foreach load $next {
+        move_pin $load $output
+    }
+    puts "eco: [$flop getName] joins the chain of $shortest flops after [$best getName]"
+}
+
+# the change's own edits
+source $env(ECO_EDITS)
+
+# a metal-only change: every instance as released, only the spares taken off dont_touch
+set changed 0
+set now [instance_state]
+dict for {name state} $released {
+    if {![dict exists $now $name]} {
+        puts "eco: FAIL $name was removed"
+        incr changed
+    } elseif {[dict get $now $name] ne $state} {
+        puts "eco: FAIL $name changed from $state to [dict get $now $name]"
+        incr changed
+    }
+}
+dict for {name state} $now {
+    if {![dict exists $released $name]} {
+        puts "eco: FAIL $name was added"
+        incr changed
+    }
+}
+foreach name $held_spares {
+    if {$name ni $taken && ![[find_inst $name] isDoNotTouch]} {
+        puts "eco: FAIL spare $name lost dont_touch"
+        incr changed
+    }
+}
+if {$changed > 0} {
+    error "eco: $changed instances added, removed, resized, moved or freed"
+}
+puts "eco: [llength $taken] spares taken, [dict size $touched] nets touched, no instance added, removed, resized or moved"
+
+# touched nets with each pin's box, for the wire pruning and the router
+set report [open $results/$env(ECO_NAME)_touched.txt w]
+dict for {name entry} $touched {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set state [expr {$pin in [pins_of $entry added] ? "added" : "kept"}]
+        set box [$iterm getBBox]
+        puts $report [list $name $state $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach pin [pins_of $entry removed] {
+        lassign [split $pin /] inst_name term
+        set box [[[find_inst $inst_name] findITerm $term] getBBox]
+        puts $report [list $name removed $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 close $report
-puts "eco: $linked flops on $chain chains"
+set report [open $results/$env(ECO_NAME)_spares.txt w]
+foreach name $taken {
+    set inst [find_inst $name]
+    puts $report [list $name [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+close $report
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$env(ECO_NAME).spef
-read_spef $results/$env(ECO_NAME).spef
-read_sdc $env(SDC_FILE)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout slew capacitance} > $results/$env(ECO_NAME)_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $results/$env(ECO_NAME)_hold.rpt
-report_design_area
+write_def $results/$env(ECO_NAME)_edit.def

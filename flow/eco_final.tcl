@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+
+# the changed partition, from the spliced wires
+read_def $env(ECO_SPLICED_DEF)
+read_sdc $env(SDC_FILE)
+apply_layout_settings
+set block [ord::get_db_block]
+
+# The DEF holds no dont_touch, so every spare still free takes it again, the flops aside as at placement.
+set held 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind] || $kind eq "flop"} {
+        continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set free 0
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} {
+            set free 0
+        }
+    }
+    if {$free} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "eco final: $held free spares dont_touch"
+
+# checks of the changed layout
+check_placement
+drt::check_drc -output_file $results/$env(ECO_NAME)_drc.rpt
+
+save_stage $env(ECO_NAME)
+write_verilog -remove_cells $env(FILL_CELLS) $results/$env(ECO_NAME).v
+
+# chains as they now run, from each scan input through buffers and hold cells
+proc next_in_chain {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return ""
+}
+set report [open $results/$env(ECO_NAME)_chains.txt w]
+set linked 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set inst [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {$inst ne ""} {
+        puts $report "$chain [$inst getName]"
+        incr linked
+        set inst [next_in_chain [[$inst findITerm QN] getNet]]
+    }
+}
+close $report
+puts "eco final: $linked flops on $chain chains"
+
+# timing on extracted wires, the used spares' paths too
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$env(ECO_NAME).spef
+read_spef $results/$env(ECO_NAME).spef
+read_sdc $env(SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout slew capacitance} > $results/$env(ECO_NAME)_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $results/$env(ECO_NAME)_hold.rpt
+set report [open $results/$env(ECO_NAME)_spares.txt]
+set used [lmap line [split [string trim [read $report]] "\n"] {lindex $line 0}]
+close $report
+file delete $results/$env(ECO_NAME)_change.rpt
+foreach name $used {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach corner {slow fast} {
+        report_checks -through $outputs -path_delay max -corner $corner -format full_clock_expanded \
+            -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_change.rpt
+        report_checks -through $outputs -path_delay min -corner $corner -format full_clock_expanded \
+            -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_change.rpt
+    }
+}
+report_design_area
