@@ -1,14 +1,15 @@
-# A functional ECO on a routed release. The change is a folder eco/NAME with the RTL and bench patches
-# (*.patch) and, where the synthesized cones alone do not make it, edits.tcl. The released stages, views
-# and sign-off are left as they are; the ECO reads the start databases and writes its own results under
-# build/eco. make eco ECO_CHANGE=NAME, with ECO_START and ECO_TOP_START for another start.
+# A metal-only change of a routed release on its spare cells. The change is a folder eco/NAME with the
+# RTL, model and bench patches (*.patch) and edits.tcl, which takes the spares and moves the pins. The
+# released stages, views and sign-off are left as they are; the change reads the start databases and
+# writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START and ECO_TOP_START for
+# another start.
 .PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
-	check_eco_top_unchanged eco-change
+	check_eco_top_unchanged eco-change eco_wires_case
 
-ECO_CHANGE ?=
+# release 1.3's change by default
+ECO_CHANGE ?= ecid_exempt
 ECO_START ?= $(PIPE)/6_final.odb
 ECO_TOP_START ?= $(TOP)/6_final.odb
-ECO_START_NETLIST = $(ECO_START:.odb=.v)
 ECO_TOP_START_DEF = $(ECO_TOP_START:.odb=.def)
 ECO = $(BUILD)/eco
 ECO_SOURCE = $(ECO)/source
@@ -238,3 +239,21 @@ check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def
 	@if cmp -s $(ECO_TOP_START_DEF) $(ECO_TOP)/$(ECO_NAME).def; then \
 		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(ECO_TOP_START_DEF)"; \
 	else echo "FAIL check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def differs from $(ECO_TOP_START_DEF)"; exit 1; fi
+
+# The splice must refuse a branch above the change's layers and a component that moved, and the pruning a
+# lost pin that no released wire reaches; a branch on the change's layers is taken.
+ECO_WIRES_CASE = tests/cases/eco_wires
+
+eco_wires_case: | $(ECO)
+	@python3 flow/eco_wires.py splice --def-file $(ECO_WIRES_CASE)/start.def --routed $(ECO_WIRES_CASE)/routed_m3.def \
+		--touched $(ECO_WIRES_CASE)/touched.txt --start $(ECO_WIRES_CASE)/start.def --top-layer M3 \
+		--output $(ECO)/case.def --new-wires $(ECO)/case_wires.txt
+	@for case in "routed_m4 start" "routed_m3 moved"; do set -- $$case; \
+		if python3 flow/eco_wires.py splice --def-file $(ECO_WIRES_CASE)/start.def --routed $(ECO_WIRES_CASE)/$$1.def \
+			--touched $(ECO_WIRES_CASE)/touched.txt --start $(ECO_WIRES_CASE)/$$2.def --top-layer M3 \
+			--output $(ECO)/case.def --new-wires $(ECO)/case_wires.txt; then \
+			echo "eco_wires_case: $$1 against $$2 passed"; exit 1; fi; done
+	@if python3 flow/eco_wires.py prune --def-file $(ECO_WIRES_CASE)/start.def --touched $(ECO_WIRES_CASE)/touched_lost.txt \
+		--top-layer M3 --output $(ECO)/case.def --attach $(ECO)/case_attach.txt; then \
+		echo "eco_wires_case: a lost pin without a wire passed"; exit 1; fi
+	@echo "eco_wires_case: the bad cases failed, as they must"

@@ -31,7 +31,7 @@ def net_entries(text):
     """Map each net's name to the (start, end) of its entry in the NETS section."""
     start, end = sections(text, "NETS")
     entries = {}
-    for match in re.finditer(r"\n    - (\S+) (.*?;)(?=\n)", text[start:end], re.S):
+    for match in re.finditer(r"\n    - (\S+) (.*?;)(?=\n)", text[start:end + 1], re.S):
         entries[match.group(1)] = (start + match.start() + 1, start + match.end())
     return entries
 

@@ -26,6 +26,11 @@ step() {
 step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
+# release 1.3's change: the patched RTL with its bench at both levels
+step eco_source make eco-source
+step eco_pipe_function signoff run signoff/eic_pipe-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_eco_function
+step eco_top_function signoff run signoff/eic_top-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_function
+
 # drop counters past bit 24, a directed run too long for the sign-off's short set
 step drop_count make drop_count_bench
 
@@ -76,6 +81,10 @@ step spare_used_hold_cells bash -c 'make -s spare_used_hold_cells |
 step spare_tied_pipe_latency bash -c 'make -s spare_tied_pipe_latency | grep -qxF "pipe latency: $tied"'
 step spare_used_pipe_latency bash -c 'out=$(make -s spare_used_pipe_latency) &&
     [ "$(grep -c "over 19 registers" <<< "$out")" -eq 10 ]'
+
+# the metal-only change's wiring must refuse a branch above its layers, a moved component and a lost pin
+# that no wire reaches
+step eco_wires_case make eco_wires_case
 
 # the memories' derived views must refuse a changed timing value, and the IR split a solver's figure
 # that its own segments do not give

@@ -70,6 +70,20 @@ if {[llength $terms] != 2} {
 }
 puts "eco: Ingress_E-CID terms [lmap net $terms {$net getName}] into [$match getName] ([[$match getMaster] getName])"
 
+# before the change, at both corners: the accept path through the match gate, and bit 15's path from
+# the context memories
+set match_output [get_pins -of_objects [get_cells [$match getName]] -filter "direction == output"]
+set bit15_outputs [get_pins -of_objects [get_nets [lmap net $banks {$net getName}]] -filter "direction == output"]
+file delete $results/$env(ECO_NAME)_before.rpt
+foreach through [list $match_output $bit15_outputs] {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            report_checks -through $through -path_delay $delay -corner $corner -format full_clock_expanded \
+                -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_before.rpt
+        }
+    }
+}
+
 # The released selector takes late copies of the bank select, which leave bit 15 about 730 ps into the
 # cycle at SS while only the descriptor reads it. On the accept path bit 15 is selected again by a second
 # AO22, from both banks' read data and the earliest copy of each polarity of the bank select whose
