@@ -814,13 +814,13 @@ chain of buffers ahead of the first buffer of the tree that comes early takes up
 the difference at SS and at FF. The balance is set after the clock tree and set
 again on the global routes and on the extracted wires. On the final layout two
 buffers stand ahead of the spine's tree and none ahead of the partitions' tree
-(runs/r10).
+(runs/r19).
 
 ``clk_cpu`` has a small tree of its own, from its port at the north end of the
 spine. In ``shift`` the tester runs both clocks in step and the resets are timed
 against both, so a chain of buffers ahead of this tree delays it until the mean
 arrival at its registers meets the spine's. The chain holds nine buffers on the
-final layout (runs/r10).
+final layout (runs/r19).
 
 Each partition gates its tree at the head with one clock gate. The gate is
 placed at the core's edge in front of the clock pin, so that the gated tree
@@ -839,7 +839,7 @@ leaves an idle block with the clock power of its trees and gates.
 Clock nets above the last buffer level are trunks and are routed with double
 spacing, on M5 and M6 behind a partition's head gate and on M6 and M7 at the
 top. At the top the nets into the partitions' clock pins are trunks too. The
-final layouts hold 23 trunk nets in the partition and 54 at the top (runs/r10).
+final layouts hold 26 trunk nets in the partition and 54 at the top (runs/r19).
 
 .. list-table::
    :header-rows: 1
@@ -850,23 +850,23 @@ final layouts hold 23 trunk nets in the partition and 54 at the top (runs/r10).
      - Trunk layers
    * - partition, ``clk_core``
      - the partition's clock pin, with the head gate beside it
-     - 97 in five levels, and one for each of the six SRAMs
+     - 84 in up to six levels, and one for each of the six SRAMs
      - M5, M6
    * - top, partitions' ``clk_core``
      - a buffer at the ``clk_core`` port
-     - 7 in three levels
+     - 5 in two levels
      - M6, M7
    * - top, spine's ``clk_core``
      - the ``clk_core`` port, behind the balancing chain
-     - 136 in up to seven levels, and one for each SRAM clock pin on
+     - 138 in up to seven levels, and one for each SRAM clock pin on
        ``clk_core``
      - M6, M7
    * - top, ``clk_cpu``
      - the ``clk_cpu`` port, behind its delay chain
-     - 11 in three levels, and one for the FIFO's read clock
+     - 14 in three levels, and one for the FIFO's read clock
      - M6, M7
 
-The buffer counts come from the clock-tree stage of each level (runs/r10) and
+The buffer counts come from the clock-tree stage of each level (runs/r19) and
 leave out the balancing chains and later repair.
 
 Skew is at most 100 ps between any two registers of the block, measured flat, so
@@ -876,10 +876,11 @@ by at most 25 ps at SS and at FF. Port registers behind gates still meet the
 sign-off rule on clock arrival at port registers.
 
 Insertion delay is measured from the block's clock ports on the final layouts of
-both levels (runs/r10). Each figure is the midpoint of the early and the
+both levels (runs/r19). Each figure is the midpoint of the early and the
 late arrival with OCV, as the flat timing check reads it. The partitions' clock
 pins are read in the top's own timing with the partition's views, and the
-registers in flat timing of both levels, with clock gates and SRAMs left out.
+registers in flat timing of both levels. Clock gates are left out, and the
+SRAMs' clock pins count as registers, as they do in the flat timing check.
 
 .. list-table::
    :header-rows: 1
@@ -889,30 +890,33 @@ registers in flat timing of both levels, with clock gates and SRAMs left out.
      - TT, mean (min to max)
      - FF, mean (min to max)
    * - the partitions' ``clk_core`` pins (4)
-     - 179.2 ps (178.2 to 180.6)
-     - 129.7 ps (127.4 to 131.4)
-     - 102.2 ps (99.4 to 104.2)
-   * - the partitions' registers (10,572)
-     - 394.3 ps (386.0 to 406.7)
-     - 282.8 ps (271.4 to 293.3)
-     - 220.3 ps (203.2 to 229.9)
+     - 178.8 ps (176.8 to 180.7)
+     - 130.9 ps (129.6 to 133.0)
+     - 104.5 ps (103.3 to 106.8)
+   * - the partitions' registers (10,592)
+     - 399.3 ps (382.9 to 433.2)
+     - 292.1 ps (271.2 to 322.5)
+     - 231.6 ps (207.3 to 259.6)
    * - the spine's registers on ``clk_core`` (3,229)
-     - 395.9 ps (377.8 to 421.5)
-     - 279.4 ps (265.9 to 294.4)
-     - 213.8 ps (202.2 to 223.8)
-   * - all registers on ``clk_core`` (13,801)
-     - 394.6 ps (377.8 to 421.5)
-     - 282.0 ps (265.9 to 294.4)
-     - 218.8 ps (202.2 to 229.9)
+     - 405.1 ps (374.0 to 437.3)
+     - 287.6 ps (266.6 to 308.9)
+     - 221.5 ps (205.3 to 236.7)
+   * - all registers on ``clk_core`` (13,821)
+     - 400.7 ps (374.0 to 437.3)
+     - 291.1 ps (266.6 to 322.5)
+     - 229.2 ps (205.3 to 259.6)
    * - registers on ``clk_cpu`` (163)
-     - 405.4 ps (397.8 to 411.2)
-     - 281.5 ps (278.1 to 285.1)
-     - 211.2 ps (208.4 to 213.8)
+     - 412.3 ps (410.8 to 413.8)
+     - 288.8 ps (287.2 to 289.9)
+     - 217.5 ps (215.8 to 218.6)
 
-On these layouts the skew over all ``clk_core`` registers is 43.7 ps at SS,
-28.5 ps at TT and 27.7 ps at FF. The partitions' mean arrivals lie 0.5 to 2.5 ps
-before the spine's at SS, and 1.7 to 5.0 ps and 3.9 to 8.4 ps after it at TT and
-FF.
+On these layouts the skew over all ``clk_core`` registers is 63.3 ps at SS,
+55.9 ps at TT and 54.3 ps at FF. The partitions' mean arrivals lie 3.0 to 8.6 ps
+before the spine's at SS, and 2.9 to 6.8 ps and 9.0 to 12.5 ps after it at TT and
+FF. At SS the spread lies within the spine's tree, whose branches through small
+inner buffers arrive last. At FF the last arrivals are three northern
+branches of each partition's gated tree and the SRAMs clocked from them
+(runs/r20).
 
 Timing budgets
 ~~~~~~~~~~~~~~
