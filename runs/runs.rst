@@ -209,3 +209,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,903.0 (pipe), 2,976.3 (top)
+   * - `release 1.2 skew and hold <r20_release_1_2_skew_and_hold.rst>`_
+     - both
+     - 289cc6b
+     - release 1.2's closing layouts against release 1.1 rebuilt; flat skew and partition hold cells traced to a trunk buffer that the clock-tree stage's setup repair moved; trials without spares
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
