@@ -15,10 +15,13 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-These notes describe release 1.2, a new implementation of both levels with
-the Ingress_E-CID condition in the RTL, the scan chains stitched again along
-the clock tree, spare cells, and power counted at full load with each SRAM at
-its assumed figure (runs/r19). Its pins, port budgets at the block's edge,
+These notes describe release 1.3, a metal-only change of release 1.2's
+partition on its spare cells that lets each context permit a nonzero
+Ingress_E-CID by bit 15 of its flags (runs/r21). The base layers of both levels
+and the top's whole layout are release 1.2's, a new implementation of both
+levels with the Ingress_E-CID condition in the RTL, the scan chains stitched
+again along the clock tree, spare cells, and power counted at full load with
+each SRAM at its assumed figure (runs/r19). Its pins, port budgets at the block's edge,
 outline and floorplan are those of releases 1.0 and 1.1 (runs/r10, runs/r13).
 Figures measured on the final layouts name the run that produced them. Power
 and IR drop rest on the kit's typical-only SRAM views and on assumed SRAM
@@ -547,20 +550,42 @@ utilization and among the placed instances like any other cell, and ``make
 count_instances`` and ``make check_floorplan_targets`` report their number and
 area apart.
 
-Spare flops are never stitched into a scan chain. The stitch, the chain and
-scan-enable checks and the partition's clock latency leave out every instance
-named ``spare_*``, because a spare flop's clock, scan enable and data are tied.
+Spare flops are never stitched into a scan chain while they are spare. A
+spare is used once any of its inputs is off its cluster's tie net or its
+output is connected, and it keeps its ``spare_`` name, so that the base layers
+compare cell for cell. The instance count, the floorplan and chain checks, the
+rule report, the partition's clock latency and the hold-cell count tell a used
+spare by those connections: an unused spare is left out and stated apart, and
+a used one counts as the logic that it has become. A used spare flop must be
+clocked from the tree, take ``SE`` from the scan enable and sit on a chain, and
+each of those checks fails a used flop whose ``CLK``, ``SE`` or ``SI`` is still
+tied.
 
-The ECO flow (``flow/eco.tcl``) does not take spare cells yet. A change that
-uses one disconnects the inputs that it needs from the
-tie net, connects them and the output to the logic, clears dont_touch, and
-renames the instance without the ``spare_`` prefix, so that the checks treat
-it as logic. A spare flop taken into use is also joined to a chain in metal:
-its clock comes from a clock tree leaf, ``SE`` from the scan enable, ``SI``
-from the ``QN`` of the chain's flop before it, and its ``QN`` feeds the next
-flop's ``SI``. The chain then holds one flop more, which the scan shift
-simulation expects only once the stitching report lists it. Only the wires of
-the touched nets are rerouted, and the base layers stay unchanged.
+The ECO flow (``make eco``, Design specification, Release 1.3) takes spares
+into a change in metal only. A change's ``edits.tcl`` names the kind of each
+new gate and its connections. The flow takes the free spare of that kind that
+lies nearest to the pins it connects, clears dont_touch on it alone, moves
+only the inputs that it uses off the tie net and connects them and the
+output. A spare flop taken into use joins a chain of 330 flops between its two
+nearest links: its clock comes from that link's leaf, ``SE`` from its scan
+enable, ``SI`` from its ``QN``, and its own ``QN`` feeds the next flop. Only
+the stubs of pins that left a net are removed, the new branches are routed on
+M2 and M3, and the base layers and M4 and above stay unchanged.
+
+Release 1.3 uses two spares of the partition, both AO22x1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place (um)
+     - Serves as
+   * - ``spare_c04_mux``
+     - (7.290, 54.000)
+     - selects bit 15 of the context entry from both banks' read data
+   * - ``spare_c11_mux``
+     - (34.560, 73.170)
+     - ORs that bit into the Ingress_E-CID term of the match
 
 Configuration from the CPU
 --------------------------
@@ -582,6 +607,13 @@ each pipe that it targets, a few cycles at line rate, and a wait of more than
 256 cycles is counted in the status word. Responses wait in the block while
 ``cpu_tready`` is low.
 
+From release 1.3 bit 15 of a context entry's flags belongs to the block: with
+it set, the context accepts frames with a nonzero Ingress_E-CID that release
+1.2 drops with reason 5 (Interface specification, Drop reasons and Tables).
+Software written for release 1.2 may have used the bit for the forwarding
+pipeline, and must now write it 0 on every context unless the exemption is
+wanted. This is the one change of the software interface in release 1.3.
+
 Software must read and clear each frame and byte counter at least once in 0.2 s,
 because the frame count can wrap after 0.25 s on a context that receives a
 header in every cycle. The block has 4 x 512 = 2,048 counters, which is 10,240
@@ -592,14 +624,21 @@ round trip from packet to response must therefore average at most 2 x 0.2 s /
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels of release 1.2 from a clean
-checkout into ``build/handoff/release-1.2/eic_pipe`` and
-``build/handoff/release-1.2/eic_top`` and lists them, with their corner or
-mode, the database that each comes from and what they model, in
-``build/handoff/release-1.2/views.txt``. The rule report (``make check_rules``)
-and the idle-power figure (``make idle_power``) come with them. Releases 1.0
-and 1.1 are rebuilt from their own commits, as the README gives, and their
-``make handoff`` and ``make handoff-1.0`` write their views.
+``make handoff`` builds every view of both levels of release 1.2 and of release
+1.3 from a clean checkout into ``build/handoff/release-1.2`` and
+``build/handoff/release-1.3``, each with an ``eic_pipe`` and an ``eic_top``
+folder, and lists them, with their corner or mode, the database that each comes
+from and what they model, in each release's ``views.txt``. The rule report
+(``make check_rules``) and the idle-power figure (``make idle_power``) come with
+them. Releases 1.0 and 1.1 are rebuilt from their own commits, as the README
+gives, and their ``make handoff`` and ``make handoff-1.0`` write their views.
+
+Release 1.3 changes the partition's GDS above the base layers on M1 to M3, V1
+and V2 only, and its netlist, parasitics, abstract and timing views. Its pins,
+outline, supply pins and reserved tracks are release 1.2's. The top's GDS takes
+the changed partition, and the top's own layout, netlist and parasitics are
+release 1.2's. A chip already in manufacture with release 1.2 takes release 1.3
+by new masks of M1 to M3, V1 and V2.
 
 Release 1.2 keeps the pins, outline, supply pins, reserved tracks and port
 budgets of the earlier releases, except the partition's scan budgets in shift

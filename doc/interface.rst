@@ -268,7 +268,8 @@ of the frame is ``{Ingress_E-CID_ext, Ingress_E-CID_base}`` (20 bits). The port
 extenders never set it on an upstream frame, so a nonzero Ingress_E-CID marks a
 frame that has looped back from a downstream replication or comes from a
 misconfigured extender. From release 1.1 such a frame fails the ingress check
-(Drop reasons). Release 1.0 does not read the Ingress_E-CID fields.
+(Drop reasons), and from release 1.3 a context can permit it by bit 15 of its
+flags (Tables). Release 1.0 does not read the Ingress_E-CID fields.
 
 Outcome of parsing
 ~~~~~~~~~~~~~~~~~~
@@ -383,8 +384,9 @@ Drop reasons
      - context not valid
      - ingress check
    * - 5
-     - check failed: GRP not 0, Ingress_E-CID not 0 (from release 1.1), or
-       E-CID or port differ from the context
+     - check failed: GRP not 0, Ingress_E-CID not 0 (from release 1.1) while
+       bit 15 of the context's flags is 0 (from release 1.3), or E-CID or port
+       differ from the context
      - ingress check
    * - 6
      - configuration packet from a port other than the CPU port
@@ -395,8 +397,9 @@ Drop reasons
 
 The parser's reasons come first, then 4, then 5. A frame is accepted when it is
 E-tagged, has no parser reason, its context entry is valid, GRP is 0, the
-Ingress_E-CID is 0 (from release 1.1), the E-CID equals the entry's and
-``hdr_in_port`` equals the entry's port. Only an accepted frame counts in its
+Ingress_E-CID is 0 or bit 15 of the entry's flags is 1, the E-CID equals the
+entry's and ``hdr_in_port`` equals the entry's port. Release 1.1 and 1.2 read no
+flag bit and require the Ingress_E-CID to be 0, and release 1.0 does not read it. Only an accepted frame counts in its
 context counter. Every frame with a reason from 1 to 6 counts in the
 partition's drop counter of that reason.
 
@@ -406,6 +409,17 @@ header leaves as for any other failed check, its context counter is not
 changed and drop counter 5 counts it. Only the E-tag of the frame (the first E-tag of the stack) is read.
 Rate, latency, ports, the command set, the counters and the resets are those of
 release 1.0.
+
+From release 1.3 bit 15 of a context entry's flags permits a nonzero
+Ingress_E-CID. A frame whose entry has the bit set is not failed for its
+Ingress_E-CID and is judged by every other rule above: it takes reason 4 when
+the entry is not valid and reason 5 when GRP, the E-CID or the port fails, and
+the parser's reasons still come first. With the bit clear, release 1.1's rule
+stands. The bit is read with the rest of the entry at edge 1, so a context write
+acts on it as on any other field (Requests that meet). Every entry is 0 after
+reset, so the rule holds for every context until software sets the bit. The
+flags are still copied to the descriptor whole, and rate, latency, ports,
+commands, counters and resets are unchanged.
 
 Descriptors
 -----------
@@ -503,8 +517,18 @@ Context entry (64 bits, 512 entries, index ``E-CID_base[8:0]``):
      - expected physical port
    * - 26:16
      - global virtual port (attribute table address)
-   * - 15:0
+   * - 15
+     - flag: a nonzero Ingress_E-CID is permitted (from release 1.3), copied to
+       the descriptor
+   * - 14:0
      - flags, copied to the descriptor
+
+Bit 15 was an opaque flag up to release 1.2, free for software to use in the
+forwarding pipeline. From release 1.3 it belongs to the block, and software must
+write it 0 on every context unless the context is to accept frames with a
+nonzero Ingress_E-CID. This is a change of the software interface. A context
+written for release 1.2 with bit 15 set (flags 0x8000, say) accepts a looped-back
+frame with Ingress_E-CID 0x00042 that release 1.2 drops with reason 5.
 
 Counter entry (64 bits, 512 entries, one per context and pipe): bits 63:36 the
 frame count and bits 35:0 the byte count. An accepted frame adds 1 and

@@ -1228,13 +1228,106 @@ limits, outlines, clocks, modes, port names and floorplan:
   runs/r18).
 - The top's scan route has a budget of its own (Timing budgets).
 
-The ECO flow stays: ``make eco ECO_CHANGE=NAME`` takes a change folder
-``eco/NAME`` (its RTL and bench patches and, where the synthesized cones alone
-do not make the change, an ``edits.tcl`` of hand-written edits) and starts from
-release 1.2's routed databases, or from those named by ``ECO_START`` and
-``ECO_TOP_START``. Such a change gets sign-off configurations of its own with
-the same limits, a frozen table and its own goals. ``flow/eco.tcl`` adds new
-cells in free sites and does not take spare cells yet.
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the partition's function in metal only, on release 1.2's
+routed partition and its spare cells. Every base layer stays as it was, fill
+and taps included, so that partitions already in manufacture change by new
+metal masks alone. The top's layout stays release 1.2's and is signed off again
+with the changed partition's views.
+
+The change makes release 1.1's rule switchable per context: bit 15 of a context
+entry's flags permits a nonzero Ingress_E-CID (Interface specification, Drop
+reasons and Tables). In the RTL it is one OR of the selected entry's bit 15 into
+the Ingress_E-CID term of the match, on the accept path from the context SRAMs
+into the counter bypass. The RTL, model and bench changes are patches in
+``eco/ecid_exempt``, which make applies to a copy of the sources, and tb/, model/
+and the bench data stay release 1.2's.
+
+``make eco`` (``ECO_CHANGE`` is ``ecid_exempt`` by default) runs these steps on
+release 1.2's routed partition:
+
+1. ``flow/eco.tcl`` sources the change's ``edits.tcl``. The edits find the logic
+   by query: the gate that selects bit 15 from both context banks, the gates
+   that combine the chosen E-tag offset with the parser's nonzero flags, and the
+   match gate that ANDs those terms with GRP. For each new gate they take the
+   free spare of a suitable kind that lies nearest, in sum, to the pins that it
+   connects. The step clears dont_touch on exactly the spares that it takes,
+   takes off the cluster's tie net only the inputs that it uses, connects them
+   and the output, and fails if any instance is added, removed, resized or moved.
+   A used spare keeps its name. No repair runs.
+2. ``flow/eco_wires.py prune`` keeps every released wire of the touched nets
+   but the stub to each pin that left its net, cut back to the last junction or
+   to the last via below the layers that the change may use. A stub cut at such
+   a via leaves an open end, which the new branch must join.
+3. ``flow/eco_route.tcl`` routes the new branches in a scratch session from the
+   DEF. Every released wire is held there as a special wire of its own net, so
+   the router neither moves nor reroutes any of them, and each touched net keeps
+   only its new pins and one join point on its held wire (the open end, or the
+   held point nearest to the new pins).
+4. ``flow/eco_wires.py splice`` adds the new branches to the pruned nets,
+   joins them at shared points and fails on any new or removed shape above the
+   fixed layers or on any component that differs from the start.
+5. ``flow/eco_final.tcl`` reads the result, sets dont_touch again on every free
+   spare, checks placement and the routing rules and writes the database,
+   netlist, chain report, parasitics and timing reports.
+
+The new wires may use M1 to M3, V1 and V2: the router draws on M2 and M3, and
+M1 changes only where a V1 via lands on a pin. V3 and M4 to M9 with their vias
+are frozen. The range was fixed before the first run from the spares' places and
+the touched nets' released wires: the two clusters nearest to the match gate lie
+13 and 14 um from it, within reach of M2 and M3, and the Ingress_E-CID terms reach
+the match gate on M1 to M3, while one of them runs on M4 to M6 elsewhere, which
+is kept. The maximum of rerouted nets, also fixed before the first run, is 21:
+the five nets that the change as first drawn connects (the new net, both terms,
+bit 15 and the cluster's tie net) and release 1.1's 16 neighbours moved aside.
+The scratch session moves no neighbour.
+
+The first drawing, one AO22 spare with the released bit-15 selector on one
+input, missed setup by 115.4 ps at SS. The released selector takes late copies of
+the bank select and drives about 55 um of new M2 and M3 wire as an AO32x1, so
+bit 15 arrived 858 ps into the cycle. Rewiring that selector to earlier copies
+of the bank select was tried next and dropped, because cutting its stub off a
+net of 17 loads left a line end that broke the M2 end-of-line rule next to
+another net, and the router, which then joined a new branch at a kept pin, left
+one short to a neighbour. The change therefore selects bit 15 again, close to the SRAMs' pins, with
+a second AO22 spare from both banks' read data and the earliest copy of each
+polarity of the bank select within 10 um of the released selector (541 and
+568 ps at SS). Only loads are added to those nets, so their released wires stay
+whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Goal of release 1.3
+   * - cells added, removed, resized, moved
+     -
+     - 0 each
+   * - spare cells used
+     - none
+     - the fewest that the change needs, each listed with its cluster
+   * - mask layers changed
+     -
+     - M1 to M3, V1 and V2 at most
+   * - nets rerouted
+     -
+     - 21 at most
+   * - setup at SS and hold at FF, both modes, both levels and flat
+     - positive
+     - positive, with the change's paths before and after
+   * - full-load IR drop, utilization, placed instances
+     - 0.53/0.63% and 0.82/0.79%, 54.52%, 76,308
+     - unchanged
+
+The ECO flow takes any change folder ``eco/NAME`` with its patches and
+``edits.tcl`` and starts from release 1.2's routed databases, or from those
+named by ``ECO_START`` and ``ECO_TOP_START``. A spare flop taken into use joins
+a chain of 330 flops between the two links nearest to it (``join_chain`` in
+``flow/eco.tcl``). Release 1.1's change added cells in free sites, and that flow
+rebuilds from release 1.1's commit.
 
 How the targets are checked
 ---------------------------
