@@ -4,7 +4,7 @@
 # writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START and ECO_TOP_START for
 # another start.
 .PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
-	check_eco_top_unchanged eco-change eco_wires_case
+	check_eco_top_unchanged eco-change eco_wires_case eco_edits_case
 
 # release 1.3's change by default
 ECO_CHANGE ?= ecid_exempt
@@ -257,3 +257,14 @@ eco_wires_case: | $(ECO)
 		--top-layer M3 --output $(ECO)/case.def --attach $(ECO)/case_attach.txt; then \
 		echo "eco_wires_case: a lost pin without a wire passed"; exit 1; fi
 	@echo "eco_wires_case: the bad cases failed, as they must"
+
+# The metal-only stage must refuse edits that move a cell and add one, on the released partition.
+eco_edits_case: | $(ECO)/case
+	@if env $(eco_pipe_env) RESULTS_DIR=$(ECO)/case ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
+		ECO_EDITS=tests/cases/eco_edits_moved.tcl ECO_NAME=case $(PNR) flow/eco.tcl > $(ECO)/case/edits.log 2>&1; then \
+		echo "eco_edits_case: the moved and added cells passed"; exit 1; fi
+	@grep '^eco: FAIL' $(ECO)/case/edits.log
+	@echo "eco_edits_case: the edits were refused, as they must be"
+
+$(ECO)/case:
+	mkdir -p $@
