@@ -1,7 +1,6 @@
-# New branches of a metal-only change, routed in a scratch session. Every released wire is held as a
-# special wire of its own net, which the router neither moves nor reroutes, and only the new branches of
-# the touched nets are routed, on the layers that the change may use. The session reads the DEF, since
-# the router's database of a routed layout does not serve here.
+# New branches of a metal-only change, routed in a scratch session on the pruned DEF. Every released wire
+# is held as a special wire of its own net, which the router neither moves nor reroutes, and only the new
+# branches of the touched nets are routed, on the layers that the change may use.
 set_thread_count $env(THREADS)
 read_lef $env(TECH_LEF)
 foreach file $env(CELL_LEFS) {
