@@ -212,12 +212,12 @@ views-eco-top: $(ECO_TOP_VIEW_FILES)
 eco: gds-eco views-eco gds-eco-top views-eco-top
 
 # picture of the change's area, the used spares and new wires marked
-doc/images/eic_pipe_eco.png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME)_spares.txt $(ECO_PIPE)/$(ECO_NAME)_wires.txt flow/eco_image.py
+doc/images/eic_pipe_eco_$(ECO_CHANGE).png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME)_spares.txt $(ECO_PIPE)/$(ECO_NAME)_wires.txt flow/eco_image.py
 	mkdir -p doc/images
 	klayout -zz -rd gds=$(ECO_PIPE)/$(ECO_NAME).gds -rd spares=$(ECO_PIPE)/$(ECO_NAME)_spares.txt \
 		-rd wires=$(ECO_PIPE)/$(ECO_NAME)_wires.txt -rd out=$@ -r flow/eco_image.py > $(ECO_PIPE)/logs/image.log 2>&1
 
-image-eco: doc/images/eic_pipe_eco.png
+image-eco: doc/images/eic_pipe_eco_$(ECO_CHANGE).png
 
 # the project's checks on the changed layouts, with the patched bench
 eco_bench_settings = CHECKS=$(ECO)/checks CHECK_BENCH_LIST=$(ECO_SOURCE)/tree/tb/bench.f CHECK_CELLS_LIST=$(ECO_SOURCE)/tree/tb/cells.f
