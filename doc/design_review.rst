@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a fault that was shown with a
 failing case, with its severity, the fix that the plan took and the test or run
 that covers it. Rows DR-1 to DR-13 come from the first review, rows R2-1 to
-R2-6 from a second review of the revised plan, and rows DR-14 to DR-18 from the
-review of the plan for release 1.2.
+R2-6 from a second review of the revised plan, rows DR-14 to DR-18 from the
+review of the plan for release 1.2, and rows DR-19 to DR-22 from the review of
+the plan for release 1.3.
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -272,3 +273,56 @@ targets in checks/.
        apart.
      - ``make scan_shift_sim``, the chain check, ``make count_instances`` and
        ``make check_floorplan_targets`` (runs/r17_spare_cells.rst)
+   * - DR-19
+     - The spare placement sets dont_touch on every spare but the flop, and the
+       database refuses to disconnect a pin of a dont_touch instance, so the
+       first edit would stop the stage. Release 1.1's ECO stage ran the stock
+       hold repair, which adds cells and breaks a zero-cell goal and the
+       base-layer check.
+     - medium
+     - The edits clear dont_touch on exactly the spares that they take, and
+       the final stage sets it again on every spare still free. The
+       metal-only stage runs no repair and fails if any instance is added,
+       removed, resized or moved.
+     - the ECO stage's log, ``make eco_edits_case`` (a moved and an added
+       cell, refused), and the frozen check with its zero-cell goals in the
+       sign-off of ``eic_pipe-eco`` (runs/r21_release_1_3_eco.rst)
+   * - DR-20
+     - Release 1.1's ECO destroyed the whole wire of every touched net and
+       routed it again on M2 to M6, so a released M4 segment of a touched net
+       would be redrawn and a frozen M4 would fail. It also moved 16
+       neighbours, which no count fixed before the run foresaw.
+     - high
+     - Only the stub to a pin that left its net is removed, down to the last
+       via below the fixed range. The new branches are routed on M2 and M3 in
+       a scratch session that holds every released wire as a special wire, and
+       the splice refuses any shape above M3. The rerouted-net goal is a
+       maximum fixed before the run, with an allowance for neighbours.
+     - the frozen check's layers V3 and M4 to M9 and its ``nets_rerouted``
+       figure (10 of at most 21), ``make eco_wires_case``
+       (runs/r21_release_1_3_eco.rst)
+   * - DR-21
+     - A used spare keeps its ``spare_`` name, and every own check filtered by
+       that prefix: a used flop on a chain would fail the chain check, a tied
+       ``SE`` or ``SI`` on a used flop would go unseen, the instance count would
+       still count a used gate as spare and a used hold buffer would not count
+       as a hold cell.
+     - medium
+     - Every own check tells a used spare by its connections (an input off the
+       tie net or a connected output). A used flop joins a chain of 330 flops,
+       and the integration notes no longer say to rename a used spare.
+     - the spare cases under tests/cases (``spare_tied_*`` and
+       ``spare_used_*`` in CI), each check failing once on a used flop left
+       tied; ``make checks-eco`` on release 1.3's layouts
+   * - DR-22
+     - Bit 15 of the flags was opaque and copied to the descriptor, so
+       software may have set it for the forwarding pipeline. A context with
+       flags 0x8000 and a looped-back frame with Ingress_E-CID 0x00042 is
+       dropped with reason 5 in release 1.2 and accepted in release 1.3.
+     - medium
+     - Bit 15 belongs to the block from release 1.3. Software writes it 0
+       unless the exemption is wanted, and the Interface specification and the
+       integration notes list the change of the software interface.
+     - ``+test=ecid_exempt`` (flags 0x8000 and 0x0000 with a looped-back
+       frame, Ingress_E-CID 0x00042, on contexts of both banks), in the ECO's
+       bench and on its netlist

@@ -1186,7 +1186,8 @@ Each partition has eight scan chains, and its 2,642 flops form chains of 330 or
 straight from the top's pins to the partition. Chains 32 to 34 hold the top's
 own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
 ``clk_cpu`` flops. A chain holds the flops of one clock domain only, and no
-chain ends on a synchronizer's first stage. Spare flops join no chain.
+chain ends on a synchronizer's first stage. Spare flops join no chain until a
+change uses them (Release 1.3).
 
 The chains are first stitched by location after the first global placement, so
 that placement sees them. Once the clock tree stands they are stitched again,
@@ -1389,9 +1390,15 @@ How the targets are checked
    * - the top's scan route in shift
      - 1,000 ps each way at SS
      - ``make scan_route`` on the final top
-   * - spare cells fixed and out of the chains
+   * - spare cells fixed, unused ones out of the chains, used ones counted
+       and checked as logic
      - every ``spare_*`` instance
-     - the project's count and the chain checks
+     - the project's count, the chain, floorplan and rule checks and the
+       hold-cell count
+   * - release 1.3: cells added, removed, resized or moved; V3 and M4 to M9;
+       nets rerouted
+     - 0; unchanged; 21 at most
+     - the frozen check and goals of ``eic_pipe-eco``, the ECO's splice
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.

@@ -219,3 +219,23 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - not run
+   * - `release 1.3 attempts <r21_release_1_3_eco.rst>`_
+     - eic_pipe
+     - e051cc8
+     - metal-only change on a copy of release 1.2's closing build, three attempts: one spare (setup -115.4 at SS), one spare with the selector rewired (spacing violations and a short), two spares (kept)
+     - -115.4, not timed, +36.3 (flow extraction)
+     - 0 (kept)
+     - +12.2 (kept)
+     - not run
+     - 0 (kept)
+     - 1,903.0
+   * - `release 1.3 closing run <r21_release_1_3_eco.rst>`_
+     - both
+     - 313b9b5
+     - clean checkout, make signoff: SIGNOFF PASS at eic_pipe, eic_top, eic_pipe-eco and eic_top-eco, checks passed on both releases; --release passed at both ECO configurations
+     - +52.7 (pipe), +45.2 (top), flat +36.3
+     - 0
+     - +10.2 (pipe), +1.2 (top), flat +8.4
+     - 0
+     - 0
+     - 1,903.0 (pipe), 2,976.3 (top)

@@ -14,16 +14,87 @@ own clock.
 Release 1.2's routed block, 228.7 x 276.8 um, with the four partitions at the
 corners and the spine's attribute SRAMs in the middle (`make image-top`).
 
-There are three releases, and main builds the newest. Release 1.2 (commit
-289cc6b) is a new implementation of both levels from the RTL, with release
-1.1's Ingress_E-CID rule in the RTL, the scan chains stitched again along the
-clock tree, each SRAM's power counted once at full load, and spare cells. It is
-signed off at both levels. Releases 1.0 (commit 61b268e) and 1.1 (commit
-8cd5156) are signed off too, and rebuild from their own commits (Earlier
-releases below).
+There are four releases. Main builds release 1.2 and release 1.3, the newest,
+which changes release 1.2's routed partition in metal only. Release 1.3
+(commit 313b9b5) makes release 1.1's Ingress_E-CID rule switchable per
+context: bit 15 of a context's flags permits a nonzero Ingress_E-CID. The change
+takes two spare cells of the partition and ten of its nets, on M1 to M3, V1 and
+V2, and leaves every base layer and the top's own layout as release 1.2 has
+them. Release 1.2 (commit 289cc6b) is a new implementation of both levels from
+the RTL, with release 1.1's Ingress_E-CID rule in the RTL, the scan chains
+stitched again along the clock tree, each SRAM's power counted once at full
+load, and spare cells. Releases 1.0 (commit 61b268e) and 1.1 (commit 8cd5156)
+rebuild from their own commits (Earlier releases below). All four are signed
+off.
+
+## Release 1.3: targets and results
+
+Release 1.3 is signed off: one `make signoff` from a clean checkout of commit
+313b9b5, with an empty build folder, built release 1.2 from the RTL to GDS,
+made release 1.3's change on it, ended in SIGNOFF PASS at `eic_pipe`,
+`eic_top`, `eic_pipe-eco` and `eic_top-eco`, and every check in checks/ passed
+on both releases' layouts (runs/r21_release_1_3_eco.rst). Then `signoff run
+--release` passed at `eic_pipe-eco` and `eic_top-eco` with nothing open. The
+figures below come from that run. The Interface specification gives the rule
+(Drop reasons, Tables), and the Design specification gives the method, the
+fixed layer range and the goals (Releases, Release 1.3).
+
+<img src="doc/images/eic_pipe_eco_ecid_exempt.png" alt="Release 1.3's change in the partition" width="360">
+
+The change's area of the partition: the two used spares in red and the new
+wires in blue (`make image-eco`). The SRAMs on the left are empty in the GDS.
+
+| Target | Goal | Release 1.3 | Where |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | frozen check and goals of `eic_pipe-eco` |
+| Base layers, placement, clock tree, ports, pins, pin order, outline | unchanged | unchanged | frozen check |
+| Layers V3 and M4 to M9 with their vias | unchanged | unchanged | frozen check |
+| Mask layers changed | M1 to M3, V1, V2 at most | M1, V1, M2, V2, M3 | the ECO's splice |
+| Nets rerouted | 21 at most | 10 | goals of `eic_pipe-eco` |
+| Spare cells used | the fewest that the change needs | 2: `spare_c04_mux` and `spare_c11_mux` (AO22x1) | the ECO's log |
+| Setup at SS, hold at FF, both modes | positive | partition +52.7 and +10.2 ps; top +45.2 and +1.2 ps; flat +36.3 and +8.4 ps | sign-off, `make flat_timing` |
+| The change's path at SS, index to counter bypass | positive | +36.3 ps (flow extraction); the sign-off's worst path into that register is +56.6 ps | the ECO's reports, sign-off |
+| Full-load IR drop | unchanged | partition 0.53% VDD, 0.63% VSS; top 0.82% VDD, 0.79% VSS | sign-off runs |
+| Partition utilization | unchanged | 54.52%, the two used spares (0.3 um2) counted as logic | `make checks-eco` |
+| Placed instances | unchanged | 76,308, 1,763 of them unused spares and 8 used ones (two in each partition) | `make checks-eco` |
+| Gate-level simulation | every run | 24 of 24 at the partition, `ecid_exempt` on the changed netlist included | sign-off |
+| LVS and rules | clean | 0 opens, 0 shorts, 0 cell differences; DRC deck clean | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 and 18; top 30 and 19 | sign-off runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.1% | sign-off runs |
+
+Software must write bit 15 of every context's flags as 0 unless the exemption
+is wanted. Up to release 1.2 the bit was an opaque flag copied to the
+descriptor, so this is a change of the software interface (Integration notes,
+Configuration from the CPU).
+
+## Release 1.3 against release 1.2
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Partition setup at SS, hold at FF (func and shift) | +52.7 ps, +10.1 ps | +52.7 ps, +10.2 ps |
+| Top setup at SS, hold at FF (func and shift) | +45.2 ps, +1.2 ps | +45.2 ps, +1.2 ps |
+| Flat setup at SS, hold at FF (func) | +43.3 ps, +8.4 ps | +36.3 ps (the change's path), +8.4 ps |
+| The change's path at SS, through the match gate | +325.7 ps | +36.3 ps |
+| Hold at FF through the match gate | +101.0 ps | +128.3 ps |
+| Flat skew at SS and FF | 63.3 and 54.3 ps | the same |
+| Cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 10 |
+| IR drop at full load, partition and top (VDD, VSS) | 0.53%, 0.63%; 0.82%, 0.79% | the same |
+| Partition power at TT, full load; idle over full load | 18.04 mW; 8.9% | 18.04 mW; 8.8% |
+| Partition utilization, final | 54.52% | 54.52% |
+| Placed instances (unused spares) | 76,308 (1,771) | 76,308 (1,763) |
+
+The change's path figures come from the ECO's own extraction, which reads about
+20 ps less slack on the new M2 and M3 wires than the sign-off command's. The
+sign-off's worst setup of the partition is still release 1.2's counter path.
+runs/r21_release_1_3_eco.rst gives the attempts that set the change's shape,
+its paths before and after, the nets it rewired and the layers it changed.
 
 ## Release 1.2: targets and results
 
+Release 1.2 is commit 289cc6b and rebuilds from it with `git checkout 289cc6b`
+and `make signoff`. Main's `make signoff` builds the same layouts before it
+makes release 1.3's change: the closing run of release 1.3 gave DEFs, netlists
+and GDS equal to release 1.2's byte for byte (runs/r21_release_1_3_eco.rst).
 Release 1.2 is signed off: one `make signoff` from a clean checkout of commit
 289cc6b, with an empty build folder, built both levels from the RTL to GDS and
 ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every check in
@@ -86,12 +157,14 @@ the IR drop by layer.
 |---|---|---|
 | `eic_pipe` (1.2) | SIGNOFF PASS, 30 checks | none |
 | `eic_top` (1.2) | SIGNOFF PASS, 30 checks | none |
+| `eic_pipe-eco` (1.3) | SIGNOFF PASS, 31 checks | none |
+| `eic_top-eco` (1.3) | SIGNOFF PASS, 30 checks | none |
 
-**Release 1.2 is commit 289cc6b**, the commit of its closing run; later
+**Release 1.3 is commit 313b9b5**, the commit of its closing run; later
 commits change only documents. On that run's checkout and build, `signoff run
---release` passed at `eic_pipe` and at `eic_top` with nothing open
-(runs/r19_release_1_2_closing.rst). signoff/pending is empty. `make handoff`
-writes release 1.2's views.
+--release` passed at `eic_pipe-eco` and at `eic_top-eco` with nothing open
+(runs/r21_release_1_3_eco.rst). signoff/pending is empty. `make handoff`
+writes the views of releases 1.2 and 1.3.
 
 Known weaknesses:
 
@@ -106,10 +179,21 @@ Known weaknesses:
   cells a partition at the largest parser setting (`TAG_POSITIONS` = 6) against
   about 24,000, and 76,308 placed instances against about 110,000. Nothing was
   added to reach a size (runs/r01_first_synthesis.rst).
+- Release 1.3's change makes its own path the block's worst in flat timing,
+  +36.3 ps at SS against release 1.2's +43.3 ps. `spare_c04_mux`, an AO22x1,
+  drives 68 um of new wire with a 200 ps slew; a spare buffer there would gain
+  about 60 ps and was not used, since the path meets timing with two spares.
+- A stub cut off a net changes the line ends that stay, and the scratch router
+  cannot mend a held wire, so a change that takes pins off a large net can
+  break a spacing rule (attempt 2 in runs/r21_release_1_3_eco.rst). Release 1.3
+  avoids it by only adding loads to large nets; the ECO stage's own routing
+  check stops such a change.
+- `join_chain` in `flow/eco.tcl`, which joins a used spare flop to a chain, is
+  not exercised by release 1.3's change. The checks' spare cases exercise a
+  used flop, not that stitch.
 - The top holds 109 spare clusters, about twice the plan's estimate, because
   its narrow channels along the die edges, the partitions and the spine's SRAMs
-  need their own clusters for a 15 um reach (runs/r17_spare_cells.rst). The
-  ECO flow does not take spare cells into a change yet.
+  need their own clusters for a 15 um reach (runs/r17_spare_cells.rst).
 - The fast-corner hold check lists the top's header-input misses apart at the
   clock tree and global routing stages, since the top never repairs those nets
   and only its detailed routing stage balances the trees on extracted wires.
@@ -119,10 +203,16 @@ Known weaknesses:
   index reloaded while idle (equivalent at every port) and a command taken
   during the reset sweep, which the block never delivers; at the top, a
   command index reloaded while idle (equivalent at every port).
-- None of the sign-off's mutants falls on the Ingress_E-CID condition, so the
-  partition's fault `tests/cases/ingress_ecid_ignored.patch` is what shows
-  that the bench sees it. The bench holds twelve runs, so
-  `+test=ingress_ecid` takes the place of the third random seed.
+- None of the sign-off's mutants falls on the Ingress_E-CID condition or on
+  bit 15, so the partition's fault `tests/cases/ingress_ecid_ignored.patch`
+  and release 1.3's two faults (`tests/cases/eco_exemption_ignored.patch`,
+  `tests/cases/eco_exemption_always.patch`) are what show that the bench sees
+  them. The bench holds twelve runs, so `+test=ingress_ecid` takes the place of
+  the third random seed, and in release 1.3 `+test=ecid_exempt` that of the
+  second.
+- The model lets a frame see the old context entry until the bench reads the
+  write's response, a little longer than the pipe does; only `ecid_exempt`'s
+  write section pins the slot in which a write of bit 15 takes effect.
 - The Liberty views leave out path exceptions with `-through` or `-to`, so
   resets and scan ports carry ordinary arcs there (runs/r06_top_views.rst).
 - The top's IR analysis lumps each partition's load on its supply pins and
@@ -235,9 +325,11 @@ stamps. The figures of release 1.1 above come from both runs.
 
 ## Hand-off views
 
-`make handoff` builds every view of both levels of release 1.2 into
-build/handoff/release-1.2/ and lists them, with the database that each comes
-from, in its views.txt. doc/integration.rst, section Hand-off views, says what
+`make handoff` builds every view of both levels of releases 1.2 and 1.3 into
+build/handoff/release-1.2/ and build/handoff/release-1.3/ and lists them, with
+the database that each comes from, in each folder's views.txt. Release 1.3's
+partition views come from the changed partition, and its top views from release
+1.2's top with the changed partition's views and GDS. doc/integration.rst, section Hand-off views, says what
 each one models and leaves out. Releases 1.0 and 1.1 write theirs with `make
 handoff-1.0` and `make handoff` at their own commits.
 
@@ -260,20 +352,24 @@ The test command of every landing is
 which runs the sign-off command's lock, design, bench, coverage and mutants
 checks at both levels, the 2^24-drop bench, the partition's flow through global
 placement with the equivalence proof of its netlist against the RTL, the
-sign-off command's early run on each level, the floorplan check, and the cases
-on which the project's own checks must fail (hold cells, spare cells, SRAM
-views, IR split). It ends with a line `N passed, N failed`.
+sign-off command's early run on each level, the floorplan check, release 1.3's
+patched sources with the lock, design, bench, coverage and mutants checks of
+both ECO configurations, and the cases on which the project's own checks must
+fail (hold cells, used spare cells left tied, the ECO's splice, SRAM views, IR
+split). It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, then `make checks` |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, `make checks`, then release 1.3's change with its two configurations and `make checks-eco` |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
-| `make handoff` | every hand-off view of both levels of release 1.2, with a list |
+| `make handoff` | every hand-off view of both levels of releases 1.2 and 1.3, with a list each |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
-| `make eco ECO_CHANGE=NAME` | an ECO on release 1.2's routed databases (or on `ECO_START` and `ECO_TOP_START`): the change folder eco/NAME's patched copy, its synthesis, the round on the routed partition, and both levels' GDS and views |
+| `make eco` | release 1.3's metal-only change (`ECO_CHANGE`, default `ecid_exempt`) on release 1.2's routed databases, or on `ECO_START` and `ECO_TOP_START`: the patched copy of the sources, the edits, pruning, routing and splice on the routed partition, and both levels' GDS and views |
+| `make synth-eco`, `make checks-eco` | the synthesis of the patched RTL that equivalence compares with, and every own check on the changed layouts with `make check_eco_top_unchanged` |
+| `make eco_edits_case`, `make eco_wires_case`, `make image-eco` | the cases that the ECO stage and its splice must refuse, and the picture of the change |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
 
 Every stage writes its database under build/ and is redone only when the
