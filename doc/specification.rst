@@ -1278,25 +1278,27 @@ The new wires may use M1 to M3, V1 and V2: the router draws on M2 and M3, and
 M1 changes only where a V1 via lands on a pin. V3 and M4 to M9 with their vias
 are frozen. The range was fixed before the first run from the spares' places and
 the touched nets' released wires: the two clusters nearest to the match gate lie
-13 and 14 um from it, within reach of M2 and M3, and the Ingress_E-CID terms reach
-the match gate on M1 to M3, while one of them runs on M4 to M6 elsewhere, which
-is kept. The maximum of rerouted nets, also fixed before the first run, is 21:
+13 and 14 um from it, within reach of M2 and M3, and the Ingress_E-CID terms
+reach the match gate on M1 to M3, while one of them runs on M4 to M6 elsewhere,
+which is kept. The maximum of rerouted nets, also fixed before the first run, is 21:
 the five nets that the change as first drawn connects (the new net, both terms,
 bit 15 and the cluster's tie net) and release 1.1's 16 neighbours moved aside.
 The scratch session moves no neighbour.
 
 The first drawing, one AO22 spare with the released bit-15 selector on one
-input, missed setup by 115.4 ps at SS. The released selector takes late copies of
-the bank select and drives about 55 um of new M2 and M3 wire as an AO32x1, so
-bit 15 arrived 858 ps into the cycle. Rewiring that selector to earlier copies
-of the bank select was tried next and dropped, because cutting its stub off a
-net of 17 loads left a line end that broke the M2 end-of-line rule next to
-another net, and the router, which then joined a new branch at a kept pin, left
-one short to a neighbour. The change therefore selects bit 15 again, close to the SRAMs' pins, with
-a second AO22 spare from both banks' read data and the earliest copy of each
-polarity of the bank select within 10 um of the released selector (541 and
-568 ps at SS). Only loads are added to those nets, so their released wires stay
-whole.
+input, missed setup by 115.4 ps at SS (runs/r21). The released selector takes
+late copies of the bank select and drives about 55 um of new M2 and M3 wire as
+an AO32x1, so bit 15 arrived 858 ps into the cycle. Rewiring that selector to
+earlier copies of the bank select was tried next and dropped, because cutting
+its stub off a net of 17 loads left a line end that broke the M2 end-of-line
+rule next to another net, and the router, which then joined a new branch at a
+kept pin, left one short to a neighbour. The change therefore selects bit 15
+again, close to the SRAMs' pins, with a second AO22 spare from both banks' read
+data and the earliest copy of each polarity of the bank select within 10 um of
+the released selector (541 and 568 ps at SS). Only loads are added to those
+nets, so their released wires stay whole. The change's path then has +36.3 ps
+at SS with the flow's extraction, the block's worst in flat timing, and the
+frozen check finds 0 cells changed and 10 nets rerouted (runs/r21).
 
 .. list-table::
    :header-rows: 1
