@@ -249,5 +249,9 @@ Not checked or left open
 - ``join_chain`` in ``flow/eco.tcl``, which joins a used spare flop to a chain
   of 330, is not exercised by this change. The spare cases under tests/cases
   exercise the checks on a used flop, not the flow's stitch.
+- ``flow/eco_final.tcl`` sets dont_touch again on the 115 free spare gates
+  but not on the 13 tie cells, whose outputs are connected, so the changed
+  partition's database leaves them unprotected, unlike release 1.2's. The DEF,
+  netlist, GDS and views carry no such flag.
 - ``make eco_edits_case`` needs the routed partition and is run beside ``make
   signoff``, not in CI.

@@ -188,6 +188,13 @@ Known weaknesses:
   break a spacing rule (attempt 2 in runs/r21_release_1_3_eco.rst). Release 1.3
   avoids it by only adding loads to large nets; the ECO stage's own routing
   check stops such a change.
+- The changed partition's database is read back from the spliced DEF, which
+  holds no dont_touch. The final stage sets it again on the 115 free spare
+  gates but not on the 13 clusters' tie cells, whose outputs are connected, so
+  release 1.3's `6_eco.odb` leaves those unprotected where release 1.2's had
+  them dont_touch. The DEF, netlist, GDS and views do not carry the flag and
+  are not affected; a later change that starts from `6_eco.odb` should set it
+  on the tie cells first.
 - `join_chain` in `flow/eco.tcl`, which joins a used spare flop to a chain, is
   not exercised by release 1.3's change. The checks' spare cases exercise a
   used flop, not that stitch.
