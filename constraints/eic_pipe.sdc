@@ -1,6 +1,6 @@
 # times in ps, loads in fF
 if {![info exists clk_core_period]} {
-    set clk_core_period 941.1
+    set clk_core_period 888.8
 }
 
 # clk_core
@@ -46,20 +46,20 @@ set_output_delay {*}$outside -min 0 $header_outputs
 # descriptor and command buses
 set boundary_inputs [get_ports {cmd_valid cmd_target[*] cmd_opcode[*] cmd_index[*] cmd_tag[*] cmd_data[*]}]
 set boundary_outputs [get_ports {desc_valid desc_kind[*] desc_data[*]}]
-set_input_delay {*}$outside -max 482 $boundary_inputs
-set_output_delay {*}$outside -max 482 $boundary_outputs
+set_input_delay {*}$outside -max 455.4 $boundary_inputs
+set_output_delay {*}$outside -max 455.4 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # The command bus and the reset come from the top's registers, which hold them for at least 15 ps
 # at FF, so hold on them is repaired here only beyond that. Header and scan inputs come straight
 # from the block's ports and are repaired here from 0.
 set_input_delay {*}$outside -min 15 $boundary_inputs
-set_input_delay {*}$outside -max 482 [get_ports rst_core_n]
+set_input_delay {*}$outside -max 455.4 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 15 [get_ports rst_core_n]
 
 # test
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 482 $test_inputs
+set_input_delay {*}$outside -max 455.4 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 482 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 455.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,3 +1,3 @@
-set clk_core_period 941.1
+set clk_core_period 888.8
 set test_state 0
 source [file join [file dirname [info script]] eic_pipe.sdc]

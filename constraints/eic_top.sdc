@@ -1,6 +1,6 @@
 # times in ps, loads in fF
 if {![info exists clk_core_period]} {
-    set clk_core_period 941.1
+    set clk_core_period 888.8
 }
 if {![info exists clk_cpu_period]} {
     set clk_cpu_period 4000.0
@@ -115,7 +115,7 @@ if {[info exists test_state] && $test_state} {
     set_input_delay {*}$cpu_outside 0 [get_ports rst_cpu_n]
     # Both resets are asynchronous and enter only the two-flop synchronizers of each domain.
     # One core period bounds the wire to the first stages, and the second stage takes any metastability.
-    set_max_delay -ignore_clock_latency 941.1 -from $reset_inputs -to $first_stages
+    set_max_delay -ignore_clock_latency 888.8 -from $reset_inputs -to $first_stages
     set_false_path -hold -from $reset_inputs -to $first_stages
 }
 
@@ -127,12 +127,12 @@ set read_first_stages [get_pins -hierarchical {u_fifo.g_read_sync*first_stage*/D
 
 # The write pointer is Gray coded and moves at most once in two core cycles. One core period
 # bounds the skew between its bits at the clk_cpu synchronizers, so they see one step at a time.
-set_max_delay -ignore_clock_latency 941.1 -from $write_pointer -to $write_first_stages
+set_max_delay -ignore_clock_latency 888.8 -from $write_pointer -to $write_first_stages
 set_false_path -hold -from $write_pointer -to $write_first_stages
 
 # The read pointer is Gray coded and moves at most once in two cpu cycles. One core period
 # bounds the skew between its bits at the clk_core synchronizers, so they see one step at a time.
-set_max_delay -ignore_clock_latency 941.1 -from $read_pointer -to $read_first_stages
+set_max_delay -ignore_clock_latency 888.8 -from $read_pointer -to $read_first_stages
 set_false_path -hold -from $read_pointer -to $read_first_stages
 
 # The fifo memory is written on clk_core and read on clk_cpu. Its view times each port against its

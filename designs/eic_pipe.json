@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.9411,
-      "target_ns": 0.9411
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
     }
   ],
   "reset": {
@@ -66,7 +66,8 @@
       "+test=reset_cdc +seed=11",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=ingress_ecid +seed=14"
+      "+test=ingress_ecid +seed=14",
+      "+test=ecid_exempt +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

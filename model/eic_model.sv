@@ -138,6 +138,16 @@ package eic_model_pkg;
 
   // ingress check and descriptors
 
+  // flag bit of a context entry that permits a nonzero Ingress_E-CID (from release 1.3)
+  localparam int FLAG_ECID_EXEMPT = 15;
+
+  function automatic bit ingress_exempt(logic [63:0] entry);
+    /*verilator no_inline_task*/
+    return entry[FLAG_ECID_EXEMPT] === 1'b1;
+  endfunction
+
+  // A nonzero Ingress_E-CID fails the check (release 1.1) unless the entry's flag bit 15 permits it
+  // (release 1.3); every other rule stands whatever the bit.
   function automatic int final_reason(parse_t r, logic [15:0] port, logic [63:0] entry);
     /*verilator no_inline_task*/
     if (r.reason != 0)
@@ -146,7 +156,8 @@ package eic_model_pkg;
       return 0;
     if (!entry[63])
       return REASON_NOT_VALID;
-    if (r.grp != 2'd0 || r.ingress_ecid != 20'd0 || r.ecid != entry[62:43] || port != entry[42:27])
+    if (r.grp != 2'd0 || (r.ingress_ecid != 20'd0 && !ingress_exempt(entry)) || r.ecid != entry[62:43] ||
+        port != entry[42:27])
       return REASON_CHECK;
     return 0;
   endfunction

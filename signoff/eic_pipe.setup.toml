@@ -53,7 +53,7 @@ load_ff = 5
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.482]
+input_ns = [0.0, 0.4554]
 driver = "BUFx4_ASAP7_75t_R"
 
 # In shift the tester's 470 ps at the block's pins, plus the top's scan route between those pins and the
@@ -75,8 +75,8 @@ load_ff = 5
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.015, 0.482]
-output_ns = [0.0, 0.482]
+input_ns = [0.015, 0.4554]
+output_ns = [0.0, 0.4554]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

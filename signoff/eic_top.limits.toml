@@ -10,9 +10,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 
 [[timing.clock]]
+# release 2.0 speed grade: 1.125 GHz at SS (releases 1.0 to 1.3: 0.9411 ns)
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.9411
+period_ns = 0.8888
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
