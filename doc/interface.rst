@@ -24,6 +24,11 @@ Cycles are counted in rising edges of ``clk_core``. Edge 0 of a header is the
 edge that samples its ``hdr_in_valid`` high. A figure of latency is the number of
 the edge that loads the output register that presents the result.
 
+From release 2.0 ``clk_core`` runs at 1.125 GHz (888.8 ps), so a pipe takes up
+to 1,125 Mpps at one header per cycle. Releases 1.0 to 1.3 ran it at 1.0625 GHz
+(941.1 ps, 1,062.5 Mpps). Every figure in cycles is the same in all releases,
+and figures in time that follow from ``clk_core`` are given at 1.125 GHz.
+
 Parameters
 ----------
 
@@ -55,7 +60,7 @@ Partition ports
    * - ``clk_core``
      - in
      - 1
-     - core clock, 1.0625 GHz
+     - core clock, 1.125 GHz (1.0625 GHz up to release 1.3)
    * - ``rst_core_n``
      - in
      - 1
@@ -177,7 +182,7 @@ Shared:
    * - ``clk_core``
      - in
      - 1
-     - core clock, 1.0625 GHz
+     - core clock, 1.125 GHz (1.0625 GHz up to release 1.3)
    * - ``clk_cpu``
      - in
      - 1
@@ -410,16 +415,22 @@ changed and drop counter 5 counts it. Only the E-tag of the frame (the first E-t
 Rate, latency, ports, the command set, the counters and the resets are those of
 release 1.0.
 
-From release 1.3 bit 15 of a context entry's flags permits a nonzero
-Ingress_E-CID. A frame whose entry has the bit set is not failed for its
-Ingress_E-CID and is judged by every other rule above: it takes reason 4 when
-the entry is not valid and reason 5 when GRP, the E-CID or the port fails, and
-the parser's reasons still come first. With the bit clear, release 1.1's rule
-stands. The bit is read with the rest of the entry at edge 1, so a context write
-acts on it as on any other field (Requests that meet). Every entry is 0 after
-reset, so the rule holds for every context until software sets the bit. The
-flags are still copied to the descriptor whole, and rate, latency, ports,
-commands, counters and resets are unchanged.
+Bit 15 of a context entry's flags permits a nonzero Ingress_E-CID. A frame
+whose entry has the bit set is not failed for its Ingress_E-CID and is judged by
+every other rule above: it takes reason 4 when the entry is not valid and
+reason 5 when GRP, the E-CID or the port fails, and the parser's reasons still
+come first. With the bit clear, release 1.1's rule stands. The bit is read with
+the rest of the entry at edge 1, so a context write acts on it as on any other
+field (Requests that meet). Every context entry is 0 after reset, so release
+1.1's rule holds for every context until software sets the bit. The flags are
+still copied to the descriptor whole.
+
+This rule is the block's own from release 2.0, whose RTL holds it. Release 1.3
+brought it in as a change in metal of release 1.2's partition, with the same
+outcome at every port, and that is the release in which bit 15 became the
+block's (Tables). Release 1.3 left rate, latency, ports, commands, counters and
+resets as release 1.2 had them, and release 2.0 changes only the rate, by its
+clock (Conventions).
 
 Descriptors
 -----------
@@ -524,25 +535,29 @@ Context entry (64 bits, 512 entries, index ``E-CID_base[8:0]``):
      - flags, copied to the descriptor
 
 Bit 15 was an opaque flag up to release 1.2, free for software to use in the
-forwarding pipeline. From release 1.3 it belongs to the block, and software must
-write it 0 on every context unless the context is to accept frames with a
-nonzero Ingress_E-CID. This is a change of the software interface. A context
-written for release 1.2 with bit 15 set (flags 0x8000, say) accepts a looped-back
-frame with Ingress_E-CID 0x00042 that release 1.2 drops with reason 5.
+forwarding pipeline. From release 1.3 it belongs to the block, and it stays so
+in release 2.0: software must write it 0 on every context unless the context is
+to accept frames with a nonzero Ingress_E-CID. This is a change of the software
+interface, made in release 1.3. A context written for release 1.2 with bit 15
+set (flags 0x8000, say) accepts a looped-back frame with Ingress_E-CID 0x00042,
+which release 1.2 drops with reason 5 and releases 1.3 and 2.0 accept.
 
 Counter entry (64 bits, 512 entries, one per context and pipe): bits 63:36 the
 frame count and bits 35:0 the byte count. An accepted frame adds 1 and
 ``hdr_in_len``. Both fields wrap to 0. At one header per cycle on one context
-(1.0625e9 frames a second) the frame count wraps after 2^28 frames, 0.25 s; at
-the 595 Mpps of minimum-size 400GbE frames, 0.45 s. The byte count at 400 Gbit/s
-wraps after 2^36 bytes, 1.37 s. Software reads each counter with read and clear
-at least every 0.2 s.
+(1.125e9 frames a second) the frame count wraps after 2^28 frames, 2^28 /
+1.125e9 = 0.239 s (0.25 s at the 1.0625 GHz of releases 1.0 to 1.3); at the 595
+Mpps of minimum-size 400GbE frames, 0.45 s. The byte count at 400 Gbit/s wraps
+after 2^36 bytes, 1.37 s. Software reads each counter with read and clear at
+least every 0.2 s. That interval still holds, with about 39 ms to spare before
+the fastest wrap where releases 1.0 to 1.3 left about 53 ms.
 
 Attribute entry (39 bits, 2048 entries, one copy per pipe): opaque to the block.
 
 Drop counters: one 32-bit counter for each reason 1 to 6 in each partition,
 wrapping, index equal to the reason code. At one header per cycle a drop
-counter wraps after 4.0 s, so software reads them at least every 2 s.
+counter wraps after 2^32 / 1.125e9 = 3.8 s (4.0 s up to release 1.3), so
+software reads them at least every 2 s.
 
 After ``rst_core_n`` every context entry is 0 (not valid), every counter and
 drop counter is 0, and the attribute tables hold what they held before. Software must write
@@ -659,7 +674,8 @@ Command flow
 
 The CPU keeps at most two commands outstanding (sent and not yet answered). A
 command waits for a slot while its pipe receives a header in every cycle. At
-595 Mpps at least 44% of the slots are free, so the wait is a few cycles.
+595 Mpps at least 47% of the slots are free (44% at the 1.0625 GHz of releases
+1.0 to 1.3), so the wait is a few cycles.
 
 Latency
 -------
@@ -739,6 +755,12 @@ asserted and released on its own clock.
    * - both
      - 20 ns
      - both effects
+
+The minimum length is set by ``clk_cpu`` and does not change with the core
+clock. At 1.125 GHz the write side of the response FIFO clears its pointer 14
+``clk_core`` periods after the assertion at the earliest, 14 x 888.8 ps = 12.44
+ns, after the 12 ns in which the read side is surely in reset (Design
+specification, Reset length and recovery).
 
 A reset cancels every outstanding command: after it the CPU counts none
 outstanding and sends again any write that it has no response for. A token that
