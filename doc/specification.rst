@@ -10,10 +10,11 @@ descriptor to the forwarding pipeline. The chip carries two such blocks.
 Each pipe is one hardened partition, ``eic_pipe``, placed four times in
 ``eic_top`` as ``u_pipe0`` to ``u_pipe3``. The top holds the four copies of the
 global attribute table, the configuration engine and the response path to the
-CPU. The block runs on ``clk_core`` at 1.0625 GHz except the response stream,
-which runs on ``clk_cpu``. The ports, the tables, the command set and the
-outcome of requests that meet are specified in the Interface specification and
-are not repeated here.
+CPU. The block runs on ``clk_core`` at 1.125 GHz (888.8 ps) except the
+response stream, which runs on ``clk_cpu``. That is the clock of release 2.0,
+which main builds; releases 1.0 to 1.3 ran ``clk_core`` at 1.0625 GHz (941.1
+ps). The ports, the tables, the command set and the outcome of requests that
+meet are specified in the Interface specification and are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -67,14 +68,15 @@ each output byte with two sources, so the header datapath is one 2:1 multiplexer
 a byte. The registers are set by the 512-bit header, the descriptor and the drop
 counters. The top's own logic comes to 10,400 cells with 3,387 registers,
 against a first estimate of 14,000. A partition is therefore about 8,800 cells
-against the estimate of 24,000, and the final layouts of the block hold about
-76,000 placed instances against the estimate of about 110,000 (see Placed
-instances). Nothing was added to reach either estimate.
+against the estimate of 24,000, and the final layouts of releases 1.0 to 1.3
+hold about 76,000 placed instances against the estimate of about 110,000 (see
+Placed instances). Nothing was added to reach either estimate.
 
 The floorplan and its areas are derived from the cell counts of the first
-synthesis and placement. Figures measured on the final layouts name the run
-that produced them. Power, IR drop and SRAM timing rest on the kit's
-typical-only SRAM views and on assumed SRAM power, so they remain estimates.
+synthesis and placement. Figures measured on the final layouts name the release
+and the run that measured them, and a figure of release 1.0 to 1.3 was measured
+at 941.1 ps. Power, IR drop and SRAM timing rest on the kit's typical-only SRAM
+views and on assumed SRAM power, so they remain estimates.
 
 Clocks, modes and resets
 ------------------------
@@ -87,7 +89,7 @@ Clocks, modes and resets
      - ``shift``
      - Pin
    * - ``clk_core``
-     - 941.1 ps (1.0625 GHz)
+     - 888.8 ps (1.125 GHz); releases 1.0 to 1.3 ran 941.1 ps (1.0625 GHz)
      - 10 ns
      - north edge
    * - ``clk_cpu``
@@ -159,9 +161,14 @@ synchronizer stage, and the one after resets the read side of the FIFO and
 ``axis_out``. They are surely in reset 3 x 4 ns = 12 ns after the assertion. The
 write side of the FIFO clears its pointer only after that time, while its own
 reset is still asserted, and the remaining two periods (8 ns) are kept for it.
-In ``clk_core`` the longest chain (one period to a sampling edge, the second
-synchronizer stage, the top's reset register, the partition's reset register and
-the edge that acts) takes 5 x 941.1 ps = 4.7 ns, well inside the same 20 ns.
+A shift register in the write side times the clear on the 14th ``clk_core``
+edge after the assertion at the earliest: 14 x 888.8 ps = 12.44 ns against the
+read side's 12 ns (13.18 ns at 941.1 ps), and at the latest one period more,
+13.33 ns. The count is fixed in the RTL, so a core period under 12 / 14 ns =
+857 ps would need a longer shift register. In ``clk_core`` the longest chain
+(one period to a sampling edge, the second synchronizer stage, the top's reset
+register, the partition's reset register and the edge that acts) takes 5 x
+888.8 ps = 4.4 ns, well inside the same 20 ns.
 
 After a core reset all contexts are not valid and all counters are 0. Let edge 0
 be the first ``clk_core`` edge that samples ``rst_core_n`` high. Edges 0 and 1
@@ -264,12 +271,13 @@ Counters
 ~~~~~~~~
 
 A counter entry packs a 28-bit frame count and a 36-bit byte count, and both
-wrap to zero. At one header per cycle on one context (1.0625e9 frames a second)
-the frame count wraps after 2^28 / 1.0625e9 = 0.25 s. At the 400GbE minimum-size
-rate of 400e9 / ((64 + 20) x 8) = 595 Mpps it wraps after 0.45 s, and the byte
-count at 400 Gbit/s (5e10 bytes a second) after 2^36 / 5e10 = 1.37 s. Software
-therefore reads and clears each counter at least once in 0.2 s, inside the
-fastest wrap.
+wrap to zero. At one header per cycle on one context (1.125e9 frames a second)
+the frame count wraps after 2^28 / 1.125e9 = 0.239 s. At the 400GbE
+minimum-size rate of 400e9 / ((64 + 20) x 8) = 595 Mpps it wraps after 0.45 s,
+and the byte count at 400 Gbit/s (5e10 bytes a second) after 2^36 / 5e10 = 1.37
+s. Software therefore reads and clears each counter at least once in 0.2 s,
+inside the fastest wrap. The interval still holds at 1.125 GHz, with about 39
+ms to spare where 941.1 ps (a wrap after 0.25 s) left about 53 ms.
 
 The read data is available after edge 1 and passes a 4:1 bank select. The sum is
 formed and registered at edge 2 and written at edge 3, only when the slot
@@ -386,9 +394,9 @@ completed, the engine writes the response into the FIFO and takes the next
 command.
 
 A pipe that receives a header in every cycle gives a command no slot, and the
-command waits. At 595 Mpps a pipe is busy in 595 / 1062.5 = 56% of cycles. At
-least 44% of the slots are free, and the wait is a few cycles in service. A wait
-of more than 256 cycles is counted in the status word.
+command waits. At 595 Mpps a pipe is busy in 595 / 1125 = 53% of cycles (56%
+at 941.1 ps). At least 47% of the slots are free, and the wait is a few cycles
+in service. A wait of more than 256 cycles is counted in the status word.
 
 A response is two 64-bit beats (status and tag, then data) with ``cpu_tlast`` on
 the second. The FIFO has 64 entries and holds 32 responses. With two commands
@@ -440,15 +448,20 @@ The kit's timing views of these macros are typical only. All SRAM timing figures
 are therefore estimates and carry a 10% derate. In those views setup and hold
 are 50 ps on each input and the read data follows the clock by 218 ps. With the
 derate the context address path (input register at edge 0 to the SRAM address
-pins at edge 1) has 941.1 - 28 - 55 = 858 ps for the flop, the TPID compares,
-the stack resolution and the offset select. The counter path has 941.1 - 28 -
-240 = 673 ps after the read data for the bank select, the bypass mux, the 36-bit
-adder and the register's setup. These two are the expected critical paths.
-Both met at placement, where with ideal clocks the worst setup slack at SS was
-+59.4 ps in the partition and +43.8 ps at the top, so the RTL was not changed.
-On release 1.0's final partition the counter path was the worst setup path at
-SS, with +32.1 ps (runs/r10); release 1.2's partition has +52.7 ps at SS
-(runs/r19).
+pins at edge 1) has 888.8 - 28 - 55 = 805.8 ps for the flop, the TPID compares,
+the stack resolution and the offset select. The counter path has 888.8 - 28 -
+240 = 620.8 ps after the read data for the bank select, the bypass mux, the
+36-bit adder and the register's setup. At 941.1 ps, the clock of releases 1.0
+to 1.3, these budgets were 858 ps and 673 ps. These two are the expected
+critical paths. In release 1.0 both met at placement at 941.1 ps, where with
+ideal clocks the worst setup slack at SS was +59.4 ps in the partition and
++43.8 ps at the top (runs/r02, runs/r03), so the RTL was not changed. On
+release 1.0's final partition the counter path was the worst setup path at SS,
+with +32.1 ps (runs/r10); release 1.2's partition had +52.7 ps at SS
+(runs/r19). The shorter period takes 52.3 ps from every such path, so release
+1.2's partition would keep about +0.4 ps at 888.8 ps, too little for the top's
+timing of the partition (Partition timing view). Release 2.0 closes these paths
+by the method of Releases, Release 2.0.
 
 Floorplan
 ---------
@@ -518,9 +531,9 @@ flush with the core's top and bottom stay on M4 tracks. The core is therefore
      - 48.816 x 125.280 um at (1.08, 2.16)
    * - utilization by the derivation
      - 1,859.4 / (6,115.7 - 2,528.1) = 51.8%
-   * - utilization after placement
+   * - utilization after placement, release 1.0 (runs/r02)
      - 49.5% placed, 54.2% with the hold-buffer allowance
-   * - placed cells
+   * - placed cells, release 1.0 (runs/r02)
      - 10,917 standard cells (1,613 buffers, 256 tie cells), 1,823 taps, 6
        SRAMs
 
@@ -661,8 +674,9 @@ um and leaves about 55 um of the spine below and above it. The configuration
 engine and descriptor merge sit beside and below the row, the output registers
 at the south edge, and the FIFO and the CPU stream at the north edge. The FIFO's
 pins face west, towards the spine's centre line. The top's own logic (21,340
-placed cells, 4,882 of them port buffers, with 10,778 taps) uses a small part of
-the spine, whose width is set by the attribute copies.
+placed cells, 4,882 of them port buffers, with 10,778 taps, at release 1.0's
+placement, runs/r03) uses a small part of the spine, whose width is set by the
+attribute copies.
 
 Each channel is set to 6 um, and each partition origin is rounded to the 0.576
 um grid. Across the die, the west channel rounds to 5.76 um, and the east
@@ -752,7 +766,7 @@ Placed instances are counted as all placed standard cells and macros of the
 final layouts of all levels, with taps, fill and decap left out. Port and hold
 buffers count. The target of about 110,000 instances and 29 macros was set from
 the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic is
-4 x 8,914 + 10,400 = 46,056 cells in release 1.2, and its final layouts hold
+4 x 8,914 + 10,400 = 46,056 cells in release 1.2, and its final layouts held
 76,308 placed instances, 69% of the target, 1,771 of them spare cells. Nothing
 was added to reach it. The counts below are taken from the final layouts of
 both levels of release 1.2 (runs/r19) by the project's count.
@@ -812,15 +826,15 @@ pin. The partition's final layout gives that latency for clock slews of 0 to 80
 ps at the pin, and the top interpolates it at the slew that its tree delivers. A
 chain of buffers ahead of the first buffer of the tree that comes early takes up
 the difference at SS and at FF. The balance is set after the clock tree and set
-again on the global routes and on the extracted wires. On the final layout two
-buffers stand ahead of the spine's tree and none ahead of the partitions' tree
-(runs/r19).
+again on the global routes and on the extracted wires. On release 1.2's final
+layout two buffers stood ahead of the spine's tree and none ahead of the
+partitions' tree (runs/r19).
 
 ``clk_cpu`` has a small tree of its own, from its port at the north end of the
 spine. In ``shift`` the tester runs both clocks in step and the resets are timed
 against both, so a chain of buffers ahead of this tree delays it until the mean
-arrival at its registers meets the spine's. The chain holds nine buffers on the
-final layout (runs/r19).
+arrival at its registers meets the spine's. The chain held nine buffers on
+release 1.2's final layout (runs/r19).
 
 Each partition gates its tree at the head with one clock gate. The gate is
 placed at the core's edge in front of the clock pin, so that the gated tree
@@ -838,15 +852,16 @@ leaves an idle block with the clock power of its trees and gates.
 
 Clock nets above the last buffer level are trunks and are routed with double
 spacing, on M5 and M6 behind a partition's head gate and on M6 and M7 at the
-top. At the top the nets into the partitions' clock pins are trunks too. The
-final layouts hold 26 trunk nets in the partition and 54 at the top (runs/r19).
+top. At the top the nets into the partitions' clock pins are trunks too.
+Release 1.2's final layouts held 26 trunk nets in the partition and 54 at the
+top (runs/r19).
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
      - Root
-     - Buffers at the clock-tree stage
+     - Buffers at the clock-tree stage, release 1.2
      - Trunk layers
    * - partition, ``clk_core``
      - the partition's clock pin, with the head gate beside it
@@ -866,8 +881,8 @@ final layouts hold 26 trunk nets in the partition and 54 at the top (runs/r19).
      - 14 in three levels, and one for the FIFO's read clock
      - M6, M7
 
-The buffer counts come from the clock-tree stage of each level (runs/r19) and
-leave out the balancing chains and later repair.
+The buffer counts come from the clock-tree stage of each level in release 1.2
+(runs/r19) and leave out the balancing chains and later repair.
 
 Skew is at most 100 ps between any two registers of the block, measured flat, so
 the spine's trees are balanced to the partitions' insertion delay. The mean
@@ -876,16 +891,17 @@ by at most 25 ps at SS and at FF. Port registers behind gates still meet the
 sign-off rule on clock arrival at port registers.
 
 Insertion delay is measured from the block's clock ports on the final layouts of
-both levels (runs/r19). Each figure is the midpoint of the early and the
-late arrival with OCV, as the flat timing check reads it. The partitions' clock
-pins are read in the top's own timing with the partition's views, and the
-registers in flat timing of both levels. Clock gates are left out, and the
-SRAMs' clock pins count as registers, as they do in the flat timing check.
+both levels. The table gives release 1.2's, at 941.1 ps (runs/r19). Each figure
+is the midpoint of the early and the late arrival with OCV, as the flat timing
+check reads it. The partitions' clock pins are read in the top's own timing with
+the partition's views, and the registers in flat timing of both levels. Clock
+gates are left out, and the SRAMs' clock pins count as registers, as they do in
+the flat timing check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock pins
+   * - Clock pins, release 1.2
      - SS, mean (min to max)
      - TT, mean (min to max)
      - FF, mean (min to max)
@@ -910,13 +926,14 @@ SRAMs' clock pins count as registers, as they do in the flat timing check.
      - 288.8 ps (287.2 to 289.9)
      - 217.5 ps (215.8 to 218.6)
 
-On these layouts the skew over all ``clk_core`` registers is 63.3 ps at SS,
-55.9 ps at TT and 54.3 ps at FF. The partitions' mean arrivals lie 3.0 to 8.6 ps
-before the spine's at SS, and 2.9 to 6.8 ps and 9.0 to 12.5 ps after it at TT and
-FF. At SS the spread lies within the spine's tree, whose branches through small
-inner buffers arrive last. At FF the last arrivals are three northern
-branches of each partition's gated tree and the SRAMs clocked from them
-(runs/r20).
+On release 1.2's final layouts the skew over all ``clk_core`` registers was
+63.3 ps at SS, 55.9 ps at TT and 54.3 ps at FF. The partitions' mean arrivals
+lay 3.0 to 8.6 ps before the spine's at SS, and 2.9 to 6.8 ps and 9.0 to 12.5
+ps after it at TT and FF. At SS the spread lay within the spine's tree, whose
+branches through small inner buffers arrived last. At FF the last arrivals were
+three northern branches of each partition's gated tree and the SRAMs clocked
+from them (runs/r20). Release 2.0 fixes the causes of that skew (Releases,
+Release 2.0).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -935,28 +952,34 @@ ps and the 25 ps offset between the levels to the block's.
      - Left inside, after 28 ps of uncertainty
    * - block ``hdr_in*`` to the first flop
      - 376 ps
-     - 941.1 - 28 - 376 = 537 ps, less setup
+     - 888.8 - 28 - 376 = 484.8 ps, less setup
    * - block, last flop to ``hdr_out*``, ``desc_out*``
      - 470 ps
-     - 941.1 - 28 - 470 = 443 ps
+     - 888.8 - 28 - 470 = 390.8 ps
    * - block ``cpu_t*``, both ways
      - 1.8 ns
      - 4000 - 28 - 1800 = 2,172 ps
    * - partition ``hdr_in_*``
      - 376 + 60 + 25 = 461 ps
-     - 941.1 - 28 - 461 = 452 ps
+     - 888.8 - 28 - 461 = 399.8 ps
    * - partition ``hdr_out_*``
      - 470 + 60 + 25 = 555 ps
-     - 941.1 - 28 - 555 = 358 ps
+     - 888.8 - 28 - 555 = 305.8 ps
    * - descriptor and command buses, each side
-     - 482 ps
-     - 431 ps
+     - 455.4 ps
+     - 405.4 ps
+
+The header ports' external delays are those of releases 1.0 to 1.3, so the
+shorter period comes out of the time left inside each level: at 941.1 ps the
+same rows left 537, 443, 452 and 358 ps.
 
 The descriptor and command buses run between a partition register and a spine
 register. The period less the uncertainty, the 25 ps offset and about 25 ps of
-OCV on the clock path that the two registers do not share leaves 941.1 - 28 - 25
-- 25 = 863 ps. Each side gets 431 ps and sees an external delay of 941.1 - 28 -
-431 = 482 ps. The partition's budgets stand in its sign-off configuration.
+OCV on the clock path that the two registers do not share leaves 888.8 - 28 - 25
+- 25 = 810.8 ps. Each side gets half, 405.4 ps, and sees an external delay of
+888.8 - 28 - 405.4 = 455.4 ps. The same rule gave 431 ps a side and 482 ps at
+941.1 ps. The partition's constraints use 455.4 ps for its descriptor, command,
+reset and test ports, and its budgets stand in its sign-off configuration.
 
 Every budget applies in both modes except those of the scan ports. In shift
 the tester gives 470 ps at the block's scan pins (Integration notes, Port
@@ -968,7 +991,7 @@ scan_route`` holds the final top to the route's budget. Release 1.0's top
 measured up to 406 ps in and 423 ps out, and release 1.2's first build up to
 488 ps in and 642 ps out, where repair had put chains of small buffers on the
 longest routes. In functional operation the scan inputs keep the boundary
-buses' 482 ps, since the top times only their hold there.
+buses' 455.4 ps, since the top times only their hold there.
 
 Partition timing view
 ~~~~~~~~~~~~~~~~~~~~~
@@ -979,18 +1002,23 @@ the top adds to every path into and out of a partition. The clock pin's minimum
 period is the partition's own figure, with its 28 ps of setup uncertainty, 5%
 OCV and path-pessimism removal. The timing-model writer evaluates this period at
 the top of its clock-slew index (about 320 ps), where the paths from registers
-into the head clock gate at the root of the tree lose most, and gave 945.3 ps
-at SS. The view instead limits the clock slew at the partition's clock pin to
-60 ps, which the top's sign-off checks as the pin's maximum transition, and
-gives the worst minimum period for every slew up to that limit.
+into the head clock gate at the root of the tree lose most, and gave 945.3 ps at
+SS on the layout of release 1.0 on which the fault was found (runs/r07). The
+view instead limits the clock slew at the partition's clock pin to 60 ps, which
+the top's sign-off checks as the pin's maximum transition, and gives the worst
+minimum period for every slew up to that limit.
 
-The figures below are from the final layout (runs/r10), with those of the
-layout on which the fault was found (runs/r07) in brackets.
+The figures below are from release 1.0's final layout at 941.1 ps (runs/r10),
+with those of the layout on which the fault was found (runs/r07) in brackets.
+There the view's period at SS stood 3.5 ps above the period less the
+partition's own setup slack (941.1 - 32.1 = 909.0 ps). The top times each
+partition by this period, so from release 2.0 the view's minimum period at SS
+must be at most 888.8 ps (Releases, Release 2.0).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Corner, release 1.0
      - Minimum period, writer's figure
      - Minimum period in the view, slew at most 60 ps
    * - SS
@@ -1003,8 +1031,8 @@ layout on which the fault was found (runs/r07) in brackets.
      - 599.8 ps (608.6 ps)
      - 599.8 ps (608.6 ps)
 
-In the final layout the top delivers at most 26 ps of clock slew at the
-partitions' clock pins at SS (runs/r10).
+In release 1.0's final layout the top delivered at most 26 ps of clock slew at
+the partitions' clock pins at SS (runs/r10).
 
 Hold repair
 ~~~~~~~~~~~
@@ -1037,11 +1065,12 @@ the top, about 12 ps at FF. The mean clock arrivals of the levels may differ by
 up to 25 ps, which can take all of it, so the partition repairs them from 0. The
 top's own hold repair leaves the header nets alone. The command bus and the
 reset leave a register of the top, whose clock-to-output time at FF is at least
-about 37 ps with early derating. A register of the top may see its clock up to
-about 14 ps before the spine's mean (half the 27.7 ps skew at FF), and the
-partitions' mean arrival lies up to 8.4 ps after the spine's (runs/r10), which
-leaves about 15 ps. The top's sign-off checks every one of these paths against the partition's
-view, and flat timing checks them through both netlists.
+about 37 ps with early derating. On release 1.0's final layouts (runs/r10) a
+register of the top saw its clock up to about 14 ps before the spine's mean
+(half the 27.7 ps skew at FF), and the partitions' mean arrival lay up to 8.4 ps
+after the spine's, which left about 15 ps. The top's sign-off checks every one
+of these paths against the partition's view, and flat timing checks them through
+both netlists.
 
 The flow repairs hold in sessions that hold both corners, so that a hold cell
 keeps its setup guard at SS, with a margin of 12 ps over the 8 ps uncertainty.
@@ -1063,19 +1092,20 @@ Power
 
 Power is computed at TT on the final layout, with the switching activity of the
 testbench's workload run (``+test=workload``) on the gate-level netlist, over
-the run's full-load window (2,092.3 to 4,331.9 ns), where every pipe takes a
-header in every cycle. The run is simulated without cell delays, so glitch
-power is left out. The kit's SRAM views give every SRAM an internal power and a
-leakage of their own, which they charge at the clock pins in every cycle. The
-build writes copies of those views without their power (``build/sram_views``,
-checked against the kit's in everything else), and the sign-off counts each
-SRAM at its assumed power of the Memories table alone: 2 x 1.5 + 4 x 1.2 =
-7.8 mW in each partition and 4 x 2.5 + 0.5 = 10.5 mW in the spine.
+the run's full-load window, where every pipe takes a header in every cycle
+(2,092.3 to 4,331.9 ns in release 1.2's run at 941.1 ps). The run is simulated
+without cell delays, so glitch power is left out. The kit's SRAM views give
+every SRAM an internal power and a leakage of their own, which they charge at
+the clock pins in every cycle. The build writes copies of those views without
+their power (``build/sram_views``, checked against the kit's in everything
+else), and the sign-off counts each SRAM at its assumed power of the Memories
+table alone: 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 + 0.5 =
+10.5 mW in the spine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of a partition, full load (runs/r19)
+   * - Part of a partition, full load, release 1.2 (runs/r19)
      - Power (mW)
    * - SRAMs, assumed
      - 7.85
@@ -1088,12 +1118,12 @@ SRAM at its assumed power of the Memories table alone: 2 x 1.5 + 4 x 1.2 =
    * - partition in all
      - 18.04
 
-The top's sign-off run carries each partition at the 18.04 mW of the
-partition's run, 72.2 mW for the four, and adds the spine's SRAMs at their
+Release 1.2's top sign-off run carried each partition at the 18.04 mW of the
+partition's run, 72.2 mW for the four, and added the spine's SRAMs at their
 assumed 10.5 mW and 13.9 mW for the top's own standard cells, 96.6 mW in all.
-The block's standard cells draw 55.1 mW at full load and 4.9 mW idle in the
-idle-power check, so full load comes to about 97 mW with the SRAMs' assumed
-41.7 mW.
+The block's standard cells drew 55.1 mW at full load and 4.9 mW idle in the
+idle-power check, so full load came to about 97 mW with the SRAMs' assumed
+41.7 mW. These figures were taken at 941.1 ps.
 
 Release 1.1's runs averaged the power over the whole workload run, reset sweep
 and idle window included, and counted each SRAM at its view's power plus its
@@ -1152,14 +1182,14 @@ counted each SRAM about three times (runs/r09, runs/r10).
      - 2.16% and 2.04%
      - 2.75%
 
-Each level stays inside its share and both sums inside the 3% rail limit. The
-partition's worst points are standard-cell rails in the channels beside the
-SRAMs, where M2 and the M1 to M2 vias take about 40% of the drop and the M5 to
-M6 vias about 20%. The top's worst point is the lumped load that the analysis
-puts on a partition's M6 supply pins, and most of its drop runs along those
-minimum-width pins; the top's own grid from the M6 to M7 vias up to M9 takes
-under 0.3% (runs/r16). No layer shows an excess, so the grid of release 1.1
-stands.
+In release 1.2 each level stayed inside its share and both sums inside the 3%
+rail limit. The partition's worst points were standard-cell rails in the
+channels beside the SRAMs, where M2 and the M1 to M2 vias took about 40% of the
+drop and the M5 to M6 vias about 20%. The top's worst point was the lumped load
+that the analysis puts on a partition's M6 supply pins, and most of its drop
+ran along those minimum-width pins; the top's own grid from the M6 to M7 vias
+up to M9 took under 0.3% (runs/r16). No layer showed an excess, so the grid of
+release 1.1 stands.
 
 Idle power
 ~~~~~~~~~~
@@ -1167,10 +1197,10 @@ Idle power
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout. The idle-power check gives 4.88 mW
-idle, 1.99 mW of it clock power, against 55.1 mW at full load, which is 8.9%
-(runs/r19). The SRAMs, which the check leaves out, count at their assumed
-41.7 mW in both windows.
+run, in two windows, on the final layout. On release 1.2's final layout the
+idle-power check gave 4.88 mW idle, 1.99 mW of it clock power, against 55.1 mW
+at full load, which is 8.9% (runs/r19). The SRAMs, which the check leaves out,
+count at their assumed 41.7 mW in both windows.
 
 Manufacturability and test
 --------------------------
@@ -1181,13 +1211,13 @@ out. Clock trunks keep to the layers given in Clock distribution. The project's
 rule report checks these rules, the reserved tracks and the routing layers on
 the final layouts, lists each exception and must show none.
 
-Each partition has eight scan chains, and its 2,642 flops form chains of 330 or
-331. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe ``p`` and passes
-straight from the top's pins to the partition. Chains 32 to 34 hold the top's
-own ``clk_core`` flops (1,069, 1,070 and 1,070), and chain 35 its 146
-``clk_cpu`` flops. A chain holds the flops of one clock domain only, and no
-chain ends on a synchronizer's first stage. Spare flops join no chain until a
-change uses them (Release 1.3).
+Each partition has eight scan chains, and in release 1.2 its 2,642 flops formed
+chains of 330 or 331. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe
+``p`` and passes straight from the top's pins to the partition. In release 1.2
+chains 32 to 34 held the top's own ``clk_core`` flops (1,069, 1,070 and 1,070),
+and chain 35 its 146 ``clk_cpu`` flops. A chain holds the flops of one clock
+domain only, and no chain ends on a synchronizer's first stage. Spare flops join
+no chain until a change uses them (Release 1.3).
 
 The chains are first stitched by location after the first global placement, so
 that placement sees them. Once the clock tree stands they are stitched again,
@@ -1203,15 +1233,31 @@ through each chain, from the chain report of the second stitch.
 Releases
 --------
 
-Release 1.0 is the first implementation of both levels. Release 1.1 added the
-Ingress_E-CID condition to the ingress check as an engineering change on
-release 1.0's routed partition: the RTL and bench changes were patches that
-make applied to a copy of the sources, ``flow/eco.tcl`` brought the
-synthesized cones of the five new flags into the routed database and joined
-the flag of the chosen offset to the match at GRP bit 1, and the top's layout
-stayed release 1.0's byte for byte. That release had no spare cells, so the
-change used the base layers. Each release is rebuilt from its own commit, as
-the README gives (runs/r11, runs/r13, runs/r14).
+Main builds release 2.0, which closes the block at 1.125 GHz (Release 2.0).
+Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) and rebuild from
+their own commits, as the README gives: release 1.0 from 61b268e, release 1.1
+from 8cd5156, and releases 1.2 and 1.3 both from 313b9b5 (``git checkout
+313b9b5`` and ``make signoff``). The document Releases gives each one's targets
+and measured figures.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the first implementation of both levels (runs/r10).
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 added the Ingress_E-CID condition to the ingress check as an
+engineering change on release 1.0's routed partition: the RTL and bench changes
+were patches that make applied to a copy of the sources, ``flow/eco.tcl``
+brought the synthesized cones of the five new flags into the routed database
+and joined the flag of the chosen offset to the match at GRP bit 1, and the
+top's layout stayed release 1.0's byte for byte. That release had no spare
+cells, so the change used the base layers (runs/r11, runs/r13, runs/r14).
+
+Release 1.2
+~~~~~~~~~~~
 
 Release 1.2 is a new implementation of both levels from the RTL, under the same
 limits, outlines, clocks, modes, port names and floorplan:
@@ -1232,22 +1278,25 @@ limits, outlines, clocks, modes, port names and floorplan:
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 changes the partition's function in metal only, on release 1.2's
-routed partition and its spare cells. Every base layer stays as it was, fill
+Release 1.3 changed the partition's function in metal only, on release 1.2's
+routed partition and its spare cells. Every base layer stayed as it was, fill
 and taps included, so that partitions already in manufacture change by new
-metal masks alone. The top's layout stays release 1.2's and is signed off again
-with the changed partition's views.
+metal masks alone. The top's layout stayed release 1.2's and was signed off
+again with the changed partition's views.
 
-The change makes release 1.1's rule switchable per context: bit 15 of a context
+The change made release 1.1's rule switchable per context: bit 15 of a context
 entry's flags permits a nonzero Ingress_E-CID (Interface specification, Drop
 reasons and Tables). In the RTL it is one OR of the selected entry's bit 15 into
 the Ingress_E-CID term of the match, on the accept path from the context SRAMs
-into the counter bypass. The RTL, model and bench changes are patches in
-``eco/ecid_exempt``, which make applies to a copy of the sources, and tb/, model/
-and the bench data stay release 1.2's.
+into the counter bypass. Release 1.3 took it from patches in
+``eco/ecid_exempt``, which make applied to a copy of the sources; release 2.0
+holds it in the RTL, model and bench. Its sign-off configurations
+``eic_pipe-eco`` and ``eic_top-eco`` left main with release 1.3 and rebuild
+from commit 313b9b5.
 
-``make eco`` (``ECO_CHANGE`` is ``ecid_exempt`` by default) runs these steps on
-release 1.2's routed partition:
+The metal-only ECO flow stays in main for release 2.0's spare cells. ``make
+eco`` (``ECO_CHANGE`` names the change folder) runs these steps on a routed
+partition, as it did on release 1.2's for release 1.3:
 
 1. ``flow/eco.tcl`` sources the change's ``edits.tcl``. The edits find the logic
    by query: the gate that selects bit 15 from both context banks, the gates
@@ -1271,34 +1320,20 @@ release 1.2's routed partition:
    joins them at shared points and fails on any new or removed shape above the
    fixed layers or on any component that differs from the start.
 5. ``flow/eco_final.tcl`` reads the result, sets dont_touch again on every free
-   spare, checks placement and the routing rules and writes the database,
-   netlist, chain report, parasitics and timing reports.
+   spare gate, checks placement and the routing rules and writes the database,
+   netlist, chain report, parasitics and timing reports. It leaves the
+   clusters' tie cells, whose outputs are connected, without the flag.
 
-The new wires may use M1 to M3, V1 and V2: the router draws on M2 and M3, and
-M1 changes only where a V1 via lands on a pin. V3 and M4 to M9 with their vias
-are frozen. The range was fixed before the first run from the spares' places and
-the touched nets' released wires: the two clusters nearest to the match gate lie
-13 and 14 um from it, within reach of M2 and M3, and the Ingress_E-CID terms
-reach the match gate on M1 to M3, while one of them runs on M4 to M6 elsewhere,
-which is kept. The maximum of rerouted nets, also fixed before the first run, is 21:
-the five nets that the change as first drawn connects (the new net, both terms,
-bit 15 and the cluster's tie net) and release 1.1's 16 neighbours moved aside.
-The scratch session moves no neighbour.
-
+Release 1.3's new wires used M1 to M3, V1 and V2, and V3 and M4 to M9 with their
+vias were frozen. The range and a maximum of 21 rerouted nets were fixed before
+the first run, from the spares' places and the touched nets' released wires.
 The first drawing, one AO22 spare with the released bit-15 selector on one
-input, missed setup by 115.4 ps at SS (runs/r21). The released selector takes
-late copies of the bank select and drives about 55 um of new M2 and M3 wire as
-an AO32x1, so bit 15 arrived 858 ps into the cycle. Rewiring that selector to
-earlier copies of the bank select was tried next and dropped, because cutting
-its stub off a net of 17 loads left a line end that broke the M2 end-of-line
-rule next to another net, and the router, which then joined a new branch at a
-kept pin, left one short to a neighbour. The change therefore selects bit 15
-again, close to the SRAMs' pins, with a second AO22 spare from both banks' read
-data and the earliest copy of each polarity of the bank select within 10 um of
-the released selector (541 and 568 ps at SS). Only loads are added to those
-nets, so their released wires stay whole. The change's path then has +36.3 ps
-at SS with the flow's extraction, the block's worst in flat timing, and the
-frozen check finds 0 cells changed and 10 nets rerouted (runs/r21).
+input, missed setup by 115.4 ps at SS, and rewiring that selector to earlier
+copies of the bank select broke the M2 end-of-line rule. The change that was
+kept selects bit 15 again close to the SRAMs' pins with a second AO22 spare and
+only adds loads to large nets. Its path had +36.3 ps at SS with the flow's
+extraction, the block's worst in flat timing, and the frozen check found 0
+cells changed and 10 nets rerouted (runs/r21).
 
 .. list-table::
    :header-rows: 1
@@ -1326,11 +1361,112 @@ frozen check finds 0 cells changed and 10 nets rerouted (runs/r21).
      - unchanged
 
 The ECO flow takes any change folder ``eco/NAME`` with its patches and
-``edits.tcl`` and starts from release 1.2's routed databases, or from those
-named by ``ECO_START`` and ``ECO_TOP_START``. A spare flop taken into use joins
-a chain of 330 flops between the two links nearest to it (``join_chain`` in
-``flow/eco.tcl``). Release 1.1's change added cells in free sites, and that flow
-rebuilds from release 1.1's commit.
+``edits.tcl`` and starts from the routed databases that main builds, or from
+those named by ``ECO_START`` and ``ECO_TOP_START``. A spare flop taken into use
+joins a chain of 330 flops between the two links nearest to it (``join_chain``
+in ``flow/eco.tcl``). Release 1.1's change added cells in free sites, and that
+flow rebuilds from release 1.1's commit.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 closes the block at 1.125 GHz: ``clk_core`` is 888.8 ps at SS in
+mode ``func``, where releases 1.0 to 1.3 ran 941.1 ps. Its RTL holds release
+1.3's function: bit 15 of a context entry's flags permits a nonzero
+Ingress_E-CID, with the bit clear release 1.1's rule stands, and after reset
+every context entry is 0 (Interface specification, Drop reasons and Tables).
+The outlines (partition 50.976 x 129.600 um, block 228.744 x 276.750 um), the
+top-level pins, the port names, the partitions, the floorplan, the modes,
+``clk_cpu`` (4 ns) and the 100 MHz shift clock are those of releases 1.0 to
+1.3, so the block drops into the chip's floorplan unchanged. The clock
+uncertainty (28 ps for setup, 8 ps for hold), the 5% OCV and the SS, TT and FF
+corners are unchanged, and the port budgets are derived again at 888.8 ps
+(Timing budgets). Main builds both levels of release 2.0 from the RTL to GDS.
+Releases 1.2 and 1.3 rebuild from commit 313b9b5 (``git checkout 313b9b5`` and
+``make signoff``), and release 1.3's ECO configurations, ``eic_pipe-eco`` and
+``eic_top-eco``, left main with them.
+
+The goals set release 2.0 against the figures that releases 1.2 and 1.3
+measured at 941.1 ps (runs/r19, runs/r21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.2 and 1.3
+     - Goal of release 2.0
+   * - SIGNOFF PASS at ``eic_pipe`` and ``eic_top``, with ``signoff run
+       --release``
+     - both levels, at 941.1 ps
+     - both levels, at 888.8 ps
+   * - setup at SS, ``func``: partition, top, flat
+     - +52.7, +45.2, +36.3 ps
+     - partition at least +5 ps, with its timing view's minimum period at most
+       888.8 ps; top and flat positive
+   * - hold at FF, both modes: partition, top, flat
+     - +10.2, +1.2, +8.4 ps
+     - positive; the top's header inputs into the east partitions at least
+       +5 ps
+   * - flat skew at SS and FF
+     - 63.3 and 54.3 ps
+     - at most 45 and 35 ps; the spine's earliest register at most about 12 ps
+       before its mean; the partitions' mean arrival at most about 8.5 ps from
+       the spine's at FF
+   * - partition utilization, placed and final
+     - 50.27%, 54.52%
+     - final at most 55%, placed capped by the measured growth
+   * - SLVT share of cells
+     - 0%
+     - at most 35%, stated
+   * - full-load IR drop, partition and top (VDD/VSS)
+     - 0.53/0.63%, 0.82/0.79%
+     - at most 1% and 2%
+   * - idle power over full load, standard cells
+     - 8.8%
+     - at most 15%
+   * - spare cells, partition and top
+     - about 1%, 5.1%
+     - about 1%; the top's count at a 15 um reach stated
+   * - latencies, partition and block output
+     - 2 and 5 cycles, 2 and 9 cycles
+     - unchanged, within 8 and 13 cycles
+
+The release is closed at placement before it is routed. Earlier builds lost
+12.6 to 27.3 ps of setup slack in the partition and 4.6 to 19.1 ps at the top
+between placement and sign-off. Before detailed routing the placed setup slack
+at SS must therefore be at least release 1.2's measured loss, about +28 ps in
+the partition and +20 ps at the top. A placement short of it is not routed:
+the path is fixed first.
+
+A path is fixed at its cause. Logic depth is fixed in the RTL and wire length
+in the floorplan or the placement. Drive strength is taken first by threshold
+voltage, since the kit's RVT, LVT and SLVT cells share a footprint and a swap
+moves no cell; SLVT cells stay at most 35% of the cells, and the share is
+stated. Area is not the lever: the final partition utilization is at most 55%,
+and the placed utilization is capped by the growth measured from placement to
+the final layout (4.25 points in release 1.2). Speed comes from threshold
+voltage and from the hold cells that the clock-tree fixes give back.
+
+The top times each partition by its timing view's minimum period, which has run
+about 3.5 ps above the partition's period less its own setup slack (Partition
+timing view). The partition therefore closes with its own setup at SS at least
++5 ps and its view's minimum period at SS at most 888.8 ps.
+
+The three clock-tree causes of release 1.2's skew are fixed (runs/r20): the
+partition's tree, which the clock-tree stage's setup repair moved after the
+tree was built; the spine's buffer of the FIFO's write clock, on a late branch
+127 um from its registers; and the spine's small level-3 branches that the
+resize step left. The skew goals at SS and FF, the spine's earliest register
+and the partitions' offset at FF follow from what the three fixes leave, and
+the top's header inputs into the east partitions, which rest on that offset,
+keep at least +5 ps of hold.
+
+Spare gates and tie cells carry dont_touch from placement, and spare flops
+from the end of the clock-tree stage, since a dont_touch flop stops the
+clock-tree builder. The final databases carry it on every spare too. The
+clusters keep their 15 um reach, and the top's count of spare cells is stated.
+The top's pins stay release 1.2's: a project check compares the top's LEF pins
+with a list generated from release 1.2's LEF.
 
 How the targets are checked
 ---------------------------
@@ -1342,7 +1478,8 @@ How the targets are checked
      - Limit
      - Checked by
    * - clock, setup at SS, hold at every corner, both modes
-     - 941.1 ps, 28 ps and 8 ps uncertainty, 5% OCV
+     - 888.8 ps (941.1 ps in releases 1.0 to 1.3), 28 ps and 8 ps uncertainty,
+       5% OCV
      - ``signoff run`` at both levels, against the locked limits
    * - port budgets
      - Timing budgets above
@@ -1400,7 +1537,30 @@ How the targets are checked
    * - release 1.3: cells added, removed, resized or moved; V3 and M4 to M9;
        nets rerouted
      - 0; unchanged; 21 at most
-     - the frozen check and goals of ``eic_pipe-eco``, the ECO's splice
+     - the frozen check and goals of ``eic_pipe-eco``, the ECO's splice, at
+       commit 313b9b5
+   * - release 2.0: placed setup slack at SS before detailed routing
+     - about +28 ps in the partition, +20 ps at the top
+     - setup at SS on each level's placed layout
+   * - release 2.0: the partition's view, minimum period at SS
+     - 888.8 ps at most, with the partition's own setup at least +5 ps
+     - the partition's sign-off and the top's minimum-period item
+   * - release 2.0: flat skew, the spine's earliest register, the partitions'
+       offset
+     - 45 ps at SS and 35 ps at FF; about 12 ps before the spine's mean; about
+       8.5 ps at FF
+     - ``make flat_timing`` on the final layouts
+   * - release 2.0: final partition utilization
+     - 55% at most, placed capped by the measured growth
+     - ``make check_floorplan_targets`` on the placed and final layouts
+   * - release 2.0: spare cells' dont_touch
+     - gates and tie cells from placement, flops from the end of the clock-tree
+       stage, on the final databases
+     - ``make check_spares_dont_touch``
+   * - release 2.0: the top's pins
+     - release 1.2's
+     - the project's check of the top's LEF pins against a list generated from
+       release 1.2's LEF
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.
