@@ -7,7 +7,8 @@ failing case, with its severity, the fix that the plan took and the test or run
 that covers it. Rows DR-1 to DR-13 come from the first review, rows R2-1 to
 R2-6 from a second review of the revised plan, rows DR-14 to DR-18 from the
 review of the plan for release 1.2, and rows DR-19 to DR-22 from the review of
-the plan for release 1.3.
+the plan for release 1.3. Rows DR-23 to DR-29 come from the review of the plan
+for release 2.0 and stand in their own section (Release 2.0 plan).
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -326,3 +327,102 @@ targets in checks/.
      - ``+test=ecid_exempt`` (flags 0x8000 and 0x0000 with a looped-back
        frame, Ingress_E-CID 0x00042, on contexts of both banks), in the ECO's
        bench and on its netlist
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (Design specification, Releases, Release 2.0) was
+reviewed before its implementation by recomputing its margins at 888.8 ps from
+the figures that the earlier releases measured between placement and sign-off,
+and by tracing its clock-tree, utilization and spare-cell goals back to the run
+records of release 1.2. Each row is a fault that was shown with a failing case,
+with its severity, the fix that the plan took and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-23
+     - A goal of placed timing within 5% of the period lets a placement with a
+       path at -44 ps go on to routing. From placement to sign-off earlier
+       builds lost 12.6 to 27.3 ps in the partition and 4.6 to 19.1 ps at the
+       top, so release 1.2's placements timed at 888.8 ps, +7.1 ps in the
+       partition and -8.5 ps at the top, would sign off near -20 ps and -28 ps.
+     - high
+     - Before detailed routing the placed setup slack at SS is at least the
+       loss measured from placement to sign-off, about +28 ps in the partition
+       and +20 ps at the top. A placement short of it is not routed, and the
+       path is fixed in the RTL or the floorplan.
+     - the trial's placed and signed-off setup slack at 888.8 ps at both
+       levels (runs/r22_release_2_0_trial.rst)
+   * - DR-24
+     - The floorplan check holds the final partition utilization to 52% within
+       3 points. Release 1.2 grew 4.25 points from placement to its final
+       layout, so a placement at the 52% target ends near 56.3% and fails the
+       check.
+     - high
+     - The final utilization is at most 55%, and the placed utilization is
+       capped by the growth measured from placement to the final layout. Speed
+       comes from threshold voltage and from the hold cells that the
+       clock-tree fixes give back, not from area.
+     - ``make check_floorplan_targets`` on the placed and the final layouts,
+       and ``make check_vt``
+   * - DR-25
+     - The top times a partition by its view's minimum period, which has run
+       about 3.5 ps above the partition's period less the partition's own
+       setup slack. A partition that closes at +0.4 ps gives a view of about
+       891.9 ps, and the top fails at 888.8 ps although the partition passes
+       on its own.
+     - high
+     - The partition's own setup at SS is at least +5 ps, and its view's
+       minimum period at SS is at most 888.8 ps.
+     - the partition's sign-off and the top's minimum-period item, with the
+       view's period stated in the run record
+       (runs/r24_release_2_0_closing.rst)
+   * - DR-26
+     - Fixing the partition's moved tree and the spine's FIFO write-clock
+       buffer does not bring the skew back to release 1.0's 43.7 and 27.7 ps.
+       With that buffer fixed the spine alone still spreads 45.2 ps at SS over
+       its small level-3 branches, and the 54.3 ps at FF are 16.2 ps of early
+       spine registers, 12.5 ps of pipe 3's offset and 25.6 ps inside the
+       partition.
+     - medium
+     - The third cause, the spine's small level-3 branches, is fixed too. The
+       goals are 45 ps at SS and 35 ps at FF, the spine's earliest register at
+       most about 12 ps before its mean, and the partitions' mean arrival at
+       most about 8.5 ps from the spine's at FF.
+     - ``make flat_timing`` on the final layouts, with each of the three
+       causes before and after its fix in
+       runs/r23_release_2_0_clock_trees.rst
+   * - DR-27
+     - The external delay of the descriptor and command buses was written
+       888.8 - 405.4 = 483.4 ps. That leaves the 28 ps of uncertainty out of
+       the budget rule and takes those 28 ps from the partition's half.
+     - low
+     - The rule gives 888.8 - 28 - 405.4 = 455.4 ps, which the partition's
+       descriptor, command, reset and test ports use.
+     - the partition's configuration (its constraints and
+       ``signoff/eic_pipe.setup.toml``) and flat timing of the boundary buses
+   * - DR-28
+     - A share of 2.5% spare cells at the top gives about 54 clusters, but
+       the 15 um reach into the narrow channels took 109 clusters in release
+       1.2, 79 of them for the reach alone, so the share would cut the reach.
+     - low
+     - The 15 um reach stays, and the top's count of spare cells is stated
+       instead of a share.
+     - the spare-cell table of the closing run record and ``make
+       count_instances``
+   * - DR-29
+     - Setting dont_touch on every spare from placement sets it on the spare
+       flops too, and a dont_touch flop stops the clock-tree builder.
+     - low
+     - Spare gates and tie cells carry dont_touch from placement, and spare
+       flops from the end of the clock-tree stage. The final databases keep it.
+     - the project's dont_touch check of the spare cells on the final
+       databases (``make check_spares_dont_touch``)
