@@ -15,19 +15,23 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-These notes describe release 1.3, a metal-only change of release 1.2's
-partition on its spare cells that lets each context permit a nonzero
-Ingress_E-CID by bit 15 of its flags (runs/r21). The base layers of both levels
-and the top's whole layout are release 1.2's, a new implementation of both
-levels with the Ingress_E-CID condition in the RTL, the scan chains stitched
-again along the clock tree, spare cells, and power counted at full load with
-each SRAM at its assumed figure (runs/r19). Its pins, port budgets at the block's edge,
-outline and floorplan are those of releases 1.0 and 1.1 (runs/r10, runs/r13).
-Figures measured on the final layouts name the run that produced them. Power
-and IR drop rest on the kit's typical-only SRAM views and on assumed SRAM
-power, so they remain estimates. Ports and the command set are specified in the Interface
-specification, and the floorplan and budgets are derived in the Design
-specification.
+These notes describe release 2.0, which runs ``clk_core`` at 1.125 GHz
+(888.8 ps) where releases 1.0 to 1.3 ran 1.0625 GHz (941.1 ps). Its RTL holds
+release 1.3's function: bit 15 of a context's flags permits a nonzero
+Ingress_E-CID. Its pins, port names, outline, floorplan, port budgets at the
+block's edge and list of hand-off views are those of releases 1.0 to 1.3, so
+the block drops into the chip's floorplan unchanged. Release 1.3 made the same
+function as a metal-only change of release 1.2's partition on its spare cells
+(runs/r21), and release 1.2 is a new implementation of both levels with the
+Ingress_E-CID condition in the RTL, the scan chains stitched again along the
+clock tree, spare cells, and power counted at full load with each SRAM at its
+assumed figure (runs/r19). Releases 1.2 and 1.3 rebuild from commit 313b9b5.
+Figures measured on the final layouts name the release and the run that
+measured them, and those of releases 1.0 to 1.3 were measured at 941.1 ps.
+Power and IR drop rest on the kit's typical-only SRAM views and on assumed SRAM
+power, so they remain estimates. Ports and the command set are specified in the
+Interface specification, and the floorplan and budgets are derived in the
+Design specification.
 
 Clocks and resets
 -----------------
@@ -40,7 +44,7 @@ Clocks and resets
      - Scan shift
      - Notes
    * - ``clk_core``
-     - 1.0625 GHz (941.1 ps)
+     - 1.125 GHz (888.8 ps); 1.0625 GHz (941.1 ps) in releases 1.0 to 1.3
      - 100 MHz
      - headers, descriptors and tables
    * - ``clk_cpu``
@@ -69,8 +73,8 @@ time. ``test_mode`` and ``scan_en`` must be 0 in functional operation, because
        counting from the first ``clk_core`` edge after the fall. A response
        already held whole in the CPU stream's output registers is still sent.
      - Headers are accepted from edge 262 on, where edge 0 is the first
-       ``clk_core`` edge that samples the pin high (246.6 ns after edge 0), and
-       are ignored before it.
+       ``clk_core`` edge that samples the pin high (232.9 ns after edge 0 at
+       1.125 GHz), and are ignored before it.
    * - ``rst_cpu_n``
      - 20 ns
      - ``cpu_tvalid`` is 0 from the fourth ``clk_cpu`` edge after the fall, and
@@ -97,7 +101,7 @@ The port budgets count from the block's mean clock arrival, so the chip's clock
 trees must be balanced to the block's mean insertion delay at its clock pins.
 Inside the block the ``clk_cpu`` tree is delayed to the insertion of the
 ``clk_core`` tree, so both pins take about the same latency. On release 1.2's
-final layouts (runs/r19) flat timing reads a ``clk_core`` skew of 63.3 ps at SS
+final layouts (runs/r19) flat timing read a ``clk_core`` skew of 63.3 ps at SS
 and 54.3 ps at FF over 13,821 registers, with the spine's mean arrival at
 405.1 ps and 221.5 ps and each partition's mean within 8.6 ps of it at SS and
 12.5 ps at FF, and a ``clk_cpu`` skew of 2.9 ps and 2.8 ps. The table below
@@ -153,9 +157,10 @@ late arrival with OCV. Clock gates and SRAMs are left out.
 
 The port budgets below count from the mean clock arrival at the top's own
 registers, which was 395.9 ps at SS, 279.4 ps at TT and 213.8 ps at FF on
-``clk_core`` in release 1.0, and is 405.1 ps at SS and 221.5 ps at FF in
-release 1.2. The Design specification gives the trees and each
-level's figures in section Clock distribution.
+``clk_core`` in release 1.0, and was 405.1 ps at SS and 221.5 ps at FF in
+release 1.2. The Design specification gives the trees and each level's figures
+in section Clock distribution, and release 2.0's skew goals in section Releases,
+Release 2.0.
 
 Port budgets
 ------------
@@ -181,14 +186,14 @@ its wire.
      - input
      - 0
      - 376 ps
-     - 537 ps, less setup
+     - 484.8 ps, less setup
      - ``BUFx4_ASAP7_75t_R``
    * - ``hdr_out<p>_*``, ``desc_out<p>_*``
      - ``clk_core``
      - output
      - 0
      - 470 ps
-     - 443 ps
+     - 390.8 ps
      - 5 fF
    * - ``cpu_tready``
      - ``clk_cpu``
@@ -240,9 +245,13 @@ its wire.
      - held constant in each mode
      - ``BUFx4_ASAP7_75t_R``
 
+The delays outside the block are those of releases 1.0 to 1.3. The time left
+inside is taken at 888.8 ps less 28 ps of uncertainty, where 941.1 ps left 537
+ps and 443 ps (Design specification, Timing budgets).
+
 In functional operation the resets are asynchronous. The block bounds the path
 from each reset pin to its first synchronizer stages to one ``clk_core`` period
-(941.1 ps), and the chip's reset needs no timing to the block's clocks. The
+(888.8 ps), and the chip's reset needs no timing to the block's clocks. The
 scan pins carry data only while they shift, so at the functional clock rate only
 their hold is timed. In scan shift the header, descriptor and CPU stream ports
 keep their functional budgets.
@@ -371,9 +380,9 @@ Power
 
 The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
 and M9 carry only power, in 1.6 um straps at 5.4 um pitch. The block's supply
-pins are its M9 straps, which run the whole die height. On the final layout
-(runs/r19) there are 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS
-straps at x = 2.216 + 5.4k um, k = 0 to 41. M7 carries power only in
+pins are its M9 straps, which run the whole die height. On release 1.2's final
+layout (runs/r19) there were 42 VDD straps centred at x = 4.916 + 5.4k um and 42
+VSS straps at x = 2.216 + 5.4k um, k = 0 to 41. M7 carries power only in
 minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), which leaves the
 reserved tracks free. The chip feeds the M9 straps from its bumps, with several
 feed points on the straps under each bump.
@@ -388,7 +397,7 @@ addition.
    * - Level
      - Share
      - Measured from
-     - Worst drop, VDD and VSS
+     - Worst drop, VDD and VSS, release 1.2
    * - partition
      - 1% (7 mV)
      - its M6 supply pins
@@ -400,12 +409,13 @@ addition.
 
 The top's figure is fed at 270 VDD and 180 VSS points on the M9 straps, under
 the assumed bump array of the Design specification, section Power grid and IR
-drop. The analyses load the block with its full-load power at TT, 96.6 mW,
-from the window of the testbench's workload run in which every pipe takes a
-header in every cycle. Each SRAM counts at its assumed power of the Design
-specification, section Memories (41.7 mW for all 29), through views of the
-SRAMs that the build writes without the kit's own power. The levels' drops add
-to 1.35% on VDD and 1.42% on VSS, inside the 3% rail limit.
+drop. The analyses load the block with its full-load power at TT, from the
+window of the testbench's workload run in which every pipe takes a header in
+every cycle: 96.6 mW in release 1.2, at 941.1 ps. Each SRAM counts at its
+assumed power of the Design specification, section Memories (41.7 mW for all
+29), through views of the SRAMs that the build writes without the kit's own
+power. In release 1.2 the levels' drops added to 1.35% on VDD and 1.42% on VSS,
+inside the 3% rail limit.
 
 Scan
 ----
@@ -494,8 +504,12 @@ multiplexer.
 Every instance and net of a cluster begins with ``spare_`` and its two-digit
 cluster number. The inputs are tied low and the outputs are left open. The
 cells are placed FIXED after global placement, so the detailed placer moves
-the logic off them. All but the flop are also dont_touch. The flop is left
-free, because a dont_touch flop stops the clock tree builder.
+the logic off them. From release 2.0 the spare gates and tie cells are
+dont_touch from placement, and the spare flops from the end of the clock-tree
+stage, because a dont_touch flop stops the clock tree builder. The databases
+delivered with the block carry dont_touch on every spare. In release 1.2 the
+flops were left free, and release 1.3's changed partition database left the
+clusters' tie cells without the flag.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +535,8 @@ free, because a dont_touch flop stops the clock tree builder.
      - 2.3%
      - 211.4
 
-The clusters are placed by ``flow/spares.tcl`` in stage ``3_3_spares``. The
+The counts above are release 1.2's (runs/r17, runs/r19). The clusters are
+placed by ``flow/spares.tcl`` in stage ``3_3_spares``. The
 core is divided into squares of about 20 um (``SPARE_PITCH``), and each square
 whose rows are at least half free gets one cluster, as near to the centroid of
 its free rows as it fits. Free rows are the rows less the memories,
@@ -561,8 +576,9 @@ clocked from the tree, take ``SE`` from the scan enable and sit on a chain, and
 each of those checks fails a used flop whose ``CLK``, ``SE`` or ``SI`` is still
 tied.
 
-The ECO flow (``make eco``, Design specification, Release 1.3) takes spares
-into a change in metal only. A change's ``edits.tcl`` names the kind of each
+The ECO flow (``make eco``, Design specification, Release 1.3), which serves
+release 2.0's spares as it served release 1.2's, takes spares into a change in
+metal only. A change's ``edits.tcl`` names the kind of each
 new gate and its connections. The flow takes the free spare of that kind that
 lies nearest to the pins it connects, clears dont_touch on it alone, moves
 only the inputs that it uses off the tie net and connects them and the
@@ -572,7 +588,8 @@ enable, ``SI`` from its ``QN``, and its own ``QN`` feeds the next flop. Only
 the stubs of pins that left a net are removed, the new branches are routed on
 M2 and M3, and the base layers and M4 and above stay unchanged.
 
-Release 1.3 uses two spares of the partition, both AO22x1:
+Release 1.3 used two spares of release 1.2's partition, both AO22x1. Release
+2.0 holds that logic in its RTL, and its spares are all free:
 
 .. list-table::
    :header-rows: 1
@@ -612,38 +629,43 @@ it set, the context accepts frames with a nonzero Ingress_E-CID that release
 1.2 drops with reason 5 (Interface specification, Drop reasons and Tables).
 Software written for release 1.2 may have used the bit for the forwarding
 pipeline, and must now write it 0 on every context unless the exemption is
-wanted. This is the one change of the software interface in release 1.3.
+wanted. This is the one change of the software interface in release 1.3, and
+release 2.0 keeps it, with the rule in its RTL.
 
 Software must read and clear each frame and byte counter at least once in 0.2 s,
-because the frame count can wrap after 0.25 s on a context that receives a
-header in every cycle. The block has 4 x 512 = 2,048 counters, which is 10,240
-read-and-clear commands a second. With two commands outstanding, a command's
-round trip from packet to response must therefore average at most 2 x 0.2 s /
-2,048 = 195 us.
+because the frame count can wrap after 2^28 / 1.125e9 = 0.239 s on a context
+that receives a header in every cycle (0.25 s in releases 1.0 to 1.3), so the
+interval has less to spare than before. The block has 4 x 512 = 2,048 counters,
+which is 10,240 read-and-clear commands a second. With two commands outstanding,
+a command's round trip from packet to response must therefore average at most 2
+x 0.2 s / 2,048 = 195 us.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels of release 1.2 and of release
-1.3 from a clean checkout into ``build/handoff/release-1.2`` and
-``build/handoff/release-1.3``, each with an ``eic_pipe`` and an ``eic_top``
+``make handoff`` builds every view of both levels of release 2.0 from a clean
+checkout into ``build/handoff``, with an ``eic_pipe`` and an ``eic_top``
 folder, and lists them, with their corner or mode, the database that each comes
-from and what they model, in each release's ``views.txt``. The rule report
-(``make check_rules``) and the idle-power figure (``make idle_power``) come with
-them. Releases 1.0 and 1.1 are rebuilt from their own commits, as the README
-gives, and their ``make handoff`` and ``make handoff-1.0`` write their views.
+from and what they model, in ``views.txt``. The rule report (``make
+check_rules``) and the idle-power figure (``make idle_power``) come with them.
+The views are the same files as in releases 1.0 to 1.3. Releases 1.2 and 1.3
+are rebuilt from commit 313b9b5 and releases 1.0 and 1.1 from their own
+commits, as the README gives, and ``make handoff`` (``make handoff-1.0`` for
+release 1.0) at those commits writes their views.
 
-Release 1.3 changes the partition's GDS above the base layers on M1 to M3, V1
-and V2 only, and its netlist, parasitics, abstract and timing views. Its pins,
-outline, supply pins and reserved tracks are release 1.2's. The top's GDS takes
-the changed partition, and the top's own layout, netlist and parasitics are
-release 1.2's. A chip already in manufacture with release 1.2 takes release 1.3
-by new masks of M1 to M3, V1 and V2.
+Release 2.0 keeps the pins, outline, supply pins, reserved tracks and port
+budgets at the block's edge of the earlier releases. It is a new layout of both
+levels at 888.8 ps, so every view changes: the Liberty views give the block's
+timing at that clock, and the SDC files carry ``clk_core`` at 888.8 ps and the
+partition's descriptor, command, reset and test ports at 455.4 ps (Design
+specification, Timing budgets), which only the partition's own sign-off uses. A
+chip that holds release 1.2 or 1.3 takes
+release 2.0 as a new block of the same outline, not by a metal change.
 
-Release 1.2 keeps the pins, outline, supply pins, reserved tracks and port
-budgets of the earlier releases, except the partition's scan budgets in shift
-(Design specification, Timing budgets), which only the partition's own
-sign-off uses. It is a new layout of both levels, so every view changes.
+Release 1.3 changed the partition's GDS above the base layers on M1 to M3, V1
+and V2 only, and its netlist, parasitics, abstract and timing views, on release
+1.2's layout. Release 1.2 was a new layout of both levels and changed the
+partition's scan budgets in shift (Design specification, Timing budgets).
 
 .. list-table::
    :header-rows: 1
