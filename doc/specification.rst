@@ -267,6 +267,15 @@ bypass, as a nonzero GRP does. Release 1.1 made this change as an ECO on
 release 1.0's routed partition, and from release 1.2 it is in the RTL
 (Releases).
 
+From release 1.3 bit 15 of the context entry's flags permits a nonzero
+Ingress_E-CID (Interface specification, Drop reasons and Tables). The check
+ORs the selected entry's bit 15 into the Ingress_E-CID term of the match, so
+with the bit set the chosen offset's flag no longer clears the accept
+condition, and with it clear release 1.1's rule stands. Every context entry is
+0 after reset. Release 1.3 made this OR in metal on release 1.2's spare cells,
+and from release 2.0 it is in the RTL. It lies on the accept path from the
+context SRAMs' read data into the counter bypass (Memories).
+
 Counters
 ~~~~~~~~
 
@@ -1431,12 +1440,12 @@ measured at 941.1 ps (runs/r19, runs/r21).
      - 2 and 5 cycles, 2 and 9 cycles
      - unchanged, within 8 and 13 cycles
 
-The release is closed at placement before it is routed. Earlier builds lost
-12.6 to 27.3 ps of setup slack in the partition and 4.6 to 19.1 ps at the top
-between placement and sign-off. Before detailed routing the placed setup slack
-at SS must therefore be at least release 1.2's measured loss, about +28 ps in
-the partition and +20 ps at the top. A placement short of it is not routed:
-the path is fixed first.
+Setup is closed on the placed layout before routing. Earlier builds lost 12.6
+to 27.3 ps of setup slack in the partition and 4.6 to 19.1 ps at the top
+between placement and sign-off, so before detailed routing the placed setup
+slack at SS is at least release 1.2's measured loss, about +28 ps in the
+partition and +20 ps at the top. A placement short of it is not routed: its
+paths are fixed first.
 
 A path is fixed at its cause. Logic depth is fixed in the RTL and wire length
 in the floorplan or the placement. Drive strength is taken first by threshold
