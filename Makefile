@@ -266,6 +266,17 @@ $(VIEWS)/eic_pipe_%.lib: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_%.spef $(VIEWS)/e
 
 views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS),$(VIEWS)/eic_pipe_$(c).lib $(VIEWS)/eic_pipe_$(c).spef)
 
+# The flow's extraction against the sign-off's on the final layouts of both levels: endpoint setup slack
+# at SS with each, from the sign-off runs under build/signoff.
+.PHONY: extraction_compare
+extraction_compare:
+	env $(pipe_env) COMPARE_LEVEL=pipe FLOW_SPEF=$(PIPE)/6_final.spef SIGNOFF_SPEF=$(BUILD)/signoff/eic_pipe/parasitics/SS.spef \
+		$(PNR) flow/extraction_compare.tcl > $(PIPE)/logs/extraction_compare.log 2>&1
+	grep '^extraction' $(PIPE)/logs/extraction_compare.log
+	env $(top_env) COMPARE_LEVEL=top FLOW_SPEF=$(TOP)/6_final.spef SIGNOFF_SPEF=$(BUILD)/signoff/eic_top/parasitics/SS.spef \
+		$(PNR) flow/extraction_compare.tcl > $(TOP)/logs/extraction_compare.log 2>&1
+	grep '^extraction' $(TOP)/logs/extraction_compare.log
+
 # the checks of every landing
 ci:
 	bash tests/ci.sh

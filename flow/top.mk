@@ -152,8 +152,10 @@ MEMORY_BUFFERS_PER_NET = 2
 TOP_HOLD_MARGIN = 12
 TOP_ROUTE_HOLD_ARGS = $(ROUTE_HOLD_ARGS)
 
-# setup left in hand on the extracted routes, for the sign-off's own extraction
-TOP_ROUTE_SETUP_MARGIN = 15
+# Setup left in hand on the extracted routes, for the sign-off's own extraction. On release 2.0's first
+# layout the sign-off's extraction read at most 10.9 ps less slack than the flow's at any endpoint of the
+# top (flow/extraction_compare.tcl, runs/r22_release_2_0_trial.rst).
+TOP_ROUTE_SETUP_MARGIN = 11
 
 # the shift mode's constraints, loaded beside the flow's own for repair
 SHIFT_SDC = constraints/eic_top_shift.sdc

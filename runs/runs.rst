@@ -239,3 +239,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,903.0 (pipe), 2,976.3 (top)
+   * - `release 2.0 trial and first pass <r22_release_2_0_trial.rst>`_
+     - both
+     - 4d878a7
+     - release 1.2 placed at 888.8 ps; release 2.0 to GDS and views, sign-off slack, electrical and clocks
+     - +2.7 (pipe), -4.0 (top) as placed in release 1.2; +37.8 (pipe), +30.5 (top), flat +29.4 in the first pass
+     - 0 in the first pass
+     - +11.6 (pipe), +6.5 (top), flat +2.4
+     - 0
+     - not run
+     - not run
