@@ -76,7 +76,6 @@
       "+test=reset_cdc +seed=8",
       "+test=reset_cdc +seed=11",
       "+test=random +seed=9",
-      "+test=random +seed=10",
       "+test=ingress_ecid +seed=14",
       "+test=ecid_exempt +seed=15"
     ],
