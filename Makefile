@@ -270,16 +270,11 @@ views-pipe: $(VIEWS)/eic_pipe.lef $(VIEWS)/eic_pipe.v $(foreach c,$(VIEW_CORNERS
 ci:
 	bash tests/ci.sh
 
-# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks;
-# then release 1.3's change on that layout, signed off and checked the same way
+# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks
 signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_pipe.toml -j 8
 	signoff run signoff/eic_top.toml -j 8
 	$(MAKE) checks
-	$(MAKE) eco synth-eco
-	signoff run signoff/eic_pipe-eco.toml -j 8
-	signoff run signoff/eic_top-eco.toml -j 8
-	$(MAKE) checks-eco
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them with the
 # database that each comes from
@@ -318,13 +313,10 @@ define handoff_release
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
-# Release 1.2 is the layout that main builds, release 1.3 its metal-only change (flow/eco.mk).
-RELEASE = 1.2
-ECO_RELEASE = 1.3
+RELEASE = 2.0
 
-handoff: gds-pipe views-pipe gds-top views-top eco
+handoff: gds-pipe views-pipe gds-top views-top
 	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(CHECK_PIPE_CHAINS),$(CHECK_TOP_CHAINS))
-	$(call handoff_release,$(HANDOFF)/release-$(ECO_RELEASE),$(ECO_PIPE)/$(ECO_NAME).odb,$(ECO_PIPE)/$(ECO_NAME).gds,$(ECO_VIEWS),$(ECO_VIEWS)/eic_pipe.v,$(ECO_TOP)/$(ECO_NAME).odb,$(ECO_TOP)/$(ECO_NAME).gds,$(ECO_TOP_VIEWS),$(ECO_TOP)/$(ECO_NAME).v,$(ECO_PIPE)/$(ECO_NAME)_chains.txt,$(CHECK_TOP_CHAINS))
 
 .PHONY: ci signoff handoff
 

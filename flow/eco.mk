@@ -6,8 +6,7 @@
 .PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
 	check_eco_top_unchanged eco-change eco_wires_case eco_edits_case
 
-# release 1.3's change by default
-ECO_CHANGE ?= ecid_exempt
+ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
 ECO_TOP_START ?= $(TOP)/6_final.odb
 ECO_TOP_START_DEF = $(ECO_TOP_START:.odb=.def)

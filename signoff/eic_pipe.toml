@@ -10,3 +10,12 @@ gds = "build/eic_pipe/6_final.gds"
 [[fault]]
 patch = "tests/cases/ingress_ecid_ignored.patch"
 fails = "bench"
+
+# and bit 15's exemption, both where the bit permits a nonzero Ingress_E-CID and where it does not
+[[fault]]
+patch = "tests/cases/ecid_exemption_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ecid_exemption_always.patch"
+fails = "bench"

@@ -26,11 +26,6 @@ step() {
 step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
-# release 1.3's change: the patched RTL with its bench at both levels
-step eco_source make eco-source
-step eco_pipe_function signoff run signoff/eic_pipe-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_eco_function
-step eco_top_function signoff run signoff/eic_top-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_function
-
 # drop counters past bit 24, a directed run too long for the sign-off's short set
 step drop_count make drop_count_bench
 
