@@ -1,11 +1,12 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	hold_cells_case ir_layers ir_layers_case
+	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
+	check_spares_dont_touch
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -209,6 +210,13 @@ check_views: | $(CHECKS)
 		--pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_top || status=1; \
 	exit $$status
 
+# every free spare cell of each level, gate, tie cell or flop, must keep dont_touch to the final database
+check_spares_dont_touch: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \
+	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_top.log,CHECK_DB=$(CHECK_TOP_DB)) ) || status=1; \
+	exit $$status
+
 # The top's scan route between the block's scan pins and each partition's, at SS in shift, against its
 # budget, which the partition's shift budgets build on.
 SCAN_ROUTE_IN = 1000
@@ -291,3 +299,15 @@ spare_%_pipe_latency: $(SPARE_CASE)/%.odb
 		PIPE_LATENCY_SLEWS="$(PIPE_LATENCY_SLEWS)" PIPE_LATENCY_FILE=$(SPARE_CASE)/$*_latency.txt \
 		$(PNR) flow/top_pipe_latency.tcl > $(SPARE_CASE)/$*_pipe_latency.log 2>&1 && result=0 || result=$$?; \
 		$(spare_case_shown) $(SPARE_CASE)/$*_pipe_latency.log; exit $$result
+
+# The used spare case with every free spare dont_touch but cluster 01's tie cell must fail the check on that
+# cell alone, since the used spares of cluster 00 are told apart by their connections.
+SPARES_DONT_TOUCH_CLEARED = spare_c01_tielo
+
+$(SPARE_CASE)/dont_touch_cleared.odb: $(SPARE_CASE)/used.odb tests/cases/spares_dont_touch_case.tcl flow/spare_use.tcl
+	@env CASE_DB=$< CASE_OUT=$@ CASE_CLEARED=$(SPARES_DONT_TOUCH_CLEARED) $(PNR) tests/cases/spares_dont_touch_case.tcl \
+		> $(SPARE_CASE)/dont_touch_cleared.log 2>&1 || { tail -5 $(SPARE_CASE)/dont_touch_cleared.log; rm -f $@; exit 1; }
+
+spares_dont_touch_case: $(SPARE_CASE)/dont_touch_cleared.odb
+	@if ( $(call check_layout,check_spares_dont_touch,$(SPARE_CASE)/dont_touch_cleared_check.log,CHECK_DB=$<) ); then \
+		echo "spares_dont_touch_case: the cleared spare passed"; exit 1; fi

@@ -77,7 +77,7 @@ define eco_step
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
 endef
 
-ECO_SCRIPTS = flow/eco.tcl flow/eco_wires.py flow/eco_route.tcl flow/eco_final.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_wires.py flow/eco_route.tcl flow/eco_final.tcl flow/spare_use.tcl
 
 $(ECO_PIPE)/$(ECO_NAME).key: $(ECO_START) FORCE | eco-change $(ECO_PIPE)/logs
 	@$(KEY) $@ $(ECO_START) $(ECO_START_SPEF) $(ECO_START_DEF) $(ECO_EDITS) $(ECO_SCRIPTS) $(FLOW_COMMON) -- \

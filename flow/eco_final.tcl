@@ -7,26 +7,13 @@ read_sdc $env(SDC_FILE)
 apply_layout_settings
 set block [ord::get_db_block]
 
-# The DEF holds no dont_touch, so every spare still free takes it again, the flops aside as at placement.
+# The DEF holds no dont_touch, so every spare still free takes it again: gates, tie cells and flops, told
+# free by their connections.
+source [file join [file dirname [info script]] spare_use.tcl]
 set held 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind] || $kind eq "flop"} {
-        continue
-    }
-    set free 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
-            set free 0
-        }
-        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} {
-            set free 0
-        }
-    }
-    if {$free} {
-        $inst setDoNotTouch 1
-        incr held
-    }
+dict for {name inst} [dict get [spare_census $block] unused] {
+    $inst setDoNotTouch 1
+    incr held
 }
 puts "eco final: $held free spares dont_touch"
 

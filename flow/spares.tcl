@@ -170,7 +170,8 @@ proc add_cluster {x y} {
             if {[string match TIE* $master]} {
                 [$inst findITerm L] connect $tie_net
             }
-            # A spare flop is left free of dont_touch, which would stop the tree builder.
+            # A spare flop takes dont_touch at the end of the clock tree stage, since here it would stop
+            # the tree builder.
             if {![string match SDF* $master]} {
                 $inst setDoNotTouch 1
             }

@@ -38,3 +38,15 @@ report_cts -out_file $results/4_1_cts_tree.rpt
 report_design_area
 
 save_stage 4_1_cts
+
+# The spare flops take dont_touch only now, because one set earlier stops the tree builder. The DEF does
+# not carry the flag, so the database alone is written again.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_c[0-9]+_flop$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "spares: $spare_flops spare flops dont_touch"
+write_db $results/4_1_cts.odb

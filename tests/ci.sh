@@ -77,6 +77,11 @@ step spare_tied_pipe_latency bash -c 'make -s spare_tied_pipe_latency | grep -qx
 step spare_used_pipe_latency bash -c 'out=$(make -s spare_used_pipe_latency) &&
     [ "$(grep -c "over 19 registers" <<< "$out")" -eq 10 ]'
 
+# Every free spare must keep dont_touch, told free by its connections: the used spare case with all free
+# spares held but cluster 01's tie cell must fail on that cell alone.
+step spares_dont_touch_case bash -c 'out=$(make -s spares_dont_touch_case) && grep -qxF \
+    "FAIL check_spares_dont_touch: 1 of 18 free spares of eic_pipe without dont_touch, the first spare_c01_tielo (TIELOx1_ASAP7_75t_R)" <<< "$out"'
+
 # the metal-only change's wiring must refuse a branch above its layers, a moved component and a lost pin
 # that no wire reaches
 step eco_wires_case make eco_wires_case
