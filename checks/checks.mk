@@ -1,12 +1,13 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case
+	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
+	top_pins_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch
+	check_spares_dont_touch check_top_pins
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -216,6 +217,26 @@ check_spares_dont_touch: | $(CHECKS)
 	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \
 	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_top.log,CHECK_DB=$(CHECK_TOP_DB)) ) || status=1; \
 	exit $$status
+
+# The block keeps release 1.2's outline and pins, so that it drops into the chip floorplan unchanged: the
+# top's LEF must list the same pins in the same order, each with its direction, use, layers and rectangles.
+TOP_PINS_LIST = checks/top_pins_release_1_2.txt
+
+check_top_pins:
+	@python3 checks/top_pins.py check --list $(TOP_PINS_LIST) --lef $(CHECK_TOP_VIEWS)/eic_top.lef
+
+# the list again, from release 1.2's top LEF given as TOP_PINS_SOURCE
+top_pins_list:
+	@if [ -z "$(TOP_PINS_SOURCE)" ]; then echo "top_pins_list: give release 1.2's top LEF as TOP_PINS_SOURCE"; exit 1; fi
+	python3 checks/top_pins.py list --lef $(TOP_PINS_SOURCE) --out $(TOP_PINS_LIST) \
+		--source "release 1.2's top LEF, build/eic_top/views/eic_top.lef of commit 289cc6b"
+
+# The case holds release 1.2's outline and first three pins with clk_cpu moved 0.096 um east. Against the
+# same lines of the list it must fail on that pin alone.
+top_pins_case: | $(CHECKS)
+	@head -n 5 $(TOP_PINS_LIST) > $(CHECKS)/top_pins_case.txt
+	@if python3 checks/top_pins.py check --list $(CHECKS)/top_pins_case.txt --lef tests/cases/top_pins_moved.lef; then \
+		echo "top_pins_case: the moved pin passed"; exit 1; fi
 
 # The top's scan route between the block's scan pins and each partition's, at SS in shift, against its
 # budget, which the partition's shift budgets build on.

@@ -82,6 +82,10 @@ step spare_used_pipe_latency bash -c 'out=$(make -s spare_used_pipe_latency) &&
 step spares_dont_touch_case bash -c 'out=$(make -s spares_dont_touch_case) && grep -qxF \
     "FAIL check_spares_dont_touch: 1 of 18 free spares of eic_pipe without dont_touch, the first spare_c01_tielo (TIELOx1_ASAP7_75t_R)" <<< "$out"'
 
+# The top's LEF must keep release 1.2's outline and pins: a LEF with one pin moved must fail on that pin.
+step top_pins_case bash -c 'out=$(make -s top_pins_case) && grep -qxF \
+    "FAIL check_top_pins: 1 difference in tests/cases/top_pins_moved.lef, the first pin clk_cpu rectangle 1: expected M5 103.632 276.666 103.656 276.750, found M5 103.728 276.666 103.752 276.750" <<< "$out"'
+
 # the metal-only change's wiring must refuse a branch above its layers, a moved component and a lost pin
 # that no wire reaches
 step eco_wires_case make eco_wires_case
