@@ -2,7 +2,7 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case
+	top_pins_case spare_cases
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
@@ -273,6 +273,11 @@ ir_layers_case:
 		--shapes tests/cases/ir_layers_mismatch/VDD.shapes.txt; then \
 		echo "ir_layers_case: the mismatched case passed"; exit 1; fi
 	@echo "ir_layers_case: the mismatched case failed, as it must"
+
+# The spare cases are cut from the layouts that main builds, the partition as placed and the top as
+# finished, and are written again by make spare_cases after each closing build.
+spare_cases: $(PIPE)/3_5_place_dp.odb $(TOP)/6_final.def
+	python3 tests/cases/spare_case.py --pipe-def $(PIPE)/3_5_place_dp.def --top-def $(TOP)/6_final.def
 
 # The spare cell case is a partition's floorplan with eight scan flops and two spare clusters, in which a
 # change uses a NAND, a NOR with one input still tied, the hold buffer and the flop of cluster 00. In the

@@ -257,8 +257,9 @@ eco_wires_case: | $(ECO)
 		echo "eco_wires_case: a lost pin without a wire passed"; exit 1; fi
 	@echo "eco_wires_case: the bad cases failed, as they must"
 
-# The metal-only stage must refuse edits that move a cell and add one, on the released partition.
-eco_edits_case: | $(ECO)/case
+# The metal-only stage must refuse edits that move a cell and add one, on the routed partition that main
+# builds, or on ECO_START.
+eco_edits_case: $(ECO_START) | $(ECO)/case
 	@if env $(eco_pipe_env) RESULTS_DIR=$(ECO)/case ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
 		ECO_EDITS=tests/cases/eco_edits_moved.tcl ECO_NAME=case $(PNR) flow/eco.tcl > $(ECO)/case/edits.log 2>&1; then \
 		echo "eco_edits_case: the moved and added cells passed"; exit 1; fi

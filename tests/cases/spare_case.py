@@ -125,8 +125,9 @@ def pipe_case(source, tied):
             tie += [(f"{prefix}_{kind}", pin) for pin in INPUTS[master] if number or (kind, pin) not in used]
         nets[f"{prefix}_low"] = tie
 
-    # a short wire, so that the case counts as routed
-    wires = {"eco_d": " + ROUTED M2 ( 7236 12195 ) ( 7452 * )"}
+    # a short wire beside the NAND, so that the case counts as routed
+    x, y = (int(value) for value in re.search(r"spare_c00_nand2 \S+ \+ FIXED \( (\d+) (\d+) \)", placed).groups())
+    wires = {"eco_d": f" + ROUTED M2 ( {x + 54} {y + 315} ) ( {x + 270} * )"}
     lines = head + [f"COMPONENTS {len(cells)} ;"] + [f"    {c}" for c in cells] + ["END COMPONENTS"]
     lines += [f"PINS {len(pins)} ;"] + [f"    {p}" for p in pins] + ["END PINS"]
     lines += [f"BLOCKAGES {len(blockages)} ;"] + [f"    {b}" for b in blockages] + ["END BLOCKAGES"]
