@@ -26,6 +26,9 @@ step() {
 step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
+# the partition's planted faults, each to be caught by the bench, which the function run leaves out
+step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
+
 # drop counters past bit 24, a directed run too long for the sign-off's short set
 step drop_count make drop_count_bench
 
