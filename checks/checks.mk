@@ -1,11 +1,13 @@
 # project checks beside sign-off, on the final layouts by default
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	hold_cells_case ir_layers ir_layers_case
+	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
+	top_pins_case spare_cases
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
-	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells
+	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
+	check_spares_dont_touch check_top_pins
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -209,6 +211,33 @@ check_views: | $(CHECKS)
 		--pnr "$(PNR)" --script checks/check_views.tcl --work $(CHECKS)/views_eic_top || status=1; \
 	exit $$status
 
+# every free spare cell of each level, gate, tie cell or flop, must keep dont_touch to the final database
+check_spares_dont_touch: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \
+	( $(call check_layout,check_spares_dont_touch,$(CHECKS)/spares_dont_touch_eic_top.log,CHECK_DB=$(CHECK_TOP_DB)) ) || status=1; \
+	exit $$status
+
+# The block keeps release 1.2's outline and pins, so that it drops into the chip floorplan unchanged: the
+# top's LEF must list the same pins in the same order, each with its direction, use, layers and rectangles.
+TOP_PINS_LIST = checks/top_pins_release_1_2.txt
+
+check_top_pins:
+	@python3 checks/top_pins.py check --list $(TOP_PINS_LIST) --lef $(CHECK_TOP_VIEWS)/eic_top.lef
+
+# the list again, from release 1.2's top LEF given as TOP_PINS_SOURCE
+top_pins_list:
+	@if [ -z "$(TOP_PINS_SOURCE)" ]; then echo "top_pins_list: give release 1.2's top LEF as TOP_PINS_SOURCE"; exit 1; fi
+	python3 checks/top_pins.py list --lef $(TOP_PINS_SOURCE) --out $(TOP_PINS_LIST) \
+		--source "release 1.2's top LEF, build/eic_top/views/eic_top.lef of commit 289cc6b"
+
+# The case holds release 1.2's outline and first three pins with clk_cpu moved 0.096 um east. Against the
+# same lines of the list it must fail on that pin alone.
+top_pins_case: | $(CHECKS)
+	@head -n 5 $(TOP_PINS_LIST) > $(CHECKS)/top_pins_case.txt
+	@if python3 checks/top_pins.py check --list $(CHECKS)/top_pins_case.txt --lef tests/cases/top_pins_moved.lef; then \
+		echo "top_pins_case: the moved pin passed"; exit 1; fi
+
 # The top's scan route between the block's scan pins and each partition's, at SS in shift, against its
 # budget, which the partition's shift budgets build on.
 SCAN_ROUTE_IN = 1000
@@ -244,6 +273,11 @@ ir_layers_case:
 		--shapes tests/cases/ir_layers_mismatch/VDD.shapes.txt; then \
 		echo "ir_layers_case: the mismatched case passed"; exit 1; fi
 	@echo "ir_layers_case: the mismatched case failed, as it must"
+
+# The spare cases are cut from the layouts that main builds, the partition as placed and the top as
+# finished, and are written again by make spare_cases after each closing build.
+spare_cases: $(PIPE)/3_5_place_dp.odb $(TOP)/6_final.def
+	python3 tests/cases/spare_case.py --pipe-def $(PIPE)/3_5_place_dp.def --top-def $(TOP)/6_final.def
 
 # The spare cell case is a partition's floorplan with eight scan flops and two spare clusters, in which a
 # change uses a NAND, a NOR with one input still tied, the hold buffer and the flop of cluster 00. In the
@@ -291,3 +325,15 @@ spare_%_pipe_latency: $(SPARE_CASE)/%.odb
 		PIPE_LATENCY_SLEWS="$(PIPE_LATENCY_SLEWS)" PIPE_LATENCY_FILE=$(SPARE_CASE)/$*_latency.txt \
 		$(PNR) flow/top_pipe_latency.tcl > $(SPARE_CASE)/$*_pipe_latency.log 2>&1 && result=0 || result=$$?; \
 		$(spare_case_shown) $(SPARE_CASE)/$*_pipe_latency.log; exit $$result
+
+# The used spare case with every free spare dont_touch but cluster 01's tie cell must fail the check on that
+# cell alone, since the used spares of cluster 00 are told apart by their connections.
+SPARES_DONT_TOUCH_CLEARED = spare_c01_tielo
+
+$(SPARE_CASE)/dont_touch_cleared.odb: $(SPARE_CASE)/used.odb tests/cases/spares_dont_touch_case.tcl flow/spare_use.tcl
+	@env CASE_DB=$< CASE_OUT=$@ CASE_CLEARED=$(SPARES_DONT_TOUCH_CLEARED) $(PNR) tests/cases/spares_dont_touch_case.tcl \
+		> $(SPARE_CASE)/dont_touch_cleared.log 2>&1 || { tail -5 $(SPARE_CASE)/dont_touch_cleared.log; rm -f $@; exit 1; }
+
+spares_dont_touch_case: $(SPARE_CASE)/dont_touch_cleared.odb
+	@if ( $(call check_layout,check_spares_dont_touch,$(SPARE_CASE)/dont_touch_cleared_check.log,CHECK_DB=$<) ); then \
+		echo "spares_dont_touch_case: the cleared spare passed"; exit 1; fi

@@ -6,8 +6,7 @@
 .PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
 	check_eco_top_unchanged eco-change eco_wires_case eco_edits_case
 
-# release 1.3's change by default
-ECO_CHANGE ?= ecid_exempt
+ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
 ECO_TOP_START ?= $(TOP)/6_final.odb
 ECO_TOP_START_DEF = $(ECO_TOP_START:.odb=.def)
@@ -78,7 +77,7 @@ define eco_step
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_PIPE)/logs/$(2).log; exit $$status; fi
 endef
 
-ECO_SCRIPTS = flow/eco.tcl flow/eco_wires.py flow/eco_route.tcl flow/eco_final.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_wires.py flow/eco_route.tcl flow/eco_final.tcl flow/spare_use.tcl
 
 $(ECO_PIPE)/$(ECO_NAME).key: $(ECO_START) FORCE | eco-change $(ECO_PIPE)/logs
 	@$(KEY) $@ $(ECO_START) $(ECO_START_SPEF) $(ECO_START_DEF) $(ECO_EDITS) $(ECO_SCRIPTS) $(FLOW_COMMON) -- \
@@ -258,8 +257,9 @@ eco_wires_case: | $(ECO)
 		echo "eco_wires_case: a lost pin without a wire passed"; exit 1; fi
 	@echo "eco_wires_case: the bad cases failed, as they must"
 
-# The metal-only stage must refuse edits that move a cell and add one, on the released partition.
-eco_edits_case: | $(ECO)/case
+# The metal-only stage must refuse edits that move a cell and add one, on the routed partition that main
+# builds, or on ECO_START.
+eco_edits_case: $(ECO_START) | $(ECO)/case
 	@if env $(eco_pipe_env) RESULTS_DIR=$(ECO)/case ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
 		ECO_EDITS=tests/cases/eco_edits_moved.tcl ECO_NAME=case $(PNR) flow/eco.tcl > $(ECO)/case/edits.log 2>&1; then \
 		echo "eco_edits_case: the moved and added cells passed"; exit 1; fi

@@ -26,10 +26,8 @@ step() {
 step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
-# release 1.3's change: the patched RTL with its bench at both levels
-step eco_source make eco-source
-step eco_pipe_function signoff run signoff/eic_pipe-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_eco_function
-step eco_top_function signoff run signoff/eic_top-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco_function
+# the partition's planted faults, each to be caught by the bench, which the function run leaves out
+step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
 
 # drop counters past bit 24, a directed run too long for the sign-off's short set
 step drop_count make drop_count_bench
@@ -81,6 +79,15 @@ step spare_used_hold_cells bash -c 'make -s spare_used_hold_cells |
 step spare_tied_pipe_latency bash -c 'make -s spare_tied_pipe_latency | grep -qxF "pipe latency: $tied"'
 step spare_used_pipe_latency bash -c 'out=$(make -s spare_used_pipe_latency) &&
     [ "$(grep -c "over 19 registers" <<< "$out")" -eq 10 ]'
+
+# Every free spare must keep dont_touch, told free by its connections: the used spare case with all free
+# spares held but cluster 01's tie cell must fail on that cell alone.
+step spares_dont_touch_case bash -c 'out=$(make -s spares_dont_touch_case) && grep -qxF \
+    "FAIL check_spares_dont_touch: 1 of 18 free spares of eic_pipe without dont_touch, the first spare_c01_tielo (TIELOx1_ASAP7_75t_R)" <<< "$out"'
+
+# The top's LEF must keep release 1.2's outline and pins: a LEF with one pin moved must fail on that pin.
+step top_pins_case bash -c 'out=$(make -s top_pins_case) && grep -qxF \
+    "FAIL check_top_pins: 1 difference in tests/cases/top_pins_moved.lef, the first pin clk_cpu rectangle 1: expected M5 103.632 276.666 103.656 276.750, found M5 103.728 276.666 103.752 276.750" <<< "$out"'
 
 # the metal-only change's wiring must refuse a branch above its layers, a moved component and a lost pin
 # that no wire reaches
