@@ -110,12 +110,20 @@ foreach request $requests {
     set line "RESULT output $port_name $clock"
     foreach {delay edge load} [list max rise $late_rise max fall $late_fall min rise $early_rise min fall $early_fall] {
         set_load $load $port
-        set path [worst_path -from [get_clocks $clock] -${edge}_to $port -path_delay $delay]
-        if {$path eq ""} {
+
+        # The model states the earliest and the latest arrival. The path of least slack can be another,
+        # since its clock reconvergence credit differs by launch register, so every path is read.
+        set arrivals {}
+        foreach path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $delay \
+                          -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+        if {$arrivals eq ""} {
             append line " $delay$edge none"
             continue
         }
-        append line " $delay$edge [get_property [lindex [get_property $path points] end] arrival]"
+        set arrival [expr {$delay eq "min" ? [tcl::mathfunc::min {*}$arrivals] : [tcl::mathfunc::max {*}$arrivals]}]
+        append line " $delay$edge $arrival"
     }
     puts $line
 }
