@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 restitch_chains [partition_chains $env(SCAN_CHAINS)] $results/4_1_scan_chains.txt
 estimate_parasitics -placement
 
-# limits, setup and hold against the tree
+# limits, setup and hold against the tree, which stays as built
+keep_clock_tree
 repair_design
 repair_timing -setup
 unset_dont_use $env(HOLD_CELLS)
@@ -24,6 +25,7 @@ repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement
+free_clock_tree
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -13,11 +13,13 @@ read_spef $results/5_2_route.spef
 read_sdc $env(SDC_FILE)
 report_worst_slack -min
 global_route -start_incremental
+keep_clock_tree
 hand_back_hold
 unset_dont_use $env(HOLD_CELLS)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN) {*}$env(ROUTE_HOLD_ARGS)
 set_dont_use $env(HOLD_CELLS)
 detailed_placement
+free_clock_tree
 global_route -end_incremental
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
 

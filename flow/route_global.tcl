@@ -106,9 +106,10 @@ puts "clock: [llength $trunks] trunk nets kept to M5 and M6"
 
 global_route -congestion_report_file $results/5_1_grt_congestion.rpt -verbose
 
-# setup, hold and limits again on the routes
+# setup, hold and limits again on the routes, with the tree held
 global_route -start_incremental
 estimate_parasitics -global_routing
+keep_clock_tree
 repair_design
 repair_timing -setup
 unset_dont_use $env(HOLD_CELLS)
@@ -124,6 +125,7 @@ repair_timing -hold -hold_margin $env(HOLD_MARGIN) {*}$env(ROUTE_HOLD_ARGS)
 set_dont_use $env(HOLD_CELLS)
 detailed_placement
 check_placement
+free_clock_tree
 global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -57,6 +57,64 @@ proc apply_layout_settings {} {
     set_placement_padding -masters $padded -left 1 -right 1
 }
 
+# The tree is held as built through repair and legalisation: its cells and nets are dont_touch and its
+# cells FIRM until free_clock_tree, which puts back the state that each had. Setup repair otherwise
+# moves trunk and leaf buffers for a few picoseconds on a data path, and nothing balances the tree again.
+proc keep_clock_tree {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+                lappend queue [$port getNet]
+            }
+        }
+    }
+    set ::kept_clock_tree {}
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        lappend ::kept_clock_tree $net [$net isDoNotTouch] {}
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {![dict exists $seen [$inst getName]]} {
+                dict set seen [$inst getName] 1
+                lappend ::kept_clock_tree $inst [$inst isDoNotTouch] [$inst getPlacementStatus]
+                $inst setDoNotTouch 1
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus FIRM
+                }
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    puts "clock tree: [expr {[llength $::kept_clock_tree] / 3}] cells and nets held"
+}
+
+proc free_clock_tree {} {
+    foreach {object touch status} $::kept_clock_tree {
+        $object setDoNotTouch $touch
+        if {$status ne ""} {
+            $object setPlacementStatus $status
+        }
+    }
+    set ::kept_clock_tree {}
+}
+
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # limits, setup and hold against the tree, with both corners and modes loaded
 read_modes
 estimate_parasitics -placement
+keep_clock_tree
 repair_design
 repair_timing -setup
 repair_hold
@@ -22,6 +23,7 @@ hand_back_hold
 repair_hold
 detailed_placement
 check_placement
+free_clock_tree
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -28,10 +28,13 @@ mark_trunk_nets
 keep_trunk_layers
 read_mode_constraints
 read_spef $results/5_2_route.spef
+detailed_placement
+keep_clock_tree
 repair_timing -setup -setup_margin $env(TOP_ROUTE_SETUP_MARGIN)
 hand_back_hold
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
+free_clock_tree
 global_route -end_incremental
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
 

@@ -46,6 +46,8 @@ keep_trunk_layers
 # setup, hold and limits again on the routes, with the port budgets taken from the balanced trees
 read_mode_constraints
 estimate_parasitics -global_routing
+detailed_placement
+keep_clock_tree
 repair_design
 repair_timing -setup
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
@@ -57,6 +59,7 @@ hand_back_hold
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
 check_placement
+free_clock_tree
 global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing
