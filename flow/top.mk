@@ -136,7 +136,8 @@ $(TOP)/pipe_latency.txt: $(PIPE)/6_final.odb $(VIEWS)/eic_pipe_view.sdc $(VIEWS)
 
 # clock tree and repair
 # The partitions' clock pins are fed from buffers of this list, and chains of the delay list go ahead
-# of whichever tree comes early. Few memory buffers hang on one net, whose branch they would slow.
+# of whichever tree comes early. Few memory buffers hang on one net, whose branch they would slow,
+# unless every net with room lies more than the reach (um) further off than the nearest.
 TOP_CTS_ARGS = $(TOP_TREE_ARGS)
 TOP_TREE_SLEW_LIMIT = 60
 PIPE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
@@ -145,6 +146,7 @@ CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUF
 	BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 CLOCK_DELAY_LIMIT = 24
 MEMORY_BUFFERS_PER_NET = 2
+MEMORY_BRANCH_REACH = 40
 
 # Flat timing reads hold a little worse than the top alone, since it takes the port budgets from the mean
 # over the partitions' registers too, hence a margin a little over 10 ps. On the routes, ends that meet
@@ -163,10 +165,10 @@ SHIFT_SDC = constraints/eic_top_shift.sdc
 TOP_TRUNK_LAYERS_COMMAND = $(TOP_TRUNK_LAYERS)
 
 TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) $(TOP_CTS_ARGS) $(TOP_TREE_SLEW_LIMIT) $(PIPE_CLOCK_BUFFERS) $(CLOCK_DELAY_BUFFERS) $(CLOCK_DELAY_LIMIT) \
-	$(MEMORY_BUFFERS_PER_NET) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_HOLD_ARGS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_TRUNK_LAYERS_COMMAND) $(MEMORY_CLOCK_BUFFERS) $(HOLD_CELLS) $(FILL_CELLS)
+	$(MEMORY_BUFFERS_PER_NET) $(MEMORY_BRANCH_REACH) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_HOLD_ARGS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_TRUNK_LAYERS_COMMAND) $(MEMORY_CLOCK_BUFFERS) $(HOLD_CELLS) $(FILL_CELLS)
 top_route_env = PIPE_LATENCY_FILE=$(TOP)/pipe_latency.txt TOP_CTS_ARGS="$(TOP_CTS_ARGS)" TOP_TREE_SLEW_LIMIT=$(TOP_TREE_SLEW_LIMIT) \
 	PIPE_CLOCK_BUFFERS="$(PIPE_CLOCK_BUFFERS)" CLOCK_DELAY_BUFFERS="$(CLOCK_DELAY_BUFFERS)" CLOCK_DELAY_LIMIT=$(CLOCK_DELAY_LIMIT) \
-	MEMORY_BUFFERS_PER_NET=$(MEMORY_BUFFERS_PER_NET) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_HOLD_ARGS="$(TOP_ROUTE_HOLD_ARGS)" TOP_ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) SHIFT_SDC=$(SHIFT_SDC) \
+	MEMORY_BUFFERS_PER_NET=$(MEMORY_BUFFERS_PER_NET) MEMORY_BRANCH_REACH=$(MEMORY_BRANCH_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_HOLD_ARGS="$(TOP_ROUTE_HOLD_ARGS)" TOP_ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) SHIFT_SDC=$(SHIFT_SDC) \
 	TOP_TRUNK_LAYERS_COMMAND="$(TOP_TRUNK_LAYERS_COMMAND)"
 
 # a stage from the clock tree on: database, script, input, further inputs

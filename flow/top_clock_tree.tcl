@@ -85,26 +85,39 @@ proc net_centre {net} {
 }
 
 # Each memory clock pin gets a leaf buffer of its own, fed from the same level as the nearest register
-# leaf. Few of them hang on one net, whose branch they would slow.
+# leaf. Few of them hang on one net, whose branch they would slow, unless every net with room lies more
+# than the reach further off. A far branch slows all of its registers more: the FIFO's write clock once
+# went 124 um to a late branch, when the attribute memories had filled the nets beside it.
 set memory_buffers {}
 set used_parents {}
+set reach [expr {round($env(MEMORY_BRANCH_REACH) * $dbu)}]
 foreach {iterm root} $memory_clocks {
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     foreach leaf [register_leaves $root] {
         set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        lassign [net_centre $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
         if {[llength [lsearch -all -exact $used_parents [$parent getName]]] >= $env(MEMORY_BUFFERS_PER_NET)} {
             continue
         }
-        lassign [net_centre $leaf] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
+    }
+    if {$best eq "" || $best_distance > $nearest_distance + $reach} {
+        set best $nearest
+        set best_distance $nearest_distance
     }
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
