@@ -191,6 +191,12 @@ foreach {buffer leaf} $memory_buffers {
 }
 detailed_placement
 
+# The slew step above leaves a small buffer that meets the slew limit, such as a BUFx3 or BUFx4 with a
+# fourth level below it, however late its branch arrives, so the branches are balanced by size too.
+balance_branches [$block findNet clk_core] $env(BRANCH_BUFFERS) $env(TOP_TREE_SLEW_LIMIT)
+detailed_placement
+estimate_parasitics -placement
+
 # The partitions get a tree of their own, from a buffer at the root of clk_core, which the tree builder
 # balances among the four clock pins.
 set root [[$block findBTerm clk_core] getNet]

@@ -35,10 +35,11 @@ puts "reserved tracks: $closed M6 gaps over the partitions closed"
 keep_trunk_layers
 global_route -congestion_report_file $results/5_1_grt_congestion.rpt -verbose
 
-# The trees come out faster on the routes than the placement foretold, the spine's most, so their
-# balance is taken again. New chain buffers join the trunks.
+# The trees come out faster on the routes than the placement foretold, the spine's most, so the spine's
+# branches and the trees' balance are taken again. New chain buffers join the trunks.
 global_route -start_incremental
 set ::balance_parasitics global_routing
+balance_branches [[ord::get_db_block] findNet clk_core] $env(BRANCH_BUFFERS) $env(TOP_TREE_SLEW_LIMIT)
 balance_clocks
 mark_trunk_nets
 keep_trunk_layers

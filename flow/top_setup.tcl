@@ -410,6 +410,105 @@ proc balance_clocks {} {
         [llength [get_cells -quiet clkdelay_clk_cpu*]] $offset]
 }
 
+# Balance of the spine's branches by size. Each buffer of the tree, from the top level down, takes the
+# size at which its registers' and memories' mean arrival lies closest to the spine's at both corners,
+# within the slew limit. A level is judged once the one above it has settled. The buffers ahead of the
+# whole spine and the partitions' tree are left to balance_clocks. Two registers of each leaf net stand
+# for it, weighted by its register count.
+proc branch_samples {net} {
+    set samples {}
+    foreach {child leaf} [clock_nets $net] {
+        set pins {}
+        foreach iterm [$child getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master getName] eq "eic_pipe"} {
+                continue
+            }
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set shown [lrange $pins 0 1]
+        foreach pin $shown {
+            lappend samples $pin [expr {[llength $pins] / double([llength $shown])}]
+        }
+    }
+    return $samples
+}
+
+proc branch_mean {samples corner} {
+    set sum 0.0
+    set weight 0.0
+    foreach {pin count} $samples {
+        set at [lindex [clock_arrivals [list $pin] $corner clk_core] 0]
+        if {$at ne ""} {
+            set sum [expr {$sum + $count * $at}]
+            set weight [expr {$weight + $count}]
+        }
+    }
+    expr {$sum / max($weight, 1.0)}
+}
+
+proc branch_offset {samples targets} {
+    expr {abs([branch_mean $samples slow] - [dict get $targets slow]) + abs([branch_mean $samples fast] - [dict get $targets fast])}
+}
+
+proc balance_branches {root masters slew_limit} {
+    set levels {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} $master]} {
+                continue
+            }
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            if {[string match BUF* $master] && $depth > 0} {
+                dict lappend levels $depth $inst
+            }
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+    set all [branch_samples $root]
+    set changed 0
+    foreach depth [lsort -integer [dict keys $levels]] {
+        set targets [dict create slow [branch_mean $all slow] fast [branch_mean $all fast]]
+        foreach inst [dict get $levels $depth] {
+            set samples [branch_samples [[$inst findITerm Y] getNet]]
+            if {![llength $samples] || [llength $samples] == [llength $all]} {
+                continue
+            }
+            set slew_pin [get_pins [$inst getName]/Y]
+            set before [[$inst getMaster] getName]
+            set best [list $before [branch_offset $samples $targets]]
+            foreach master $masters {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                if {[get_property $slew_pin slew_max] > $slew_limit} {
+                    continue
+                }
+                set offset [branch_offset $samples $targets]
+                if {$offset < [lindex $best 1] - 0.5} {
+                    set best [list $master $offset]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            if {[lindex $best 0] ne $before} {
+                puts [format "clock tree: %s from %s to %s, %.1f ps from the spine's mean at SS and FF together" \
+                    [$inst getName] $before [lindex $best 0] [lindex $best 1]]
+                incr changed
+            }
+        }
+        balance_update
+    }
+    puts "clock tree: $changed buffers resized to balance the spine's branches"
+}
+
 # clock nets below a root, with whether each reaches a register, memory or partition
 proc clock_nets {root} {
     set found {}
