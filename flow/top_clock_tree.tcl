@@ -200,13 +200,17 @@ estimate_parasitics -placement
 # The partitions get a tree of their own, from a buffer at the root of clk_core, which the tree builder
 # balances among the four clock pins.
 set root [[$block findBTerm clk_core] getNet]
-set first [[lindex [$root getITerms] 0] getInst]
 set partition_net [odb::dbNet_create $block clknet_partitions]
 $partition_net setSigType CLOCK
 set head [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $env(PIPE_CLOCK_BUFFERS) end]] clkbuf_partitions]
 [$head findITerm A] connect $root
 [$head findITerm Y] connect $partition_net
-$head setLocation {*}[$first getLocation]
+
+# The head stands at the clock port, so that every partition's branch starts there. Beside the spine's
+# first buffer, which the tree builder may place mid-die, the north partitions got short branches of
+# small cells and the south ones a long wire, whose delays scale apart between the corners.
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+$head setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 $head setPlacementStatus PLACED
 foreach iterm $partition_clocks {
     $iterm connect $partition_net
