@@ -225,8 +225,9 @@ proc balance_inst {name} {
     return $inst
 }
 
-# The spine's mean moves with the arrival behind its first buffer, so it is read once and then followed
-# at a load of that buffer.
+# The spine's mean moves with the arrival behind its first buffer, so it is read in full and then followed
+# at a load of that buffer. A new size of that buffer also changes the slew below it, so the mean is read
+# again once its size and the chains ahead of it are settled.
 proc spine_reference {} {
     set net [[[balance_inst clkbuf_0_clk_core] findITerm Y] getNet]
     foreach iterm [$net getITerms] {
@@ -235,6 +236,16 @@ proc spine_reference {} {
         }
     }
     error "clock balance: clkbuf_0_clk_core drives nothing"
+}
+
+proc read_spine_mean {} {
+    set ::spine_reference [spine_reference]
+    set ::spine_base [dict create]
+    set ::spine_root [dict create]
+    foreach corner {slow fast} {
+        dict set ::spine_base $corner [mean [clock_arrivals [spine_clock_pins] $corner clk_core]]
+        dict set ::spine_root $corner [lindex [clock_arrivals [list $::spine_reference] $corner clk_core] 0]
+    }
 }
 
 proc spine_mean {corner} {
@@ -365,13 +376,7 @@ proc balance_clocks {} {
     set block [ord::get_db_block]
     set ::pipe_latency_table [partition_latency]
     balance_update
-    set ::spine_reference [spine_reference]
-    set ::spine_base [dict create]
-    set ::spine_root [dict create]
-    foreach corner {slow fast} {
-        dict set ::spine_base $corner [mean [clock_arrivals [spine_clock_pins] $corner clk_core]]
-        dict set ::spine_root $corner [lindex [clock_arrivals [list $::spine_reference] $corner clk_core] 0]
-    }
+    read_spine_mean
     set head [balance_inst clkbuf_partitions]
     set spine [balance_inst clkbuf_0_clk_core]
 
@@ -382,6 +387,7 @@ proc balance_clocks {} {
         lassign [best_master $inst $::env(PIPE_CLOCK_BUFFERS) partition_offset] master
         $inst setDoNotTouch $held
     }
+    read_spine_mean
     set master [[$head getMaster] getName]
     if {[partition_lead] < 0 || [llength [get_cells -quiet clkdelay_partitions*]]} {
         tune_chain [$head findITerm A] partitions partition_offset
@@ -389,6 +395,7 @@ proc balance_clocks {} {
     if {[partition_lead] > 0 || [llength [get_cells -quiet clkdelay_spine*]]} {
         tune_chain [$spine findITerm A] spine partition_offset
     }
+    read_spine_mean
 
     # the buffer in front of each partition's pin, for its own partition
     foreach pin [get_pins u_pipe*/clk_core] {
