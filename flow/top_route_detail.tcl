@@ -26,9 +26,9 @@ set ::balance_parasitics extracted
 balance_clocks
 mark_trunk_nets
 keep_trunk_layers
+detailed_placement
 read_mode_constraints
 read_spef $results/5_2_route.spef
-detailed_placement
 keep_clock_tree
 repair_timing -setup -setup_margin $env(TOP_ROUTE_SETUP_MARGIN)
 hand_back_hold

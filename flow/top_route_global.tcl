@@ -46,8 +46,11 @@ keep_trunk_layers
 
 # setup, hold and limits again on the routes, with the port budgets taken from the balanced trees
 read_mode_constraints
-estimate_parasitics -global_routing
+
+# The chain buffers are legalised ahead of the estimate. Legalised after it, repair_design mended no
+# net and left 780 ps of slew on test_mode.
 detailed_placement
+estimate_parasitics -global_routing
 keep_clock_tree
 repair_design
 repair_timing -setup
