@@ -239,3 +239,33 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,903.0 (pipe), 2,976.3 (top)
+   * - `release 2.0 reference at 888.8 ps <r23_release_2_0_clock_trees.rst>`_
+     - both
+     - 4d878a7
+     - main's flow at 888.8 ps with 4 threads to GDS and views; flat skew 54.1 and 40.4 ps, the FIFO's write clock 124.4 um from its registers
+     - +37.8 (pipe), +30.5 (top), sign-off; flat +29.4
+     - 0
+     - +11.6 (pipe), +6.5 (top), sign-off; flat +2.4
+     - 0
+     - 0
+     - 1,840.6 (pipe), 2,940.3 (top)
+   * - `release 2.0 trees, mean read again <r23_release_2_0_clock_trees.rst>`_
+     - both
+     - 3b0dca5
+     - trees held through repair, sized for arrival and balanced from the port; flat skew 25.6 and 22.3 ps, but test_mode left with 780 ps of slew (electrical fails at the top)
+     - +43.5 (pipe), +48.6 (top), sign-off; flat +45.8
+     - 0
+     - +12.3 (pipe), +9.0 (top), sign-off; flat +12.2
+     - 0
+     - 0
+     - 1,850.7 (pipe)
+   * - `release 2.0 clock trees <r23_release_2_0_clock_trees.rst>`_
+     - both
+     - ff74228
+     - the same with the chain buffers legalised ahead of the routes' parasitics; flat skew 25.1 and 21.8 ps, offsets within 5.3 ps at both corners
+     - +43.5 (pipe), +26.2 (top), sign-off; flat +25.9
+     - 0
+     - +12.3 (pipe), +10.3 (top), sign-off; flat +12.2
+     - 0
+     - 0
+     - 1,850.7 (pipe), 2,939.8 (top)
