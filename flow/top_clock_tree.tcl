@@ -85,26 +85,39 @@ proc net_centre {net} {
 }
 
 # Each memory clock pin gets a leaf buffer of its own, fed from the same level as the nearest register
-# leaf. Few of them hang on one net, whose branch they would slow.
+# leaf. Few of them hang on one net, whose branch they would slow, unless every net with room lies more
+# than the reach further off. A far branch slows all of its registers more: the FIFO's write clock once
+# went 124 um to a late branch, when the attribute memories had filled the nets beside it.
 set memory_buffers {}
 set used_parents {}
+set reach [expr {round($env(MEMORY_BRANCH_REACH) * $dbu)}]
 foreach {iterm root} $memory_clocks {
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     foreach leaf [register_leaves $root] {
         set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        lassign [net_centre $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
         if {[llength [lsearch -all -exact $used_parents [$parent getName]]] >= $env(MEMORY_BUFFERS_PER_NET)} {
             continue
         }
-        lassign [net_centre $leaf] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
+    }
+    if {$best eq "" || $best_distance > $nearest_distance + $reach} {
+        set best $nearest
+        set best_distance $nearest_distance
     }
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
@@ -178,16 +191,26 @@ foreach {buffer leaf} $memory_buffers {
 }
 detailed_placement
 
+# The slew step above leaves a small buffer that meets the slew limit, such as a BUFx3 or BUFx4 with a
+# fourth level below it, however late its branch arrives, so the branches are balanced by size too.
+balance_branches [$block findNet clk_core] $env(BRANCH_BUFFERS) $env(TOP_TREE_SLEW_LIMIT)
+detailed_placement
+estimate_parasitics -placement
+
 # The partitions get a tree of their own, from a buffer at the root of clk_core, which the tree builder
 # balances among the four clock pins.
 set root [[$block findBTerm clk_core] getNet]
-set first [[lindex [$root getITerms] 0] getInst]
 set partition_net [odb::dbNet_create $block clknet_partitions]
 $partition_net setSigType CLOCK
 set head [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $env(PIPE_CLOCK_BUFFERS) end]] clkbuf_partitions]
 [$head findITerm A] connect $root
 [$head findITerm Y] connect $partition_net
-$head setLocation {*}[$first getLocation]
+
+# The head stands at the clock port, so that every partition's branch starts there. Beside the spine's
+# first buffer, which the tree builder may place mid-die, the north partitions got short branches of
+# small cells and the south ones a long wire, whose delays scale apart between the corners.
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+$head setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 $head setPlacementStatus PLACED
 foreach iterm $partition_clocks {
     $iterm connect $partition_net

@@ -35,17 +35,23 @@ puts "reserved tracks: $closed M6 gaps over the partitions closed"
 keep_trunk_layers
 global_route -congestion_report_file $results/5_1_grt_congestion.rpt -verbose
 
-# The trees come out faster on the routes than the placement foretold, the spine's most, so their
-# balance is taken again. New chain buffers join the trunks.
+# The trees come out faster on the routes than the placement foretold, the spine's most, so the spine's
+# branches and the trees' balance are taken again. New chain buffers join the trunks.
 global_route -start_incremental
 set ::balance_parasitics global_routing
+balance_branches [[ord::get_db_block] findNet clk_core] $env(BRANCH_BUFFERS) $env(TOP_TREE_SLEW_LIMIT)
 balance_clocks
 mark_trunk_nets
 keep_trunk_layers
 
 # setup, hold and limits again on the routes, with the port budgets taken from the balanced trees
 read_mode_constraints
+
+# The chain buffers are legalised ahead of the estimate. Legalised after it, repair_design mended no
+# net and left 780 ps of slew on test_mode.
+detailed_placement
 estimate_parasitics -global_routing
+keep_clock_tree
 repair_design
 repair_timing -setup
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
@@ -57,6 +63,7 @@ hand_back_hold
 repair_hold {*}$env(TOP_ROUTE_HOLD_ARGS)
 detailed_placement
 check_placement
+free_clock_tree
 global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing
