@@ -60,17 +60,17 @@ of logic per partition.
      - 8,815
      - 2,637
 
-These counts are those of release 1.0's RTL. Release 1.2's, with the
-Ingress_E-CID flags, synthesizes to 8,914 cells and 2,642 registers at
-``TAG_POSITIONS`` = 6 (runs/r14). No setting comes near the estimate, because
-the parser is a small part of the partition. Removing an 8-byte tag at one of a few 4-byte aligned offsets leaves
-each output byte with two sources, so the header datapath is one 2:1 multiplexer
-a byte. The registers are set by the 512-bit header, the descriptor and the drop
-counters. The top's own logic comes to 10,400 cells with 3,387 registers,
-against a first estimate of 14,000. A partition is therefore about 8,800 cells
-against the estimate of 24,000, and the final layouts of releases 1.0 to 1.3
-hold about 76,000 placed instances against the estimate of about 110,000 (see
-Placed instances). Nothing was added to reach either estimate.
+These counts are those of release 1.0's RTL. No setting comes near the
+estimate, because the parser is a small part of the partition. Removing an
+8-byte tag at one of a few 4-byte aligned offsets leaves each output byte with
+two sources, so the header datapath is one 2:1 multiplexer a byte. The
+registers are set by the 512-bit header, the descriptor and the drop counters.
+In release 2.0 the top's own logic synthesizes to 10,355 cells with 3,387
+registers, against a first estimate of 14,000 (release 2.0's closing build,
+runs/r24). A partition of release 2.0 is about 9,100 cells (Ingress check)
+against the estimate of 24,000, and release 2.0's final layouts hold 72,229
+placed instances against the estimate of about 110,000 (see Placed instances).
+Nothing was added to reach either estimate.
 
 The floorplan and its areas are derived from the cell counts of the first
 synthesis and placement. Figures measured on the final layouts name the release
@@ -274,7 +274,10 @@ with the bit set the chosen offset's flag no longer clears the accept
 condition, and with it clear release 1.1's rule stands. Every context entry is
 0 after reset. Release 1.3 made this OR in metal on release 1.2's spare cells,
 and from release 2.0 it is in the RTL. It lies on the accept path from the
-context SRAMs' read data into the counter bypass (Memories).
+context SRAMs' read data into the counter bypass (Memories). Release 2.0's
+partition synthesizes to 9,099 cells and 2,642 registers at ``TAG_POSITIONS`` =
+6 (release 2.0's closing build, runs/r24), where release 1.2's came to 8,914
+cells and the same registers (runs/r14).
 
 Counters
 ~~~~~~~~
@@ -540,11 +543,19 @@ flush with the core's top and bottom stay on M4 tracks. The core is therefore
      - 48.816 x 125.280 um at (1.08, 2.16)
    * - utilization by the derivation
      - 1,859.4 / (6,115.7 - 2,528.1) = 51.8%
-   * - utilization after placement, release 1.0 (runs/r02)
-     - 49.5% placed, 54.2% with the hold-buffer allowance
-   * - placed cells, release 1.0 (runs/r02)
-     - 10,917 standard cells (1,613 buffers, 256 tie cells), 1,823 taps, 6
-       SRAMs
+   * - utilization after placement, release 2.0
+     - 50.46%, 143 spare cells included
+   * - utilization of the final layout, release 2.0
+     - 53.07%, 143 spare cells (0.48 points) included
+   * - cells of the final layout, release 2.0
+     - 12,267 standard cells, 143 of them spare cells, 1,823 taps, 6 SRAMs
+
+The release 2.0 figures are from its closing build (runs/r24), the placed one
+from the floorplan check on the placed layout and the final ones from ``make
+check_floorplan_targets``. The clock tree, hold repair and sizing raised the
+utilization by 2.61 points from placement to the final layout, against 4.25
+points in release 1.2 (50.27% to 54.52%, runs/r19). The floorplan check counts
+152 um2 for them on the placed layout, which gives 54.70%.
 
 The die height of 129.6 um is a multiple of 4.32 um and of the top's 0.576 um
 grid, so that copies stacked in the top stay on its track grid. The SRAM stack,
@@ -682,10 +693,9 @@ The row is 166.6 um tall. It is centred on the die height to the nearest 0.576
 um and leaves about 55 um of the spine below and above it. The configuration
 engine and descriptor merge sit beside and below the row, the output registers
 at the south edge, and the FIFO and the CPU stream at the north edge. The FIFO's
-pins face west, towards the spine's centre line. The top's own logic (21,340
-placed cells, 4,882 of them port buffers, with 10,778 taps, at release 1.0's
-placement, runs/r03) uses a small part of the spine, whose width is set by the
-attribute copies.
+pins face west, towards the spine's centre line. The top's own logic (23,132
+standard cells and 10,778 taps on release 2.0's final layout, runs/r24) uses a
+small part of the spine, whose width is set by the attribute copies.
 
 Each channel is set to 6 um, and each partition origin is rounded to the 0.576
 um grid. Across the die, the west channel rounds to 5.76 um, and the east
@@ -774,11 +784,12 @@ Placed instances
 Placed instances are counted as all placed standard cells and macros of the
 final layouts of all levels, with taps, fill and decap left out. Port and hold
 buffers count. The target of about 110,000 instances and 29 macros was set from
-the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic is
-4 x 8,914 + 10,400 = 46,056 cells in release 1.2, and its final layouts held
-76,308 placed instances, 69% of the target, 1,771 of them spare cells. Nothing
-was added to reach it. The counts below are taken from the final layouts of
-both levels of release 1.2 (runs/r19) by the project's count.
+the first estimate of 4 x 24,000 + 14,000 cells of logic. The measured logic of
+release 2.0 is 4 x 9,099 + 10,355 = 46,751 cells, and its final layouts hold
+72,229 placed instances, 66% of the target, 1,771 of them spare cells. Release
+1.2's held 76,308 (runs/r19). Nothing was added to reach the target. The counts
+below are taken by ``make count_instances`` from the final layouts of both
+levels of release 2.0's closing build (runs/r24), and the taps from their DEF.
 
 .. list-table::
    :header-rows: 1
@@ -789,29 +800,29 @@ both levels of release 1.2 (runs/r19) by the project's count.
      - Macros
      - Taps (not counted)
    * - one partition
-     - 13,174
+     - 12,267
      - 143
      - 6
      - 1,823
    * - four partitions
-     - 52,696
+     - 49,068
      - 572
      - 24
      - 7,292
    * - top's own
-     - 23,583
+     - 23,132
      - 1,199
      - 5
      - 10,778
    * - block
-     - 76,279
+     - 72,200
      - 1,771
      - 29
      - 18,070
 
-Hold repair added 1,693 cells in each partition and 84 at the top in release
-1.2, against 2,386 and 164 in release 1.1 (runs/r15, counted by ``make
-hold_cells``).
+Hold repair left 828 cells in each partition and 76 at the top in release 2.0
+(runs/r24), against 1,693 and 84 in release 1.2 (runs/r15), counted by ``make
+hold_cells`` (Hold repair).
 
 Clock and power
 ---------------
