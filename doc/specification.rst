@@ -831,14 +831,35 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 ``clk_core`` enters at the north end of the spine, and two trees start side by
-side at its port. The partitions' tree begins with a buffer at the port and
-reaches the four partitions' clock pins, among which the tree builder balances
-it. The last buffer in front of each pin is sized for its own partition. The
-spine's tree reaches the spine's registers, clock gates and SRAM clock pins on
-``clk_core``. Each SRAM clock pin hangs on a leaf buffer of its own, which is
-fed from the level of the nearest register leaf and sized so that the SRAM is
-clocked close to the registers beside it. At most two such buffers share one
-net, because each one slows its branch.
+side at its port. The partitions' tree starts with a buffer placed at the
+``clk_core`` port and reaches the four partitions' clock pins, among which the
+tree builder balances it. Every partition's branch thus starts at the port, and
+the branches of the north and the south partitions scale alike from SS to FF.
+The last buffer in front of each pin is sized for its own partition. The spine's
+tree reaches the spine's registers, clock gates and SRAM clock pins on
+``clk_core``.
+
+The spine's branch buffers are sized for arrival. Level by level from the root,
+each buffer takes the size from BUFx2 to BUFx24 at which the mean arrival of its
+registers and memories lies closest to the spine's mean, SS and FF counted
+together, within the tree's 60 ps slew limit. The clock-tree stage sizes them on
+the placement's parasitics and the global-route stage again on the global
+routes. The buffers ahead of the whole spine and of the partitions' tree are
+left to the balance between the levels.
+
+Each SRAM clock pin hangs on a leaf buffer of its own, fed from the net above
+the nearest register leaf and sized so that the SRAM is clocked close to the
+registers beside it. At most two such buffers share one net, because each one
+slows its branch. When the nearest net is full, the buffer takes the nearest net
+with room only if that net lies at most 40 um further from the pin
+(``MEMORY_BRANCH_REACH``), and otherwise hangs on the nearest net all the same,
+so that no SRAM is clocked from a distant branch.
+
+At both levels the trees' buffers, clock gates and nets are held (dont_touch,
+and the cells FIRM) from the tree's build through the repair and legalisation
+of the clock-tree, global-route and detailed-route stages, so that no repair
+moves a clock cell once the tree is balanced. Each keeps its own flags after the
+stage.
 
 The two trees are balanced by their mean register arrival. For a partition this
 is the arrival at its clock pin plus the partition's own mean latency behind the
@@ -846,15 +867,17 @@ pin. The partition's final layout gives that latency for clock slews of 0 to 80
 ps at the pin, and the top interpolates it at the slew that its tree delivers. A
 chain of buffers ahead of the first buffer of the tree that comes early takes up
 the difference at SS and at FF. The balance is set after the clock tree and set
-again on the global routes and on the extracted wires. On release 1.2's final
-layout two buffers stood ahead of the spine's tree and none ahead of the
-partitions' tree (runs/r19).
+again on the global routes and on the extracted wires, and each time it reads
+the spine's mean in full after the head buffers are sized and again after the
+chain. The chain's buffers are legalised before the routes' parasitics are
+estimated. On release 2.0's final layout three buffers stood ahead of the
+spine's tree and none ahead of the partitions' tree (runs/r24).
 
 ``clk_cpu`` has a small tree of its own, from its port at the north end of the
 spine. In ``shift`` the tester runs both clocks in step and the resets are timed
 against both, so a chain of buffers ahead of this tree delays it until the mean
-arrival at its registers meets the spine's. The chain held nine buffers on
-release 1.2's final layout (runs/r19).
+arrival at its registers meets the spine's. The chain held ten buffers on
+release 2.0's final layout (runs/r24).
 
 Each partition gates its tree at the head with one clock gate. The gate is
 placed at the core's edge in front of the clock pin, so that the gated tree
@@ -873,36 +896,37 @@ leaves an idle block with the clock power of its trees and gates.
 Clock nets above the last buffer level are trunks and are routed with double
 spacing, on M5 and M6 behind a partition's head gate and on M6 and M7 at the
 top. At the top the nets into the partitions' clock pins are trunks too.
-Release 1.2's final layouts held 26 trunk nets in the partition and 54 at the
-top (runs/r19).
+Release 2.0's final layouts hold 16 trunk nets in the partition and 56 at the
+top, by the rule report (runs/r24).
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
      - Root
-     - Buffers at the clock-tree stage, release 1.2
+     - Buffers at the clock-tree stage, release 2.0
      - Trunk layers
    * - partition, ``clk_core``
      - the partition's clock pin, with the head gate beside it
-     - 84 in up to six levels, and one for each of the six SRAMs
+     - 83 in up to five levels, and one for each of the six SRAMs
      - M5, M6
    * - top, partitions' ``clk_core``
      - a buffer at the ``clk_core`` port
-     - 5 in two levels
+     - 8 in four levels
      - M6, M7
    * - top, spine's ``clk_core``
      - the ``clk_core`` port, behind the balancing chain
-     - 138 in up to seven levels, and one for each SRAM clock pin on
-       ``clk_core``
+     - 121 in up to six levels, and one for each of the five SRAM clock pins
+       on ``clk_core``
      - M6, M7
    * - top, ``clk_cpu``
      - the ``clk_cpu`` port, behind its delay chain
-     - 14 in three levels, and one for the FIFO's read clock
+     - 11 in three levels, and one for the FIFO's read clock
      - M6, M7
 
-The buffer counts come from the clock-tree stage of each level in release 1.2
-(runs/r19) and leave out the balancing chains and later repair.
+The buffer counts come from the clock-tree stage of each level in release 2.0's
+closing build (runs/r24) and leave out the head buffer of the partitions' tree,
+the balancing chains and later repair.
 
 Skew is at most 100 ps between any two registers of the block, measured flat, so
 the spine's trees are balanced to the partitions' insertion delay. The mean
@@ -911,49 +935,49 @@ by at most 25 ps at SS and at FF. Port registers behind gates still meet the
 sign-off rule on clock arrival at port registers.
 
 Insertion delay is measured from the block's clock ports on the final layouts of
-both levels. The table gives release 1.2's, at 941.1 ps (runs/r19). Each figure
+both levels. The table gives release 2.0's, at 888.8 ps (runs/r24). Each figure
 is the midpoint of the early and the late arrival with OCV, as the flat timing
-check reads it. The partitions' clock pins are read in the top's own timing with
-the partition's views, and the registers in flat timing of both levels. Clock
-gates are left out, and the SRAMs' clock pins count as registers, as they do in
-the flat timing check.
+check reads it. The partitions' clock pins and the spine's registers are read in
+the top's own final timing with the partition's views, and the partitions'
+registers and the skews in flat timing of both levels. Clock gates are left out,
+and the SRAMs' clock pins count as registers, as they do in the flat timing
+check. The flat timing check runs at SS and FF and gives each partition's mean
+as an offset from the spine's, so the table has no TT column and no range over
+the partitions' registers. TT insertion delay was not measured again; release
+1.2's, at 941.1 ps, is in runs/r19.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock pins, release 1.2
+   * - Clock pins, release 2.0
      - SS, mean (min to max)
-     - TT, mean (min to max)
      - FF, mean (min to max)
    * - the partitions' ``clk_core`` pins (4)
-     - 178.8 ps (176.8 to 180.7)
-     - 130.9 ps (129.6 to 133.0)
-     - 104.5 ps (103.3 to 106.8)
-   * - the partitions' registers (10,592)
-     - 399.3 ps (382.9 to 433.2)
-     - 292.1 ps (271.2 to 322.5)
-     - 231.6 ps (207.3 to 259.6)
+     - 213.6 ps (211.1 to 215.5)
+     - 120.1 ps (117.5 to 121.8)
+   * - each partition's registers (2,648), mean
+     - 424.9 to 430.2 ps
+     - 233.6 to 237.9 ps
    * - the spine's registers on ``clk_core`` (3,229)
-     - 405.1 ps (374.0 to 437.3)
-     - 287.6 ps (266.6 to 308.9)
-     - 221.5 ps (205.3 to 236.7)
-   * - all registers on ``clk_core`` (13,821)
-     - 400.7 ps (374.0 to 437.3)
-     - 291.1 ps (266.6 to 322.5)
-     - 229.2 ps (205.3 to 259.6)
-   * - registers on ``clk_cpu`` (163)
-     - 412.3 ps (410.8 to 413.8)
-     - 288.8 ps (287.2 to 289.9)
-     - 217.5 ps (215.8 to 218.6)
+     - 430.2 ps (417.9 to 443.0)
+     - 237.2 ps (230.0 to 246.3)
+   * - all registers on ``clk_core`` (13,821), skew
+     - 25.1 ps
+     - 21.8 ps
+   * - registers on ``clk_cpu`` (163), skew
+     - 12.4 ps
+     - 5.2 ps
 
-On release 1.2's final layouts the skew over all ``clk_core`` registers was
-63.3 ps at SS, 55.9 ps at TT and 54.3 ps at FF. The partitions' mean arrivals
-lay 3.0 to 8.6 ps before the spine's at SS, and 2.9 to 6.8 ps and 9.0 to 12.5
-ps after it at TT and FF. At SS the spread lay within the spine's tree, whose
-branches through small inner buffers arrived last. At FF the last arrivals were
-three northern branches of each partition's gated tree and the SRAMs clocked
-from them (runs/r20). Release 2.0 fixes the causes of that skew (Releases,
-Release 2.0).
+On release 2.0's final layouts the skew over all ``clk_core`` registers was
+25.1 ps at SS and 21.8 ps at FF, against release 1.2's 63.3 and 54.3 ps
+(runs/r19). The partitions' mean arrivals lay 0.0 to 5.3 ps before the spine's
+at SS, and from 3.6 ps before to 0.7 ps after it at FF. The spine's registers
+spread from 12.3 ps before to 12.8 ps after its mean at SS and from 7.2 ps
+before to 9.1 ps after it at FF, so at SS the block's earliest and latest
+registers both lie in the spine. Each level's own sign-off read a skew of 17.7
+ps in the partition and 24.5 ps at the top, with a clock slew of at most 35.3
+and 42.0 ps at TT (runs/r24). The causes of release 1.2's skew and the fixes
+that release 2.0 made are recorded in runs/r23.
 
 Timing budgets
 ~~~~~~~~~~~~~~
