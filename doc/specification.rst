@@ -473,7 +473,10 @@ with +32.1 ps (runs/r10); release 1.2's partition had +52.7 ps at SS
 (runs/r19). The shorter period takes 52.3 ps from every such path, so release
 1.2's partition would keep about +0.4 ps at 888.8 ps, too little for the top's
 timing of the partition (Partition timing view). Release 2.0 closes these paths
-by the method of Releases, Release 2.0.
+by the method of Releases, Release 2.0. On release 2.0's final partition the
+counter path is again the worst setup path at SS, from counter bank 1's read
+data to ``u_counter.sum_value[23]``, with +43.5 ps in sign-off (release 2.0's
+closing build, runs/r24).
 
 Floorplan
 ---------
@@ -1052,31 +1055,36 @@ view instead limits the clock slew at the partition's clock pin to 60 ps, which
 the top's sign-off checks as the pin's maximum transition, and gives the worst
 minimum period for every slew up to that limit.
 
-The figures below are from release 1.0's final layout at 941.1 ps (runs/r10),
-with those of the layout on which the fault was found (runs/r07) in brackets.
-There the view's period at SS stood 3.5 ps above the period less the
-partition's own setup slack (941.1 - 32.1 = 909.0 ps). The top times each
-partition by this period, so from release 2.0 the view's minimum period at SS
-must be at most 888.8 ps (Releases, Release 2.0).
+The figures below are from release 2.0's final partition at 888.8 ps, as the
+view's writer logged them at each corner (release 2.0's closing build,
+runs/r24). At SS the view's minimum period is 842.964 ps for every clock slew
+from 0 to 60 ps. It lies 2.4 ps under the period less the partition's own
+sign-off setup slack (888.8 - 43.5 = 845.3 ps), where release 1.0's view stood
+3.5 ps above it (912.5 ps against 941.1 - 32.1 = 909.0 ps, runs/r10). The top
+times each partition by this period, so from release 2.0 the view's minimum
+period at SS must be at most 888.8 ps (Releases, Release 2.0).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, release 1.0
+   * - Corner, release 2.0
      - Minimum period, writer's figure
      - Minimum period in the view, slew at most 60 ps
    * - SS
-     - 947.9 ps (945.3 ps)
-     - 912.5 ps (897.7 ps)
+     - 872.08 ps
+     - 842.964 ps
    * - TT
-     - 707.7 ps (710.4 ps)
-     - 707.7 ps (710.4 ps)
+     - 676.167 ps
+     - 676.167 ps
    * - FF
-     - 599.8 ps (608.6 ps)
-     - 599.8 ps (608.6 ps)
+     - 586.411 ps
+     - 586.411 ps
 
-In release 1.0's final layout the top delivered at most 26 ps of clock slew at
-the partitions' clock pins at SS (runs/r10).
+The top's sign-off compares each partition's clock pin with this period. Its
+minimum-period item read +45.8 ps at SS on ``u_pipe0/clk_core``, +212.6 ps at
+TT and +302.4 ps at FF, and the top delivered at most 35.7 ps of clock slew at
+the partitions' clock pins at SS (``u_pipe3/clk_core``), against the 60 ps limit
+(runs/r24).
 
 Hold repair
 ~~~~~~~~~~~
@@ -1112,9 +1120,11 @@ reset leave a register of the top, whose clock-to-output time at FF is at least
 about 37 ps with early derating. On release 1.0's final layouts (runs/r10) a
 register of the top saw its clock up to about 14 ps before the spine's mean
 (half the 27.7 ps skew at FF), and the partitions' mean arrival lay up to 8.4 ps
-after the spine's, which left about 15 ps. The top's sign-off checks every one
-of these paths against the partition's view, and flat timing checks them through
-both netlists.
+after the spine's, which left about 15 ps. On release 2.0's final layouts the
+spine's earliest register saw its clock 7.2 ps before the spine's mean at FF and
+the partitions' mean arrival lay at most 0.7 ps after it, which leaves about 29
+ps (runs/r24). The top's sign-off checks every one of these paths against the
+partition's view, and flat timing checks them through both netlists.
 
 The flow repairs hold in sessions that hold both corners, so that a hold cell
 keeps its setup guard at SS, with a margin of 12 ps over the 8 ps uncertainty.
@@ -1130,6 +1140,50 @@ the last repair. Any miss after that stops the build. The stages also repair
 once more after their last sizing for slew, which can swap a hold cell back to
 a buffer. On the routes, the partition's and the top's repairs mend only the
 ends under the margin.
+
+Release 2.0's final layouts hold the hold cells below, counted by ``make
+hold_cells`` by the class of the worst hold path through each (release 2.0's
+closing build, runs/r24). runs/r23 compares them with release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Partition, each copy
+     - Top's own
+   * - header inputs
+     - 544
+     - 0
+   * - command bus and reset inputs
+     - 1
+     - 6
+   * - scan inputs and scan enable
+     - 6
+     - 2
+   * - register to register
+     - 151
+     - 0
+   * - scan shift, register to scan input
+     - 25
+     - 13
+   * - register to memory
+     - 101
+     - 53
+   * - other
+     - 0
+     - 2
+   * - all, with their area
+     - 828, 69.09 um2
+     - 76, 4.81 um2
+
+FF is the corner of least hold slack at both levels. Release 2.0's sign-off read
++12.3 ps of hold at FF in the partition and +10.3 ps at the top, in both modes,
+and flat timing read +12.2 ps (runs/r24). At SS and TT the partition kept +18.3
+and +16.3 ps and the top +32.5 and +18.9 ps. The top's worst hold path at FF is
+a header input of the east partition ``u_pipe3`` (``hdr_in3_data[480]``), so the
+header inputs of the east partitions keep at least +10.3 ps in sign-off, against
+the goal of +5 ps (Releases, Release 2.0). In the flow's own timing those of
+``u_pipe2`` and ``u_pipe3`` kept +12.4 ps each (runs/r23).
 
 Power
 ~~~~~
