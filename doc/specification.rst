@@ -1191,7 +1191,7 @@ Power
 Power is computed at TT on the final layout, with the switching activity of the
 testbench's workload run (``+test=workload``) on the gate-level netlist, over
 the run's full-load window, where every pipe takes a header in every cycle
-(2,092.3 to 4,331.9 ns in release 1.2's run at 941.1 ps). The run is simulated
+(1,934.0 to 4,049.8 ns in release 2.0's run at 888.8 ps). The run is simulated
 without cell delays, so glitch power is left out. The kit's SRAM views give
 every SRAM an internal power and a leakage of their own, which they charge at
 the clock pins in every cycle. The build writes copies of those views without
@@ -1203,25 +1203,24 @@ table alone: 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 + 0.5 =
 .. list-table::
    :header-rows: 1
 
-   * - Part of a partition, full load, release 1.2 (runs/r19)
+   * - Part of a partition, full load, release 2.0 (runs/r24)
      - Power (mW)
    * - SRAMs, assumed
      - 7.85
    * - clock tree and clock gates
-     - 1.69
+     - 1.71
    * - registers
-     - 5.40
+     - 5.78
    * - other logic
-     - 3.10
+     - 2.98
    * - partition in all
-     - 18.04
+     - 18.32
 
-Release 1.2's top sign-off run carried each partition at the 18.04 mW of the
-partition's run, 72.2 mW for the four, and added the spine's SRAMs at their
-assumed 10.5 mW and 13.9 mW for the top's own standard cells, 96.6 mW in all.
-The block's standard cells drew 55.1 mW at full load and 4.9 mW idle in the
-idle-power check, so full load came to about 97 mW with the SRAMs' assumed
-41.7 mW. These figures were taken at 941.1 ps.
+Release 2.0's top sign-off run carried each partition at the 18.32 mW of the
+partition's own run, 73.3 mW for the four, and added 10.6 mW for the spine's
+SRAMs and 14.6 mW for the top's own standard cells, 98.5 mW in all (release
+2.0's closing build, runs/r24). Release 1.2's came to 18.04 mW a partition and
+96.6 mW in all at 941.1 ps (runs/r19).
 
 Release 1.1's runs averaged the power over the whole workload run, reset sweep
 and idle window included, and counted each SRAM at its view's power plus its
@@ -1256,7 +1255,7 @@ no signals, and the kit allows at most 2 um of width on M8, so the straps were
 halved in pitch to 5.4 um instead of widened.
 
 The sign-off analyses take the power of the full-load window. The drops below
-are the worst on each rail, from release 1.2's closing run (runs/r19), beside
+are the worst on each rail, from release 2.0's closing build (runs/r24), beside
 release 1.1's, whose runs averaged the power over the whole workload run and
 counted each SRAM about three times (runs/r09, runs/r10).
 
@@ -1267,10 +1266,10 @@ counted each SRAM about three times (runs/r09, runs/r10).
      - Partition, VDD and VSS
      - Top, VDD and VSS
      - Sum, VDD and VSS
-   * - release 1.2, full load, each SRAM once (sign-off)
-     - 0.53% and 0.63%
-     - 0.82% and 0.79%
-     - 1.35% and 1.42%
+   * - release 2.0, full load, each SRAM once (sign-off)
+     - 0.61% and 0.97%
+     - 0.84% and 0.80%
+     - 1.45% and 1.77%
    * - release 1.1, workload mean (sign-off)
      - 0.31%
      - 1.38% and 1.30%
@@ -1280,14 +1279,21 @@ counted each SRAM about three times (runs/r09, runs/r10).
      - 2.16% and 2.04%
      - 2.75%
 
-In release 1.2 each level stayed inside its share and both sums inside the 3%
-rail limit. The partition's worst points were standard-cell rails in the
-channels beside the SRAMs, where M2 and the M1 to M2 vias took about 40% of the
-drop and the M5 to M6 vias about 20%. The top's worst point was the lumped load
-that the analysis puts on a partition's M6 supply pins, and most of its drop
-ran along those minimum-width pins; the top's own grid from the M6 to M7 vias
-up to M9 took under 0.3% (runs/r16). No layer showed an excess, so the grid of
-release 1.1 stands.
+In release 2.0 each level stays inside its share and both sums inside the 3%
+rail limit, but the partition's VSS drop of 0.97% lies within 0.03 points of
+its 1% share. Its worst point is the leaf buffer ``clkbuf_leaf_30__03027_`` of
+the gated tree at (34.884, 102.06) um, on whose path M1 takes 41.6% of the drop,
+M2 18.4%, the M5 to M6 vias 13.7% and the M1 to M2 vias 10.3%, by ``make
+ir_layers`` on the sign-off's analysis. The partition's worst VDD point is the
+free-running level-3 clock buffer ``clkbuf_3_0__f_clk_core`` at (47.25, 59.67)
+um, where M2 takes 69.0%. The top's worst points are again the lumped loads that
+the analysis puts on a partition's M6 supply pins, on ``u_pipe2`` at (197.136,
+206.224) um for VDD and on ``u_pipe1`` at (31.248, 69.648) um for VSS (runs/r24).
+The top's drop was not split by layer again. In release 1.2 most of it ran
+along those minimum-width pins, and the top's own grid from the M6 to M7 vias up
+to M9 took under 0.3% (runs/r16). Release 1.2's drops were 0.53% and 0.63% in
+the partition and 0.82% and 0.79% at the top (runs/r19). Release 2.0 keeps the
+grid of release 1.1.
 
 Idle power
 ~~~~~~~~~~
@@ -1295,10 +1301,14 @@ Idle power
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout. On release 1.2's final layout the
-idle-power check gave 4.88 mW idle, 1.99 mW of it clock power, against 55.1 mW
-at full load, which is 8.9% (runs/r19). The SRAMs, which the check leaves out,
-count at their assumed 41.7 mW in both windows.
+run, in two windows, on the final layout. On release 2.0's final layout the
+idle-power check gave 4.86 mW idle, 1.81 mW of it clock power, against 54.16 mW
+at full load, which is 9.0% (runs/r24), where release 1.2's gave 8.9%
+(runs/r19). The SRAMs, which the check leaves out, count at their assumed 41.7
+mW in both windows. The check's workload run clocked ``clk_core`` at 941 ps,
+the testbench's default, because the check does not pass the release's period
+to the run. Both windows ran at that clock, and the share was not measured at
+888.8 ps.
 
 Manufacturability and test
 --------------------------
@@ -1309,11 +1319,12 @@ out. Clock trunks keep to the layers given in Clock distribution. The project's
 rule report checks these rules, the reserved tracks and the routing layers on
 the final layouts, lists each exception and must show none.
 
-Each partition has eight scan chains, and in release 1.2 its 2,642 flops formed
+Each partition has eight scan chains, and in release 2.0 its 2,642 flops form
 chains of 330 or 331. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe
-``p`` and passes straight from the top's pins to the partition. In release 1.2
-chains 32 to 34 held the top's own ``clk_core`` flops (1,069, 1,070 and 1,070),
-and chain 35 its 146 ``clk_cpu`` flops. A chain holds the flops of one clock
+``p`` and passes straight from the top's pins to the partition. In release 2.0
+chains 32 to 34 hold the top's own ``clk_core`` flops (1,069, 1,070 and 1,070),
+and chain 35 its 146 ``clk_cpu`` flops (release 2.0's closing build,
+runs/r24). A chain holds the flops of one clock
 domain only, and no chain ends on a synchronizer's first stage. Spare flops join
 no chain until a change uses them (Release 1.3).
 
@@ -1327,6 +1338,13 @@ almost the same clock, while a link between leaf nets carries the 5% derate of
 the tree branches that its flops do not share, up to about 40 ps at FF. So
 nearly every link now needs no hold cell (runs/r15). Scan shift is simulated
 through each chain, from the chain report of the second stitch.
+
+On release 2.0's final layouts the links from each flop's ``QN`` to the next
+``SI`` come to 5,183 um over 2,634 links in the partition and 6,660 um over
+3,351 links at the top, by placement's Manhattan distance, and the scan shift
+paths hold 25 hold cells in a partition and 13 at the top, against limits of 525
+and 50 (``make hold_cells``, runs/r24). Release 1.2's links came to 5,257 and
+6,515 um (runs/r19).
 
 Releases
 --------
