@@ -1563,9 +1563,9 @@ and the placed utilization is capped by the growth measured from placement to
 the final layout (4.25 points in release 1.2). Speed comes from threshold
 voltage and from the hold cells that the clock-tree fixes give back.
 
-The top times each partition by its timing view's minimum period, which has run
-about 3.5 ps above the partition's period less its own setup slack (Partition
-timing view). The partition therefore closes with its own setup at SS at least
+The top times each partition by its timing view's minimum period, which on
+release 1.0's final layout ran about 3.5 ps above the partition's period less
+its own setup slack (Partition timing view). The partition therefore closes with its own setup at SS at least
 +5 ps and its view's minimum period at SS at most 888.8 ps.
 
 The three clock-tree causes of release 1.2's skew are fixed (runs/r20): the
@@ -1583,6 +1583,41 @@ clock-tree builder. The final databases carry it on every spare too. The
 clusters keep their 15 um reach, and the top's count of spare cells is stated.
 The top's pins stay release 1.2's: a project check compares the top's LEF pins
 with a list generated from release 1.2's LEF.
+
+Release 2.0's closing build (runs/r24) meets every goal above, with the figures
+below. Both levels pass sign-off at 888.8 ps. The spine's earliest register at
+SS stands 12.3 ps before its mean, at the goal of about 12 ps. The idle share
+was measured with ``clk_core`` at 941 ps (Idle power). The top's LEF pins match
+release 1.2's list, and every free spare of both levels is dont_touch on the
+final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - setup at SS, ``func``: partition, top, flat
+     - +43.5, +26.2, +25.9 ps; the partition's view 842.964 ps
+   * - placed setup at SS before detailed routing: partition, top
+     - +46.3, +34.6 ps
+   * - hold at FF, both modes: partition, top, flat
+     - +12.3, +10.3, +12.2 ps; the top's worst is a header input of
+       ``u_pipe3``
+   * - flat skew at SS and FF
+     - 25.1 and 21.8 ps; the spine's earliest register 12.3 ps before its mean
+       at SS; the partitions' offsets at FF -3.6 to +0.7 ps
+   * - partition utilization, placed and final
+     - 50.46%, 53.07%
+   * - SLVT share of cells
+     - 0%, with 6,886 LVT cells of the block's 72,200
+   * - full-load IR drop, partition and top (VDD/VSS)
+     - 0.61/0.97%, 0.84/0.80%
+   * - idle power over full load, standard cells
+     - 9.0%
+   * - spare cells, partition and top
+     - 143 (1.2%), 1,199 in 109 clusters at the 15 um reach (5.2%)
+   * - latencies at the block's outputs, header and descriptor
+     - 2 and 9 cycles
 
 How the targets are checked
 ---------------------------
