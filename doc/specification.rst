@@ -1324,9 +1324,9 @@ chains of 330 or 331. The top has 36 chains. Chain 8p + k is chain ``k`` of pipe
 ``p`` and passes straight from the top's pins to the partition. In release 2.0
 chains 32 to 34 hold the top's own ``clk_core`` flops (1,069, 1,070 and 1,070),
 and chain 35 its 146 ``clk_cpu`` flops (release 2.0's closing build,
-runs/r24). A chain holds the flops of one clock
-domain only, and no chain ends on a synchronizer's first stage. Spare flops join
-no chain until a change uses them (Release 1.3).
+runs/r24). A chain holds the flops of one clock domain only, and no chain ends
+on a synchronizer's first stage. Spare flops join no chain until a change uses
+them (Release 1.3).
 
 The chains are first stitched by location after the first global placement, so
 that placement sees them. Once the clock tree stands they are stitched again,
