@@ -100,67 +100,51 @@ Clock latency and skew
 The port budgets count from the block's mean clock arrival, so the chip's clock
 trees must be balanced to the block's mean insertion delay at its clock pins.
 Inside the block the ``clk_cpu`` tree is delayed to the insertion of the
-``clk_core`` tree, so both pins take about the same latency. On release 1.2's
-final layouts (runs/r19) flat timing read a ``clk_core`` skew of 63.3 ps at SS
-and 54.3 ps at FF over 13,821 registers, with the spine's mean arrival at
-405.1 ps and 221.5 ps and each partition's mean within 8.6 ps of it at SS and
-12.5 ps at FF, and a ``clk_cpu`` skew of 2.9 ps and 2.8 ps. The table below
-gives the fuller measurement of release 1.0's final layouts (runs/r10), from
-the pins to the register clock pins, flat, as the midpoint of the early and
-late arrival with OCV. Clock gates and SRAMs are left out.
+``clk_core`` tree, so both pins take about the same latency. The table gives
+release 2.0's final layouts (release 2.0's closing build, runs/r24). The mean is
+the top's sign-off figure over its own registers, from which the port budgets
+below count. The skew is that of flat timing over every register of the clock,
+the partitions' included, with the SRAMs' clock pins counted and clock gates
+left out. Flat timing runs at SS and FF only, so TT has no skew.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Corner
-     - Mean (ps)
-     - Min (ps)
-     - Max (ps)
-     - Skew (ps)
-   * - ``clk_core`` (13,801 registers)
+     - Mean at the top's registers (ps)
+     - Skew, flat (ps)
+   * - ``clk_core`` (13,821 registers flat)
      - SS
-     - 394.6
-     - 377.8
-     - 421.5
-     - 43.7
+     - 428.8
+     - 25.1
    * - ``clk_core``
      - TT
-     - 282.0
-     - 265.9
-     - 294.4
-     - 28.5
+     - 306.6
+     - not measured
    * - ``clk_core``
      - FF
-     - 218.8
-     - 202.2
-     - 229.9
-     - 27.7
+     - 237.0
+     - 21.8
    * - ``clk_cpu`` (163 registers)
      - SS
-     - 405.4
-     - 397.8
-     - 411.2
-     - 13.5
+     - 429.4
+     - 12.4
    * - ``clk_cpu``
      - TT
-     - 281.5
-     - 278.1
-     - 285.1
-     - 7.1
+     - 298.4
+     - not measured
    * - ``clk_cpu``
      - FF
-     - 211.2
-     - 208.4
-     - 213.8
-     - 5.4
+     - 224.3
+     - 5.2
 
-The port budgets below count from the mean clock arrival at the top's own
-registers, which was 395.9 ps at SS, 279.4 ps at TT and 213.8 ps at FF on
-``clk_core`` in release 1.0, and was 405.1 ps at SS and 221.5 ps at FF in
-release 1.2. The Design specification gives the trees and each level's figures
-in section Clock distribution, and release 2.0's skew goals in section Releases,
-Release 2.0.
+Flat timing put the spine's mean arrival on ``clk_core`` at 430.2 ps at SS and
+237.2 ps at FF, with each partition's mean within 5.3 ps of it at SS and 3.6 ps
+at FF. Release 1.2's flat skew on ``clk_core`` was 63.3 ps at SS and 54.3 ps at
+FF (runs/r19). The Design specification gives the trees and each level's
+figures in section Clock distribution, and release 2.0's skew goals in section
+Releases, Release 2.0.
 
 Port budgets
 ------------
@@ -380,9 +364,9 @@ Power
 
 The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
 and M9 carry only power, in 1.6 um straps at 5.4 um pitch. The block's supply
-pins are its M9 straps, which run the whole die height. On release 1.2's final
-layout (runs/r19) there were 42 VDD straps centred at x = 4.916 + 5.4k um and 42
-VSS straps at x = 2.216 + 5.4k um, k = 0 to 41. M7 carries power only in
+pins are its M9 straps, which run the whole die height. Release 2.0's abstract
+has 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS straps at x = 2.216
++ 5.4k um, k = 0 to 41 (runs/r24), as release 1.2's had. M7 carries power only in
 minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), which leaves the
 reserved tracks free. The chip feeds the M9 straps from its bumps, with several
 feed points on the straps under each bump.
@@ -397,25 +381,26 @@ addition.
    * - Level
      - Share
      - Measured from
-     - Worst drop, VDD and VSS, release 1.2
+     - Worst drop, VDD and VSS, release 2.0
    * - partition
      - 1% (7 mV)
      - its M6 supply pins
-     - 0.53% and 0.63% (runs/r19)
+     - 0.61% and 0.97% (runs/r24)
    * - top
      - 2% (14 mV)
      - feed points on the M9 straps
-     - 0.82% and 0.79% (runs/r19)
+     - 0.84% and 0.80% (runs/r24)
 
 The top's figure is fed at 270 VDD and 180 VSS points on the M9 straps, under
 the assumed bump array of the Design specification, section Power grid and IR
 drop. The analyses load the block with its full-load power at TT, from the
 window of the testbench's workload run in which every pipe takes a header in
-every cycle: 96.6 mW in release 1.2, at 941.1 ps. Each SRAM counts at its
-assumed power of the Design specification, section Memories (41.7 mW for all
-29), through views of the SRAMs that the build writes without the kit's own
-power. In release 1.2 the levels' drops added to 1.35% on VDD and 1.42% on VSS,
-inside the 3% rail limit.
+every cycle: 98.5 mW in release 2.0, at 888.8 ps (runs/r24). Each SRAM counts
+at its assumed power of the Design specification, section Memories (41.7 mW
+for all 29), through views of the SRAMs that the build writes without the kit's
+own power. In release 2.0 the levels' drops add to 1.45% on VDD and 1.77% on
+VSS, inside the 3% rail limit. The partition's VSS drop lies within 0.03 points
+of its 1% share.
 
 Scan
 ----
@@ -425,7 +410,7 @@ The block has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
 synchronizer stages and the spare flops are not in any chain. The chains are
 stitched again by leaf clock net once the clock tree stands, and the lengths
 are counted from that stitch's report (``4_1_scan_chains.txt``) of both levels
-of release 1.2.
+of release 2.0 (runs/r24).
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +492,9 @@ cells are placed FIXED after global placement, so the detailed placer moves
 the logic off them. From release 2.0 the spare gates and tie cells are
 dont_touch from placement, and the spare flops from the end of the clock-tree
 stage, because a dont_touch flop stops the clock tree builder. The databases
-delivered with the block carry dont_touch on every spare. In release 1.2 the
+delivered with the block carry dont_touch on every spare, and on release 2.0's
+final databases ``make check_spares_dont_touch`` found all 143 free spares of
+the partition and all 1,199 of the top with the flag (runs/r24). In release 1.2 the
 flops were left free, and release 1.3's changed partition database left the
 clusters' tie cells without the flag.
 
@@ -522,20 +509,22 @@ clusters' tie cells without the flag.
    * - ``eic_pipe``, each copy
      - 13
      - 143
-     - 1.1%
+     - 1.2%
      - 17.1
    * - ``eic_top``, its own
      - 109
      - 1,199
-     - 5.1%
+     - 5.2%
      - 143.0
    * - block
      - 161
      - 1,771
-     - 2.3%
-     - 211.4
+     - 2.5%
+     - 211.3
 
-The counts above are release 1.2's (runs/r17, runs/r19). The clusters are
+The counts above are release 2.0's, from ``make count_instances`` on its final
+layouts (runs/r24), and equal release 1.2's (runs/r17). The top's count is set
+by the 15 um reach below. The clusters are
 placed by ``flow/spares.tcl`` in stage ``3_3_spares``. The
 core is divided into squares of about 20 um (``SPARE_PITCH``), and each square
 whose rows are at least half free gets one cluster, as near to the centroid of
