@@ -946,8 +946,8 @@ registers and the skews in flat timing of both levels. Clock gates are left out,
 and the SRAMs' clock pins count as registers, as they do in the flat timing
 check. The flat timing check runs at SS and FF and gives each partition's mean
 as an offset from the spine's, so the table has no TT column and no range over
-the partitions' registers. TT insertion delay was not measured again; release
-1.2's, at 941.1 ps, is in runs/r19.
+the partitions' registers. Insertion delay at TT was not measured for release
+2.0.
 
 .. list-table::
    :header-rows: 1
