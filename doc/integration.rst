@@ -365,11 +365,11 @@ Power
 The block has one supply pair (VDD and VSS) at 0.7 V and no power switching. M8
 and M9 carry only power, in 1.6 um straps at 5.4 um pitch. The block's supply
 pins are its M9 straps, which run the whole die height. Release 2.0's abstract
-has 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS straps at x = 2.216
-+ 5.4k um, k = 0 to 41 (runs/r24), as release 1.2's had. M7 carries power only in
-minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS), which leaves the
-reserved tracks free. The chip feeds the M9 straps from its bumps, with several
-feed points on the straps under each bump.
+has 42 VDD straps centred at x = 4.916 + 5.4k um and 42 VSS straps at
+x = 2.216 + 5.4k um, k = 0 to 41 (runs/r24), as release 1.2's had. M7 carries
+power only in minimum-width wires on tracks 4k + 1 (VDD) and 4k + 2 (VSS),
+which leaves the reserved tracks free. The chip feeds the M9 straps from its
+bumps, with several feed points on the straps under each bump.
 
 The static IR-drop limit of 3% per rail is shared between the levels, counted
 from ideal sources at those feed points. The chip's drop down to M9 comes in
