@@ -275,9 +275,9 @@ condition, and with it clear release 1.1's rule stands. Every context entry is
 0 after reset. Release 1.3 made this OR in metal on release 1.2's spare cells,
 and from release 2.0 it is in the RTL. It lies on the accept path from the
 context SRAMs' read data into the counter bypass (Memories). Release 2.0's
-partition synthesizes to 9,099 cells and 2,642 registers at ``TAG_POSITIONS`` =
-6 (release 2.0's closing build, runs/r24), where release 1.2's came to 8,914
-cells and the same registers (runs/r14).
+partition synthesizes to 9,099 cells and 2,642 registers at
+``TAG_POSITIONS`` = 6 (release 2.0's closing build, runs/r24), where release
+1.2's came to 8,914 cells and the same registers (runs/r14).
 
 Counters
 ~~~~~~~~
