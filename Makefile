@@ -287,8 +287,8 @@ signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_top.toml -j 8
 	$(MAKE) checks
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, and a list of them with the
-# database that each comes from
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC, chain and rule reports and the
+# idle-power figure, and a list of them with the database that each comes from
 HANDOFF = $(BUILD)/handoff
 corner_name_slow = SS
 corner_name_typical = TT
@@ -321,13 +321,12 @@ define handoff_release
 	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
 	$(call handoff_view,$(1),$(11),eic_top,eic_top_scan_chains.txt,shift,$(6),scan chains 32 to 35 of the top itself as chain and instance in shift order from scan_in)
+	$(foreach level,eic_pipe eic_top,$(call handoff_view,$(1),$(CHECKS)/rules_summary_$(level).txt,$(level),$(level)_rules.txt,all,$(if $(filter eic_pipe,$(level)),$(2),$(6)),rule report: the manufacturability rules checked and their exceptions);)
+	$(call handoff_view,$(1),$(CHECKS)/idle_power.txt,eic_top,eic_top_idle_power.txt,TT,$(6),idle and full-load standard-cell power of the block from the workload run)
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
 RELEASE = 2.0
-
-handoff: gds-pipe views-pipe gds-top views-top
-	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(CHECK_PIPE_CHAINS),$(CHECK_TOP_CHAINS))
 
 .PHONY: ci signoff handoff
 
@@ -336,3 +335,14 @@ include flow/sram_views.mk
 include checks/checks.mk
 include flow/eco.mk
 include flow/hold_check.mk
+
+# The rule reports and the idle-power figure come from make checks on the same layouts.
+$(CHECKS)/rules_summary_%.txt: $(CHECKS)/check_rules_%.log
+	awk '/^check_rules: /{shown = 1} shown' $< > $@
+	grep -q '^PASS check_rules' $@
+
+$(CHECKS)/idle_power.txt:
+	@echo "handoff: no idle-power figure, run make checks first"; exit 1
+
+handoff: gds-pipe views-pipe gds-top views-top $(CHECKS)/rules_summary_eic_pipe.txt $(CHECKS)/rules_summary_eic_top.txt $(CHECKS)/idle_power.txt
+	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(CHECK_PIPE_CHAINS),$(CHECK_TOP_CHAINS))

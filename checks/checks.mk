@@ -11,6 +11,9 @@ CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
+# clk_core's functional period, for the project's own simulations of the workload and the resets
+CORE_PERIOD_NS = 0.8888
+
 # inputs of each level
 CHECK_PIPE_DB ?= $(PIPE)/6_final.odb
 CHECK_PIPE_DEF ?= $(PIPE)/6_final.def
@@ -164,21 +167,21 @@ scan_shift_sim: $(check_cells) check_estimates
 
 four_state_sim: $(check_cells) check_estimates
 	@status=0; \
-	python3 checks/four_state_sim.py --sim "$(SIM)" --top eic_pipe --netlist $(check_pipe_netlist) \
+	python3 checks/four_state_sim.py --sim "$(SIM)" --period-ns $(CORE_PERIOD_NS) --top eic_pipe --netlist $(check_pipe_netlist) \
 		--cells $(check_cells) $(check_models) --work $(CHECKS)/four_state_eic_pipe || status=1; \
-	python3 checks/four_state_sim.py --sim "$(SIM)" --top eic_top --netlist $(check_top_netlist) \
+	python3 checks/four_state_sim.py --sim "$(SIM)" --period-ns $(CORE_PERIOD_NS) --top eic_top --netlist $(check_top_netlist) \
 		--netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
 		--work $(CHECKS)/four_state_eic_top || status=1; \
 	exit $$status
 
 idle_power: $(check_cells) check_estimates $(sram_view_files)
-	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" $(foreach f,$(check_bench),--bench $(f)) \
+	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" --period-ns $(CORE_PERIOD_NS) $(foreach f,$(check_bench),--bench $(f)) \
 		--netlist $(check_top_netlist) --netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
 		--window-module checks/activity_window.sv --power-script checks/idle_power.tcl \
 		--libs "$(call corner_libs,TT) $(sram_view_files)" --limits signoff/eic_pipe.limits.toml \
 		--limits signoff/eic_top.limits.toml --top-spef $(check_top_typical_spef) \
 		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
-		--work $(CHECKS)/idle_power
+		--work $(CHECKS)/idle_power | tee $(CHECKS)/idle_power.txt
 
 # each level's abstract against its DEF, and its timing views against its own timing at each corner
 CHECK_PIPE_VIEWS ?= $(VIEWS)
@@ -256,7 +259,7 @@ check_bump_sources:
 # Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
 # which the mutants check repeats for every mutant. The run passes only on its last line.
 drop_count_bench: | $(CHECKS)
-	@status=0; $(call bench_run,$(CHECK_CELLS_LIST) $(CHECK_BENCH_LIST),eic_tb,+test=drop_count +seed=13 +period_ns=0.9411,$(CHECKS)/drop_count.log) || status=$$?; \
+	@status=0; $(call bench_run,$(CHECK_CELLS_LIST) $(CHECK_BENCH_LIST),eic_tb,+test=drop_count +seed=13 +period_ns=$(CORE_PERIOD_NS),$(CHECKS)/drop_count.log) || status=$$?; \
 	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
 		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi

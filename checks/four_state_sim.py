@@ -10,7 +10,6 @@ NAME = "four_state_sim"
 CONTROL = re.compile(r"(_valid|^cpu_tvalid|^cpu_tlast|^desc_kind)$")
 
 # times in ns: both resets from the start, checks once the reset has reached every register
-CORE_PERIOD = 0.941
 CPU_PERIOD = 4.0
 RESET_NS = 40.0
 CHECK_FROM_NS = 24.0
@@ -50,6 +49,7 @@ parser.add_argument("--netlist", action="append", required=True)
 parser.add_argument("--cells", required=True)
 parser.add_argument("--model", action="append", default=[])
 parser.add_argument("--work", required=True)
+parser.add_argument("--period-ns", type=float, required=True, help="clk_core's period")
 arguments = parser.parse_args()
 
 top_ports = None
@@ -80,7 +80,7 @@ for direction, width, port in top_ports:
 lines += [f"  {arguments.top} dut (.*);",
           "  int checks = 0;",
           "  int unknown = 0;",
-          f"  always #{CORE_PERIOD / 2:.4f} clk_core = ~clk_core;"]
+          f"  always #{arguments.period_ns / 2:.4f} clk_core = ~clk_core;"]
 if "clk_cpu" in names:
     lines.append(f"  always #{CPU_PERIOD / 2:.4f} clk_cpu = ~clk_cpu;")
 lines += ["  task automatic look();",

@@ -44,6 +44,7 @@ parser.add_argument("--pipe-spef", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--period-ns", required=True, help="clk_core's period in the workload run")
 parser.add_argument("--estimated", default="", help="the levels whose parasitics are estimates from placement")
 parser.add_argument("--limits", action="append", required=True, help="a limits file with the memories' assumed power")
 arguments = parser.parse_args()
@@ -65,7 +66,7 @@ if not assumed:
 work = pathlib.Path(arguments.work)
 work.mkdir(parents=True, exist_ok=True)
 sources = arguments.bench + arguments.netlist + [arguments.cells] + arguments.model
-plusargs = ["+test=workload", f"+seed={arguments.seed}"]
+plusargs = ["+test=workload", f"+seed={arguments.seed}", f"+period_ns={arguments.period_ns}"]
 
 # the workload on the netlist, for its windows
 status, text = run(shlex.split(arguments.sim) + sources + plusargs, work / "workload.log")
