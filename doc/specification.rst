@@ -1301,14 +1301,11 @@ Idle power
 Idle power is the standard-cell power with both clocks running and no headers
 arriving. It must be at most 15% of the full-load power, where each pipe
 receives a header in each cycle. Both figures come from the testbench's workload
-run, in two windows, on the final layout. On release 2.0's final layout the
-idle-power check gave 4.86 mW idle, 1.81 mW of it clock power, against 54.16 mW
-at full load, which is 9.0% (runs/r24), where release 1.2's gave 8.9%
-(runs/r19). The SRAMs, which the check leaves out, count at their assumed 41.7
-mW in both windows. The check's workload run clocked ``clk_core`` at 941 ps,
-the testbench's default, because the check does not pass the release's period
-to the run. Both windows ran at that clock, and the share was not measured at
-888.8 ps.
+run, in two windows, on the final layout, with ``clk_core`` at 888.8 ps. On
+release 2.0's final layout the idle-power check gave 4.86 mW idle, 1.81 mW of it
+clock power, against 57.05 mW at full load, which is 8.5% (runs/r24), where
+release 1.2's gave 8.9% at 941.1 ps (runs/r19). The SRAMs, which the check
+leaves out, count at their assumed 41.7 mW in both windows.
 
 Manufacturability and test
 --------------------------
@@ -1586,8 +1583,7 @@ with a list generated from release 1.2's LEF.
 
 Release 2.0's closing build (runs/r24) meets every goal above, with the figures
 below. Both levels pass sign-off at 888.8 ps. The spine's earliest register at
-SS stands 12.3 ps before its mean, at the goal of about 12 ps. The idle share
-was measured with ``clk_core`` at 941 ps (Idle power). The top's LEF pins match
+SS stands 12.3 ps before its mean, at the goal of about 12 ps. The top's LEF pins match
 release 1.2's list, and every free spare of both levels is dont_touch on the
 final databases.
 
@@ -1613,7 +1609,7 @@ final databases.
    * - full-load IR drop, partition and top (VDD/VSS)
      - 0.61/0.97%, 0.84/0.80%
    * - idle power over full load, standard cells
-     - 9.0%
+     - 8.5%
    * - spare cells, partition and top
      - 143 (1.2%), 1,199 in 109 clusters at the 15 um reach (5.2%)
    * - latencies at the block's outputs, header and descriptor

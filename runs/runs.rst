@@ -279,3 +279,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,850.7 (pipe), 2,939.8 (top)
+   * - `release 2.0 closing run <r24_release_2_0_closing.rst>`_
+     - both
+     - 583556d
+     - clean checkout, make signoff: SIGNOFF PASS at eic_pipe and eic_top at 888.8 ps, checks passed; --release passed at both levels
+     - +43.5 (pipe), +26.2 (top), flat +25.9
+     - 0
+     - +12.3 (pipe), +10.3 (top), flat +12.2
+     - 0
+     - 0
+     - 1,850.7 (pipe), 2,939.8 (top)

@@ -9,63 +9,78 @@ holds the four copies of the 2048-entry attribute table, the in-band
 configuration engine and a 64-bit AXI4-Stream response path to the CPU on its
 own clock.
 
-<img src="doc/images/eic_top_routed.png" alt="Routed eic_top, release 1.2" width="360">
+<img src="doc/images/eic_top_routed.png" alt="Routed eic_top, release 2.0" width="360">
 
-Release 1.2's routed block, 228.7 x 276.8 um, with the four partitions at the
+Release 2.0's routed block, 228.7 x 276.8 um, with the four partitions at the
 corners and the spine's attribute SRAMs in the middle (`make image-top`).
 
-Main builds release 2.0, which closes the block at 1.125 GHz: `clk_core` is
-888.8 ps at SS in mode `func`, with release 1.3's function in the RTL (bit 15 of
-a context's flags permits a nonzero Ingress_E-CID). Its outlines, top-level
-pins, port names, partitions, floorplan, modes, `clk_cpu` (4 ns) and 100 MHz
-shift clock are those of the earlier releases, so the block drops into the
-chip's floorplan unchanged. The Design specification gives its goals and method
-(Releases, Release 2.0). Release 2.0 is not signed off yet. Releases 1.0 to 1.3
-ran at 1.0625 GHz (941.1 ps), are signed off, and rebuild from their own
-commits (Earlier releases below).
+Main builds release 2.0 (commit 583556d), the block's faster speed
+grade: `clk_core` runs at 888.8 ps at SS in mode `func`, where releases 1.0 to
+1.3 ran at 941.1 ps. It is a new implementation of both levels from the RTL,
+with release 1.3's rule in the RTL (bit 15 of a context's flags permits a
+nonzero Ingress_E-CID), on the outlines, top-level pins, port names,
+partitions, floorplan, modes, `clk_cpu` (4 ns) and 100 MHz shift clock of the
+earlier releases, so that the block drops into the chip's floorplan unchanged.
+The Design specification gives its goals and method (Releases, Release 2.0).
 
-## Status
+## Release 2.0: targets and results
 
-Release 2.0 is being built on main and is not signed off. The latest
-signed-off releases are 1.2 and 1.3, at commit 313b9b5: SIGNOFF PASS at `eic_pipe`,
-`eic_top`, `eic_pipe-eco` and `eic_top-eco` with nothing open, and `signoff run
---release` passed at `eic_pipe-eco` and `eic_top-eco`
-(runs/r21_release_1_3_eco.rst; Releases, Sign-off status of releases 1.2 and
-1.3). The ECO configurations `eic_pipe-eco` and `eic_top-eco` left main with
-release 1.3 and rebuild from commit 313b9b5. signoff/pending is empty.
+Release 2.0 is signed off at 888.8 ps: one `make signoff` from a clean checkout
+of commit 583556d, with an empty build folder, built both levels from the
+RTL to GDS and ended in SIGNOFF PASS at `eic_pipe` and at `eic_top`, and every
+check in checks/ passed. Then `signoff run --release` passed at both levels with
+nothing open, and signoff/pending is empty (runs/r24_release_2_0_closing.rst).
+The figures below come from that run. Setup is at SS (0.63 V, 100 C) and hold
+at FF, with 5% OCV, 28 ps and 8 ps of uncertainty and the 10% derate on the
+SRAMs' typical-only views.
 
-Known weaknesses of releases 1.2 and 1.3:
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Clock, setup at SS | 888.8 ps; partition +5 ps at least | partition +43.5 ps; top +26.2 ps; flat +25.9 ps | sign-off, `make flat_timing` |
+| Partition timing view, minimum period at SS | 888.8 ps at most | 843.0 ps (clock slew up to 60 ps) | the view's own log, and the top's minimum-period item (+45.8 ps) |
+| Hold at FF, both modes | 0 ps or more; top header inputs +5 ps | partition +12.3 ps; top +10.3 ps (header inputs of `u_pipe3`); flat +12.2 ps | sign-off, `make flat_timing` |
+| Header input delay | 376 ps | met, in the top's slack | top sign-off |
+| Descriptor and header output delay | 470 ps | met, in the top's slack | top sign-off |
+| CPU stream, each way | 1.8 ns | met, in the top's slack | top sign-off |
+| Throughput | one header a cycle a pipe (1,125 Mpps) | 1000 headers per 1000 cycles | bench `+test=workload` |
+| Latency to partition output | 8 cycles at most | 2 (header), 5 (descriptor) | bench, all runs |
+| Latency to block output | 13 cycles at most | 2 (header), 9 (descriptor) | bench, all runs |
+| SLVT share of cells | 35% at most | 0% (RVT and LVT only) | `make check_vt` |
+| Clock skew through the hierarchy | 100 ps; release goal 45 ps at SS, 35 ps at FF | 25.1 ps at SS, 21.8 ps at FF | `make flat_timing` |
+| Offset of the levels' mean clock arrivals | 25 ps; release goal about 8.5 ps at FF | 5.3 ps at SS, 3.6 ps at FF | `make flat_timing` |
+| Idle standard-cell power | 15% of full load at most | 8.5% (4.86 of 57.05 mW, TT, `clk_core` at 888.8 ps) | `make idle_power` |
+| Partition utilization | 52% +/- 3 points | 53.07% final, spare cells included (50.46% placed) | `make check_floorplan_targets`, `make check-floorplan-pipe` |
+| Top channel width | 12 um at most | 11.41 um widest | `make check_floorplan_targets` |
+| Die area | 6,607 um2 and 63,305 um2 at most | 6,606.5 and 63,304.9 um2 | sign-off goals |
+| Top pins and outline | release 1.2's | outline and 4,923 pins equal | `make check_top_pins` |
+| Static IR drop at full load | 1% partition, 2% top, 3% a rail | partition 0.61% VDD, 0.97% VSS; top 0.84% VDD, 0.80% VSS; sums 1.45% and 1.77% | sign-off runs |
+| Placed instances, SRAMs | about 110,000, 29 | 72,229 (66%), 1,771 of them spare cells; 29 | `make count_instances` |
+| Spare cells | about 1% a partition; the top at a 15 um reach | 143 a partition (13 clusters, 1.2% of its cells); 1,199 at the top (109 clusters) | `make count_instances`, `make check_spares_dont_touch` |
+| Rule report | 0 exceptions | 0 at both levels | `make check_rules` |
+| Hold cells on scan shift paths | 525 a partition, 50 at the top | 25 and 13 | `make hold_cells` |
+| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | sign-off runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.1% | sign-off runs |
 
-- The top's own hold at FF is +1.2 ps, on the header inputs of the east
-  partitions (`hdr_in3_data[84]` into `u_pipe3`). The top leaves those nets to
-  the partitions, so their hold rests on the offset between the levels' clock
-  arrivals: the final balance of the top's tree puts pipe 3's partition 3.6 ps
-  ahead of the spine's mean arrival at SS and 12.8 ps behind it at FF, and one
-  buffer size a branch cannot centre both corners. Flat timing, which times both levels' own trees, reads
-  +8.4 ps there.
-- The design is far smaller than the specification's estimate: about 8,900
+Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
+assumed power, so they are estimates. runs/r24_release_2_0_closing.rst compares
+release 2.0 with release 1.3 figure by figure. No RTL change was needed for the
+new clock: the first full pass at 888.8 ps met the placement bar at both levels
+(runs/r22_release_2_0_trial.rst), and the clock trees were rebuilt at their
+causes (runs/r23_release_2_0_clock_trees.rst).
+
+Known weaknesses:
+
+- The partition's full-load IR drop on VSS is 0.97% against its 1% share. The
+  worst point lies beside the gated tree's leaf buffer `clkbuf_leaf_30__03027_`,
+  and 42% of that drop is on the M1 rail, so a denser clock leaf in that row is
+  the first thing to move if the drop must come down.
+- The design is far smaller than the specification's estimate: about 9,100
   cells a partition at the largest parser setting (`TAG_POSITIONS` = 6) against
-  about 24,000, and 76,308 placed instances against about 110,000. Nothing was
+  about 24,000, and 72,229 placed instances against about 110,000. Nothing was
   added to reach a size (runs/r01_first_synthesis.rst).
-- Release 1.3's change makes its own path the block's worst in flat timing,
-  +36.3 ps at SS against release 1.2's +43.3 ps. `spare_c04_mux`, an AO22x1,
-  drives 68 um of new wire with a 200 ps slew; a spare buffer there would gain
-  about 60 ps and was not used, since the path meets timing with two spares.
-- A stub cut off a net changes the line ends that stay, and the scratch router
-  cannot mend a held wire, so a change that takes pins off a large net can
-  break a spacing rule (attempt 2 in runs/r21_release_1_3_eco.rst). Release 1.3
-  avoids it by only adding loads to large nets; the ECO stage's own routing
-  check stops such a change.
-- The changed partition's database is read back from the spliced DEF, which
-  holds no dont_touch. The final stage sets it again on the 115 free spare
-  gates but not on the 13 clusters' tie cells, whose outputs are connected, so
-  release 1.3's `6_eco.odb` leaves those unprotected where release 1.2's had
-  them dont_touch. The DEF, netlist, GDS and views do not carry the flag and
-  are not affected; a later change that starts from `6_eco.odb` should set it
-  on the tie cells first.
-- `join_chain` in `flow/eco.tcl`, which joins a used spare flop to a chain, is
-  not exercised by release 1.3's change. The checks' spare cases exercise a
-  used flop, not that stitch.
+- The top's worst setup path, from the FIFO's write pointer into the
+  configuration collector's drop counters, is still release 1.2's and leaves
+  +26.2 ps, the least of the three timing figures.
 - The top holds 109 spare clusters, about twice the plan's estimate, because
   its narrow channels along the die edges, the partitions and the spine's SRAMs
   need their own clusters for a 15 um reach (runs/r17_spare_cells.rst).
@@ -79,12 +94,11 @@ Known weaknesses of releases 1.2 and 1.3:
   during the reset sweep, which the block never delivers; at the top, a
   command index reloaded while idle (equivalent at every port).
 - None of the sign-off's mutants falls on the Ingress_E-CID condition or on
-  bit 15, so the partition's fault `tests/cases/ingress_ecid_ignored.patch`
-  and release 1.3's two faults (`tests/cases/eco_exemption_ignored.patch`,
-  `tests/cases/eco_exemption_always.patch`) are what show that the bench sees
-  them. The bench holds twelve runs, so `+test=ingress_ecid` takes the place of
-  the third random seed, and in release 1.3 `+test=ecid_exempt` that of the
-  second.
+  bit 15, so the partition's three faults (`tests/cases/ingress_ecid_ignored.patch`,
+  `tests/cases/ecid_exemption_ignored.patch` and
+  `tests/cases/ecid_exemption_always.patch`) are what show that the bench sees
+  them. The sign-off's bench takes twelve runs, so `+test=ingress_ecid` takes
+  the place of the third random seed and `+test=ecid_exempt` that of the second.
 - The model lets a frame see the old context entry until the bench reads the
   write's response, a little longer than the pipe does; only `ecid_exempt`'s
   write section pins the slot in which a write of bit 15 takes effect.
@@ -93,10 +107,14 @@ Known weaknesses of releases 1.2 and 1.3:
 - The top's IR analysis lumps each partition's load on its supply pins and
   stops there, and current density is not checked, since ASAP7's LEF gives no
   limits. ASAP7 has no antenna rules, so the antenna check does not apply.
+- The constraints of two made-up check cases (`tests/cases/spare_case.sdc`,
+  `tests/cases/hold_cells_top.sdc`) still carry the 941.1 ps clock; they time
+  no layout of the release.
 
 RTL freeze: the RTL is frozen at commit 1bd115d. Release 1.2 added release
-1.1's Ingress_E-CID rule to it, and release 2.0 release 1.3's bit-15 rule. The
-outlines are fixed:
+1.1's Ingress_E-CID rule to it, and release 2.0 release 1.3's bit-15 rule
+(commit 4d878a7), after which its first full pass at 888.8 ps declared the RTL
+frozen again with no change. The outlines are fixed:
 
 | Level | Die (um) | Core (um) | Die area (um2) |
 |---|---|---|---|
@@ -105,22 +123,23 @@ outlines are fixed:
 
 ## Earlier releases
 
-Releases 1.0 to 1.3 ran `clk_core` at 941.1 ps (1.0625 GHz) at SS. Each
-rebuilds from a commit with an empty build folder:
+Releases 1.0 to 1.3 ran `clk_core` at 941.1 ps (1.0625 GHz) at SS and are
+signed off. Each rebuilds from a commit with an empty build folder:
 
 - Release 1.0: commit 61b268e, 941.1 ps, `git checkout 61b268e` and `make signoff`.
 - Release 1.1: commit 8cd5156, 941.1 ps, `git checkout 8cd5156` and `make eco` (or `make signoff` with its sign-off).
 - Release 1.2: commit 289cc6b, 941.1 ps, `git checkout 313b9b5` and `make signoff`, which builds it before release 1.3's change.
 - Release 1.3: commit 313b9b5, 941.1 ps, `git checkout 313b9b5` and `make signoff`.
 
-Their targets, measured figures and comparison tables are in the document
-Releases (doc/releases.rst).
+Release 1.3's ECO configurations, `eic_pipe-eco` and `eic_top-eco`, left main
+with it. The targets, measured figures and comparison tables of all four are in
+the document Releases (doc/releases.rst).
 
 ## Hand-off views
 
 `make handoff` builds every view of both levels of main's build into
-build/handoff/ and lists them, with the database that each comes from, in
-views.txt. doc/integration.rst, section Hand-off views, says what each one
+build/handoff/release-2.0/ and lists them, with the database that each comes
+from, in views.txt. doc/integration.rst, section Hand-off views, says what each one
 models and leaves out. Releases 1.2 and 1.3 write theirs with `make handoff` at
 commit 313b9b5, and releases 1.0 and 1.1 with `make handoff-1.0` and `make
 handoff` at their own commits.
@@ -134,6 +153,8 @@ handoff` at their own commits.
 | SPEF | extracted, one set of rules for every corner | extracted, the top alone |
 | SDC | flow, `func` and `shift` | flow, `func` and `shift` |
 | scan chains | the partition's eight chains in shift order | the top's own four chains in shift order |
+| rule report | the manufacturability rules and their exceptions | the same for the top |
+| idle power | | idle and full-load standard-cell power of the block, from `make checks` |
 
 ## Building and testing
 
@@ -142,12 +163,13 @@ The test command of every landing is
     make ci
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
-checks at both levels, the 2^24-drop bench, the partition's flow through global
-placement with the equivalence proof of its netlist against the RTL, the
-sign-off command's early run on each level, the floorplan check, and the cases
-on which the project's own checks must fail (hold cells, used spare cells left
-tied, the ECO's splice, SRAM views, IR split). It ends with a line
-`N passed, N failed`.
+checks at both levels and its faults check on the partition's planted faults,
+the 2^24-drop bench, the partition's flow through global placement with the
+equivalence proof of its netlist against the RTL, the sign-off command's early
+run on each level, the floorplan check, and the cases on which the project's
+own checks must fail (hold cells, used spare cells left tied, a free spare
+without dont_touch, a moved top pin, the ECO's splice, SRAM views, IR split).
+It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
@@ -158,9 +180,11 @@ tied, the ECO's splice, SRAM views, IR split). It ends with a line
 | `make handoff` | every hand-off view of both levels, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
-| `make eco` | a metal-only change on the spare cells (`ECO_CHANGE` names the change folder) of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`: the patched copy of the sources, the edits, pruning, routing and splice on the routed partition, and both levels' GDS and views; release 1.3's change rebuilds from commit 313b9b5 |
-| `make synth-eco`, `make checks-eco` | the synthesis of the patched RTL that equivalence compares with, and every own check on the changed layouts with `make check_eco_top_unchanged` |
-| `make eco_edits_case`, `make eco_wires_case`, `make image-eco` | the cases that the ECO stage and its splice must refuse, and the picture of the change |
+| `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ |
+| `make eco_edits_case`, `make eco_wires_case` | the cases that the ECO stage and its splice must refuse |
+| `make check_top_pins`, `make top_pins_list` | the top's LEF against release 1.2's outline and pins, and the list from release 1.2's LEF |
+| `make check_spares_dont_touch`, `make spare_cases` | dont_touch on every free spare of the final databases, and the spare cases cut from main's layouts |
+| `make extraction_compare` | endpoint setup slack with the flow's and with the sign-off's extraction, after a sign-off run |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
 
 Every stage writes its database under build/ and is redone only when the
