@@ -1,10 +1,11 @@
 # A metal-only change of a routed release on its spare cells. The change is a folder eco/NAME with the
-# RTL, model and bench patches (*.patch) and edits.tcl, which takes the spares and moves the pins. The
-# released stages, views and sign-off are left as they are; the change reads the start databases and
-# writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START and ECO_TOP_START for
-# another start.
-.PHONY: eco-source synth-eco route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco image-eco \
-	check_eco_top_unchanged eco-change eco_wires_case eco_edits_case
+# RTL, model and bench patches (*.patch) and the edits that take the spares and move the pins:
+# edits.tcl for the partition, top_edits.tcl for the top. A level without edits keeps its released
+# layout and views. The released stages, views and sign-off are left as they are; the change reads the
+# start databases and writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START
+# and ECO_TOP_START for another start.
+.PHONY: eco-source synth-eco synth-eco-top route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco \
+	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case
 
 ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
@@ -14,6 +15,7 @@ ECO = $(BUILD)/eco
 ECO_SOURCE = $(ECO)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
 ECO_EDITS = $(wildcard eco/$(ECO_CHANGE)/edits.tcl)
+ECO_TOP_EDITS = $(wildcard eco/$(ECO_CHANGE)/top_edits.tcl)
 ECO_COPIED = rtl model models tb tests/cases
 ECO_PIPE = $(ECO)/eic_pipe
 ECO_VIEWS = $(ECO_PIPE)/views
@@ -149,14 +151,86 @@ ECO_PIPE_VIEWS = $(ECO_VIEWS)/eic_pipe.lef $(ECO_VIEWS)/eic_pipe.v $(foreach c,$
 
 views-eco: $(ECO_PIPE_VIEWS)
 
-# The top keeps its start database, netlist and placement. It is timed with the changed partition's
-# views and written under the ECO's name, its GDS takes the changed partition's stream, and its timing
-# views the changed partition's views.
-eco_top_env = $(top_env) $(top_route_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef \
-	PIPE_SLOW_LIB=$(ECO_VIEWS)/eic_pipe_slow.lib PIPE_FAST_LIB=$(ECO_VIEWS)/eic_pipe_fast.lib
+# The partition that the changed top takes: the changed one, or the release's own layout and views where
+# the change leaves the partition.
+ifneq ($(ECO_EDITS),)
+ECO_PIPE_VIEW_DIR = $(ECO_VIEWS)
+ECO_PIPE_FINAL = $(ECO_PIPE)/$(ECO_NAME)
+else
+ECO_PIPE_VIEW_DIR = $(VIEWS)
+ECO_PIPE_FINAL = $(PIPE)/6_final
+endif
+ECO_PIPE_VIEW_FILES = $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef $(ECO_PIPE_VIEW_DIR)/eic_pipe.v \
+	$(foreach c,$(VIEW_CORNERS),$(ECO_PIPE_VIEW_DIR)/eic_pipe_$(c).lib $(ECO_PIPE_VIEW_DIR)/eic_pipe_$(c).spef)
 
-$(ECO_TOP)/$(ECO_NAME).key: $(ECO_TOP_START) $(ECO_PIPE_VIEWS) FORCE | $(ECO_TOP)/logs
-	@$(KEY) $@ $(ECO_TOP_START) $(ECO_PIPE_VIEWS) flow/eco_top.tcl $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
+eco_top_env = $(top_env) $(top_route_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_PIPE_VIEW_DIR)/eic_pipe.lef \
+	PIPE_SLOW_LIB=$(ECO_PIPE_VIEW_DIR)/eic_pipe_slow.lib PIPE_FAST_LIB=$(ECO_PIPE_VIEW_DIR)/eic_pipe_fast.lib
+
+# synthesis of the patched top, with the released settings
+ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/tree/,$(TOP_RTL))
+
+$(ECO_TOP)/1_synth.key: $(ECO_SOURCE)/done FORCE | $(ECO_TOP)/logs
+	@$(KEY) $@ $(ECO_TOP_RTL) $(TOP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk flow/top.mk -- $(TOP_SETTINGS)
+
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.key
+	@start=$$(date +%s); \
+	if env $(top_env) RESULTS_DIR=$(ECO_TOP) SYNTH_NETLIST=$(ECO_TOP)/1_synth.v SYNTH_OUT=$(ECO_TOP) RTL_FILES="$(ECO_TOP_RTL)" \
+		$(call SYNTH,$(ECO_TOP)) > $(ECO_TOP)/logs/1_synth.log 2>&1; then status=0; else status=$$?; fi; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/1_synth.log; exit $$status; fi
+	@if grep -q 'SDC-002' $(ECO_TOP)/logs/1_synth.log; then echo "synthesis: a constraint failed"; exit 1; fi
+
+synth-eco-top: $(ECO_TOP)/1_synth.v
+
+ifneq ($(ECO_TOP_EDITS),)
+# A metal-only change of the released routed top on its spare cells, in the partition's stages: edits,
+# pruning, the new branches on ECO_TOP_LAYERS (Design specification, Release 2.1), splice and checks.
+ECO_TOP_LAYERS = M2-M3
+ECO_TOP_TOP_LAYER = $(lastword $(subst -, ,$(ECO_TOP_LAYERS)))
+ECO_TOP_START_SPEF = $(ECO_TOP_START:.odb=.spef)
+
+define eco_top_step
+	@start=$$(date +%s); \
+	if $(1) > $(ECO_TOP)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(2).log; exit $$status; fi
+endef
+
+$(ECO_TOP)/$(ECO_NAME).key: $(ECO_TOP_START) $(ECO_PIPE_VIEW_FILES) FORCE | eco-change $(ECO_TOP)/logs
+	@$(KEY) $@ $(ECO_TOP_START) $(ECO_TOP_START_SPEF) $(ECO_TOP_START_DEF) $(ECO_TOP_EDITS) $(ECO_SCRIPTS) $(ECO_PIPE_VIEW_FILES) \
+		$(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS) $(ECO_TOP_LAYERS)
+
+$(ECO_TOP)/$(ECO_NAME).odb: $(ECO_TOP)/$(ECO_NAME).key
+	$(call eco_top_step,env $(eco_top_env) ECO_LEVEL=top ECO_START=$(ECO_TOP_START) ECO_START_SPEF=$(ECO_TOP_START_SPEF) \
+		ECO_EDITS=$(ECO_TOP_EDITS) ECO_NAME=$(ECO_NAME) $(PNR) flow/eco.tcl,$(ECO_NAME)_edit)
+	$(call eco_top_step,python3 flow/eco_wires.py prune --def-file $(ECO_TOP)/$(ECO_NAME)_edit.def \
+		--touched $(ECO_TOP)/$(ECO_NAME)_touched.txt --top-layer $(ECO_TOP_TOP_LAYER) \
+		--output $(ECO_TOP)/$(ECO_NAME)_pruned.def --attach $(ECO_TOP)/$(ECO_NAME)_attach.txt,$(ECO_NAME)_prune)
+	$(call eco_top_step,env $(eco_top_env) CELL_LEFS="$(TOP_CELL_LEFS) $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef" \
+		ECO_PRUNED_DEF=$(ECO_TOP)/$(ECO_NAME)_pruned.def ECO_TOUCHED=$(ECO_TOP)/$(ECO_NAME)_touched.txt \
+		ECO_ATTACH=$(ECO_TOP)/$(ECO_NAME)_attach.txt ECO_LAYERS=$(ECO_TOP_LAYERS) \
+		ECO_ROUTE_DRC=$(ECO_TOP)/$(ECO_NAME)_route_drc.rpt ECO_ROUTED_DEF=$(ECO_TOP)/$(ECO_NAME)_routed.def \
+		$(PNR) flow/eco_route.tcl,$(ECO_NAME)_route)
+	$(call eco_top_step,python3 flow/eco_wires.py splice --def-file $(ECO_TOP)/$(ECO_NAME)_pruned.def \
+		--routed $(ECO_TOP)/$(ECO_NAME)_routed.def --touched $(ECO_TOP)/$(ECO_NAME)_touched.txt \
+		--start $(ECO_TOP_START_DEF) --top-layer $(ECO_TOP_TOP_LAYER) --output $(ECO_TOP)/$(ECO_NAME)_spliced.def \
+		--new-wires $(ECO_TOP)/$(ECO_NAME)_wires.txt,$(ECO_NAME)_splice)
+	$(call eco_top_step,env $(eco_top_env) ECO_LEVEL=top ECO_SPLICED_DEF=$(ECO_TOP)/$(ECO_NAME)_spliced.def ECO_NAME=$(ECO_NAME) \
+		$(PNR) flow/eco_final.tcl,$(ECO_NAME))
+	@grep -E '^eco: |^prune: |^splice: |^spef: ' $(ECO_TOP)/logs/$(ECO_NAME)_edit.log $(ECO_TOP)/logs/$(ECO_NAME)_prune.log \
+		$(ECO_TOP)/logs/$(ECO_NAME)_splice.log | cut -d: -f2-
+	@if ! grep -q 'check_drc: 0 violations' $(ECO_TOP)/logs/$(ECO_NAME).log; then \
+		echo "eco: the changed top has rule violations, see $(ECO_TOP)/$(ECO_NAME)_drc.rpt"; exit 1; fi
+
+# the edits alone, with the trial's timing of the change on estimated branches
+trial-eco-top: $(ECO_TOP_START) | eco-change $(ECO_TOP)/logs
+	$(call eco_top_step,env $(eco_top_env) ECO_LEVEL=top ECO_START=$(ECO_TOP_START) ECO_START_SPEF=$(ECO_TOP_START_SPEF) \
+		ECO_EDITS=$(ECO_TOP_EDITS) ECO_NAME=$(ECO_NAME) $(PNR) flow/eco.tcl,$(ECO_NAME)_edit)
+else
+# A change of the partition leaves the top's RTL as it is, so its layout is kept and written under the
+# ECO's name, timed with the changed partition's views.
+$(ECO_TOP)/$(ECO_NAME).key: $(ECO_TOP_START) $(ECO_PIPE_VIEW_FILES) FORCE | $(ECO_TOP)/logs
+	@$(KEY) $@ $(ECO_TOP_START) $(ECO_PIPE_VIEW_FILES) flow/eco_top.tcl $(TOP_FLOW_COMMON) $(SHIFT_SDC) -- $(TOP_ROUTE_SETTINGS)
 
 $(ECO_TOP)/$(ECO_NAME).odb: $(ECO_TOP)/$(ECO_NAME).key
 	@start=$$(date +%s); \
@@ -164,32 +238,33 @@ $(ECO_TOP)/$(ECO_NAME).odb: $(ECO_TOP)/$(ECO_NAME).key
 		> $(ECO_TOP)/logs/$(ECO_NAME).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "eco top $(ECO_NAME): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(ECO_NAME).log; exit $$status; fi
+endif
 
 $(ECO_TOP)/$(ECO_NAME).def $(ECO_TOP)/$(ECO_NAME).v $(ECO_TOP)/$(ECO_NAME).spef: $(ECO_TOP)/$(ECO_NAME).odb ;
 
-$(ECO_TOP)/$(ECO_NAME).gds: $(ECO_TOP)/$(ECO_NAME).def $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_VIEWS)/eic_pipe.lef flow/top_stream.py | $(ECO_TOP)/logs
+$(ECO_TOP)/$(ECO_NAME).gds: $(ECO_TOP)/$(ECO_NAME).def $(ECO_PIPE_FINAL).gds $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef flow/top_stream.py | $(ECO_TOP)/logs
 	@start=$$(date +%s); \
-	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" \
-		-rd cells="$(CELL_GDS)" -rd blocks=$(ECO_PIPE)/$(ECO_NAME).gds -rd def_file=$< -rd top=eic_top -rd out=$@ \
+	if klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef" \
+		-rd cells="$(CELL_GDS)" -rd blocks=$(ECO_PIPE_FINAL).gds -rd def_file=$< -rd top=eic_top -rd out=$@ \
 		-r flow/top_stream.py > $(ECO_TOP)/logs/gds.log 2>&1; then status=0; else status=$$?; fi; \
 	echo "eco top gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/gds.log; exit $$status; fi
 
 gds-eco-top: $(ECO_TOP)/$(ECO_NAME).gds
 
-eco_top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_slow.lib
-eco_top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_typical.lib
-eco_top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(ECO_VIEWS)/eic_pipe_fast.lib
+eco_top_view_libs_slow = $(SLOW_LIBS) $(top_macro_libs) $(ECO_PIPE_VIEW_DIR)/eic_pipe_slow.lib
+eco_top_view_libs_typical = $(call corner_libs,TT) $(top_macro_libs) $(ECO_PIPE_VIEW_DIR)/eic_pipe_typical.lib
+eco_top_view_libs_fast = $(FAST_LIBS) $(top_macro_libs) $(ECO_PIPE_VIEW_DIR)/eic_pipe_fast.lib
 
 define eco_top_view_step
 	@start=$$(date +%s); \
-	if env $(top_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_VIEWS)/eic_pipe.lef VIEW_DB=$(ECO_TOP)/$(ECO_NAME).odb THREADS=$(THREADS) $(3) \
+	if env $(top_env) RESULTS_DIR=$(ECO_TOP) PIPE_LEF=$(ECO_PIPE_VIEW_DIR)/eic_pipe.lef VIEW_DB=$(ECO_TOP)/$(ECO_NAME).odb THREADS=$(THREADS) $(3) \
 		$(PNR) flow/$(1).tcl > $(ECO_TOP)/logs/$(2).log 2>&1; then status=0; else status=$$?; fi; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(ECO_TOP)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(2).log; exit $$status; fi
 endef
 
-$(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_VIEWS)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
+$(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
 	$(call eco_top_view_step,top_abstract,view_abstract,VIEW_FILE=$@)
 
 $(ECO_TOP_VIEWS)/eic_top_%.spef: $(ECO_TOP)/$(ECO_NAME).spef | $(ECO_TOP_VIEWS)
@@ -199,16 +274,20 @@ $(ECO_TOP_VIEWS)/eic_top_view.sdc: $(TOP_SDC) | $(ECO_TOP_VIEWS)
 	grep -v 'set_driving_cell' $< > $@
 
 $(ECO_TOP_VIEWS)/eic_top_%.lib: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_TOP_VIEWS)/eic_top_%.spef $(ECO_TOP_VIEWS)/eic_top_view.sdc \
-		$(ECO_VIEWS)/eic_pipe_%.lib $(ECO_VIEWS)/eic_pipe.lef flow/timing_view.tcl | $(ECO_TOP)/logs
+		$(ECO_PIPE_VIEW_DIR)/eic_pipe_%.lib $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef flow/timing_view.tcl | $(ECO_TOP)/logs
 	$(call eco_top_view_step,timing_view,view_lib_$*,VIEW_CORNER=$* VIEW_LIBS="$(eco_top_view_libs_$*)" \
-		CELL_LEFS="$(TOP_CELL_LEFS) $(ECO_VIEWS)/eic_pipe.lef" VIEW_SDC=$(ECO_TOP_VIEWS)/eic_top_view.sdc \
+		CELL_LEFS="$(TOP_CELL_LEFS) $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef" VIEW_SDC=$(ECO_TOP_VIEWS)/eic_top_view.sdc \
 		VIEW_SPEF=$(ECO_TOP_VIEWS)/eic_top_$*.spef VIEW_FILE=$@ VIEW_CLOCK_SLEW=$(TOP_VIEW_CLOCK_SLEW))
 
 ECO_TOP_VIEW_FILES = $(ECO_TOP_VIEWS)/eic_top.lef $(foreach c,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/eic_top_$(c).lib $(ECO_TOP_VIEWS)/eic_top_$(c).spef)
 
 views-eco-top: $(ECO_TOP_VIEW_FILES)
 
+ifneq ($(ECO_EDITS),)
 eco: gds-eco views-eco gds-eco-top views-eco-top
+else
+eco: gds-eco-top views-eco-top
+endif
 
 # picture of the change's area, the used spares and new wires marked
 doc/images/eic_pipe_eco_$(ECO_CHANGE).png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIPE)/$(ECO_NAME)_spares.txt $(ECO_PIPE)/$(ECO_NAME)_wires.txt flow/eco_image.py

@@ -1,13 +1,20 @@
-source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-
-# released routed partition
-read_db $env(ECO_START)
-read_sdc $env(SDC_FILE)
+# released routed block: the partition, or the top with the partition's views
+if {[info exists env(ECO_LEVEL)] && $env(ECO_LEVEL) eq "top"} {
+    source [file join [file dirname [info script]] top_setup.tcl]
+    set ::clock_tree_built 1
+    read_db $env(ECO_START)
+    read_modes
+    read_spef $env(ECO_START_SPEF)
+    read_mode_constraints
+    read_spef $env(ECO_START_SPEF)
+} else {
+    source [file join [file dirname [info script]] setup.tcl]
+    set ::clock_tree_built 1
+    read_db $env(ECO_START)
+    read_sdc $env(SDC_FILE)
+    read_spef $env(ECO_START_SPEF)
+}
 set block [ord::get_db_block]
-
-# released parasitics, for the arrivals that the edits may compare
-read_spef $env(ECO_START_SPEF)
 
 # every instance as released, to show at the end that none was added, removed, resized or moved
 proc instance_state {} {
@@ -93,14 +100,15 @@ proc spare_is_free {inst} {
     return 1
 }
 
-# Takes the free spare of a kind that lies nearest to the anchor pins in sum, clears dont_touch on it
-# alone and moves exactly the pins named onto their nets; unused inputs stay on the tie net.
+# Takes the free spare that lies nearest to the anchor pins in sum, among the kinds given, each kind with
+# the pins that it connects; clears dont_touch on it alone and moves exactly those pins onto their nets,
+# so that unused inputs stay on the tie net.
 set taken {}
-proc take_spare {kinds connections anchors} {
+proc take_spare {choices anchors} {
     set best ""
     set best_distance Inf
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^spare_c[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind] || $kind ni $kinds} {
+        if {![regexp {^spare_c[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind] || ![dict exists $choices $kind]} {
             continue
         }
         if {[$inst getName] in $::taken || ![spare_is_free $inst]} {
@@ -116,14 +124,15 @@ proc take_spare {kinds connections anchors} {
         }
         if {$distance < $best_distance} {
             set best $inst
+            set best_kind $kind
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "eco: no free spare of kind $kinds"
+        error "eco: no free spare of kind [dict keys $choices]"
     }
     $best setDoNotTouch 0
-    foreach {pin net} $connections {
+    foreach {pin net} [dict get $choices $best_kind] {
         set iterm [$best findITerm $pin]
         if {$iterm eq "NULL"} {
             error "eco: [$best getName] has no pin $pin"
@@ -176,28 +185,67 @@ proc scan_chains {} {
     return $chains
 }
 
-# A used spare flop is clocked by the nearest register leaf, takes its neighbour's scan enable and joins
-# a chain of 330 flops between the two links nearest to it, so that the chains stay balanced.
+# clock port behind a clock pin, through buffers and clock gates
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A used spare flop joins a chain of its own clock domain between the two consecutive links that lie
+# nearest to it, and takes the scan enable of the link ahead of it. Its clock stays where the edits put
+# it. Chains that pass through a partition have no flop at this level and are passed over.
 proc join_chain {flop} {
-    set chains [scan_chains]
-    set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
+    set domain [clock_port [$flop findITerm CLK]]
+    if {$domain eq ""} {
+        error "eco: [$flop getName] has no clock yet"
+    }
     lassign [pin_centre [$flop findITerm CLK]] x y
     set best ""
     set best_distance Inf
-    foreach chain $chains {
-        if {[llength $chain] != $shortest} {
-            continue
-        }
-        foreach link $chain {
-            lassign [pin_centre [$link findITerm CLK]] lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$distance < $best_distance} {
-                set best $link
-                set best_distance $distance
+    set index 0
+    set candidates {}
+    foreach chain [scan_chains] {
+        if {[llength $chain] > 0 && [clock_port [[lindex $chain 0] findITerm CLK]] eq $domain} {
+            lappend candidates $index
+            for {set link 0} {$link + 1 < [llength $chain]} {incr link} {
+                set distance 0
+                foreach neighbour [lrange $chain $link [expr {$link + 1}]] {
+                    lassign [pin_centre [$neighbour findITerm CLK]] lx ly
+                    incr distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                }
+                if {$distance < $best_distance} {
+                    set best [lindex $chain $link]
+                    set best_chain $index
+                    set best_length [llength $chain]
+                    set best_distance $distance
+                }
             }
         }
+        incr index
     }
-    move_pin [$flop findITerm CLK] [[$best findITerm CLK] getNet]
+    if {$best eq ""} {
+        error "eco: no chain of $domain for [$flop getName]"
+    }
     move_pin [$flop findITerm SE] [[$best findITerm SE] getNet]
     set next {}
     foreach load [[[$best findITerm QN] getNet] getITerms] {
@@ -221,7 +269,26 @@ proc join_chain {flop} {
     foreach load $next {
         move_pin $load $output
     }
-    puts "eco: [$flop getName] joins the chain of $shortest flops after [$best getName]"
+    puts [format "eco: %s joins chain %d of %s (%d flops, chains %s of that clock here) after %s, %.1f um from the two links" \
+        [$flop getName] $best_chain $domain $best_length [join $candidates ,] [$best getName] \
+        [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    return $best_chain
+}
+
+# Reports that the edits name as lists of report_checks options, with pin names after -from, -through
+# and -to; the same lists serve before the change, at the trial and after routing.
+proc trial_reports {file} {
+    file delete $file
+    foreach arguments $::trial_reports {
+        set options {}
+        foreach {option value} $arguments {
+            if {$option in {-from -through -to}} {
+                set value [get_pins $value]
+            }
+            lappend options $option $value
+        }
+        report_checks {*}$options -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $file
+    }
 }
 
 # the change's own edits
@@ -281,3 +348,26 @@ foreach name $taken {
 close $report
 
 write_def $results/$env(ECO_NAME)_edit.def
+
+# The change's paths before routing, where the edits name them: every touched net estimated from its
+# pins' places, every other net with its released parasitics.
+if {[info exists ::trial_reports]} {
+    exec python3 [file join [file dirname [info script]] eco_wires.py] spef-drop --spef $env(ECO_START_SPEF) \
+        --touched $results/$env(ECO_NAME)_touched.txt --output $results/$env(ECO_NAME)_kept.spef >@ stdout
+    estimate_parasitics -placement
+    read_spef $results/$env(ECO_NAME)_kept.spef
+    if {[info exists env(ECO_LEVEL)] && $env(ECO_LEVEL) eq "top"} {
+        read_mode_constraints
+        read_spef $results/$env(ECO_NAME)_kept.spef
+    }
+    trial_reports $results/$env(ECO_NAME)_trial.rpt
+    set handle [open $results/$env(ECO_NAME)_reports.tcl w]
+    puts $handle [list set ::trial_reports $::trial_reports]
+    close $handle
+    file delete $results/$env(ECO_NAME)_trial_nets.rpt
+    foreach name [dict keys $touched] {
+        report_net -digits 2 $name >> $results/$env(ECO_NAME)_trial_nets.rpt
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+}

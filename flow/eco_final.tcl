@@ -1,10 +1,19 @@
-source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-
-# the changed partition, from the spliced wires
-read_def $env(ECO_SPLICED_DEF)
-read_sdc $env(SDC_FILE)
-apply_layout_settings
+# the changed block, from the spliced wires
+set top_level [expr {[info exists env(ECO_LEVEL)] && $env(ECO_LEVEL) eq "top"}]
+if {$top_level} {
+    source [file join [file dirname [info script]] top_setup.tcl]
+    set ::clock_tree_built 1
+    read_def $env(ECO_SPLICED_DEF)
+    read_modes
+    apply_layout_settings
+    apply_top_settings
+} else {
+    source [file join [file dirname [info script]] setup.tcl]
+    set ::clock_tree_built 1
+    read_def $env(ECO_SPLICED_DEF)
+    read_sdc $env(SDC_FILE)
+    apply_layout_settings
+}
 set block [ord::get_db_block]
 
 # The DEF holds no dont_touch, so every spare still free takes it again: gates, tie cells and flops, told
@@ -64,10 +73,21 @@ puts "eco final: $linked flops on $chain chains"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$env(ECO_NAME).spef
 read_spef $results/$env(ECO_NAME).spef
-read_sdc $env(SDC_FILE)
+if {$top_level} {
+    read_mode_constraints
+    read_spef $results/$env(ECO_NAME).spef
+} else {
+    read_sdc $env(SDC_FILE)
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+if {$top_level} {
+    report_mode_slack
+    report_clock_skew
+    report_clock_skew -hold
+    report_clock_offsets
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout slew capacitance} > $results/$env(ECO_NAME)_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $results/$env(ECO_NAME)_hold.rpt
@@ -77,11 +97,28 @@ close $report
 file delete $results/$env(ECO_NAME)_change.rpt
 foreach name $used {
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    foreach corner {slow fast} {
-        report_checks -through $outputs -path_delay max -corner $corner -format full_clock_expanded \
+    set scenes [expr {$top_level ? {slow fast shift_slow shift_fast} : {slow fast}}]
+    set scene_option [expr {$top_level ? "-scene" : "-corner"}]
+    foreach corner $scenes {
+        report_checks -through $outputs -path_delay max $scene_option $corner -format full_clock_expanded \
             -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_change.rpt
-        report_checks -through $outputs -path_delay min -corner $corner -format full_clock_expanded \
+        report_checks -through $outputs -path_delay min $scene_option $corner -format full_clock_expanded \
             -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_change.rpt
+    }
+}
+# the change's own reports, where the edits named them
+if {[file exists $results/$env(ECO_NAME)_reports.tcl]} {
+    source $results/$env(ECO_NAME)_reports.tcl
+    file delete $results/$env(ECO_NAME)_after.rpt
+    foreach arguments $::trial_reports {
+        set options {}
+        foreach {option value} $arguments {
+            if {$option in {-from -through -to}} {
+                set value [get_pins $value]
+            }
+            lappend options $option $value
+        }
+        report_checks {*}$options -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $results/$env(ECO_NAME)_after.rpt
     }
 }
 report_design_area

@@ -73,12 +73,33 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-set routed 0
+
+# A net with many kept pins (a clock leaf, a scan enable) is routed in a pass of its own after the
+# others, which are then held as well: the scratch session cannot connect its kept pins to its held
+# wire, and the router's repair of those pins would otherwise spread over the other new branches.
+set wide_limit 8
+set first_pass {}
+set later_passes {}
 dict for {name pins} $touched {
-    set net [$block findNet $name]
-    set joins [expr {[dict exists $attach $name] ? [dict get $attach $name] : {}}]
-    set added 0
+    set kept 0
     foreach entry $pins {
+        incr kept [expr {[lindex $entry 0] eq "kept"}]
+    }
+    if {$kept > $wide_limit} {
+        lappend later_passes $name
+    } else {
+        lappend first_pass $name
+    }
+}
+
+# a touched net keeps only its new pins and its joins, as pins of its own
+proc open_net {name} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set net [$block findNet $name]
+    set joins [expr {[dict exists $::attach $name] ? [dict get $::attach $name] : {}}]
+    set added 0
+    foreach entry [dict get $::touched $name] {
         lassign $entry state pin
         if {$state eq "added"} {
             incr added
@@ -95,11 +116,13 @@ dict for {name pins} $touched {
         }
         if {!$keep} {
             lassign [split $pin /] inst_name term
-            [[$block findInst $inst_name] findITerm $term] disconnect
+            set iterm [[$block findInst $inst_name] findITerm $term]
+            $iterm disconnect
+            dict lappend ::opened $name $iterm
         }
     }
     if {$added == 0} {
-        continue
+        return 0
     }
     set index 0
     foreach join $joins {
@@ -116,14 +139,51 @@ dict for {name pins} $touched {
         odb::dbBox_create $pin $layer {*}$box
         $pin setPlacementStatus FIRM
     }
-    incr routed
+    return 1
 }
-puts "eco route: $routed nets to route"
 
-# the new branches, on the change's layers alone
 source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $env(ECO_LAYERS)
-global_route -verbose
-detailed_route -output_drc $env(ECO_ROUTE_DRC) -verbose 1 -bottom_routing_layer [lindex [split $env(ECO_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $env(ECO_LAYERS) -] 1]
-write_def $env(ECO_ROUTED_DEF)
+lassign [split $env(ECO_LAYERS) -] bottom top
+set opened [dict create]
+set passes [list $first_pass {*}[lmap name $later_passes {list $name}]]
+set pass 0
+set outputs {}
+foreach nets $passes {
+    set routed 0
+    foreach name $nets {
+        incr routed [open_net $name]
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$name in $nets} {
+            $net clearSpecial
+        } else {
+            $net setSpecial
+        }
+    }
+    puts "eco route: pass $pass, $routed nets to route: [join $nets {, }]"
+    if {$routed > 0} {
+        global_route -verbose
+        detailed_route -output_drc [file rootname $env(ECO_ROUTE_DRC)]_$pass.rpt -verbose 1 \
+            -bottom_routing_layer $bottom -top_routing_layer $top
+    }
+    set output [file rootname $env(ECO_ROUTED_DEF)]_$pass.def
+    write_def $output
+    lappend outputs $output
+
+    # this pass's branches are held from here on, as the released wires are, with their kept pins back
+    foreach name $nets {
+        set net [$block findNet $name]
+        hold_wire $net
+        if {[dict exists $opened $name]} {
+            foreach iterm [dict get $opened $name] {
+                $iterm connect $net
+            }
+        }
+    }
+    incr pass
+}
+set handle [open $env(ECO_ROUTED_DEF) w]
+puts $handle [join $outputs "\n"]
+close $handle

@@ -185,7 +185,9 @@ def prune(arguments):
         kept_boxes = [box for _, box in pins["kept"]]
         removed_nodes = set()
         for pin, box in pins["removed"]:
-            ends = [node for node in graph if node[0] == "M1" and inside(node, box)]
+            # a pin with an M2 shape (the scan flop's D) may be reached on M2 without a via
+            ends = [node for node in graph if node[0] == "M1" and inside(node, box)] or \
+                [node for node in graph if node[0] == "M2" and inside(node, box)]
             if not ends:
                 fail(f"no wire of {net} reaches its removed pin {pin}")
             removed_nodes.update(ends)
@@ -368,20 +370,28 @@ def components(text):
 
 def splice(arguments):
     text = open(arguments.def_file).read()
-    routed = open(arguments.routed).read()
+    # the router's DEFs, one a pass, listed in a file of their names, or a single DEF
+    listed = open(arguments.routed).read()
+    paths = listed.split() if not listed.lstrip().startswith(("VERSION", "#")) and "DESIGN" not in listed[:2000] \
+        else [arguments.routed]
+    passes = []
+    for path in paths:
+        routed = open(path).read()
+        passes.append((routed, net_entries(routed)))
     touched = read_touched(arguments.touched)
     top_layer = layer_number(arguments.top_layer)
     entries = net_entries(text)
-    routed_entries = net_entries(routed)
     replacements = []
     new_wires = []
     for net in touched:
         start, end = entries[net]
         head, statements = split_entry(text[start:end])
-        if net in routed_entries:
-            _, new = split_entry(routed[slice(*routed_entries[net])])
-        else:
-            new = []
+        new = []
+        for routed, routed_entries in passes:
+            if net in routed_entries:
+                _, new = split_entry(routed[slice(*routed_entries[net])])
+                if new:
+                    break
         for tokens in new:
             layer, _, via, _ = parse_statement(tokens)
             names = [layer] + (list(via_layers(via)) if via else [])
@@ -410,6 +420,39 @@ def splice(arguments):
             handle.write(" ".join(str(value) for value in row) + "\n")
 
 
+def spef_drop(arguments):
+    touched = set(read_touched(arguments.touched))
+    text = open(arguments.spef).read()
+    names = {}
+    start = max(text.find("*NAME_MAP"), 0)
+    for line in text[start:text.find("*D_NET")].splitlines()[1:]:
+        fields = line.split()
+        if len(fields) == 2 and fields[0].startswith("*"):
+            names[fields[0]] = fields[1].replace("\\", "")
+    kept = []
+    dropped = 0
+    position = 0
+    while True:
+        begin = text.find("*D_NET ", position)
+        if begin < 0:
+            kept.append(text[position:])
+            break
+        finish = text.find("*END", begin)
+        if finish < 0:
+            fail(f"{arguments.spef}: a net without *END")
+        finish = text.find("\n", finish) + 1
+        kept.append(text[position:begin])
+        name = text[begin:text.find("\n", begin)].split()[1]
+        if names.get(name, name).replace("\\", "") in touched:
+            dropped += 1
+        else:
+            kept.append(text[begin:finish])
+        position = finish
+    missing = len({name.replace("\\", "") for name in touched}) - dropped
+    print(f"spef: {dropped} touched nets left out, {missing} of them new")
+    open(arguments.output, "w").write("".join(kept))
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("prune")
@@ -428,5 +471,10 @@ command.add_argument("--top-layer", required=True)
 command.add_argument("--output", required=True)
 command.add_argument("--new-wires", required=True, help="list of the new segments and vias, for the picture")
 command.set_defaults(run=splice)
+command = commands.add_parser("spef-drop")
+command.add_argument("--spef", required=True, help="the released parasitics")
+command.add_argument("--touched", required=True)
+command.add_argument("--output", required=True)
+command.set_defaults(run=spef_drop)
 arguments = parser.parse_args()
 arguments.run(arguments)
