@@ -3,8 +3,9 @@ response head seen on the CPU stream marks its command as decoded. The run confi
 set by drops, kept by plain reads, cleared by a read and clear, a drop one cycle ahead of a clear's decode cycle
 (in the clear's data and cleared) and one in that cycle (not in the data and kept), left by a CPU reset, a clear
 cut off by a CPU reset in a holding register or in the response FIFO, a clear whose data beat a CPU reset cuts
-off after its head was presented or taken, and cleared by a core reset. The stimulus of every other run is
-unchanged.
+off after its head was presented or taken, and cleared by a core reset. The drop-count run ends with 65,536
+requests dropped at full holding registers, after which the status reads count 0 with the flag set, and 0 after
+a clear. The stimulus of every other run is unchanged.
 
 --- a/tb/eic_tb.sv
 +++ b/tb/eic_tb.sv
@@ -260,3 +261,87 @@ unchanged.
      background_load[2] = 1000;
      background_from[2] = edge_count + 4;
      background_until[2] = edge_count + 124;
+@@ -2634,6 +2845,83 @@
+       run(make_command(TABLE_DROP, OP_CLEAR, p, reasons[p], 64'd0));
+     end
+     read_counters(0);
++
++    request_drop_wrap();
++  endtask
++
++  // 65,536 requests dropped at full holding registers: the count wraps to 0 and the lost-request flag stays set
++  localparam int WRAP_CYCLES = 65536 / PIPES;
++  localparam int HELD_RESPONSES = 33;
++
++  task automatic request_drop_wrap();
++    int first_edge;
++    int s0;
++    realtime period;
++    command_item c;
++    command_item wrapped;
++    command_item cleared;
++    beat_t request;
++    period = (core_high_ps + core_low_ps) * 1ps;
++    run(make_command(TABLE_STATUS, OP_CLEAR, 0, 0, 64'd0));
++
++    // The response FIFO holds 32 responses and the CPU stream's output registers one, so with cpu_tready low the
++    // engine stops after 33, and two more requests on each pipe fill its holding registers. None is dropped.
++    tready_mode = 2;
++    tready_value = 1'b0;
++    max_outstanding = 64;
++    s0 = edge_count + 4;
++    for (int k = 0; k < HELD_RESPONSES + 2 * PIPES; k++)
++      schedule(k % PIPES, s0 + 12 * k, command_item_of(rejected_command()));
++    wait_edge(s0 + 12 * (HELD_RESPONSES + 2 * PIPES) + 100);
++
++    // A request on every input in every cycle, under a tag that no command holds, so that a response to one of
++    // them would match nothing.
++    c = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
++    c.tag = allocate_tag();
++    request = build_config(c);
++    bulk = 1;
++    window_open = 0;
++    core_checking = 0;
++    cpu_checking = 0;
++    @(negedge clk_core);
++    for (int p = 0; p < PIPES; p++) begin
++      hdr_in_valid[p] = 1'b1;
++      hdr_in_data[p] = request;
++      hdr_in_len[p] = 16'd64;
++      hdr_in_port[p] = CPU_PORT;
++    end
++    first_edge = edge_count + 1;
++    #(real'(WRAP_CYCLES) * period);
++    for (int p = 0; p < PIPES; p++)
++      hdr_in_valid[p] = 1'b0;
++    if (edge_count != first_edge + WRAP_CYCLES - 1)
++      fail($sformatf("requests held from edge %0d to %0d, not %0d edges", first_edge, edge_count, WRAP_CYCLES));
++    for (int p = 0; p < PIPES; p++) begin
++      last_header_edge[p] = edge_count;
++      header_held[p] = 0;
++    end
++    repeat (20)
++      @(negedge clk_core);
++    activity_seen = activity_now();
++    bulk = 0;
++    core_checking = 1;
++    cpu_checking = 1;
++    model.count_request_drops(PIPES * WRAP_CYCLES);
++    requests_dropped += PIPES * WRAP_CYCLES;
++
++    tready_mode = 0;
++    wait_quiet();
++    max_outstanding = 2;
++    wrapped = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
++    run(wrapped);
++    run(make_command(TABLE_STATUS, OP_CLEAR, 0, 0, 64'd0));
++    cleared = make_command(TABLE_STATUS, OP_READ, 0, 0, 64'd0);
++    run(cleared);
++    $display("request drop wrap: %0d requests dropped, status %h, after a clear %h", PIPES * WRAP_CYCLES, wrapped.response,
++             cleared.response);
++    if (wrapped.response !== 64'h1_0000_0000 || cleared.response !== 64'd0)
++      fail($sformatf("status %h after %0d dropped requests and %h after a clear, expected 100000000 and 0",
++                     wrapped.response, PIPES * WRAP_CYCLES, cleared.response));
+   endtask
+ 
+   // Ingress_E-CID check
