@@ -82,7 +82,7 @@ a clear. The stimulus of every other run is unchanged.
 +  task automatic flag_status(string step, int op, int pipe, output command_item c);
 +    c = make_command(TABLE_STATUS, op, $urandom_range(0, 3), 0, 64'd0);
 +    run(c, pipe);
-+    $display("lost flag, %s: %s on pipe %0d returned %h", step, c.name(), pipe, c.response);
++    $display("lost flag, %s: %s, sent on pipe %0d, returned %h", step, c.name(), pipe, c.response);
 +  endtask
 +
 +  // drops on pipe last + 1 after a status read on pipe last, so that the round robin starts there
