@@ -5,7 +5,7 @@
 # start databases and writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START
 # and ECO_TOP_START for another start.
 .PHONY: eco-source synth-eco synth-eco-top route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco \
-	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case
+	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case
 
 ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
@@ -264,8 +264,10 @@ define eco_top_view_step
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/logs/$(2).log; exit $$status; fi
 endef
 
-$(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef flow/top_abstract.tcl | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
+$(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_PIPE_VIEW_DIR)/eic_pipe.lef $(TOP_VIEWS)/eic_top.lef flow/top_abstract.tcl \
+		flow/lef_pin_order.py | $(ECO_TOP_VIEWS) $(ECO_TOP)/logs
 	$(call eco_top_view_step,top_abstract,view_abstract,VIEW_FILE=$@)
+	python3 flow/lef_pin_order.py --reference $(TOP_VIEWS)/eic_top.lef --lef $@
 
 $(ECO_TOP_VIEWS)/eic_top_%.spef: $(ECO_TOP)/$(ECO_NAME).spef | $(ECO_TOP_VIEWS)
 	cp $< $@
@@ -295,18 +297,32 @@ doc/images/eic_pipe_eco_$(ECO_CHANGE).png: $(ECO_PIPE)/$(ECO_NAME).gds $(ECO_PIP
 	klayout -zz -rd gds=$(ECO_PIPE)/$(ECO_NAME).gds -rd spares=$(ECO_PIPE)/$(ECO_NAME)_spares.txt \
 		-rd wires=$(ECO_PIPE)/$(ECO_NAME)_wires.txt -rd out=$@ -r flow/eco_image.py > $(ECO_PIPE)/logs/image.log 2>&1
 
-image-eco: doc/images/eic_pipe_eco_$(ECO_CHANGE).png
+doc/images/eic_top_eco_$(ECO_CHANGE).png: $(ECO_TOP)/$(ECO_NAME).gds $(ECO_TOP)/$(ECO_NAME)_spares.txt $(ECO_TOP)/$(ECO_NAME)_wires.txt flow/eco_image.py
+	mkdir -p doc/images
+	klayout -zz -rd gds=$(ECO_TOP)/$(ECO_NAME).gds -rd spares=$(ECO_TOP)/$(ECO_NAME)_spares.txt \
+		-rd wires=$(ECO_TOP)/$(ECO_NAME)_wires.txt -rd out=$@ -r flow/eco_image.py > $(ECO_TOP)/logs/image.log 2>&1
+
+image-eco: $(if $(ECO_EDITS),doc/images/eic_pipe_eco_$(ECO_CHANGE).png) $(if $(ECO_TOP_EDITS),doc/images/eic_top_eco_$(ECO_CHANGE).png)
 
 # the project's checks on the changed layouts, with the patched bench
 eco_bench_settings = CHECKS=$(ECO)/checks CHECK_BENCH_LIST=$(ECO_SOURCE)/tree/tb/bench.f CHECK_CELLS_LIST=$(ECO_SOURCE)/tree/tb/cells.f
-eco_check_settings = $(eco_bench_settings) CHECK_PIPE_DB=$(ECO_PIPE)/$(ECO_NAME).odb CHECK_PIPE_DEF=$(ECO_PIPE)/$(ECO_NAME).def \
-	CHECK_PIPE_NETLIST=$(ECO_PIPE)/$(ECO_NAME).v CHECK_PIPE_SPEF_DIR=$(ECO_VIEWS) CHECK_PIPE_CHAINS=$(ECO_PIPE)/$(ECO_NAME)_chains.txt \
-	CHECK_PIPE_VIEWS=$(ECO_VIEWS) CHECK_TOP_DB=$(ECO_TOP)/$(ECO_NAME).odb CHECK_TOP_DEF=$(ECO_TOP)/$(ECO_NAME).def \
-	CHECK_TOP_NETLIST=$(ECO_TOP)/$(ECO_NAME).v CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS)
+ECO_PIPE_CHAINS = $(if $(ECO_EDITS),$(ECO_PIPE)/$(ECO_NAME)_chains.txt,$(PIPE)/4_1_scan_chains.txt)
+ECO_TOP_CHAINS = $(if $(ECO_TOP_EDITS),$(ECO_TOP)/$(ECO_NAME)_chains.txt,$(TOP)/4_1_scan_chains.txt)
+eco_check_settings = $(eco_bench_settings) CHECK_PIPE_DB=$(ECO_PIPE_FINAL).odb CHECK_PIPE_DEF=$(ECO_PIPE_FINAL).def \
+	CHECK_PIPE_NETLIST=$(ECO_PIPE_FINAL).v CHECK_PIPE_SPEF_DIR=$(ECO_PIPE_VIEW_DIR) CHECK_PIPE_CHAINS=$(ECO_PIPE_CHAINS) \
+	CHECK_PIPE_VIEWS=$(ECO_PIPE_VIEW_DIR) CHECK_TOP_DB=$(ECO_TOP)/$(ECO_NAME).odb CHECK_TOP_DEF=$(ECO_TOP)/$(ECO_NAME).def \
+	CHECK_TOP_NETLIST=$(ECO_TOP)/$(ECO_NAME).v CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS) \
+	CHECK_TOP_CHAINS=$(ECO_TOP_CHAINS)
 
+ifneq ($(ECO_EDITS),)
 checks-eco: eco
 	$(MAKE) --no-print-directory checks $(eco_check_settings)
 	$(MAKE) --no-print-directory check_eco_top_unchanged
+else
+checks-eco: eco
+	$(MAKE) --no-print-directory checks $(eco_check_settings)
+	$(MAKE) --no-print-directory check_eco_partition_release eco_partition_case
+endif
 
 drop_count_bench_eco: eco-source
 	$(MAKE) --no-print-directory drop_count_bench $(eco_bench_settings)
@@ -317,6 +333,37 @@ check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def
 	@if cmp -s $(ECO_TOP_START_DEF) $(ECO_TOP)/$(ECO_NAME).def; then \
 		echo "PASS check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def equals $(ECO_TOP_START_DEF)"; \
 	else echo "FAIL check_eco_top_unchanged: $(ECO_TOP)/$(ECO_NAME).def differs from $(ECO_TOP_START_DEF)"; exit 1; fi
+
+# A change of the top alone takes the released partition as it is: its layout, netlist and views equal
+# the release's byte for byte, as checks/partition_release_2_0.txt lists them (written by
+# checks/release_files.py from the closing build of release 2.0).
+PARTITION_RELEASE = checks/partition_release_2_0.txt
+
+check_eco_partition_release: $(PIPE)/6_final.def $(PIPE)/6_final.gds $(PIPE)/6_final.v views-pipe
+	@python3 checks/release_files.py check --root $(BUILD) --list $(PARTITION_RELEASE) --name check_eco_partition_release
+
+# the comparison must fail on a view changed by one byte
+eco_partition_case: views-pipe | $(ECO)/case
+	@rm -rf $(ECO)/case/partition && mkdir -p $(ECO)/case/partition/eic_pipe
+	@cp -r $(PIPE)/6_final.def $(PIPE)/6_final.gds $(PIPE)/6_final.v $(VIEWS) $(ECO)/case/partition/eic_pipe/
+	@sed -i '0,/cell_rise/s//cell_rise /' $(ECO)/case/partition/eic_pipe/views/eic_pipe_fast.lib
+	@if python3 checks/release_files.py check --root $(ECO)/case/partition --list $(PARTITION_RELEASE) \
+		--name eco_partition_case; then echo "eco_partition_case: a changed view passed"; exit 1; fi
+	@echo "eco_partition_case: the changed view failed, as it must"
+
+# the comparison itself, on copies of two constraint files: equal copies pass and a copy with one line
+# more fails, with no build needed
+release_files_case: | $(ECO)/case
+	@rm -rf $(ECO)/case/release_files && mkdir -p $(ECO)/case/release_files/constraints
+	@cp constraints/eic_pipe.sdc constraints/eic_top.sdc $(ECO)/case/release_files/constraints/
+	@python3 checks/release_files.py record --root $(ECO)/case/release_files --source "copies of two constraint files" \
+		--title "release_files_case" --list $(ECO)/case/release_files/list.txt constraints/eic_pipe.sdc constraints/eic_top.sdc
+	@python3 checks/release_files.py check --root $(ECO)/case/release_files --list $(ECO)/case/release_files/list.txt \
+		--name release_files_case
+	@echo "# one line more" >> $(ECO)/case/release_files/constraints/eic_top.sdc
+	@if python3 checks/release_files.py check --root $(ECO)/case/release_files --list $(ECO)/case/release_files/list.txt \
+		--name release_files_case; then echo "release_files_case: a changed file passed"; exit 1; fi
+	@echo "release_files_case: the changed file failed, as it must"
 
 # The splice must refuse a branch above the change's layers and a component that moved, and the pruning a
 # lost pin that no released wire reaches; a branch on the change's layers is taken.
