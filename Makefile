@@ -286,6 +286,9 @@ signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_pipe.toml -j 8
 	signoff run signoff/eic_top.toml -j 8
 	$(MAKE) checks
+	$(MAKE) eco synth-eco-top ECO_CHANGE=$(RELEASE_CHANGE)
+	signoff run signoff/eic_top-eco.toml -j 8
+	$(MAKE) checks-eco ECO_CHANGE=$(RELEASE_CHANGE)
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC, chain and rule reports and the
 # idle-power figure, and a list of them with the database that each comes from
@@ -300,7 +303,7 @@ handoff_view = cp $(2) $(1)/$(3)/$(4); printf '%s\t%s\t%s\t%s\t%s\n' '$(3)/$(4)'
 
 # every view of one release: $(1) release folder, $(2) partition database, $(3) partition GDS, $(4) partition
 # views, $(5) partition netlist, $(6) top database, $(7) top GDS, $(8) top views, $(9) top netlist, $(10) and
-# $(11) the chain reports of the partition and the top
+# $(11) the chain reports of the partition and the top, $(12) the checks' folder
 define handoff_release
 	rm -rf $(1)
 	mkdir -p $(1)/eic_pipe $(1)/eic_top
@@ -321,14 +324,17 @@ define handoff_release
 	$(call handoff_view,$(1),constraints/eic_top.sdc,eic_top,eic_top.sdc,flow,$(6),constraints of the layout flow and the body of both modes)
 	$(foreach m,func shift,$(call handoff_view,$(1),constraints/eic_top_$(m).sdc,eic_top,eic_top_$(m).sdc,$(m),$(6),constraints of the $(m) mode);)
 	$(call handoff_view,$(1),$(11),eic_top,eic_top_scan_chains.txt,shift,$(6),scan chains 32 to 35 of the top itself as chain and instance in shift order from scan_in)
-	$(foreach level,eic_pipe eic_top,$(call handoff_view,$(1),$(CHECKS)/rules_summary_$(level).txt,$(level),$(level)_rules.txt,all,$(if $(filter eic_pipe,$(level)),$(2),$(6)),rule report: the manufacturability rules checked and their exceptions);)
-	$(call handoff_view,$(1),$(CHECKS)/idle_power.txt,eic_top,eic_top_idle_power.txt,TT,$(6),idle and full-load standard-cell power of the block from the workload run)
+	$(foreach level,eic_pipe eic_top,$(call handoff_view,$(1),$(12)/rules_summary_$(level).txt,$(level),$(level)_rules.txt,all,$(if $(filter eic_pipe,$(level)),$(2),$(6)),rule report: the manufacturability rules checked and their exceptions);)
+	$(call handoff_view,$(1),$(12)/idle_power.txt,eic_top,eic_top_idle_power.txt,TT,$(6),idle and full-load standard-cell power of the block from the workload run)
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
+# Release 2.1 is release 2.0 with the metal-only change of the top in eco/lost_flag.
 RELEASE = 2.0
+RELEASE_ECO = 2.1
+RELEASE_CHANGE = lost_flag
 
-.PHONY: ci signoff handoff
+.PHONY: ci signoff handoff handoff-eco
 
 include flow/top.mk
 include flow/sram_views.mk
@@ -345,4 +351,9 @@ $(CHECKS)/idle_power.txt:
 	@echo "handoff: no idle-power figure, run make checks first"; exit 1
 
 handoff: gds-pipe views-pipe gds-top views-top $(CHECKS)/rules_summary_eic_pipe.txt $(CHECKS)/rules_summary_eic_top.txt $(CHECKS)/idle_power.txt
-	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(CHECK_PIPE_CHAINS),$(CHECK_TOP_CHAINS))
+	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(PIPE)/4_1_scan_chains.txt,$(TOP)/4_1_scan_chains.txt,$(CHECKS))
+	$(MAKE) --no-print-directory handoff-eco ECO_CHANGE=$(RELEASE_CHANGE) CHECKS=$(ECO)/checks
+
+# release 2.1: the changed top, with release 2.0's partition as it is
+handoff-eco: eco $(ECO)/checks/rules_summary_eic_pipe.txt $(ECO)/checks/rules_summary_eic_top.txt $(ECO)/checks/idle_power.txt
+	$(call handoff_release,$(HANDOFF)/release-$(RELEASE_ECO),$(ECO_PIPE_FINAL).odb,$(ECO_PIPE_FINAL).gds,$(ECO_PIPE_VIEW_DIR),$(ECO_PIPE_VIEW_DIR)/eic_pipe.v,$(ECO_TOP)/$(ECO_NAME).odb,$(ECO_TOP)/$(ECO_NAME).gds,$(ECO_TOP_VIEWS),$(ECO_TOP)/$(ECO_NAME).v,$(ECO_PIPE_CHAINS),$(ECO_TOP_CHAINS),$(ECO)/checks)
