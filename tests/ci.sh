@@ -29,8 +29,15 @@ step top_function signoff run signoff/eic_top.toml --only lock,design,bench,cove
 # the partition's planted faults, each to be caught by the bench, which the function run leaves out
 step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
 
-# drop counters past bit 24, a directed run too long for the sign-off's short set
+# release 2.1's bench and model on the patched RTL, and its four planted faults of the lost-request flag
+step eco_source make eco-source ECO_CHANGE=lost_flag
+step top_eco_function signoff run signoff/eic_top-eco.toml --only lock,design,bench --out build/signoff/ci_top_eco_function
+step top_eco_faults signoff run signoff/eic_top-eco.toml --only faults --out build/signoff/ci_top_eco_faults
+
+# drop counters past bit 24, a directed run too long for the sign-off's short set, and release 2.1's
+# count wrapping to 0 with the lost-request flag set
 step drop_count make drop_count_bench
+step drop_count_eco make drop_count_bench_eco ECO_CHANGE=lost_flag
 
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow
@@ -92,6 +99,9 @@ step top_pins_case bash -c 'out=$(make -s top_pins_case) && grep -qxF \
 # the metal-only change's wiring must refuse a branch above its layers, a moved component and a lost pin
 # that no wire reaches
 step eco_wires_case make eco_wires_case
+
+# the comparison of a partition with its release must fail on a changed file
+step release_files_case make release_files_case
 
 # the memories' derived views must refuse a changed timing value, and the IR split a solver's figure
 # that its own segments do not give
