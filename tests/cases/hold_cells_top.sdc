@@ -1,4 +1,4 @@
-create_clock -name clk_core -period 941.1 [get_ports clk_core]
+create_clock -name clk_core -period 888.8 [get_ports clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_input_delay -clock clk_core 0 [get_ports {scan_en scan_in data_in}]
 set_output_delay -clock clk_core 0 [get_ports scan_out]

@@ -1,4 +1,4 @@
-create_clock -name clk_core -period 941.1 [get_ports clk_core]
+create_clock -name clk_core -period 888.8 [get_ports clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk_core]
