@@ -496,7 +496,9 @@ delivered with the block carry dont_touch on every spare, and on release 2.0's
 final databases ``make check_spares_dont_touch`` found all 143 free spares of
 the partition and all 1,199 of the top with the flag (runs/r24). In release 1.2 the
 flops were left free, and release 1.3's changed partition database left the
-clusters' tie cells without the flag.
+clusters' tie cells without the flag. Release 2.1 uses seven spares of the
+top's cluster 12 (Design specification, Release 2.1), and its database keeps
+the flag on the other 1,192.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +623,18 @@ pipeline, and must now write it 0 on every context unless the exemption is
 wanted. This is the one change of the software interface in release 1.3, and
 release 2.0 keeps it, with the rule in its RTL.
 
+From release 2.1 bit 32 of the status word is a sticky flag of lost
+configuration requests, set whenever a request is dropped because its pipe's
+holding registers are full and cleared by a status read and clear or by
+``rst_core_n`` (Interface specification, Commands). Up to release 2.0 the bit
+reads 0, and software that reads only bits 31:0 sees no change. This is the one
+change of the software interface in release 2.1. Firmware raises its
+configuration-loss alarm from the flag, since the drop count wraps after 65,536
+drops. A status read and clear clears the flag and the counts when the engine
+decodes it, so if ``rst_cpu_n`` is asserted while such a read is outstanding,
+its response and with it the flag may be lost: firmware treats a CPU reset with
+a status read and clear outstanding as a possible loss.
+
 Software must read and clear each frame and byte counter at least once in 0.2 s,
 because the frame count can wrap after 2^28 / 1.125e9 = 0.239 s on a context
 that receives a header in every cycle (0.25 s in releases 1.0 to 1.3), so the
@@ -641,6 +655,14 @@ The views are the same files as in releases 1.0 to 1.3. Releases 1.2 and 1.3
 are rebuilt from commit 313b9b5 and releases 1.0 and 1.1 from their own
 commits, as the README gives, and ``make handoff`` (``make handoff-1.0`` for
 release 1.0) at those commits writes their views.
+
+Release 2.1 is a metal-only change of release 2.0's top. ``make handoff``
+writes its views beside release 2.0's, into ``build/handoff/release-2.1``. The
+top's GDS differs from release 2.0's on M1 to M3, V1 and V2 only, and its
+netlist, parasitics, abstract, timing views and chain reports (chain 33 one
+flop longer) change with it. The SDC files, pins, outline and port budgets are
+release 2.0's, and the partition's files are release 2.0's byte for byte. A chip
+that holds release 2.0 takes release 2.1 by new masks of those layers alone.
 
 Release 2.0 keeps the pins, outline, supply pins, reserved tracks and port
 budgets at the block's edge of the earlier releases. It is a new layout of both

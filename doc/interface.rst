@@ -614,12 +614,36 @@ Any other table, operation or an index out of range (contexts and counters 512,
 attributes 2048, drop counters 1 to 6, status 0) is rejected at once with status
 1 and data 0, and changes nothing.
 
-Status word: bits 15:0 the requests dropped because their pipe's holding
-registers were full; bits 31:16 the commands that waited more than 256 cycles for
-a free slot in some pipe, counted as the commands not complete 266 cycles after
-the engine issued them (10 cycles is the round trip without a wait); bits 63:32
-are 0. Both counts wrap, and read and clear sets them to 0. ``rst_core_n``
-clears them and ``rst_cpu_n`` leaves them.
+The status word holds two counts and, from release 2.1, one flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - requests dropped because their pipe's holding registers were full
+   * - 31:16
+     - commands that waited more than 256 cycles for a free slot in some pipe,
+       counted as the commands not complete 266 cycles after the engine issued
+       them (10 cycles is the round trip without a wait)
+   * - 32
+     - lost requests (from release 2.1): set at the end of every cycle in which
+       one or more requests are dropped, as bits 15:0 count them
+   * - 63:33
+     - 0
+
+Both counts wrap, and read and clear sets them to 0. The flag stays set until a
+read and clear or ``rst_core_n`` clears it. A drop in the cycle of a read and
+clear leaves the flag set, as the count keeps that cycle's drops. A read, with
+or without clear, returns the flag and the counts as they were before the
+cycle in which the engine decodes it. ``rst_core_n`` clears the counts and the
+flag, and ``rst_cpu_n`` leaves them.
+
+Bit 32 is a change of the software interface, made in release 2.1. Up to
+release 2.0 it reads 0. The counts alone can read 0 after a loss, since bits
+15:0 wrap after 65,536 drops, so firmware raises its configuration-loss alarm
+from bit 32. Software that reads only bits 31:0 sees no change.
 
 Response
 ~~~~~~~~
@@ -765,7 +789,13 @@ specification, Reset length and recovery).
 A reset cancels every outstanding command: after it the CPU counts none
 outstanding and sends again any write that it has no response for. A token that
 a partition had already taken still acts there after ``rst_cpu_n`` alone, so a
-write or a clear may have landed although its response is lost. After
+write or a clear may have landed although its response is lost. The same holds
+for a status read and clear: it clears the counts and the lost-request flag
+when the engine decodes it, and if ``rst_cpu_n`` empties the response FIFO
+before its data beat is taken, the flag and the counts are lost with it, and
+the next read returns 0 unless requests were dropped since. Firmware therefore
+treats a CPU reset with a status read and clear outstanding as a possible loss
+of configuration requests. After
 ``rst_core_n`` a broadcast attribute write may have reached some copies and not
 others.
 
