@@ -8,7 +8,8 @@ that covers it. Rows DR-1 to DR-13 come from the first review, rows R2-1 to
 R2-6 from a second review of the revised plan, rows DR-14 to DR-18 from the
 review of the plan for release 1.2, and rows DR-19 to DR-22 from the review of
 the plan for release 1.3. Rows DR-23 to DR-29 come from the review of the plan
-for release 2.0 and stand in their own section (Release 2.0 plan).
+for release 2.0 and stand in their own section (Release 2.0 plan), and rows
+DR-30 to DR-34 from the review of the plan for release 2.1 (Release 2.1 plan).
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -426,3 +427,83 @@ it.
        flops from the end of the clock-tree stage. The final databases keep it.
      - the project's dont_touch check of the spare cells on the final
        databases (``make check_spares_dont_touch``)
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1 (Design specification, Releases, Release 2.1), a
+sticky flag of lost configuration requests at bit 32 of the status word drawn
+in metal only on release 2.0's routed top, was reviewed before its
+implementation. Each row is a fault that was shown with a failing case, with its
+severity, the fix that the plan took and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-30
+     - The shortest of the top's own scan chains is chain 35, the 146
+       ``clk_cpu`` flops, so a join into the shortest chain moves the flag's
+       clock to ``clk_cpu``, where it misses one-cycle drops and fails
+       equivalence and crossings. Chains 0 to 31 pass through the partitions
+       and have no flop at the top, so the shortest counted is chain 0 and the
+       stage stops.
+     - high
+     - The flop joins one of the top's own ``clk_core`` chains (32 to 34)
+       between the two nearest links. The join takes only the level's own
+       chains of the flop's clock domain and leaves the clock where the edits
+       put it.
+     - the ECO log (chain 33 at 1,071 flops on ``clk_core``), the scan shift
+       simulation on the ECO's chains, equivalence and crossings in
+       ``eic_top-eco``
+   * - DR-31
+     - The tapped drop terms end the top's worst path (+26.2 ps). A spare
+       buffer stays in its cluster, so its stub stays on the critical net
+       (about 2.8 fF for 15 um of M2, about 18 ps on an x1 driver at SS), and a
+       buffer adds about 45 ps to the flag's set path of three spare stages.
+     - high
+     - No buffer rule. A trial on release 2.0's routed top times the tapped path
+       and the set path at SS before the method and the net maximum are fixed,
+       each at least +11 ps in the flow's timing. Otherwise a second spare flop
+       registers the OR of the drop terms, with the RTL patch in the same form.
+     - the trial's SS reports of both paths, then the ECO's sign-off setup
+       with both stated before and after (runs/r25)
+   * - DR-32
+     - The top's bench already has twelve runs, the most that the sign-off's
+       design check takes, so a flag test as its own run fails it, as
+       ``ecid_exempt`` did in release 2.0. The wrap case needs 65,536 drops, at
+       least 16,384 cycles.
+     - medium
+     - The flag's cases join an existing run, and the wrap case runs in the
+       project's drop-count bench.
+     - ``signoff run signoff/eic_top-eco.toml --only design,bench`` with twelve
+       runs and the four faults caught; ``make drop_count_bench_eco``
+   * - DR-33
+     - Release 1.3's ``make eco`` runs the partition's stage first with the
+       change's edits, which name top instances and stop it, then times the top
+       with views rebuilt from that stage, and its check that the top is
+       unchanged must fail on a change of the top.
+     - medium
+     - The flow runs the top's stage alone on release 2.0's partition views, and
+       a check compares the partition's DEF, GDS and views byte for byte with
+       release 2.0's.
+     - ``make checks-eco`` on the change, with that comparison
+       (``make check_eco_partition_release``), and the comparison seen to fail
+       on a changed partition view (``make eco_partition_case``)
+   * - DR-34
+     - With the flag set, a read and clear clears it in its decode cycle. If
+       ``rst_cpu_n`` empties the response FIFO before the data beat is taken,
+       firmware never sees the bit, and its next read returns 0 after a real
+       loss. The counts are lost the same way.
+     - low
+     - The interface specification and the integration notes state that
+       firmware treats a CPU reset with a read and clear outstanding as a
+       possible loss.
+     - a bench case in the ECO's ``+test=config`` run that asserts
+       ``rst_cpu_n`` between the clear's decode cycle and the data beat, with
+       the outcome checked
