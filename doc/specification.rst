@@ -1346,8 +1346,9 @@ and 50 (``make hold_cells``, runs/r24). Release 1.2's links came to 5,257 and
 Releases
 --------
 
-Main builds release 2.0, which closes the block at 1.125 GHz (Release 2.0).
-Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) and rebuild from
+Main builds release 2.0, which closes the block at 1.125 GHz (Release 2.0), and
+release 2.1, a metal-only change of release 2.0's top that adds a lost-request
+flag to the status word (Release 2.1). Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) and rebuild from
 their own commits, as the README gives: release 1.0 from 61b268e, release 1.1
 from 8cd5156, and releases 1.2 and 1.3 both from 313b9b5 (``git checkout
 313b9b5`` and ``make signoff``). The document Releases gives each one's targets
@@ -1474,11 +1475,10 @@ cells changed and 10 nets rerouted (runs/r21).
      - unchanged
 
 The ECO flow takes any change folder ``eco/NAME`` with its patches and
-``edits.tcl`` and starts from the routed databases that main builds, or from
-those named by ``ECO_START`` and ``ECO_TOP_START``. A spare flop taken into use
-joins a chain of 330 flops between the two links nearest to it (``join_chain``
-in ``flow/eco.tcl``). Release 1.1's change added cells in free sites, and that
-flow rebuilds from release 1.1's commit.
+``edits.tcl`` for the partition, ``top_edits.tcl`` for the top, or both, and
+starts from the routed databases that main builds, or from those named by
+``ECO_START`` and ``ECO_TOP_START``. Release 1.1's change added cells in free
+sites, and that flow rebuilds from release 1.1's commit.
 
 Release 2.0
 ~~~~~~~~~~~
@@ -1614,6 +1614,148 @@ final databases.
      - 143 (1.2%), 1,199 in 109 clusters at the 15 um reach (5.2%)
    * - latencies at the block's outputs, header and descriptor
      - 2 and 9 cycles
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes the top's function in metal only, on release 2.0's routed
+top and its spare cells, one spare flop among them. Every base layer of the top
+stays as it was, fill and taps included, so that a chip already in manufacture
+with release 2.0 changes by new metal masks alone. The partition does not
+change: release 2.1 takes release 2.0's partition layout and views byte for
+byte.
+
+Bit 32 of the status word becomes a sticky flag of lost configuration requests
+(Interface specification, Commands). In the RTL it is one register beside the
+drop count in ``cfg_collect``, set by the OR of the four pipes' drop terms and
+cleared by the status clear and the core reset, and one term in bit 32 of the
+response data register. The change is the folder ``eco/lost_flag``: the RTL
+patch, the model and bench patches, and ``top_edits.tcl``. Main's RTL, model and
+bench stay release 2.0's, and make applies the patches to a copy of the sources
+(``make eco-source``).
+
+The top's ECO stage runs on the routed top alone, with release 2.0's partition
+views as they are. It takes release 1.3's steps (Release 1.3) at the top level:
+
+1. ``flow/eco.tcl`` reads the routed top with both modes and its parasitics and
+   sources ``top_edits.tcl``. The edits find the signals that the change reads
+   by their function: ``flow/eco_find.py`` evaluates the released netlist on
+   4,096 random vectors and takes each drop term as the difference that a
+   pipe's request makes to bit 0 of the drop count with the other pipes idle,
+   the count's keep term (``core_reset_n`` and not the status clear) as the
+   difference that bit 15 of the count makes to its own next state, and the
+   status load as the difference that bit 15 of the wait count makes to bit 31
+   of the response data. A second set of vectors holds the command at a status
+   read of index 0, which the load needs, and a net must match on both sets.
+   Pipes 0 to 2 have their drop term as an AND5 output, pipe 3 only as its
+   complement, and the edits are written for those forms and stop on any
+   other.
+2. For each new gate the edits take the free spare of a suitable kind that lies
+   nearest to the pins that it connects, clear dont_touch on exactly that
+   spare and connect only the pins that they use. An AOI21 or OAI21 serves as a
+   2-input NOR or NAND with A1 and A2 on one net, and the other input, a single
+   pin load, takes the later drop term. The flop is clocked from the drop
+   count's leaf nearest to it and joins a ``clk_core`` chain of the top between
+   the two links nearest to it. ``join_chain`` takes only the chains of the
+   flop's own clock that hold flops at this level, which passes over chains 0
+   to 31 (through the partitions) and chain 35 (``clk_cpu``), and leaves the
+   clock as the edits put it. The stage fails on any instance added, removed,
+   resized or moved, and runs no repair.
+3. The edit stage also times the change before routing, at SS and FF in both
+   modes: every touched net is estimated from its pins' places and every other
+   net keeps its released parasitics. This is the trial that fixed the form
+   of the change below.
+4. The pruning, the scratch routing session and the splice are release 1.3's.
+   In the scratch session a net with more than eight kept pins (the clock leaf
+   and the scan enable) is routed in a pass of its own after the others, which
+   are held by then: the session cannot connect such a net's kept pins to its
+   held wire, and the router's repair of those pins otherwise spread over the
+   other new branches and left a short between two of them.
+5. ``flow/eco_final.tcl`` reads the result with both modes, sets dont_touch
+   again on every free spare, checks placement and the routing rules, and
+   writes the database, netlist, chain report, parasitics and timing reports.
+   The abstract is written as release 2.0's is, and its pins are put in release
+   2.0's order, since a database read from DEF lists the supply pins first.
+
+``make check_eco_partition_release`` shows that the partition's DEF, GDS,
+netlist and views equal release 2.0's byte for byte, against the SHA-256 list
+``checks/partition_release_2_0.txt`` that ``checks/release_files.py`` wrote
+from release 2.0's closing build. It takes the place of release 1.3's check that
+the top is unchanged, and ``make eco_partition_case`` shows it failing on a
+partition view changed by one byte.
+
+The change as the trial fixed it, before the routing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Function
+     - Spare (cluster 12, at about 113.6 to 114.7, 46.7 to 47.5 um)
+   * - NOR of the drop terms of pipes 0 and 1
+     - NOR2, one pin on each term
+     - ``spare_c12_nor2``
+   * - NAND with the complement of pipe 3's term
+     - NAND2
+     - ``spare_c12_nand2``
+   * - NOR with pipe 2's term, the complement of any drop
+     - AOI21 as a NOR2, pipe 2's term on B
+     - ``spare_c12_aoi21``
+   * - the flag's next state, (keep and flag) or any drop
+     - OAI21 of the keep term's complement, the flop's QN and the complement of
+       any drop
+     - ``spare_c12_oai21``
+   * - the flag
+     - SDFHx1; D the next state, QN the complement of the flag
+     - ``spare_c12_flop``
+   * - the flag from QN
+     - inverter
+     - ``spare_c12_inv``
+   * - bit 32 of the response data, the flag on a status load
+     - AO22 of the status load and the flag, and the released next state of
+       ``u_builder.data[32]`` on both B inputs
+     - ``spare_c12_mux``
+
+The flop is clocked from ``clknet_leaf_21_clk_core``, the drop count's leaf of
+branch ``clkbuf_4_5__f_clk_core`` (31 sinks before, 32 after; the branch is
+free-running, so the flag's clock is the count's). It joins chain 33 between
+``u_engine.state[1]`` and ``u_engine.pending[2]``, whose scan enable it takes,
+so the chain grows from 1,070 to 1,071 flops. The new wires use M1 (via
+landings), V1, M2, V2 and M3, and V3 and M4 to M9 with their vias are frozen
+(``ECO_TOP_LAYERS`` and the frozen table of ``signoff/eic_top-eco.toml``). The
+change connects 18 nets, 7 of them new, and the rerouted-net maximum is 20,
+those 18 and two for neighbours moved aside.
+
+The trial's figures at SS, in the flow's timing with the new branches
+estimated, against release 2.0's routed top (``build/eco/eic_top/6_eco_before.rpt``
+and ``6_eco_trial.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 2.0
+     - Trial
+   * - worst through pipe 0's drop term (``u_fifo.write_gray[0]`` into
+       ``u_collect.drop_count[2]``), the top's worst path
+     - +25.9 ps
+     - +21.6 ps
+   * - worst through the drop terms of pipes 1, 2 and 3
+     - +30.0, +34.3, +85.6 ps
+     - +25.6, +29.1, +82.2 ps
+   * - the flag's set path, into ``spare_c12_flop``
+     -
+     - +252.1 ps
+   * - into ``u_builder.data[32]``
+     - +160.4 ps
+     - +119.1 ps
+
+Both the tapped worst path and the flag's set path keep more than the top's
+routing guard band of +11 ps, so the change takes one spare flop, and the RTL
+patch has the flag as one register in that form. A first drawing took the
+AOI21 for the pair of pipes 0 and 1, with pipe 0's term on both A inputs, and
+left the tapped path at +12.6 ps after routing. The pair now takes the NOR2,
+and each tapped term is one pin load.
 
 How the targets are checked
 ---------------------------
