@@ -170,7 +170,7 @@ four_state_sim: $(check_cells) check_estimates
 	python3 checks/four_state_sim.py --sim "$(SIM)" --period-ns $(CORE_PERIOD_NS) --top eic_pipe --netlist $(check_pipe_netlist) \
 		--cells $(check_cells) $(check_models) --work $(CHECKS)/four_state_eic_pipe || status=1; \
 	python3 checks/four_state_sim.py --sim "$(SIM)" --period-ns $(CORE_PERIOD_NS) --top eic_top --netlist $(check_top_netlist) \
-		--netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
+		--netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) $(foreach r,$(CHECK_TOP_KNOWN),--register $(r)) \
 		--work $(CHECKS)/four_state_eic_top || status=1; \
 	exit $$status
 

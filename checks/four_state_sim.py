@@ -50,6 +50,7 @@ parser.add_argument("--cells", required=True)
 parser.add_argument("--model", action="append", default=[])
 parser.add_argument("--work", required=True)
 parser.add_argument("--period-ns", type=float, required=True, help="clk_core's period")
+parser.add_argument("--register", action="append", default=[], help="an instance whose QN must be known after reset too")
 arguments = parser.parse_args()
 
 top_ports = None
@@ -92,6 +93,13 @@ for port in controls:
               "        if (unknown <= 20)",
               f'          $display("UNKNOWN {port} %b at %0.3f ns", {port}, $realtime);',
               "      end"]
+for register in arguments.register:
+    reference = f"dut.\\{register} .QN" if re.search(r"[^\w]", register) else f"dut.{register}.QN"
+    lines += [f"      if ($isunknown({reference})) begin",
+              "        unknown++;",
+              "        if (unknown <= 20)",
+              f'          $display("UNKNOWN {register}/QN %b at %0.3f ns", {reference}, $realtime);',
+              "      end"]
 lines += ["    end",
           "  endtask",
           "  always @(negedge clk_core) look();"]
@@ -130,9 +138,11 @@ if checks == 0:
 print(f"{NAME}: {arguments.top} from unknown registers and memories, resets low for {RESET_NS:.0f} ns, "
       f"then {RUN_CYCLES} clk_core cycles")
 print(f"controls: {', '.join(controls)}")
+if arguments.register:
+    print(f"registers: {', '.join(arguments.register)}")
 print(f"sampled at {checks} clock edges from {CHECK_FROM_NS:.0f} ns, {unknown} unknown")
 for port, value, time in re.findall(r"^UNKNOWN (\S+) (\S+) at (\S+) ns$", text, re.M)[:5]:
     print(f"unknown: {port} is {value} at {time} ns")
 if unknown:
-    finish(f"FAIL {NAME}: {unknown} unknown control outputs after reset")
+    finish(f"FAIL {NAME}: {unknown} unknown control outputs or registers after reset")
 finish(f"PASS {NAME}")

@@ -5,7 +5,7 @@
 # start databases and writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START
 # and ECO_TOP_START for another start.
 .PHONY: eco-source synth-eco synth-eco-top route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco \
-	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case
+	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case four_state_known_case
 
 ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
@@ -312,7 +312,10 @@ eco_check_settings = $(eco_bench_settings) CHECK_PIPE_DB=$(ECO_PIPE_FINAL).odb C
 	CHECK_PIPE_NETLIST=$(ECO_PIPE_FINAL).v CHECK_PIPE_SPEF_DIR=$(ECO_PIPE_VIEW_DIR) CHECK_PIPE_CHAINS=$(ECO_PIPE_CHAINS) \
 	CHECK_PIPE_VIEWS=$(ECO_PIPE_VIEW_DIR) CHECK_TOP_DB=$(ECO_TOP)/$(ECO_NAME).odb CHECK_TOP_DEF=$(ECO_TOP)/$(ECO_NAME).def \
 	CHECK_TOP_NETLIST=$(ECO_TOP)/$(ECO_NAME).v CHECK_TOP_SPEF_DIR=$(ECO_TOP_VIEWS) CHECK_TOP_VIEWS=$(ECO_TOP_VIEWS) \
-	CHECK_TOP_CHAINS=$(ECO_TOP_CHAINS)
+	CHECK_TOP_CHAINS=$(ECO_TOP_CHAINS) CHECK_TOP_KNOWN="$(eco_top_flops)"
+
+# the spare flops that the top's change takes, whose state must be known after reset
+eco_top_flops = $(if $(ECO_TOP_EDITS),$(shell awk '$$2 ~ /^SDFH/ {print $$1}' $(ECO_TOP)/$(ECO_NAME)_spares.txt 2>/dev/null))
 
 ifneq ($(ECO_EDITS),)
 checks-eco: eco
@@ -321,7 +324,7 @@ checks-eco: eco
 else
 checks-eco: eco
 	$(MAKE) --no-print-directory checks $(eco_check_settings)
-	$(MAKE) --no-print-directory check_eco_partition_release eco_partition_case
+	$(MAKE) --no-print-directory check_eco_partition_release eco_partition_case four_state_known_case
 endif
 
 drop_count_bench_eco: eco-source
@@ -350,6 +353,14 @@ eco_partition_case: views-pipe | $(ECO)/case
 	@if python3 checks/release_files.py check --root $(ECO)/case/partition --list $(PARTITION_RELEASE) \
 		--name eco_partition_case; then echo "eco_partition_case: a changed view passed"; exit 1; fi
 	@echo "eco_partition_case: the changed view failed, as it must"
+
+# The four-state simulation must fail on a register that no reset reaches: an unused spare flop, whose
+# clock is tied low.
+four_state_known_case: | $(ECO)/case
+	@if $(MAKE) --no-print-directory four_state_sim CHECKS=$(ECO)/case/four_state CHECK_TOP_KNOWN=spare_c00_flop \
+		> $(ECO)/case/four_state.log 2>&1; then echo "four_state_known_case: an unclocked spare flop passed"; exit 1; fi
+	@grep -E '^unknown: spare_c00_flop|^FAIL four_state_sim' $(ECO)/case/four_state.log
+	@echo "four_state_known_case: the unclocked flop failed, as it must"
 
 # the comparison itself, on copies of two constraint files: equal copies pass and a copy with one line
 # more fails, with no build needed
