@@ -5,7 +5,7 @@
 # start databases and writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START
 # and ECO_TOP_START for another start.
 .PHONY: eco-source synth-eco synth-eco-top route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco \
-	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case four_state_known_case
+	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case four_state_known_case eco_paths
 
 ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
@@ -353,6 +353,13 @@ eco_partition_case: views-pipe | $(ECO)/case
 	@if python3 checks/release_files.py check --root $(ECO)/case/partition --list $(PARTITION_RELEASE) \
 		--name eco_partition_case; then echo "eco_partition_case: a changed view passed"; exit 1; fi
 	@echo "eco_partition_case: the changed view failed, as it must"
+
+# the change's paths with the sign-off's extraction, after a sign-off run of eic_top-eco
+eco_paths: $(ECO_TOP)/$(ECO_NAME).odb
+	env $(eco_top_env) ECO_DB=$(ECO_TOP)/$(ECO_NAME).odb SIGNOFF_PARASITICS=$(BUILD)/signoff/eic_top-eco/parasitics \
+		ECO_REPORTS=$(ECO_TOP)/$(ECO_NAME)_reports.tcl ECO_PATHS=$(ECO_TOP)/$(ECO_NAME)_signoff_paths.rpt \
+		$(PNR) flow/eco_paths.tcl > $(ECO_TOP)/logs/eco_paths.log 2>&1
+	grep -E '^Startpoint|^Endpoint|slack \(' $(ECO_TOP)/$(ECO_NAME)_signoff_paths.rpt | paste - - - | sed 's/  */ /g'
 
 # The four-state simulation must fail on a register that no reset reaches: an unused spare flop, whose
 # clock is tied low.
