@@ -40,3 +40,24 @@ eic_top,setup_slack_ns,0.026167
 eic_top,synth_cells,10355
 eic_top,timed_endpoints,24524
 eic_top,wire_length_um,245861
+eic_top-eco,bench_cycles,7022
+eic_top-eco,bench_desc_latency_cycles,9
+eic_top-eco,bench_hdr_latency_cycles,2
+eic_top-eco,bench_headers_per_kcycle,1000
+eic_top-eco,bench_idle_end_ns,4538.79
+eic_top-eco,bench_idle_start_ns,4183.19
+eic_top-eco,bench_load_end_ns,4049.84
+eic_top-eco,bench_load_start_ns,1934.02
+eic_top-eco,cell_area_um2,2939.78
+eic_top-eco,core_area_um2,63062.1
+eic_top-eco,die_area_um2,63304.9
+eic_top-eco,excepted_endpoints,128
+eic_top-eco,exceptions,9
+eic_top-eco,hold_slack_ns,0.010373
+eic_top-eco,max_delays_ns,0.8888
+eic_top-eco,period_ns,0.8888
+eic_top-eco,power_mw,98.4937
+eic_top-eco,setup_slack_ns,0.018701
+eic_top-eco,synth_cells,10437
+eic_top-eco,timed_endpoints,24528
+eic_top-eco,wire_length_um,245955
