@@ -5,7 +5,7 @@
 # start databases and writes its own results under build/eco. make eco ECO_CHANGE=NAME, with ECO_START
 # and ECO_TOP_START for another start.
 .PHONY: eco-source synth-eco synth-eco-top route-eco gds-eco views-eco gds-eco-top views-eco-top eco checks-eco drop_count_bench_eco \
-	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case four_state_known_case eco_paths
+	image-eco trial-eco-top check_eco_top_unchanged check_eco_partition_release eco-change eco_wires_case eco_edits_case eco_partition_case release_files_case four_state_known_case eco_paths eco_masks
 
 ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
@@ -360,6 +360,13 @@ eco_paths: $(ECO_TOP)/$(ECO_NAME).odb
 		ECO_REPORTS=$(ECO_TOP)/$(ECO_NAME)_reports.tcl ECO_PATHS=$(ECO_TOP)/$(ECO_NAME)_signoff_paths.rpt \
 		$(PNR) flow/eco_paths.tcl > $(ECO_TOP)/logs/eco_paths.log 2>&1
 	grep -E '^Startpoint|^Endpoint|slack \(' $(ECO_TOP)/$(ECO_NAME)_signoff_paths.rpt | paste - - - | sed 's/  */ /g'
+
+# the mask layers that the top's change touches: its own shapes layer by layer, and its placed cells and
+# vias as instances, against the released stream
+eco_masks: $(ECO_TOP)/$(ECO_NAME).gds $(TOP)/6_final.gds flow/mask_layers.py
+	klayout -zz -rd before=$(TOP)/6_final.gds -rd after=$(ECO_TOP)/$(ECO_NAME).gds -rd top=eic_top -r flow/mask_layers.py \
+		> $(ECO_TOP)/$(ECO_NAME)_masks.txt 2>&1
+	cat $(ECO_TOP)/$(ECO_NAME)_masks.txt
 
 # The four-state simulation must fail on a register that no reset reaches: an unused spare flop, whose
 # clock is tied low.
