@@ -2,7 +2,9 @@ Releases
 ========
 
 Main builds release 2.0, which runs ``clk_core`` at 888.8 ps (1.125 GHz) at SS
-(Design specification, Releases, Release 2.0). This document holds the targets
+(Design specification, Releases, Release 2.0), at commit 583556d, and release
+2.1, its metal-only change of the top (Release 2.1), at commit de7219e. The
+README gives their targets and measured figures. This document holds the targets
 and measured figures of the earlier releases, 1.0 to 1.3, and their comparison
 tables. All four ran ``clk_core`` at 941.1 ps (1.0625 GHz) at SS, all four are
 signed off, and each rebuilds from a commit with an empty build folder:

@@ -1757,6 +1757,58 @@ AOI21 for the pair of pipes 0 and 1, with pipe 0's term on both A inputs, and
 left the tapped path at +12.6 ps after routing. The pair now takes the NOR2,
 and each tapped term is one pin load.
 
+The goals set release 2.1 against release 2.0's closing figures (runs/r24),
+and release 2.1's closing build (runs/r25) meets each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Goal of release 2.1
+     - Release 2.1
+   * - SIGNOFF PASS
+     - ``eic_pipe``, ``eic_top``, ``--release``
+     - also ``eic_top-eco``, with ``--release``
+     - all three, with ``--release``
+   * - cells added, removed, resized, moved
+     -
+     - 0
+     - 0, 0, 0, 0
+   * - spare cells used
+     - none
+     - the fewest that the change needs, each with its cluster; one flop, or
+       two where the trial needs the registered set
+     - seven in cluster 12, one flop (table above)
+   * - clock tree
+     -
+     - one new sink on an existing leaf; the leaf's and the flat skew stated
+       before and after
+     - ``clknet_leaf_21_clk_core``, 31 to 32 sinks, its spread 1.0 to 2.6 ps at
+       SS and 1.1 to 2.8 ps at FF; flat skew 25.1 and 21.8 ps before and after
+   * - scan chains
+     - the top's own chains 32 to 35
+     - one ``clk_core`` chain 1,070 to 1,071 flops; shift hold at FF positive
+     - chain 33, 1,071 flops; the new links +15.0 and +10.6 ps
+   * - mask layers changed
+     -
+     - the fewest that the connections need, listed
+     - M1 (VIA12 landings), V1, M2, V2, M3
+   * - nets rerouted
+     -
+     - at most the maximum set before the run
+     - 18 of at most 20
+   * - setup at SS and hold at FF, both modes, top and flat
+     - +26.2, +10.3; flat +25.9, +12.2 ps
+     - positive; the tapped worst path and the flag's set path at least +11 ps
+       in the flow's timing at the trial, and both stated before and after
+     - +18.7, +10.4; flat +18.1, +12.2 ps; at the trial +21.6 and +252.1 ps,
+       after routing +18.1 and +249.6 ps
+   * - full-load IR drop, utilization, placed instances
+     - 0.84/0.80% top; 72,229
+     - unchanged
+     - 0.84/0.80%; 72,229 (1,764 spares unused, 7 used)
+
 How the targets are checked
 ---------------------------
 
@@ -1850,6 +1902,21 @@ How the targets are checked
      - release 1.2's
      - the project's check of the top's LEF pins against a list generated from
        release 1.2's LEF
+   * - release 2.1: cells added, removed, resized or moved; base layers,
+       placement, clock tree but its one new sink, V3 and M4 to M9; nets
+       rerouted
+     - 0; unchanged; 20 at most
+     - the frozen check and goals of ``eic_top-eco``, the ECO's splice
+   * - release 2.1: the tapped worst path and the flag's set path at the trial
+     - +11 ps at least each, at SS in the flow's timing
+     - the ECO's edit stage (``make trial-eco-top``)
+   * - release 2.1: the partition
+     - release 2.0's layout, netlist and views byte for byte
+     - ``make check_eco_partition_release``
+   * - release 2.1: the flag after reset, the longer chain
+     - known; chain 33 at 1,071 flops
+     - ``make four_state_sim`` and ``make scan_shift_sim`` in ``make
+       checks-eco``
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.

@@ -289,3 +289,33 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,850.7 (pipe), 2,939.8 (top)
+   * - `release 2.1 trial <r25_release_2_1_eco.rst>`_
+     - ``eic_top``
+     - 9b61de3
+     - the lost-request flag's edits on release 2.0's routed top, touched nets estimated; one spare flop chosen
+     - +21.6 (tapped path), +252.1 (set path), flow's timing
+     - 0
+     - +9.3 (new scan link, shift)
+     - not run
+     - not run
+     - 2,939.8 (top)
+   * - `release 2.1 rehearsal <r25_release_2_1_eco.rst>`_
+     - ``eic_top``
+     - de7219e
+     - the ECO routed with wide nets in passes of their own, 0 routing violations; SIGNOFF PASS eic_top-eco but record, then recorded
+     - +18.7 (top), sign-off; flat +18.1
+     - 0
+     - +10.4 (top), sign-off; flat +12.2
+     - 0
+     - 0
+     - 2,939.8 (top)
+   * - `release 2.1 closing run <r25_release_2_1_eco.rst>`_
+     - both
+     - de7219e
+     - clean checkout, make signoff: SIGNOFF PASS at eic_pipe, eic_top and eic_top-eco, checks passed; --release passed at all three
+     - +43.5 (pipe), +18.7 (top), flat +18.1
+     - 0
+     - +12.3 (pipe), +10.4 (top), flat +12.2
+     - 0
+     - 0
+     - 1,850.7 (pipe), 2,939.8 (top)

@@ -13,15 +13,82 @@ own clock.
 
 Release 2.0's routed block, 228.7 x 276.8 um, with the four partitions at the
 corners and the spine's attribute SRAMs in the middle (`make image-top`).
+Release 2.1 has the same cells in the same places.
 
-Main builds release 2.0 (commit 583556d), the block's faster speed
-grade: `clk_core` runs at 888.8 ps at SS in mode `func`, where releases 1.0 to
-1.3 ran at 941.1 ps. It is a new implementation of both levels from the RTL,
-with release 1.3's rule in the RTL (bit 15 of a context's flags permits a
-nonzero Ingress_E-CID), on the outlines, top-level pins, port names,
-partitions, floorplan, modes, `clk_cpu` (4 ns) and 100 MHz shift clock of the
-earlier releases, so that the block drops into the chip's floorplan unchanged.
-The Design specification gives its goals and method (Releases, Release 2.0).
+Main builds release 2.1 (commit de7219e) and, on the way, release 2.0 (commit
+583556d). Release 2.0 is the block's faster speed grade: `clk_core` runs at
+888.8 ps at SS in mode `func`, where releases 1.0 to 1.3 ran at 941.1 ps, on the
+outlines, top-level pins, port names, partitions, floorplan and modes of the
+earlier releases. Release 2.1 is a metal-only change of release 2.0's routed
+top that adds a lost-request flag to the status word, so that a chip already in
+manufacture with release 2.0 takes it by new masks of M1 to M3, V1 and V2
+alone. The Design specification gives the goals and method of both (Releases).
+
+## Release 2.1: the lost-request flag
+
+Bit 32 of the status word is set at the end of every cycle in which one or more
+configuration requests are dropped because their pipe's holding registers are
+full, and stays set until a status read and clear or `rst_core_n` clears it;
+release 2.0 returns it as 0 (Interface specification, Commands). Firmware raises
+its configuration-loss alarm from it, since the 16-bit drop count wraps. It is a
+change of the software interface, and a read and clear lost to `rst_cpu_n`
+loses the flag with the counts (doc/integration.rst). The change lives in
+eco/lost_flag as RTL, model and bench patches and the edits of the top, and
+main's RTL stays release 2.0's.
+
+<img src="doc/images/eic_top_eco_lost_flag.png" alt="Release 2.1's change on the top" width="300">
+
+The change on release 2.0's top: the seven spare cells of cluster 12 taken into
+use (red) and 98 um of new M2 and M3 wire (blue), most of it the two branches
+to bit 32 of the response data register at the lower left (`make image-eco
+ECO_CHANGE=lost_flag`).
+
+Release 2.1 is signed off: one `make signoff` from a clean checkout of commit
+de7219e, with an empty build folder, built release 2.0 from the RTL and then
+release 2.1 on it, and ended in SIGNOFF PASS at `eic_pipe`, `eic_top` and
+`eic_top-eco` with every check in checks/ passing; `signoff run --release` then
+passed at all three with nothing open (runs/r25_release_2_1_eco.rst). The
+figures below come from that run.
+
+| Target | Specification or goal | Measured | Where |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | frozen check and goals of `eic_top-eco` |
+| Base layers, placement, clock tree, pins, outline, V3 to V9 | release 2.0's | unchanged; the flop the tree's one new sink, excepted | frozen check |
+| Mask layers changed | the fewest the connections need | M1 (VIA12 landings), V1, M2, V2, M3 | `make eco_masks` |
+| Nets rerouted | 20 at most, fixed after the trial | 18 | goals of `eic_top-eco` |
+| Spare cells used | the fewest, one flop | 7 in cluster 12: NOR2, NAND2, AOI21, OAI21, INV, AO22, SDFHx1 | the ECO log, `make count_instances` |
+| Tapped worst path and the flag's set path at the trial, SS | +11 ps at least each | +21.6 ps and +252.1 ps | the ECO's edit stage |
+| Setup at SS, top and flat | positive | +18.7 ps (release 2.0 +26.2); flat +18.1 ps (+25.9) | sign-off, `make flat_timing` |
+| Hold at FF, both modes, top and flat | positive | +10.4 ps (+10.3); flat +12.2 ps; new paths +10.6 ps at least | sign-off, `make flat_timing`, `make eco_paths` |
+| Clock tree | one new sink on an existing leaf | `clknet_leaf_21_clk_core`, 31 to 32 sinks, spread 1.0 to 2.6 ps at SS; flat skew 25.1 and 21.8 ps, unchanged | the run record |
+| Scan chains | one `clk_core` chain 1,070 to 1,071 flops | chain 33, 1,071 | the ECO's chain report, `make scan_shift_sim` |
+| Partition | release 2.0's byte for byte | 12 of 12 files equal | `make check_eco_partition_release` |
+| Full-load IR drop at the top, placed instances | unchanged | 0.84% VDD, 0.80% VSS; 72,229 | sign-off, `make count_instances` |
+| Bench | the flag's cases in the twelve runs, four faults caught | `+test=config` carries them; 4 of 4 faults caught | sign-off bench and faults |
+| Wrap with the flag set | 65,536 drops | count 0 with bit 32 set | `make drop_count_bench_eco` |
+| Mutants caught, coverage | 85% and 70%; 90% | 30 of 30 and 19 of 20; 100% lines, 99.1% branches | sign-off |
+
+Release 2.1's weaknesses:
+
+- The tapped drop terms end the top's worst path, which now leaves +18.7 ps at
+  SS in sign-off against release 2.0's +26.2 ps.
+- The trial estimates the touched nets from their pins' places. It read the
+  tapped path within 4 ps of the routed layout, but the path into bit 32 of
+  the response data 92 ps optimistic, because its two long branches were
+  routed on M2 and M3 only.
+- The edits find the drop terms, the count's keep term and the status load by
+  their function, and are written for the forms that release 2.0's netlist has
+  (pipes 0 to 2's terms true, pipe 3's complemented); on another netlist they
+  stop rather than guess.
+- The scan link from the flag's flop keeps +10.6 ps of hold at FF in `shift`
+  with the sign-off's extraction, the least of the new paths; no spare hold
+  buffer was needed.
+- Two of the four faults (a drop in the clear's cycle lost, cleared by
+  `rst_cpu_n`) are caught by one read each, in `+test=config` alone, and a
+  status clear cut off by `rst_cpu_n` is reached only by that run's two
+  directed cases.
+- The sign-off's mutants are drawn from the whole top, and none is reported on
+  the flag, so the four faults are what show that the bench sees it.
 
 ## Release 2.0: targets and results
 
@@ -107,14 +174,12 @@ Known weaknesses:
 - The top's IR analysis lumps each partition's load on its supply pins and
   stops there, and current density is not checked, since ASAP7's LEF gives no
   limits. ASAP7 has no antenna rules, so the antenna check does not apply.
-- The constraints of two made-up check cases (`tests/cases/spare_case.sdc`,
-  `tests/cases/hold_cells_top.sdc`) still carry the 941.1 ps clock; they time
-  no layout of the release.
 
 RTL freeze: the RTL is frozen at commit 1bd115d. Release 1.2 added release
 1.1's Ingress_E-CID rule to it, and release 2.0 release 1.3's bit-15 rule
 (commit 4d878a7), after which its first full pass at 888.8 ps declared the RTL
-frozen again with no change. The outlines are fixed:
+frozen again with no change. Release 2.1 leaves main's RTL as release 2.0's and
+carries its change as the patch eco/lost_flag/rtl.patch. The outlines are fixed:
 
 | Level | Die (um) | Core (um) | Die area (um2) |
 |---|---|---|---|
@@ -138,8 +203,11 @@ the document Releases (doc/releases.rst).
 ## Hand-off views
 
 `make handoff` builds every view of both levels of main's build into
-build/handoff/release-2.0/ and lists them, with the database that each comes
-from, in views.txt. doc/integration.rst, section Hand-off views, says what each one
+build/handoff/release-2.0/ and build/handoff/release-2.1/ and lists them, with
+the database that each comes from, in each folder's views.txt. Release 2.1's
+top files are its own (GDS, LEF, Liberty, netlist, SPEF, chain and rule
+reports; its LEF equals release 2.0's byte for byte) and its partition files are
+release 2.0's. doc/integration.rst, section Hand-off views, says what each one
 models and leaves out. Releases 1.2 and 1.3 write theirs with `make handoff` at
 commit 313b9b5, and releases 1.0 and 1.1 with `make handoff-1.0` and `make
 handoff` at their own commits.
@@ -164,23 +232,27 @@ The test command of every landing is
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
 checks at both levels and its faults check on the partition's planted faults,
-the 2^24-drop bench, the partition's flow through global placement with the
+release 2.1's bench and its four planted faults of the flag, the 2^24-drop
+bench and release 2.1's wrap of the drop count with the flag set, the partition's flow through global placement with the
 equivalence proof of its netlist against the RTL, the sign-off command's early
 run on each level, the floorplan check, and the cases on which the project's
 own checks must fail (hold cells, used spare cells left tied, a free spare
-without dont_touch, a moved top pin, the ECO's splice, SRAM views, IR split).
+without dont_touch, a moved top pin, the ECO's splice, a partition file that differs from its
+release, SRAM views, IR split).
 It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each, then `make checks` |
+| `make signoff` | release 2.0's levels from the RTL to GDS and their views, the sign-off command on each and `make checks`, then release 2.1's change, its sign-off and `make checks-eco` |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
 | `make handoff` | every hand-off view of both levels, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
-| `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ |
+| `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ (release 2.1's is `lost_flag`) |
+| `make trial-eco-top`, `make eco_paths`, `make eco_masks` | a top change's edits with its paths timed on estimated branches; its paths on the sign-off's extraction; the mask layers that it touches |
+| `make checks-eco`, `make drop_count_bench_eco` | the project's checks on the changed layouts with the patched bench, with the partition compared with its release; the drop-count run on the patched RTL |
 | `make eco_edits_case`, `make eco_wires_case` | the cases that the ECO stage and its splice must refuse |
 | `make check_top_pins`, `make top_pins_list` | the top's LEF against release 1.2's outline and pins, and the list from release 1.2's LEF |
 | `make check_spares_dont_touch`, `make spare_cases` | dont_touch on every free spare of the final databases, and the spare cases cut from main's layouts |
@@ -209,5 +281,5 @@ command, and KLayout streams the GDS.
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/integration.rst: notes for chip integration
 - doc/releases.rst: the targets, measured figures and comparison tables of
-  releases 1.0 to 1.3
+  releases 1.0 to 1.3, and the commit of each release
 - runs/runs.rst: the table of runs and a record of each run that decided something
