@@ -29,10 +29,10 @@ step top_function signoff run signoff/eic_top.toml --only lock,design,bench,cove
 # the partition's planted faults, each to be caught by the bench, which the function run leaves out
 step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
 
-# release 2.1's bench and model on the patched RTL, and its four planted faults of the lost-request flag
+# release 2.1's bench and model on the patched RTL; its four planted faults of the lost-request flag
+# run in its sign-off, which make signoff runs, to keep this run short
 step eco_source make eco-source ECO_CHANGE=lost_flag
 step top_eco_function signoff run signoff/eic_top-eco.toml --only lock,design,bench --out build/signoff/ci_top_eco_function
-step top_eco_faults signoff run signoff/eic_top-eco.toml --only faults --out build/signoff/ci_top_eco_faults
 
 # drop counters past bit 24, a directed run too long for the sign-off's short set, and release 2.1's
 # count wrapping to 0 with the lost-request flag set

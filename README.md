@@ -232,8 +232,9 @@ The test command of every landing is
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
 checks at both levels and its faults check on the partition's planted faults,
-release 2.1's bench and its four planted faults of the flag, the 2^24-drop
-bench and release 2.1's wrap of the drop count with the flag set, the partition's flow through global placement with the
+release 2.1's bench (its four planted faults of the flag run in its sign-off,
+under `make signoff`), the 2^24-drop bench and release 2.1's wrap of the drop
+count with the flag set, the partition's flow through global placement with the
 equivalence proof of its netlist against the RTL, the sign-off command's early
 run on each level, the floorplan check, and the cases on which the project's
 own checks must fail (hold cells, used spare cells left tied, a free spare
