@@ -22,17 +22,45 @@ step() {
     fi
 }
 
-# function at both levels
-step pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
-step top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+# A step in the background writes its own log, shown when it is collected. The sign-off runs below are
+# mostly one process each and share no output folder, so they run side by side.
+declare -A pids
+background() {
+    local name=$1
+    shift
+    mkdir -p build/ci
+    echo "=== $name: $* (in the background)"
+    ( "$@" ) > "build/ci/$name.log" 2>&1 &
+    pids[$name]=$!
+}
 
-# the partition's planted faults, each to be caught by the bench, which the function run leaves out
-step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
+collect() {
+    local name
+    for name in "$@"; do
+        if wait "${pids[$name]}"; then
+            passed=$((passed + 1))
+            cat "build/ci/$name.log"
+            echo "=== $name: pass"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            cat "build/ci/$name.log"
+            echo "=== $name: FAIL"
+        fi
+    done
+}
 
-# release 2.1's bench and model on the patched RTL; its four planted faults of the lost-request flag
-# run in its sign-off, which make signoff runs, to keep this run short
+# function at both levels, and release 2.1's bench and model on the patched RTL; its four planted faults
+# of the lost-request flag run in its sign-off, which make signoff runs
 step eco_source make eco-source ECO_CHANGE=lost_flag
-step top_eco_function signoff run signoff/eic_top-eco.toml --only lock,design,bench --out build/signoff/ci_top_eco_function
+background pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
+background top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+background top_eco_function signoff run signoff/eic_top-eco.toml --only lock,design,bench --out build/signoff/ci_top_eco_function
+collect pipe_function top_function top_eco_function
+
+# The partition's planted faults, each to be caught by the bench, which the function run leaves out. The
+# check copies the project and its build, so it runs alone.
+step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
 
 # drop counters past bit 24, a directed run too long for the sign-off's short set, and release 2.1's
 # count wrapping to 0 with the lost-request flag set
