@@ -286,9 +286,6 @@ signoff: gds-pipe views-pipe gds-top views-top
 	signoff run signoff/eic_pipe.toml -j 8
 	signoff run signoff/eic_top.toml -j 8
 	$(MAKE) checks
-	$(MAKE) eco synth-eco-top ECO_CHANGE=$(RELEASE_CHANGE)
-	signoff run signoff/eic_top-eco.toml -j 8
-	$(MAKE) checks-eco ECO_CHANGE=$(RELEASE_CHANGE)
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC, chain and rule reports and the
 # idle-power figure, and a list of them with the database that each comes from
@@ -329,10 +326,7 @@ define handoff_release
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
-# Release 2.1 is release 2.0 with the metal-only change of the top in eco/lost_flag.
-RELEASE = 2.0
-RELEASE_ECO = 2.1
-RELEASE_CHANGE = lost_flag
+RELEASE = 2.2
 
 .PHONY: ci signoff handoff handoff-eco
 
@@ -352,8 +346,7 @@ $(CHECKS)/idle_power.txt:
 
 handoff: gds-pipe views-pipe gds-top views-top $(CHECKS)/rules_summary_eic_pipe.txt $(CHECKS)/rules_summary_eic_top.txt $(CHECKS)/idle_power.txt
 	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(PIPE)/4_1_scan_chains.txt,$(TOP)/4_1_scan_chains.txt,$(CHECKS))
-	$(MAKE) --no-print-directory handoff-eco ECO_CHANGE=$(RELEASE_CHANGE) CHECKS=$(ECO)/checks
 
-# release 2.1: the changed top, with release 2.0's partition as it is
+# a metal-only change on the release's layouts, handed off as release RELEASE_ECO
 handoff-eco: eco $(ECO)/checks/rules_summary_eic_pipe.txt $(ECO)/checks/rules_summary_eic_top.txt $(ECO)/checks/idle_power.txt
 	$(call handoff_release,$(HANDOFF)/release-$(RELEASE_ECO),$(ECO_PIPE_FINAL).odb,$(ECO_PIPE_FINAL).gds,$(ECO_PIPE_VIEW_DIR),$(ECO_PIPE_VIEW_DIR)/eic_pipe.v,$(ECO_TOP)/$(ECO_NAME).odb,$(ECO_TOP)/$(ECO_NAME).gds,$(ECO_TOP_VIEWS),$(ECO_TOP)/$(ECO_NAME).v,$(ECO_PIPE_CHAINS),$(ECO_TOP_CHAINS),$(ECO)/checks)

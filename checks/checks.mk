@@ -2,12 +2,12 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case spare_cases
+	top_pins_case spare_cases bench_logs bench_logs_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins
+	check_spares_dont_touch check_top_pins bench_logs
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -263,6 +263,22 @@ drop_count_bench: | $(CHECKS)
 	grep '^pipe .* dropped for reasons' $(CHECKS)/drop_count.log || true; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS)/drop_count.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/drop_count.log; then \
 		echo "PASS drop_count_bench"; else tail -n 5 $(CHECKS)/drop_count.log; echo "FAIL drop_count_bench"; exit 1; fi
+
+# The twelve bench runs of the top's sign-off must log exactly what release 2.1's bench logged on release
+# 2.1's RTL, so that no port changes what it does or when.
+BENCH_RUN ?= $(BUILD)/signoff/eic_top
+BENCH_LOGS_REFERENCE = checks/bench_logs_release_2_1.txt
+
+bench_logs:
+	@python3 checks/bench_logs.py --bench $(BENCH_RUN)/bench --reference $(BENCH_LOGS_REFERENCE)
+
+bench_logs_case: | $(CHECKS)
+	@rm -rf $(CHECKS)/bench_logs_case && mkdir -p $(CHECKS)/bench_logs_case
+	@for log in tests/cases/bench_logs/run.*.log; do cp $$log $(CHECKS)/bench_logs_case/; done
+	@sed -i '0,/answered/s/answered/answered late/' '$(CHECKS)/bench_logs_case/run.test=config,seed=4.log'
+	@if python3 checks/bench_logs.py --bench $(CHECKS)/bench_logs_case --reference $(BENCH_LOGS_REFERENCE); then \
+		echo "bench_logs_case: the changed log passed"; exit 1; fi
+	@echo "bench_logs_case: the changed log failed, as it must"
 
 # the worst path's drop by layer and via level, from a sign-off run's ir folder
 IR_RUN ?= $(BUILD)/signoff/eic_top

@@ -641,7 +641,8 @@ cycle in which the engine decodes it. ``rst_core_n`` clears the counts and the
 flag, and ``rst_cpu_n`` leaves them.
 
 Bit 32 is a change of the software interface, made in release 2.1. Up to
-release 2.0 it reads 0. The counts alone can read 0 after a loss, since bits
+release 2.0 it reads 0, and release 2.2 carries it as release 2.1 does, from its
+RTL. The counts alone can read 0 after a loss, since bits
 15:0 wrap after 65,536 drops, so firmware raises its configuration-loss alarm
 from bit 32. Software that reads only bits 31:0 sees no change.
 

@@ -12,3 +12,20 @@ lef = "build/eic_pipe/views/eic_pipe.lef"
 gds = "build/eic_pipe/6_final.gds"
 lib = { slow = "build/eic_pipe/views/eic_pipe_slow.lib", fast = "build/eic_pipe/views/eic_pipe_fast.lib", typical = "build/eic_pipe/views/eic_pipe_typical.lib" }
 report = "build/signoff/eic_pipe/report.json"
+
+# the bench must see the lost-request flag set, kept and cleared as the Interface specification gives it
+[[fault]]
+patch = "tests/cases/lost_flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lost_flag_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lost_flag_clear_drop_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lost_flag_cpu_reset.patch"
+fails = "bench"

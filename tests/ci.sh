@@ -50,22 +50,21 @@ collect() {
     done
 }
 
-# function at both levels, and release 2.1's bench and model on the patched RTL; its four planted faults
-# of the lost-request flag run in its sign-off, which make signoff runs
-step eco_source make eco-source ECO_CHANGE=lost_flag
+# function at both levels; the top's twelve runs must log what release 2.1's bench logged on release 2.1's
+# RTL. The top's planted faults of the lost-request flag run in its sign-off, which make signoff runs.
 background pipe_function signoff run signoff/eic_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pipe_function
 background top_function signoff run signoff/eic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
-background top_eco_function signoff run signoff/eic_top-eco.toml --only lock,design,bench --out build/signoff/ci_top_eco_function
-collect pipe_function top_function top_eco_function
+collect pipe_function top_function
+step bench_logs make bench_logs BENCH_RUN=build/signoff/ci_top_function
+step bench_logs_case make bench_logs_case
 
 # The partition's planted faults, each to be caught by the bench, which the function run leaves out. The
 # check copies the project and its build, so it runs alone.
 step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults
 
-# drop counters past bit 24, a directed run too long for the sign-off's short set, and release 2.1's
-# count wrapping to 0 with the lost-request flag set
+# drop counters past bit 24 and the status count wrapping to 0 with the lost-request flag set, directed
+# runs too long for the sign-off's short set
 step drop_count make drop_count_bench
-step drop_count_eco make drop_count_bench_eco ECO_CHANGE=lost_flag
 
 # partition through global placement, then equivalence
 step pipe_flow make ci-flow

@@ -8,7 +8,8 @@ module cfg_collect (
   input  logic             count_clear,
   output logic [3:0]       head_valid,
   output logic [3:0][89:0] head_command,
-  output logic [15:0]      drop_count
+  output logic [15:0]      drop_count,
+  output logic             lost_flag
 );
 
   logic [3:0] drop;
@@ -68,6 +69,16 @@ module cfg_collect (
       drop_count <= {13'd0, drop_total};
     end else begin
       drop_count <= drop_count + {13'd0, drop_total};
+    end
+  end
+
+  // Sticky flag of lost requests (release 2.1): set at the end of every cycle with a drop, kept
+  // until a status read and clear or the core reset; a drop in the clear's cycle leaves it set.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      lost_flag <= 1'b0;
+    end else begin
+      lost_flag <= (lost_flag && !count_clear) || drop != 4'b0000;
     end
   end
 

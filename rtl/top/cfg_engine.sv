@@ -8,12 +8,13 @@ module cfg_engine (
   input  logic             fifo_room,
   input  logic [3:0]       completion_valid,
   input  logic [15:0]      drop_count,
+  input  logic             lost_flag,
   output logic             count_clear,
   output logic [89:0]      command,
   output logic             issue,
   output logic [3:0]       issue_target,
   output logic             rejected,
-  output logic [31:0]      status_word,
+  output logic [32:0]      status_word,
   output logic             load_zero,
   output logic             load_status,
   output logic             load_completion,
@@ -197,6 +198,6 @@ module cfg_engine (
     end
   end
 
-  assign status_word = {wait_count, drop_count};
+  assign status_word = {lost_flag, wait_count, drop_count};
 
 endmodule

@@ -74,7 +74,8 @@ module eic_top (
   logic                issue;
   logic [3:0]          issue_target;
   logic                rejected;
-  logic [31:0]         status_word;
+  logic [32:0]         status_word;
+  logic                lost_flag;
   logic                load_zero;
   logic                load_status;
   logic                load_completion;
@@ -290,7 +291,8 @@ module eic_top (
     .count_clear     (count_clear),
     .head_valid      (head_valid),
     .head_command    (head_command),
-    .drop_count      (drop_count)
+    .drop_count      (drop_count),
+    .lost_flag       (lost_flag)
   );
 
   cfg_engine u_engine (
@@ -303,6 +305,7 @@ module eic_top (
     .fifo_room        (write_room),
     .completion_valid (completion_valid),
     .drop_count       (drop_count),
+    .lost_flag        (lost_flag),
     .count_clear      (count_clear),
     .command          (command),
     .issue            (issue),

@@ -3,7 +3,7 @@ module resp_builder (
   input  logic             reset_n,
   input  logic [25:0]      command,
   input  logic             rejected,
-  input  logic [31:0]      status_word,
+  input  logic [32:0]      status_word,
   input  logic [3:0][63:0] completion_data,
   input  logic             load_zero,
   input  logic             load_status,
@@ -24,7 +24,7 @@ module resp_builder (
     end else if (load_zero) begin
       data <= '0;
     end else if (load_status) begin
-      data <= {32'd0, status_word};
+      data <= {31'd0, status_word};
     end else if (load_completion) begin
       data <= completion_data[command[20:19]];
     end

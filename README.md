@@ -15,8 +15,11 @@ Release 2.0's routed block, 228.7 x 276.8 um, with the four partitions at the
 corners and the spine's attribute SRAMs in the middle (`make image-top`).
 Release 2.1 has the same cells in the same places.
 
-Main builds release 2.1 (commit de7219e) and, on the way, release 2.0 (commit
-583556d). Release 2.0 is the block's faster speed grade: `clk_core` runs at
+Main builds release 2.2, in progress: a new implementation of both levels from
+the RTL at 888.8 ps with release 2.1's lost-request flag in the top's RTL and
+release 2.1's bench and model, on release 2.0's outlines, pins and floorplan.
+Release 2.1 (commit de7219e) is the signed-off release. It and release 2.0
+(commit 583556d) rebuild from a clone of commit de7219e (Earlier releases). Release 2.0 is the block's faster speed grade: `clk_core` runs at
 888.8 ps at SS in mode `func`, where releases 1.0 to 1.3 ran at 941.1 ps, on the
 outlines, top-level pins, port names, partitions, floorplan and modes of the
 earlier releases. Release 2.1 is a metal-only change of release 2.0's routed
@@ -32,9 +35,9 @@ full, and stays set until a status read and clear or `rst_core_n` clears it;
 release 2.0 returns it as 0 (Interface specification, Commands). Firmware raises
 its configuration-loss alarm from it, since the 16-bit drop count wraps. It is a
 change of the software interface, and a read and clear lost to `rst_cpu_n`
-loses the flag with the counts (doc/integration.rst). The change lives in
-eco/lost_flag as RTL, model and bench patches and the edits of the top, and
-main's RTL stays release 2.0's.
+loses the flag with the counts (doc/integration.rst). At commit de7219e the change
+lives in eco/lost_flag as RTL, model and bench patches and the edits of the top.
+Main carries it in the top's RTL, bench and model.
 
 <img src="doc/images/eic_top_eco_lost_flag.png" alt="Release 2.1's change on the top" width="300">
 
@@ -178,8 +181,9 @@ Known weaknesses:
 RTL freeze: the RTL is frozen at commit 1bd115d. Release 1.2 added release
 1.1's Ingress_E-CID rule to it, and release 2.0 release 1.3's bit-15 rule
 (commit 4d878a7), after which its first full pass at 888.8 ps declared the RTL
-frozen again with no change. Release 2.1 leaves main's RTL as release 2.0's and
-carries its change as the patch eco/lost_flag/rtl.patch. The outlines are fixed:
+frozen again with no change. Release 2.1 carried its change as the patch
+eco/lost_flag/rtl.patch, which release 2.2 folds into the top's RTL. The
+outlines are fixed:
 
 | Level | Die (um) | Core (um) | Die area (um2) |
 |---|---|---|---|
@@ -193,8 +197,21 @@ signed off. Each rebuilds from a commit with an empty build folder:
 
 - Release 1.0: commit 61b268e, 941.1 ps, `git checkout 61b268e` and `make signoff`.
 - Release 1.1: commit 8cd5156, 941.1 ps, `git checkout 8cd5156` and `make eco` (or `make signoff` with its sign-off).
-- Release 1.2: commit 289cc6b, 941.1 ps, `git checkout 313b9b5` and `make signoff`, which builds it before release 1.3's change.
-- Release 1.3: commit 313b9b5, 941.1 ps, `git checkout 313b9b5` and `make signoff`.
+- Release 1.2: commit 289cc6b, 941.1 ps, built by `make signoff` at commit 313b9b5 before release 1.3's change.
+- Release 1.3: commit 313b9b5, 941.1 ps, `make signoff` at commit 313b9b5.
+- Releases 2.0 and 2.1: commit de7219e, 888.8 ps, `make signoff`, which builds release 2.0 and then release 2.1's change.
+
+The sign-off's lock check compares a checkout with the locked limits and bench
+of the current release, which an older commit does not equal. Releases 1.2 and
+1.3 and releases 2.0 and 2.1 are therefore rebuilt from a clone of their commit
+in a folder with nothing beside it, where the commit's own limits and bench are
+the ones that were locked when it passed:
+
+    mkdir /var/tmp/eic-2.1 && cd /var/tmp/eic-2.1
+    git clone <this repository> eic && cd eic && git checkout de7219e
+    make signoff
+
+and the same with commit 313b9b5 for releases 1.2 and 1.3.
 
 Release 1.3's ECO configurations, `eic_pipe-eco` and `eic_top-eco`, left main
 with it. The targets, measured figures and comparison tables of all four are in
@@ -203,11 +220,9 @@ the document Releases (doc/releases.rst).
 ## Hand-off views
 
 `make handoff` builds every view of both levels of main's build into
-build/handoff/release-2.0/ and build/handoff/release-2.1/ and lists them, with
-the database that each comes from, in each folder's views.txt. Release 2.1's
-top files are its own (GDS, LEF, Liberty, netlist, SPEF, chain and rule
-reports; its LEF equals release 2.0's byte for byte) and its partition files are
-release 2.0's. doc/integration.rst, section Hand-off views, says what each one
+build/handoff/release-2.2/ and lists them, with the database that each comes
+from, in views.txt. Releases 2.0 and 2.1 write theirs with `make handoff` at
+commit de7219e. doc/integration.rst, section Hand-off views, says what each one
 models and leaves out. Releases 1.2 and 1.3 write theirs with `make handoff` at
 commit 313b9b5, and releases 1.0 and 1.1 with `make handoff-1.0` and `make
 handoff` at their own commits.
@@ -232,28 +247,29 @@ The test command of every landing is
 
 which runs the sign-off command's lock, design, bench, coverage and mutants
 checks at both levels and its faults check on the partition's planted faults,
-release 2.1's bench (its four planted faults of the flag run in its sign-off,
-under `make signoff`), the 2^24-drop bench and release 2.1's wrap of the drop
-count with the flag set, the partition's flow through global placement with the
+the comparison of the top's twelve bench logs with release 2.1's, the 2^24-drop
+bench with the status count's wrap under a set lost-request flag (the top's four
+planted faults of the flag run in its sign-off, under `make signoff`), the partition's flow through global placement with the
 equivalence proof of its netlist against the RTL, the sign-off command's early
 run on each level, the floorplan check, and the cases on which the project's
 own checks must fail (hold cells, used spare cells left tied, a free spare
 without dont_touch, a moved top pin, the ECO's splice, a partition file that differs from its
-release, SRAM views, IR split).
+release, a changed bench log, SRAM views, IR split).
 It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | release 2.0's levels from the RTL to GDS and their views, the sign-off command on each and `make checks`, then release 2.1's change, its sign-off and `make checks-eco` |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each and `make checks` |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
 | `make handoff` | every hand-off view of both levels, with a list |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
-| `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ (release 2.1's is `lost_flag`) |
+| `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ (release 2.1's was `lost_flag`, at commit de7219e) |
 | `make trial-eco-top`, `make eco_paths`, `make eco_masks` | a top change's edits with its paths timed on estimated branches; its paths on the sign-off's extraction; the mask layers that it touches |
 | `make checks-eco`, `make drop_count_bench_eco` | the project's checks on the changed layouts with the patched bench, with the partition compared with its release; the drop-count run on the patched RTL |
+| `make bench_logs`, `make bench_logs_case` | the top sign-off's twelve bench logs against release 2.1's (checks/bench_logs_release_2_1.txt), and a changed log that must fail |
 | `make eco_edits_case`, `make eco_wires_case` | the cases that the ECO stage and its splice must refuse |
 | `make check_top_pins`, `make top_pins_list` | the top's LEF against release 1.2's outline and pins, and the list from release 1.2's LEF |
 | `make check_spares_dont_touch`, `make spare_cases` | dont_touch on every free spare of the final databases, and the spare cases cut from main's layouts |
