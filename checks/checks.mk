@@ -2,12 +2,12 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case spare_cases bench_logs bench_logs_case
+	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins bench_logs
+	check_spares_dont_touch check_top_pins bench_logs gate_shadow
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -279,6 +279,34 @@ bench_logs_case: | $(CHECKS)
 	@if python3 checks/bench_logs.py --bench $(CHECKS)/bench_logs_case --reference $(BENCH_LOGS_REFERENCE); then \
 		echo "bench_logs_case: the changed log passed"; exit 1; fi
 	@echo "bench_logs_case: the changed log failed, as it must"
+
+# The registers behind release 2.2's new clock gates, each against a shadow loaded as release 2.1 loaded
+# it, in the twelve runs of the top's sign-off; the case leaves the holding data's gate closed on the
+# cycle that loads it.
+GATE_SHADOW_RUNS = workload:1 counters:2 parser:3 config:4 fifo:5 reset_traffic:6 reset_min:7 reset_cdc:8 \
+	reset_cdc:11 random:9 ingress_ecid:14 ecid_exempt:15
+gate_shadow_run = status=0; for run in $(GATE_SHADOW_RUNS); do \
+	test=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); log=$(2)/$$test.$$seed.log; \
+	if $(call bench_run,$(CHECK_CELLS_LIST) $(1),eic_tb,checks/gate_shadow.sv +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$$log) \
+		&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'gate shadow:' $$log; then echo "gate_shadow: $$test $$seed passed"; \
+	else grep -m 3 'gate shadow:\|BENCH FAIL' $$log; echo "gate_shadow: $$test $$seed failed"; status=1; fi; done
+
+gate_shadow: | $(CHECKS)
+	@mkdir -p $(CHECKS)/gate_shadow
+	@$(call gate_shadow_run,$(CHECK_BENCH_LIST),$(CHECKS)/gate_shadow); \
+	if [ $$status -eq 0 ]; then echo "PASS gate_shadow"; else echo "FAIL gate_shadow"; exit 1; fi
+
+gate_shadow_case: | $(CHECKS)
+	@rm -rf $(CHECKS)/gate_shadow_case && mkdir -p $(CHECKS)/gate_shadow_case/rtl/pipe
+	@sed 's/assign held_enable = reset || !open || token_stage1;/assign held_enable = reset || !open;/' \
+		rtl/pipe/eic_pipe.sv > $(CHECKS)/gate_shadow_case/rtl/pipe/eic_pipe.sv
+	@! cmp -s rtl/pipe/eic_pipe.sv $(CHECKS)/gate_shadow_case/rtl/pipe/eic_pipe.sv
+	@sed 's#^rtl/pipe/eic_pipe.sv$$#$(CHECKS)/gate_shadow_case/rtl/pipe/eic_pipe.sv#' $(CHECK_BENCH_LIST) > $(CHECKS)/gate_shadow_case/bench.f
+	@if $(call bench_run,$(CHECK_CELLS_LIST) $(CHECKS)/gate_shadow_case/bench.f,eic_tb,checks/gate_shadow.sv +test=config +seed=4 +period_ns=$(CORE_PERIOD_NS),$(CHECKS)/gate_shadow_case/config.log) \
+		&& ! grep -q 'gate shadow:' $(CHECKS)/gate_shadow_case/config.log; then \
+		echo "gate_shadow_case: the late gate passed"; exit 1; fi
+	@grep -m 1 'gate shadow:' $(CHECKS)/gate_shadow_case/config.log
+	@echo "gate_shadow_case: the late gate failed, as it must"
 
 # the worst path's drop by layer and via level, from a sign-off run's ir folder
 IR_RUN ?= $(BUILD)/signoff/eic_top

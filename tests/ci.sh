@@ -58,6 +58,11 @@ collect pipe_function top_function
 step bench_logs make bench_logs BENCH_RUN=build/signoff/ci_top_function
 step bench_logs_case make bench_logs_case
 
+# the registers behind the clock gates of release 2.2, each against a shadow loaded as in release 2.1,
+# in the twelve runs; the case with a gate that misses its load must fail
+step gate_shadow make gate_shadow
+step gate_shadow_case make gate_shadow_case
+
 # The partition's planted faults, each to be caught by the bench, which the function run leaves out. The
 # check copies the project and its build, so it runs alone.
 step pipe_faults signoff run signoff/eic_pipe.toml --only faults --out build/signoff/ci_pipe_faults

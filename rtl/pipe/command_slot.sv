@@ -1,6 +1,8 @@
 module command_slot (
   input  logic        clk_core,
   input  logic        clock,
+  input  logic        held_clock,
+  input  logic        word_clock,
   input  logic        reset,
   input  logic        open,
   input  logic        hdr_in_valid,
@@ -93,7 +95,7 @@ module command_slot (
     endcase
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge held_clock) begin
     if (token_stage1) begin
       held_data <= read_data;
     end
@@ -104,7 +106,7 @@ module command_slot (
   // previous slot has counted.
   assign response_data = (target == 2'd3) ? {32'd0, drop_count} : held_data;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (token_stage2) begin
       word <= {1'b0, target, opcode, 2'b00, tag, index, response_data};
     end else if (request_valid) begin

@@ -30,6 +30,12 @@ module eic_pipe #(
 
   logic                           pipe_clock;
   logic                           pipe_enable;
+  logic                           held_clock;
+  logic                           held_enable;
+  logic                           word_clock;
+  logic                           word_enable;
+  logic                           drop_clock;
+  logic                           drop_enable;
   logic                           reset;
   logic                           open;
   logic                           sweep_contexts;
@@ -113,6 +119,34 @@ module eic_pipe #(
     .gated_clock (pipe_clock)
   );
 
+  // gates of registers that hold their value under traffic
+  // Each is open in reset and during the sweep, as the head gate is, and
+  // whenever its registers may load.
+  assign held_enable = reset || !open || token_stage1;
+  assign word_enable = reset || !open || token_stage2 || (hdr_out_valid && checked_request);
+  assign drop_enable = reset || !open || token_stage2 || (hdr_out_valid && checked_reason != 3'd0);
+
+  clock_gate u_held_gate (
+    .clock       (clk_core),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  clock_gate u_word_gate (
+    .clock       (clk_core),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  clock_gate u_drop_gate (
+    .clock       (clk_core),
+    .enable      (drop_enable),
+    .test_enable (scan_en),
+    .gated_clock (drop_clock)
+  );
+
   // input stage
   pipe_input u_input (
     .clk_core       (clk_core),
@@ -137,6 +171,8 @@ module eic_pipe #(
   command_slot u_command (
     .clk_core      (clk_core),
     .clock         (pipe_clock),
+    .held_clock    (held_clock),
+    .word_clock    (word_clock),
     .reset         (reset),
     .open          (open),
     .hdr_in_valid  (hdr_in_valid),
@@ -284,7 +320,7 @@ module eic_pipe #(
 
   // stage 3
   drop_counters u_drop (
-    .clock        (pipe_clock),
+    .clock        (drop_clock),
     .reset        (reset),
     .frame_valid  (hdr_out_valid),
     .frame_reason (checked_reason),

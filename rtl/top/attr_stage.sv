@@ -69,8 +69,11 @@ module attr_stage (
   end
 
   // table, operation, pipe, tag, index and data of a request
+  // The command is held at 0 between requests, so that the descriptors that
+  // pass through the input register do not toggle its long wires to the
+  // holding registers, which load it only with request_valid.
   assign request_valid = input_request;
-  assign request_command = {input_data[95:89], input_data[87:80], input_data[74:0]};
+  assign request_command = input_request ? {input_data[95:89], input_data[87:80], input_data[74:0]} : 90'd0;
 
   // attribute copy, address captured at edge 7
   assign input_accepted = input_frame && !input_data[95] && input_data[91];

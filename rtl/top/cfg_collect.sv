@@ -1,5 +1,6 @@
 module cfg_collect (
   input  logic             clk_core,
+  input  logic             scan_en,
   input  logic             reset_n,
   input  logic             core_reset_n,
   input  logic [3:0]       request_valid,
@@ -24,6 +25,7 @@ module cfg_collect (
     logic             push;
     logic [1:0]       push_mask;
     logic [1:0]       pop_mask;
+    logic             slot_clock;
 
     // a pop in the same cycle frees the slot that the request takes
     assign full = &slot_valid;
@@ -44,9 +46,16 @@ module cfg_collect (
       end
     end
 
-    // holding registers
+    // holding registers, clocked in reset and when a request arrives
+    clock_gate u_slot_gate (
+      .clock       (clk_core),
+      .enable      (!reset_n || request_valid[pipe]),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge slot_clock) begin
         if (!reset_n) begin
           slot_command[slot] <= '0;
         end else if (push_mask[slot]) begin

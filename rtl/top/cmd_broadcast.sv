@@ -1,5 +1,6 @@
 module cmd_broadcast (
   input  logic             clk_core,
+  input  logic             scan_en,
   input  logic [3:0]       reset_n,
   input  logic             issue,
   input  logic [3:0]       issue_target,
@@ -14,6 +15,7 @@ module cmd_broadcast (
 
   for (genvar pipe = 0; pipe < 4; pipe++) begin : g_pipe
     logic load;
+    logic copy_clock;
 
     assign load = issue && issue_target[pipe];
 
@@ -25,8 +27,15 @@ module cmd_broadcast (
       end
     end
 
-    // copy beside the partition
-    always_ff @(posedge clk_core) begin
+    // copy beside the partition, clocked in reset and when a command loads
+    clock_gate u_copy_gate (
+      .clock       (clk_core),
+      .enable      (!reset_n[pipe] || load),
+      .test_enable (scan_en),
+      .gated_clock (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
       if (!reset_n[pipe]) begin
         cmd_target[pipe] <= '0;
         cmd_opcode[pipe] <= '0;

@@ -283,6 +283,7 @@ module eic_top (
   // configuration
   cfg_collect u_collect (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .reset_n         (command_reset_n),
     .core_reset_n    (core_reset_n),
     .request_valid   (request_valid),
@@ -321,6 +322,7 @@ module eic_top (
 
   cmd_broadcast u_broadcast (
     .clk_core     (clk_core),
+    .scan_en      (scan_en),
     .reset_n      (pipe_reset_n),
     .issue        (issue),
     .issue_target (issue_target),
@@ -336,6 +338,7 @@ module eic_top (
   // responses
   resp_builder u_builder (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .reset_n         (command_reset_n),
     .command         (command[89:64]),
     .rejected        (rejected),

@@ -1,5 +1,6 @@
 module resp_builder (
   input  logic             clk_core,
+  input  logic             scan_en,
   input  logic             reset_n,
   input  logic [25:0]      command,
   input  logic             rejected,
@@ -16,9 +17,21 @@ module resp_builder (
 );
 
   logic [63:0] data;
+  logic        data_enable;
+  logic        data_clock;
   logic [63:0] header;
 
-  always_ff @(posedge clk_core) begin
+  // data register, clocked in reset and when a response loads
+  assign data_enable = !reset_n || load_zero || load_status || load_completion;
+
+  clock_gate u_data_gate (
+    .clock       (clk_core),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (!reset_n) begin
       data <= '0;
     end else if (load_zero) begin
