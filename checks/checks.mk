@@ -2,7 +2,7 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case
+	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
@@ -307,6 +307,22 @@ gate_shadow_case: | $(CHECKS)
 		echo "gate_shadow_case: the late gate passed"; exit 1; fi
 	@grep -m 1 'gate shadow:' $(CHECKS)/gate_shadow_case/config.log
 	@echo "gate_shadow_case: the late gate failed, as it must"
+
+# Full-load power of each level's sign-off run by unit, cause, register group and repair tree, with the
+# hold cells classed as the hold-cell check classes them, and the top's register-to-memory hold paths.
+POWER_RUN ?= $(BUILD)/signoff
+
+power_breakdown: | $(CHECKS)
+	env HOLD_DB=$(CHECK_PIPE_DB) HOLD_LIBS="$(FAST_LIBS) $(foreach m,$(PIPE_MACROS),$(LIB_DIR)/$(m).lib)" HOLD_SDC=$(PIPE_SDC) \
+		HOLD_OUT=$(CHECKS)/hold_classes_eic_pipe.tsv $(PNR) flow/hold_classes.tcl > $(CHECKS)/hold_classes_eic_pipe.log 2>&1
+	env HOLD_DB=$(CHECK_TOP_DB) HOLD_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" HOLD_SDC=$(TOP_SDC) \
+		HOLD_SHIFT_SDC=$(SHIFT_SDC) HOLD_SPEF=$(TOP)/6_final.spef HOLD_OUT=$(CHECKS)/hold_classes_eic_top.tsv \
+		HOLD_TRACE=$(CHECKS)/sram_hold_paths.json $(PNR) flow/hold_classes.tcl > $(CHECKS)/hold_classes_eic_top.log 2>&1
+	python3 flow/power_breakdown.py $(POWER_RUN)/eic_pipe --netlist $(PIPE)/6_final.v \
+		--hold-classes $(CHECKS)/hold_classes_eic_pipe.tsv > $(CHECKS)/power_breakdown_eic_pipe.txt
+	python3 flow/power_breakdown.py $(POWER_RUN)/eic_top --netlist $(TOP)/6_final.v \
+		--hold-classes $(CHECKS)/hold_classes_eic_top.tsv > $(CHECKS)/power_breakdown_eic_top.txt
+	@grep -h '^PASS: causes sum' $(CHECKS)/power_breakdown_eic_pipe.txt $(CHECKS)/power_breakdown_eic_top.txt
 
 # the worst path's drop by layer and via level, from a sign-off run's ir folder
 IR_RUN ?= $(BUILD)/signoff/eic_top
