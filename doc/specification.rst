@@ -1270,6 +1270,10 @@ counted each SRAM about three times (runs/r09, runs/r10).
      - 0.61% and 0.97%
      - 0.84% and 0.80%
      - 1.45% and 1.77%
+   * - release 2.0's RTL, M5 pairs at 0.876 um offset, full load (sign-off)
+     - 0.51% and 0.52%
+     - not run
+     - not run
    * - release 1.1, workload mean (sign-off)
      - 0.31%
      - 1.38% and 1.30%
@@ -1294,6 +1298,33 @@ along those minimum-width pins, and the top's own grid from the M6 to M7 vias up
 to M9 took under 0.3% (runs/r16). Release 1.2's drops were 0.53% and 0.63% in
 the partition and 0.82% and 0.79% at the top (runs/r19). Release 2.0 keeps the
 grid of release 1.1.
+
+The partition's VSS drop came from a strap that the grid generator left out.
+The M5 straps stand in pairs, VSS west of VDD, at 5.4 um pitch from the core's
+west edge. The rows of the channel between the SRAM columns begin at x 34.02
+um, one macro halo east of the context banks. At an offset of 0.3 um that
+channel's VSS strap stood at x 33.78 um, crossed no rail beside the context
+banks and was removed as floating from y 42.7 um up. The channel's west half
+then took its VSS current along up to 5.2 um of M1 and M2 rail from the strap
+at x 39.18 um, and the gated tree's leaf buffers there set the worst point.
+
+The offset is therefore 0.876 um, which moves every pair 0.576 um (12 M5
+tracks) east and puts the channel's pair at x 34.356 and 34.548 um, inside its
+rows. Every row segment now ends within 3.4 um of a pair, except the strip
+along the core's east edge, whose rails reach 4.5 um past the last pair. The
+number of pairs is unchanged. The channel regains its VSS strap, 84.8 um of M5
+with 33 more M5 to M6 vias, which takes about six M5 tracks of the channel's
+180 over the context banks. The M6 supply pins, the reserved tracks and the
+partition's abstract are unchanged. On release 2.0's RTL the partition drops
+0.51% on VDD and 0.52% on VSS, at leaf buffers of the gated tree in the header
+band, midway between two pairs (runs/r26).
+
+Note that the VDD rail at y 59.67 um, just below counter bank 2, gets no M2 to
+M5 via under that SRAM. The core straps stop 0.572 um below the SRAM
+(the memories' grid halo and the M5 spacing), which leaves 7 nm of strap over
+that rail, and the grid generator removes the vias. The rail is fed from the
+straps west of the east column. In release 2.0 a level-3 clock buffer on it
+dropped 0.61%, and on the moved grid that rail drops 0.15%.
 
 Idle power
 ~~~~~~~~~~

@@ -319,3 +319,13 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,850.7 (pipe), 2,939.8 (top)
+   * - `partition IR drop, channel's VSS strap <r26_partition_ir_grid.rst>`_
+     - ``eic_pipe``
+     - f48a576
+     - GDS and views; sign-off ir, timing, grid, routing, drc and lvs only; IR drop 0.51% VDD and 0.52% VSS
+     - +37.1 (pipe), sign-off
+     - 0
+     - +12.2 (pipe), sign-off
+     - not run
+     - see record
+     - 1,896.4 (pipe), with taps
