@@ -53,9 +53,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $resized inner buffers resized to meet $slew_limit ps"
 
+# A memory is never clocked from behind a clock gate, whose registers load only with its enable.
 proc register_leaves {root} {
     set leaves {}
-    foreach {net leaf} [clock_nets $root] {
+    foreach {net leaf} [clock_nets $root 0] {
         if {!$leaf} {
             continue
         }

@@ -516,10 +516,12 @@ proc balance_branches {root masters slew_limit} {
     puts "clock tree: $changed buffers resized to balance the spine's branches"
 }
 
-# clock nets below a root, with whether each reaches a register, memory or partition
-proc clock_nets {root} {
+# clock nets below a root, with whether each reaches a register, memory or partition; with gates 0 the
+# search stops at clock gates and keeps to the free-running tree
+proc clock_nets {root {gates 1}} {
     set found {}
     set queue [list $root]
+    set passed [expr {$gates ? {^(BUF|INV|CKINV|HB|ICG)} : {^(BUF|INV|CKINV|HB)}}]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -529,7 +531,7 @@ proc clock_nets {root} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+            if {[regexp $passed [$master getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
