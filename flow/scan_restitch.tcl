@@ -179,10 +179,17 @@ proc restitch_chains {chains report} {
             puts $file "$chain [$inst getName]"
         }
 
-        # The output buffer in front of the port moves to the new last flop.
+        # The output buffer in front of the port moves to the new last flop. A buffer whose net reaches
+        # other pins too is a repair buffer of a functional net, which the port merely shares.
         set out [$block findBTerm "scan_out\[$chain\]"]
         set driver [[$out getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set shared 0
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set shared 1
+            }
+        }
+        if {$driver ne "NULL" && !$shared && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             set input [[$driver getInst] findITerm A]
             lappend old [[$input getNet] getName]
             $input disconnect
