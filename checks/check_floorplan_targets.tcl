@@ -85,6 +85,13 @@ if {$design eq "eic_pipe"} {
     puts [format "core: %.1f um2, memories %.1f um2" $core_area $macro_area]
     puts [format "utilization: %.2f%%, target %.0f%% with a tolerance of %.0f points either way" $utilization $target $tolerance]
     judge_spares
+    # Release 2.2's power recovery lowers the utilization of a fixed outline, so it keeps a floor above
+    # the tolerance.
+    set floor [expr {[info exists env(CHECK_UTILIZATION_FLOOR)] ? $env(CHECK_UTILIZATION_FLOOR) : 49.5}]
+    if {$utilization < $floor} {
+        finish [format "FAIL %s: utilization %.2f%% is under the release's floor of %.1f%%" $name $utilization $floor]
+    }
+
     if {abs($utilization - $target) > $tolerance} {
         finish [format "FAIL %s: utilization %.2f%% is more than %.0f points off %.0f%%" $name $utilization $tolerance $target]
     }

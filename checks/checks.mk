@@ -2,7 +2,8 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown
+	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
+	utilization_floor_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
@@ -82,6 +83,14 @@ check_rules: | $(CHECKS)
 	exit $$status
 
 # partition utilization, then the top's channels
+# the partition's utilization floor must refuse a placed partition under a floor raised to 60%
+utilization_floor_case: | $(CHECKS)
+	@out=$$( $(call check_layout,check_floorplan_targets,$(CHECKS)/utilization_floor_case.log,CHECK_DB=$(PIPE)/3_5_place_dp.odb \
+		CHECK_UTILIZATION_FLOOR=60) ) || true; \
+	if grep -q "^FAIL check_floorplan_targets: utilization .* is under the release's floor of 60.0%" $(CHECKS)/utilization_floor_case.log; then \
+		echo "utilization_floor_case: the raised floor failed, as it must"; \
+	else tail -3 $(CHECKS)/utilization_floor_case.log; echo "utilization_floor_case: the raised floor passed"; exit 1; fi
+
 check_floorplan_targets: | $(CHECKS)
 	@status=0; \
 	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \

@@ -8,8 +8,10 @@ that covers it. Rows DR-1 to DR-13 come from the first review, rows R2-1 to
 R2-6 from a second review of the revised plan, rows DR-14 to DR-18 from the
 review of the plan for release 1.2, and rows DR-19 to DR-22 from the review of
 the plan for release 1.3. Rows DR-23 to DR-29 come from the review of the plan
-for release 2.0 and stand in their own section (Release 2.0 plan), and rows
-DR-30 to DR-34 from the review of the plan for release 2.1 (Release 2.1 plan).
+for release 2.0 and stand in their own section (Release 2.0 plan), rows DR-30
+to DR-34 from the review of the plan for release 2.1 (Release 2.1 plan), and
+rows DR-35 to DR-39 from the review of the plan for release 2.2 (Release 2.2
+plan).
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -507,3 +509,83 @@ severity, the fix that the plan took and the test or run that covers it.
      - a bench case in the ECO's ``+test=config`` run that asserts
        ``rst_cpu_n`` between the clear's decode cycle and the data beat, with
        the outcome checked
+
+Release 2.2 plan
+----------------
+
+The plan for release 2.2 (Design specification, Releases, Release 2.2), a new
+implementation of both levels at 888.8 ps with release 2.1's flag in the RTL,
+a tenth of the standard-cell power taken back and a margin on the partition's
+IR drop, was reviewed before its implementation. Each row is a fault that was
+shown with a failing case, with its severity, the fix that the plan took and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-35
+     - The 544 header-input hold cells of each partition hold the top's worst
+       hold at FF, +10.3 ps on ``hdr_in3_data[480]``, 5.3 ps above its +5 ps
+       goal, and that slack follows the partition's clock offset one for one (a
+       release 2.0 build with pipe 3 7.6 ps late read +3.2 ps). Raising the
+       0 ps budget by the port buffer and wire that the specification derives
+       would take the margin below the goal.
+     - medium
+     - The header-input budget stays 0 ps. Those cells go only by bringing the
+       input stage's free-running branch nearer the partition's mean, with the
+       top's sign-off hold on every header input at least +5 ps in both modes.
+     - the top's sign-off hold on ``hdr_in*`` at FF in both modes, ``make
+       flat_timing`` and ``make hold_cells`` by class
+   * - DR-36
+     - Cutting clock buffers to what the slew limit needs restores release
+       1.2's rule, under which the spine's small branches arrived up to 45 ps
+       late and flat skew reached 63.3 and 54.3 ps. A smaller partition tree
+       also moves the levels' offset, which costs header hold one for one.
+     - medium
+     - The lever counts only buffers above what both the slew limit and the
+       arrival sizing need, with the saving estimated before any run.
+     - ``make flat_timing`` at SS and FF (skew, earliest spine register,
+       offsets), with the clock buffers by size before and after in the run
+       record
+   * - DR-37
+     - Once the lock holds release 2.1's bench, a checkout of release 2.1's
+       commit fails the lock check in ``make signoff``, as the command for
+       releases 1.2 and 1.3 already does under the 888.8 ps lock. On main the
+       bench fails release 2.0's RTL on bit 32, and the change's bench patch no
+       longer applies, so a landing that moves the bench but keeps
+       ``eic_top-eco`` fails CI.
+     - medium
+     - The bench, the folded RTL patch and the removal of the change's folder,
+       ``eic_top-eco`` and their make and CI steps land in one commit. Older
+       releases are rebuilt from a clone of their commit with no lock beside it,
+       and release 2.1's rebuild is run once and compared.
+     - CI on the first commit of release 2.2; one rebuild of commit de7219e
+       with SIGNOFF PASS at all three configurations and its layouts compared
+       with release 2.1's
+   * - DR-38
+     - A new clock gate enabled during reset alone misses the reset sweep, in
+       which the head gate is also open. Behind such a gate the sweep count
+       stays 0, ``open`` never rises and the pipe accepts no header after a
+       reset.
+     - low
+     - New gates are open during reset and during the sweep, and the reset,
+       sweep and command-capture registers stay on their present clocks.
+     - ``+test=reset_min`` and ``+test=reset_traffic`` in the twelve runs, with
+       their logs equal to release 2.1's (``make bench_logs``), and each gated
+       register against a shadow loaded as in release 2.1 (``make
+       gate_shadow``)
+   * - DR-39
+     - With the outline fixed, release 2.0's final 53.07% leaves about 146 um2
+       of cell area above the 49% floor, while all 828 partition hold cells
+       take 69.1 um2, so a recovery stated only after it is kept can fail the
+       floorplan check with nothing left to mend it.
+     - low
+     - Each lever's area is estimated with its power, and the final layout
+       keeps at least 49.5%.
+     - ``make check_floorplan_targets`` on the placed and final layouts

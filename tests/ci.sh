@@ -83,6 +83,9 @@ step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v 
 # floorplan and scan targets on the placed partition
 step pipe_floorplan make check-floorplan-pipe
 
+# the partition's utilization floor must refuse the placed partition under a floor raised to 60%
+step utilization_floor_case make utilization_floor_case
+
 # the hold cell count must fail a top with one scan shift hold cell over its limit, and a chain report
 # that differs from the layout
 step hold_cells_case bash -c 'out=$(make hold_cells_case); grep -q "^FAIL hold_cells: 51 hold cells on scan shift" <<< "$out" &&
