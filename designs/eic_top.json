@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/attr_ram.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/hold_low.sv",
     "rtl/common/cnt_ram.sv",
     "rtl/common/ctx_ram.sv",
     "rtl/common/resp_fifo_ram.sv",

@@ -4,7 +4,7 @@
 TOP = $(BUILD)/eic_top
 TOP_THREADS = 8
 TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
-TOP_RTL = rtl/common/attr_ram.sv rtl/common/clock_gate.sv rtl/common/resp_fifo_ram.sv rtl/common/sync_cell.sv \
+TOP_RTL = rtl/common/attr_ram.sv rtl/common/clock_gate.sv rtl/common/hold_low.sv rtl/common/resp_fifo_ram.sv rtl/common/sync_cell.sv \
 	$(sort $(wildcard rtl/top/*.sv)) rtl/pipe/eic_pipe.sv
 TOP_SDC = constraints/eic_top.sdc
 

@@ -4,6 +4,7 @@ models/fakeregfile_128x64.sv
 models/fakeregfile_64x64.sv
 rtl/common/attr_ram.sv
 rtl/common/clock_gate.sv
+rtl/common/hold_low.sv
 rtl/common/cnt_ram.sv
 rtl/common/ctx_ram.sv
 rtl/common/resp_fifo_ram.sv

@@ -25,6 +25,7 @@ module attr_stage (
   logic         input_attribute;
   logic         ram_enable;
   logic         ram_write;
+  logic [38:0]  write_data;
   logic [10:0]  ram_address;
   logic [38:0]  ram_read_data;
   logic         gate_enable;
@@ -71,9 +72,16 @@ module attr_stage (
   // table, operation, pipe, tag, index and data of a request
   // The command is held at 0 between requests, so that the descriptors that
   // pass through the input register do not toggle its long wires to the
-  // holding registers, which load it only with request_valid.
+  // holding registers. Those load it only with request_valid, so synthesis
+  // would take plain logic out again; the gates are cells.
   assign request_valid = input_request;
-  assign request_command = input_request ? {input_data[95:89], input_data[87:80], input_data[74:0]} : 90'd0;
+  hold_low #(
+    .WIDTH (90)
+  ) u_command_hold (
+    .enable (input_request),
+    .data   ({input_data[95:89], input_data[87:80], input_data[74:0]}),
+    .held   (request_command)
+  );
 
   // attribute copy, address captured at edge 7
   assign input_accepted = input_frame && !input_data[95] && input_data[91];
@@ -82,12 +90,21 @@ module attr_stage (
   assign ram_write = input_attribute && input_data[92:91] == 2'd1;
   assign ram_address = input_completion ? input_data[74:64] : input_data[58:48];
 
+  // write data held at 0 but for writes, beside the input register
+  hold_low #(
+    .WIDTH (39)
+  ) u_write_hold (
+    .enable (ram_write),
+    .data   (input_data[38:0]),
+    .held   (write_data)
+  );
+
   attr_ram u_ram (
     .clk          (clk_core),
     .enable       (ram_enable),
     .write_enable (ram_write),
     .address      (ram_address),
-    .write_data   (input_data[38:0]),
+    .write_data   (write_data),
     .read_data    (ram_read_data)
   );
 
@@ -138,8 +155,17 @@ module attr_stage (
     end
   end
 
+  // The completion's data runs to the response builder across the spine and is held at 0 but for
+  // completions, since the descriptors pass through the same register.
   assign completion_valid = merge_completion;
-  assign completion_data = merge_data[63:0];
+
+  hold_low #(
+    .WIDTH (64)
+  ) u_completion_hold (
+    .enable (merge_completion),
+    .data   (merge_data[63:0]),
+    .held   (completion_data)
+  );
 
   // output register at the south edge, edge 9
   always_ff @(posedge gated_clock) begin
