@@ -3,12 +3,12 @@
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
 	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
-	utilization_floor_case
+	utilization_floor_case header_hold header_hold_case
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins bench_logs gate_shadow
+	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -134,6 +134,25 @@ flat_timing: check_estimates | $(CHECKS)
 		FLAT_TOP_SPEF=$(check_top_fast_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ff_arcs.txt \
 		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
 	exit $$status
+
+# The top's hold at FF on every header input of the partitions, at least +5 ps in both modes, with the
+# sign-off's extraction and the constraints that its run applied; the case raises the limit to 50 ps.
+HEADER_RUN ?= $(BUILD)/signoff/eic_top
+header_env = HEADER_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" \
+	HEADER_NETLIST=$(CHECK_TOP_NETLIST) HEADER_SPEF=$(HEADER_RUN)/parasitics/FF.spef
+header_mode = HEADER_MODE=$(1) HEADER_SDC=$(HEADER_RUN)/timing/$(1)/FF/effective.sdc
+
+header_hold: | $(CHECKS)
+	@status=0; \
+	( $(call check_layout,header_hold,$(CHECKS)/header_hold_func.log,$(header_env) $(call header_mode,func)) ) || status=1; \
+	( $(call check_layout,header_hold,$(CHECKS)/header_hold_shift.log,$(header_env) $(call header_mode,shift)) ) || status=1; \
+	exit $$status
+
+header_hold_case: | $(CHECKS)
+	@if ( $(call check_layout,header_hold,$(CHECKS)/header_hold_case.log,$(header_env) $(call header_mode,func) HEADER_LIMIT=50) ); then \
+		echo "header_hold_case: the raised limit passed"; exit 1; fi
+	@grep -q '^FAIL header_hold: a header input holds less than +50' $(CHECKS)/header_hold_case.log
+	@echo "header_hold_case: the raised limit failed, as it must"
 
 # hold cells of each level's final layout by path class, with the scan shift class held to its limit,
 # and the length of the chains
