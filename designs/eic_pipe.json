@@ -32,6 +32,8 @@
   "bench": {
     "top": "eic_tb",
     "files": [
+      "models/AND2x2_ASAP7_75t_R.sv",
+      "rtl/common/hold_low.sv",
       "rtl/common/sync_cell.sv",
       "rtl/common/attr_ram.sv",
       "rtl/common/resp_fifo_ram.sv",
