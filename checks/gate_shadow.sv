@@ -88,12 +88,17 @@ module top_gate_shadow (
   input logic [32:0]            status_word,
   input logic [3:0][63:0]       completion_data,
   input logic [1:0]             completion_pipe,
-  input logic [63:0]            data
+  input logic [63:0]            data,
+  input logic                   engine_reset_n,
+  input logic                   start,
+  input logic [89:0]            selected,
+  input logic [89:0]            engine_command
 );
 
   logic [3:0][1:0][89:0] shadow_slots;
   logic [3:0][86:0]      shadow_copies;
   logic [63:0]           shadow_data;
+  logic [89:0]           shadow_command;
 
   for (genvar pipe = 0; pipe < 4; pipe++) begin : g_pipe
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -136,8 +141,17 @@ module top_gate_shadow (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!engine_reset_n) begin
+      shadow_command <= '0;
+    end else if (start) begin
+      shadow_command <= selected;
+    end
+  end
+
   always @(negedge clk_core) begin
     if (data !== shadow_data) $error("gate shadow: response data %h, release 2.1 %h", data, shadow_data);
+    if (engine_command !== shadow_command) $error("gate shadow: engine command %h, release 2.1 %h", engine_command, shadow_command);
   end
 
 endmodule
@@ -189,5 +203,9 @@ bind eic_top top_gate_shadow u_gate_shadow (
   .status_word     (status_word),
   .completion_data (completion_data),
   .completion_pipe (command[84:83]),
-  .data            (u_builder.data)
+  .data            (u_builder.data),
+  .engine_reset_n  (command_reset_n),
+  .start           (u_engine.start),
+  .selected        (u_engine.selected),
+  .engine_command  (command)
 );

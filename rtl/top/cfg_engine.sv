@@ -1,5 +1,6 @@
 module cfg_engine (
   input  logic             clk_core,
+  input  logic             scan_en,
   input  logic             reset_n,
   input  logic             core_reset_n,
   input  logic [3:0]       head_valid,
@@ -55,6 +56,7 @@ module cfg_engine (
   logic [8:0]  wait_cycles;
   logic        late;
   logic [15:0] wait_count;
+  logic        command_clock;
 
   // round robin from the pipe after the one served last
   always_comb begin
@@ -83,7 +85,15 @@ module cfg_engine (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // command register, clocked in reset and when a command starts
+  clock_gate u_command_gate (
+    .clock       (clk_core),
+    .enable      (!reset_n || start),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     if (!reset_n) begin
       command <= '0;
     end else if (start) begin

@@ -298,6 +298,7 @@ module eic_top (
 
   cfg_engine u_engine (
     .clk_core         (clk_core),
+    .scan_en          (scan_en),
     .reset_n          (command_reset_n),
     .core_reset_n     (core_reset_n),
     .head_valid       (head_valid),
