@@ -23,4 +23,10 @@ free_clock_tree
 global_route -end_incremental
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
 
+# on the routed wires, with 20 ps kept for the step from the flow's extraction to the sign-off's
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_route.spef
+read_spef $results/5_2_route.spef
+recover_threshold_voltage 20
+
 save_stage 5_2_route

@@ -176,3 +176,44 @@ proc hand_back_hold {} {
         error "hold hand-back: no miss in $::env(HOLD_HANDBACK)"
     }
 }
+
+# LVT cells with setup slack to spare take their RVT twin, which has the same footprint and wires and
+# draws less internal power. A swap that leaves the cell's paths under the margin is taken back. The
+# clock tree and the spares keep their cells.
+proc cell_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc recover_threshold_voltage {margin} {
+    set swapped 0
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master] || [regexp {^(clk|spare_)} [$inst getName]]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster "[string range $master 0 end-1]R"]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        if {[cell_setup_slack $cell] < $margin} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[cell_setup_slack $cell] < $margin} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    puts "threshold voltage: $swapped LVT cells to RVT at +$margin ps of setup slack, $kept taken back"
+}
