@@ -3,12 +3,12 @@
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
 	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
-	utilization_floor_case header_hold header_hold_case
+	utilization_floor_case header_hold header_hold_case check_abstracts_release
 
 CHECKS = $(BUILD)/checks
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold
+	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold check_abstracts_release
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -153,6 +153,13 @@ header_hold_case: | $(CHECKS)
 		echo "header_hold_case: the raised limit passed"; exit 1; fi
 	@grep -q '^FAIL header_hold: a header input holds less than +50' $(CHECKS)/header_hold_case.log
 	@echo "header_hold_case: the raised limit failed, as it must"
+
+# Release 2.2 takes release 2.0's place: both levels' abstracts (outline, pins and their shapes, the
+# reserved tracks) equal release 2.0's byte for byte, as checks/abstracts_release_2_0.txt lists them
+# (written by checks/release_files.py from release 2.0's closing build). release_files_case shows the
+# comparison failing on a changed file.
+check_abstracts_release: views-pipe views-top
+	@python3 checks/release_files.py check --root $(BUILD) --list checks/abstracts_release_2_0.txt --name check_abstracts_release
 
 # hold cells of each level's final layout by path class, with the scan shift class held to its limit,
 # and the length of the chains
