@@ -7,18 +7,18 @@ eic_pipe,bench_idle_end_ns,4538.79
 eic_pipe,bench_idle_start_ns,4183.19
 eic_pipe,bench_load_end_ns,4049.84
 eic_pipe,bench_load_start_ns,1934.02
-eic_pipe,cell_area_um2,1850.74
+eic_pipe,cell_area_um2,1854.18
 eic_pipe,core_area_um2,6115.67
 eic_pipe,die_area_um2,6606.49
 eic_pipe,excepted_endpoints,0
 eic_pipe,exceptions,1
-eic_pipe,hold_slack_ns,0.012291
+eic_pipe,hold_slack_ns,0.011886
 eic_pipe,period_ns,0.8888
-eic_pipe,power_mw,18.3214
-eic_pipe,setup_slack_ns,0.043484
-eic_pipe,synth_cells,9099
-eic_pipe,timed_endpoints,12748
-eic_pipe,wire_length_um,117374
+eic_pipe,power_mw,17.8605
+eic_pipe,setup_slack_ns,0.023842
+eic_pipe,synth_cells,8867
+eic_pipe,timed_endpoints,12754
+eic_pipe,wire_length_um,118934
 eic_top,bench_cycles,7022
 eic_top,bench_desc_latency_cycles,9
 eic_top,bench_hdr_latency_cycles,2
@@ -27,19 +27,19 @@ eic_top,bench_idle_end_ns,4538.79
 eic_top,bench_idle_start_ns,4183.19
 eic_top,bench_load_end_ns,4049.84
 eic_top,bench_load_start_ns,1934.02
-eic_top,cell_area_um2,2939.78
+eic_top,cell_area_um2,3095.17
 eic_top,core_area_um2,63062.1
 eic_top,die_area_um2,63304.9
 eic_top,excepted_endpoints,128
 eic_top,exceptions,9
-eic_top,hold_slack_ns,0.010316
+eic_top,hold_slack_ns,0.007156
 eic_top,max_delays_ns,0.8888
 eic_top,period_ns,0.8888
-eic_top,power_mw,98.4909
-eic_top,setup_slack_ns,0.026167
-eic_top,synth_cells,10355
-eic_top,timed_endpoints,24524
-eic_top,wire_length_um,245861
+eic_top,power_mw,93.955
+eic_top,setup_slack_ns,0.01379
+eic_top,synth_cells,11434
+eic_top,timed_endpoints,24548
+eic_top,wire_length_um,285333
 eic_top-eco,bench_cycles,7022
 eic_top-eco,bench_desc_latency_cycles,9
 eic_top-eco,bench_hdr_latency_cycles,2
