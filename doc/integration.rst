@@ -15,17 +15,22 @@ the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
-These notes describe release 2.0, which runs ``clk_core`` at 1.125 GHz
-(888.8 ps) where releases 1.0 to 1.3 ran 1.0625 GHz (941.1 ps). Its RTL holds
-release 1.3's function: bit 15 of a context's flags permits a nonzero
-Ingress_E-CID. Its pins, port names, outline, floorplan, port budgets at the
-block's edge and list of hand-off views are those of releases 1.0 to 1.3, so
-the block drops into the chip's floorplan unchanged. Release 1.3 made the same
-function as a metal-only change of release 1.2's partition on its spare cells
-(runs/r21), and release 1.2 is a new implementation of both levels with the
-Ingress_E-CID condition in the RTL, the scan chains stitched again along the
-clock tree, spare cells, and power counted at full load with each SRAM at its
-assumed figure (runs/r19). Releases 1.2 and 1.3 rebuild from commit 313b9b5.
+These notes describe release 2.2, which runs ``clk_core`` at 1.125 GHz
+(888.8 ps), as releases 2.0 and 2.1 do, where releases 1.0 to 1.3 ran 1.0625 GHz
+(941.1 ps). Release 2.2 is a new implementation of both levels whose RTL holds
+release 2.1's function: release 1.3's bit 15 of a context's flags, which permits
+a nonzero Ingress_E-CID, and release 2.1's lost-request flag at bit 32 of the
+status word. Its pins, port names, outline, floorplan, port budgets at the
+block's edge and list of hand-off views are release 2.0's, so it takes release
+2.0's place in the chip's floorplan. It draws less power at full load than
+release 2.0 (Power) and its partitions have a different power grid inside, which
+the abstracts do not show. Release 2.1 made the flag as a metal-only change of
+release 2.0's top (runs/r25), release 1.3 made bit 15 as a metal-only change of
+release 1.2's partition (runs/r21), and release 1.2 is a new implementation of
+both levels with the Ingress_E-CID condition in the RTL, the scan chains
+stitched again along the clock tree, spare cells, and power counted at full
+load with each SRAM at its assumed figure (runs/r19). Releases 2.0 and 2.1
+rebuild from commit de7219e and releases 1.2 and 1.3 from commit 313b9b5.
 Figures measured on the final layouts name the release and the run that
 measured them, and those of releases 1.0 to 1.3 were measured at 941.1 ps.
 Power and IR drop rest on the kit's typical-only SRAM views and on assumed SRAM
@@ -381,26 +386,27 @@ addition.
    * - Level
      - Share
      - Measured from
-     - Worst drop, VDD and VSS, release 2.0
+     - Worst drop, VDD and VSS, release 2.2
    * - partition
      - 1% (7 mV)
      - its M6 supply pins
-     - 0.61% and 0.97% (runs/r24)
+     - 0.49% and 0.60% (runs/r27)
    * - top
      - 2% (14 mV)
      - feed points on the M9 straps
-     - 0.84% and 0.80% (runs/r24)
+     - 0.82% and 0.78% (runs/r27)
 
 The top's figure is fed at 270 VDD and 180 VSS points on the M9 straps, under
 the assumed bump array of the Design specification, section Power grid and IR
 drop. The analyses load the block with its full-load power at TT, from the
 window of the testbench's workload run in which every pipe takes a header in
-every cycle: 98.5 mW in release 2.0, at 888.8 ps (runs/r24). Each SRAM counts
+every cycle: 93.96 mW in release 2.2 (98.5 mW in release 2.0), at 888.8 ps
+(runs/r27). Each SRAM counts
 at its assumed power of the Design specification, section Memories (41.7 mW
 for all 29), through views of the SRAMs that the build writes without the kit's
-own power. In release 2.0 the levels' drops add to 1.45% on VDD and 1.77% on
-VSS, inside the 3% rail limit. The partition's VSS drop lies within 0.03 points
-of its 1% share.
+own power. In release 2.2 the levels' drops add to 1.31% on VDD and 1.38% on
+VSS, inside the 3% rail limit (release 2.0: 1.45% and 1.77%, with the
+partition's VSS drop within 0.03 points of its share).
 
 Scan
 ----
@@ -646,23 +652,28 @@ x 0.2 s / 2,048 = 195 us.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels of release 2.0 from a clean
-checkout into ``build/handoff``, with an ``eic_pipe`` and an ``eic_top``
-folder, and lists them, with their corner or mode, the database that each comes
-from and what they model, in ``views.txt``. The rule report (``make
+``make handoff`` builds every view of both levels of release 2.2 from a clean
+checkout into ``build/handoff/release-2.2``, with an ``eic_pipe`` and an
+``eic_top`` folder, and lists them, with their corner or mode, the database that
+each comes from and what they model, in ``views.txt``. The rule report (``make
 check_rules``) and the idle-power figure (``make idle_power``) come with them.
-The views are the same files as in releases 1.0 to 1.3. Releases 1.2 and 1.3
-are rebuilt from commit 313b9b5 and releases 1.0 and 1.1 from their own
-commits, as the README gives, and ``make handoff`` (``make handoff-1.0`` for
-release 1.0) at those commits writes their views.
+The views are the same files as in the earlier releases. Releases 2.0 and 2.1
+are rebuilt from commit de7219e, releases 1.2 and 1.3 from commit 313b9b5 and
+releases 1.0 and 1.1 from their own commits, as the README gives, and ``make
+handoff`` (``make handoff-1.0`` for release 1.0) at those commits writes their
+views.
 
-Release 2.1 is a metal-only change of release 2.0's top. ``make handoff``
-writes its views beside release 2.0's, into ``build/handoff/release-2.1``. The
-top's GDS differs from release 2.0's on M1 to M3, V1 and V2 only, and its
-netlist, parasitics, abstract, timing views and chain reports (chain 33 one
-flop longer) change with it. The SDC files, pins, outline and port budgets are
-release 2.0's, and the partition's files are release 2.0's byte for byte. A chip
-that holds release 2.0 takes release 2.1 by new masks of those layers alone.
+Release 2.2 is a new layout of both levels. Its abstracts (pins, outline,
+supply pins, reserved tracks) equal release 2.0's byte for byte (``make
+check_abstracts_release``), and its SDC files are release 2.0's, while its GDS,
+netlists, parasitics, timing views and chain reports are its own. A chip that
+holds release 2.0 or 2.1 takes release 2.2 as a new block of the same outline
+and pins, not by a metal change.
+
+Release 2.1 was a metal-only change of release 2.0's top, whose views stood
+beside release 2.0's in ``build/handoff/release-2.1`` at commit de7219e. The
+top's GDS differed from release 2.0's on M1 to M3, V1 and V2 only, and the
+partition's files were release 2.0's byte for byte.
 
 Release 2.0 keeps the pins, outline, supply pins, reserved tracks and port
 budgets at the block's edge of the earlier releases. It is a new layout of both

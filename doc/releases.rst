@@ -1,13 +1,12 @@
 Releases
 ========
 
-Main builds release 2.0, which runs ``clk_core`` at 888.8 ps (1.125 GHz) at SS
-(Design specification, Releases, Release 2.0), at commit 583556d, and release
-2.1, its metal-only change of the top (Release 2.1), at commit de7219e. The
-README gives their targets and measured figures. This document holds the targets
-and measured figures of the earlier releases, 1.0 to 1.3, and their comparison
-tables. All four ran ``clk_core`` at 941.1 ps (1.0625 GHz) at SS, all four are
-signed off, and each rebuilds from a commit with an empty build folder:
+Main builds release 2.2 (Design specification, Releases, Release 2.2), whose
+targets and measured figures the README gives. This document holds the targets
+and measured figures of the earlier releases and their comparison tables.
+Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) at SS and
+releases 2.0 and 2.1 at 888.8 ps (1.125 GHz). All are signed off, and each
+rebuilds from a commit with an empty build folder:
 
 .. list-table::
    :header-rows: 1
@@ -28,20 +27,322 @@ signed off, and each rebuilds from a commit with an empty build folder:
    * - 1.2
      - 289cc6b
      - 941.1 ps (1.0625 GHz)
-     - ``git checkout 313b9b5`` and ``make signoff``, which builds release 1.2
-       before it makes release 1.3's change; or ``git checkout 289cc6b`` and
-       ``make signoff``
+     - ``make signoff`` at commit 313b9b5, which builds release 1.2 before it
+       makes release 1.3's change
    * - 1.3
      - 313b9b5
      - 941.1 ps (1.0625 GHz)
-     - ``git checkout 313b9b5`` and ``make signoff``
+     - ``make signoff`` at commit 313b9b5
+   * - 2.0
+     - 583556d
+     - 888.8 ps (1.125 GHz)
+     - ``make signoff`` at commit de7219e, which builds release 2.0 before it
+       makes release 2.1's change
+   * - 2.1
+     - de7219e
+     - 888.8 ps (1.125 GHz)
+     - ``make signoff`` at commit de7219e
+
+The sign-off's lock check compares a checkout with the limits and bench locked
+for the current release, which an older commit does not equal: under release
+2.2's lock, ``make signoff`` at commit de7219e or 313b9b5 stops at the lock
+check. A release is therefore rebuilt from a clone of its commit in a folder
+with nothing beside it, where the lock check has nothing to compare and the
+commit's own limits and bench are those that were locked when it passed (the
+README gives the commands). Release 2.1's rebuild was run once that way and its
+layouts and views compared with release 2.1's closing build (runs/r27); the
+rebuild of releases 1.2 and 1.3 from commit 313b9b5 was not run again.
 
 Release 1.3's sign-off configurations, ``eic_pipe-eco`` and ``eic_top-eco``,
-left main with release 1.3 and rebuild from commit 313b9b5. Setup is at SS
-(0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and 8 ps of uncertainty and
-the 10% derate on the SRAMs' typical-only views. Power, IR drop and SRAM timing
-rest on the SRAMs' typical-only views and assumed power, so they are estimates.
-runs/runs.rst has the records of the runs named below.
+left main with release 1.3 and rebuild from commit 313b9b5, and release 2.1's
+``eic_top-eco`` left main with release 2.2 and rebuilds from commit de7219e.
+Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and 8 ps of
+uncertainty and the 10% derate on the SRAMs' typical-only views. Power, IR drop
+and SRAM timing rest on the SRAMs' typical-only views and assumed power, so they
+are estimates. runs/runs.rst has the records of the runs named below.
+
+Release 2.1
+-----------
+
+Bit 32 of the status word is set at the end of every cycle in which one or more
+configuration requests are dropped because their pipe's holding registers are
+full, and stays set until a status read and clear or ``rst_core_n`` clears it;
+release 2.0 returns it as 0 (Interface specification, Commands). Firmware raises
+its configuration-loss alarm from it, since the 16-bit drop count wraps. It is a
+change of the software interface, and a read and clear lost to ``rst_cpu_n``
+loses the flag with the counts (doc/integration.rst). At commit de7219e the change
+lives in eco/lost_flag as RTL, model and bench patches and the edits of the top.
+Release 2.2 carries it in the top's RTL, bench and model.
+
+.. image:: images/eic_top_eco_lost_flag.png
+   :width: 300
+
+The change on release 2.0's top: the seven spare cells of cluster 12 taken into
+use (red) and 98 um of new M2 and M3 wire (blue), most of it the two branches
+to bit 32 of the response data register at the lower left (``make image-eco
+ECO_CHANGE=lost_flag`` at commit de7219e).
+
+Release 2.1 is signed off: one ``make signoff`` from a clean checkout of commit
+de7219e, with an empty build folder, built release 2.0 from the RTL and then
+release 2.1 on it, and ended in SIGNOFF PASS at ``eic_pipe``, ``eic_top`` and
+``eic_top-eco`` with every check in checks/ passing; ``signoff run --release`` then
+passed at all three with nothing open (runs/r25_release_2_1_eco.rst). The
+figures below come from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or goal
+     - Measured
+     - Where
+   * - Cells added, removed, resized, moved
+     - 0
+     - 0, 0, 0, 0
+     - frozen check and goals of ``eic_top-eco``
+   * - Base layers, placement, clock tree, pins, outline, V3 to V9
+     - release 2.0's
+     - unchanged; the flop the tree's one new sink, excepted
+     - frozen check
+   * - Mask layers changed
+     - the fewest the connections need
+     - M1 (VIA12 landings), V1, M2, V2, M3
+     - ``make eco_masks``
+   * - Nets rerouted
+     - 20 at most, fixed after the trial
+     - 18
+     - goals of ``eic_top-eco``
+   * - Spare cells used
+     - the fewest, one flop
+     - 7 in cluster 12: NOR2, NAND2, AOI21, OAI21, INV, AO22, SDFHx1
+     - the ECO log, ``make count_instances``
+   * - Tapped worst path and the flag's set path at the trial, SS
+     - +11 ps at least each
+     - +21.6 ps and +252.1 ps
+     - the ECO's edit stage
+   * - Setup at SS, top and flat
+     - positive
+     - +18.7 ps (release 2.0 +26.2); flat +18.1 ps (+25.9)
+     - sign-off, ``make flat_timing``
+   * - Hold at FF, both modes, top and flat
+     - positive
+     - +10.4 ps (+10.3); flat +12.2 ps; new paths +10.6 ps at least
+     - sign-off, ``make flat_timing``, ``make eco_paths``
+   * - Clock tree
+     - one new sink on an existing leaf
+     - ``clknet_leaf_21_clk_core``, 31 to 32 sinks, spread 1.0 to 2.6 ps at SS; flat skew 25.1 and 21.8 ps, unchanged
+     - the run record
+   * - Scan chains
+     - one ``clk_core`` chain 1,070 to 1,071 flops
+     - chain 33, 1,071
+     - the ECO's chain report, ``make scan_shift_sim``
+   * - Partition
+     - release 2.0's byte for byte
+     - 12 of 12 files equal
+     - ``make check_eco_partition_release``
+   * - Full-load IR drop at the top, placed instances
+     - unchanged
+     - 0.84% VDD, 0.80% VSS; 72,229
+     - sign-off, ``make count_instances``
+   * - Bench
+     - the flag's cases in the twelve runs, four faults caught
+     - ``+test=config`` carries them; 4 of 4 faults caught
+     - sign-off bench and faults
+   * - Wrap with the flag set
+     - 65,536 drops
+     - count 0 with bit 32 set
+     - ``make drop_count_bench_eco``
+   * - Mutants caught, coverage
+     - 85% and 70%; 90%
+     - 30 of 30 and 19 of 20; 100% lines, 99.1% branches
+     - sign-off
+
+Release 2.1: weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tapped drop terms end the top's worst path, which now leaves +18.7 ps at
+  SS in sign-off against release 2.0's +26.2 ps.
+- The trial estimates the touched nets from their pins' places. It read the
+  tapped path within 4 ps of the routed layout, but the path into bit 32 of
+  the response data 92 ps optimistic, because its two long branches were
+  routed on M2 and M3 only.
+- The edits find the drop terms, the count's keep term and the status load by
+  their function, and are written for the forms that release 2.0's netlist has
+  (pipes 0 to 2's terms true, pipe 3's complemented); on another netlist they
+  stop rather than guess.
+- The scan link from the flag's flop keeps +10.6 ps of hold at FF in ``shift``
+  with the sign-off's extraction, the least of the new paths; no spare hold
+  buffer was needed.
+- Two of the four faults (a drop in the clear's cycle lost, cleared by
+  ``rst_cpu_n``) are caught by one read each, in ``+test=config`` alone, and a
+  status clear cut off by ``rst_cpu_n`` is reached only by that run's two
+  directed cases.
+- The sign-off's mutants are drawn from the whole top, and none is reported on
+  the flag, so the four faults are what show that the bench sees it.
+
+Release 2.0
+-----------
+
+Release 2.0 is signed off at 888.8 ps: one ``make signoff`` from a clean checkout
+of commit 583556d, with an empty build folder, built both levels from the
+RTL to GDS and ended in SIGNOFF PASS at ``eic_pipe`` and at ``eic_top``, and every
+check in checks/ passed. Then ``signoff run --release`` passed at both levels with
+nothing open, and signoff/pending is empty (runs/r24_release_2_0_closing.rst).
+The figures below come from that run. Setup is at SS (0.63 V, 100 C) and hold
+at FF, with 5% OCV, 28 ps and 8 ps of uncertainty and the 10% derate on the
+SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - Clock, setup at SS
+     - 888.8 ps; partition +5 ps at least
+     - partition +43.5 ps; top +26.2 ps; flat +25.9 ps
+     - sign-off, ``make flat_timing``
+   * - Partition timing view, minimum period at SS
+     - 888.8 ps at most
+     - 843.0 ps (clock slew up to 60 ps)
+     - the view's own log, and the top's minimum-period item (+45.8 ps)
+   * - Hold at FF, both modes
+     - 0 ps or more; top header inputs +5 ps
+     - partition +12.3 ps; top +10.3 ps (header inputs of ``u_pipe3``); flat +12.2 ps
+     - sign-off, ``make flat_timing``
+   * - Header input delay
+     - 376 ps
+     - met, in the top's slack
+     - top sign-off
+   * - Descriptor and header output delay
+     - 470 ps
+     - met, in the top's slack
+     - top sign-off
+   * - CPU stream, each way
+     - 1.8 ns
+     - met, in the top's slack
+     - top sign-off
+   * - Throughput
+     - one header a cycle a pipe (1,125 Mpps)
+     - 1000 headers per 1000 cycles
+     - bench ``+test=workload``
+   * - Latency to partition output
+     - 8 cycles at most
+     - 2 (header), 5 (descriptor)
+     - bench, all runs
+   * - Latency to block output
+     - 13 cycles at most
+     - 2 (header), 9 (descriptor)
+     - bench, all runs
+   * - SLVT share of cells
+     - 35% at most
+     - 0% (RVT and LVT only)
+     - ``make check_vt``
+   * - Clock skew through the hierarchy
+     - 100 ps; release goal 45 ps at SS, 35 ps at FF
+     - 25.1 ps at SS, 21.8 ps at FF
+     - ``make flat_timing``
+   * - Offset of the levels' mean clock arrivals
+     - 25 ps; release goal about 8.5 ps at FF
+     - 5.3 ps at SS, 3.6 ps at FF
+     - ``make flat_timing``
+   * - Idle standard-cell power
+     - 15% of full load at most
+     - 8.5% (4.86 of 57.05 mW, TT, ``clk_core`` at 888.8 ps)
+     - ``make idle_power``
+   * - Partition utilization
+     - 52% +/- 3 points
+     - 53.07% final, spare cells included (50.46% placed)
+     - ``make check_floorplan_targets``, ``make check-floorplan-pipe``
+   * - Top channel width
+     - 12 um at most
+     - 11.41 um widest
+     - ``make check_floorplan_targets``
+   * - Die area
+     - 6,607 um2 and 63,305 um2 at most
+     - 6,606.5 and 63,304.9 um2
+     - sign-off goals
+   * - Top pins and outline
+     - release 1.2's
+     - outline and 4,923 pins equal
+     - ``make check_top_pins``
+   * - Static IR drop at full load
+     - 1% partition, 2% top, 3% a rail
+     - partition 0.61% VDD, 0.97% VSS; top 0.84% VDD, 0.80% VSS; sums 1.45% and 1.77%
+     - sign-off runs
+   * - Placed instances, SRAMs
+     - about 110,000, 29
+     - 72,229 (66%), 1,771 of them spare cells; 29
+     - ``make count_instances``
+   * - Spare cells
+     - about 1% a partition; the top at a 15 um reach
+     - 143 a partition (13 clusters, 1.2% of its cells); 1,199 at the top (109 clusters)
+     - ``make count_instances``, ``make check_spares_dont_touch``
+   * - Rule report
+     - 0 exceptions
+     - 0 at both levels
+     - ``make check_rules``
+   * - Hold cells on scan shift paths
+     - 525 a partition, 50 at the top
+     - 25 and 13
+     - ``make hold_cells``
+   * - Mutants caught
+     - 85% of all, 70% of control
+     - partition 29 of 30 and 18 of 20; top 30 of 30 and 19 of 20
+     - sign-off runs
+   * - Coverage
+     - 90% of lines and branches
+     - partition 100% and 100%; top 100% and 99.1%
+     - sign-off runs
+
+Power, IR drop and SRAM timing rest on the SRAMs' typical-only views and
+assumed power, so they are estimates. runs/r24_release_2_0_closing.rst compares
+release 2.0 with release 1.3 figure by figure. No RTL change was needed for the
+new clock: the first full pass at 888.8 ps met the placement bar at both levels
+(runs/r22_release_2_0_trial.rst), and the clock trees were rebuilt at their
+causes (runs/r23_release_2_0_clock_trees.rst).
+
+Release 2.0: weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partition's full-load IR drop on VSS is 0.97% against its 1% share. The
+  worst point lies beside the gated tree's leaf buffer ``clkbuf_leaf_30__03027_``,
+  and 42% of that drop is on the M1 rail, so a denser clock leaf in that row is
+  the first thing to move if the drop must come down.
+- The design is far smaller than the specification's estimate: about 9,100
+  cells a partition at the largest parser setting (``TAG_POSITIONS`` = 6) against
+  about 24,000, and 72,229 placed instances against about 110,000. Nothing was
+  added to reach a size (runs/r01_first_synthesis.rst).
+- The top's worst setup path, from the FIFO's write pointer into the
+  configuration collector's drop counters, is still release 1.2's and leaves
+  +26.2 ps, the least of the three timing figures.
+- The top holds 109 spare clusters, about twice the plan's estimate, because
+  its narrow channels along the die edges, the partitions and the spine's SRAMs
+  need their own clusters for a 15 um reach (runs/r17_spare_cells.rst).
+- The fast-corner hold check lists the top's header-input misses apart at the
+  clock tree and global routing stages, since the top never repairs those nets
+  and only its detailed routing stage balances the trees on extracted wires.
+- Mutants that survive the sign-off's mutants check: in the partition, bit 24
+  of a drop counter, which only the 2^24-drop run reaches (``make
+  drop_count_bench``, outside the sign-off's short set and in CI), a counter
+  index reloaded while idle (equivalent at every port) and a command taken
+  during the reset sweep, which the block never delivers; at the top, a
+  command index reloaded while idle (equivalent at every port).
+- None of the sign-off's mutants falls on the Ingress_E-CID condition or on
+  bit 15, so the partition's three faults (``tests/cases/ingress_ecid_ignored.patch``,
+  ``tests/cases/ecid_exemption_ignored.patch`` and
+  ``tests/cases/ecid_exemption_always.patch``) are what show that the bench sees
+  them. The sign-off's bench takes twelve runs, so ``+test=ingress_ecid`` takes
+  the place of the third random seed and ``+test=ecid_exempt`` that of the second.
+- The model lets a frame see the old context entry until the bench reads the
+  write's response, a little longer than the pipe does; only ``ecid_exempt``'s
+  write section pins the slot in which a write of bit 15 takes effect.
+- The Liberty views leave out path exceptions with ``-through`` or ``-to``, so
+  resets and scan ports carry ordinary arcs there (runs/r06_top_views.rst).
+- The top's IR analysis lumps each partition's load on its supply pins and
+  stops there, and current density is not checked, since ASAP7's LEF gives no
+  limits. ASAP7 has no antenna rules, so the antenna check does not apply.
 
 Release 1.3
 -----------

@@ -1216,6 +1216,11 @@ table alone: 2 x 1.5 + 4 x 1.2 = 7.8 mW in each partition and 4 x 2.5 + 0.5 =
    * - partition in all
      - 18.32
 
+In release 2.2 the partition draws 17.86 mW at full load: its SRAMs 7.85 mW,
+clock tree and gates 1.59 mW, registers 5.28 mW and other logic 3.14 mW, and the
+top's sign-off run comes to 93.96 mW with 11.94 mW of the top's own standard
+cells (release 2.2's closing build, runs/r27; Releases, Release 2.2).
+
 Release 2.0's top sign-off run carried each partition at the 18.32 mW of the
 partition's own run, 73.3 mW for the four, and added 10.6 mW for the spine's
 SRAMs and 14.6 mW for the top's own standard cells, 98.5 mW in all (release
@@ -1270,6 +1275,10 @@ counted each SRAM about three times (runs/r09, runs/r10).
      - 0.61% and 0.97%
      - 0.84% and 0.80%
      - 1.45% and 1.77%
+   * - release 2.2, full load, each SRAM once (sign-off)
+     - 0.49% and 0.60%
+     - 0.82% and 0.78%
+     - 1.31% and 1.38%
    * - release 2.0's RTL, M5 pairs at 0.876 um offset, full load (sign-off)
      - 0.51% and 0.52%
      - not run
@@ -1377,13 +1386,17 @@ and 50 (``make hold_cells``, runs/r24). Release 1.2's links came to 5,257 and
 Releases
 --------
 
-Main builds release 2.0, which closes the block at 1.125 GHz (Release 2.0), and
-release 2.1, a metal-only change of release 2.0's top that adds a lost-request
-flag to the status word (Release 2.1). Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) and rebuild from
-their own commits, as the README gives: release 1.0 from 61b268e, release 1.1
-from 8cd5156, and releases 1.2 and 1.3 both from 313b9b5 (``git checkout
-313b9b5`` and ``make signoff``). The document Releases gives each one's targets
-and measured figures.
+Main builds release 2.2 (Release 2.2), a new implementation of both levels at
+1.125 GHz with release 2.1's function and less power. Release 2.0 closed the
+block at 1.125 GHz (Release 2.0), and release 2.1 is a metal-only change of its
+top that adds a lost-request flag to the status word (Release 2.1); both rebuild
+from commit de7219e. Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625
+GHz) and rebuild from their own commits: release 1.0 from 61b268e, release 1.1
+from 8cd5156, and releases 1.2 and 1.3 both from 313b9b5. An older commit is
+rebuilt from a clone in a folder with nothing beside it, since the sign-off's
+lock check compares with the current release's locked limits and bench (the
+README gives the commands). The document Releases gives each one's targets and
+measured figures.
 
 Release 1.0
 ~~~~~~~~~~~
@@ -1525,10 +1538,9 @@ top-level pins, the port names, the partitions, the floorplan, the modes,
 1.3, so the block drops into the chip's floorplan unchanged. The clock
 uncertainty (28 ps for setup, 8 ps for hold), the 5% OCV and the SS, TT and FF
 corners are unchanged, and the port budgets are derived again at 888.8 ps
-(Timing budgets). Main builds both levels of release 2.0 from the RTL to GDS.
-Releases 1.2 and 1.3 rebuild from commit 313b9b5 (``git checkout 313b9b5`` and
-``make signoff``), and release 1.3's ECO configurations, ``eic_pipe-eco`` and
-``eic_top-eco``, left main with them.
+(Timing budgets). Release 2.0 rebuilds from commit de7219e, releases 1.2 and
+1.3 from commit 313b9b5, and release 1.3's ECO configurations, ``eic_pipe-eco``
+and ``eic_top-eco``, left main with them.
 
 The goals set release 2.0 against the figures that releases 1.2 and 1.3
 measured at 941.1 ps (runs/r19, runs/r21).
@@ -1839,6 +1851,280 @@ and release 2.1's closing build (runs/r25) meets each of them.
      - 0.84/0.80% top; 72,229
      - unchanged
      - 0.84/0.80%; 72,229 (1,764 spares unused, 7 used)
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is a new implementation of both levels from the RTL at 888.8 ps, on
+release 2.0's outlines, top-level pins, partition pins, clocks, modes, port
+names, partitions and floorplan, so that it takes release 2.0's place in the
+chip. It carries release 2.1's lost-request flag in the top's RTL and takes
+back standard-cell power that release 2.0 spent on registers that hold their
+value and on wires that toggle with data that nothing reads. The partition's
+power grid regains a strap that the grid generator had dropped, which gives its
+full-load IR drop a margin inside the 1% share.
+
+Function. Release 2.1's RTL patch is folded into the top's RTL, and release
+2.1's bench and model are the project's. No port changes what it does or when:
+the top sign-off's twelve bench runs log exactly what release 2.1's bench
+logged on release 2.1's RTL (``make bench_logs``, against
+``checks/bench_logs_release_2_1.txt``). Every new clock gate sits behind the
+``clock_gate`` wrapper and is open in reset, in the partition also during the
+reset sweep (``open`` low), and in every cycle in which its registers may load.
+The registers keep their enables, and the reset, sweep and command-capture
+registers keep their clocks. Each gated register is checked in the twelve runs
+against a shadow copy that loads on release 2.1's clock and enable (``make
+gate_shadow``, ``checks/gate_shadow.sv``), which fails on a gate that misses a
+load (``make gate_shadow_case``). The register set changes nowhere, but
+release 2.1's module and the gated one were not compared by an equivalence
+tool: with the clock gates read as enables, the equivalence checker left the
+gates' latches unpaired and gave no answer (runs/r27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open
+   * - ``u_held_gate`` (partition)
+     - ``u_command.held_data``, 64
+     - reset, sweep, ``token_stage1``
+   * - ``u_word_gate`` (partition)
+     - ``u_command.word``, 90
+     - reset, sweep, ``token_stage2``, a request word to load
+   * - ``u_drop_gate`` (partition)
+     - ``u_drop.counts``, 192
+     - reset, sweep, ``token_stage2``, a header out with a drop reason
+   * - ``u_collect.g_pipe[p].u_slot_gate`` (top, 4)
+     - the pipe's two holding registers, 180
+     - reset, the pipe's ``request_valid``
+   * - ``u_broadcast.g_pipe[p].u_copy_gate`` (top, 4)
+     - the command copy beside the partition, 87
+     - the pipe's reset, a command load for the pipe
+   * - ``u_builder.u_data_gate`` (top)
+     - the response data register, 64
+     - reset, a load of zero, status or completion
+   * - ``u_engine.u_command_gate`` (top)
+     - the engine's command register, 90
+     - reset, a command's start
+
+The attribute stages pass every descriptor through their input register, from
+which the request command ran across the spine to the holding registers, and
+the merge register, from which the completion data ran to the response
+builder. Those wires toggled with every frame although their loads take them
+only with a request or a completion. Gate cells (``hold_low``, one AND2 a bit)
+hold the request command, the completion data and each memory's write data at
+0 but for a request, a completion or a write. They are cells because synthesis
+takes plain logic out again where the loads' enables already cover it, and the
+top's placement puts each beside the register that feeds it, since a gate at
+the far end leaves the long wires toggling.
+
+Power breakdown. Release 2.0's full-load power at TT from the sign-off's own
+runs (release 2.1's closing build, whose release 2.0 layouts equal release
+2.0's closing build byte for byte; ``make power_breakdown``, which splits a
+register's internal power into its clock-pin part and its data part by a fit
+over the level's registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause, release 2.0
+     - Partition (mW)
+     - Top (mW)
+   * - register clock pins, registers whose Q toggles
+     - 2.88
+     - 2.46
+   * - register clock pins, registers whose Q holds (under 1% of cycles)
+     - 0.74
+     - 1.94
+   * - register data toggles
+     - 2.16
+     - 1.33
+   * - other logic
+     - 1.57
+     - 0.81
+   * - clock-tree buffers and gates
+     - 1.71
+     - 2.21
+   * - hold cells (header inputs, register to register, to memory, scan)
+     - 0.18 (0.13, 0.03, 0.01, 0.01)
+     - 0.01
+   * - port buffers (outputs, inputs)
+     - 0.87 (0.56, 0.30)
+     - 3.29 (2.33, 0.97)
+   * - repair buffers
+     - 0.37
+     - 2.59
+   * - leakage (LVT, RVT)
+     - 0.003 (0.002, 0.001)
+     - 0.004 (0.002, 0.003)
+   * - standard cells in all
+     - 10.47
+     - 14.65
+
+By unit the partition's power lies in the header path (``u_realign`` 2.57 mW,
+``u_input`` 1.33 mW) and in gates that synthesis left without a unit (4.69
+mW). The top's lies in the four attribute stages (0.97 mW each), in the
+holding registers (``u_collect``, 1.02 mW, all of it clock pins of registers
+that hold) and the command copies (``u_broadcast``, 0.47 mW), and in port and
+repair buffers. Of the top's repair buffers, the trees rooted at the four
+attribute stages' input registers took 1.83 mW, most of it on the branches to
+the holding registers. Every clock gate's enable was high through the
+full-load window, so release 2.0's gated registers were clocked in every cycle.
+
+Levers. Each was estimated from the breakdown before it was built, with the
+area of the cells that it adds or removes, since the partition's final
+utilization must stay at or above 49.5% on its fixed outline. The results are
+the sign-off's standard-cell power of the build that first carried the lever
+against the build before it (runs/r27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Cause
+     - Estimate
+     - Result
+   * - gates on the partition's registers that hold
+     - 346 registers clocked in every cycle, 0.47 mW of clock pins
+     - 0.55 mW a partition with their leaf nets; 3 ICGs (+1 um2)
+     - 0.39 mW a partition (first build); the drop counters' gate opens on
+       about a quarter of the cycles, on frames with a drop reason
+   * - gates on the top's registers that hold
+     - 1,222 registers, 1.65 mW of clock pins
+     - 2.1 mW with their leaf nets; 10 ICGs
+     - 1.55 mW of registers and 0.34 mW of leaf buffers (first build); the
+       engine's command register in the third build
+   * - request, completion and write data held at 0 beside their registers
+     - 1.83 mW of repair trees toggling with every frame
+     - 1.5 to 2 mW; 772 AND2 cells at the top (+67 um2)
+     - first as logic, which synthesis folded away (no change); as placed cells
+       1.68 mW at the top with the partition outputs buffered again (second
+       build), of which the gates themselves draw 0.3 mW
+   * - partition output buffers behind a register's inverter
+     - 604 BUFx2 after an inverter that drives the pin
+     - 0.25 mW a partition, -35 um2 a partition
+     - 0.19 mW a partition, but the top put 1,807 buffers (0.98 mW) on the
+       slower edges; given up in the second build
+   * - LVT where RVT meets timing
+     - LVT cells draw about 3% more internal power (BUFx2 0.181 against 0.174
+       fJ), and their registers' clock pins 5% more
+     - about 0.1 mW a partition
+     - 0.09 mW a partition and, with the engine's gate, 0.34 mW at the top
+       (third build), swapping 1,040 of the partition's LVT cells and 2,987 of
+       the top's whose paths keep +20 ps after routing; repair's own power
+       recovery changed no cell
+   * - clock buffers above what slew and arrival need (DR-36)
+     - leaf and level-1 buffers, 0.5 mW of internal power at both levels
+     - under 0.1 mW, since the sizes are set by the slew target and arrival
+     - not taken
+   * - hold cells
+     - 0.18 mW a partition, 0.13 mW of it on header inputs (DR-35), 0.01 mW at
+       the top
+     - under 0.05 mW without the header inputs
+     - not taken; the input stage's branch is already 2.8 ps earlier than the
+       partition's mean at SS, so no header-input cell goes by it
+
+The memories' write data, the response data path and the engine's command are
+at the top alone. Nothing else in the partition holds its value: its remaining
+registers are the header and descriptor pipeline, loaded with new data in every
+cycle, and the command-capture registers, which keep their clock.
+
+IR drop. The partition's grid change is stated with its cause in section Power
+grid and IR drop: the M5 strap pairs move 0.576 um east, so that the channel's
+VSS strap lands on its rows, at the cost of about six M5 tracks over the
+context banks, with the reserved tracks and routing layers unchanged. With the
+same levers and the old grid, the partition dropped 1.06% on VSS in the first
+build's trial, at a leaf buffer of the head gate's tree in that channel.
+
+Timing, area and results. Every timing goal of release 2.0 stands. The closing
+run's figures, against release 2.0's (2.1's at the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (2.1 at the top)
+     - Goal of release 2.2
+     - Release 2.2
+   * - SIGNOFF PASS at ``eic_pipe`` and ``eic_top``, ``--release``
+     - both levels
+     - both levels, at 888.8 ps
+     - ``eic_pipe`` PASS; ``eic_top`` OPEN on the power goal alone (not signed
+       off)
+   * - power at full load, TT: top's sign-off figure
+     - 98.49 mW
+     - at most 92.8 mW
+     - 93.96 mW, missed by 1.16 mW
+   * - standard cells of the block at full load
+     - 56.5 mW (partition 10.47, top 14.65)
+     - at most 50.8 mW
+     - 51.97 mW (partition 10.01, top 11.94), 8.0% back
+   * - partition at full load, with its SRAMs
+     - 18.32 mW
+     - about 17.3 mW, stated
+     - 17.86 mW
+   * - idle power, standard cells
+     - 4.86 mW, 8.5% of full load
+     - at most 4.86 mW and 15%
+     - 2.78 mW, 5.3%
+   * - full-load IR drop, partition VDD and VSS
+     - 0.61%, 0.97%
+     - at most 0.85% each
+     - 0.49%, 0.60%
+   * - full-load IR drop, top VDD and VSS; sums
+     - 0.84%, 0.80%; 1.45%, 1.77%
+     - at most 2%; sums at most 3%
+     - 0.82%, 0.78%; 1.31%, 1.38%
+   * - setup at SS: partition, top, flat
+     - +43.5, +18.7, +18.1 ps
+     - partition at least +5 ps with its view at most 888.8 ps; top and flat
+       positive
+     - +23.8 ps (view 867.9 ps), +13.8 ps, +20.0 ps
+   * - placed setup at SS before routing: partition, top
+     - +46.3, +34.6 ps
+     - at least the measured loss, about +28 and +20 ps
+     - +53.9, +34.8 ps
+   * - hold at FF, both modes: partition, top, flat
+     - +12.3, +10.4, +12.2 ps
+     - positive; header inputs at least +5 ps in both modes, budget 0 ps
+     - +11.9, +7.2 (``shift``; +11.3 in ``func``), +10.9 ps; header inputs
+       +11.3 ps in both modes
+   * - flat skew at SS and FF; partitions' offsets at FF
+     - 25.1, 21.8 ps; -3.6 to +0.7 ps
+     - at most 45 and 35 ps; about 8.5 ps
+     - 21.1, 24.1 ps; +0.7 to +3.8 ps
+   * - partition utilization, placed and final
+     - 50.46%, 53.07%
+     - 52% +/- 3 points, final at least 49.5%
+     - 50.08%, 53.16%
+   * - outlines, top pins, partition pins
+     - release 2.0's
+     - equal to release 2.0's
+     - both abstracts equal release 2.0's byte for byte
+   * - hold cells, partition: header inputs, register to register, to memory,
+       scan shift, scan ports, command and reset
+     - 828: 544, 151, 101, 25, 6, 1
+     - stated
+     - 942: 544, 220, 125, 43, 9, 1
+   * - hold cells, top: register to memory, scan shift, command and reset,
+       scan ports, other
+     - 76: 53, 13, 6, 2, 2
+     - stated
+     - 73: 32, 29, 8, 3, 1
+   * - clock buffers, partition and top
+     - 89 and 147
+     - stated by size
+     - 117 and 255, the new ones the gated groups' own branches; by size in
+       runs/r27
+   * - SLVT share, LVT cells
+     - 0%; 6,886 LVT of 72,200
+     - at most 35%
+     - 0%; 1,109 LVT of 73,336
+   * - placed instances, spares
+     - 72,229; 143 a partition, 1,199 at the top
+     - spares as release 2.0's
+     - 73,365; 143 a partition, 1,199 at the top
 
 How the targets are checked
 ---------------------------

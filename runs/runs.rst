@@ -329,3 +329,53 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - not run
      - see record
      - 1,896.4 (pipe), with taps
+   * - `release 2.2 first build <r27_release_2_2_power.rst>`_
+     - both
+     - 22e6ec8
+     - GDS and views; sign-off of both levels: record failed (release 2.0's figures); partition 17.74 mW, top 95.48 mW
+     - +40.9 (pipe), +16.3 (top), sign-off
+     - 0
+     - +11.5 (pipe), +9.3 (top), sign-off
+     - 0
+     - 0
+     - 1,808.5 (pipe), 3,157.5 (top)
+   * - `release 2.2 second build <r27_release_2_2_power.rst>`_
+     - both
+     - a2aa5f5
+     - GDS and views; SIGNOFF PASS at both, recorded; top 94.64 mW
+     - +26.7 (pipe), +23.5 (top), sign-off
+     - 0
+     - +11.8 (pipe), +10.4 (top), sign-off
+     - 0
+     - 0
+     - 1,854.2 (pipe), 3,125.9 (top)
+   * - `release 2.2 third build <r27_release_2_2_power.rst>`_
+     - both
+     - acffd7b
+     - GDS and views; SIGNOFF PASS at eic_pipe, FAIL at eic_top on the power goal alone (93.96 mW), both recorded
+     - +23.8 (pipe), +13.8 (top), sign-off; flat +20.0
+     - 0
+     - +11.9 (pipe), +7.2 (top), sign-off; flat +10.9
+     - 0
+     - 0
+     - 1,854.2 (pipe), 3,095.2 (top)
+   * - `rebuild of release 2.1 <r27_release_2_2_power.rst>`_
+     - both
+     - de7219e
+     - clone with no lock beside it, make signoff: SIGNOFF PASS at eic_pipe, eic_top and eic_top-eco; 32 files equal release 2.1's closing build
+     - +43.5 (pipe), +18.7 (top), flat +18.1
+     - 0
+     - +12.3 (pipe), +10.4 (top), flat +12.2
+     - 0
+     - 0
+     - 1,850.7 (pipe), 2,939.8 (top)
+   * - `release 2.2 closing run <r27_release_2_2_power.rst>`_
+     - both
+     - a682ef0
+     - clean checkout, make signoff: SIGNOFF PASS at eic_pipe, OPEN at eic_top (power goal, 93.96 mW), checks passed; --release passed at eic_pipe, failed at eic_top on that item
+     - +23.8 (pipe), +13.8 (top), flat +20.0
+     - 0
+     - +11.9 (pipe), +7.2 (top), flat +10.9
+     - 0
+     - 0
+     - 1,854.2 (pipe), 3,095.2 (top)
