@@ -26,7 +26,7 @@ for line in result.stdout.splitlines():
 
 written = {}
 for line in open(args.config):
-    match = re.match(r"sources\.(VDD|VSS) = (.*)$", line.strip())
+    match = re.match(r"(?:sources\.)?(VDD|VSS) = (.*)$", line.strip())
     if match:
         written[match.group(1)] = match.group(2)
 

@@ -1,4 +1,4 @@
-include = ["signoff/eic_top.limits.toml", "signoff/eic_top.setup.toml"]
+include = ["signoff/eic_top.limits.toml", "signoff/eic_top.setup.toml", "signoff/eic_top.sources.toml"]
 design = "designs/eic_top.json"
 
 [files]
