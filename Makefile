@@ -9,6 +9,18 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
+# Release 2.2's block, or with PRODUCT=wide the derivative for the 300 x 216 um slot, whose levels,
+# outlines, pins, memory plan and grid have settings of their own (flow/wide.mk).
+export PRODUCT ?= block
+LEVEL_SUFFIX =
+ifeq ($(PRODUCT),wide)
+include flow/wide.mk
+else ifneq ($(PRODUCT),block)
+$(error PRODUCT is block or wide, not $(PRODUCT))
+endif
+PIPE_LEVEL = eic_pipe$(LEVEL_SUFFIX)
+TOP_LEVEL = eic_top$(LEVEL_SUFFIX)
+
 # platform
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -26,7 +38,7 @@ export TAP_CELL = TAPCELL_ASAP7_75t_R
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*
 
 # partition
-PIPE = $(BUILD)/eic_pipe
+PIPE = $(BUILD)/$(PIPE_LEVEL)
 PIPE_MACROS = fakeram_256x64 fakeregfile_128x64
 PIPE_RTL = $(sort $(wildcard rtl/pipe/*.sv)) rtl/common/ctx_ram.sv rtl/common/cnt_ram.sv rtl/common/clock_gate.sv
 PIPE_SDC = constraints/eic_pipe.sdc
@@ -39,7 +51,9 @@ pipe_env = DESIGN=eic_pipe RESULTS_DIR=$(PIPE) SDC_FILE=$(PIPE_SDC) BLACKBOXES="
 # floorplan, pins and memories of the partition
 # The core was sized for the 52% target at RTL freeze and is fixed since.
 export CORE_UTILIZATION = 0.52
-export CORE_SIZE = 48.816 125.28
+export CORE_SIZE ?= 48.816 125.28
+export PIPE_AREA_LIMIT ?=
+export COLUMN_GAP ?=
 export CORE_MARGIN = 1.08 2.16
 export INNER_PIN_PITCH = 0.096
 export PIN_GAP_MARGIN = 1.08
@@ -70,7 +84,7 @@ all: place-pipe
 KEY = flow/content_key.sh
 SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CORE_UTILIZATION) $(CORE_SIZE) $(CORE_MARGIN) $(INNER_PIN_PITCH) \
 	$(PIN_GAP_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(HOLD_ROOM) $(TAP_DISTANCE) \
-	$(M6_STRAP_PERIOD) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_PITCH) $(SPARE_REACH)
+	$(M6_STRAP_PERIOD) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_PITCH) $(SPARE_REACH) $(PRODUCT) $(PIPE_AREA_LIMIT) $(COLUMN_GAP)
 
 $(PIPE) $(PIPE)/logs:
 	mkdir -p $@
@@ -110,7 +124,7 @@ $(PIPE)/$(1).odb: $(PIPE)/$(1).key
 endef
 
 $(eval $(call stage_rules,2_1_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl))
-$(eval $(call stage_rules,2_2_pins,pins,2_1_floorplan.odb))
+$(eval $(call stage_rules,2_2_pins,pins,2_1_floorplan.odb,flow/header_pins.tcl))
 $(eval $(call stage_rules,2_3_macros,macros,2_2_pins.odb))
 $(eval $(call stage_rules,2_4_tapcell,tapcell,2_3_macros.odb))
 $(eval $(call stage_rules,2_5_pdn,pdn,2_4_tapcell.odb))
@@ -152,12 +166,12 @@ check-floorplan-pipe: $(PIPE)/3_5_place_dp.odb
 	$(call layout_step,check_floorplan,check_floorplan)
 
 # picture of the placement
-doc/images/eic_pipe_place.png: $(PIPE)/3_5_place_dp.odb flow/image.tcl
+doc/images/$(PIPE_LEVEL)_place.png: $(PIPE)/3_5_place_dp.odb flow/image.tcl
 	mkdir -p doc/images
 	env $(pipe_env) IMAGE=$@ DEF_FILE=$(PIPE)/3_5_place_dp.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/image.tcl > $(PIPE)/logs/image.log 2>&1
 
-image-pipe: doc/images/eic_pipe_place.png
+image-pipe: doc/images/$(PIPE_LEVEL)_place.png
 
 FORCE:
 
@@ -281,10 +295,17 @@ extraction_compare:
 ci:
 	bash tests/ci.sh
 
-# every level from the RTL to GDS, the sign-off command on each, partition first, then the own checks
-signoff: gds-pipe views-pipe gds-top views-top
-	signoff run signoff/eic_pipe.toml -j 8
-	signoff run signoff/eic_top.toml -j 8
+# every level of both products from the RTL to GDS, the sign-off command on each, partition first, then
+# the own checks; the products run side by side once the memories' views are written
+signoff: sram-views
+	$(MAKE) -j 2 signoff-block signoff-wide
+
+signoff-block signoff-wide: signoff-%:
+	$(MAKE) PRODUCT=$* signoff-product
+
+signoff-product: gds-pipe views-pipe gds-top views-top
+	signoff run signoff/$(PIPE_LEVEL).toml -j 7
+	signoff run signoff/$(TOP_LEVEL).toml -j 7
 	$(MAKE) checks
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC, chain and rule reports and the
@@ -326,9 +347,9 @@ define handoff_release
 	@echo "handoff: $$(( $$(wc -l < $(1)/views.txt) - 1 )) views in $(1)"
 endef
 
-RELEASE = 2.2
+RELEASE ?= 2.2
 
-.PHONY: ci signoff handoff handoff-eco
+.PHONY: ci signoff signoff-block signoff-wide signoff-product handoff handoff-product handoff-eco
 
 include flow/top.mk
 include flow/sram_views.mk
@@ -344,7 +365,12 @@ $(CHECKS)/rules_summary_%.txt: $(CHECKS)/check_rules_%.log
 $(CHECKS)/idle_power.txt:
 	@echo "handoff: no idle-power figure, run make checks first"; exit 1
 
-handoff: gds-pipe views-pipe gds-top views-top $(CHECKS)/rules_summary_eic_pipe.txt $(CHECKS)/rules_summary_eic_top.txt $(CHECKS)/idle_power.txt
+# both products' views, release 2.2's and the derivative's
+handoff:
+	$(MAKE) PRODUCT=block handoff-product
+	$(MAKE) PRODUCT=wide handoff-product
+
+handoff-product: gds-pipe views-pipe gds-top views-top $(CHECKS)/rules_summary_eic_pipe.txt $(CHECKS)/rules_summary_eic_top.txt $(CHECKS)/idle_power.txt
 	$(call handoff_release,$(HANDOFF)/release-$(RELEASE),$(PIPE)/6_final.odb,$(PIPE)/6_final.gds,$(VIEWS),$(VIEWS)/eic_pipe.v,$(TOP)/6_final.odb,$(TOP)/6_final.gds,$(TOP_VIEWS),$(TOP)/6_final.v,$(PIPE)/4_1_scan_chains.txt,$(TOP)/4_1_scan_chains.txt,$(CHECKS))
 
 # a metal-only change on the release's layouts, handed off as release RELEASE_ECO

@@ -89,15 +89,16 @@ if {$aspect < 1.5 || $aspect > 3.0} {
     fail [format "height over width %.2f is not about 2" $aspect]
 }
 
-# memories: as planned, R0 with pins facing west, each pin edge facing logic or a channel of 8 um
+# memories: as planned, R0 with pins facing west or mirrored with pins facing east, each pin edge
+# facing logic or a channel of 8 um
 lassign [memory_plan] plan gap
 set memories {}
-foreach {inst x y} $plan {
+foreach {inst x y orientation} $plan {
     set name [$inst getName]
     lappend memories $inst
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0"} {
-        fail "$name is [$inst getOrient], not R0"
+    if {[$inst getOrient] ne $orientation} {
+        fail "$name is [$inst getOrient], not $orientation"
     }
     if {abs([um [$box xMin]] - $x) > 0.001 || abs([um [$box yMin]] - $y) > 0.001} {
         fail "$name stands at [um [$box xMin]] [um [$box yMin]], not at the planned $x $y"
@@ -108,13 +109,17 @@ foreach {inst x y} $plan {
 }
 foreach inst $memories {
     set box [$inst getBBox]
+    set east_pins [expr {[$inst getOrient] eq "MY"}]
     foreach other $memories {
         if {$other eq $inst} {
             continue
         }
         set o [$other getBBox]
         set beside [expr {[$o yMin] < [$box yMax] && [$box yMin] < [$o yMax]}]
-        if {$beside && [$o xMax] <= [$box xMin] && [um [expr {[$box xMin] - [$o xMax]}]] < 8.0} {
+        if {$beside && !$east_pins && [$o xMax] <= [$box xMin] && [um [expr {[$box xMin] - [$o xMax]}]] < 8.0} {
+            fail "[$inst getName] faces [$other getName] across less than 8 um"
+        }
+        if {$beside && $east_pins && [$o xMin] >= [$box xMax] && [um [expr {[$o xMin] - [$box xMax]}]] < 8.0} {
             fail "[$inst getName] faces [$other getName] across less than 8 um"
         }
         if {$beside && [$o xMin] < [$box xMax] && [$box xMin] < [$o xMax]} {
@@ -129,7 +134,12 @@ foreach inst $memories {
     set found 0
     foreach blockage [$block getBlockages] {
         set b [$blockage getBBox]
-        if {[$blockage isSoft] && [$b xMax] == [$box xMin] && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]
+        if {[$inst getOrient] eq "MY"} {
+            set facing [expr {[$b xMin] == [$box xMax]}]
+        } else {
+            set facing [expr {[$b xMax] == [$box xMin]}]
+        }
+        if {[$blockage isSoft] && $facing && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]
             && [um [$b dx]] >= $env(HOLD_ROOM) - 0.001} {
             set found 1
         }
@@ -178,6 +188,7 @@ puts "reserved M6 tracks: [llength $reserved] of $expected"
 set west [$die xMin]
 set east [$die xMax]
 set header {}
+set header_tracks [dict create]
 foreach term [$block getBTerms] {
     set name [$term getName]
     if {[$term getSigType] in {POWER GROUND}} {
@@ -191,9 +202,11 @@ foreach term [$block getBTerms] {
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
     if {[string match hdr_* $name]} {
-        if {[$box xMin] != $west || $layer ne "M4"} {
-            fail "$name is not on the west edge on M4"
+        set header_layer [expr {$env(PRODUCT) eq "wide" && [string match hdr_out* $name] ? "M6" : "M4"}]
+        if {[$box xMin] != $west || $layer ne $header_layer} {
+            fail "$name is not on the west edge on $header_layer"
         }
+        dict lappend header_tracks $layer [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[regexp {^hdr_(in|out)_data\[([0-9]+)\]$} $name -> side bit]} {
             lappend header [list $bit $side [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
@@ -220,6 +233,37 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $header]] {
     }
     set previous $entry
 }
+
+# no two header pins on neighbouring tracks of one layer, and none on a reserved M6 track or under an
+# M6 supply strap
+set track_pitches {M4 48 M6 64}
+dict for {layer centres} $header_tracks {
+    set pitch [dict get $track_pitches $layer]
+    set centres [lsort -integer $centres]
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+        if {[lindex $centres $i] - [lindex $centres [expr {$i - 1}]] < 2 * $pitch} {
+            fail "header pins at [um [lindex $centres $i]] um and the one below are on neighbouring $layer tracks"
+        }
+    }
+    if {$layer ne "M6"} {
+        continue
+    }
+    foreach centre $centres {
+        if {$centre in $reserved} {
+            fail "header pin at [um $centre] um is on a reserved M6 track"
+        }
+        foreach net_name {VDD VSS} {
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box yMin] < $centre && $centre < [$box yMax]} {
+                        fail "header pin at [um $centre] um is on the track of a $net_name strap"
+                    }
+                }
+            }
+        }
+    }
+}
+puts "header pins: [join [lmap {layer centres} $header_tracks {format "%d on %s" [llength $centres] $layer}] {, }]"
 
 # scan chains: each from scan_in[k] to scan_out[k] through SI and QN, every scan flop on exactly one
 # and no unused spare flop on any. Port, repair and hold buffers, or pairs of inverters, may stand between

@@ -59,7 +59,8 @@ foreach term [$block getBTerms] {
 }
 set placed_area [expr {$cell_area + ($port_bits + 5 * $macro_inputs) * $buffer_area}]
 
-# The inner column holds three counter banks with the inner pins between them, so it sets the least height.
+# Release 2.2's inner column holds three counter banks with the inner pins between them, so it sets the
+# least height. The derivative's inner column holds two, and its outer column both context banks.
 set ctx_master [[ord::get_db] findMaster fakeram_256x64]
 set cnt_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ctx_height [expr {[$ctx_master getHeight] / double($dbu)}]
@@ -71,7 +72,11 @@ foreach term [$block getBTerms] {
     }
 }
 set pin_gap [inner_pin_gap $inner_pins]
-set least_height [expr {max(2 * $ctx_height + $cnt_height, 3 * $cnt_height + $pin_gap)}]
+if {$env(PRODUCT) eq "wide"} {
+    set least_height [expr {max(2 * $ctx_height + 0.096, 2 * $cnt_height + $pin_gap)}]
+} else {
+    set least_height [expr {max(2 * $ctx_height + $cnt_height, 3 * $cnt_height + $pin_gap)}]
+}
 
 # The core was sized at RTL freeze for the target utilization, about twice as tall as wide, in rows of
 # sixteens (4.32 um, a common step of the rows and the M2, M4 and M6 tracks), so that memories flush with
@@ -91,6 +96,9 @@ set taps [expr {$rows * (2 + int($core_width / $env(TAP_DISTANCE)))}]
 lassign $env(CORE_MARGIN) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+if {$env(PIPE_AREA_LIMIT) ne "" && $die_width * $die_height > $env(PIPE_AREA_LIMIT)} {
+    error "outline: die $die_width x $die_height um is over the $env(PIPE_AREA_LIMIT) um2 allowed"
+}
 initialize_floorplan -site $env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]

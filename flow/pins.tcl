@@ -45,9 +45,14 @@ for {set byte 0} {$byte < 64} {incr byte} {
         lappend outer "hdr_in_data\[$bit\]" "hdr_out_data\[$bit\]"
     }
 }
-set outer_pitch [expr {$track_pitch * max(2, int(($die_height - 2 * [lindex $env(CORE_MARGIN) 1]) / [llength $outer] / $track_pitch))}]
-set outer_span [expr {([llength $outer] - 1) * $outer_pitch}]
-place_column $outer [expr {$die_left + $pin_length / 2}] [expr {$die_height / 2 + $outer_span / 2}] $outer_pitch
+if {$env(PRODUCT) eq "wide"} {
+    source [file join [file dirname [info script]] header_pins.tcl]
+    place_header $outer [expr {$die_left + $pin_length / 2}] [expr {$die_height / 2}]
+} else {
+    set outer_pitch [expr {$track_pitch * max(2, int(($die_height - 2 * [lindex $env(CORE_MARGIN) 1]) / [llength $outer] / $track_pitch))}]
+    set outer_span [expr {([llength $outer] - 1) * $outer_pitch}]
+    place_column $outer [expr {$die_left + $pin_length / 2}] [expr {$die_height / 2 + $outer_span / 2}] $outer_pitch
+}
 
 # inner edge: descriptor above clock, reset and test, commands below
 set inner [concat [bits scan_out 8] [lreverse [bits desc_data 96]] [bits desc_kind 2] desc_valid]

@@ -1,7 +1,7 @@
 # top level, with the partitions as abstracts
 .PHONY: synth-top floorplan-top place-top image-top
 
-TOP = $(BUILD)/eic_top
+TOP = $(BUILD)/$(TOP_LEVEL)
 TOP_THREADS = 8
 TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
 TOP_RTL = rtl/common/attr_ram.sv rtl/common/clock_gate.sv rtl/common/hold_low.sv rtl/common/resp_fifo_ram.sv rtl/common/sync_cell.sv \
@@ -33,6 +33,14 @@ TOP_PLACE_DENSITY = 0.55
 TOP_SCAN_CHAINS = 32 33 34 35
 TOP_SCAN_BAND = 4.32
 
+# Release 2.2's die and partition origins follow from the channels. The derivative sets its die, the
+# partitions' origins (west x, east x, south y, north y), its slot (width, height, area) and the copy
+# row's height in flow/wide.mk.
+TOP_DIE ?=
+TOP_PIPE_ORIGINS ?=
+TOP_SLOT ?=
+ATTRIBUTE_ROW_Y ?=
+
 top_env = DESIGN=eic_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP)/1_synth.v THREADS=$(TOP_THREADS) \
 	BLACKBOXES="eic_pipe $(TOP_MACROS)" \
 	MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)" \
@@ -42,13 +50,14 @@ top_env = DESIGN=eic_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(
 	ATTRIBUTE_PIN_CHANNEL=$(ATTRIBUTE_PIN_CHANNEL) FIFO_NORTH_GAP=$(FIFO_NORTH_GAP) \
 	TOP_SOUTH_PIN_PITCH=$(TOP_SOUTH_PIN_PITCH) TOP_NORTH_PIN_PITCH=$(TOP_NORTH_PIN_PITCH) \
 	TOP_M7_STRAP_PERIOD=$(TOP_M7_STRAP_PERIOD) TOP_UPPER_STRAP_PITCH=$(TOP_UPPER_STRAP_PITCH) TOP_UPPER_STRAP_WIDTH=$(TOP_UPPER_STRAP_WIDTH) \
-	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" TOP_SCAN_BAND=$(TOP_SCAN_BAND)
+	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" TOP_SCAN_BAND=$(TOP_SCAN_BAND) \
+	TOP_DIE="$(TOP_DIE)" TOP_PIPE_ORIGINS="$(TOP_PIPE_ORIGINS)" TOP_SLOT="$(TOP_SLOT)" ATTRIBUTE_ROW_Y=$(ATTRIBUTE_ROW_Y)
 
 TOP_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(TAP_DISTANCE) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(HOLD_ROOM) \
 	$(TOP_THREADS) $(TOP_CHANNEL) $(TOP_CHANNEL_LIMIT) $(TOP_CORE_MARGIN) \
 	$(ATTRIBUTE_PIN_CHANNEL) $(FIFO_NORTH_GAP) $(TOP_SOUTH_PIN_PITCH) $(TOP_NORTH_PIN_PITCH) \
 	$(TOP_M7_STRAP_PERIOD) $(TOP_UPPER_STRAP_PITCH) $(TOP_UPPER_STRAP_WIDTH) $(TOP_PLACE_DENSITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BAND) \
-	$(SPARE_PITCH) $(SPARE_REACH)
+	$(SPARE_PITCH) $(SPARE_REACH) $(PRODUCT) $(TOP_DIE) $(TOP_PIPE_ORIGINS) $(TOP_SLOT) $(ATTRIBUTE_ROW_Y)
 
 $(TOP) $(TOP)/logs:
 	mkdir -p $@
@@ -103,18 +112,18 @@ floorplan-top: $(TOP)/2_5_pdn.odb
 place-top: $(TOP)/3_5_place_dp.odb
 
 # picture of the placement
-doc/images/eic_top_place.png: $(TOP)/3_5_place_dp.odb flow/top_image.tcl
+doc/images/$(TOP_LEVEL)_place.png: $(TOP)/3_5_place_dp.odb flow/top_image.tcl
 	mkdir -p doc/images
 	env $(top_env) IMAGE=$@ DEF_FILE=$(TOP)/3_5_place_dp.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/top_image.tcl > $(TOP)/logs/image.log 2>&1
 
 # the routed block, signal wiring shown and the power grid left out
-doc/images/eic_top_routed.png: $(TOP)/6_final.odb flow/top_image.tcl
+doc/images/$(TOP_LEVEL)_routed.png: $(TOP)/6_final.odb flow/top_image.tcl
 	mkdir -p doc/images
 	env $(top_env) IMAGE=$@ DEF_FILE=$(TOP)/6_final.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/top_image.tcl > $(TOP)/logs/image_routed.log 2>&1
 
-image-top: doc/images/eic_top_place.png doc/images/eic_top_routed.png
+image-top: doc/images/$(TOP_LEVEL)_place.png doc/images/$(TOP_LEVEL)_routed.png
 
 # any layout script in the top's settings, for a look at a stage's database
 top-tcl:

@@ -24,18 +24,35 @@ set attribute_master [[ord::get_db] findMaster fakeram7_2048x39]
 set attribute_width [microns [$attribute_master getWidth]]
 set spine_width [expr {4 * ($attribute_width + $env(ATTRIBUTE_PIN_CHANNEL))}]
 
-# across: channel, two partitions and the spine, each with a channel beside it
 set channel $env(TOP_CHANNEL)
-set west_x [on_grid $channel]
-set east_x [on_grid [expr {$west_x + $pipe_width + 2 * $channel + $spine_width}]]
-set spine_left [expr {($west_x + $pipe_width + $east_x - $spine_width) / 2}]
-set die_width [expr {4 * $env(SITE_WIDTH) * ceil(($east_x + $pipe_width + $channel) / (4 * $env(SITE_WIDTH)) - 1e-9)}]
-
-# down: two partitions and three channels, the die a whole number of rows high
 set row_height 0.27
-set south_y [on_grid $channel]
-set north_y [on_grid [expr {$south_y + $pipe_height + $channel}]]
-set die_height [expr {$row_height * ceil(($north_y + $pipe_height + $channel) / $row_height - 1e-9)}]
+if {$env(TOP_DIE) ne ""} {
+    # The derivative's die and partition origins are set for its slot, and the copy row's halves stand a
+    # channel from the partitions, with the spine's extra width between the inner copies.
+    lassign $env(TOP_DIE) die_width die_height
+    lassign $env(TOP_PIPE_ORIGINS) west_x east_x south_y north_y
+    lassign $env(TOP_SLOT) slot_width slot_height slot_area
+    if {$die_width > $slot_width || $die_height > $slot_height || $die_width * $die_height > $slot_area} {
+        error "floorplan: die $die_width x $die_height um is outside the slot of $slot_width x $slot_height um and $slot_area um2"
+    }
+    set spine_left [expr {4 * $env(SITE_WIDTH) * round(($west_x + $pipe_width + $channel) / (4 * $env(SITE_WIDTH)))}]
+    set row_width $spine_width
+    set spine_width [expr {4 * $env(SITE_WIDTH) * round(($east_x - $channel) / (4 * $env(SITE_WIDTH))) - $spine_left}]
+    if {$spine_width < $row_width} {
+        error "floorplan: a spine of $spine_width um does not hold the copy row's $row_width um"
+    }
+} else {
+    # across: channel, two partitions and the spine, each with a channel beside it
+    set west_x [on_grid $channel]
+    set east_x [on_grid [expr {$west_x + $pipe_width + 2 * $channel + $spine_width}]]
+    set spine_left [expr {($west_x + $pipe_width + $east_x - $spine_width) / 2}]
+    set die_width [expr {4 * $env(SITE_WIDTH) * ceil(($east_x + $pipe_width + $channel) / (4 * $env(SITE_WIDTH)) - 1e-9)}]
+
+    # down: two partitions and three channels, the die a whole number of rows high
+    set south_y [on_grid $channel]
+    set north_y [on_grid [expr {$south_y + $pipe_height + $channel}]]
+    set die_height [expr {$row_height * ceil(($north_y + $pipe_height + $channel) / $row_height - 1e-9)}]
+}
 
 lassign $env(TOP_CORE_MARGIN) margin_x margin_y
 initialize_floorplan -site $env(PLACE_SITE) \

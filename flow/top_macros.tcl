@@ -30,32 +30,53 @@ set spine_left [expr {($west_edge + $east_edge - $spine_width) / 2}]
 
 # Pins are on the left edge, so the west copies stay R0 and the east ones are mirrored. Each copy
 # faces a pin channel on its own partition's side, and the two inner copies stand back to back.
-set row_y [expr {round(($die_height - $attribute_height) / 2 / 0.576) * 0.576}]
 set site $env(SITE_WIDTH)
 proc on_site {x} {
     expr {round($x / $::site) * $::site}
 }
-set x $spine_left
+if {$env(ATTRIBUTE_ROW_Y) ne ""} {
+    # The derivative's row is split: each half stands a channel from its partitions, and the spine's
+    # extra width lies between the inner copies.
+    set row_y $env(ATTRIBUTE_ROW_Y)
+    set west_start [on_site [expr {$west_edge + $env(TOP_CHANNEL)}]]
+    set east_end [on_site [expr {$east_edge - $env(TOP_CHANNEL)}]]
+    set copy_x [dict create \
+        0 [on_site [expr {$west_start + $pin_channel}]] \
+        1 [on_site [expr {$west_start + 2 * $pin_channel + $attribute_width}]] \
+        2 [on_site [expr {$east_end - $pin_channel - $attribute_width}]] \
+        3 [on_site [expr {$east_end - 2 * $pin_channel - 2 * $attribute_width}]]]
+} else {
+    set row_y [expr {round(($die_height - $attribute_height) / 2 / 0.576) * 0.576}]
+    set copy_x [dict create]
+    set x $spine_left
+    foreach {pipe orientation} {0 R0 1 R0 3 MY 2 MY} {
+        if {$orientation eq "R0"} {
+            set x [on_site [expr {$x + $pin_channel}]]
+        }
+        dict set copy_x $pipe $x
+        set x [expr {$x + $attribute_width}]
+        if {$orientation eq "MY"} {
+            set x [on_site [expr {$x + $pin_channel}]]
+        }
+    }
+}
 foreach {pipe orientation} {0 R0 1 R0 3 MY 2 MY} {
     set inst [$block findInst u_attr$pipe.u_ram.u_macro]
     if {$inst eq "NULL"} {
         error "macros: no attribute copy for pipe $pipe"
     }
-    if {$orientation eq "R0"} {
-        set x [on_site [expr {$x + $pin_channel}]]
-    }
-    place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list [dict get $copy_x $pipe] $row_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $attribute_width}]
-    if {$orientation eq "MY"} {
-        set x [on_site [expr {$x + $pin_channel}]]
-    }
 }
 
 # response fifo memory at the north end of the spine, pins facing the spine's centre line
 set fifo [lindex [instances_of fakeregfile_64x64] 0]
 set fifo_master [$fifo getMaster]
-set fifo_x [on_site [expr {$spine_left + $spine_width / 2 + $pin_channel / 2}]]
+if {$env(ATTRIBUTE_ROW_Y) ne ""} {
+    set fifo_x [on_site [expr {[dict get $copy_x 3] + $pin_channel / 2}]]
+} else {
+    set fifo_x [on_site [expr {$spine_left + $spine_width / 2 + $pin_channel / 2}]]
+}
 set fifo_y [expr {round(($die_height - $env(FIFO_NORTH_GAP) - [microns [$fifo_master getHeight]]) / 0.576) * 0.576}]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 $fifo setPlacementStatus FIRM

@@ -54,7 +54,40 @@ set halo [list $env(MACRO_HALO_X) $env(MACRO_HALO_Y) $env(MACRO_HALO_X) $env(MAC
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeregfile_64x64} -halo $halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# The derivative's partitions have header outputs on M6, and the top's pins sit on the same tracks at
+# the die edge, so the M6 straps stay out of the header band in the west and east channels. The
+# channels' M5 straps still reach M6 above and below the band.
+set header_keepouts {}
+if {$env(PRODUCT) eq "wide"} {
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set die [$block getDieArea]
+    foreach pipe [instances_of eic_pipe] {
+        set box [$pipe getBBox]
+        set bottom [$box yMax]
+        set top [$box yMin]
+        foreach iterm [$pipe getITerms] {
+            if {[string match hdr_* [[$iterm getMTerm] getName]]} {
+                set bottom [expr {min($bottom, [[$iterm getBBox] yMin])}]
+                set top [expr {max($top, [[$iterm getBBox] yMax])}]
+            }
+        }
+        set margin [database_units 1.0]
+        if {[$pipe getOrient] eq "R0"} {
+            set x1 [$die xMin]
+            set x2 [$box xMin]
+        } else {
+            set x1 [$box xMax]
+            set x2 [$die xMax]
+        }
+        lappend header_keepouts [odb::dbObstruction_create $block $m6 $x1 [expr {$bottom - $margin}] $x2 [expr {$top + $margin}]]
+    }
+}
+
 pdngen
+
+foreach keepout $header_keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # routing blockages over the reserved M7 tracks, across the whole die
 set m7 [[ord::get_db_tech] findLayer M7]

@@ -35,7 +35,7 @@ proc port_of {iterm} {
 
 set placed {}
 
-# header pins, each level with its partition's pin on the same M4 track
+# header pins, each level with its partition's pin on the same layer and track
 foreach pipe [instances_of eic_pipe] {
     set orientation [$pipe getOrient]
     set box [$pipe getBBox]
@@ -52,7 +52,14 @@ foreach pipe [instances_of eic_pipe] {
         }
         set pin_box [$iterm getBBox]
         set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-        place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $pin_length $pin_width]
+        set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        if {$layer eq "M4"} {
+            place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $pin_length $pin_width]
+        } elseif {$layer eq "M6"} {
+            place_pin -pin_name $port -layer M6 -location [list $x $y] -pin_size [list $pin_length 0.032]
+        } else {
+            error "pins: [$pipe getName]/$name is on $layer, where the top has no header pins"
+        }
         lappend placed $port
     }
 }
