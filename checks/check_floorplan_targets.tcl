@@ -44,6 +44,18 @@ proc area {box} {
     expr {[um [$box dx]] * [um [$box dy]]}
 }
 
+# outline, and for the derivative its slot as width, height and area (CHECK_SLOT)
+set die [$block getDieArea]
+puts [format "outline: die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] [area $die]]
+if {[info exists env(CHECK_SLOT)] && $env(CHECK_SLOT) ne ""} {
+    lassign $env(CHECK_SLOT) slot_width slot_height slot_area
+    if {[um [$die dx]] > $slot_width + 1e-6 || [um [$die dy]] > $slot_height + 1e-6 || [area $die] > $slot_area + 1e-6} {
+        finish [format "FAIL %s: die %.3f x %.3f um is outside the slot of %s x %s um and %s um2" $name \
+            [um [$die dx]] [um [$die dy]] $slot_width $slot_height $slot_area]
+    }
+    puts "outline: within the slot of $slot_width x $slot_height um and $slot_area um2"
+}
+
 # partition: placed standard-cell area over the core less the memories
 if {$design eq "eic_pipe"} {
     set target 52.0
@@ -123,7 +135,6 @@ foreach inst [$block getInsts] {
 if {[llength $pipes] != 4} {
     finish "FAIL $name: [llength $pipes] partitions in $design, not 4"
 }
-set die [$block getDieArea]
 
 # the gap from a side of a box to the nearest object facing it, or to the die edge
 proc facing {box side others} {

@@ -3,12 +3,13 @@
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
 	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
-	utilization_floor_case header_hold header_hold_case check_abstracts_release
+	utilization_floor_case header_hold header_hold_case check_abstracts_release check_release_2_2 check_release_2_2_case
 
-CHECKS = $(BUILD)/checks
+CHECKS = $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold check_abstracts_release
+	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold check_abstracts_release \
+	$(if $(LEVEL_SUFFIX),,check_release_2_2)
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
@@ -94,7 +95,7 @@ utilization_floor_case: | $(CHECKS)
 check_floorplan_targets: | $(CHECKS)
 	@status=0; \
 	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_pipe.log,CHECK_DB=$(CHECK_PIPE_DB)) ) || status=1; \
-	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_top.log,CHECK_DB=$(CHECK_TOP_DB)) ) || status=1; \
+	( $(call check_layout,check_floorplan_targets,$(CHECKS)/floorplan_targets_eic_top.log,CHECK_DB=$(CHECK_TOP_DB) CHECK_SLOT="$(TOP_SLOT)") ) || status=1; \
 	exit $$status
 
 check_vt:
@@ -137,7 +138,7 @@ flat_timing: check_estimates | $(CHECKS)
 
 # The top's hold at FF on every header input of the partitions, at least +5 ps in both modes, with the
 # sign-off's extraction and the constraints that its run applied; the case raises the limit to 50 ps.
-HEADER_RUN ?= $(BUILD)/signoff/eic_top
+HEADER_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 header_env = HEADER_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" \
 	HEADER_NETLIST=$(CHECK_TOP_NETLIST) HEADER_SPEF=$(HEADER_RUN)/parasitics/FF.spef
 header_mode = HEADER_MODE=$(1) HEADER_SDC=$(HEADER_RUN)/timing/$(1)/FF/effective.sdc
@@ -158,8 +159,31 @@ header_hold_case: | $(CHECKS)
 # reserved tracks) equal release 2.0's byte for byte, as checks/abstracts_release_2_0.txt lists them
 # (written by checks/release_files.py from release 2.0's closing build). release_files_case shows the
 # comparison failing on a changed file.
+# The derivative's abstracts are held to checks/abstracts_release_2_3.txt, written the same way from its
+# closing build, for the releases that follow it.
+ABSTRACTS_LIST ?= checks/abstracts_release_2_0.txt
+
 check_abstracts_release: views-pipe views-top
-	@python3 checks/release_files.py check --root $(BUILD) --list checks/abstracts_release_2_0.txt --name check_abstracts_release
+	@python3 checks/release_files.py check --root $(BUILD) --list $(ABSTRACTS_LIST) --name check_abstracts_release
+
+# Release 2.2's layouts, netlists and views of both levels stay equal to its closing build byte for byte,
+# as checks/layouts_release_2_2.txt lists them (written by checks/release_files.py from that build). The
+# case links the same files but one changed view, and must fail on it.
+RELEASE_2_2_LIST = checks/layouts_release_2_2.txt
+RELEASE_2_2_CASE = $(CHECKS)/release_2_2_case
+
+check_release_2_2:
+	@python3 checks/release_files.py check --root $(BUILD) --list $(RELEASE_2_2_LIST) --name check_release_2_2
+
+check_release_2_2_case: | $(CHECKS)
+	@rm -rf $(RELEASE_2_2_CASE)
+	@for name in $$(awk '!/^#/ && NF == 2 {print $$2}' $(RELEASE_2_2_LIST)); do \
+		mkdir -p $(RELEASE_2_2_CASE)/$$(dirname $$name); ln -s $$(realpath $(BUILD)/$$name) $(RELEASE_2_2_CASE)/$$name; done
+	@rm $(RELEASE_2_2_CASE)/eic_pipe/views/eic_pipe_view.sdc
+	@{ cat $(BUILD)/eic_pipe/views/eic_pipe_view.sdc; echo "set_max_fanout 20 [current_design]"; } > $(RELEASE_2_2_CASE)/eic_pipe/views/eic_pipe_view.sdc
+	@if python3 checks/release_files.py check --root $(RELEASE_2_2_CASE) --list $(RELEASE_2_2_LIST) --name check_release_2_2_case; then \
+		echo "check_release_2_2_case: the changed view passed"; exit 1; fi
+	@echo "check_release_2_2_case: the changed view failed, as it must"
 
 # hold cells of each level's final layout by path class, with the scan shift class held to its limit,
 # and the length of the chains
@@ -213,8 +237,8 @@ idle_power: $(check_cells) check_estimates $(sram_view_files)
 	@python3 checks/idle_power.py --sim "$(SIM)" --pnr "$(PNR)" --period-ns $(CORE_PERIOD_NS) $(foreach f,$(check_bench),--bench $(f)) \
 		--netlist $(check_top_netlist) --netlist $(check_pipe_netlist) --cells $(check_cells) $(check_models) \
 		--window-module checks/activity_window.sv --power-script checks/idle_power.tcl \
-		--libs "$(call corner_libs,TT) $(sram_view_files)" --limits signoff/eic_pipe.limits.toml \
-		--limits signoff/eic_top.limits.toml --top-spef $(check_top_typical_spef) \
+		--libs "$(call corner_libs,TT) $(sram_view_files)" --limits signoff/$(PIPE_LEVEL).limits.toml \
+		--limits signoff/$(TOP_LEVEL).limits.toml --top-spef $(check_top_typical_spef) \
 		--pipe-spef $(check_pipe_typical_spef) --sdc $(CHECK_FUNC_SDC) --estimated "$(CHECK_ESTIMATE)" \
 		--work $(CHECKS)/idle_power | tee $(CHECKS)/idle_power.txt
 
@@ -258,7 +282,7 @@ check_spares_dont_touch: | $(CHECKS)
 
 # The block keeps release 1.2's outline and pins, so that it drops into the chip floorplan unchanged: the
 # top's LEF must list the same pins in the same order, each with its direction, use, layers and rectangles.
-TOP_PINS_LIST = checks/top_pins_release_1_2.txt
+TOP_PINS_LIST ?= checks/top_pins_release_1_2.txt
 
 check_top_pins:
 	@python3 checks/top_pins.py check --list $(TOP_PINS_LIST) --lef $(CHECK_TOP_VIEWS)/eic_top.lef
@@ -289,7 +313,7 @@ scan_route: | $(CHECKS)
 
 # the top's IR-drop feed points in the sign-off configuration, against its final layout
 check_bump_sources:
-	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/eic_top.setup.toml
+	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/$(TOP_LEVEL).sources.toml
 
 # Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
 # which the mutants check repeats for every mutant. The run passes only on its last line.
@@ -301,7 +325,7 @@ drop_count_bench: | $(CHECKS)
 
 # The twelve bench runs of the top's sign-off must log exactly what release 2.1's bench logged on release
 # 2.1's RTL, so that no port changes what it does or when.
-BENCH_RUN ?= $(BUILD)/signoff/eic_top
+BENCH_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 BENCH_LOGS_REFERENCE = checks/bench_logs_release_2_1.txt
 
 bench_logs:
@@ -353,14 +377,14 @@ power_breakdown: | $(CHECKS)
 	env HOLD_DB=$(CHECK_TOP_DB) HOLD_LIBS="$(FAST_LIBS) $(top_macro_libs) $(CHECK_PIPE_VIEWS)/eic_pipe_fast.lib" HOLD_SDC=$(TOP_SDC) \
 		HOLD_SHIFT_SDC=$(SHIFT_SDC) HOLD_SPEF=$(TOP)/6_final.spef HOLD_OUT=$(CHECKS)/hold_classes_eic_top.tsv \
 		HOLD_TRACE=$(CHECKS)/sram_hold_paths.json $(PNR) flow/hold_classes.tcl > $(CHECKS)/hold_classes_eic_top.log 2>&1
-	python3 flow/power_breakdown.py $(POWER_RUN)/eic_pipe --netlist $(PIPE)/6_final.v \
+	python3 flow/power_breakdown.py $(POWER_RUN)/$(PIPE_LEVEL) --netlist $(PIPE)/6_final.v \
 		--hold-classes $(CHECKS)/hold_classes_eic_pipe.tsv > $(CHECKS)/power_breakdown_eic_pipe.txt
-	python3 flow/power_breakdown.py $(POWER_RUN)/eic_top --netlist $(TOP)/6_final.v \
+	python3 flow/power_breakdown.py $(POWER_RUN)/$(TOP_LEVEL) --netlist $(TOP)/6_final.v \
 		--hold-classes $(CHECKS)/hold_classes_eic_top.tsv > $(CHECKS)/power_breakdown_eic_top.txt
 	@grep -h '^PASS: causes sum' $(CHECKS)/power_breakdown_eic_pipe.txt $(CHECKS)/power_breakdown_eic_top.txt
 
 # the worst path's drop by layer and via level, from a sign-off run's ir folder
-IR_RUN ?= $(BUILD)/signoff/eic_top
+IR_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 
 ir_layers:
 	@python3 checks/ir_layers.py --ir $(IR_RUN)/ir --net VDD --net VSS
