@@ -1,14 +1,5 @@
 set name hold_cells
 set limits {eic_pipe 525 eic_top 50}
-set classes {
-    header "header inputs"
-    command "command bus and reset inputs"
-    scan_port "scan inputs and scan enable"
-    register "register to register"
-    scan_shift "scan shift, register to scan input"
-    memory "register to memory"
-    other "other"
-}
 
 proc finish {verdict} {
     puts $verdict
@@ -76,30 +67,7 @@ if {$loaded} {
 }
 puts "$name: $design from [expr {$layout ? $env(CHECK_DB) : $env(CHECK_NETLIST)}]"
 
-# the class of a path by its start (a port or a clock pin) and its end
-proc path_class {start end} {
-    set port [get_ports -quiet [get_full_name $start]]
-    if {$port ne ""} {
-        set port_name [get_full_name $port]
-        switch -glob -- $port_name {
-            hdr_in_* {return header}
-            cmd_* - rst_* {return command}
-            scan_* - test_mode {return scan_port}
-        }
-        return other
-    }
-    if {[get_ports -quiet [get_full_name $end]] ne ""} {
-        return other
-    }
-    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $end] ref_name]]
-    if {$master ne "NULL" && [$master isBlock] && [$master getName] ne "eic_pipe"} {
-        return memory
-    }
-    if {[get_property $end lib_pin_name] eq "SI"} {
-        return scan_shift
-    }
-    return register
-}
+source [file join [file dirname [info script]] .. flow hold_class_rules.tcl]
 
 # the pin that drives a scan input, through buffers, inverters and hold cells
 proc scan_source {iterm} {
@@ -139,20 +107,15 @@ dict for {spare inst} [dict get $spares used] {
 
 set counts [dict create]
 set areas [dict create]
-foreach {class label} $classes {
+foreach {class label} $hold_classes {
     dict set counts $class 0
     dict set areas $class 0.0
 }
 set untimed {}
 foreach cell $hold_cells {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
-    if {![llength $paths]} {
+    lassign [hold_cell_class $cell] class path
+    if {$path eq ""} {
         lappend untimed [get_full_name $cell]
-        set class other
-    } else {
-        set path [lindex $paths 0]
-        set class [path_class [get_property $path startpoint] [get_property $path endpoint]]
     }
     dict incr counts $class
     dict set areas $class [expr {[dict get $areas $class] + [get_property [get_lib_cells -of_objects $cell] area]}]
@@ -161,7 +124,7 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 set total_area [tcl::mathop::+ {*}[dict values $areas]]
 
 set lines [list "hold cells by path class, by the worst hold path through each, with their area"]
-foreach {class label} $classes {
+foreach {class label} $hold_classes {
     lappend lines [format "  %-38s %5d %8.2f um2" $label [dict get $counts $class] [dict get $areas $class]]
 }
 lappend lines [format "  %-38s %5d %8.2f um2" total $total $total_area]

@@ -1,5 +1,5 @@
-# hold cells of a final layout, one line each with the class of its worst hold path, and for the top
-# the launch and capture clock paths of the register-to-memory ones
+# hold cells of a final layout, one line each with the class of its worst hold path and the class's
+# label, and for the top the launch and capture clock paths of the register-to-memory ones
 
 foreach variable {HOLD_DB HOLD_LIBS HOLD_SDC HOLD_OUT} {
     if {![info exists env($variable)] || $env($variable) eq ""} {
@@ -28,46 +28,20 @@ if {[info exists env(HOLD_SHIFT_SDC)] && $env(HOLD_SHIFT_SDC) ne ""} {
     read_sdc $env(HOLD_SDC)
 }
 
-# same rules as the project's hold-cell check
-proc path_class {start end} {
-    set port [get_ports -quiet [get_full_name $start]]
-    if {$port ne ""} {
-        switch -glob -- [get_full_name $port] {
-            hdr_in_* {return header}
-            cmd_* - rst_* {return command}
-            scan_* - test_mode {return scan_port}
-        }
-        return other
-    }
-    if {[get_ports -quiet [get_full_name $end]] ne ""} {
-        return other
-    }
-    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $end] ref_name]]
-    if {$master ne "NULL" && [$master isBlock] && [$master getName] ne "eic_pipe"} {
-        return memory
-    }
-    if {[get_property $end lib_pin_name] eq "SI"} {
-        return scan_shift
-    }
-    return register
-}
+source [file join [file dirname [info script]] hold_class_rules.tcl]
 
 set table [open $env(HOLD_OUT) w]
-puts $table "instance\tclass\tstart\tend\tslack_ps"
+puts $table "instance\tclass\tstart\tend\tslack_ps\tlabel"
 set memory_cells {}
 foreach cell [get_cells -quiet hold*] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
-    if {![llength $paths]} {
-        puts $table "[get_full_name $cell]\tother\t-\t-\t-"
+    lassign [hold_cell_class $cell] class path
+    set label [dict get $hold_classes $class]
+    if {$path eq ""} {
+        puts $table [join [list [get_full_name $cell] $class - - - $label] \t]
         continue
     }
-    set path [lindex $paths 0]
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set class [path_class $start $end]
-    puts $table [join [list [get_full_name $cell] $class [get_full_name $start] [get_full_name $end] \
-        [format %.4f [get_property $path slack]]] \t]
+    puts $table [join [list [get_full_name $cell] $class [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]] $label] \t]
     if {$class eq "memory"} {
         lappend memory_cells $cell
     }

@@ -12,16 +12,6 @@ BUFFER_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 REPAIR_KINDS = ("rebuffer", "load_slew", "max_length", "split", "wire")
-HOLD_CLASSES = (
-    ("scan_shift", "scan shift, register to scan input"),
-    ("register", "register to register"),
-    ("memory", "register to memory"),
-    ("header", "header inputs"),
-    ("command", "command bus and reset inputs"),
-    ("scan_port", "scan inputs and scan enable"),
-    ("other", "other"),
-    ("unmapped", "not in the classifier's list"),
-)
 STEADY_LIMIT = 0.01
 
 
@@ -140,20 +130,21 @@ def read_netlist(path):
     return cells, pins, input_ports
 
 
+# hold cells by class, with each class's label as the hold-cell check prints it
 def read_hold_classes(path):
     lines = read_lines(path)
-    if not lines[0].startswith("instance\tclass"):
+    if lines[0] != "instance\tclass\tstart\tend\tslack_ps\tlabel":
         raise InputError(f"{path}:1: unexpected header")
-    classes = {}
-    known = {key for key, _ in HOLD_CLASSES}
+    classes, labels = {}, {}
     for number, line in enumerate(lines[1:], start=2):
         if line == "":
             continue
         fields = line.split("\t")
-        if len(fields) < 2 or fields[1] not in known:
+        if len(fields) != 6 or not re.fullmatch(r"[a-z_]+", fields[1]) or not fields[5] \
+                or labels.setdefault(fields[1], fields[5]) != fields[5]:
             raise InputError(f"{path}:{number}: unparsed line: {line[:80]!r}")
         classes[fields[0]] = fields[1]
-    return classes
+    return classes, labels
 
 
 def read_report(path):
@@ -226,7 +217,7 @@ def main():
         rates, duties = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
         cells, pins, input_ports = read_netlist(args.netlist)
         reported = read_report(os.path.join(args.run, "report.json"))
-        hold_classes = read_hold_classes(args.hold_classes) if args.hold_classes else None
+        hold_classes, hold_labels = read_hold_classes(args.hold_classes) if args.hold_classes else (None, {})
     except InputError as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1
@@ -366,7 +357,7 @@ def main():
                 hold_class = None
             else:
                 hold_class = "unmapped"
-            label = dict(HOLD_CLASSES).get(hold_class, "no class list given")
+            label = hold_labels.get(hold_class, "no class list given")
             if hold_class == "unmapped":
                 label = f"HB cells named {prefix}*, not in the classifier's list"
             add(("e", f"hold cells, {label}"), dynamic)
