@@ -57,6 +57,8 @@ if {![info exists env(HOLD_TRACE)] || $env(HOLD_TRACE) eq ""} {
 if {[info exists env(HOLD_SPEF)] && $env(HOLD_SPEF) ne ""} {
     read_spef $env(HOLD_SPEF)
 }
+# report_checks can only append, so the trace of an earlier run is removed first.
+file delete -force $env(HOLD_TRACE)
 foreach cell $memory_cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     report_checks -path_delay min -through $output -group_path_count 1 -format json -digits 4 >> $env(HOLD_TRACE)
