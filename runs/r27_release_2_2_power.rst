@@ -251,10 +251,10 @@ not run again.
 Rebuild of release 2.1
 ----------------------
 
-Commit de7219e was cloned into a folder with nothing beside it
-(``/var/cache/eic-rb21/src``, its build folder linked under it) and ``make
-signoff`` run there with an empty HOME. It took 6,366 s beside this release's
-builds, with the sign-off's lock check not applicable for want of a lock:
+Commit de7219e was cloned into a folder with nothing beside it, its build
+folder linked under the clone, and ``make signoff`` run there with an empty
+HOME. It took 6,366 s beside this release's builds, with the sign-off's lock
+check not applicable for want of a lock:
 
 .. code-block:: text
 
