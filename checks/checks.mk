@@ -3,12 +3,13 @@
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
 	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
-	utilization_floor_case header_hold header_hold_case check_abstracts_release check_release_2_2 check_release_2_2_case
+	utilization_floor_case header_hold header_hold_case check_abstracts_release check_release_2_2 check_release_2_2_case \
+	hold_gate_distance hold_gate_distance_case
 
 CHECKS = $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_views check_bump_sources drop_count_bench scan_route hold_cells \
-	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold check_abstracts_release \
+	check_spares_dont_touch check_top_pins bench_logs gate_shadow header_hold check_abstracts_release hold_gate_distance \
 	$(if $(LEVEL_SUFFIX),,check_release_2_2)
 CHECK_THREADS ?= 4
 export CHECK_THREADS
@@ -184,6 +185,34 @@ check_release_2_2_case: | $(CHECKS)
 	@if python3 checks/release_files.py check --root $(RELEASE_2_2_CASE) --list $(RELEASE_2_2_LIST) --name check_release_2_2_case; then \
 		echo "check_release_2_2_case: the changed view passed"; exit 1; fi
 	@echo "check_release_2_2_case: the changed view failed, as it must"
+
+# Every hold gate of the top's final layout within reach of the register that feeds it, paired as the
+# placement step pairs them; the reach is derived in the Design specification, section Release 2.2.
+CHECK_HOLD_GATE_REACH = 9.2
+
+hold_gate_distance: | $(CHECKS)
+	@$(call check_layout,hold_gate_distance,$(CHECKS)/hold_gate_distance.log,CHECK_DB=$(CHECK_TOP_DB) \
+		CHECK_REPORT=$(CHECKS)/hold_gate_distance.txt CHECK_HOLD_GATE_REACH=$(CHECK_HOLD_GATE_REACH))
+
+# The first gate by name within reach, set 5 um beyond it in a copy of the database, must fail at that
+# distance.
+HOLD_GATE_CASE_BEYOND = 5
+
+hold_gate_distance_case: | $(CHECKS)
+	@env CASE_DB=$(CHECK_TOP_DB) CASE_OUT=$(CHECKS)/hold_gate_moved.odb CASE_REACH=$(CHECK_HOLD_GATE_REACH) \
+		CASE_BEYOND=$(HOLD_GATE_CASE_BEYOND) $(PNR) tests/cases/hold_gate_moved.tcl > $(CHECKS)/hold_gate_moved.log 2>&1 || \
+		{ tail -5 $(CHECKS)/hold_gate_moved.log; exit 1; }
+	@grep '^moved: ' $(CHECKS)/hold_gate_moved.log
+	@if ( $(call check_layout,hold_gate_distance,$(CHECKS)/hold_gate_distance_case.log,CHECK_DB=$(CHECKS)/hold_gate_moved.odb \
+		CHECK_REPORT=$(CHECKS)/hold_gate_distance_case.txt CHECK_HOLD_GATE_REACH=$(CHECK_HOLD_GATE_REACH)) ); then \
+		echo "hold_gate_distance_case: the moved gate passed"; exit 1; fi
+	@gate=$$(awk '/^moved: /{print $$2}' $(CHECKS)/hold_gate_moved.log); \
+	distance=$$(awk '/^moved: /{print $$6}' $(CHECKS)/hold_gate_moved.log); \
+	reported=$$(gate="$$gate" awk '$$1 == ENVIRON["gate"] {print $$4}' $(CHECKS)/hold_gate_distance_case.txt); \
+	grep -q '^FAIL hold_gate_distance: [0-9]* of [0-9]* hold gates of .* lie beyond' $(CHECKS)/hold_gate_distance_case.log && \
+	[ -n "$$distance" ] && [ "$$reported" = "$$distance" ] || \
+		{ echo "hold_gate_distance_case: the moved gate is not reported at $$distance um"; exit 1; }
+	@echo "hold_gate_distance_case: the moved gate failed, as it must"
 
 # hold cells of each level's final layout by path class, with the scan shift class held to its limit,
 # and the length of the chains
