@@ -1919,6 +1919,90 @@ takes plain logic out again where the loads' enables already cover it, and the
 top's placement puts each beside the register that feeds it, since a gate at
 the far end leaves the long wires toggling.
 
+Hold gate reach. The wire from a register to its gate still carries every
+change of the data, so it must stay short against the wire that the gate holds
+still. In the top sign-off's full-load activity the gates' 615 registers switch
+4.61 x 10^8 times a second on average (0.41 times a cycle). At the platform's
+signal-wire estimate of 0.1733 fF/um and 0.7 V, one micron of such wire draws
+0.5 x 0.1733 fF x (0.7 V)^2 x 4.61 x 10^8 /s = 0.0196 uW. The gates took about
+1.7 mW off the long wires and draw 0.3 mW themselves, which leaves 1.81 uW a
+gate, the power of 92.7 um of that wire. A gate may stand at most a tenth of
+that from its register, 9.2 um (9.27 um rounded down) between the two cells'
+centres (Manhattan), so that all 772 gates at the bound would give back a tenth
+of their saving (0.14 mW). The placement step's legalization left the gates
+0.30 to 1.86 um from their registers on release 2.2's layout (mean 0.89 um),
+which leaves about 7 um for the resizing and legalization of the later stages.
+
+``make hold_gate_distance`` measures every gate of the top's final layout
+against this bound (``CHECK_HOLD_GATE_REACH``). The register is found as the
+placement step finds it, from the gate's A pin through buffers and inverters.
+The check fails on a gate beyond the bound, on a gate that no register feeds in
+that way and on a layout without gates, and lists each gate's distance in
+``hold_gate_distance.txt`` under the checks folder. The length of the path
+through the buffers and inverters between register and gate is listed too, but
+not judged. ``make hold_gate_distance_case`` moves the first gate by name that
+lies within the bound to 5 um beyond it, in a copy of the final database, and
+requires the check to fail on that gate.
+
+Release 2.2's final top fails the check. The gates stand beside their registers
+after the placement step and are moved or replaced by the stages after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout, release 2.2
+     - Gates
+     - Fed by a register
+     - Distance, maximum and mean (um)
+     - Beyond 9.2 um
+     - Path through buffers and inverters over 9.2 um
+   * - before the placement step
+     - 772
+     - 772
+     - 187.18, 58.67
+     - 626
+     - 629
+   * - after the placement step
+     - 772
+     - 772
+     - 1.86, 0.89
+     - 0
+     - 540
+   * - after detailed placement and timing repair
+     - 761
+     - 759
+     - 21.79, 3.24
+     - 40
+     - 137
+   * - after the clock tree
+     - 761
+     - 747
+     - 23.57, 4.24
+     - 63
+     - 158
+   * - final
+     - 761
+     - 745
+     - 23.57, 4.23
+     - 63
+     - 159
+
+The timing repair after detailed placement rebuilt 38 cones of logic, and 11
+write-data gates are no longer found under their names (the one traced,
+``u_attr0.u_write_hold.g_bit[0]``, became a new AND2 cell, ``remap12860``). It
+also swapped the inputs of ``u_attr3.u_write_hold.g_bit[36]`` and ``[38]``,
+whose A pins now carry the write enable, and resized and moved gates. The
+farthest (``u_attr3.u_command_hold.g_bit[89]``, now AND2x4) stands 23.6 um from
+its register in the final layout. Hold repair in the clock-tree and routing
+stages put hold buffers (HB1xp67, HB2xp67) between 14 registers and their
+gates, where the search stops. The placement step moves the gates but not the
+buffers on their A nets, so after it 540 gates take their data through buffers
+left near their old places, up to 334 um away. Repair removes most of them, but
+in the final layout 159 paths through buffers still exceed the bound, the
+longest 194 um, which the distance between the cells does not show. The final
+gates' distances add up to 3,154 um (about 0.06 mW at the rate above) and their
+paths through buffers to 5,514 um (about 0.11 mW).
+
 Power breakdown. Release 2.0's full-load power at TT from the sign-off's own
 runs (release 2.1's closing build, whose release 2.0 layouts equal release
 2.0's closing build byte for byte; ``make power_breakdown``, which splits a
@@ -2234,6 +2318,10 @@ How the targets are checked
      - known; chain 33 at 1,071 flops
      - ``make four_state_sim`` and ``make scan_shift_sim`` in ``make
        checks-eco``
+   * - release 2.2: each hold gate at the top beside the register that feeds
+       it
+     - 9.2 um between the cells' centres
+     - ``make hold_gate_distance`` on the final top
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.

@@ -90,8 +90,11 @@ Release 2.2's weaknesses:
   checked against shadow registers in the twelve runs instead, which covers
   only what those runs exercise.
 - The hold gates at the top are placed by a flow step beside their registers,
-  and nothing later holds them there; the sign-off does not see where they
-  stand, and the gates themselves draw about 0.3 mW.
+  and nothing later holds them there. `make hold_gate_distance` fails on the
+  final top: 63 of the 745 gates that it pairs with a register lie beyond the
+  9.2 um bound (up to 23.6 um), 16 take their data through a hold buffer or on
+  their other input, and timing repair rebuilt 11 under other names. The gates
+  themselves draw about 0.3 mW.
 - Both levels carry more hold cells on register paths than release 2.0 (the
   partition 942 against 828) and more clock buffers (117 and 255 against 89
   and 147), from the new gates' branches.
@@ -208,6 +211,7 @@ It ends with a line `N passed, N failed`.
 | `make bench_logs`, `make bench_logs_case` | the top sign-off's twelve bench logs against release 2.1's (checks/bench_logs_release_2_1.txt), and a changed log that must fail |
 | `make gate_shadow`, `make gate_shadow_case` | the twelve runs with each register behind a release 2.2 clock gate against a shadow loaded as in release 2.1, and a gate that misses a load |
 | `make header_hold`, `make header_hold_case` | the top's hold at FF on every header input in both modes with the sign-off's extraction, and the limit raised to 50 ps |
+| `make hold_gate_distance`, `make hold_gate_distance_case` | the distance of each hold gate at the top from the register that feeds it on the final layout, and a gate moved 5 um beyond the bound |
 | `make check_abstracts_release` | both levels' LEF against release 2.0's (checks/abstracts_release_2_0.txt) |
 | `make power_breakdown` | each level's full-load power by unit, cause, register group and repair tree, from the sign-off runs |
 | `make eco_edits_case`, `make eco_wires_case` | the cases that the ECO stage and its splice must refuse |
