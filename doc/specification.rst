@@ -2210,6 +2210,220 @@ run's figures, against release 2.0's (2.1's at the top):
      - spares as release 2.0's
      - 73,365; 143 a partition, 1,199 at the top
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a derivative product, built beside release 2.2 from the same RTL
+with new outlines for a slot at most 300 um wide and 216 um tall. Its levels are
+``eic_pipe_wide`` and ``eic_top_wide``. The neighbouring blocks keep their edges
+(front end west, forwarding pipeline east, descriptor consumer south, CPU port
+complex north). Function, clocks, modes, ports, port budgets and corners are
+release 2.2's, as is everything that this section does not name. The die areas
+are locked at release 2.2's, at most 6,607 um2 for the partition and 63,305 um2
+for the block. The floorplan step stops on a die taller than 216 um, wider than
+300 um or larger than the locked area, and each outline is a die-area goal in
+its level's sign-off configuration.
+
+Outlines
+^^^^^^^^
+
+The die is 800 rows (216.000 um) high. The partition keeps release 2.2's core
+margins of 1.08 and 2.16 um and a core of whole sixteen-row steps, so its
+352-row core (95.040 um) gives 368 rows (99.360 um). The south partitions stand
+5.760 um above the south edge and the north ones 6.048 um above them, at 111.168
+um, which leaves 5.472 um to the north edge. Release 2.2's rule of 6 um above
+the north partitions, rounded up to a row, would end the die at 216.54 um. Both
+y origins are multiples of 0.576 um and so of 0.192 um, the common step of the
+M4 (0.048 um) and M6 (0.064 um) pitches. No partition is mirrored about the x
+axis, so every M4 and M6 track of a partition falls on a top track. The x
+origins (5.760 and 220.608 um) must lie on the same 0.576 um grid, which the
+floorplan step checks at every partition corner. They set no track condition of
+their own, since all partition pins lie on horizontal layers.
+
+Release 2.2's final cells cover 53.16% of its 48.816 x 125.28 um core less
+2,528.1 um2 of SRAMs, or 1,907.2 um2. At 55% final utilization they need 1,907.2
+/ 0.55 + 2,528.1 = 5,995.6 um2 of core, 63.09 um at 95.04 um high, so the core
+has at least 1,169 sites (63.126 um). The floorplan check wants the die at least
+1.5 times as high as it is wide, at most 66.24 um, which allows at most 1,186
+sites (64.044 um). A die using the whole locked area would be 66.50 um wide at
+1.494 and fail the check. The core is fixed at 1,186 sites, which gives a die of
+66.204 x 99.360 um (6,578.0 um2, 1.501) and 53.6% at release 2.2's cell area.
+
+The floorplan step rounds the die width up to whole steps of four sites (0.216
+um, also six M1 and M3 pitches), as for release 2.2. The locked area allows
+63,305 / 216 = 293.08 um, and the widest step within it is 1,356 x 0.216 =
+292.896 um (63,265.5 um2), since 293.112 um would take 63,312 um2. The west
+partitions stand at x 5.760 um and the east ones at 220.608 um, the last grid
+point that leaves 6 um to the east edge (6.084 um). With 6 um on either side,
+the spine is 136.644 um wide. The copy row needs only 4 x (20.33 + 5.4) = 102.92
+um, but that spine would have 22,231 um2 against release 2.2's 28,483 um2, and
+136.644 um has 29,515 um2, so the block takes the widest outline. The header
+port buffers stand in the west and east channels, so a header bit crosses at
+most 6.1 um of channel, inside the 12 um of the header port budget.
+
+Partition floorplan
+^^^^^^^^^^^^^^^^^^^
+
+The six SRAMs stack to 218.4 um, so they stand in three columns along the inner
+edge. The outer column holds both context banks flush with the core's top, 2 x
+42 + 0.096 = 84.1 um. Each counter column holds one bank flush with the core's
+top and one with its bottom (67.2 um). The counter columns face each other, the
+middle one mirrored, across one pin channel that also takes the hold buffers of
+all four counter banks (116.6 um2 by the allowance). The middle column stands
+against the context column's pinless east edge. The context column's x is
+rounded down to a site from where an 8.64 um channel puts it, which makes the
+channel 8.68 um wide. The columns take 42.12 um and leave a logic band of 21.924
+um along the outer edge (15.066 um in release 2.2). The floorplan check reads
+each SRAM's pin edge from its orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Origin (um)
+     - Orientation, pin edge faces
+   * - context banks 0 and 1
+     - (23.004, 55.200), (23.004, 13.104)
+     - R0, the logic
+   * - counter banks 2 and 0
+     - (39.724, 63.600), (39.724, 2.160)
+     - MY, the pin channel
+   * - counter banks 1 and 3
+     - (56.764, 63.600), (56.764, 2.160)
+     - R0, the pin channel
+
+Both counter columns leave y 35.76 to 63.60 um (27.84 um) of the inner edge
+open. The 207 descriptor, command, clock, reset and test pins need 207 x 0.096 +
+2 x 1.08 = 22.03 um and are centred there on M4, from y 39.804 to 59.580 um.
+
+Header pins
+^^^^^^^^^^^
+
+At 0.096 um the 1,058 header pins would need 101.5 um of edge. Pins on
+neighbouring M4 tracks break the kit's end-of-line keep-out at the die edge
+(0.02425 um beside a line end narrower than 0.025 um, against 0.024 um of
+spacing), and M6 has the same rule (0.03225 against 0.032 um). The header
+therefore uses two layers, with no two header pins on neighbouring tracks of one
+layer. Each input bit lies on M4 with an empty track on either side, and its
+output bit on the M6 track just below it, within 0.2 um. Of the M6 tracks at
+0.016 + n x 0.064 um, those with n a multiple of four are reserved and n = 37 +
+40j (VDD) and 38 + 40j (VSS) carry the supply straps. Every 2.56 um (40 tracks)
+thus takes 19 output pins, two in each group of three free tracks and one beside
+the straps. The 513 output pins need 27 x 2.56 = 69.1 um, and the 32 length and
+port bits, alone on M4, add 3.1 um.
+
+The header keeps release 2.2's byte order with byte 0 at the top, each input
+above its output. Centred on the die, the 545 M4 pins and 513 M6 pins run from y
+85.740 um (``hdr_in_valid``) to 13.520 um (``hdr_out_data[511]``), 72.2 um of
+edge. The floorplan check accepts the M4 and M6 header pins in that order.
+
+Each top header pin lies on its partition pin's layer and track, joined to it by
+a straight wire across the channel. Release 2.2's top grid runs 0.288 um M6
+straps at 5.4 um pitch across the west and east channels, which would block
+about 80 of a partition's 513 M6 header wires. The top's M6 straps therefore
+stop at the header bands in those channels (y 19.28 to 91.50 um and 124.69 to
+196.91 um), where the channels' M5 straps carry the supply between the M6 straps
+above and below.
+
+Power grid
+^^^^^^^^^^
+
+The partition keeps release 2.2's grid, reserved tracks and routing layers
+(Routing layers and reserved tracks, Power grid and IR drop), with 38 pairs of
+M6 supply pins on the new core. The M5 strap pairs must land on their rows on
+both rails beside every SRAM column. Their offset is 2.604 um, release 2.2's
+0.876 um moved 36 M5 tracks east, which puts the VSS straps at x 3.684 + 5.4j
+um. The logic band then has four pairs, the rows below the context column seven
+and the middle of the inner edge five, and the pin channel's rows (x 49.194 to
+55.674 um) have the pair at 52.284 um. Every row segment ends within 3.2 um of a
+pair. At 0.876 um each segment also has a pair, but the channel's rows would end
+4.9 um from theirs, beside the inner column's hold buffers.
+
+The top keeps release 2.2's grid but for the M6 straps at the header bands, and
+its bump array has 6 x 5 VDD and 5 x 4 VSS bumps on the new die (30 and 20 in
+release 2.2). The feed points are generated from each product's own final DEF
+into a file of its own and checked against that DEF. Each top configuration
+includes the shared top settings and its own points. Release 2.2's list cannot
+serve, since 60 of its VDD and 36 of its VSS points lie above 216 um and none
+lies east of 220.9 um (VDD) or 196.6 um (VSS).
+
+Top floorplan
+^^^^^^^^^^^^^
+
+The partitions sit 2 x 2 with their outer edges towards the die edges, the west
+ones R0 at x 5.760 um and the east ones MY at 220.608 um, ``u_pipe0`` and
+``u_pipe2`` at y 111.168 um. The attribute copies stand in one row across the
+spine in release 2.2's order, each with a 5.4 um pin channel on its pipe's side.
+The spine's 33.724 um beyond the copy row lies between the two inner copies, so
+the outer copies' pin edges stand 11.41 um from the west partitions and 11.44 um
+from the east ones. The copies of pipes 0 and 1 stand R0 at x 83.376 and 109.080
+um, those of pipes 3 and 2 MY at 163.134 and 188.838 um, all at y 11.520 um, and
+the response FIFO R0 at (163.134, 179.136) um.
+
+The 166.6 um copy row leaves 49.4 um of the die's height. The FIFO and the CPU
+stream sit at the north end, the FIFO above copy 3 with its pins facing west and
+its top 8.864 um below the north edge (at least 8.64 um, on the 0.576 um grid).
+The copy row stands at the highest grid point that keeps a 0.54 um halo below
+the FIFO, 11.520 um. The 39 rows below it (about 1,440 um2) take the 544
+descriptor output registers and their port buffers, about 240 um2. The clock
+entry, trunks and spine tree are release 2.2's, balanced to the insertion delay
+of ``eic_pipe_wide``. The top's own pins keep release 2.2's layers, edges and
+pitches, centred on the spine.
+
+Goals
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Goal of release 2.3
+   * - SIGNOFF PASS, ``--release``
+     - ``eic_pipe`` PASS, ``eic_top`` OPEN on its power goal
+     - ``eic_pipe_wide`` and ``eic_top_wide`` at 888.8 ps; release 2.2's
+       verdicts unchanged
+   * - outlines, block and partition
+     - 228.744 x 276.750 um, 50.976 x 129.600 um
+     - 216.000 um high and at most 292.896 um wide; 66.204 x 99.360 um, core
+       1,186 sites
+   * - function
+     - release 2.2's RTL
+     - release 2.2's RTL, the twelve runs' logs equal to release 2.1's
+   * - final partition utilization
+     - 53.16%
+     - 52% +/- 3 points, at least 49.5%
+   * - setup at SS: partition, top, flat
+     - +23.8 ps (view 867.9 ps), +13.8 ps, +20.0 ps
+     - partition at least +5 ps with its view at most 888.8 ps; top and flat
+       positive
+   * - hold at FF, both modes: partition, top, flat
+     - +11.9, +7.2, +10.9 ps; header inputs +11.3 ps
+     - positive; header inputs at least +5 ps
+   * - flat skew at SS and FF
+     - 21.1, 24.1 ps
+     - at most 45 and 35 ps
+   * - full-load IR drop, partition and top, VDD and VSS
+     - 0.49%, 0.60%; 0.82%, 0.78%; sums 1.31%, 1.38%
+     - partition at most 0.85% a rail, top at most 2%, sums at most 3%
+   * - power at full load, TT: top, partition with its SRAMs
+     - 93.96 mW, 17.86 mW
+     - top at most 95.8 mW (93.96 mW + 2%, since only wires and trees change);
+       partition stated against 17.86 mW
+   * - idle power; SLVT share
+     - 5.3% of full load; 0%
+     - within 15% of full load; at most 35%
+   * - spare cells; release 2.2's layouts and views
+     - 143 a partition, 1,199 at the top
+     - by area, as release 2.2's plan; equal to its closing build byte for byte
+
+Floorplan trial
+^^^^^^^^^^^^^^^
+
+Both levels are placed with their memories, pins, grid and spares before any
+full build, and a slot that cannot hold the design at 888.8 ps is reported with
+its cause. The trial's figures are in its run record.
+
 How the targets are checked
 ---------------------------
 
