@@ -60,3 +60,8 @@ TOP_TRUNK_LAYERS = set_net_routing -layers M6-M7
 
 # hold repair after routing mends only the endpoints that miss, instead of padding every one to the margin
 ROUTE_HOLD_ARGS = -hold_missed_only
+
+# The layout tool times the inputs of a gate that carry one signal as switching together, which the
+# sign-off's timer does not: on release 2.2's top that put the worst setup 3.4 ps under the sign-off's.
+# Scripts that must read slack as the sign-off does run this after their constraints and parasitics.
+SIGNOFF_TIMER_COMMAND = set_joint_inputs 0
