@@ -2,7 +2,7 @@
 .PHONY: checks check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
 	four_state_sim idle_power check_estimates check_views check_bump_sources drop_count_bench scan_route hold_cells \
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
-	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown \
+	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown worst_paths \
 	utilization_floor_case header_hold header_hold_case check_abstracts_release check_release_2_2 check_release_2_2_case \
 	hold_gate_distance hold_gate_distance_case
 
@@ -488,3 +488,23 @@ $(SPARE_CASE)/dont_touch_cleared.odb: $(SPARE_CASE)/used.odb tests/cases/spares_
 spares_dont_touch_case: $(SPARE_CASE)/dont_touch_cleared.odb
 	@if ( $(call check_layout,check_spares_dont_touch,$(SPARE_CASE)/dont_touch_cleared_check.log,CHECK_DB=$<) ); then \
 		echo "spares_dont_touch_case: the cleared spare passed"; exit 1; fi
+
+# The ten worst setup paths of one level's functional mode at SS, on its database with the constraints and
+# SS parasitics of its sign-off run, split into cells, wires and clock. The worst must be within 0.5 ps of
+# the sign-off's figure. WORST_PATHS_PAIRS names an earlier list, whose start and end pairs are timed too.
+WORST_PATHS_LEVEL ?= eic_pipe
+WORST_PATHS_DB ?= $(BUILD)/$(WORST_PATHS_LEVEL)/6_final.odb
+WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(WORST_PATHS_LEVEL)
+WORST_PATHS_PARTITION_LIB ?= $(if $(findstring top,$(WORST_PATHS_LEVEL)),$(BUILD)/$(subst top,pipe,$(WORST_PATHS_LEVEL))/views/eic_pipe_slow.lib)
+# the sign-off keeps its own copies of some of the kit's libraries, which are read in their place
+WORST_PATHS_LIBS ?= $(foreach lib,$(SLOW_LIBS),$(or $(wildcard $(WORST_PATHS_SIGNOFF)/liberty$(lib)),$(lib))) \
+	$(foreach m,$(PIPE_MACROS) $(TOP_MACROS),$(SRAM_VIEWS)/$(m).lib) $(WORST_PATHS_PARTITION_LIB)
+WORST_PATHS_OUT ?= $(CHECKS)/worst_paths_$(WORST_PATHS_LEVEL).txt
+WORST_PATHS_PAIRS ?=
+
+worst_paths: | $(CHECKS)
+	@env THREADS=$(CHECK_THREADS) PATHS_DB=$(WORST_PATHS_DB) PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) \
+		PATHS_LIBS="$(WORST_PATHS_LIBS)" PATHS_OUT=$(WORST_PATHS_OUT) PATHS_PAIRS=$(WORST_PATHS_PAIRS) \
+		PATHS_TIMER_COMMAND="$(SIGNOFF_TIMER_COMMAND)" \
+		$(PNR) flow/worst_paths.tcl > $(basename $(WORST_PATHS_OUT)).log 2>&1 && result=0 || result=$$?; \
+		grep -E '^(worst_paths: |PASS |FAIL )' $(basename $(WORST_PATHS_OUT)).log; exit $$result
