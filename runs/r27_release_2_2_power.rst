@@ -268,3 +268,239 @@ and 23 items). Its DEF, GDS and netlist of both levels and of release 2.1's
 change, and every view of both levels and of the change (32 files), equal those
 of release 2.1's closing build byte for byte. Releases 1.2 and 1.3 were not
 rebuilt again.
+
+Setup margins path by path
+--------------------------
+
+``make worst_paths`` (flow/worst_paths.tcl) times a level's final database at
+SS in the functional mode with the constraints and the SS extraction of its
+sign-off run, and splits each of the ten worst setup paths into the launch
+clock's latency, the cell arcs (clock-to-output included), the timer's net
+delays, the capture clock's latency, the reconvergence credit and the setup
+check. A second corner without parasitics times the same pins again, and the
+difference in data arrival is given as the wire's whole share, since on ASAP7
+most of a wire's cost is the load that it puts on its driver. It ran on the
+closing build of release 2.2 and on the rebuild of release 2.1 (release 2.0's
+partition and release 2.1's top), each level also timing the other release's
+start and end pairs (``WORST_PATHS_DB``, ``WORST_PATHS_SIGNOFF``,
+``SRAM_VIEWS`` and ``WORST_PATHS_PARTITION_LIB`` set to each build's files, and
+``WORST_PATHS_PAIRS`` to the other run's list). The worst slack agreed with each
+sign-off report within 0.05 ps:
+
+.. code-block:: text
+
+   PASS worst_paths: eic_pipe worst setup +23.88 ps within 0.5 ps of the sign-off, 10 paths in build/paths/eic_pipe_2_2.txt
+   PASS worst_paths: eic_pipe worst setup +43.43 ps within 0.5 ps of the sign-off, 10 paths in build/paths/eic_pipe_2_0.txt
+   PASS worst_paths: eic_top worst setup +13.84 ps within 0.5 ps of the sign-off, 10 paths in build/paths/eic_top_2_2.txt
+   PASS worst_paths: eic_top worst setup +18.68 ps within 0.5 ps of the sign-off, 10 paths in build/paths/eic_top_2_1.txt
+
+The first run of the top read +10.4 ps against the sign-off's +13.8 ps. The
+layout tool's timer counts two inputs of one gate that carry the same signal
+as switching together, which added 3.8 ps to an AO32x1 on the worst path, and
+the sign-off's timer does not. The script now sets that off through the tool
+layer. Register kinds (``$_DFFE_PP_`` and the like) are left out of the names
+below. Times are in ps, and the clock column is capture latency less launch
+latency plus the reconvergence credit.
+
+In the partition, release 2.0's ten worst all ran from the counter's memory
+``u_counter.g_bank[1].u_ram.u_macro`` to ``u_counter.sum_value[n]`` at +43.4
+to +48.4 ps, with 10 to 16 of their 14 to 16 cells LVT. Release 2.2's are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Start
+     - End
+     - Cells
+     - Nets
+     - Wire
+     - Launch
+     - Capture
+     - CRPR
+     - Setup
+     - Release 2.0
+   * - +23.9
+     - ``cmd_valid``
+     - ``u_head_gate.u_cell/ENA``
+     - 73.2
+     - 0.6
+     - 7.7
+     - 257.6
+     - 17.9
+     - 0.0
+     - 65.0
+     - +48.4
+   * - +24.0, +25.8, +26.0, +27.4
+     - ``u_realign.out_data[n]``
+     - ``hdr_out_data[n]`` (214, 131, 155, 160)
+     - 254.2 to 267.0
+     - 1.7 to 3.6
+     - 92.0 to 96.9
+     - 257.9 to 260.1
+     - 216.6
+     - 21.9 to 29.9
+     - 555.0 (output delay)
+     - +80.7 to +117.0
+   * - +24.4
+     - ``u_counter.g_bank[1].u_ram.u_macro``
+     - ``u_counter.sum_value[27]/D``
+     - 765.4
+     - 17.7
+     - 47.3
+     - 268.9
+     - 218.7
+     - 21.9
+     - 25.0
+     - +45.1
+   * - +27.0, +27.2, +27.6
+     - ``u_command.token_stage2``
+     - ``u_drop.counts[n]/D`` (95, 63, 159)
+     - 762.6 to 763.0
+     - 6.0 to 6.2
+     - 74.2 to 74.5
+     - 261.7
+     - 213.9 to 214.1
+     - 0.0
+     - 16.3 to 17.2
+     - +100.2 to +102.0
+   * - +27.8
+     - ``u_counter.bank_select[1]``
+     - ``u_counter.sum_value[30]/D``
+     - 768.6
+     - 25.3
+     - 85.8
+     - 262.4
+     - 217.5
+     - 21.9
+     - 16.1
+     - +96.2
+
+Where the slack of each family went, release 2.0 to 2.2 on the same start and
+end (a loss is negative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Cells
+     - Nets
+     - Clock
+     - Setup or input
+   * - ``cmd_valid`` to the head gate
+     - -24.5
+     - -4.0
+     - +0.1
+     - -5.5
+     - -15.1
+   * - ``out_data[214]`` to its port
+     - -56.7
+     - -60.6
+     - -0.4
+     - +4.3
+     -
+   * - memory to ``sum_value[27]``
+     - -20.7
+     - -10.6
+     - +0.3
+     - -0.6
+     - -9.8
+   * - memory to ``sum_value[23]`` (2.0's worst, +34.8 in 2.2)
+     - -8.6
+     - -9.1
+     - +0.4
+     - -1.0
+     - +1.1
+   * - ``token_stage2`` to ``u_drop.counts[95]``
+     - -75.0
+     - -68.6
+     - +7.5
+     - -25.4
+     - +11.5
+   * - ``bank_select[1]`` to ``sum_value[30]``
+     - -68.4
+     - -72.9
+     - -4.7
+     - -0.9
+     - +10.1
+
+The cells moved most, and the swap of LVT cells to RVT after routing is the
+main cause. It takes every cell whose paths keep +20 ps, so paths that had
++45 to +117 ps in release 2.0 now end within 8 ps of that threshold, and seven
+of the ten worst sit between +24.0 and +27.8 ps. The memory paths went from 10
+to 16 LVT cells of 14 to 16 to 5 to 9, the drop counters' from 8 to 6 of 16,
+and the register behind ``hdr_out_data[214]`` from SDFHx1 LVT to SDFHx2 RVT
+(17 ps more clock-to-output). The inverter behind that register also drives a
+second load now (0.6 to 4.2 fF), which took 30 ps of the path's 61 and shows as
+23 ps more wire share. The clock gates of the held, word and drop
+registers moved the clock on three families. The tree is 11 to 20 ps later at
+the launching registers and 13 to 15 ps later at the capturing ones, which
+largely cancels between registers. The drop counters, now behind their own gate, share
+no clock buffer with their launching register and lost the 19.7 ps of
+reconvergence credit. The head gate's enable check grew from 50.2 to 65.0 ps,
+and the register that its input delay refers to sees the clock 15.4 ps later. The moved M5 straps show on none of these paths: the
+memory paths' wire share changed by +3 ps at most and their net delays by less
+than 1 ps.
+
+At the top, release 2.1's ten worst ran from ``u_fifo.write_gray[0]`` to
+``u_collect.drop_count[n]`` at +18.7 to +29.5 ps. In release 2.2 those moved
+by -6.2 to +12.8 ps, to +20.7 to +36.4 ps, and left the list
+(``drop_count[2]`` +18.7 to +31.5 ps: cells +16.5 ps, nets -2.0 ps, clock
++2.0 ps, setup -3.5 ps). All ten of release 2.2's are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Start
+     - End
+     - Cells
+     - Nets
+     - Wire
+     - Launch
+     - Capture
+     - CRPR
+     - Largest stage
+     - Release 2.1
+   * - +13.8
+     - ``u_attr0.input_request``
+     - ``u_collect.g_pipe[0].slot_command[52]/D``
+     - 728.7
+     - 48.6
+     - 227.8
+     - 471.0
+     - 406.4
+     - 29.6
+     - AND2x2 hold gate, 52.8
+     - +326.5
+   * - +14.3 to +16.3
+     - ``u_attr0.input_request``
+     - ``u_collect.g_pipe[0].slot_command[n]/D`` (38, 54, 63, 142, 58, 76, 153,
+       75, 144)
+     - 718.5 to 742.9
+     - 47.9 to 56.8
+     - 191.3 to 249.5
+     - 471.0
+     - 406.8 to 408.3
+     - 29.6
+     - AND2x2 or repair buffer, 48.3 to 60.4
+     - +293.1 to +368.8
+
+On ``slot_command[52]`` the slack fell by 312.7 ps: cells -249.7 ps, nets -40.8
+ps, clock -15.3 ps and setup -7.0 ps. The hold gates on the request command
+are the cause. The request register now drives every command bit's AND2x2
+gate beside ``u_attr0`` through a repair tree of nine buffers and an inverter,
+and each gated
+bit crosses to the collect slot behind eight BUFx3 repair buffers, so the path
+has 18 to 21 cells against 8 to 11 in release 2.1, and its wire share grew from
+74 to 95 ps to 191 to 250 ps. The collect slots' clock gate delays the capture
+clock by 11 to 19 ps, but the launch clock is 19 ps later and the two share less of
+the tree, with 10.1 ps less reconvergence credit, so the clock also lost
+15 ps on these paths.
+
+Not checked: the two sign-off reports of the partition disagree on its output
+ports (the per-end list gives ``hdr_out_data[214]`` +35.2 ps and the path
+report +24.0 ps), and the figures here follow the path report. The RVT swap's
+own log was not read for these cells, and no build without one of the changes
+was made, so each cause above is read from the reports only.
