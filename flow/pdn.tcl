@@ -18,10 +18,11 @@ set reserved_pitch [expr {4 * $m6_pitch}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The offset puts the VSS strap of the pair at x 34.30 um inside the rows of the channel between the
-# SRAM columns, which start at 34.02 um. At 0.3 um that strap fell 0.18 um short of the rows beside
-# the context banks, and the grid dropped it as floating.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.876
+# In release 2.2's partition the offset puts the VSS strap of the pair at x 34.30 um inside the rows of
+# the channel between the SRAM columns, which start at 34.02 um. At 0.3 um that strap fell 0.18 um short
+# of the rows beside the context banks, and the grid dropped it as floating. The derivative's offset puts
+# two pairs in its counter channel and one in every other row segment.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $env(M5_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

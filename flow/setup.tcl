@@ -196,7 +196,7 @@ proc recover_threshold_voltage {margin} {
     set kept 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_L $master] || [regexp {^(clk|spare_)} [$inst getName]]} {
+        if {![string match *_ASAP7_75t_L $master] || [regexp {^(clk|spare_)} [$inst getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set twin [[ord::get_db] findMaster "[string range $master 0 end-1]R"]

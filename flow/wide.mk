@@ -8,6 +8,12 @@ CORE_SIZE = 64.044 95.04
 PIPE_AREA_LIMIT = 6607
 COLUMN_GAP = 1.08
 
+# M5 strap pairs every 5.4 um from x 1.2 um: one at the west core edge beside the header's hold cells,
+# two in the counter channel (49.8 and 55.2 um, 0.8 um or more clear of the memories' halos, where the
+# grid keeps them), and one in every other row segment. With one pair in the channel its rows' far ends
+# dropped 1.40% of VDD at full load, and with the first pair 5.3 um in the header's hold cells 0.86%.
+M5_STRAP_OFFSET = 0.12
+
 # block: 800 rows high and 292.896 um wide, the widest four-site step under the locked 63,305 um2, with
 # the partitions 5.760 um above the south edge, 6.048 um apart and 5.472 um below the north edge, and
 # a 6.084 um channel at the east edge; the copy row stands 10.944 um above the south edge, below the
