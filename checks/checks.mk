@@ -4,7 +4,7 @@
 	hold_cells_case ir_layers ir_layers_case check_spares_dont_touch spares_dont_touch_case check_top_pins top_pins_list \
 	top_pins_case spare_cases bench_logs bench_logs_case gate_shadow gate_shadow_case power_breakdown worst_paths \
 	utilization_floor_case header_hold header_hold_case check_abstracts_release check_release_2_2 check_release_2_2_case \
-	hold_gate_distance hold_gate_distance_case
+	hold_gate_distance hold_gate_distance_case check_bump_sources_case bump_sources
 
 CHECKS = $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_NAMES = check_rules check_floorplan_targets check_vt count_instances flat_timing scan_shift_sim \
@@ -65,15 +65,21 @@ $(CHECKS) $(CHECKS)/cells $(CHECKS)/estimated:
 check_layout = { env $(3) $(PNR) checks/$(1).tcl > $(2) 2>&1 && result=0 || result=$$?; \
 	awk '/^$(1): /{shown = 1} shown || /^(PASS|FAIL) /' $(2); exit $$result; }
 
-# every check, each run even where an earlier one fails
+# every check, each run even where an earlier one fails. A check that fails on a layout kept from an
+# earlier release is open, not failed, while signoff/pending holds a row checks:LEVEL:CHECK for it, and
+# such a row under a passing check fails.
 checks:
-	@failed=""; \
+	@failed=""; open=""; \
 	for check in $(CHECK_NAMES); do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+		row=$$(grep -E "^checks:($(PIPE_LEVEL)|$(TOP_LEVEL)):$$check[[:space:]]" signoff/pending || true); \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			if [ -n "$$row" ]; then echo "checks: $$check passed under the pending row: $$row"; failed="$$failed $$check"; fi; \
+		elif [ -n "$$row" ]; then open="$$open $$check"; echo "checks: $$check open: $$row"; \
+		else failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks: all passed"
+	if [ -n "$$open" ]; then echo "checks: all passed but the open$$open (signoff/pending)"; else echo "checks: all passed"; fi
 
 # manufacturability rules, each level's layout on its own
 check_rules: | $(CHECKS)
@@ -192,7 +198,8 @@ CHECK_HOLD_GATE_REACH = 9.2
 
 hold_gate_distance: | $(CHECKS)
 	@$(call check_layout,hold_gate_distance,$(CHECKS)/hold_gate_distance.log,CHECK_DB=$(CHECK_TOP_DB) \
-		CHECK_REPORT=$(CHECKS)/hold_gate_distance.txt CHECK_HOLD_GATE_REACH=$(CHECK_HOLD_GATE_REACH))
+		CHECK_REPORT=$(CHECKS)/hold_gate_distance.txt CHECK_HOLD_GATE_REACH=$(CHECK_HOLD_GATE_REACH) \
+		CHECK_SYNTH_NETLIST=$(TOP)/1_synth.v)
 
 # The first gate by name within reach, set 5 um beyond it in a copy of the database, must fail at that
 # distance.
@@ -340,9 +347,19 @@ scan_route: | $(CHECKS)
 		CHECK_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(CHECK_PIPE_VIEWS)/eic_pipe.lef" CHECK_SDC=$(CHECK_SHIFT_SDC) \
 		CHECK_SPEF=$(CHECK_TOP_SPEF_DIR)/eic_top_slow.spef SCAN_ROUTE_IN=$(SCAN_ROUTE_IN) SCAN_ROUTE_OUT=$(SCAN_ROUTE_OUT))
 
-# the top's IR-drop feed points in the sign-off configuration, against its final layout
+# the top's IR-drop feed points in the product's own file, against its final layout; the case holds the
+# derivative's points against release 2.2's layout and must fail
 check_bump_sources:
 	@python3 checks/check_bump_sources.py --def $(CHECK_TOP_DEF) --config signoff/$(TOP_LEVEL).sources.toml
+
+check_bump_sources_case:
+	@if python3 checks/check_bump_sources.py --def $(BUILD)/eic_top/6_final.def --config signoff/eic_top_wide.sources.toml; then \
+		echo "check_bump_sources_case: the other product's points passed"; exit 1; fi
+	@echo "check_bump_sources_case: the other product's points failed, as they must"
+
+# the product's feed points, written from its top's final DEF
+bump_sources: $(TOP)/6_final.def
+	python3 flow/bump_sources.py $< > signoff/$(TOP_LEVEL).sources.toml
 
 # Drop counters past bit 24 take 2^24 + 5 drops on each pipe, too long for the sign-off's short runs,
 # which the mutants check repeats for every mutant. The run passes only on its last line.

@@ -40,19 +40,19 @@ proc hop {from to} {
     expr {(abs($from_x - $to_x) + abs($from_y - $to_y)) / $::dbu}
 }
 
-# The register behind a gate's A pin, through buffers and inverters, as the placement step finds it, with
-# the cells between and the length of the path through their centres. Where there is no register, the
-# place at which the search stopped is returned instead.
-proc feeding_register {gate} {
-    set net [[$gate findITerm A] getNet]
+# The register behind one of a gate's inputs, through buffers, inverters and hold cells, with the cells
+# between and the length of the path through their centres. Where there is no register, the place at
+# which the search stopped is returned instead.
+proc feeding_register {gate pin} {
+    set net [[$gate findITerm $pin] getNet]
     if {$net eq "NULL"} {
-        return [list "" "an unconnected A pin"]
+        return [list "" "an unconnected $pin pin"]
     }
     set previous $gate
     set between 0
     set path 0.0
     set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
         set cell [$driver getInst]
         set path [expr {$path + [hop $previous $cell]}]
         set previous $cell
@@ -73,17 +73,49 @@ proc feeding_register {gate} {
     return [list $source "" $between [expr {$path + [hop $previous $source]}]]
 }
 
-set rows {}
-set unfed {}
+# Both inputs are traced, since repair may swap them. The enable is the register that most gates of one
+# hold_low instance share, and the data register is the other one.
+set gates {}
+set shared [dict create]
 foreach inst [$block getInsts] {
     if {![string match *_hold.g_bit* [$inst getName]]} {
         continue
     }
-    lassign [feeding_register $inst] register stop between path
-    if {$register eq ""} {
-        lappend unfed [list [$inst getName] [[$inst getMaster] getName] $stop]
+    set group [regsub {\.g_bit.*$} [$inst getName] ""]
+    set traces {}
+    foreach pin {A B} {
+        set trace [feeding_register $inst $pin]
+        lappend traces $trace
+        set register [lindex $trace 0]
+        if {$register ne ""} {
+            dict incr shared "$group [$register getName]"
+        }
+    }
+    lappend gates [list $inst $group $traces]
+}
+
+set rows {}
+set unfed {}
+foreach entry $gates {
+    lassign $entry inst group traces
+    set best ""
+    set best_count -1
+    foreach trace $traces {
+        set register [lindex $trace 0]
+        if {$register eq ""} {
+            continue
+        }
+        set count [dict get $shared "$group [$register getName]"]
+        if {$best eq "" || $count < $best_count} {
+            set best $trace
+            set best_count $count
+        }
+    }
+    if {$best eq ""} {
+        lappend unfed [list [$inst getName] [[$inst getMaster] getName] [lindex $traces 0 1]]
         continue
     }
+    lassign $best register stop between path
     lassign [centre $inst] x y
     lappend rows [list [$inst getName] [[$inst getMaster] getName] [$register getName] [hop $inst $register] \
         $between $path [expr {$x / $dbu}] [expr {$y / $dbu}]]
@@ -137,7 +169,7 @@ if {$count + [llength $unfed] == 0} {
 if {$count} {
     puts [format "%s: %d gates with a register, maximum %.3f um (%s), mean %.3f um, bound %.3f um" $name $count \
         $worst $worst_gate [expr {$total / $count}] $reach]
-    puts [format "%s: %d gates with a path through buffers and inverters over the bound, the longest %.3f um, not judged" \
+    puts [format "%s: %d gates with a path through buffers, inverters and hold cells over the bound, the longest %.3f um, not judged" \
         $name $detours $longest]
 }
 
@@ -156,7 +188,23 @@ if {$unlisted} {
     puts "$unlisted more in $env(CHECK_REPORT)"
 }
 
+# every gate of the synthesized netlist must still be there under its own name
+set expected 0
+if {[info exists env(CHECK_SYNTH_NETLIST)] && $env(CHECK_SYNTH_NETLIST) ne ""} {
+    set netlist [open $env(CHECK_SYNTH_NETLIST)]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {_hold\.g_bit\\?\[[0-9]+\\?\]\.u_cell } $line]} {
+            incr expected
+        }
+    }
+    close $netlist
+    puts "$name: [expr {$count + [llength $unfed]}] of $expected gates of the synthesized netlist found by name"
+}
+
 set faults {}
+if {$expected && $count + [llength $unfed] < $expected} {
+    lappend faults "[expr {$expected - $count - [llength $unfed]}] of the $expected hold gates of the synthesized netlist are gone from $design"
+}
 if {[llength $beyond]} {
     lappend faults [format "%d of %d hold gates of %s lie beyond %.3f um of their registers, the farthest %.3f um" \
         [llength $beyond] $count $design $reach $worst]
