@@ -83,6 +83,12 @@ step top_early signoff run signoff/eic_top.toml --early build/eic_top/1_synth.v 
 # floorplan and scan targets on the placed partition
 step pipe_floorplan make check-floorplan-pipe
 
+# the derivative's partition through placement, its netlist against the RTL, its constraints before
+# routing and its floorplan targets, with the header pins on M4 and M6
+step wide_pipe_flow make PRODUCT=wide ci-flow
+step wide_pipe_early signoff run signoff/eic_pipe_wide.toml --early build/eic_pipe_wide/3_3_place_gp.def --out build/signoff/ci_wide_pipe_early
+step wide_pipe_floorplan make PRODUCT=wide check-floorplan-pipe
+
 # the partition's utilization floor must refuse the placed partition under a floor raised to 60%
 step utilization_floor_case make utilization_floor_case
 
