@@ -216,7 +216,7 @@ $head setPlacementStatus PLACED
 foreach iterm $partition_clocks {
     $iterm connect $partition_net
 }
-clock_tree_synthesis -clk_nets [$partition_net getName] {*}$env(TOP_CTS_ARGS)
+clock_tree_synthesis -clk_nets [$partition_net getName] {*}$env(TOP_CTS_ARGS) {*}$env(PARTITION_TREE_ARGS)
 detailed_placement
 
 balance_clocks

@@ -253,11 +253,27 @@ proc spine_mean {corner} {
     expr {[dict get $::spine_base $corner] + $root - [dict get $::spine_root $corner]}
 }
 
+# The derivative aims its partitions' arrival at SS a set amount early (PARTITION_SLOW_LEAD, ps, negative
+# for early), since its partitions' branch scales less between the corners than the spine's tree, and an
+# even split left them 11 to 15 ps late at FF, where the header inputs' hold pays for it.
+set ::slow_lead [expr {[info exists ::env(PARTITION_SLOW_LEAD)] ? $::env(PARTITION_SLOW_LEAD) : ""}]
+
+proc offset_target {corner} {
+    if {$corner eq "slow" && $::slow_lead ne ""} {
+        return $::slow_lead
+    }
+    return 0.0
+}
+
 proc pipe_offset {pin} {
     set worst 0.0
     foreach corner {slow fast} {
         set at [lindex [clock_arrivals [list $pin] $corner clk_core] 0]
-        set worst [expr {max($worst, abs($at + [pipe_latency $::pipe_latency_table $pin $corner] - [spine_mean $corner]))}]
+        set offset [expr {$at + [pipe_latency $::pipe_latency_table $pin $corner] - [spine_mean $corner]}]
+        if {$::slow_lead ne ""} {
+            set offset [expr {$offset - [offset_target $corner]}]
+        }
+        set worst [expr {max($worst, abs($offset))}]
     }
     return $worst
 }
@@ -277,7 +293,11 @@ proc partition_lead {} {
         set offsets {}
         foreach pin [get_pins u_pipe*/clk_core] {
             set at [lindex [clock_arrivals [list $pin] $corner clk_core] 0]
-            lappend offsets [expr {$at + [pipe_latency $::pipe_latency_table $pin $corner] - [spine_mean $corner]}]
+            set offset [expr {$at + [pipe_latency $::pipe_latency_table $pin $corner] - [spine_mean $corner]}]
+            if {$::slow_lead ne ""} {
+                set offset [expr {$offset - [offset_target $corner]}]
+            }
+            lappend offsets $offset
         }
         set value [mean $offsets]
         if {abs($value) > abs($lead)} {

@@ -22,3 +22,10 @@ TOP_DIE = 292.896 216.0
 TOP_PIPE_ORIGINS = 5.760 220.608 5.760 111.168
 TOP_SLOT = 300 216 63305
 ATTRIBUTE_ROW_Y = 10.944
+
+# The partitions' clock branch runs about 150 um across the die, so its wire delay scales less between
+# the corners than the spine's tree. Buffers every 20 um and an aim 20 ps early at SS bring the
+# partitions within +1 to +3 ps of the spine at FF, where the header inputs' hold pays for a late
+# partition one for one (an even split left them 11 to 15 ps late there), and 22 to 23 ps early at SS.
+PARTITION_TREE_ARGS = -distance_between_buffers 20
+PARTITION_SLOW_LEAD = -20
