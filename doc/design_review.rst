@@ -11,7 +11,8 @@ the plan for release 1.3. Rows DR-23 to DR-29 come from the review of the plan
 for release 2.0 and stand in their own section (Release 2.0 plan), rows DR-30
 to DR-34 from the review of the plan for release 2.1 (Release 2.1 plan), and
 rows DR-35 to DR-39 from the review of the plan for release 2.2 (Release 2.2
-plan).
+plan), and rows DR-40 to DR-44 from the review of the plan for the derivative of
+release 2.3 (Release 2.3 plan).
 
 Testbench runs are named by their plusarg. The project's own checks are make
 targets in checks/.
@@ -589,3 +590,89 @@ the test or run that covers it.
      - Each lever's area is estimated with its power, and the final layout
        keeps at least 49.5%.
      - ``make check_floorplan_targets`` on the placed and final layouts
+
+Release 2.3 plan
+----------------
+
+The plan for release 2.3 (Design specification, Releases, Release 2.3), a
+derivative of the block for a slot of at most 300 x 216 um with release 2.2's
+RTL, signed off as ``eic_pipe_wide`` and ``eic_top_wide`` beside release 2.2,
+was reviewed before its floorplan was drawn. Each row is a fault that was shown
+with a failing case, with its severity, the fix that the plan took and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-40
+     - A 293 um block leaves out the 6 um channels between each partition and
+       the west or east die edge, which hold the top's header port buffers
+       within the 12 um of the header port budget. With them put back the block
+       is 299.16 x 216 = 64,620 um2, over the locked 63,305 um2. Release 2.2's
+       channel setting also ends the die at 216.54 um, and a centred copy row in
+       a 143 um spine leaves about 20 um between a partition and its copy's pin
+       channel.
+     - medium
+     - Channels kept; partitions 5.760 um above the south edge, 6.048 um apart
+       and 5.472 um below the north edge, a die of 800 rows (216.000 um) with
+       origins on the 0.576 um grid, at most 292.896 um wide; the spine between
+       102.92 and about 136 um with its extra width between the inner copies;
+       the floorplan step stops above 216 um high, 300 um wide or the locked
+       area.
+     - The floorplan trial and ``make check_floorplan_targets`` on the
+       derivative's placed and final layouts, with the outline, the slot and
+       the channels stated (runs/r28)
+   * - DR-41
+     - Header pins on every M4 track break the kit's M4 end-of-line keep-out
+       at the die edge (0.02425 um beside a line end narrower than 0.025 um,
+       against 0.024 um of spacing), 1,057 pairs a partition and again at the
+       top, with nothing that the router can mend. Release 2.2's scripts floor
+       the pitch at two tracks (101.5 um on a 99.36 um die) and place each top
+       pin on M4, where an M6 partition pin lies off the top's M4 tracks.
+     - medium
+     - Inputs on M4 with an empty track either side, outputs on free M6 tracks
+       with no strap and no reservation, no two pins on neighbouring tracks of
+       one layer, in byte order; each top pin on its partition pin's layer and
+       track; the floorplan check accepts M4 and M6 header pins in that order.
+     - Routing and DRC in both derivative sign-offs, the floorplan check's pin
+       items, ``make header_hold`` and the port timing of the top's sign-off
+   * - DR-42
+     - The top's IR feed points in the shared top settings were generated from
+       release 2.2's DEF: on a 216 um die 60 VDD and 36 VSS points lie off the
+       die, none lies east of 220.9 um (VDD) or 196.6 um (VSS), and one list
+       cannot pass the feed-point check against two DEFs. Included files add up
+       and cannot override one another.
+     - medium
+     - Each product's points are a file of its own (signoff/eic_top.sources.toml,
+       signoff/eic_top_wide.sources.toml), generated from its final DEF and
+       checked against it; each top configuration includes the shared settings
+       and its own points.
+     - The derivative's top IR drop in its sign-off, ``make check_bump_sources``
+       on both products, and release 2.2's layouts against their record
+       (``make check_release_2_2``)
+   * - DR-43
+     - A pending row keyed by a configuration's name might reach a
+       configuration named as its variant. Tried on a copy of the project, the
+       row marked the item at ``eic_top`` and at no other configuration,
+       ``eic_top-wide`` included, so the case was not reproduced.
+     - low
+     - The derivative has level names of its own, ``eic_pipe_wide`` and
+       ``eic_top_wide``, with their own locked limits.
+     - The derivative's first full sign-off, whose report shows no pending row
+   * - DR-44
+     - The locked 6,607 um2 makes the partition at most, not at least, 66 um
+       wide at 99.36 um. Release 2.2's 1,907 um2 of final cells at 55% need a
+       core of at least 63.13 um, and the floorplan check's aspect floor of 1.5
+       allows at most 64.04 um, so a die that uses the whole locked area (66.5 x
+       99.36 um, 1.494) fails the check.
+     - low
+     - The core is 1,169 to 1,186 sites wide, fixed at 1,186 (66.204 um die,
+       about 53.6% final).
+     - ``make check_floorplan_targets`` on the derivative's placed and final
+       layouts

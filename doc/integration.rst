@@ -38,6 +38,71 @@ power, so they remain estimates. Ports and the command set are specified in the
 Interface specification, and the floorplan and budgets are derived in the
 Design specification.
 
+The derivative of release 2.3
+-----------------------------
+
+Release 2.3 is the same block for a chip whose floorplan gives it a slot of at
+most 300 x 216 um. Its levels are ``eic_pipe_wide`` and ``eic_top_wide``, with
+release 2.2's RTL, function, port names, clocks, modes, port budgets and
+hand-off views, and everything in these notes holds for it except the outline,
+the pin positions, the reserved M6 tracks over the partitions and the figures
+measured on its layouts, which this section gives. Its outlines and floorplans
+are derived in the Design specification, section Release 2.3.
+
+The block is 292.896 x 216.000 um (63,265.5 um2). The partitions are 66.204 x
+99.360 um, the west ones at x 5.760 um (R0) and the east ones at x 220.608 um
+(mirrored), the south ones at y 5.760 um and the north ones at y 111.168 um, so
+each reserved M6 track over a partition lies at its origin plus 0.016 + 0.256k
+um, k = 0 to 388. The M7 reserved tracks are release 2.2's, at x = 0.016 +
+0.256k um over the whole die, k = 0 to 1,144. Each header input is on M4 and its
+output on the M6 track just below it, at most 0.048 um apart. Pins are 0.084 um
+long, 0.024 um wide on M4 and M5 and 0.032 um wide on M6, flush with the die
+edge. The block has 4,921 signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and pitch
+     - Position (um)
+     - Pins
+   * - west
+     - ``hdr_in0``; ``hdr_out0``
+     - M4, at least 0.096 um; M6, 0.128 um or more
+     - y 124.860 to 196.908; y 124.816 to 196.880
+     - 545; 513
+   * - west
+     - ``hdr_in1``; ``hdr_out1``
+     - M4; M6, as above
+     - y 19.452 to 91.500; y 19.408 to 91.472
+     - 545; 513
+   * - east
+     - ``hdr_in2``, ``hdr_out2``; ``hdr_in3``, ``hdr_out3``
+     - as on the west edge
+     - as ``hdr_in0`` and ``hdr_out0``; as ``hdr_in1`` and ``hdr_out1``
+     - 2 x 1,058
+   * - south
+     - ``desc_out0``, ``desc_out1``, ``desc_out3``, ``desc_out2``, from west to
+       east
+     - M5, 0.144 um
+     - x 107.340 to 185.532
+     - 4 x 136 = 544
+   * - north
+     - scan chains 0 to 15, ``scan_en``, ``test_mode``, ``rst_core_n``,
+       ``clk_core``, scan chains 32 to 35, ``clk_cpu``, ``rst_cpu_n``, the CPU
+       stream, scan chains 16 to 31, from west to east
+     - M5, 0.384 um
+     - x 118.812 to 174.108, at y 215.958
+     - 145
+
+The north edge keeps release 2.2's order and pitch, shifted 32.064 um east:
+``clk_core`` at x 132.252, ``clk_cpu`` at 135.708 and ``cpu_tdata[0]`` to
+``cpu_tdata[63]`` at 137.628 to 161.820 um. The supply pins are the M9 straps,
+1.6 um wide at 5.4 um pitch across the die height, and the top's IR drop is fed
+at 270 VDD and 180 VSS points under the assumed bump array on the new die
+(signoff/eic_top_wide.sources.toml).
+
 Clocks and resets
 -----------------
 

@@ -2249,13 +2249,14 @@ sites (64.044 um). A die using the whole locked area would be 66.50 um wide at
 1.494 and fail the check. The core is fixed at 1,186 sites, which gives a die of
 66.204 x 99.360 um (6,578.0 um2, 1.501) and 53.6% at release 2.2's cell area.
 
-The floorplan step rounds the die width up to whole steps of four sites (0.216
+The floorplan step keeps the die width to whole steps of four sites (0.216
 um, also six M1 and M3 pitches), as for release 2.2. The locked area allows
 63,305 / 216 = 293.08 um, and the widest step within it is 1,356 x 0.216 =
 292.896 um (63,265.5 um2), since 293.112 um would take 63,312 um2. The west
 partitions stand at x 5.760 um and the east ones at 220.608 um, the last grid
-point that leaves 6 um to the east edge (6.084 um). With 6 um on either side,
-the spine is 136.644 um wide. The copy row needs only 4 x (20.33 + 5.4) = 102.92
+point that leaves 6 um to the east edge (6.084 um). The spine starts and ends on
+the four-site grid nearest 6 um from the partitions, at x 77.976 and 214.704 um,
+so it is 136.728 um wide, with channels of 6.012 and 5.904 um. The copy row needs only 4 x (20.33 + 5.4) = 102.92
 um, but that spine would have 22,231 um2 against release 2.2's 28,483 um2, and
 136.644 um has 29,515 um2, so the block takes the widest outline. The header
 port buffers stand in the west and east channels, so a header bit crosses at
@@ -2266,15 +2267,17 @@ Partition floorplan
 
 The six SRAMs stack to 218.4 um, so they stand in three columns along the inner
 edge. The outer column holds both context banks flush with the core's top, 2 x
-42 + 0.096 = 84.1 um. Each counter column holds one bank flush with the core's
-top and one with its bottom (67.2 um). The counter columns face each other, the
-middle one mirrored, across one pin channel that also takes the hold buffers of
-all four counter banks (116.6 um2 by the allowance). The middle column stands
-against the context column's pinless east edge. The context column's x is
-rounded down to a site from where an 8.64 um channel puts it, which makes the
-channel 8.68 um wide. The columns take 42.12 um and leave a logic band of 21.924
-um along the outer edge (15.066 um in release 2.2). The floorplan check reads
-each SRAM's pin edge from its orientation.
+42 + 0.096 = 84.1 um. The middle column holds counter banks 0 and 1 stacked
+flush with the core's top (67.2 um), mirrored, with their backs 1.1 um from the
+context column's pinless east edge. The inner column holds counter bank 2 flush
+with the core's top and bank 3 flush with its bottom. The two counter columns
+face each other across one pin channel of 8.65 um, which also takes the hold
+buffers of all four counter banks (116.6 um2 by the allowance). Each column's x
+is rounded down to a site. The columns take 42.12 um and leave a logic band of
+20.844 um along the outer edge (15.066 um in release 2.2). Below the context
+column (10.9 um) and the middle column (27.8 um) the rows run from the logic
+band to the pin channel, so that the counter banks' logic reaches both. The
+floorplan check reads each SRAM's pin edge from its orientation.
 
 .. list-table::
    :header-rows: 1
@@ -2283,18 +2286,18 @@ each SRAM's pin edge from its orientation.
      - Origin (um)
      - Orientation, pin edge faces
    * - context banks 0 and 1
-     - (23.004, 55.200), (23.004, 13.104)
+     - (21.924, 55.200), (21.924, 13.104)
      - R0, the logic
-   * - counter banks 2 and 0
-     - (39.724, 63.600), (39.724, 2.160)
+   * - counter banks 0 and 1
+     - (39.744, 63.600), (39.744, 30.000)
      - MY, the pin channel
-   * - counter banks 1 and 3
-     - (56.764, 63.600), (56.764, 2.160)
+   * - counter banks 2 and 3
+     - (56.754, 63.600), (56.754, 2.160)
      - R0, the pin channel
 
-Both counter columns leave y 35.76 to 63.60 um (27.84 um) of the inner edge
-open. The 207 descriptor, command, clock, reset and test pins need 207 x 0.096 +
-2 x 1.08 = 22.03 um and are centred there on M4, from y 39.804 to 59.580 um.
+The inner column leaves y 35.76 to 63.60 um (27.84 um) of the inner edge open.
+The 207 descriptor, command, clock, reset and test pins need 207 x 0.096 + 2 x
+1.08 = 22.03 um and are centred there on M4.
 
 Header pins
 ^^^^^^^^^^^
@@ -2310,34 +2313,40 @@ output bit on the M6 track just below it, within 0.2 um. Of the M6 tracks at
 40j (VDD) and 38 + 40j (VSS) carry the supply straps. Every 2.56 um (40 tracks)
 thus takes 19 output pins, two in each group of three free tracks and one beside
 the straps. The 513 output pins need 27 x 2.56 = 69.1 um, and the 32 length and
-port bits, alone on M4, add 3.1 um.
+port bits, alone on M4, add 3.1 um. Each pair takes the next free M6 track below
+the last pin and the lowest M4 track above it that keeps two tracks from the
+last input, so an output lies at most 0.048 um below its input.
 
 The header keeps release 2.2's byte order with byte 0 at the top, each input
 above its output. Centred on the die, the 545 M4 pins and 513 M6 pins run from y
-85.740 um (``hdr_in_valid``) to 13.520 um (``hdr_out_data[511]``), 72.2 um of
-edge. The floorplan check accepts the M4 and M6 header pins in that order.
+85.740 um (``hdr_in_valid``) to 13.648 um (``hdr_out_data[511]``), 72.1 um of
+edge. The floorplan check accepts the M4 and M6 header pins in that order, and
+fails a header pin on a reserved M6 track, on a strap's track or beside another
+on the next track of its layer.
 
 Each top header pin lies on its partition pin's layer and track, joined to it by
 a straight wire across the channel. Release 2.2's top grid runs 0.288 um M6
 straps at 5.4 um pitch across the west and east channels, which would block
 about 80 of a partition's 513 M6 header wires. The top's M6 straps therefore
-stop at the header bands in those channels (y 19.28 to 91.50 um and 124.69 to
-196.91 um), where the channels' M5 straps carry the supply between the M6 straps
-above and below.
+stop at the header bands in those channels, 1 um beyond the partitions' first
+and last header pins, where the channels' M5 straps carry the supply between
+the M6 straps above and below.
 
 Power grid
 ^^^^^^^^^^
 
 The partition keeps release 2.2's grid, reserved tracks and routing layers
-(Routing layers and reserved tracks, Power grid and IR drop), with 38 pairs of
-M6 supply pins on the new core. The M5 strap pairs must land on their rows on
-both rails beside every SRAM column. Their offset is 2.604 um, release 2.2's
-0.876 um moved 36 M5 tracks east, which puts the VSS straps at x 3.684 + 5.4j
-um. The logic band then has four pairs, the rows below the context column seven
-and the middle of the inner edge five, and the pin channel's rows (x 49.194 to
-55.674 um) have the pair at 52.284 um. Every row segment ends within 3.2 um of a
-pair. At 0.876 um each segment also has a pair, but the channel's rows would end
-4.9 um from theirs, beside the inner column's hold buffers.
+(Routing layers and reserved tracks, Power grid and IR drop), with 37 VDD and
+38 VSS M6 supply pins on the new core. The M5 strap pairs land on their rows on
+both rails beside every SRAM column. Their offset is 0.12 um (release 2.2:
+0.876 um), which puts the VSS straps at x 1.200 + 5.4j um: one pair at the west
+core edge beside the header's hold cells, four in the logic band, five in the
+rows below the context column, one in the rows below the middle column, two in
+the counter channel (x 49.8 and 55.2 um, at least 0.8 um clear of the
+memories' 0.5 um halos, within which the grid drops a strap) and one in the
+middle of the inner edge. With one pair in the counter channel the rows at its
+far end dropped 1.40% of VDD at full load, and with the first pair 5.3 um inside
+the west edge the header's hold cells dropped 0.86% (runs/r28).
 
 The top keeps release 2.2's grid but for the M6 straps at the header bands, and
 its bump array has 6 x 5 VDD and 5 x 4 VSS bumps on the new die (30 and 20 in
@@ -2354,21 +2363,37 @@ The partitions sit 2 x 2 with their outer edges towards the die edges, the west
 ones R0 at x 5.760 um and the east ones MY at 220.608 um, ``u_pipe0`` and
 ``u_pipe2`` at y 111.168 um. The attribute copies stand in one row across the
 spine in release 2.2's order, each with a 5.4 um pin channel on its pipe's side.
-The spine's 33.724 um beyond the copy row lies between the two inner copies, so
-the outer copies' pin edges stand 11.41 um from the west partitions and 11.44 um
-from the east ones. The copies of pipes 0 and 1 stand R0 at x 83.376 and 109.080
-um, those of pipes 3 and 2 MY at 163.134 and 188.838 um, all at y 11.520 um, and
-the response FIFO R0 at (163.134, 179.136) um.
+Each half of the row starts at the spine's edge, and the spine's 33.8 um beyond
+the copy row lies between the two inner copies, so the outer copies' pin edges
+stand 11.41 um from the west partitions and 11.39 um from the east ones. The
+copies of pipes 0 and 1 stand R0 at x 83.376 and 109.080 um, those of pipes 3
+and 2 MY at 163.134 and 188.892 um, all at y 10.944 um, and the response FIFO R0
+at (165.834, 179.136) um, half a pin channel east of copy 3's west edge as in
+release 2.2.
 
 The 166.6 um copy row leaves 49.4 um of the die's height. The FIFO and the CPU
 stream sit at the north end, the FIFO above copy 3 with its pins facing west and
 its top 8.864 um below the north edge (at least 8.64 um, on the 0.576 um grid).
-The copy row stands at the highest grid point that keeps a 0.54 um halo below
-the FIFO, 11.520 um. The 39 rows below it (about 1,440 um2) take the 544
-descriptor output registers and their port buffers, about 240 um2. The clock
-entry, trunks and spine tree are release 2.2's, balanced to the insertion delay
-of ``eic_pipe_wide``. The top's own pins keep release 2.2's layers, edges and
-pitches, centred on the spine.
+The copy row stands on the 0.576 um grid at 10.944 um, which leaves 1.59 um to
+the FIFO. The 37 rows below it (about 1,370 um2 across the spine) take the 544
+descriptor output registers and their port buffers, about 240 um2. The top's
+own pins keep release 2.2's layers, edges and pitches, centred on the spine.
+
+The clock entry, trunks and spine tree are release 2.2's, balanced to the
+insertion delay of ``eic_pipe_wide``. The partitions' own branch runs from the
+clock pin at the north edge to pins about 150 um apart, so its wire delay
+scales less between the corners than the spine's cells, and an even split of
+the offset left the partitions 11 to 15 ps late at FF, which the header inputs'
+hold pays for one for one (DR-35). The branch is buffered every 20 um, and the
+balance aims its arrival 10 ps early at SS (``PARTITION_SLOW_LEAD``), which
+brings the partitions within +2 to +6 ps of the spine at FF and 13 to 14 ps
+early at SS, where the spine-to-partition paths of the top carry the cost.
+
+The hold gates of release 2.2 stand beside their registers as there, and in the
+derivative they keep their cells and places from the placement step on (dont_touch
+and FIRM), and the buffers that stood between a register and its gate before the
+move are removed, since on release 2.2's layout timing repair moved gates up to
+23.6 um from their registers (Hold gate reach).
 
 Goals
 ^^^^^
