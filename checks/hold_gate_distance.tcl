@@ -40,9 +40,10 @@ proc hop {from to} {
     expr {(abs($from_x - $to_x) + abs($from_y - $to_y)) / $::dbu}
 }
 
-# The register behind one of a gate's inputs, through buffers, inverters and hold cells, with the cells
-# between and the length of the path through their centres. Where there is no register, the place at
-# which the search stopped is returned instead.
+# The register behind one of a gate's inputs, through buffers, inverters (clock inverters among them,
+# which repair uses for data too) and hold cells, with the cells between and the length of the path
+# through their centres. Where there is no register, the place at which the search stopped is returned
+# instead.
 proc feeding_register {gate pin} {
     set net [[$gate findITerm $pin] getNet]
     if {$net eq "NULL"} {
@@ -52,7 +53,7 @@ proc feeding_register {gate pin} {
     set between 0
     set path 0.0
     set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
         set cell [$driver getInst]
         set path [expr {$path + [hop $previous $cell]}]
         set previous $cell
@@ -111,8 +112,9 @@ foreach entry $gates {
             set best_count $count
         }
     }
-    if {$best eq ""} {
-        lappend unfed [list [$inst getName] [[$inst getMaster] getName] [lindex $traces 0 1]]
+    if {$best eq "" || $best_count > 1} {
+        set stop [expr {$best eq "" ? [lindex $traces 0 1] : "the enable register alone"}]
+        lappend unfed [list [$inst getName] [[$inst getMaster] getName] $stop]
         continue
     }
     lassign $best register stop between path
