@@ -11,7 +11,7 @@ ECO_CHANGE ?=
 ECO_START ?= $(PIPE)/6_final.odb
 ECO_TOP_START ?= $(TOP)/6_final.odb
 ECO_TOP_START_DEF = $(ECO_TOP_START:.odb=.def)
-ECO = $(BUILD)/eco
+ECO = $(BUILD)/eco$(LEVEL_SUFFIX)
 ECO_SOURCE = $(ECO)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
 ECO_EDITS = $(wildcard eco/$(ECO_CHANGE)/edits.tcl)
