@@ -85,8 +85,76 @@ if {$env(PRODUCT) eq "wide"} {
 
 pdngen
 
+# In each header band a pair of minimum-width M6 straps every 5.4 um, on tracks free of header pins,
+# joins the channel's M5 straps to the M7 straps that cross it. Without them the band's port buffers
+# hung on M5 alone and dropped 6.6% of VDD at full load. pdngen finds no via to a minimum-width M6
+# wire, so the straps and their VIA56 and VIA67 vias are drawn here, as in the partition.
+set bands {}
 foreach keepout $header_keepouts {
+    set box [$keepout getBBox]
+    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbObstruction_destroy $keepout
+}
+if {[llength $bands]} {
+    set tech [ord::get_db_tech]
+    set m5 [$tech findLayer M5]
+    set m6 [$tech findLayer M6]
+    set m7 [$tech findLayer M7]
+    set via56 [$tech findVia VIA56]
+    set via67 [$tech findVia VIA67]
+    set m6_offset [database_units 0.016]
+    set m6_pitch [database_units 0.064]
+    set half_width [database_units 0.016]
+    set pin_tracks [dict create]
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $m6} {
+                    dict set pin_tracks [expr {(([$box yMin] + [$box yMax]) / 2 - $m6_offset) / $m6_pitch}] 1
+                }
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set drawn 0
+    foreach band $bands {
+        # the straps end 0.3 um short of the partition, clear of its header pins' line ends
+        lassign $band x1 y1 x2 y2
+        set x1 [expr {$x1 > [$core xMin] ? $x1 + [database_units 0.3] : [$core xMin]}]
+        set x2 [expr {$x2 < [$core xMax] ? $x2 - [database_units 0.3] : [$core xMax]}]
+        set track [expr {($y1 - $m6_offset) / $m6_pitch + 1}]
+        for {set y [expr {$y1 + [database_units 2.7]}]} {$y < $y2} {incr y [database_units 5.4]} {
+            set track [expr {max($track, ($y - $m6_offset) / $m6_pitch)}]
+            foreach net_name {VDD VSS} {
+                while {[dict exists $pin_tracks $track]} {
+                    incr track
+                }
+                set centre [expr {$m6_offset + $track * $m6_pitch}]
+                incr track 2
+                if {$centre + $half_width > $y2} {
+                    continue
+                }
+                set swire [lindex [[$block findNet $net_name] getSWires] 0]
+                odb::dbSBox_create $swire $m6 $x1 [expr {$centre - $half_width}] $x2 [expr {$centre + $half_width}] STRIPE
+                incr drawn
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box yMin] > $centre || [$box yMax] < $centre} {
+                        continue
+                    }
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    if {$x - [database_units 0.03] < $x1 || $x + [database_units 0.03] > $x2} {
+                        continue
+                    }
+                    if {[$box getTechLayer] eq $m5} {
+                        odb::dbSBox_create $swire $via56 $x $centre STRIPE
+                    } elseif {[$box getTechLayer] eq $m7} {
+                        odb::dbSBox_create $swire $via67 $x $centre STRIPE
+                    }
+                }
+            }
+        }
+    }
+    puts "grid: $drawn minimum-width M6 straps in the header bands"
 }
 
 # routing blockages over the reserved M7 tracks, across the whole die
