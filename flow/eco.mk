@@ -272,7 +272,7 @@ $(ECO_TOP_VIEWS)/eic_top.lef: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_PIPE_VIEW_DIR)/ei
 $(ECO_TOP_VIEWS)/eic_top_%.spef: $(ECO_TOP)/$(ECO_NAME).spef | $(ECO_TOP_VIEWS)
 	cp $< $@
 
-$(ECO_TOP_VIEWS)/eic_top_view.sdc: $(TOP_SDC) | $(ECO_TOP_VIEWS)
+$(ECO_TOP_VIEWS)/eic_top_view.sdc: constraints/eic_top.sdc | $(ECO_TOP_VIEWS)
 	grep -v 'set_driving_cell' $< > $@
 
 $(ECO_TOP_VIEWS)/eic_top_%.lib: $(ECO_TOP)/$(ECO_NAME).odb $(ECO_TOP_VIEWS)/eic_top_%.spef $(ECO_TOP_VIEWS)/eic_top_view.sdc \

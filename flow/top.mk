@@ -6,7 +6,7 @@ TOP_THREADS = 8
 TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
 TOP_RTL = rtl/common/attr_ram.sv rtl/common/clock_gate.sv rtl/common/hold_low.sv rtl/common/resp_fifo_ram.sv rtl/common/sync_cell.sv \
 	$(sort $(wildcard rtl/top/*.sv)) rtl/pipe/eic_pipe.sv
-TOP_SDC = constraints/eic_top.sdc
+TOP_SDC ?= constraints/eic_top.sdc
 
 # The partition stands in as its abstract and one timing view a corner, from its own routed layout.
 PIPE_LEF = $(VIEWS)/eic_pipe.lef
@@ -248,7 +248,7 @@ $(TOP_VIEWS)/eic_top_%.spef: $(TOP)/6_final.spef | $(TOP_VIEWS)
 	cp $< $@
 
 # The views' constraints leave the driving cell out, which write_timing_model would count into every arc.
-$(TOP_VIEW_SDC): $(TOP_SDC) | $(TOP_VIEWS)
+$(TOP_VIEW_SDC): constraints/eic_top.sdc | $(TOP_VIEWS)
 	grep -v 'set_driving_cell' $< > $@
 
 # timing at one corner: $(1) corner

@@ -29,3 +29,10 @@ ATTRIBUTE_ROW_Y = 10.944
 # partition one for one (an even split left them 11 to 15 ps late there), and 22 to 23 ps early at SS.
 PARTITION_TREE_ARGS = -distance_between_buffers 20
 PARTITION_SLOW_LEAD = -20
+
+# the flow's constraints, with the descriptor outputs held 45 ps tighter for the partitions' lead
+TOP_SDC = constraints/eic_top_wide_flow.sdc
+
+# records of the derivative's abstracts and top pins, for the releases that follow it
+ABSTRACTS_LIST = checks/abstracts_release_2_3.txt
+TOP_PINS_LIST = checks/top_pins_release_2_3.txt
