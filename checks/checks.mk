@@ -136,11 +136,11 @@ flat_timing: check_estimates | $(CHECKS)
 	@rm -f $(CHECKS)/flat_timing_ss_arcs.txt $(CHECKS)/flat_timing_ff_arcs.txt; status=0; \
 	( $(call check_layout,flat_timing,$(CHECKS)/flat_timing_ss.log,$(flat_env) FLAT_CORNER=ss \
 		FLAT_LIBS="$(SLOW_LIBS) $(check_macro_libs)" FLAT_PIPE_SPEF=$(check_pipe_slow_spef) \
-		FLAT_TOP_SPEF=$(check_top_slow_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
+		FLAT_TOP_SPEF=$(check_top_slow_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt FLAT_PATHS=$(CHECKS)/flat_paths_ss) ) || status=1; \
 	( $(call check_layout,flat_timing,$(CHECKS)/flat_timing_ff.log,$(flat_env) FLAT_CORNER=ff \
 		FLAT_LIBS="$(FAST_LIBS) $(check_macro_libs)" FLAT_PIPE_SPEF=$(check_pipe_fast_spef) \
 		FLAT_TOP_SPEF=$(check_top_fast_spef) FLAT_ARCS=$(CHECKS)/flat_timing_ff_arcs.txt \
-		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt) ) || status=1; \
+		FLAT_COMPARE_ARCS=$(CHECKS)/flat_timing_ss_arcs.txt FLAT_PATHS=$(CHECKS)/flat_paths_ff) ) || status=1; \
 	exit $$status
 
 # The top's hold at FF on every header input of the partitions, at least +5 ps in both modes, with the

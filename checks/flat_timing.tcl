@@ -227,6 +227,10 @@ foreach {mode sdc} [list func $env(FLAT_FUNC_SDC) shift $env(FLAT_SHIFT_SDC)] {
 
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
+    if {[info exists env(FLAT_PATHS)]} {
+        report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded > $env(FLAT_PATHS).$mode.max.rpt
+        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded > $env(FLAT_PATHS).$mode.min.rpt
+    }
     set line [format "%s %s: setup %s ps, hold %s ps" $mode $corner [show $setup] [show $hold]]
     foreach {bus pins} [list desc $desc_pins cmd $cmd_pins] {
         set bus_setup [through_slack $pins max $corner]
