@@ -19,6 +19,26 @@ eic_pipe,setup_slack_ns,0.023842
 eic_pipe,synth_cells,8867
 eic_pipe,timed_endpoints,12754
 eic_pipe,wire_length_um,118934
+eic_pipe_wide,bench_cycles,7022
+eic_pipe_wide,bench_desc_latency_cycles,9
+eic_pipe_wide,bench_hdr_latency_cycles,2
+eic_pipe_wide,bench_headers_per_kcycle,1000
+eic_pipe_wide,bench_idle_end_ns,4538.79
+eic_pipe_wide,bench_idle_start_ns,4183.19
+eic_pipe_wide,bench_load_end_ns,4049.84
+eic_pipe_wide,bench_load_start_ns,1934.02
+eic_pipe_wide,cell_area_um2,1828.99
+eic_pipe_wide,core_area_um2,6086.74
+eic_pipe_wide,die_area_um2,6578.03
+eic_pipe_wide,excepted_endpoints,0
+eic_pipe_wide,exceptions,1
+eic_pipe_wide,hold_slack_ns,0.011253
+eic_pipe_wide,period_ns,0.8888
+eic_pipe_wide,power_mw,17.6447
+eic_pipe_wide,setup_slack_ns,0.024459
+eic_pipe_wide,synth_cells,8867
+eic_pipe_wide,timed_endpoints,12754
+eic_pipe_wide,wire_length_um,106531
 eic_top,bench_cycles,7022
 eic_top,bench_desc_latency_cycles,9
 eic_top,bench_hdr_latency_cycles,2
@@ -61,3 +81,24 @@ eic_top-eco,setup_slack_ns,0.018701
 eic_top-eco,synth_cells,10437
 eic_top-eco,timed_endpoints,24528
 eic_top-eco,wire_length_um,245955
+eic_top_wide,bench_cycles,7022
+eic_top_wide,bench_desc_latency_cycles,9
+eic_top_wide,bench_hdr_latency_cycles,2
+eic_top_wide,bench_headers_per_kcycle,1000
+eic_top_wide,bench_idle_end_ns,4538.79
+eic_top_wide,bench_idle_start_ns,4183.19
+eic_top_wide,bench_load_end_ns,4049.84
+eic_top_wide,bench_load_start_ns,1934.02
+eic_top_wide,cell_area_um2,3142.49
+eic_top_wide,core_area_um2,63014.3
+eic_top_wide,die_area_um2,63265.5
+eic_top_wide,excepted_endpoints,128
+eic_top_wide,exceptions,9
+eic_top_wide,hold_slack_ns,0.007614
+eic_top_wide,max_delays_ns,0.8888
+eic_top_wide,period_ns,0.8888
+eic_top_wide,power_mw,93.4655
+eic_top_wide,setup_slack_ns,0.021574
+eic_top_wide,synth_cells,11431
+eic_top_wide,timed_endpoints,24548
+eic_top_wide,wire_length_um,301953
