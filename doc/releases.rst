@@ -1,12 +1,14 @@
 Releases
 ========
 
-Main builds release 2.2 (Design specification, Releases, Release 2.2), whose
-targets and measured figures the README gives. This document holds the targets
-and measured figures of the earlier releases and their comparison tables.
-Releases 1.0 to 1.3 ran ``clk_core`` at 941.1 ps (1.0625 GHz) at SS and
-releases 2.0 and 2.1 at 888.8 ps (1.125 GHz). All are signed off, and each
-rebuilds from a commit with an empty build folder:
+Main builds two products: release 2.3, the derivative for a 300 x 216 um slot
+(Design specification, Releases, Release 2.3), whose targets and measured
+figures the README gives, and release 2.2 (Release 2.2 below), byte for byte.
+This document holds the targets and measured figures of release 2.2 and the
+earlier releases and their comparison tables. Releases 1.0 to 1.3 ran
+``clk_core`` at 941.1 ps (1.0625 GHz) at SS and releases 2.0 to 2.3 at 888.8 ps
+(1.125 GHz). Releases 1.0 to 2.1 are signed off, release 2.2 is not (Release
+2.2), and each rebuilds from a commit with an empty build folder:
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +44,20 @@ rebuilds from a commit with an empty build folder:
      - de7219e
      - 888.8 ps (1.125 GHz)
      - ``make signoff`` at commit de7219e
+   * - 2.2
+     - a682ef0
+     - 888.8 ps (1.125 GHz)
+     - ``make signoff`` at main, which builds it beside release 2.3, or at
+       commit a682ef0
+   * - 2.3
+     - 3d6b1dd
+     - 888.8 ps (1.125 GHz)
+     - ``make signoff`` at main (the derivative's levels ``eic_pipe_wide`` and
+       ``eic_top_wide``)
 
 The sign-off's lock check compares a checkout with the limits and bench locked
 for the current release, which an older commit does not equal: under release
-2.2's lock, ``make signoff`` at commit de7219e or 313b9b5 stops at the lock
+2.3's lock, ``make signoff`` at commit de7219e or 313b9b5 stops at the lock
 check. A release is therefore rebuilt from a clone of its commit in a folder
 with nothing beside it, where the lock check has nothing to compare and the
 commit's own limits and bench are those that were locked when it passed (the
@@ -60,6 +72,131 @@ Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 28 ps and 8 ps of
 uncertainty and the 10% derate on the SRAMs' typical-only views. Power, IR drop
 and SRAM timing rest on the SRAMs' typical-only views and assumed power, so they
 are estimates. runs/runs.rst has the records of the runs named below.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit a682ef0) is a new implementation of both levels from the RTL
+at 888.8 ps with release 2.1's lost-request flag in the top's RTL, on release
+2.0's outlines, pins, partitions and floorplan, with clock gates, hold gates
+and swaps to RVT that took 4.53 mW of release 2.0's 56.5 mW of standard cells
+back (runs/r27). It is not signed off: its top draws 93.96 mW at full load
+against its goal of 92.8 mW, which stands open in signoff/pending, and the
+check of the hold gates' places that came with release 2.3 finds 63 of its top's gates beyond
+their 9.2 um reach (open in signoff/pending too). Its closing run was one
+``make signoff`` from a clean checkout of commit a682ef0 with an empty build
+folder; main's build equals it byte for byte (``make check_release_2_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Measured
+     - Where
+   * - Power at full load, TT (top's sign-off)
+     - 92.8 mW at most
+     - 93.96 mW, missed (release 2.0 98.49 mW)
+     - sign-off goal, signoff/pending
+   * - Standard cells of the block, full load
+     - 50.8 mW at most
+     - 51.97 mW: 4 x 10.01 partition, 11.94 top (release 2.0 56.5 mW)
+     - sign-off runs, ``make power_breakdown``
+   * - Partition at full load, with its SRAMs
+     - about 17.3 mW
+     - 17.86 mW (18.32 mW)
+     - partition sign-off
+   * - Idle power
+     - 4.86 mW and 15% at most
+     - 2.78 mW, 5.3%
+     - ``make idle_power``
+   * - Function
+     - release 2.1's, cycle for cycle
+     - twelve runs' logs equal release 2.1's; gated registers equal their shadows
+     - ``make bench_logs``, ``make gate_shadow``
+   * - Partition IR drop at full load, VDD and VSS
+     - 0.85% each at most
+     - 0.49%, 0.60% (0.61%, 0.97%)
+     - partition sign-off, ``make ir_layers``
+   * - Top IR drop at full load, VDD and VSS; sums
+     - 2%; 3%
+     - 0.82%, 0.78%; 1.31%, 1.38%
+     - top sign-off
+   * - Setup at SS: partition, top, flat
+     - partition +5 ps, view 888.8 ps at most; positive
+     - +23.8 ps (view 867.9 ps), +13.8 ps, +20.0 ps
+     - sign-off, ``make flat_timing``
+   * - Placed setup at SS: partition, top
+     - +28 and +20 ps
+     - +53.9, +34.8 ps
+     - the flow's placement reports
+   * - Hold at FF, both modes: partition, top, flat
+     - positive; header inputs +5 ps
+     - +11.9, +7.2, +10.9 ps; header inputs +11.3 ps
+     - sign-off, ``make header_hold``, ``make flat_timing``
+   * - Flat skew at SS and FF
+     - 45 and 35 ps at most
+     - 21.1, 24.1 ps; partition offsets +0.7 to +3.8 ps at FF
+     - ``make flat_timing``
+   * - Partition utilization, final
+     - 52% +/- 3 points, 49.5% at least
+     - 53.16% (50.08% placed)
+     - ``make check_floorplan_targets``
+   * - Outlines, top pins, partition pins
+     - release 2.0's
+     - both abstracts equal release 2.0's byte for byte
+     - ``make check_abstracts_release``, ``make check_top_pins``
+   * - Hold cells, partition and top
+     - stated
+     - 942 and 73 (release 2.0: 828 and 76), by class in the Design specification
+     - ``make hold_cells``
+   * - SLVT share
+     - 35% at most
+     - 0%; 1,109 LVT cells of 73,336
+     - ``make check_vt``
+   * - Placed instances, SRAMs
+     - about 110,000, 29
+     - 73,365 (1,771 spares), 29
+     - ``make count_instances``
+   * - Mutants, coverage
+     - 85% and 70%; 90%
+     - partition 29 of 30 and 18 of 20; top 30 of 30 and 19 of 20; lines 100% at both, branches 100% and 97.7%
+     - sign-off runs
+
+Release 2.2: weaknesses
+-----------------------
+
+- The power goal is missed by 1.16 mW. After the levers, the block's standard
+  cells go on the header and descriptor pipeline, whose registers load new data
+  in every full-load cycle, the port buffers that the plan puts at every
+  switching port of both levels, and the clock trees; none of them holds its
+  value at full load.
+- Setup margins are smaller. The top's fell to +13.8 ps (release 2.1: +18.7
+  ps; +23.5 ps in the second build, before the swaps to RVT) and its hold in
+  ``shift`` to +7.2 ps. The partition's fell to +23.8 ps (release 2.0: +43.5 ps;
+  +31.7 ps in a build with the gates and release 2.0's grid, +26.7 ps in the
+  second build). The paths behind each step were not traced one by one.
+- The gated registers were not proved equal to release 2.1's by an equivalence
+  tool, which gave no answer with the clock gates read as enables. They are
+  checked against shadow registers in the twelve runs instead, which covers
+  only what those runs exercise.
+- The hold gates at the top are placed by a flow step beside their registers,
+  and nothing later holds them there. ``make hold_gate_distance`` fails on the
+  final top: 63 of the 745 gates that it pairs with a register lie beyond the
+  9.2 um bound (up to 23.6 um), 16 take their data through a hold buffer or on
+  their other input, and timing repair rebuilt 11 under other names. The gates
+  themselves draw about 0.3 mW.
+- Both levels carry more hold cells on register paths than release 2.0 (the
+  partition 942 against 828) and more clock buffers (117 and 255 against 89
+  and 147), from the new gates' branches.
+- The partition's output buffers stay, since without them the top's repair
+  added more power in buffers on the slower edges than the partition saved.
+- Mutants that survive the sign-off's mutants check, as in release 2.0: in the
+  partition, bit 24 of a drop counter, which only the 2^24-drop run reaches
+  (``make drop_count_bench``, outside the sign-off's short set and in CI), a
+  counter index reloaded while idle (equivalent at every port) and a command
+  taken during the reset sweep, which the block never delivers; at the top, a
+  command index reloaded while idle (equivalent at every port).
 
 Release 2.1
 -----------

@@ -2385,9 +2385,14 @@ clock pin at the north edge to pins about 150 um apart, so its wire delay
 scales less between the corners than the spine's cells, and an even split of
 the offset left the partitions 11 to 15 ps late at FF, which the header inputs'
 hold pays for one for one (DR-35). The branch is buffered every 20 um, and the
-balance aims its arrival 10 ps early at SS (``PARTITION_SLOW_LEAD``), which
-brings the partitions within +2 to +6 ps of the spine at FF and 13 to 14 ps
-early at SS, where the spine-to-partition paths of the top carry the cost.
+balance aims its arrival 20 ps early at SS (``PARTITION_SLOW_LEAD``). On the
+closing build's routed top this leaves the partitions -1.6 to +0.1 ps from the
+spine's mean at FF and 19.8 to 21.4 ps early at SS (``make flat_timing``),
+where the cost falls on the descriptor outputs. Flat timing takes their budget
+against the mean arrival over all the block's registers, most of them the
+partitions', which comes about 20 ps before the spine's, so the derivative's
+layout flow holds them 20 ps tighter than the block's 470 ps
+(constraints/eic_top_wide_flow.sdc), and the sign-off and the views keep 470 ps.
 
 The hold gates of release 2.2 stand beside their registers as there, and in the
 derivative they keep their cells and places from the placement step on (dont_touch
@@ -2445,9 +2450,12 @@ Goals
 Floorplan trial
 ^^^^^^^^^^^^^^^
 
-Both levels are placed with their memories, pins, grid and spares before any
-full build, and a slot that cannot hold the design at 888.8 ps is reported with
-its cause. The trial's figures are in its run record.
+Both levels were placed with their memories, pins, grid and spares before any
+full build (runs/r28). The partition placed at 49.75% with +56.9 ps of setup
+at SS and the top with +56.3 ps, against release 2.2's losses of 30.1 and 21.0
+ps from placement to sign-off, and neither level's global route overflowed, so
+the trial found no cause for which the slot could not hold the design at 888.8
+ps.
 
 How the targets are checked
 ---------------------------
@@ -2561,6 +2569,20 @@ How the targets are checked
        it
      - 9.2 um between the cells' centres
      - ``make hold_gate_distance`` on the final top
+   * - release 2.3: release 2.2's layouts, netlists and views
+     - equal to its closing build byte for byte (checks/layouts_release_2_2.txt)
+     - ``make check_release_2_2``
+   * - release 2.3: the derivative's outlines and channels
+     - the slot (300 x 216 um, 63,305 um2), the partition's 6,607 um2, channels
+       of 12 um at most
+     - the floorplan steps; ``make PRODUCT=wide check_floorplan_targets``
+   * - release 2.3: header pins on M4 and M6
+     - byte order, no two on neighbouring tracks of a layer, none on a reserved
+       or strap track
+     - the partition's floorplan check (``make PRODUCT=wide check-floorplan-pipe``)
+   * - release 2.3: each product's IR feed points
+     - generated from its own final DEF
+     - ``make check_bump_sources`` with either ``PRODUCT``
 
 Each fault found in review of this design, and the test or run that covers it,
 is listed in the Design review.

@@ -379,3 +379,63 @@ Hold is at the fast corner. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,854.2 (pipe), 3,095.2 (top)
+   * - `release 2.3 floorplan trial <r28_release_2_3_derivative.rst>`_
+     - both (derivative)
+     - a1ba46c
+     - detailed placement: partition 49.75% placed, header 545 on M4 and 513 on M6; top 292.896 x 216 um in the slot
+     - +56.9 (pipe), +56.3 (top), placed
+     - 0
+     - not judged
+     - 0 (global route)
+     - not run
+     - not recorded
+   * - `release 2.3 first partition sign-off <r28_release_2_3_derivative.rst>`_
+     - eic_pipe_wide
+     - a1ba46c
+     - sign-off: ir failed, 1.40% VDD and 1.28% VSS at the counter channel's rows (one M5 pair kept there)
+     - +23.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,845.3
+   * - `release 2.3 partition on its final grid <r28_release_2_3_derivative.rst>`_
+     - eic_pipe_wide
+     - 896c8e1
+     - sign-off with --record: SIGNOFF PASS, IR 0.49% and 0.56%, 17.64 mW
+     - +24.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,829.0
+   * - `release 2.3 top with its header bands open <r28_release_2_3_derivative.rst>`_
+     - eic_top_wide
+     - b69e6eb
+     - sign-off: ir failed, 6.60% VDD and 6.90% VSS at port buffers in the east channel's header band
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0
+     - not judged
+   * - `release 2.3 top with the band straps <r28_release_2_3_derivative.rst>`_
+     - eic_top_wide
+     - a650d04
+     - sign-off: 29 passed, exceptions failed on a constraint line edited during the run; IR 1.19% and 1.06%, 93.30 mW; flat setup -13.4 ps (desc_out0_valid)
+     - +23.0 (top), flat -13.4
+     - 0
+     - +8.5 (top), header inputs +8.5
+     - 0
+     - 0
+     - 3,126.0
+   * - `release 2.3 closing run <r28_release_2_3_derivative.rst>`_
+     - both products
+     - 3d6b1dd
+     - clean checkout, make signoff: SIGNOFF PASS at eic_pipe_wide, eic_top_wide and eic_pipe, OPEN at eic_top (power goal); checks passed (release 2.2's hold-gate check open); release 2.2 equal to its record; --release passed at both derivative levels
+     - +24.5 (pipe), +21.6 (top), flat +14.7
+     - 0
+     - +11.3 (pipe), +7.6 (top), flat +5.8, header inputs +7.7
+     - 0
+     - 0
+     - 1,829.0 (pipe), 3,142.5 (top)

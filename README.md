@@ -9,103 +9,105 @@ holds the four copies of the 2048-entry attribute table, the in-band
 configuration engine and a 64-bit AXI4-Stream response path to the CPU on its
 own clock.
 
-<img src="doc/images/eic_top_routed.png" alt="Routed eic_top, release 2.2" width="360">
+<img src="doc/images/eic_top_wide_routed.png" alt="Routed eic_top_wide, release 2.3" width="420">
 
-Release 2.2's routed block, 228.7 x 276.8 um, with the four partitions at the
-corners and the spine's attribute SRAMs in the middle (`make image-top`, on
-the closing build).
+Release 2.3's routed block, 292.9 x 216.0 um, with the four partitions at the
+corners, the attribute SRAMs in one row across the spine and the response FIFO
+above the east copies (`make PRODUCT=wide image-top`, on the closing build).
 
-Main builds release 2.2 (commit a682ef0): a new implementation of both levels
-from the RTL at 888.8 ps with release 2.1's lost-request flag in the top's RTL,
-on release 2.0's outlines, pins, partitions and floorplan. Release 2.2 is not signed off:
-its top draws 93.96 mW at full load against its goal of 92.8 mW, which stands
-open in signoff/pending, and every other check and goal passes. Release 2.1
-(commit de7219e) stays the signed-off release, and it and release 2.0 (commit
-583556d) rebuild from a clone of commit de7219e (Earlier releases).
+Main builds two products from the same RTL. Release 2.3 (commit 3d6b1dd) is a
+derivative of the block for a chip whose floorplan gives it a slot of at most
+300 x 216 um, signed off as `eic_pipe_wide` and `eic_top_wide`
+(`make PRODUCT=wide ...`). Release 2.2 (commit a682ef0) is the block on release
+2.0's outline, rebuilt by main byte for byte; it is not signed off, and release
+2.1 (commit de7219e) stays the signed-off release of that outline.
 
-## Release 2.2: power recovered
+## Release 2.3: the derivative for a 300 x 216 um slot
 
-Release 2.2 takes release 2.0's place in the chip with release 2.1's function
-and less power. Registers that held their value while clocked in every cycle
-get clock gates behind the existing wrapper (the partition's drop counters and
-command words, the top's request holding registers, command copies, response
-data and engine command), each open in reset, in the partition also during the
-reset sweep, and whenever its registers may load. The attribute stages hold
-their request command, completion data and memory write data at 0 between uses
-with gate cells placed beside the registers that feed them, since every
-descriptor toggled those long wires across the spine. LVT cells whose paths keep
-+20 ps after routing take their RVT twin. The partition's grid regains a VSS
-strap that the grid generator had dropped beside the context banks, which
-takes its full-load VSS drop from 0.97% to 0.60%. The Design specification
-gives the breakdown, the levers and their estimates (Releases, Release 2.2),
-and runs/r27_release_2_2_power.rst the three builds and what failed.
+The derivative keeps release 2.2's RTL, function, clocks, modes, port names,
+port budgets and corners, and the partition stays one hardened design placed
+four times. Both levels have new outlines, pins, memory plans, grids and
+floorplans (Design specification, Releases, Release 2.3): a partition of 66.204
+x 99.360 um with its six SRAMs in three columns and its header pins on M4 and
+M6, and a block of 292.896 x 216.000 um with the partitions 2 x 2 and the four
+attribute copies in one row across the spine. The flow takes the derivative's
+settings from flow/wide.mk, and the integration notes give its outline and pin
+map (Integration notes, The derivative of release 2.3).
 
-No port changes what it does or when: the top sign-off's twelve bench runs log
-exactly what release 2.1's bench logged on release 2.1's RTL (`make
-bench_logs`), and every gated register equals a shadow copy loaded as in
-release 2.1 in those runs (`make gate_shadow`).
-
-Release 2.2's closing run is one `make signoff` from a clean checkout of
-commit a682ef0 with an empty build folder (runs/r27_release_2_2_power.rst): SIGNOFF
-PASS at `eic_pipe`, SIGNOFF OPEN at `eic_top`, whose one failing item is the
-power goal, and every check in checks/ passing. `signoff run --release` passes
-at `eic_pipe` and fails at `eic_top` on that open item. Three builds took 4.53
-mW (8.0%) of release 2.0's 56.5 mW of standard cells back, where the goal asked
-for 5.7 mW. The figures below come from the closing run.
+Release 2.3's closing run is one `make signoff` from a clean checkout of commit
+3d6b1dd with an empty build folder (runs/r28_release_2_3_derivative.rst):
+SIGNOFF PASS at `eic_pipe_wide` and `eic_top_wide`, release 2.2's verdicts
+unchanged (SIGNOFF PASS at `eic_pipe`, SIGNOFF OPEN at `eic_top` on its power
+goal alone), the derivative's checks all passing and release 2.2's all but its
+open hold-gate check, with its 25 layout, netlist and view files equal to its
+closing build byte for byte. `signoff run --release` then passed at both
+derivative levels. The clone had no lock beside it, so the runs' lock item was
+not applicable there; the lock check passed at all four configurations on a
+checkout of the same commit beside the lock. The figures below come from the
+closing run.
 
 | Target | Goal | Measured | Where |
 |---|---|---|---|
-| Power at full load, TT (top's sign-off) | 92.8 mW at most | 93.96 mW, missed (release 2.0 98.49 mW) | sign-off goal, signoff/pending |
-| Standard cells of the block, full load | 50.8 mW at most | 51.97 mW: 4 x 10.01 partition, 11.94 top (release 2.0 56.5 mW) | sign-off runs, `make power_breakdown` |
-| Partition at full load, with its SRAMs | about 17.3 mW | 17.86 mW (18.32 mW) | partition sign-off |
-| Idle power | 4.86 mW and 15% at most | 2.78 mW, 5.3% | `make idle_power` |
-| Function | release 2.1's, cycle for cycle | twelve runs' logs equal release 2.1's; gated registers equal their shadows | `make bench_logs`, `make gate_shadow` |
-| Partition IR drop at full load, VDD and VSS | 0.85% each at most | 0.49%, 0.60% (0.61%, 0.97%) | partition sign-off, `make ir_layers` |
-| Top IR drop at full load, VDD and VSS; sums | 2%; 3% | 0.82%, 0.78%; 1.31%, 1.38% | top sign-off |
-| Setup at SS: partition, top, flat | partition +5 ps, view 888.8 ps at most; positive | +23.8 ps (view 867.9 ps), +13.8 ps, +20.0 ps | sign-off, `make flat_timing` |
-| Placed setup at SS: partition, top | +28 and +20 ps | +53.9, +34.8 ps | the flow's placement reports |
-| Hold at FF, both modes: partition, top, flat | positive; header inputs +5 ps | +11.9, +7.2, +10.9 ps; header inputs +11.3 ps | sign-off, `make header_hold`, `make flat_timing` |
-| Flat skew at SS and FF | 45 and 35 ps at most | 21.1, 24.1 ps; partition offsets +0.7 to +3.8 ps at FF | `make flat_timing` |
-| Partition utilization, final | 52% +/- 3 points, 49.5% at least | 53.16% (50.08% placed) | `make check_floorplan_targets` |
-| Outlines, top pins, partition pins | release 2.0's | both abstracts equal release 2.0's byte for byte | `make check_abstracts_release`, `make check_top_pins` |
-| Hold cells, partition and top | stated | 942 and 73 (release 2.0: 828 and 76), by class in the Design specification | `make hold_cells` |
-| SLVT share | 35% at most | 0%; 1,109 LVT cells of 73,336 | `make check_vt` |
-| Placed instances, SRAMs | about 110,000, 29 | 73,365 (1,771 spares), 29 | `make count_instances` |
-| Mutants, coverage | 85% and 70%; 90% | partition 29 of 30 and 18 of 20; top 30 of 30 and 19 of 20; lines 100% at both, branches 100% and 97.7% | sign-off runs |
+| SIGNOFF PASS, `--release` | `eic_pipe_wide` and `eic_top_wide` at 888.8 ps | SIGNOFF PASS at both, `--release` passed at both | sign-off runs |
+| Release 2.2's layouts and views | equal to its closing build | 25 of 25 files equal checks/layouts_release_2_2.txt | `make check_release_2_2` |
+| Block outline | 216.000 um high, 292.896 um wide at most, 63,305 um2 | 292.896 x 216.000 um, 63,265.5 um2, in the slot | `make check_floorplan_targets` |
+| Partition outline | 99.36 um high, core 1,186 sites | 66.204 x 99.360 um, core 64.044 x 95.040 um | floorplan step, sign-off die-area goal |
+| Function | release 2.2's RTL; twelve runs' logs equal release 2.1's | twelve runs' logs equal release 2.1's; gated registers equal their shadows; equivalence of both netlists; scan shift through both levels' chains | `make bench_logs`, `make gate_shadow`, sign-off |
+| Partition utilization, final | 52% +/- 3 points, 49.5% at least | 52.52% (49.75% placed) | `make check_floorplan_targets` |
+| Setup at SS: partition, top, flat | partition +5 ps, view 888.8 ps at most; positive | +24.5 ps (release 2.2 +23.8), +21.6 ps (+13.8), flat +14.7 ps (+20.0) | sign-off, `make flat_timing` |
+| Placed setup at SS: partition, top | at least release 2.2's loss, 30.1 and 21.0 ps | +56.9 and +56.3 ps | the flow's placement reports |
+| Hold at FF, both modes: partition, top, flat | positive; header inputs +5 ps | +11.3, +7.6, flat +5.8 ps; header inputs +7.7 ps | sign-off, `make header_hold`, `make flat_timing` |
+| Flat skew at SS and FF | 45 and 35 ps at most | 34.2 and 25.8 ps; partitions -21.3 to -18.4 ps at SS, -2.3 to +2.0 ps at FF | `make flat_timing` |
+| Partition IR drop at full load, VDD and VSS | 0.85% each at most | 0.49%, 0.56% (release 2.2 0.49%, 0.60%) | partition sign-off, `make ir_layers` |
+| Top IR drop, VDD and VSS; sums | 2%; 3% | 1.19%, 1.06%; 1.68%, 1.62% (release 2.2 0.82%, 0.78%; 1.31%, 1.38%) | top sign-off |
+| Power at full load, TT: top; partition | 95.8 mW at most; stated against 17.86 mW | 93.47 mW (release 2.2 93.96 mW); partition 17.64 mW (17.86 mW); block standard cells 52.01 mW (51.97 mW) | sign-off goal, sign-off runs |
+| Idle power | 15% of full load at most | 2.81 mW, 5.4% | `make idle_power` |
+| SLVT share | 35% at most | 0%; 864 LVT cells of 73,236 | `make check_vt` |
+| Spares, dont_touch | as release 2.2's plan | 121 a partition (release 2.2: 143), 1,276 at the top (1,199), all dont_touch | `make count_instances`, `make check_spares_dont_touch` |
+| Hold gates at the top | within 9.2 um of their registers | 772 of 772 within 2.46 um (release 2.2: 63 beyond, open) | `make hold_gate_distance` |
+| Hold cells, partition and top | stated against release 2.2's 942 and 73 | 789 and 128, by class in runs/r28 | `make hold_cells` |
+| Clock buffers, partition and top | stated against release 2.2's 117 and 255 | 117 and 277 by the final DEFs' clock cells (release 2.2 117 and 267 by the same count), by size in runs/r28 | the final layouts |
+| Placed instances, SRAMs | stated | 73,265 (1,760 spares), 29 SRAMs | `make count_instances` |
 
-Release 2.2's weaknesses:
+Release 2.3's weaknesses:
 
-- The power goal is missed by 1.16 mW. After the levers, the block's standard
-  cells go on the header and descriptor pipeline, whose registers load new data
-  in every full-load cycle, the port buffers that the plan puts at every
-  switching port of both levels, and the clock trees; none of them holds its
-  value at full load.
-- Setup margins are smaller. The top's fell to +13.8 ps (release 2.1: +18.7
-  ps; +23.5 ps in the second build, before the swaps to RVT) and its hold in
-  `shift` to +7.2 ps. The partition's fell to +23.8 ps (release 2.0: +43.5 ps;
-  +31.7 ps in a build with the gates and release 2.0's grid, +26.7 ps in the
-  second build). The paths behind each step were not traced one by one.
-- The gated registers were not proved equal to release 2.1's by an equivalence
-  tool, which gave no answer with the clock gates read as enables. They are
-  checked against shadow registers in the twelve runs instead, which covers
-  only what those runs exercise.
-- The hold gates at the top are placed by a flow step beside their registers,
-  and nothing later holds them there. `make hold_gate_distance` fails on the
-  final top: 63 of the 745 gates that it pairs with a register lie beyond the
-  9.2 um bound (up to 23.6 um), 16 take their data through a hold buffer or on
-  their other input, and timing repair rebuilt 11 under other names. The gates
-  themselves draw about 0.3 mW.
-- Both levels carry more hold cells on register paths than release 2.0 (the
-  partition 942 against 828) and more clock buffers (117 and 255 against 89
-  and 147), from the new gates' branches.
-- The partition's output buffers stay, since without them the top's repair
-  added more power in buffers on the slower edges than the partition saved.
-- Mutants that survive the sign-off's mutants check, as in release 2.0: in the
-  partition, bit 24 of a drop counter, which only the 2^24-drop run reaches
-  (`make drop_count_bench`, outside the sign-off's short set and in CI), a
-  counter index reloaded while idle (equivalent at every port) and a command
-  taken during the reset sweep, which the block never delivers; at the top, a
-  command index reloaded while idle (equivalent at every port).
+- The partitions' clock branch scales less between the corners than the
+  spine's tree, so the partitions arrive about 20 ps early at SS to stand near
+  the spine at FF, where the header inputs' hold pays for a late partition.
+  Flat timing takes the ports' budgets over all the block's registers, so the
+  descriptor outputs are held 20 ps tighter in the flow than at sign-off, and
+  flat setup at SS is +14.7 ps against release 2.2's +20.0 ps.
+- The header inputs' hold at the top depends on the register that the port
+  budgets take as reference, the one nearest the mean at both corners. In
+  builds with the partitions aimed 10 to 15 ps early the tree's stage missed it
+  by 1.0 to 1.2 ps, and the flow stopped; the margin at sign-off, +7.7 ps,
+  was not traced to that register.
+- The top's M6 straps stop at the header bands of the west and east channels,
+  where pairs of minimum-width M6 straps every 5.4 um take the supply between
+  the header wires. The first grid without them dropped 6.6% there.
+- The hold gates are FIRM and dont_touch from the placement step on, which
+  keeps them beside their registers but also out of later sizing and out of a
+  metal-only change's reach.
+- The partition has 121 spare cells (release 2.2: 143). The spare grid covers
+  every free row point within 15 um, and the three memory columns leave less
+  free area in reach of the grid's points.
+- No metal-only change was made on the derivative's databases. The change
+  script was run on its routed partition with the edits that it must refuse
+  (`make PRODUCT=wide eco_edits_case`), and that case failed as it must.
+- Release 2.2's check of its hold gates stays open (signoff/pending), since its
+  layouts are kept byte for byte.
+
+## Release 2.2: power recovered
+
+Release 2.2 (commit a682ef0) is a new implementation of release 2.0's outline
+with release 2.1's lost-request flag in the top's RTL, clock gates, hold gates
+and swaps to RVT, which took 4.53 mW of release 2.0's 56.5 mW of standard cells
+back (runs/r27). It is not signed off: its top draws 93.96 mW at full load
+against its goal of 92.8 mW, and 63 of its top's 761 named hold gates stand
+beyond their 9.2 um reach (`make hold_gate_distance`), both open in
+signoff/pending. Main's build of it equals its closing build byte for byte
+(`make check_release_2_2`, against checks/layouts_release_2_2.txt). Its targets
+table and weaknesses are in the document Releases (doc/releases.rst).
 
 ## Release 2.1: the lost-request flag
 
@@ -153,12 +155,15 @@ ports. The outlines are fixed:
 |---|---|---|---|
 | `eic_pipe` | 50.976 x 129.600 | 48.816 x 125.280 at (1.08, 2.16) | 6,606 |
 | `eic_top` | 228.744 x 276.750 | 228.312 x 276.210 at (0.216, 0.270) | 63,305 |
+| `eic_pipe_wide` | 66.204 x 99.360 | 64.044 x 95.040 at (1.08, 2.16) | 6,578 |
+| `eic_top_wide` | 292.896 x 216.000 | 292.464 x 215.460 at (0.216, 0.270) | 63,266 |
 
 ## Hand-off views
 
-`make handoff` builds every view of both levels of main's build into
-build/handoff/release-2.2/ and lists them, with the database that each comes
-from, in views.txt. Releases 2.0 and 2.1 write theirs with `make handoff` at
+`make handoff` builds every view of both levels of both products of main's
+build into build/handoff/release-2.2/ and build/handoff/release-2.3/ and lists
+them, with the database that each comes from, in views.txt. The derivative's
+views keep the module names (`eic_pipe`, `eic_top`). Releases 2.0 and 2.1 write theirs with `make handoff` at
 commit de7219e. doc/integration.rst, section Hand-off views, says what each one
 models and leaves out. Releases 1.2 and 1.3 write theirs with `make handoff` at
 commit 313b9b5, and releases 1.0 and 1.1 with `make handoff-1.0` and `make
@@ -190,6 +195,8 @@ status count's wrap under a set lost-request flag (the top's four planted
 faults of the flag run in its sign-off, under `make signoff`), the partition's
 flow through global placement with the equivalence proof of its netlist against
 the RTL, the sign-off command's early run on each level, the floorplan check,
+the derivative's partition through placement with its equivalence proof, early
+run and floorplan check,
 and the cases on which the project's own checks must fail (hold cells, used
 spare cells left tied, a free spare without dont_touch, a moved top pin, the
 ECO's splice, a partition file that differs from its release, a changed bench
@@ -198,11 +205,12 @@ It ends with a line `N passed, N failed`.
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each and `make checks` |
+| `make signoff` | both products, release 2.2's levels and the derivative's, from the RTL to GDS and their views, the sign-off command on each and `make checks` for each, the two products side by side |
+| `make PRODUCT=wide TARGET` | any target below on the derivative's levels (`eic_pipe_wide`, `eic_top_wide`), with its settings from flow/wide.mk |
 | `make place-pipe`, `make place-top` | each level through detailed placement |
 | `make route-pipe`, `make gds-pipe`, `make views-pipe` | the partition routed, its GDS and its hand-off views |
 | `make route-top`, `make gds-top`, `make views-top` | the same for the top |
-| `make handoff` | every hand-off view of both levels, with a list |
+| `make handoff` | every hand-off view of both levels of both products, with a list, under build/handoff/release-2.2 and release-2.3 |
 | `make checks` | the project's own checks (checks/) on the final layouts |
 | `make hold-checks`, `make hold-check-cases` | the fast-corner hold check of every repairing stage, and the cases that it must fail |
 | `make eco` | a metal-only change on the spare cells of the routed databases that main builds, or of `ECO_START` and `ECO_TOP_START`; `ECO_CHANGE` must name a change folder under eco/ (release 2.1's was `lost_flag`, at commit de7219e) |
@@ -212,10 +220,13 @@ It ends with a line `N passed, N failed`.
 | `make gate_shadow`, `make gate_shadow_case` | the twelve runs with each register behind a release 2.2 clock gate against a shadow loaded as in release 2.1, and a gate that misses a load |
 | `make header_hold`, `make header_hold_case` | the top's hold at FF on every header input in both modes with the sign-off's extraction, and the limit raised to 50 ps |
 | `make hold_gate_distance`, `make hold_gate_distance_case` | the distance of each hold gate at the top from the register that feeds it on the final layout, and a gate moved 5 um beyond the bound |
-| `make check_abstracts_release` | both levels' LEF against release 2.0's (checks/abstracts_release_2_0.txt) |
+| `make check_abstracts_release` | both levels' LEF against release 2.0's (checks/abstracts_release_2_0.txt), or with `PRODUCT=wide` against release 2.3's (checks/abstracts_release_2_3.txt) |
+| `make check_release_2_2`, `make check_release_2_2_case` | release 2.2's layouts, netlists and views in main's build against its closing build's SHA-256 (checks/layouts_release_2_2.txt), and a changed view that must fail |
+| `make check_bump_sources`, `make check_bump_sources_case`, `make bump_sources` | the product's IR feed points (signoff/eic_top.sources.toml or eic_top_wide.sources.toml) against its final DEF, the derivative's points against release 2.2's layout, and the file written again from the DEF |
+| `make worst_paths` | the ten worst setup paths at SS of a level with its sign-off's constraints and extraction, split into cells, wires and clock |
 | `make power_breakdown` | each level's full-load power by unit, cause, register group and repair tree, from the sign-off runs |
 | `make eco_edits_case`, `make eco_wires_case` | the cases that the ECO stage and its splice must refuse |
-| `make check_top_pins`, `make top_pins_list` | the top's LEF against release 1.2's outline and pins, and the list from release 1.2's LEF |
+| `make check_top_pins`, `make top_pins_list` | the top's LEF against release 1.2's outline and pins (with `PRODUCT=wide`, release 2.3's, checks/top_pins_release_2_3.txt), and the list from release 1.2's LEF |
 | `make check_spares_dont_touch`, `make spare_cases` | dont_touch on every free spare of the final databases, and the spare cases cut from main's layouts |
 | `make extraction_compare` | endpoint setup slack with the flow's and with the sign-off's extraction, after a sign-off run |
 | `make image-pipe`, `make image-top` | the layout pictures in doc/images/ |
@@ -242,5 +253,5 @@ command, and KLayout streams the GDS.
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/integration.rst: notes for chip integration
 - doc/releases.rst: the targets, measured figures and comparison tables of
-  releases 1.0 to 2.1, and the commit of each release
+  releases 1.0 to 2.2, and the commit of each release
 - runs/runs.rst: the table of runs and a record of each run that decided something
