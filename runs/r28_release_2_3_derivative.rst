@@ -242,9 +242,9 @@ on the closing build: SIGNOFF PASS at ``eic_pipe_wide`` (29 passed) and at
    * - final partition utilization
      - 53.16%
      - 52.52% (49.75% placed)
-   * - setup at SS: partition, top, flat
-     - +23.8, +13.8, +20.0 ps
-     - +24.5, +21.6, +14.7 ps
+   * - setup at SS: partition (its view's minimum period), top, flat
+     - +23.8 (867.9 ps), +13.8, +20.0 ps
+     - +24.5 (868.5 ps), +21.6, +14.7 ps
    * - hold at FF: partition, top, flat; header inputs
      - +11.9, +7.2, +10.9 ps; +11.3 ps
      - +11.3, +7.6, +5.8 ps; +7.7 ps

@@ -54,7 +54,7 @@ closing run.
 | Partition outline | 99.36 um high, core 1,186 sites | 66.204 x 99.360 um, core 64.044 x 95.040 um | floorplan step, sign-off die-area goal |
 | Function | release 2.2's RTL; twelve runs' logs equal release 2.1's | twelve runs' logs equal release 2.1's; gated registers equal their shadows; equivalence of both netlists; scan shift through both levels' chains | `make bench_logs`, `make gate_shadow`, sign-off |
 | Partition utilization, final | 52% +/- 3 points, 49.5% at least | 52.52% (49.75% placed) | `make check_floorplan_targets` |
-| Setup at SS: partition, top, flat | partition +5 ps, view 888.8 ps at most; positive | +24.5 ps (release 2.2 +23.8), +21.6 ps (+13.8), flat +14.7 ps (+20.0) | sign-off, `make flat_timing` |
+| Setup at SS: partition, top, flat | partition +5 ps, view 888.8 ps at most; positive | +24.5 ps, view 868.5 ps (release 2.2 +23.8, 867.9 ps), +21.6 ps (+13.8), flat +14.7 ps (+20.0) | sign-off, `make flat_timing` |
 | Placed setup at SS: partition, top | at least release 2.2's loss, 30.1 and 21.0 ps | +56.9 and +56.3 ps | the flow's placement reports |
 | Hold at FF, both modes: partition, top, flat | positive; header inputs +5 ps | +11.3, +7.6, flat +5.8 ps; header inputs +7.7 ps | sign-off, `make header_hold`, `make flat_timing` |
 | Flat skew at SS and FF | 45 and 35 ps at most | 34.2 and 25.8 ps; partitions -21.3 to -18.4 ps at SS, -2.3 to +2.0 ps at FF | `make flat_timing` |
