@@ -11,7 +11,7 @@ two such blocks.
 
 The block is 228.744 x 276.750 um. The outline is derived from the measured cell
 area and is fixed at RTL freeze. Each partition parses six tag positions after
-the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 3 to
+the source MAC address (``TAG_POSITIONS`` is 6, the largest of the accepted 4 to
 6), and the Interface specification gives what each tag stack yields in section
 Header parsing.
 
@@ -138,17 +138,20 @@ time. ``test_mode`` and ``scan_en`` must be 0 in functional operation, because
      - After assertion
      - Recovery after release
    * - ``rst_core_n``
-     - 20 ns
-     - Every ``hdr_out*_valid`` and ``desc_out*_valid`` is 0 from edge 5 on,
-       counting from the first ``clk_core`` edge after the fall. A response
-       already held whole in the CPU stream's output registers is still sent.
+     - 20 ns and 15 ``clk_core`` periods, with both clocks running
+     - Counting the first ``clk_core`` edge after the fall as edge 1, every
+       ``hdr_out*_valid`` and ``desc_out*_valid`` is 0 from edge 6 on. A
+       response already held whole in the CPU stream's output registers is
+       still sent.
      - Headers are accepted from edge 262 on, where edge 0 is the first
        ``clk_core`` edge that samples the pin high (232.9 ns after edge 0 at
        1.125 GHz), and are ignored before it.
    * - ``rst_cpu_n``
-     - 20 ns
+     - 20 ns and 15 ``clk_core`` periods, with both clocks running
      - ``cpu_tvalid`` is 0 from the fourth ``clk_cpu`` edge after the fall, and
-       the active command ends without a response. Headers keep flowing.
+       the active command ends without a response. Headers keep flowing. The
+       CPU port complex must be reset with ``rst_cpu_n``, since a response
+       offered when ``rst_cpu_n`` falls can be cut after its first beat.
      - No response is sent before the fourth ``clk_cpu`` edge after the rise,
        at most 16 ns after it.
 

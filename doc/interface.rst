@@ -39,7 +39,7 @@ Parameters
      - Value
      - Meaning
    * - ``TAG_POSITIONS``
-     - 6 (range 3 to 6)
+     - 6 (range 4 to 6)
      - tag positions parsed after the source MAC address, written ``P`` below
    * - ``CPU_PORT``
      - 16'hFFFF
@@ -360,8 +360,9 @@ Header output
 ``hdr_out_data`` is ``hdr_in_data`` with the E-tag removed when the frame is
 E-tagged and not malformed. With the E-tag at offset ``o``, output byte ``i`` is
 input byte ``i`` for ``i < o`` and input byte ``i+8`` for ``o <= i < 56``, and
-bytes 56 to 63 are 0. Every other beat, configuration packets and dropped frames
-included, leaves unchanged. The header is output at edge 2 and does not wait for
+bytes 56 to 63 are 0. The E-tag is removed whatever the drop reason. Every other
+beat (a frame that is not E-tagged or is malformed, and every configuration
+packet) leaves unchanged. The header is output at edge 2 and does not wait for
 the ingress check.
 
 Drop reasons
@@ -507,8 +508,9 @@ Request (``desc_kind`` 1) and completion (``desc_kind`` 2):
      - index
    * - 63:0
      - data
-     - read data (contexts, counters, drop counters) or the write data
-       (attributes)
+     - the context entry (0 for a context write), the counter entry before the
+       command, ``{32'b0, count}`` of a drop counter, or ``cmd_data`` (both
+       attribute operations)
 
 Tables
 ------
@@ -626,7 +628,9 @@ The status word holds two counts and, from release 2.1, one flag.
    * - 31:16
      - commands that waited more than 256 cycles for a free slot in some pipe,
        counted as the commands not complete 266 cycles after the engine issued
-       them (10 cycles is the round trip without a wait)
+       them (10 cycles is the round trip without a wait). A command that a
+       reset cancels before those 266 cycles is not counted. An idle engine
+       issues a command on edge 9 of its configuration packet.
    * - 32
      - lost requests (from release 2.1): set at the end of every cycle in which
        one or more requests are dropped, as bits 15:0 count them
@@ -682,18 +686,21 @@ Command flow
 1. A configuration packet from the CPU port on pipe ``p`` becomes a request on
    pipe ``p``'s descriptor bus in its header's slot, and the top puts a
    reason-7 drop descriptor on ``desc_out<p>`` in its place.
-2. Each pipe has two holding registers, served in arrival order. A request
-   that finds both full is dropped and counted in the status word. A request
-   that arrives while the holding registers are in reset is lost and not
-   counted. Every request, kept or not, gives its reason-7 descriptor.
+2. Each pipe has two holding registers, served in arrival order. A command
+   leaves its holding register when the engine starts it. A request that finds
+   both full is dropped and counted in the status word. A request that arrives
+   while the holding registers are in reset is lost and not counted. A
+   configuration packet sampled after ``rst_cpu_n`` rises is taken. Every
+   request, kept or not, gives its reason-7 descriptor.
 3. The engine takes one command at a time from the four pipes in round-robin
-   order, starting after the pipe served last (pipe 0 first after a reset), and
-   starts it only when the response FIFO has room for its response. The FIFO
-   holds 32 responses.
-4. The command goes to every targeted partition. It enters the partition as a
-   token in the first cycle in which that pipe has no header, passes every stage
-   in that slot, and uses the SRAM ports as a frame would. Headers are never
-   delayed or dropped by a command.
+   order, starting after the pipe served last (pipe 0 first after either
+   reset), and starts it only when the response FIFO has room for its response.
+   The FIFO holds 32 responses.
+4. The command goes to every targeted partition. A partition takes a command as
+   a token on the edge that samples its ``cmd_valid`` when that edge samples no
+   header, else on the first later edge that samples none. The token passes
+   every stage in that slot and uses the SRAM ports as a frame would. Headers
+   are never delayed or dropped by a command.
 5. When every targeted pipe has completed, the response is written to the FIFO
    and the engine takes the next command.
 
@@ -765,44 +772,47 @@ asserted and released on its own clock.
      - Minimum length
      - Effect
    * - ``rst_core_n`` alone
-     - 20 ns
+     - 20 ns and 15 ``clk_core`` periods
      - Clears every ``clk_core`` register, the response FIFO on both sides and
        every outstanding command. ``hdr_out*_valid`` and ``desc_out*_valid`` are 0
        and ``hdr_in*_valid`` is ignored. The partitions then set every context to
        not valid and every counter to 0. A response already held whole in the CPU
        stream's output registers is still sent.
    * - ``rst_cpu_n`` alone
-     - 20 ns
+     - 20 ns and 15 ``clk_core`` periods
      - Clears the response FIFO on both sides, the CPU stream's output registers
        (``cpu_tvalid`` is 0 from the fourth ``clk_cpu`` edge after the assertion),
        the holding registers and the active command, which ends without a
-       response. Headers keep flowing.
+       response. Headers keep flowing. The CPU port complex must be reset with
+       ``rst_cpu_n``, since a response offered when ``rst_cpu_n`` falls can be
+       cut after its first beat.
    * - both
-     - 20 ns
+     - 20 ns and 15 ``clk_core`` periods
      - both effects
 
-The minimum length is set by ``clk_cpu`` and does not change with the core
-clock. At 1.125 GHz the write side of the response FIFO clears its pointer 14
-``clk_core`` periods after the assertion at the earliest, 14 x 888.8 ps = 12.44
-ns, after the 12 ns in which the read side is surely in reset (Design
-specification, Reset length and recovery).
+Each reset must last at least 20 ns and at least 15 ``clk_core`` periods, with
+both clocks running. At 1.125 GHz the 20 ns is the longer, and the write side of
+the response FIFO clears its pointer 14 ``clk_core`` periods after the assertion
+at the earliest, 14 x 888.8 ps = 12.44 ns, after the 12 ns in which the read
+side is surely in reset (Design specification, Reset length and recovery).
 
 A reset cancels every outstanding command: after it the CPU counts none
 outstanding and sends again any write that it has no response for. A token that
-a partition had already taken still acts there after ``rst_cpu_n`` alone, so a
-write or a clear may have landed although its response is lost. The same holds
-for a status read and clear: it clears the counts and the lost-request flag
-when the engine decodes it, and if ``rst_cpu_n`` empties the response FIFO
-before its data beat is taken, the flag and the counts are lost with it, and
-the next read returns 0 unless requests were dropped since. Firmware therefore
+a partition had already taken still acts there after ``rst_cpu_n`` alone, and
+the engine starts the next command only after every such token has acted. A
+write or a clear may therefore have landed although its response is lost. The
+same holds for a status read and clear: it clears the counts and the
+lost-request flag when the engine decodes it, and if ``rst_cpu_n`` empties the
+response FIFO before its data beat is taken, the flag and the counts are lost
+with it, and the next read returns 0 unless requests were dropped since. Firmware therefore
 treats a CPU reset with a status read and clear outstanding as a possible loss
 of configuration requests. After
 ``rst_core_n`` a broadcast attribute write may have reached some copies and not
 others.
 
-The synchronizers take effect a few edges after a reset pin falls. Counting
-from the first ``clk_core`` edge after ``rst_core_n`` falls, every
-``hdr_out*_valid`` and ``desc_out*_valid`` is 0 from edge 5 on, and headers
+The synchronizers take effect a few edges after a reset pin falls. Counting the
+first ``clk_core`` edge after ``rst_core_n`` falls as edge 1, every
+``hdr_out*_valid`` and ``desc_out*_valid`` is 0 from edge 6 on, and headers
 sampled before that may still be output. The reset
 bypass of test mode applies only when ``test_mode`` is 1.
 

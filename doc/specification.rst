@@ -36,10 +36,11 @@ meet are specified in the Interface specification and are not repeated here.
      - M1 to M7
 
 The partition is instantiated without parameter overrides, so its parameters
-have their final values in its source. ``TAG_POSITIONS`` is 6. Settings from 3
-to 6 are accepted, and the rate does not depend on it. The setting was chosen at
-the first synthesis as the one nearest the first estimate of about 24,000 cells
-of logic per partition.
+have their final values in its source. ``TAG_POSITIONS`` is 6. Settings from 4
+to 6 are accepted, and the rate does not depend on it. At 3 the parser finds the
+E-tag behind one VLAN tag only, not behind two as the block must. The setting
+was chosen at the first synthesis as the one nearest the first estimate of about
+24,000 cells of logic per partition.
 
 .. list-table::
    :header-rows: 1
@@ -153,22 +154,29 @@ ends the active command without a response.
 Reset length and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be asserted for at least 20 ns, five ``clk_cpu`` periods. The
-length is set by ``clk_cpu``. An assertion that falls inside the setup window of
-an edge may be missed by it, and the first edge that surely samples it comes at
-most one period (4 ns) later. The next edge passes it through the second
-synchronizer stage, and the one after resets the read side of the FIFO and
-``axis_out``. They are surely in reset 3 x 4 ns = 12 ns after the assertion. The
-write side of the FIFO clears its pointer only after that time, while its own
-reset is still asserted, and the remaining two periods (8 ns) are kept for it.
-A shift register in the write side times the clear on the 14th ``clk_core``
-edge after the assertion at the earliest: 14 x 888.8 ps = 12.44 ns against the
-read side's 12 ns (13.18 ns at 941.1 ps), and at the latest one period more,
-13.33 ns. The count is fixed in the RTL, so a core period under 12 / 14 ns =
-857 ps would need a longer shift register. In ``clk_core`` the longest chain
-(one period to a sampling edge, the second synchronizer stage, the top's reset
-register, the partition's reset register and the edge that acts) takes 5 x
-888.8 ps = 4.4 ns, well inside the same 20 ns.
+Each reset must last at least 20 ns and at least 15 ``clk_core`` periods, with
+both clocks running. The 20 ns are five ``clk_cpu`` periods.
+An assertion that falls inside the setup window of an edge may be missed by it,
+and the first edge that surely samples it comes at most one period (4 ns) later.
+The next edge passes it through the second synchronizer stage, and the one after
+resets the read side of the FIFO and ``axis_out``. They are surely in reset 3 x
+4 ns = 12 ns after the assertion. The write side of the FIFO clears its pointer
+only after that time, while its own reset is still asserted, and the remaining
+two periods (8 ns) are kept for it.
+A shift register in the write side clears the pointer on the 13th consecutive
+``clk_core`` edge of its synchronized reset, 14 periods after the assertion at
+the earliest: 14 x 888.8 ps = 12.44 ns against the read side's 12 ns (13.18 ns
+at 941.1 ps), and at the latest one period more, 13.33 ns. The count is fixed in
+the RTL, so a core period under 12 / 14 ns = 857 ps would need a longer shift
+register. The 13 edges need the pin low for 15 ``clk_core`` periods, since
+either end of the pulse can be missed by one edge: 13.33 ns at 888.8 ps, inside
+the 20 ns, and longer than 20 ns for a core period above 1.33 ns. Each side of
+the FIFO is reset by the edges of its own clock alone, so a side whose clock
+stops keeps its pointer while the other clears, and both clocks must run. In
+``clk_core`` the longest chain (up to one period to an edge that may miss the
+assertion, one to the edge that surely samples it, the second synchronizer
+stage, the top's reset register, the partition's reset register and the edge
+that acts) takes 6 x 888.8 ps = 5.3 ns, well inside the same 20 ns.
 
 After a core reset all contexts are not valid and all counters are 0. Let edge 0
 be the first ``clk_core`` edge that samples ``rst_core_n`` high. Edges 0 and 1
@@ -396,8 +404,9 @@ commands outstanding, which both fit in the holding registers of one pipe. A
 request beyond that which finds them full is dropped and counted in the status
 word.
 
-A command enters each targeted partition as a token in the first cycle in which
-that pipe has no header, and passes the partition's stages and the pipe's
+A partition takes a command as a token on the edge that samples its
+``cmd_valid`` when that edge samples no header, else on the first later edge
+that samples none. The token passes the partition's stages and the pipe's
 attribute stage in that slot. Each write therefore takes one header slot in each
 pipe, uses the memory ports as a frame would, and is covered by the counter
 bypass. Headers are never delayed or dropped by a command. The completion, with
